@@ -1,0 +1,687 @@
+=============================
+Write ordering unit interface
+=============================
+
+The write ordering unit (``wou``) takes host writes from the PCIe controller
+on one AXI4 write slave and sends them to the coherent fabric on four AXI4
+write masters. Bulk writes leave in any order. Flag and interrupt writes of a
+stream wait until every earlier bulk write of that stream has its B response,
+and then leave in arrival order. This note gives everything that can be seen
+at the ports and registers. The internal design is in the document "Write
+ordering unit design specification".
+
+Clock cycles are counted at rising edges of ``clk`` unless ``reg_clk`` is
+named. A handshake "at edge n" means that valid and ready were both sampled
+high at edge n.
+
+Ports
+=====
+
+Every port signal is registered at the boundary. The only logic between a
+flop and a ready or valid output is the reset gating described under Resets.
+``P`` stands for the fabric port number 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 6 9 53
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 850 MHz (1.176 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 200 MHz (5.0 ns), asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register-port reset, active low
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1
+     - clk
+     - host AW handshake
+   * - ``s_axi_awid``
+     - in
+     - 8
+     - clk
+     - returned as ``s_axi_bid``
+   * - ``s_axi_awaddr``
+     - in
+     - 48
+     - clk
+     - byte address
+   * - ``s_axi_awlen``
+     - in
+     - 8
+     - clk
+     - beats less one
+   * - ``s_axi_awsize``
+     - in
+     - 3
+     - clk
+     - bytes per beat, log2
+   * - ``s_axi_awburst``
+     - in
+     - 2
+     - clk
+     - FIXED 0, INCR 1, WRAP 2
+   * - ``s_axi_awuser``
+     - in
+     - 11
+     - clk
+     - [8:0] stream, [10:9] class (0 bulk, 1 flag, 2 interrupt, 3 reserved)
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1
+     - clk
+     - host W handshake
+   * - ``s_axi_wdata``
+     - in
+     - 512
+     - clk
+     - one 64-byte beat
+   * - ``s_axi_wstrb``
+     - in
+     - 64
+     - clk
+     - byte strobes
+   * - ``s_axi_wlast``
+     - in
+     - 1
+     - clk
+     - last beat of a burst
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1
+     - clk
+     - host B handshake
+   * - ``s_axi_bid``
+     - out
+     - 8
+     - clk
+     - AWID of the write
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - clk
+     - OKAY (0) or SLVERR (2)
+   * - ``mP_axi_awvalid``, ``mP_axi_awready``
+     - out, in
+     - 1
+     - clk
+     - fabric AW handshake
+   * - ``mP_axi_awid``
+     - out
+     - 7
+     - clk
+     - tag of the write on this port
+   * - ``mP_axi_awaddr``
+     - out
+     - 48
+     - clk
+     - byte address
+   * - ``mP_axi_awlen``
+     - out
+     - 8
+     - clk
+     - 0 to 7, bits [7:3] always 0
+   * - ``mP_axi_wvalid``, ``mP_axi_wready``
+     - out, in
+     - 1
+     - clk
+     - fabric W handshake
+   * - ``mP_axi_wdata``
+     - out
+     - 256
+     - clk
+     - one 32-byte beat
+   * - ``mP_axi_wstrb``
+     - out
+     - 32
+     - clk
+     - byte strobes
+   * - ``mP_axi_wlast``
+     - out
+     - 1
+     - clk
+     - last beat of a fabric write
+   * - ``mP_axi_bvalid``, ``mP_axi_bready``
+     - in, out
+     - 1
+     - clk
+     - fabric B handshake
+   * - ``mP_axi_bid``
+     - in
+     - 7
+     - clk
+     - tag being answered
+   * - ``mP_axi_bresp``
+     - in
+     - 2
+     - clk
+     - any value, OKAY (0) or an error
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - 1
+     - reg_clk
+     - four-phase request and acknowledge
+   * - ``reg_we``
+     - in
+     - 1
+     - reg_clk
+     - 1 write, 0 read
+   * - ``reg_addr``
+     - in
+     - 6
+     - reg_clk
+     - word address (64 words of 32 bits)
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - read data
+   * - ``scan_in``
+     - in
+     - 16
+     - clk
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - clk
+     - scan chain outputs, low until the chains are stitched
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 takes both resets straight from their pins
+
+The fabric ports have no AWSIZE or AWBURST. Every fabric beat is 32 bytes and
+every fabric burst is INCR, so the integration ties the fabric's AWSIZE to 5
+and AWBURST to 1. There is no AWCACHE, AWPROT or AWQOS on either side.
+``test_mode`` and ``scan_en`` are low in functional operation.
+
+Host writes
+===========
+
+The slave follows AXI4. W beats arrive in AW order and are never interleaved.
+The unit may hold ``s_axi_wready`` low for beats whose AW it has not yet
+accepted, so a host must not depend on W being taken ahead of its AW.
+
+Beat i of a write covers the 64-byte block ``(AWADDR & ~63) + 64*i``.
+``s_axi_wstrb`` says which bytes of that block are written, and the strobes
+are passed to the fabric exactly as given. Beats without any strobe set are
+legal and are sent too. The unit never merges, combines or forwards host
+writes, even when they touch the same bytes.
+
+.. list-table:: Host write classes and legal forms
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - class
+     - legal form
+     - otherwise
+   * - 0 bulk
+     - a single beat with any AWSIZE and AWBURST, or a burst (AWLEN > 0)
+       with AWSIZE 6 and INCR
+     - SLVERR, ERROR bit 9
+   * - 1 flag, 2 interrupt
+     - a single beat whose set strobes all lie in one aligned 16-byte block
+     - SLVERR, ERROR bit 8
+   * - 3 reserved
+     - none
+     - SLVERR, ERROR bit 9
+
+Flags and interrupts together form the flag class. The two behave alike in
+every respect and are only counted apart. The fit of a flag-class write is
+judged from its strobes, never from AWADDR, AWSIZE or AWLEN. An 8-byte flag
+sent as AWSIZE 6 at AWADDR 0x1008 with strobes 8 to 15 set is legal. A flag
+without any strobe set belongs to the 16-byte block that holds AWADDR.
+
+A rejected write has all of its W beats accepted and dropped. It gets SLVERR
+in its turn among the host B responses, sets its ERROR bit and updates
+LAST_ERROR. It sends nothing to the fabric, and a rejected flag does not take
+part in ordering. A burst that crosses a 4 KB boundary breaks the AXI rules.
+It is not checked and is split like any other burst.
+
+Bulk writes at the fabric
+=========================
+
+A bulk write is cut at every 256-byte boundary. Each piece is one fabric
+write holding the 1 to 4 consecutive host beats that fall in one 256-byte
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - field
+     - value
+   * - port
+     - ``AWADDR[9:8]`` of the fabric write
+   * - ``AWADDR``
+     - the 64-byte block address of its first host beat (bits [5:0] zero)
+   * - ``AWLEN``
+     - 2 x beats - 1 (1, 3, 5 or 7)
+   * - ``AWID``
+     - a free tag of the port
+   * - W beats
+     - each host beat leaves as two fabric beats, bytes 0 to 31 first, with
+       ``wstrb`` split the same way
+   * - ``WLAST``
+     - on the last fabric beat
+
+For example a write at AWADDR 0x1F0C0 with AWLEN 3 covers the blocks 0x1F0C0
+to 0x1F180 and leaves as two fabric writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fabric write
+     - port
+     - ``AWADDR``
+     - host beats
+     - ``AWLEN``
+   * - first
+     - 0
+     - 0x1F0C0
+     - 0
+     - 1
+   * - second
+     - 1
+     - 0x1F100
+     - 1 to 3
+     - 5
+
+Flag-class writes at the fabric
+===============================
+
+A flag-class write leaves as one fabric write of one beat on the port given
+by bits [9:8] of its 16-byte block address. ``AWADDR`` is the block address
+with bit 4 cleared, so it is 32-byte aligned, and ``AWLEN`` is 0. The 16 data
+bytes and their strobes sit in the lower half of the fabric beat when bit 4
+of the block address is 0 and in the upper half when it is 1. The strobes of
+the other half are zero and its data bytes have no defined value.
+
+On each port the W beats follow the AW order of that port. The first W beat
+of a write may come before, with or after its AW, and the fabric must accept
+all three. A flag's AW may be sent while a bulk write's W beats are still
+going out on the same port, and its W beat then follows them.
+
+Ordering
+========
+
+The unit keeps exactly these two rules. Everything else is free.
+
+#. A flag-class write of stream S has its fabric AW handshake only after
+   every bulk fabric write of S whose host AW was accepted before the flag's
+   host AW has had its fabric B handshake.
+#. The flag-class writes of one stream have their fabric AW handshakes in
+   the order of their host AWs.
+
+Note that a flag is ordered only behind its own stream's earlier bulk writes.
+Bulk writes of one stream leave in any order among themselves, and a bulk
+write that arrives after a flag may leave before it. Once two writes have
+left on different ports, or on one port with different tags, the order in
+which they reach memory is the fabric's.
+
+.. list-table:: Requests that meet on one address or resource
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - two bulk writes to one address, any streams
+     - order at the fabric is free, so the bytes left in memory are not
+       defined by the unit
+   * - bulk write, then a flag of the same stream to the same address
+     - the flag's AW comes after the bulk write's B, so the flag's bytes are
+       written last
+   * - bulk write, then a flag of another stream to the same address
+     - order free
+   * - flag, then a later bulk write of the same stream to the same address
+     - order free
+   * - two flag-class writes of one stream to one address
+     - AW handshakes in host order on the same port, arrival at memory is
+       the fabric's
+   * - flags of different streams on one port
+     - order free
+   * - a host write while an earlier one to the same bytes is still buffered
+     - both are sent, nothing is merged or forwarded
+   * - write buffer (32 slots of 256 bytes) or flag store (64 entries) full
+     - the host is held by ``s_axi_awready`` or ``s_axi_wready`` low, and
+       nothing is dropped
+   * - all 128 tags of a port outstanding
+     - that port's writes wait, the other ports go on
+
+Host B responses
+================
+
+Every accepted host write gets exactly one B response. The responses come in
+the order in which the AWs were accepted, whatever their IDs, with
+``s_axi_bid`` equal to the write's AWID. A legal write is answered OKAY once
+its last beat is held in the write buffer or the flag store, before it
+reaches the fabric. A fabric error on that write is therefore never reported
+to the host. A rejected write is answered SLVERR after its last beat.
+
+Fabric B responses
+==================
+
+A tag is outstanding on its port from its AW handshake to its first B
+handshake, and a tag is never reused while outstanding. Every B with an
+outstanding tag completes that write, whatever its BRESP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - B response
+     - outcome
+   * - outstanding tag, OKAY
+     - the write completes
+   * - outstanding tag, BRESP not OKAY
+     - the write completes, ERROR bit 4+P is set and ERROR_COUNTS[15:0]
+       counts it
+   * - tag not outstanding on that port
+     - dropped, changes no count, ERROR bit P is set and ERROR_COUNTS[31:16]
+       counts it
+   * - second B for one tag
+     - the first completes the write, the second is dropped and logged as
+       above
+   * - B for the tag of a flag-class write
+     - frees the tag and changes no count
+
+A repeated B that arrives after the tag has been given to a new write cannot
+be told apart from that write's own B and completes it. The fabric must never
+send one.
+
+``mP_axi_bready`` is high in every cycle outside reset and the table clear
+that follows it. Up to four B handshakes of one stream, one on each port, are
+taken in every cycle without a stall of any ``bready``, whether they belong to
+one epoch or several. The testbench figure ``same_stream_b_stall_cycles``
+counts cycles after the table clear with some ``mP_axi_bvalid`` high and its
+``bready`` low, and must be 0.
+
+Flag release bound
+==================
+
+Without contention, the ``AWVALID`` of a flag-class write is sampled high at
+its port at an edge no later than edge 10, where edge 0 is the fabric B
+handshake that completes its stream's count. That is the B that leaves no
+bulk write ahead of the flag outstanding.
+
+The same bound holds for the second of two parked flag-class writes of one
+stream (a flag and then an interrupt, say) completed by the same B, on the
+same port or on different ports. In a chain of three or more completed by
+one B, each later write may take two more edges than the one before it
+(edge 12 for the third, edge 14 for the fourth).
+
+Without contention means that the flag's data is already in the flag store,
+the stream's previous flag-class write has left, ``mP_axi_awready`` is high
+on every port concerned, no other AW is waiting on those ports, and no other
+flag is released in the same cycles. A released flag takes its port's AW
+channel ahead of bulk writes that are waiting there. A flag whose count is
+already complete when it arrives has no bound beyond the throughput goal.
+
+Throughput
+==========
+
+The unit takes one 64-byte host beat per cycle and sends the same data out,
+sustained, when the host offers a beat in every cycle and holds
+``s_axi_bready`` high, the fabric holds ``awready`` and ``wready`` high, and
+fabric B responses come back in any order after 10 to 500 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - testbench figure
+     - traffic
+     - pass
+   * - ``beats_in_per_kcycle``
+     - 256-byte writes over 512 streams, random ports, flags mixed in
+     - 990 or more
+   * - ``beats_out_per_kcycle``
+     - the same run, 64-byte host beats whose data has fully left
+     - 990 or more
+   * - ``flag_heavy_beats_in_per_kcycle``
+     - 64-byte bulk writes each followed by a flag, B after 10 to 100 cycles
+     - 990 or more
+
+The figures are taken over a steady window of at least 10,000 cycles. A bulk
+host beat has left when both of its fabric beats have had their W handshake,
+and a flag has left with its one fabric beat.
+
+Register port
+=============
+
+The register port is a four-phase handshake on ``reg_clk``:
+
+#. With ``reg_ack`` low, the master sets ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` and raises ``reg_req``. These inputs must stay stable until
+   the master sees ``reg_ack`` high.
+#. The unit performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid from the edge at which ``reg_ack`` is first
+   sampled high.
+#. The master lowers ``reg_req``.
+#. The unit lowers ``reg_ack``. The next transfer may start once ``reg_ack``
+   is seen low.
+
+``reg_rdata`` changes only when a read loads it, before that read's
+``reg_ack`` rises, and it holds its value until the next read. Neither reset
+changes it. Its value after a write is not defined.
+
+Each of the two phases, from the ``reg_clk`` edge that first samples a new
+``reg_req`` level to the edge that first samples the matching ``reg_ack``
+level, takes at most 6 ``reg_clk`` cycles plus 6 ``clk`` cycles. A register
+write has taken effect in the core before its ``reg_ack`` rises.
+
+Registers
+=========
+
+All registers are 32 bits wide, live in the core clock domain and are reset
+by the core reset only. Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 12 54
+
+   * - word
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x574F5501
+     - identification
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x00000001
+     - [0] ingress_enable, 0 holds ``s_axi_awready`` low
+   * - 0x02
+     - STATUS
+     - RO
+     - 0x00000000
+     - [0] init_done, [1] idle
+   * - 0x03
+     - ERROR
+     - W1C
+     - 0x00000000
+     - [3:0] unexpected B on port 0 to 3, [7:4] fabric error response on
+       port 0 to 3, [8] flag rejected, [9] host write rejected
+   * - 0x04
+     - LAST_ERROR
+     - RO
+     - 0x00000000
+     - [3:0] ERROR bit number of the last logged event, [11:4] its ID
+   * - 0x05
+     - BEATS_IN
+     - RO
+     - 0x00000000
+     - host W handshakes, wraps
+   * - 0x06
+     - BEATS_OUT
+     - RO
+     - 0x00000000
+     - fabric W handshakes on all ports, wraps
+   * - 0x07
+     - FLAGS_RELEASED
+     - RO
+     - 0x00000000
+     - flag-class fabric AW handshakes, wraps
+   * - 0x08
+     - ERROR_COUNTS
+     - RO
+     - 0x00000000
+     - [15:0] fabric error responses, [31:16] unexpected B, each saturating
+   * - 0x09
+     - OCCUPANCY
+     - RO
+     - 0x00000000
+     - [5:0] write buffer slots in use (0 to 32), [14:8] flag entries in use
+       (0 to 64)
+   * - 0x0A
+     - OUTSTANDING
+     - RO
+     - 0x00000000
+     - [7:0] outstanding tags of port 0, [15:8] port 1, [23:16] port 2,
+       [31:24] port 3
+   * - others
+     -
+     - RO
+     - 0x00000000
+     - read 0, writes ignored
+
+STATUS.init_done is 1 once the table clear after the core reset has ended.
+STATUS.idle is 1 when no write is held in the unit, no tag is outstanding and
+no flag is parked. It does not look at host B responses that the host has
+not yet taken.
+
+Every event is counted, so four fabric errors in one cycle add 4 to
+ERROR_COUNTS[15:0] and BEATS_OUT can grow by 4 in one cycle. BEATS_IN counts
+the beats of rejected writes too.
+
+LAST_ERROR is written by every cycle that logs at least one event. When
+several events meet in one cycle it takes the one with the lowest ERROR bit
+number. Its ID is the 7-bit fabric tag (bit 11 zero) for bits 0 to 7 and the
+host AWID for bits 8 and 9. A rejected flag and a rejected host write are
+logged when their W beat is accepted.
+
+.. list-table:: Register accesses that meet an event or a limit
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - a 1 written to an ERROR bit in the cycle of a new event on that bit
+     - the new event wins and the bit stays set
+   * - a write to a RO register or an unused word
+     - ignored
+   * - BEATS_IN, BEATS_OUT or FLAGS_RELEASED passes 0xFFFFFFFF
+     - wraps to 0 and counts on
+   * - a half of ERROR_COUNTS reaches 0xFFFF
+     - stays at 0xFFFF until the core reset
+   * - CTRL.ingress_enable cleared while a burst is half accepted
+     - the burst's remaining W beats are still accepted and every accepted
+       write completes, only new AWs are held
+   * - CTRL.ingress_enable cleared
+     - no AW handshake occurs after the write's ``reg_ack`` rises
+
+Resets
+======
+
+Each reset pin is synchronized on its own clock, for assertion and release
+alike. Every ready and valid output of the domain (``reg_ack`` on the
+register side) is low from the third rising edge of the domain's clock after
+the pin falls, and the logic behind a port is reset one cycle later than its
+ready and valid outputs. A handshake that completes before the outputs fall
+is therefore taken by logic that is still running, and no handshake can
+complete while the logic behind it is in reset. Data outputs have no defined
+value while their valid is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * -
+     - ``rst_n`` alone
+     - ``reg_rst_n`` alone
+     - both
+   * - minimum length
+     - 32 ``clk`` cycles
+     - 8 ``reg_clk`` cycles
+     - each its own minimum, released in any order
+   * - outputs during reset
+     - all host and fabric ready and valid outputs low, register port
+       unaffected
+     - ``reg_ack`` low, host and fabric ports unaffected
+     - all of them low
+   * - lost
+     - every write accepted but not yet completed at the fabric, host B
+       responses not yet sent, parked flags, all tags and counts, every
+       register and counter (back to reset values)
+     - the register transfer in progress, which may or may not have taken
+       effect
+     - all of these
+   * - after release
+     - the table clear writes 128 rows, then ``s_axi_awready`` and
+       ``s_axi_wready`` rise and STATUS.init_done reads 1
+     - a new transfer is accepted at once
+     - both
+
+The minimum lengths cover the synchronizers and every pipeline that the
+reset must clear. The core reset is longer than four ``reg_clk`` cycles plus
+the synchronizer depth, so an acknowledged register transfer finishes its
+return to zero while the core is in reset.
+
+After ``rst_n`` rises, ``s_axi_awready`` and ``s_axi_wready`` rise no
+earlier than edge 128 and no later than edge 140 after the first edge that
+samples ``rst_n`` high. ``mP_axi_bready`` may stay low until then. An AW or W
+offered in the first cycle after the release is held until then and then
+accepted.
+
+A core reset alone does not disturb the register port. A transfer that was
+already acknowledged completes normally. A request not yet acknowledged is
+served after the core leaves reset, on the reset register values. A
+register-port reset alone never changes a core register or counter, and the
+core finishes any access that it had started. A transfer cut by
+``reg_rst_n`` never gets its ``reg_ack`` and must be started again.
+
+``rst_n`` must be asserted only together with a reset of the host
+controller's write channels and of the fabric ports' write channels that
+discards every outstanding write. An old fabric B for a tag that is reused
+after the reset would otherwise complete the new write and release a flag
+early, and a fabric W burst cut by the reset would be left unfinished. The
+testbench resets its host and fabric models with ``rst_n``. The master of the
+register port should be reset with ``reg_rst_n`` in the same way.
+
+With ``test_mode`` high both resets act straight from their pins, without
+synchronization, for scan test only.
