@@ -420,12 +420,14 @@ A repeated B that arrives after the tag has been given to a new write cannot
 be told apart from that write's own B and completes it. The fabric must never
 send one.
 
-``mP_axi_bready`` is high in every cycle outside reset and the table clear
-that follows it. Up to four B handshakes of one stream, one on each port, are
-taken in every cycle without a stall of any ``bready``, whether they belong to
-one epoch or several. The testbench figure ``same_stream_b_stall_cycles``
-counts cycles after the table clear with some ``mP_axi_bvalid`` high and its
-``bready`` low, and must be 0.
+``mP_axi_bready`` is high outside reset and the table clear that follows it,
+except that it may fall for a few cycles when B responses of different
+streams arrive faster than the count pipeline takes them (one stream per
+cycle, closes first). B responses of one stream never lower it. Up to four B
+handshakes of one stream, one on each port, are taken in every cycle, whether
+they belong to one epoch or several. The testbench figure
+``same_stream_b_stall_cycles`` counts the cycles of that case with some
+``mP_axi_bvalid`` high and its ``bready`` low, and must be 0.
 
 Flag release bound
 ==================
