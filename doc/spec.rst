@@ -1,0 +1,869 @@
+==========================================
+Write ordering unit design specification
+==========================================
+
+The write ordering unit sits between the PCIe Gen5 x16 controller and the
+coherent fabric of the GPU. Host writes come in on one AXI4 write slave at
+one 64-byte beat per cycle. Each write is cut at 256-byte boundaries into
+fabric writes, which leave on the four AXI4 write masters selected by address
+bits [9:8]. Bulk writes leave in any order. Flag and interrupt writes (the
+flag class) are parked until every earlier bulk write of their stream has its
+B response, and the flag-class writes of a stream then leave in arrival
+order. The ports, the register map and every rule seen from outside are in
+the document "Write ordering unit interface". This document gives the design
+behind them. The design runs at 850 MHz on the ASAP7 PDK, with about 50,000
+placed cells and 21 SRAM macros.
+
+Data flow
+=========
+
+A host write passes these steps:
+
+- The ingress takes AW and W through skid buffers, classifies the write by
+  its AWUSER class and strobes, and cuts it into fabric writes. Each fabric
+  write gets a write buffer slot. Its beats go to the buffer as they arrive.
+- Once the last beat of a fabric write is in the buffer, the issue tables
+  count it in its stream's open epoch and its header goes to its port's FIFO
+  in the header queue. The host B is then due.
+- The port's egress pops the header, reads the beats into its staging
+  entries, takes a free tag and sends AW and then W as pairs of 32-byte
+  beats.
+- The B response is matched to its tag entry, which gives the stream and
+  epoch. The merger folds the responses of one stream in a cycle into one
+  update, and the count pipeline counts it.
+- A flag-class write is stored in the flag store and closes its stream's open
+  epoch. Its counter in the release scheduler reaches zero when the epoch's
+  last bulk write is acknowledged, and the scheduler then sends it to its
+  port's egress.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - unit
+     - module
+     - contents
+   * - Ingress
+     - ``wou_ingress``
+     - AW and W skid buffers, classifier, 256-byte splitter, slot
+       allocation, host B responses
+   * - Issue tables
+     - ``wou_issue_tables``
+     - issue count and epoch tables, read-modify-write with same-stream
+       forwarding
+   * - Write buffer
+     - ``wou_write_buffer``
+     - nine macros, slot stream and epoch registers, read arbiter for the four
+       ports
+   * - Header queue
+     - ``wou_header_queue``
+     - one macro holding four FIFOs of 16 headers
+   * - Egress (four)
+     - ``wou_egress``
+     - header pop, tag request, AW, staging entries, W, flag insertion
+   * - Completion
+     - ``wou_completion``
+     - groups the tag tables, merger, count pipeline, release scheduler and
+       flag store
+   * - Tag tables (four)
+     - ``wou_tag_table``
+     - one macro, outstanding bit and free list of 128 tags, B input
+   * - Merger
+     - ``wou_merger``
+     - folds up to four B responses of one stream into one update
+   * - Count pipeline
+     - ``wou_ack_count``
+     - acknowledge table, close operations, same-stream forwarding
+   * - Release scheduler
+     - ``wou_release``
+     - 64 flag counters matched by (stream, epoch), per-stream order,
+       oldest-first release
+   * - Flag store
+     - ``wou_flag_store``
+     - four macros, free list of 64 entries, data valid bits
+   * - Register port
+     - ``wou_regs``
+     - request and acknowledge on ``reg_clk``, crossing, registers and counters
+   * - Wrappers
+     - ``wou_sram_128x64``, ``wou_sram_64x64``, ``wou_clock_gate``,
+       ``wou_sync``, ``wou_reset_sync``
+     - macros, clock gate, synchronizers
+
+Ordering by epochs
+==================
+
+A pair of issue and acknowledge counters per stream is not enough, because a
+bulk write that arrives after a flag may be acknowledged before the bulk
+writes ahead of the flag and would release it early. We therefore split each
+stream's bulk writes into epochs. A flag-class write closes the open epoch
+and opens the next one. Flag-class writes are never counted in an epoch.
+
+- The issue tables keep, per stream, the open epoch number and the count of
+  bulk fabric writes issued in it. Every bulk fabric write carries its
+  (stream, epoch) into its tag entry.
+- The count pipeline keeps, per stream, the count of B responses of the open
+  epoch, with the low six bits of the epoch as a check.
+- A flag sends a close (stream, epoch, issue count) to the count pipeline.
+  Closes have priority at the pipeline input and reach the match stage a
+  fixed number of cycles after the flag's W handshake. The flag gets a
+  counter equal to the issue count less the B responses already counted, and
+  the open count restarts at zero for the next epoch.
+- A flag is released when its counter is zero, its data is in the flag store
+  and the stream's previous flag-class write has had its AW handshake. A flag
+  whose epoch has nothing outstanding is released from the close.
+
+The ingress handles writes in host AW order, and W beats follow AW order, so
+epochs follow host order as well. A flag's fit is judged when its W beat is
+accepted, and its close is formed then.
+
+Merger
+------
+
+The merger turns all B responses of one stream in one cycle into one update.
+The update carries the increment for the open epoch, which takes the
+acknowledge table's single slot in that cycle, and one decrement for each
+parked flag whose epoch was hit. The decrements go to the flag counters,
+which are registers, and take no table slot. Four responses of one stream,
+over one to four epochs, therefore make exactly one table operation.
+Responses of different streams in one cycle make one operation each. They
+wait in a short queue in front of the pipeline, behind any close, and
+``bready`` falls on every port while that queue cannot take another cycle of
+responses.
+
+Each beat carries at most one host write, so closes and open-epoch increments
+together average at most one per cycle, even for 64-byte writes each followed
+by a flag.
+
+Close bypass
+------------
+
+A B response of epoch e that reaches the match stage one cycle after the
+close of e would miss the new counter, which is created a stage later, and
+would go into the open count of the next epoch. The close therefore enters
+its (stream, epoch) key into the match array in the match stage itself. A B
+update one cycle behind it with the same key finds the key and its decrement
+is bypassed into the counter as it is created. A B update in the same cycle
+as the close is folded into the acknowledged count that the close subtracts.
+The epoch check in the acknowledge table flags any update that still meets
+the wrong epoch, and the count pipeline model covers every order of these
+events at one stream.
+
+Close latency against the shortest round trip
+---------------------------------------------
+
+The close must reach the match stage before any B of a bulk write that
+arrived after the flag can reach it. Otherwise that B would be counted in the
+closed epoch and release the flag one B early. We count edges from the
+flag's W handshake (edge 0). A later bulk write has its W handshake at edge 1
+at the earliest and then passes at least these stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - edge
+     - stage of the later write
+   * - 1
+     - W handshake, input register
+   * - 2
+     - beat written to the write buffer
+   * - 3
+     - header written to the header queue
+   * - 4
+     - header read from the queue
+   * - 5
+     - AW handshake, beat read from the write buffer
+   * - 6
+     - beat in the staging entry
+   * - 7, 8
+     - two fabric W handshakes, the second with WLAST
+   * - 9
+     - fabric B handshake, one cycle after WLAST at the earliest
+   * - 10 to 13
+     - B input register, tag table read, merger, match stage
+
+The close takes the W input register, the classifier, the issue and epoch
+table read with forwarding and the pipeline input, and we fix its entry at
+edge 6. That leaves seven cycles of margin against edge 13. The RTL must keep
+the close entry latency fixed and below 13 edges.
+
+Tables and memories
+===================
+
+Every macro is a two-port register file behind our own wrapper. A read
+returns data one cycle after its address. A read and a write of one row in
+one cycle return the old row, and the design never relies on that, because
+the tables forward instead. Writes use the bit mask, so one field is written
+without the rest of its row. The macros have no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 8 48
+
+   * - function
+     - macro
+     - count
+     - organization
+   * - write buffer data
+     - fakeregfile_128x64
+     - 8
+     - 128 beats, 64 bits of the 512 each
+   * - write buffer strobes
+     - fakeregfile_128x64
+     - 1
+     - 128 beats x 64 strobes
+   * - header queue
+     - fakeregfile_64x64
+     - 1
+     - 4 ports x 16 headers
+   * - issue count table
+     - fakeregfile_128x64
+     - 1
+     - 512 streams, four 16-bit counts a row
+   * - epoch table
+     - fakeregfile_128x64
+     - 1
+     - 512 streams, four 16-bit fields a row
+   * - acknowledge table
+     - fakeregfile_128x64
+     - 1
+     - 512 streams, four 16-bit fields a row
+   * - tag tables
+     - fakeregfile_64x64
+     - 4
+     - 128 tags x 32 bits, two a row
+   * - flag store
+     - fakeregfile_64x64
+     - 4
+     - 64 entries x 256 bits
+
+Count tables
+------------
+
+The three count tables share one layout. A stream's row is ``stream[8:2]``
+and its 16-bit field within the row is ``stream[1:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - field bits
+     - contents
+   * - issue count
+     - [15:0]
+     - bulk fabric writes issued in the open epoch, modulo 2^16
+   * - epoch
+     - [7:0], [15:8] spare
+     - open epoch number, modulo 2^8
+   * - acknowledge
+     - [9:0] count, [15:10] epoch check
+     - B responses counted for the open epoch, modulo 2^10, and the low six
+       bits of that epoch
+
+A flag counter is ``(issue count - acknowledged count) mod 2^10``. Only the
+difference matters, and it equals the number of the epoch's writes still
+outstanding, which is never more than 576 (128 tags on each of four ports
+and 64 headers). The write buffer's 32 slots bound it more tightly still.
+Since 576 is below 1,024, no count wraps onto a live value. The issue count
+keeps 16 bits so that the three tables share one field width. Only its low
+10 bits enter the difference.
+
+At most 65 epochs of one stream are live, the open one and one for each of
+the 64 flag store entries. An 8-bit epoch therefore never wraps onto a live
+epoch. The six check bits are a consistency check on the open count. They
+are not used to match parked epochs, which are matched on all eight bits in
+the flag counters.
+
+Write buffer
+------------
+
+The buffer holds 32 slots of four 64-byte beats. A fabric write never
+crosses 256 bytes, so it takes one slot, and its beat goes to row
+``slot*4 + addr[7:6]``. Data macro k holds bits ``[64k+63:64k]`` of the beat
+and the ninth macro holds its 64 strobes. The stream and epoch of each slot
+(17 bits) are kept in a 32-entry register array, because the header has no
+room for them. A slot is freed when its last beat has been read for its
+egress.
+
+The single read port carries exactly the ingress rate, so the arbiter never
+idles while a port has data and a free staging entry.
+
+Header queue
+------------
+
+The macro holds four FIFOs of 16 headers, at row ``port*16 + index``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [41:0]
+     - fabric ``AWADDR[47:6]``
+   * - [43:42]
+     - host beats less one (AWLEN = 2 x beats - 1)
+   * - [48:44]
+     - write buffer slot
+   * - [63:49]
+     - spare, written 0
+
+Tag entry
+---------
+
+A tag entry is 32 bits, two to a row. Tag t is at row ``t[6:1]``, in the low
+half when ``t[0]`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [8:0]
+     - stream
+   * - [16:9]
+     - epoch
+   * - [17]
+     - flag class, the B changes no count
+   * - [18]
+     - valid
+   * - [31:19]
+     - spare, written 0
+
+Whether a tag is outstanding is kept in 128 registers per port. The entry is
+read only for a B whose tag is outstanding, so its unknown power-up contents
+are never used. The valid bit is a check only.
+
+Flag store entry
+----------------
+
+A flag entry is 256 bits across the four macros, all at the row of the entry
+number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - bits
+     - field
+   * - bank 0
+     - [63:0]
+     - data bytes 0 to 7 of the 16-byte block
+   * - bank 1
+     - [63:0]
+     - data bytes 8 to 15
+   * - bank 2
+     - [43:0]
+     - block address bits [47:4]
+   * - bank 2
+     - [59:44]
+     - strobes
+   * - bank 2
+     - [60]
+     - interrupt (class 2)
+   * - bank 2
+     - [63:61]
+     - spare
+   * - bank 3
+     - [8:0]
+     - stream
+   * - bank 3
+     - [63:9]
+     - spare
+
+A data valid bit per entry, in registers, says that the W beat has been
+written. A flag is never released before it is set. Without it a flag whose
+count is already complete would leave with a stale entry while its W beat
+waited behind a long burst.
+
+Release path
+============
+
+The release bound is 10 cycles from the B handshake that completes a flag's
+count to ``AWVALID`` at its port, without contention. We plan 8 for the first
+flag and keep 2 for timing fixes. The second of a pair completed by the same
+B is selected and read one cycle after the first, waits at its port and
+raises ``AWVALID`` from the registered AW handshake of the first. Each row
+gives what is registered at that edge, and edge 0 is the B handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edge
+     - first flag
+     - second flag
+   * - 0
+     - B handshake at the port
+     -
+   * - 1
+     - B input register, tag table read
+     -
+   * - 2
+     - tag entry registered at the merger
+     -
+   * - 3
+     - merged update registered
+     -
+   * - 4
+     - match stage (closes enter their key), acknowledge table read
+     -
+   * - 5
+     - count update and write back, counters updated, zero registered
+     -
+   * - 6
+     - oldest released flag selected, flag store read
+     -
+   * - 7
+     - flag registered at its port's AW and W
+     - selected, flag store read
+   * - 8
+     - ``AWVALID`` sampled high, AW handshake
+     - held at its port, ``flag_live`` of the first cleared by its handshake
+   * - 9
+     -
+     - ``AWVALID`` register set
+   * - 10
+     -
+     - ``AWVALID`` sampled high
+
+A third flag of the chain follows the second in the same way, two cycles
+later. A released flag takes its port's AW channel ahead of waiting bulk
+headers. Its AW may leave while a bulk W burst is still running on that
+port, and its W beat follows the burst.
+
+Count update loop
+=================
+
+The count update at edge 5 runs from the acknowledge table's read data
+through the forwarding multiplexer and a 10-bit adder to the table's write
+data, all in one cycle. Back-to-back updates to one stream in consecutive
+cycles take the forwarded value, because the table read for the second
+update was issued before the first had been written. The loop cannot be
+pipelined. A second stage would make the next update of the same stream wait
+for a result that is one cycle too late, and a stall there would break both
+the stall-free same-stream case and the release budget. The loop is placed
+next to the acknowledge table macro and gets the fastest cells first.
+
+The issue tables use the same loop on their own macros, with the close
+taking the place of the B increment.
+
+Resets
+======
+
+Each reset pin goes through ``wou_reset_sync`` on its own clock. Assertion
+and release are both synchronous, and no flop in the design has an
+asynchronous reset. The synchronizer gives ``reset_early`` after two flops
+and ``reset`` one cycle later. Every ready and valid output of a domain is
+forced low by ``reset_early``, either as the synchronous reset of its flop or
+by a gate at the output. All other logic of the domain uses ``reset``. A host
+that samples ready high at an edge is therefore always served by logic that
+is not yet in reset, and the handshake is discarded cleanly one cycle later
+with the rest of the state.
+
+After the core ``reset`` ends, the unit writes zero to every row of the issue
+count, epoch and acknowledge tables, one row of each per cycle for 128
+cycles, and only then raises ``s_axi_awready`` and ``s_axi_wready``. The
+other macros are read only where a register valid bit says the row was
+written since the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - derivation
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - a pending register acknowledge takes up to 4 ``reg_clk`` cycles
+       (17 ``clk`` cycles) plus the synchronizer depth of 3 cycles, and the
+       rest is margin
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - the core must see the request fall (3 ``clk`` cycles), finish its
+       access and lower the acknowledge, which takes 3 ``reg_clk`` cycles to
+       come back
+
+``rst_n`` is asserted only together with a reset of the host controller's
+write channels and of the fabric ports' write channels that discards every
+outstanding write. The tags restart after a core reset, so an old B would
+otherwise complete a new write.
+
+Register port crossing
+----------------------
+
+The register port crosses into the core by a four-phase request and
+acknowledge through ``wou_sync`` two-flop synchronizers. The address, write
+data and read data holding registers have no reset and load only for a new
+transfer. The core samples address and data only after its synchronized
+request has risen, and the register side starts a new request only after it
+sees the acknowledge low. The data therefore never change while the other
+side samples them, even across a reset of one domain.
+
+The core's acknowledge flop is not cleared by the core reset. In reset it
+may fall with the synchronized request but never rise. An acknowledged
+transfer thus finishes its return to zero during a core reset, and a request
+not yet acknowledged is served after the reset. At power-up both resets are
+asserted, the request is low and the acknowledge settles to zero.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - period
+     - notes
+   * - func
+     - ``clk``
+     - 1.176 ns (850 MHz)
+     -
+   * - func
+     - ``reg_clk``
+     - 5.0 ns (200 MHz)
+     - asynchronous to ``clk``
+   * - shift
+     - ``clk``, ``reg_clk``
+     - 10.0 ns (100 MHz)
+     - one tester clock on both, timed together
+
+The two functional clocks are asynchronous groups. The only paths between
+them are the synchronizers and the holding registers of the register port,
+and the latter are held stable by the handshake. Uncertainty is 35 ps for
+setup and 8 ps for hold in both modes. Setup is timed at SS (0.63 V, 100 C)
+with 5% OCV, and 10% on the macros, which have a typical view only. Hold is
+timed at SS and at FF. Figures that rest on the macros' typical view are
+estimates.
+
+Port budgets
+------------
+
+Input and output delays are taken against the mean clock arrival at the
+boundary flops, with 0 as the minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func
+     - left inside at 1.176 ns
+     - shift
+   * - ``s_axi_``
+     - 470 ps
+     - 671 ps
+     - 3.0 ns
+   * - ``mP_axi_``
+     - 590 ps
+     - 551 ps
+     - 3.0 ns
+   * - ``reg_``
+     - 2.2 ns
+     - 2.765 ns of 5.0 ns
+     - 3.0 ns
+
+Every input is driven by BUFx4_ASAP7_75t_L and every output is loaded with
+5 fF. The figure left inside is the period less the delay and the setup
+uncertainty.
+
+Floorplan
+=========
+
+Outline
+-------
+
+About 50,000 cells at about 0.15 um2 each take about 7,500 um2, of which
+11,000 to 12,000 cells are scan flops. The 21 macros take 5,477.5 um2:
+
+- fakeregfile_128x64 is 8.360 x 33.600 um (280.9 um2), and there are 12.
+- fakeregfile_64x64 is 8.360 x 28.000 um (234.1 um2), and there are 9.
+
+At 52% starting utilization the core is (7,500 + 5,477.5) / 0.52 = 24,957
+um2, a 2:1 rectangle of about 112 x 224 um (width x height), or 2,069 sites
+of 0.054 um by 827 rows of 0.270 um. The exact outline is computed by the
+flow from the first synthesized netlist and fixed at RTL freeze.
+
+Area budget
+-----------
+
+The free area is the core less the macros, 19,479 um2. The 52% leaves these
+items out, and we budget them here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - item
+     - area (um2)
+     - basis
+   * - synthesized cells with scan
+     - 7,500
+     - 50,000 cells
+   * - macro halos
+     - 1,770
+     - 2 um on the pin side, 0.54 um elsewhere, columns abutted
+   * - placement padding
+     - 730
+     - one site each side of about 25,000 cells
+   * - hold buffers at macro inputs
+     - 175
+     - one HB1xp67 on each of the 3,006 macro inputs
+   * - taps
+     - 145
+     - one every 25 um in each of 827 rows
+   * - growth from the scan netlist to routing
+     - 600 to 1,800
+     - 8 to 24% of the cells
+   * - total
+     - 10,920 to 12,120
+     - 56 to 62% of the free area
+
+Outside the halos the cell density comes to 52 to 58%. The flow reports the
+cell density of the free area per band at placement, and it must stay below
+about 65% after routing. The east band, with the port flops, is the densest,
+and its port slices may spread west into the free area north and south of
+the centre columns. The first full pass also counts the hold buffers at
+macro pins against the 175 um2 above. The macros' clock pins join the
+register tree after it is built, which keeps those hold buffers down.
+
+The 0.54 um halo on the sides without pins is two rows, or ten sites. It
+keeps the rows next to a macro whole for taps and end caps.
+
+Placement
+---------
+
+The macros have their signal pins on M4 along one long edge and their power
+on M4 across the body. They block M1 to M4 only, so M5 and above pass over
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - band
+     - contents
+   * - west
+     - ingress input registers and classifier, fed by the ``s_axi_`` pins
+       over the middle of the west edge, with the header queue macro on the
+       band's east side
+   * - write buffer
+     - nine macros west of centre and centred in height, in two abutted
+       columns of five and four with their pins facing a channel between
+       them. The channel holds the beat write and read registers and the
+       arbiter.
+   * - centre east
+     - the count table column and the flag store column with their pins
+       facing each other, and the merger, count pipeline and release
+       scheduler between them, at mid-height so that the four tag tables are
+       about equally far
+   * - east
+     - four port slices with port 0 north, each with its staging entries, AW
+       and W output registers, B input registers and its tag table macro,
+       set back from the edge with its pins facing east
+   * - south
+     - register port, ``reg_clk`` domain and reset synchronizers
+
+The core clock enters at the southwest corner and reaches the east band over
+a trunk on M6 and M7.
+
+Write buffer channel
+--------------------
+
+Each data macro's write slice needs its 64 data bits and 8 strobes, and the
+strobe macro its 64 strobes. These arrive from the west band on M6 across
+the west column at the height of their own macro, so they need no vertical
+run in the channel. The 576-bit read bus, however, must reach the ports to
+the north and to the south, so every read bit crosses the middle of the
+channel once. The vertical tracks in the channel are these, with pitches
+from the PDK's technology LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pitch
+     - tracks per um
+   * - M3
+     - 0.036 um
+     - 27.8
+   * - M5
+     - 0.048 um
+     - 20.8
+   * - M7, three in four open
+     - 0.064 um
+     - 11.7
+   * - total
+     -
+     - 60.3
+
+576 / 60.3 = 9.6 um, so the read bus needs about 10 um of vertical tracks.
+M3 also serves pin access and M5 carries power straps, so we give the channel
+12 um between the pin-side halos, 16 um between the macro edges. The channel
+registers (about 1,300 flops) take about a quarter of its 2,000 um2.
+
+Pins and power
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+   * - ``s_axi_``
+     - west, spread over the middle
+     - M4
+   * - ``m0_axi_`` to ``m3_axi_``
+     - east, port 0 northmost, each port in its own quarter
+     - M4
+   * - ``reg_``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, scan, ``test_mode``
+     - south
+     - M5
+   * - ``clk``
+     - south, at the southwest corner
+     - M5
+   * - ``VDD``, ``VSS``
+     - over the core
+     - M9
+
+The east edge carries about 1,470 pins, about 6.6 a micron, which leaves
+three M4 tracks per pin. Signals route on M1 to M7. The power grid uses M1
+and M2 rails, M5 straps, which also reach the macros' M4 power, and an M8 and
+M9 mesh. No power strap is drawn on M6 or M7, so those layers stay free for
+signals, the clock trunks and the reserved tracks. Macros lie on the
+manufacturing grid.
+
+Scan
+====
+
+Every flop is an SDFH scan flop, which has no reset, so all resets are
+synchronous. The flops form 16 chains, balanced to within one flop and
+stitched by location after a first global placement. A chain that passes
+from ``clk`` flops to ``reg_clk`` flops does so once, through a lockup latch.
+No chain ends on the first stage of a synchronizer, whose output must drive
+only its second stage nearby and never a port. ``scan_en`` drives the clock
+gates' test enable and gets its own buffer tree. ``test_mode`` takes both
+resets straight from their pins, so a tester controls them.
+
+With 11,000 to 12,000 flops a chain is about 700 to 750 flops long.
+
+Manufacturability rules
+=======================
+
+The flow builds the rule overlay from the installed PDK by script. It only
+tightens the PDK. A script on the routed database counts the violations of
+each rule, and every count must be zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - rule
+     - how the flow meets it
+   * - clock nets above the leaf level route on M6 and M7 only, apart from
+       pin access
+     - the clock tree's trunk and branch nets are given M6 and M7 as their
+       routing layers before routing, and the leaf nets keep M1 to M7
+   * - one site of padding each side of every sequential cell, clock gate
+       and cell with four or more signal pins
+     - placement padding set on those masters before global placement and
+       kept by detailed placement and every repair step
+   * - one track in four on M6 and M7 kept free over the whole outline
+     - routing blockages on every fourth track of M6 and M7, and no power or
+       pin shapes on those layers
+
+Sizing EGRESS_ENTRIES
+=====================
+
+``EGRESS_ENTRIES`` is the number of 64-byte staging entries per port, a
+localparam of the top with values 1 to 3 and 2 as the default. Each entry is
+576 flops per port, about 2,300 flops for the four ports, so it moves the
+cell count by roughly 3,000. After the first synthesis we set it to the value
+whose placed cell count is nearest 50,000 among the values whose workload run
+meets the throughput goal. One entry holds full rate only while writes
+spread evenly over the ports, so it is expected to fail that run. The
+workload run at each value is recorded with the runs.
+
+Model checking
+==============
+
+The ordering protocol is checked by two Murphi models: one of the messages
+(writes, B responses, closes and releases) and one of the count pipeline,
+cycle by cycle, with its tables, forwarding and the release scheduler. They
+are described in the document "Model checking of the ordering protocol",
+together with what they leave out and what their counterexamples became.
+
+Verification
+============
+
+The specification and a reference model of the ordering rules come before
+the RTL. The self-checking testbench ``wou_tb`` is written from the interface
+document by a different author from the RTL, and it checks every fabric
+write and every flag against the reference model. It never reaches inside
+the design. The last line of a passing run is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - covers
+   * - ``+test=workload``
+     - 256-byte writes over 512 streams with flags, random ports, random
+       fabric B latency and order, printing ``FIGURE beats_in_per_kcycle``
+       and ``FIGURE beats_out_per_kcycle``
+   * - ``+test=flag_latency``
+     - flags completed by a B without contention, and flag and interrupt
+       pairs of one stream on different ports completed by one B (R6, A4),
+       printing ``FIGURE flag_release_max_cycles``
+   * - ``+test=same_stream``
+     - B responses of one stream on all four ports in consecutive cycles,
+       over 1, 2 and 4 epochs (R4), printing
+       ``FIGURE same_stream_b_stall_cycles``
+   * - ``+test=ordering``
+     - random sizes, alignments and classes over few streams, fabric
+       reordering, error responses, duplicate and free-tag B responses (R5)
+   * - ``+test=corners``
+     - last B 0, 1 and 2 cycles after the close and a close behind a B
+       backlog (R1), a long burst then a flag with its W held back (R2),
+       flags sent as AWSIZE 6 (A5), rejected writes and each model-check
+       counterexample
+   * - ``+test=flag_heavy``
+     - 64-byte writes each followed by a flag (R9), printing
+       ``FIGURE flag_heavy_beats_in_per_kcycle``
+   * - ``+test=registers``
+     - register map, write-1-to-clear, CTRL.ingress_enable and the counters
+   * - ``+test=reset_core``
+     - core reset alone, in mid-traffic, at minimum length, then an access in
+       the first cycle after release (R3, R7, A1, A2)
+   * - ``+test=reset_reg``
+     - register-port reset alone, in each cycle of a register transfer, then
+       a transfer at once (A3)
+   * - ``+test=reset_both``
+     - both resets together and overlapping, from a random start state
+
+All runs together take under 40 s. The testbench also runs on the
+synthesized and routed netlists. Beyond it:
+
+- The equivalence checker proves the synthesized netlist, and the last
+  netlist of the flow run in CI, equal to the RTL, with ``scan_en`` held low
+  and the scan outputs removed.
+- A four-state simulation with the macro models starting unknown shows that
+  no control output is unknown after reset.
+- A scan shift simulation passes a pattern through every chain.
+- Sign-off covers the testbench on RTL and netlists, coverage and mutants,
+  equivalence, clock-domain crossings, timing in every mode and corner,
+  electrical limits, the layout checks, the power grid and static IR drop.
+  Our own scripts measure skew, insertion delay, the SLVT share,
+  utilization, the three rule counts and the targets that the testbench
+  prints.
+
+RTL freeze
+==========
+
+The outline is fixed at RTL freeze from the first full pass, and the limits
+then take it in. Freeze has not been declared yet, so the outline above is
+the starting estimate.
