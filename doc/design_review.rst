@@ -1,0 +1,141 @@
+=========================
+Design review of the plan
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show with a
+failing case. Findings R1 to R10 came from a first review and A1 to A5 from a
+second one on reset, timing and classification. Every fix is part of the
+document "Write ordering unit design specification" or the document "Write
+ordering unit interface". The runs are those of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A B of epoch e reaches the flag-counter match one cycle after the
+       close of e, misses the counter that is created a stage later and goes
+       into the next epoch's count. The flag never leaves and its entry
+       leaks. A close delayed behind a B backlog gives the mirror case, a
+       flag released one B early.
+     - high
+     - The close enters its key in the match stage and a B one cycle behind
+       it is bypassed into the new counter. Closes have priority and a fixed
+       entry latency below the shortest round trip of a later write. The
+       acknowledge table keeps six epoch check bits.
+     - count pipeline model, ``+test=corners`` (last B 0, 1 and 2 cycles
+       after the close, close behind a B backlog)
+   * - R2
+     - A 4 KB burst, then a flag of an idle stream. The close finds nothing
+       outstanding and releases the flag while its W beat is still 64 cycles
+       away, so it leaves with stale data.
+     - high
+     - A flag is released only once its data valid bit is set.
+     - ``+test=corners`` (long burst, then a flag with its W held back)
+   * - R3
+     - The count tables have no reset. After a core reset in mid-traffic a
+       stream's issue and acknowledge counts differ, its next flag waits for
+       ever and the flag store fills.
+     - high
+     - All rows of the three count tables are written to zero (128 cycles)
+       before AW or W is accepted.
+     - ``+test=reset_core``, four-state reset simulation
+   * - R4
+     - Four B of one stream in one cycle over two to four epochs become
+       several table updates, stall B input for up to three cycles and eat
+       the release budget.
+     - medium
+     - One table update per stream per cycle. Decrements for parked flags go
+       to their counters, which are registers.
+     - ``+test=same_stream`` over 1, 2 and 4 epochs
+   * - R5
+     - A repeated B, or one for a write issued before a core reset, carries
+       a free tag whose stale entry releases a flag early or inflates the
+       open count.
+     - medium
+     - An outstanding bit per tag in registers. A B with a free tag is
+       dropped, logged and changes no count.
+     - ``+test=ordering`` (repeated and free-tag B on each port)
+   * - R6
+     - With flags counted in epochs, bulk write D, flag F and interrupt I of
+       one stream: I waited for F's own B, a full round trip after D's B,
+       and missed the 10-cycle bound.
+     - medium
+     - Flag-class writes close epochs but are not counted. A released flag
+       waits only for the stream's previous flag to leave.
+     - ``+test=flag_latency``
+   * - R7
+     - A reset asserted while valid and ready are high. A ready flop with a
+       synchronous reset stays high to the next edge, so the host counts a
+       transfer that the resetting logic drops.
+     - medium
+     - Ready and valid outputs are forced low one cycle before the logic
+       behind them is reset (the fix was revised by A2).
+     - ``+test=reset_core``, ``+test=reset_reg``
+   * - R8
+     - Sizing EGRESS_ENTRIES by cell count alone can pick one entry, which
+       holds full rate only with evenly spread ports, so the slave stalls
+       with random ports.
+     - medium
+     - Pick the value nearest 50,000 cells among those whose workload run
+       meets the throughput goal.
+     - ``+test=workload`` at each value, recorded in the run records
+   * - R9
+     - 64-byte writes each followed by a flag need three table operations per
+       two beats, so input falls to about 667 beats per 1,000 cycles.
+     - medium
+     - As R4, parked-flag decrements take no table slot, so table operations
+       average at most one per cycle.
+     - ``+test=flag_heavy``
+   * - R10
+     - The outline came from bare macro and cell area. Halos, padding, hold
+       buffers and growth bring the free-area density to 59 to 67%.
+     - medium
+     - Halos, padding, hold buffers, taps and growth are budgeted, the
+       channel widths are derived from the buses and macro clock pins join
+       the register tree.
+     - the placement report of density per band
+   * - A1
+     - After a core reset, an old fabric B for a reused tag completes a new
+       write and releases a flag early. A W burst cut by the reset leaves the
+       fabric merging beats.
+     - high
+     - Fixed by specification. ``rst_n`` is asserted only with a reset of the
+       host and fabric write channels that discards every outstanding write.
+     - ``+test=reset_core``
+   * - A2
+     - With asynchronous assertion a host can sample ready high at the edge
+       where the reset has already cleared the logic, so an accepted beat is
+       lost. The same holds for valid towards the fabric.
+     - high
+     - Synchronous assertion and release. Ready and valid are gated by
+       ``reset_early``, one cycle before the rest of the domain is reset.
+     - ``+test=reset_core``
+   * - A3
+     - A reset of the core alone could change the read data while the
+       register side samples them.
+     - medium
+     - The crossing registers have no reset and load only for a new transfer.
+       The core reset is longer than a pending acknowledge.
+     - ``+test=reset_reg``
+   * - A4
+     - Flag then interrupt of one stream, completed by one B, on idle ports.
+       The interrupt's AWVALID came at cycle 11.
+     - medium
+     - The second flag is read early and held at its port, and its AWVALID is
+       raised from the registered AW handshake of its predecessor.
+     - ``+test=flag_latency``
+   * - A5
+     - A flag sent as a full-width beat (AWSIZE 6, AWADDR 0x1008, strobes 8
+       to 15) was judged by AWADDR, AWSIZE and AWLEN and rejected.
+     - medium
+     - The fit is judged by the strobes, and a flag is classified with its W
+       beat.
+     - ``+test=corners``
