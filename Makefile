@@ -1,0 +1,139 @@
+TOP := wou
+THREADS ?= 4
+export THREADS
+
+# BUILD FOLDERS
+# build/ may be a link to a cache or a plain folder; every stage creates
+# its own folder below it.
+BUILD := build
+FLOW := $(BUILD)/flow
+SYNTH_DIR := $(FLOW)/synth
+EQ_DIR := $(BUILD)/eqcheck
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# DESIGN
+RTL_FILES := $(shell tclsh scripts/design_files.tcl design.json files)
+ifeq ($(RTL_FILES),)
+$(error design.json names no RTL file that exists)
+endif
+CLOCK_PORTS := clk reg_clk
+FUNC_SDC := constraints/wou_func.sdc
+SHIFT_SDC := constraints/wou_shift.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+SIGNOFF_CONFIG := signoff/wou.toml
+
+# PDK
+# Slow corner (SS, 0.63 V, 100 C) in LVT, RVT and SLVT. The first file sets
+# the time unit (ps). The register files have only a typical view, in ns.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVORS := LVT RVT SLVT
+SLOW_LIBS := $(foreach vt,$(VT_FLAVORS), \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+# Cells that synthesis must not use. Every flop must have an SDFH scan twin
+# with the same output pin, because plain flops are swapped for scan flops
+# after the floorplan: DFFHQNx1 to x3 pair with SDFHx1 to x3, while DFFHQx4
+# (output Q) and the falling-edge and set/reset flops have no such twin.
+# Scan flops and latches are added by the layout stages only. The fractional
+# drive cells are barred as in the platform's own settings.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* \
+	DFFHQx4_* DFFL* DFFASRHQN* SDFH* SDFL* DHLx* DLLx*
+
+include tools/tools.mk
+
+# Layout stages; this file defines floorplan, place, place-global,
+# check-floorplan, PLACED_DEF, and FLOW_LAST_NETLIST once the layout writes a
+# Verilog netlist.
+-include flow/stages.mk
+
+.PHONY: all synth floorplan place place-global check-floorplan model bench \
+	early early-synth early-place eqcheck ci signoff docs clean FORCE
+
+all: synth
+
+FORCE:
+
+# SYNTHESIS
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
+	$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_TOOL_FILES) scripts/cell_counts.sh
+SYNTH_SETTINGS := $(TOP) $(THREADS) $(DONT_USE) $(TOOL_VERSIONS)
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@scripts/stamp.sh $@ '$(SYNTH_SETTINGS)' $(SYNTH_INPUTS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	rm -rf $@ $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)/stages
+	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	scripts/cell_counts.sh $@ > $(SYNTH_DIR)/cell_counts.txt
+	cat $(SYNTH_DIR)/cell_counts.txt
+
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT
+# Without flow/stages.mk the layout targets cannot run, and say so.
+ifeq ($(wildcard flow/stages.mk),)
+floorplan place place-global check-floorplan:
+	@echo "flow/stages.mk is missing, so there is no layout stage to run" >&2
+	@exit 1
+endif
+
+# EQUIVALENCE
+# The last netlist of the flow: the layout's once it writes one, else the
+# synthesized one.
+EQ_NETLIST := $(or $(FLOW_LAST_NETLIST),$(SYNTH_NETLIST))
+
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) $(EQ_TOOL_FILES) scripts/drop_outputs.tcl
+	$(EQCHECK_RUN)
+
+# SIGN-OFF
+# Each use of signoff writes to its own folder, which it empties first.
+bench:
+	mkdir -p $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+early-synth: $(SYNTH_NETLIST)
+	mkdir -p $(SIGNOFF_OUT)/early-synth
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early-synth \
+		> $(SIGNOFF_OUT)/early-synth.log 2>&1; status=$$?; \
+		tail -n 40 $(SIGNOFF_OUT)/early-synth.log; \
+		[ $$status -eq 0 ] && tail -n 1 $(SIGNOFF_OUT)/early-synth.log | grep -q "SIGNOFF PARTIAL"
+
+early-place: $(PLACED_DEF)
+	@[ -n "$(PLACED_DEF)" ] || { echo "no placed DEF: flow/stages.mk does not define PLACED_DEF" >&2; exit 1; }
+	mkdir -p $(SIGNOFF_OUT)/early-place
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early-place \
+		> $(SIGNOFF_OUT)/early-place.log 2>&1; status=$$?; \
+		tail -n 40 $(SIGNOFF_OUT)/early-place.log; \
+		[ $$status -eq 0 ] && tail -n 1 $(SIGNOFF_OUT)/early-place.log | grep -q "SIGNOFF PARTIAL"
+
+early: $(if $(PLACED_DEF),early-place,early-synth)
+
+signoff: $(SYNTH_NETLIST) $(FLOW_FINAL)
+	mkdir -p $(SIGNOFF_OUT)/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
+
+# CONTINUOUS INTEGRATION
+ci: bench place-global eqcheck early check-floorplan
+
+# OTHER
+model:
+	$(MAKE) -C model
+
+docs:
+	mkdir -p $(BUILD)/docs
+	for file in doc/*.rst; do \
+		python3 -m docutils --halt=warning $$file $(BUILD)/docs/$$(basename $$file .rst).html || exit 1; \
+	done
+
+clean:
+	rm -rf $(FLOW) $(EQ_DIR) $(SIGNOFF_OUT) $(BUILD)/docs

@@ -1,0 +1,46 @@
+# Scan shift mode. Times in ps, capacitances in fF (the PDK's Liberty units).
+
+source /opt/signoff/sdc.tcl
+
+# TESTER CLOCK
+# One tester clock drives both clock pins, so the two domains are timed
+# together and the register port holds no crossing in this mode.
+create_clock -name test_clk -period 10000 [get_ports {clk reg_clk}]
+set_clock_uncertainty -setup 35 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# TEST PINS
+# Shift holds scan_en high, which also opens every clock gate, and test_mode
+# high, which takes both resets straight from their pins.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register files have a typical view only, so they get 10% each way.
+set register_files [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $register_files
+set_timing_derate -late 1.10 -cell_delay $register_files
+
+# PORTS
+# Every port, the scan chain ends and the resets included, has 3.0 ns
+# outside the block on the tester clock.
+set tester_arrival [at_mean_arrival test_clk]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay {*}$tester_arrival -max 3000 $inputs
+set_input_delay {*}$tester_arrival -min 0 $inputs
+set_output_delay {*}$tester_arrival -max 3000 $outputs
+set_output_delay {*}$tester_arrival -min 0 $outputs
