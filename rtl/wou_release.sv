@@ -1,0 +1,284 @@
+// Flag counters, per-stream order and oldest-first release of parked flags.
+module wou_release (
+  input  logic            clk,
+  input  logic            reset,
+
+  input  logic            alloc_valid,         // park handshake
+  input  logic [5:0]      alloc_entry,
+  input  logic [1:0]      alloc_port,
+  input  logic [63:0]     stored,              // entry allocated and its data written
+
+  input  logic            match_update,
+  input  logic            match_close,
+  input  logic [8:0]      match_stream,
+  input  logic [7:0]      match_epoch,
+  input  logic [5:0]      match_entry,
+  input  logic [3:0]      pair_valid,
+  input  logic [3:0][7:0] pair_epoch,
+  input  logic [3:0][2:0] pair_count,
+  output logic [3:0]      pair_found,
+
+  input  logic            load_valid,
+  input  logic [5:0]      load_entry,
+  input  logic [9:0]      load_count,
+  input  logic            load_zero,
+
+  input  logic [3:0]      flag_ready,
+  input  logic [63:0]     live,
+  output logic            read_enable,         // flag store read of the selected entry
+  output logic [5:0]      read_entry,
+  output logic [3:0]      flag_valid,          // flag store data is on the outputs
+  output logic [5:0]      flag_entry,
+  output logic            flag_after_valid,
+  output logic [5:0]      flag_after_entry,
+  output logic [63:0]     hold                 // entry is the predecessor of an undispatched flag
+);
+
+  localparam int ENTRIES = 64;
+  localparam int AGE_BITS = ENTRIES * (ENTRIES - 1) / 2;
+
+  // ENTRY STATE
+  logic [ENTRIES-1:0][8:0] stream;
+  logic [ENTRIES-1:0][7:0] epoch;
+  logic [ENTRIES-1:0][1:0] port;
+  logic [ENTRIES-1:0][9:0] counter;
+  logic [ENTRIES-1:0][5:0] pred;
+  logic [ENTRIES-1:0][2:0] decrement;
+  logic [ENTRIES-1:0][2:0] stage_decrement;
+
+  logic [ENTRIES-1:0] keyed;                   // close has entered the key
+  logic [ENTRIES-1:0] zero;
+  logic [ENTRIES-1:0] dispatched;
+  logic [ENTRIES-1:0] tail;                    // last flag of its stream
+  logic [ENTRIES-1:0] has_pred;
+  logic [ENTRIES-1:0] waiting;                 // predecessor not yet dispatched
+
+  logic [ENTRIES-1:0] alloc_mask;
+  logic [ENTRIES-1:0] close_mask;
+  logic [ENTRIES-1:0] load_mask;
+  logic [ENTRIES-1:0] key_live;
+  logic [ENTRIES-1:0] stream_hit;
+  logic [3:0][ENTRIES-1:0] pair_hit;
+  logic [ENTRIES-1:0] tail_hit;
+  logic [ENTRIES-1:0] select_mask;
+  logic [ENTRIES-1:0] pred_release;
+
+  assign alloc_mask = alloc_valid ? (64'd1 << alloc_entry) : 64'd0;
+  assign close_mask = match_close ? (64'd1 << match_entry) : 64'd0;
+  assign load_mask = load_valid ? (64'd1 << load_entry) : 64'd0;
+  assign key_live = keyed & live;
+
+  // MATCH ARRAY
+  // The close keys its entry at the end of the match stage, so a B update
+  // one cycle behind the close hits the new counter and not the open count.
+  // Its decrement lands after the counter has been loaded.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      stream_hit[entry] = stream[entry] == match_stream;
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        pair_hit[pair][entry] = match_update & pair_valid[pair] & key_live[entry] & stream_hit[entry] & (epoch[entry] == pair_epoch[pair]);
+      end
+      pair_found[pair] = pair_hit[pair] != 64'd0;
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      decrement[entry] = 3'd0;
+      for (int pair = 0; pair < 4; pair++) begin
+        decrement[entry] = decrement[entry] | (pair_hit[pair][entry] ? pair_count[pair] : 3'd0);
+      end
+    end
+  end
+
+  // STREAM LINK
+  logic       link_found;
+  logic [5:0] link_entry;
+  logic       link_dispatched;
+
+  assign tail_hit = match_close ? (key_live & tail & stream_hit) : 64'd0;
+  assign link_found = tail_hit != 64'd0;
+  assign link_dispatched = (tail_hit & (dispatched | select_mask)) != 64'd0;
+
+  always_comb begin
+    link_entry = 6'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      link_entry = link_entry | (tail_hit[entry] ? 6'(entry) : 6'd0);
+    end
+  end
+
+  // COUNTERS
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      stage_decrement[entry] <= decrement[entry];
+      if (alloc_mask[entry]) begin
+        port[entry] <= alloc_port;
+      end
+      if (close_mask[entry]) begin
+        stream[entry] <= match_stream;
+        epoch[entry] <= match_epoch;
+        pred[entry] <= link_entry;
+        has_pred[entry] <= link_found;
+      end
+      if (load_mask[entry]) begin
+        counter[entry] <= load_count;
+      end else if (stage_decrement[entry] != 3'd0) begin
+        counter[entry] <= counter[entry] - 10'(stage_decrement[entry]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      keyed <= '0;
+      zero <= '0;
+      dispatched <= '0;
+      tail <= '0;
+      waiting <= '0;
+      hold <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (alloc_mask[entry]) begin
+          keyed[entry] <= 1'b0;
+        end else if (close_mask[entry]) begin
+          keyed[entry] <= 1'b1;
+        end
+
+        if (alloc_mask[entry]) begin
+          dispatched[entry] <= 1'b0;
+        end else if (select_mask[entry]) begin
+          dispatched[entry] <= 1'b1;
+        end
+
+        if (close_mask[entry]) begin
+          zero[entry] <= 1'b0;
+        end else if (load_mask[entry]) begin
+          zero[entry] <= load_zero;
+        end else if (stage_decrement[entry] != 3'd0) begin
+          zero[entry] <= counter[entry] == 10'(stage_decrement[entry]);
+        end
+
+        if (close_mask[entry]) begin
+          tail[entry] <= 1'b1;
+        end else if (tail_hit[entry]) begin
+          tail[entry] <= 1'b0;
+        end
+
+        if (close_mask[entry]) begin
+          waiting[entry] <= link_found & ~link_dispatched;
+        end else if (read_enable && pred[entry] == read_entry) begin
+          waiting[entry] <= 1'b0;
+        end
+
+        if (tail_hit[entry]) begin
+          hold[entry] <= 1'b1;
+        end else if (pred_release[entry]) begin
+          hold[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // AGE MATRIX
+  // Bit (first, second) with first < second is set while entry first was
+  // allocated before entry second. It is written when either is allocated.
+  logic [AGE_BITS-1:0]  age;
+  logic [ENTRIES-1:0][ENTRIES-1:0] older_than;  // [entry][other]: other is older
+
+  always_ff @(posedge clk) begin
+    for (int first = 0; first < ENTRIES; first++) begin
+      for (int second = first + 1; second < ENTRIES; second++) begin
+        if (alloc_mask[second]) begin
+          age[first * ENTRIES - first * (first + 1) / 2 + second - first - 1] <= 1'b1;
+        end else if (alloc_mask[first]) begin
+          age[first * ENTRIES - first * (first + 1) / 2 + second - first - 1] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_older
+    for (genvar other = 0; other < ENTRIES; other++) begin : g_other
+      if (other < entry) begin : g_below
+        assign older_than[entry][other] = age[other * ENTRIES - other * (other + 1) / 2 + entry - other - 1];
+      end else if (other > entry) begin : g_above
+        assign older_than[entry][other] = ~age[entry * ENTRIES - entry * (entry + 1) / 2 + other - entry - 1];
+      end else begin : g_self
+        assign older_than[entry][other] = 1'b0;
+      end
+    end
+  end
+
+  // SELECTION
+  // A port that gets a flag this cycle still shows flag_ready, so it is
+  // skipped for one cycle.
+  logic [ENTRIES-1:0] ready;
+  logic [ENTRIES-1:0] candidate;
+  logic [3:0]         port_open;
+
+  assign ready = key_live & stored & zero & ~dispatched & ~waiting;
+  assign port_open = flag_ready & ~flag_valid;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      candidate[entry] = ready[entry] & port_open[port[entry]];
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      select_mask[entry] = candidate[entry] & ((candidate & older_than[entry]) == 64'd0);
+    end
+  end
+
+  logic [1:0] select_port;
+  logic       select_has_pred;
+  logic [5:0] select_pred;
+
+  always_comb begin
+    read_entry = 6'd0;
+    select_port = 2'd0;
+    select_has_pred = 1'b0;
+    select_pred = 6'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      read_entry = read_entry | (select_mask[entry] ? 6'(entry) : 6'd0);
+      select_port = select_port | (select_mask[entry] ? port[entry] : 2'd0);
+      select_has_pred = select_has_pred | (select_mask[entry] & has_pred[entry]);
+      select_pred = select_pred | (select_mask[entry] ? pred[entry] : 6'd0);
+    end
+  end
+
+  assign read_enable = candidate != 64'd0;
+
+  // DISPATCH
+  logic       dispatch_has_pred;
+  logic [5:0] dispatch_pred;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flag_valid <= 4'd0;
+    end else begin
+      flag_valid <= read_enable ? (4'd1 << select_port) : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      flag_entry <= read_entry;
+      dispatch_has_pred <= select_has_pred;
+      dispatch_pred <= select_pred;
+    end
+  end
+
+  // The predecessor's entry stays allocated until this flag has been
+  // dispatched, so its live bit still belongs to it here.
+  assign flag_after_valid = dispatch_has_pred & live[dispatch_pred];
+  assign flag_after_entry = dispatch_pred;
+  assign pred_release = ((flag_valid != 4'd0) && dispatch_has_pred) ? (64'd1 << dispatch_pred) : 64'd0;
+
+  // CHECKS
+  one_selected : assert property (@(posedge clk) disable iff (reset) (select_mask & (select_mask - 64'd1)) == 64'd0);
+  one_tail : assert property (@(posedge clk) disable iff (reset) (tail_hit & (tail_hit - 64'd1)) == 64'd0);
+  close_on_allocated : assert property (@(posedge clk) disable iff (reset) !(match_close) || (live[match_entry] & ~keyed[match_entry]));
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_check
+    no_underflow : assert property (@(posedge clk) disable iff (reset) !(stage_decrement[entry] != 3'd0) || (key_live[entry] && !zero[entry] && counter[entry] >= 10'(stage_decrement[entry])));
+  end
+
+endmodule
