@@ -47,9 +47,7 @@ module wou_regs (
   localparam logic [5:0] ADDR_OCCUPANCY = 6'h09;
   localparam logic [5:0] ADDR_OUTSTANDING = 6'h0A;
 
-  // ---------------------------------------------------------------
   // REGISTER SIDE
-  // ---------------------------------------------------------------
 
   logic        request;
   logic        ack_synced;
@@ -105,9 +103,7 @@ module wou_regs (
       reg_rdata <= read_hold;
   end
 
-  // ---------------------------------------------------------------
   // CORE SIDE HANDSHAKE
-  // ---------------------------------------------------------------
 
   logic        request_synced;
   logic        access_start;
@@ -153,9 +149,7 @@ module wou_regs (
       read_hold <= read_value;
   end
 
-  // ---------------------------------------------------------------
   // EVENT INPUT STAGE
-  // ---------------------------------------------------------------
 
   logic [3:0]      unexpected_b_q;
   logic [3:0]      fabric_error_q;
@@ -192,9 +186,7 @@ module wou_regs (
     host_id_q <= event_host_id;
   end
 
-  // ---------------------------------------------------------------
   // CONTROL AND ERROR REGISTERS
-  // ---------------------------------------------------------------
 
   logic       write_ctrl;
   logic       write_error;
@@ -252,9 +244,7 @@ module wou_regs (
     end
   end
 
-  // ---------------------------------------------------------------
   // COUNTERS
-  // ---------------------------------------------------------------
 
   logic [31:0] beats_in;
   logic [31:0] beats_out;
@@ -299,9 +289,7 @@ module wou_regs (
     end
   end
 
-  // ---------------------------------------------------------------
   // READ MUX
-  // ---------------------------------------------------------------
 
   always_comb begin
     case (core_addr)
