@@ -1,0 +1,328 @@
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] bands.tcl]
+
+# The placed DEF is the default input; CHECK_DEF names another one.
+set def $flow(build)/place/wou_place.def
+if {[info exists ::env(CHECK_DEF)]} {
+  set def $::env(CHECK_DEF)
+}
+set floorplan_report $flow(build)/floorplan/floorplan.rpt
+set padding_file $flow(build)/floorplan/padding.tcl
+foreach file [list $def $floorplan_report $padding_file] {
+  if {![file readable $file]} {
+    error "input missing: $file"
+  }
+}
+
+read_lef $kit(tech_lef)
+foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
+  read_lef $lef
+}
+foreach lib $kit(libs,SS) {
+  read_liberty $lib
+}
+read_def $def
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+set failures {}
+proc check {name ok detail} {
+  if {$ok} {
+    puts "pass  $name: $detail"
+  } else {
+    puts "FAIL  $name: $detail"
+    lappend ::failures $name
+  }
+}
+
+# OUTLINE
+set aspect [expr {double([$die dy]) / [$die dx]}]
+check aspect [expr {abs($aspect - $floorplan(aspect)) <= 0.01 * $floorplan(aspect)}] [format "%.4f" $aspect]
+
+set file [open $floorplan_report]
+set text [read $file]
+close $file
+if {![regexp {utilization ([0-9.]+)} $text -> start_utilization]} {
+  set start_utilization -1
+}
+check utilization_setting [expr {$floorplan(utilization) == 0.52}] "$floorplan(utilization)"
+if {$floorplan(frozen_width) eq ""} {
+  check starting_utilization [expr {abs($start_utilization - 0.52) <= 0.005}] "$start_utilization"
+} else {
+  check frozen_width [expr {abs([$die dx] - $floorplan(frozen_width) * $dbu) < $dbu}] "$floorplan(frozen_width) um"
+}
+
+# DENSITY
+dict for {band figures} [band_density $block] {
+  lassign $figures used free density
+  check density_$band [expr {$density <= $place(band_density_limit)}] [format "%.3f" $density]
+}
+
+# MACROS
+set grid [expr {round($floorplan(manufacturing_grid) * $dbu)}]
+set site_width 0
+set row_height 0
+foreach row [$block getRows] {
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  break
+}
+set expected {
+  write_buffer {u_write_buffer[./\\]u_(data|strobe)_bank} 9
+  header {u_header_queue[./\\]} 1
+  count {u_(issue_tables[./\\]u_(issue|epoch)_sram|completion[./\\]u_ack_count)} 3
+  tag {u_completion[./\\]u_tag_table} 4
+  flag {u_completion[./\\]u_flag_store[./\\]u_bank} 4
+}
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macro_count
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set role ""
+  foreach {candidate pattern count} $expected {
+    if {[regexp $pattern $name]} {
+      set role $candidate
+    }
+  }
+  lappend roles($role) $inst
+  set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set on_sites [expr {([$box xMin] - [$die xMin]) % $site_width == 0 && ([$box yMin] - [$die yMin]) % $row_height == 0}]
+  check macro_place [expr {$inside && $on_grid && $on_sites && [$inst isFixed] || $inside && $on_grid && $on_sites && [$inst getPlacementStatus] eq "FIRM"}] \
+    "$name [$inst getPlacementStatus] inside=$inside grid=$on_grid sites=$on_sites"
+  set halo [$inst getHalo]
+  check macro_halo [expr {$halo ne "NULL"}] $name
+}
+check macro_count [expr {$macro_count == 21}] $macro_count
+foreach {role pattern count} $expected {
+  if {![info exists roles($role)]} {
+    set roles($role) {}
+  }
+  check macros_$role [expr {[llength $roles($role)] == $count}] [llength $roles($role)]
+}
+check macros_unknown [expr {![info exists roles()]}] "macros matching no role"
+
+# The kit's macros have their pins on the west edge in R0.
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set write_buffer_x [lsort -integer -unique [lmap inst $roles(write_buffer) {[$inst getBBox] xMin}]]
+foreach inst $roles(write_buffer) {
+  set west [expr {[[$inst getBBox] xMin] == [lindex $write_buffer_x 0]}]
+  set want [expr {$west ? "MY" : "R0"}]
+  check orient_write_buffer [expr {[$inst getOrient] eq $want && [[$inst getBBox] xMax] <= $middle}] "[$inst getName] [$inst getOrient]"
+}
+foreach {role want} {header R0 count MY flag R0 tag MY} {
+  foreach inst $roles($role) {
+    check orient_$role [expr {[$inst getOrient] eq $want}] "[$inst getName] [$inst getOrient]"
+  }
+}
+foreach inst [concat $roles(count) $roles(flag)] {
+  set centre_y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2 - [$die yMin]}]
+  check mid_height [expr {abs($centre_y - [$die dy] / 2) < [$die dy] / 4}] [$inst getName]
+}
+set previous ""
+foreach inst [lsort -command {apply {{a b} {
+  regexp {u_tag_table\D*?(\d+)} [$a getName] -> ia
+  regexp {u_tag_table\D*?(\d+)} [$b getName] -> ib
+  expr {$ia - $ib}
+}}} $roles(tag)] {
+  check tag_east [expr {[centre_x $inst] > [centre_x [lindex $roles(flag) 0]]}] [$inst getName]
+  if {$previous ne ""} {
+    check tag_order [expr {[[$inst getBBox] yMax] <= [[$previous getBBox] yMin]}] "[$inst getName] south of [$previous getName]"
+  }
+  set previous $inst
+}
+
+# Rows keep out of every macro halo.
+set intruding 0
+foreach inst [$block getInsts] {
+  set halo [$inst getHalo]
+  if {![[$inst getMaster] isBlock] || $halo eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - [$halo xMin]}]
+  set y0 [expr {[$box yMin] - [$halo yMin]}]
+  set x1 [expr {[$box xMax] + [$halo xMax]}]
+  set y1 [expr {[$box yMax] + [$halo yMax]}]
+  set pin_side [expr {[$inst getOrient] eq "MY" ? [$halo xMax] : [$halo xMin]}]
+  check halo_pin_side [expr {abs($pin_side - $floorplan(halo_pin) * $dbu) < 1}] "[$inst getName] [expr {double($pin_side) / $dbu}] um"
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[$r xMin] < $x1 && [$r xMax] > $x0 && [$r yMin] < $y1 && [$r yMax] > $y0} {
+      incr intruding
+    }
+  }
+}
+check halo_rows [expr {$intruding == 0}] "$intruding rows inside macro halos"
+
+# PINS
+proc pin_box {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return {}
+}
+set wrong {}
+set port_low {}
+set port_high {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [pin_box $bterm]
+  if {$box eq ""} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  lassign $box x0 y0 x1 y1
+  set edge other
+  if {$x0 <= [$die xMin]} { set edge west }
+  if {$x1 >= [$die xMax]} { set edge east }
+  if {$y0 <= [$die yMin]} { set edge south }
+  if {$y1 >= [$die yMax]} { set edge north }
+  if {[regexp {^s_axi_} $name]} {
+    set want west
+  } elseif {[regexp {^m([0-3])_axi_} $name -> port]} {
+    set want east
+    dict lappend port_low $port $y0
+    dict lappend port_high $port $y1
+  } elseif {$name eq "clk"} {
+    set want south
+    if {$x0 - [$die xMin] > 5 * $dbu} {
+      lappend wrong "clk not at the southwest corner"
+    }
+  } else {
+    set want south
+  }
+  if {$edge ne $want} {
+    lappend wrong "$name on $edge, not $want"
+  }
+}
+check pin_sides [expr {[llength $wrong] == 0}] [expr {[llength $wrong] ? [lrange $wrong 0 4] : "all ports on their edges"}]
+foreach {north south} {0 1 1 2 2 3} {
+  set ok [expr {[dict exists $port_low $north] && [dict exists $port_high $south]}]
+  if {$ok} {
+    set ok [expr {[tcl::mathfunc::min {*}[dict get $port_low $north]] >= [tcl::mathfunc::max {*}[dict get $port_high $south]]}]
+  }
+  check port_order $ok "m${north}_axi_ north of m${south}_axi_"
+}
+
+# LAYERS
+check signal_layers [expr {$route(signal_layers) eq "M1-M7" && $route(max_signal_layer) eq "M7"}] "$route(signal_layers), routed up to $route(max_signal_layer)"
+foreach net_name {VDD VSS} {
+  set layers {}
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          dict set layers [[$box getTechLayer] getName] 1
+        }
+      }
+    }
+  }
+  check supply_pins_$net_name [expr {[dict keys $layers] eq $route(supply_pin_layer)}] "[dict keys $layers]"
+}
+
+# PADDING
+# The masters are found again by the same query as the overlay, and the
+# placement's padding command must name exactly these.
+set padded {}
+foreach cell [get_lib_cells */*] {
+  if {[get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
+    dict set padded [get_property $cell name] 1
+  }
+}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals >= $overlay(padding_min_signal_pins)} {
+      dict set padded [$master getName] 1
+    }
+  }
+}
+set file [open $padding_file]
+set text [read $file]
+close $file
+set listed {}
+set sites ""
+regexp {\-masters \{([^\}]*)\}} $text -> listed
+regexp {\-left (\d+) \-right (\d+)} $text -> left right
+check padding_masters [expr {[lsort $listed] eq [lsort [dict keys $padded]] && [llength $listed] > 0}] "[llength $listed] listed, [dict size $padded] by query"
+check padding_sites [expr {[info exists left] && $left == $overlay(padding_sites) && $right == $overlay(padding_sites)}] "left and right"
+
+# RESERVED TRACKS
+foreach name $overlay(reserved_layers) {
+  set layer [$tech findLayer $name]
+  set track_grid [$block findTrackGrid $layer]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set tracks [expr {$horizontal ? [$track_grid getGridY] : [$track_grid getGridX]}]
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $layer} {
+      continue
+    }
+    set full [expr {$horizontal ? [$box dx] >= [$die dx] : [$box dy] >= [$die dy]}]
+    if {$full} {
+      dict set covered [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}] 1
+    }
+  }
+  set missing 0
+  set index 0
+  foreach track $tracks {
+    if {$index % $overlay(reserved_every) == 0 && ![dict exists $covered $track]} {
+      incr missing
+    }
+    incr index
+  }
+  set wanted [expr {($index + $overlay(reserved_every) - 1) / $overlay(reserved_every)}]
+  check reserved_$name [expr {$missing == 0 && [dict size $covered] == $wanted}] "[dict size $covered] of $index tracks kept free, $missing missing"
+}
+
+# SCAN
+set plain 0
+set scan 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell [get_lib_cells -quiet */[$master getName]]
+  if {$cell eq "" || ![get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
+    continue
+  }
+  if {[$master findMTerm SE] eq "NULL"} {
+    incr plain
+  } else {
+    incr scan
+  }
+}
+check scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
+
+if {[llength $failures] > 0} {
+  error "floorplan check failed: [lsort -unique $failures]"
+}
+puts "floorplan check passed"

@@ -1,0 +1,117 @@
+# Settings of the layout stages, sourced first by every stage script.
+
+set flow(root) [file dirname [file dirname [file normalize [info script]]]]
+set flow(build) $flow(root)/build/flow
+set flow(top) wou
+set flow(netlist) $flow(build)/synth/wou.v
+set flow(sdc) $flow(root)/constraints/wou_func.sdc
+
+# Paths that make passes down
+if {[info exists ::env(FLOW_NETLIST)]} {
+  set flow(netlist) $::env(FLOW_NETLIST)
+}
+if {[info exists ::env(FLOW_SDC)]} {
+  set flow(sdc) $::env(FLOW_SDC)
+}
+if {[info exists ::env(FLOW_BUILD)]} {
+  set flow(build) $::env(FLOW_BUILD)
+}
+
+if {![info exists ::env(THREADS)]} {
+  error "THREADS is not set"
+}
+set flow(threads) $::env(THREADS)
+
+# PDK
+if {![info exists ::env(FLOW_HOME)]} {
+  error "FLOW_HOME is not set"
+}
+set kit(dir) $::env(FLOW_HOME)/platforms/asap7
+set kit(vt) {R L SL}
+set kit(tech_lef) $kit(dir)/lef/asap7_tech_1x_201209.lef
+set kit(cell_lefs) {}
+foreach vt $kit(vt) {
+  lappend kit(cell_lefs) $kit(dir)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set kit(macros) {fakeregfile_128x64 fakeregfile_64x64}
+set kit(macro_lefs) {}
+set kit(macro_libs) {}
+foreach macro $kit(macros) {
+  lappend kit(macro_lefs) $kit(dir)/lef/$macro.lef
+  lappend kit(macro_libs) $kit(dir)/lib/NLDM/$macro.lib
+}
+set kit(tracks) $kit(dir)/openRoad/make_tracks.tcl
+set kit(rc) $kit(dir)/setRC.tcl
+set kit(site) asap7sc7p5t
+
+# Liberty by corner; the macros have a typical view only
+foreach corner {SS TT FF} {
+  set kit(libs,$corner) {}
+  foreach vt $kit(vt) {
+    set dir $kit(dir)/lib/NLDM
+    lappend kit(libs,$corner) $dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    lappend kit(libs,$corner) $dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+      lappend kit(libs,$corner) $dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
+    }
+  }
+  set kit(libs,$corner) [concat $kit(libs,$corner) $kit(macro_libs)]
+}
+foreach file [concat $kit(tech_lef) $kit(cell_lefs) $kit(macro_lefs) $kit(libs,SS) $kit(libs,FF) $kit(tracks) $kit(rc)] {
+  if {![file readable $file]} {
+    error "PDK file missing: $file"
+  }
+}
+set kit(tap) TAPCELL_ASAP7_75t_R
+set kit(tie_low) TIELOx1_ASAP7_75t_R
+set kit(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# FLOORPLAN
+set floorplan(utilization) 0.52
+set floorplan(aspect) 2.0
+# Frozen die width in um, empty until the outline is frozen
+set floorplan(frozen_width) ""
+set floorplan(west_band_min) 14.0
+set floorplan(east_band) 0.30
+set floorplan(write_buffer_channel) 12.0
+set floorplan(centre_channel) 12.0
+set floorplan(tag_setback) 8.0
+set floorplan(halo_pin) 2.0
+set floorplan(halo_other) 0.54
+set floorplan(manufacturing_grid) 0.001
+set floorplan(tap_distance) 25
+set floorplan(pin_hor_layer) M4
+set floorplan(pin_ver_layer) M5
+set floorplan(host_pin_span) 0.6
+
+# OVERLAY
+set overlay(padding_sites) 1
+set overlay(padding_min_signal_pins) 4
+set overlay(reserved_layers) {M6 M7}
+set overlay(reserved_every) 4
+set overlay(clock_layers) {M6 M7}
+
+# POWER
+set pdn(rail_layers) {M1 M2}
+set pdn(strap_layer) M5
+set pdn(strap_width) 0.12
+set pdn(strap_pitch) 5.12
+set pdn(mesh_layers) {M8 M9}
+set pdn(mesh_width) 0.48
+set pdn(mesh_pitch) 10.24
+set pdn(macro_strap_width) 0.12
+set pdn(macro_strap_pitch) 2.048
+
+# ROUTING
+set route(signal_layers) M1-M7
+set route(min_signal_layer) M2
+set route(max_signal_layer) M7
+set route(clock_layers) M4-M7
+set route(supply_pin_layer) M9
+set route(layer_adjustment) 0.25
+
+# PLACEMENT
+set place(density) 0.60
+set place(timing_driven) 1
+set place(routability_driven) 1
+set place(band_density_limit) 0.65

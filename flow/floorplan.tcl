@@ -1,0 +1,365 @@
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $flow(threads)
+set out $flow(build)/floorplan
+file mkdir $out
+
+# READ
+read_lef $kit(tech_lef)
+foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
+  read_lef $lef
+}
+foreach lib $kit(libs,SS) {
+  read_liberty $lib
+}
+if {![file readable $flow(netlist)]} {
+  error "netlist missing: $flow(netlist)"
+}
+read_verilog $flow(netlist)
+link_design $flow(top)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# OUTLINE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set site NULL
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $kit(site)] ne "NULL"} {
+    set site [$lib findSite $kit(site)]
+    break
+  }
+}
+if {$site eq "NULL"} {
+  error "site $kit(site) not found"
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+if {$floorplan(frozen_width) ne ""} {
+  set width $floorplan(frozen_width)
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
+  set width [expr {sqrt($core_area / $floorplan(aspect))}]
+}
+# Width snaps to sites, height to an even number of rows so that the top
+# row ends on a VSS rail like the bottom one.
+set width [expr {round($width / $site_width) * $site_width}]
+set height [expr {2 * round($floorplan(aspect) * $width / $row_height / 2) * $row_height}]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $kit(site)
+source $kit(tracks)
+
+# MACRO QUERY
+# Each macro is found by its master and the path of its wrapper, so the
+# netlist's hierarchy separator does not matter.
+set roles {
+  write_buffer fakeregfile_128x64 {u_write_buffer[./\\]u_(data|strobe)_bank}   9
+  header       fakeregfile_64x64  {u_header_queue[./\\]}                        1
+  count        fakeregfile_128x64 {u_(issue_tables[./\\]u_(issue|epoch)_sram|completion[./\\]u_ack_count)} 3
+  tag          fakeregfile_64x64  {u_completion[./\\]u_tag_table}               4
+  flag         fakeregfile_64x64  {u_completion[./\\]u_flag_store[./\\]u_bank}  4
+}
+foreach {role master pattern count} $roles {
+  set macros($role) {}
+}
+set unclaimed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set found 0
+  foreach {role master pattern count} $roles {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern $name]} {
+      lappend macros($role) $inst
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    lappend unclaimed $name
+  }
+}
+if {[llength $unclaimed] > 0} {
+  error "macros outside the floorplan: $unclaimed"
+}
+foreach {role master pattern count} $roles {
+  if {[llength $macros($role)] != $count} {
+    error "expected $count $role macros ($master), found [llength $macros($role)]"
+  }
+}
+
+# Order within a role by the number that follows the role's own name
+# (bank, port), so that index 0 is placed northmost.
+proc name_index {name} {
+  if {[regexp {u_(data_bank|tag_table|bank)\D*?(\d+)} $name -> key index]} {
+    return $index
+  }
+  return 99
+}
+proc by_index {a b} {
+  set ia [name_index [$a getName]]
+  set ib [name_index [$b getName]]
+  if {$ia != $ib} {
+    return [expr {$ia < $ib ? -1 : 1}]
+  }
+  return [string compare [$a getName] [$b getName]]
+}
+foreach role [array names macros] {
+  set macros($role) [lsort -command by_index $macros($role)]
+}
+# The count tables go north to south as issue, epoch, acknowledge.
+set macros(count) [lsort -command {apply {{a b} {
+  set rank {issue_sram 0 epoch_sram 1 ack_count 2}
+  set ra 3
+  set rb 3
+  foreach {key value} $rank {
+    if {[string match *$key* [$a getName]]} { set ra $value }
+    if {[string match *$key* [$b getName]]} { set rb $value }
+  }
+  expr {$ra - $rb}
+}}} $macros(count)]
+
+# MACRO PLACEMENT
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+set macro_width [um [[[lindex $macros(write_buffer) 0] getMaster] getWidth]]
+
+# Columns are worked out from the east edge inwards. The kit's macros have
+# their pins on the west edge, so R0 faces west and MY faces east.
+set east_band [expr {$floorplan(east_band) * $width}]
+set x_flag [snap_down [expr {$width - $east_band - $macro_width}] $site_width]
+set x_count [snap_down [expr {$x_flag - $floorplan(centre_channel) - $macro_width}] $site_width]
+set x_buffer_east [snap_down [expr {$x_count - $macro_width}] $site_width]
+set x_buffer_west [snap_down [expr {$x_buffer_east - $floorplan(write_buffer_channel) - $macro_width}] $site_width]
+set x_header [snap_down [expr {$x_buffer_west - $macro_width}] $site_width]
+set x_tag [snap_down [expr {$width - $floorplan(tag_setback) - $macro_width}] $site_width]
+if {$x_header < $floorplan(west_band_min)} {
+  error [format "west band %.2f um is under %.2f um" $x_header $floorplan(west_band_min)]
+}
+if {$x_tag - ($x_flag + $macro_width) < 2 * $floorplan(halo_other) + 10.0} {
+  error "no room for logic between the flag store and the tag tables"
+}
+
+# A column is stacked from north to south, each macro on the next row.
+proc place_column {insts x orient centre} {
+  global row_height
+  set total 0.0
+  foreach inst $insts {
+    set total [expr {$total + [um [[$inst getMaster] getHeight]] + $row_height}]
+  }
+  set top [snap_up [expr {$centre + $total / 2.0}] $row_height]
+  foreach inst $insts {
+    set y [snap_down [expr {$top - [um [[$inst getMaster] getHeight]]}] $row_height]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    set top $y
+  }
+}
+
+set centre [expr {$height / 2.0}]
+set west_column [lrange $macros(write_buffer) 0 4]
+set east_column [lrange $macros(write_buffer) 5 end]
+place_column $west_column $x_buffer_west MY $centre
+place_column $east_column $x_buffer_east R0 $centre
+place_column $macros(header) $x_header R0 $centre
+place_column $macros(count) $x_count MY $centre
+place_column $macros(flag) $x_flag R0 $centre
+
+# One tag table per port slice, port 0 northmost
+set slice [expr {$height / 4.0}]
+foreach inst $macros(tag) {
+  set port [name_index [$inst getName]]
+  place_column [list $inst] $x_tag MY [expr {$height - ($port + 0.5) * $slice}]
+}
+
+foreach inst [concat {*}[lmap role [array names macros] {set macros($role)}]] {
+  $inst setPlacementStatus FIRM
+}
+
+# HALOS
+# Each macro gets the wider halo on its pin side. tapcell cuts rows with
+# one halo for every side, so the rows are cut here first and tapcell then
+# finds nothing left to cut.
+set keepouts {}
+set pin_halo [expr {round($floorplan(halo_pin) * $dbu)}]
+set other_halo [expr {round($floorplan(halo_other) * $dbu)}]
+foreach inst [concat {*}[lmap role [array names macros] {set macros($role)}]] {
+  if {[$inst getOrient] eq "MY"} {
+    set west $other_halo
+    set east $pin_halo
+  } else {
+    set west $pin_halo
+    set east $other_halo
+  }
+  odb::dbBox_create $inst $west $other_halo $east $other_halo
+  set box [$inst getBBox]
+  lappend keepouts [list [expr {[$box xMin] - $west}] [expr {[$box xMax] + $east}] \
+    [expr {[$box yMin] - $other_halo}] [expr {[$box yMax] + $other_halo}]]
+}
+
+set site_step [$site getWidth]
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach keepout $keepouts {
+    lassign $keepout x0 x1 y0 y1
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    set remaining {}
+    foreach span $spans {
+      lassign $span a b
+      if {$x1 <= $a || $x0 >= $b} {
+        lappend remaining $span
+        continue
+      }
+      if {$x0 > $a} { lappend remaining [list $a $x0] }
+      if {$x1 < $b} { lappend remaining [list $x1 $b] }
+    }
+    set spans $remaining
+  }
+  if {$spans eq [list [list [$box xMin] [$box xMax]]]} {
+    continue
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set origin [$box xMin]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  incr cut_rows
+  set part 0
+  foreach span $spans {
+    lassign $span a b
+    set start [expr {$origin + int(ceil(double($a - $origin) / $site_step)) * $site_step}]
+    set count [expr {int(floor(double($b - $start) / $site_step))}]
+    if {$count < 4} {
+      continue
+    }
+    odb::dbRow_create $block ${name}_$part $site $start $y $orient HORIZONTAL $count $site_step
+    incr part
+  }
+}
+puts "rows cut around macros: $cut_rows"
+
+# TAPS
+tapcell -distance $floorplan(tap_distance) -tapcell_master $kit(tap) -endcap_master $kit(tap) \
+  -halo_width_x 0 -halo_width_y 0
+
+# Short rows beside macros get no tap from tapcell, so each such row gets
+# one at its west end. A row too short for a tap is removed.
+set tap_master [[ord::get_db] findMaster $kit(tap)]
+set tapped {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    set bbox [$inst getBBox]
+    dict set tapped [$bbox yMin] [$bbox xMin] 1
+  }
+}
+set added_taps 0
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set has_tap 0
+  if {[dict exists $tapped [$box yMin]]} {
+    foreach tap_x [dict keys [dict get $tapped [$box yMin]]] {
+      if {$tap_x >= [$box xMin] && $tap_x < [$box xMax]} {
+        set has_tap 1
+        break
+      }
+    }
+  }
+  if {$has_tap} {
+    continue
+  }
+  if {[$box dx] < [$tap_master getWidth]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+    continue
+  }
+  set tap [odb::dbInst_create $block $tap_master "TAP_SHORT_ROW_$added_taps"]
+  $tap setOrient [$row getOrient]
+  $tap setLocation [$box xMin] [$box yMin]
+  $tap setPlacementStatus LOCKED
+  incr added_taps
+}
+puts "short rows: $added_taps taps added, $removed_rows rows removed"
+
+# PINS
+set hor $floorplan(pin_hor_layer)
+set ver $floorplan(pin_ver_layer)
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[regexp $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# The clock enters at the southwest corner.
+place_pin -pin_name clk -layer $ver -location [list [expr {2 * $site_width + 0.024}] 0] -pin_size {0.024 0.2}
+
+set host_pins [ports_matching {^s_axi_}]
+set margin [expr {(1.0 - $floorplan(host_pin_span)) / 2.0 * $height}]
+set_io_pin_constraint -pin_names $host_pins -region left:[format %.3f $margin]-[format %.3f [expr {$height - $margin}]]
+
+foreach port {0 1 2 3} {
+  set top [expr {$height - $port * $slice}]
+  set bottom [expr {$top - $slice}]
+  set_io_pin_constraint -pin_names [ports_matching "^m${port}_axi_"] -group \
+    -region right:[format %.3f [expr {$bottom + 1.0}]]-[format %.3f [expr {$top - 1.0}]]
+}
+
+set south_pins [ports_matching {^(reg_|scan_|test_mode$|rst_n$)}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.3f [expr {0.1 * $width}]]-[format %.3f [expr {0.9 * $width}]]
+
+set left_over {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name ni [concat clk $host_pins $south_pins] && ![regexp {^m[0-3]_axi_} $name]} {
+    lappend left_over $name
+  }
+}
+if {[llength $left_over] > 0} {
+  error "ports without an edge: $left_over"
+}
+place_pins -hor_layers $hor -ver_layers $ver -min_distance 2 -min_distance_in_tracks
+
+# REPORT
+set report [open $out/floorplan.rpt w]
+puts $report [format "die %.3f x %.3f um, area %.1f um2, aspect %.3f" $width $height [expr {$width * $height}] [expr {$height / $width}]]
+puts $report [format "cell area %.1f um2, macro area %.1f um2, utilization %.3f" $cell_area $macro_area [expr {($cell_area + $macro_area) / ($width * $height)}]]
+puts $report [format "west band %.2f um, east band %.2f um" $x_header $east_band]
+puts $report "macro placement:"
+foreach role {header write_buffer count flag tag} {
+  foreach inst $macros($role) {
+    set box [$inst getBBox]
+    puts $report [format "  %-13s %-52s %-3s %8.3f %8.3f %8.3f %8.3f" $role [$inst getName] [$inst getOrient] \
+      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+close $report
+puts [read [open $out/floorplan.rpt]]
+
+write_db $out/1_floorplan.odb
+write_def $out/1_floorplan.def

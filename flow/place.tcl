@@ -1,0 +1,117 @@
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] bands.tcl]
+set_thread_count $flow(threads)
+set input $flow(build)/floorplan
+set out $flow(build)/place
+file mkdir $out
+
+# READ
+read_db $input/4_scan.odb
+foreach lib $kit(libs,SS) {
+  read_liberty $lib
+}
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# An object query in the SDC that matches nothing stops the run, so that a
+# constraint never silently drops out.
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $command sdc_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set found [sdc_COMMAND {*}$args]
+    if {[llength $found] == 0 && "-quiet" ni $args} {
+      error "COMMAND $args matches nothing"
+    }
+    return $found
+  }]
+}
+if {![file readable $flow(sdc)]} {
+  error "constraints missing: $flow(sdc)"
+}
+set ::clock_tree_built 0
+read_sdc $flow(sdc)
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $command {}
+  rename sdc_$command $command
+}
+
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $out/check_setup.rpt
+set file [open $out/check_setup.rpt]
+set findings [string trim [read $file]]
+close $file
+if {$findings ne ""} {
+  puts $findings
+  error "timing setup is incomplete, see $out/check_setup.rpt"
+}
+
+source $kit(rc)
+set_dont_use $kit(dont_use)
+
+# LAYERS AND PADDING
+set_routing_layers -signal $route(min_signal_layer)-$route(max_signal_layer) -clock $route(clock_layers)
+set_global_routing_layer_adjustment $route(min_signal_layer)-$route(max_signal_layer) $route(layer_adjustment)
+source $input/padding.tcl
+
+# GLOBAL PLACEMENT
+# The placer pads every cell by one site, a little more than the rule asks,
+# so that legalization with the per-master padding moves cells little.
+set options [list -density $place(density) -pad_left $overlay(padding_sites) -pad_right $overlay(padding_sites)]
+if {$place(timing_driven)} {
+  lappend options -timing_driven
+}
+if {$place(routability_driven)} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $out/check_placement.rpt
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $out/worst_paths.rpt
+report_worst_slack -max -digits 1 > $out/timing.rpt
+report_tns -digits 1 >> $out/timing.rpt
+report_design_area >> $out/timing.rpt
+
+set cells 0
+set cell_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr cells
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+}
+set report [open $out/place.rpt w]
+puts $report [format "cells %d, cell area %.1f um2" $cells $cell_area]
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+}
+puts $report [format "utilization %.3f (cells and macros over the die)" [expr {($cell_area + $macro_area) / $die_area}]]
+puts $report "free-area cell density by band:"
+dict for {band figures} [band_density $block] {
+  lassign $figures used free density
+  puts $report [format "  %-22s %8.1f um2 of %8.1f um2  %.3f" $band $used $free $density]
+}
+close $report
+puts [read [open $out/place.rpt]]
+puts [read [open $out/timing.rpt]]
+
+# CHECKPOINT
+write_db $out/wou_place.odb
+write_def $out/wou_place.def
+write_verilog $out/wou_place.v
