@@ -47,7 +47,8 @@ EQ_CLOCKS = $(call quoted_list,$(CLOCK_PORTS))
 define EQCHECK_RUN
 rm -rf $(EQ_DIR)
 mkdir -p $(EQ_DIR)/inputs
-$(SYNTH) ref --top $(TOP) --threads $(THREADS) \
+@echo "equivalence of $(EQ_NETLIST) with the RTL, in $(EQ_DIR)"
+@$(SYNTH) ref --top $(TOP) --threads $(THREADS) \
 	$(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
 	$(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
 	--findings $(EQ_DIR)/inputs/reference.findings \
@@ -55,9 +56,9 @@ $(SYNTH) ref --top $(TOP) --threads $(THREADS) \
 	|| { tail -n 20 $(EQ_DIR)/reference.log; exit 1; }
 tclsh scripts/drop_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/inputs/$(TOP).v $(EQ_REMOVED_PORTS)
 cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/inputs/stages
-sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@CLOCKS@|$(EQ_CLOCKS)|" \
+@sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@CLOCKS@|$(EQ_CLOCKS)|" \
 	-e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-cd $$(readlink -f $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+@cd $$(readlink -f $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; grep -h "Verdict" eqcheck.out || tail -n 20 eqcheck.out; exit $$status
 endef
 
