@@ -1,6 +1,4 @@
 TOP := wou
-THREADS ?= 4
-export THREADS
 
 # BUILD FOLDERS
 # build/ may be a link to a cache or a plain folder; every stage creates
@@ -47,10 +45,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* \
 	DFFHQx4_* DFFL* DFFASRHQN* SDFH* SDFL* DHLx* DLLx*
 
 include tools/tools.mk
+export THREADS
 
-# Layout stages; this file defines floorplan, place, place-global,
-# check-floorplan, PLACED_DEF, and FLOW_LAST_NETLIST once the layout writes a
-# Verilog netlist.
+# Layout stages. This file defines the targets floorplan, place,
+# place-global and check-floorplan, and the variables PLACED_DEF,
+# FLOW_LAST_NETLIST (the last Verilog netlist of the layout) and FLOW_FINAL
+# (the files that the whole sign-off reads).
 -include flow/stages.mk
 
 .PHONY: all synth floorplan place place-global check-floorplan model bench \
