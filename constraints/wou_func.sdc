@@ -1,8 +1,7 @@
-# Functional mode. Times in ps, capacitances in fF (the PDK's Liberty units).
-
 source /opt/signoff/sdc.tcl
 
 # CORE CLOCK
+# Times are in ps and capacitances in fF, the units of the PDK's Liberty.
 create_clock -name clk -period 1176 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -12,6 +11,9 @@ create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
+# The layout sources this file again once the clock tree is built, with
+# ::clock_tree_built set to 1. Port delays then count from the mean clock
+# arrival at the registers (at_mean_arrival gives a reference pin).
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

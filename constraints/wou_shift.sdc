@@ -1,14 +1,16 @@
-# Scan shift mode. Times in ps, capacitances in fF (the PDK's Liberty units).
-
 source /opt/signoff/sdc.tcl
 
 # TESTER CLOCK
+# Times are in ps and capacitances in fF, the units of the PDK's Liberty.
 # One tester clock drives both clock pins, so the two domains are timed
 # together and the register port holds no crossing in this mode.
 create_clock -name test_clk -period 10000 [get_ports {clk reg_clk}]
 set_clock_uncertainty -setup 35 [get_clocks test_clk]
 set_clock_uncertainty -hold 8 [get_clocks test_clk]
 
+# The layout sources this file again once the clock tree is built, with
+# ::clock_tree_built set to 1. Port delays then count from the mean clock
+# arrival at the registers (at_mean_arrival gives a reference pin).
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

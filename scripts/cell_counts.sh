@@ -1,7 +1,4 @@
 #!/bin/sh
-# Usage: scripts/cell_counts.sh NETLIST
-# Counts the instances of a flat ASAP7 gate netlist: in total, macros, and
-# standard cells by kind and threshold voltage (suffix _L, _R or _SL).
 set -eu
 
 if [ $# -ne 1 ] || [ ! -f "$1" ]; then
@@ -9,6 +6,8 @@ if [ $# -ne 1 ] || [ ! -f "$1" ]; then
     exit 2
 fi
 
+# Instances of a flat netlist, by kind and by threshold voltage (suffix _L,
+# _R or _SL of the ASAP7 cell names).
 awk '
 /^[ \t]*(module|input|output|inout|wire|assign|endmodule)[ \t]/ { next }
 /^[ \t]*[A-Za-z][A-Za-z0-9_]*[ \t]+[^ \t(]+[ \t]*\($/ || /^[ \t]*[A-Za-z][A-Za-z0-9_]*[ \t]+\\[^ \t]+[ \t]+\($/ {

@@ -1,8 +1,3 @@
-# Print the files that a list of design.json names, with its patterns expanded.
-# Usage: tclsh scripts/design_files.tcl design.json KEY [SUBKEY]
-# Paths are relative to the folder of design.json. A pattern that matches no
-# file is an error.
-
 package require json
 
 if {[llength $argv] < 2} {
@@ -20,6 +15,7 @@ if {![dict exists $design {*}$keys]} {
     puts stderr "design_files.tcl: $path has no entry [join $keys .]"
     exit 1
 }
+# Patterns count from the folder of design.json.
 cd [file dirname $path]
 set files {}
 foreach pattern [dict get $design {*}$keys] {

@@ -1,7 +1,3 @@
-# Turn output ports of a flat gate netlist into inner wires, so that a copy of
-# the netlist has the same ports as a reference without them.
-# Usage: tclsh scripts/drop_outputs.tcl INPUT OUTPUT PORT...
-
 if {[llength $argv] < 3} {
     puts stderr "usage: drop_outputs.tcl INPUT OUTPUT PORT..."
     exit 2
@@ -32,6 +28,7 @@ set head [string range $text 0 [expr {$first - 1}]]
 set body [string range $text [expr {$last + 1}] end]
 
 # DECLARATIONS
+# Each output becomes an inner wire, so the logic that drives it stays.
 foreach port $ports {
     set declaration "\n(\\s*)output(\\s+(\\\[\[^\]\]*\\\]\\s*)?$port\\s*;)"
     if {[regsub $declaration $body "\n\\1wire\\2" body] != 1} {

@@ -1,8 +1,4 @@
 #!/bin/sh
-# Usage: scripts/stamp.sh STAMP SETTINGS FILE...
-# Writes a hash of the settings and of every file's name and content to STAMP,
-# and leaves STAMP untouched when the hash is unchanged, so that a stage that
-# depends on it reruns on a change of content and never on a new date alone.
 set -eu
 
 if [ $# -lt 3 ]; then
@@ -29,6 +25,8 @@ hash=$(
     } | sha256sum | cut -d ' ' -f 1
 )
 
+# Leave the stamp untouched while the hash holds, so that a stage that depends
+# on it reruns on new content and never on a new date alone.
 mkdir -p "$(dirname "$stamp")"
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
     exit 0
