@@ -1,0 +1,978 @@
+  // WRITE BUILDERS
+  function automatic logic [63:0] lanes(int low, int high);
+    logic [63:0] mask;
+    mask = '0;
+    for (int i = low; i <= high; i++)
+      mask[i] = 1'b1;
+    return mask;
+  endfunction
+
+  // Legal strobes of one beat, sometimes sparse.
+  function automatic logic [63:0] beat_strobe(logic [47:0] address, int size, int beat, bit sparse);
+    int low;
+    int high;
+    logic [63:0] mask;
+    if (beat == 0) begin
+      low = int'(address[5:0]);
+      high = (int'(address[5:0]) & ~((1 << size) - 1)) + (1 << size) - 1;
+    end else begin
+      low = 0;
+      high = 63;
+    end
+    mask = lanes(low, high);
+    if (sparse)
+      mask = mask & {random32(), random32()};
+    return mask;
+  endfunction
+
+  function automatic host_write make_write(int stream, int write_class, logic [47:0] address,
+                                           int beats, int size, int burst, bit sparse);
+    host_write w;
+    w = new();
+    w.id = 8'(random32());
+    w.address = address;
+    w.length = 8'(beats - 1);
+    w.size = 3'(size);
+    w.burst = 2'(burst);
+    w.stream = 9'(stream);
+    w.write_class = 2'(write_class);
+    for (int i = 0; i < beats; i++) begin
+      w.data.push_back(random_wide());
+      w.strobe.push_back(beat_strobe(address, size, i, sparse));
+    end
+    return w;
+  endfunction
+
+  function automatic logic [47:0] random_address();
+    return {16'(random32()), random32()};
+  endfunction
+
+  // A 64-byte aligned address on the given port.
+  function automatic logic [47:0] port_address(int port);
+    logic [47:0] address;
+    address = random_address();
+    address[5:0] = 6'd0;
+    address[9:8] = 2'(port);
+    return address;
+  endfunction
+
+  function automatic host_write bulk_write(int stream, logic [47:0] address, int beats);
+    return make_write(stream, 0, address, beats, 6, BURST_INCR, 1'b0);
+  endfunction
+
+  // An 8-byte flag-class write in one 16-byte block of the given port.
+  function automatic host_write flag_write(int stream, int port, int write_class);
+    logic [47:0] address;
+    address = port_address(port);
+    address[5:3] = 3'(random32());
+    return make_write(stream, write_class, address, 1, 3, BURST_INCR, 1'b0);
+  endfunction
+
+  // TEST HELPERS
+  task automatic wait_edges(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until_sent(host_write w, int limit);
+    int waited;
+    waited = 0;
+    while (!(w.aw_done && w.w_done && w.b_done)) begin
+      wait_edges(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s not accepted and answered after %0d cycles", w.describe(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Waits until every fabric write of w has reached the fabric and waits for its B.
+  task automatic wait_on_fabric(host_write w, int limit);
+    int waited;
+    bit ready;
+    waited = 0;
+    ready = 1'b0;
+    while (!ready) begin
+      wait_edges(1);
+      waited++;
+      ready = w.aw_done;
+      foreach (w.fabric[i])
+        if (w.fabric[i].tag < 0)
+          ready = 1'b0;
+      if (waited > limit) begin
+        fail($sformatf("%s did not reach the fabric within %0d cycles", w.describe(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic release_b(fabric_write f, longint at_edge);
+    f.b_edge = at_edge;
+    f.exact_b = 1'b1;
+    f.hold_b = 1'b0;
+  endtask
+
+  task automatic release_all(host_write w, longint at_edge);
+    foreach (w.fabric[i])
+      release_b(w.fabric[i], at_edge);
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    real offset;
+    @(posedge clk);
+    offset = clk_period * (0.05 + 0.9 * real'(below(1000)) / 1000.0);
+    #(offset);
+    rst_n = 1'b0;
+    #(clk_period * real'(cycles));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(int cycles);
+    real offset;
+    offset = reg_period * (0.05 + 0.9 * real'(below(1000)) / 1000.0);
+    #(offset);
+    reg_rst_n = 1'b0;
+    #(reg_period * real'(cycles));
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_init(int limit);
+    int waited;
+    waited = 0;
+    while (init_pending || !rst_n) begin
+      wait_edges(1);
+      waited++;
+      if (waited > limit) begin
+        fail("s_axi_awready never rose after the reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  // Both resets from time 0, released in random order.
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    fork
+      begin
+        #(clk_period * real'(between(34, 60)) + clk_period * real'(below(100)) / 100.0);
+        rst_n = 1'b1;
+      end
+      begin
+        #(reg_period * real'(between(9, 14)) + reg_period * real'(below(100)) / 100.0);
+        reg_rst_n = 1'b1;
+      end
+    join
+    wait_init(400);
+    reg_expect(REG_ID, ID_VALUE, "ID");
+  endtask
+
+  task automatic dump_pending();
+    int shown;
+    shown = 0;
+    note($sformatf("pending: host %0d, fabric writes not seen %0d, outstanding %0d",
+                   host_pending(), expected_left, outstanding_writes));
+    foreach (expected_bulk[address]) begin
+      fabric_write waiting [$];
+      waiting = expected_bulk[address];
+      foreach (waiting[i]) begin
+        if (shown < 6)
+          note($sformatf("not seen: %s", waiting[i].describe()));
+        shown++;
+      end
+    end
+    foreach (expected_flag[address]) begin
+      fabric_write waiting [$];
+      waiting = expected_flag[address];
+      foreach (waiting[i]) begin
+        if (shown < 12)
+          note($sformatf("not seen: %s", waiting[i].describe()));
+        shown++;
+      end
+    end
+    if (b_queue.size() != 0)
+      note($sformatf("host B awaited for %s", b_queue[0].describe()));
+  endtask
+
+  task automatic drain(int limit);
+    int waited;
+    waited = 0;
+    while (!traffic_idle()) begin
+      wait_edges(1);
+      waited++;
+      if (edge_count - last_progress_edge > limit) begin
+        fail($sformatf("no progress for %0d cycles while draining", limit));
+        dump_pending();
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic logic [15:0] saturate(longint value);
+    return value > 65535 ? 16'hFFFF : 16'(value);
+  endfunction
+
+  // Registers once everything has left and been answered.
+  task automatic check_final_registers();
+    logic [31:0] value;
+    wait_edges(40);
+    reg_expect(REG_STATUS, 32'h3, "STATUS");
+    reg_expect(REG_OCCUPANCY, 32'h0, "OCCUPANCY");
+    reg_expect(REG_OUTSTANDING, 32'h0, "OUTSTANDING");
+    reg_expect(REG_BEATS_IN, 32'(count_beats_in), "BEATS_IN");
+    reg_expect(REG_BEATS_OUT, 32'(count_beats_out), "BEATS_OUT");
+    reg_expect(REG_FLAGS_RELEASED, 32'(count_flags_released), "FLAGS_RELEASED");
+    reg_expect(REG_ERROR_COUNTS, {saturate(count_unexpected_b), saturate(count_fabric_errors)}, "ERROR_COUNTS");
+    reg_expect(REG_ERROR, 32'(error_expected), "ERROR");
+  endtask
+
+  task automatic finish_test();
+    drain(3000);
+    check_final_registers();
+    finish_run();
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    int last_stream;
+    bit generating;
+    b_latency_min = 10;
+    b_latency_max = 500;
+    power_up();
+    window_start = edge_count + 1500;
+    window_end = window_start + 10000;
+    last_stream = 0;
+    generating = 1'b1;
+    while (generating) begin
+      while (aw_queue.size() < 8) begin
+        if (chance(12)) begin
+          send(flag_write(last_stream, int'(below(4)), chance(50) ? 1 : 2));
+        end else begin
+          logic [47:0] address;
+          address = random_address();
+          address[7:0] = 8'd0;
+          last_stream = int'(below(512));
+          send(bulk_write(last_stream, address, 4));
+        end
+      end
+      wait_edges(1);
+      generating = (edge_count <= window_end);
+    end
+    $display("FIGURE beats_in_per_kcycle %0d", window_beats_in * 1000 / (window_end - window_start));
+    $display("FIGURE beats_out_per_kcycle %0d", window_beats_out * 1000 / (window_end - window_start));
+    finish_test();
+  endtask
+
+  // FLAG-HEAVY
+  task automatic run_flag_heavy();
+    bit generating;
+    b_latency_min = 10;
+    b_latency_max = 100;
+    power_up();
+    window_start = edge_count + 1000;
+    window_end = window_start + 10000;
+    generating = 1'b1;
+    while (generating) begin
+      while (aw_queue.size() < 8) begin
+        int stream;
+        stream = int'(below(512));
+        send(bulk_write(stream, port_address(int'(below(4))), 1));
+        send(flag_write(stream, int'(below(4)), chance(50) ? 1 : 2));
+      end
+      wait_edges(1);
+      generating = (edge_count <= window_end);
+    end
+    $display("FIGURE flag_heavy_beats_in_per_kcycle %0d", window_beats_in * 1000 / (window_end - window_start));
+    finish_test();
+  endtask
+
+  // FLAG RELEASE LATENCY
+  // A bulk write waits for its B at the fabric while one to three flag-class writes of its
+  // stream park behind it. Its B then completes them all, with nothing else going on.
+  task automatic run_flag_latency();
+    int first_two_max;
+    power_up();
+    report_latency = 1'b1;
+    first_two_max = 0;
+    for (int c = 0; c < 18; c++) begin
+      int stream;
+      int chain;
+      host_write bulk [$];
+      host_write flags [$];
+      int bulk_count;
+      stream = int'(below(512));
+      chain = (c % 3) + 1;
+      bulk_count = 1 + (c % 2);
+      for (int i = 0; i < bulk_count; i++) begin
+        host_write d;
+        d = bulk_write(stream, port_address(int'(below(4))), 1 + int'(below(4)));
+        d.hold_b = 1'b1;
+        bulk.push_back(d);
+        send(d);
+      end
+      for (int i = 0; i < chain; i++) begin
+        host_write f;
+        f = flag_write(stream, (c + 1 + i) % 4, (i % 2) + 1);
+        flags.push_back(f);
+        send(f);
+      end
+      foreach (flags[i])
+        wait_until_sent(flags[i], 2000);
+      foreach (bulk[i])
+        wait_on_fabric(bulk[i], 2000);
+      wait_edges(30);
+
+      // earlier bulk writes first, the last one completes the count
+      for (int i = 0; i + 1 < bulk_count; i++) begin
+        release_all(bulk[i], edge_count + 3);
+        wait_edges(20);
+      end
+      release_all(bulk[bulk_count - 1], edge_count + 3);
+      foreach (flags[i]) begin
+        while (flags[i].fabric[0].aw_edge < 0) begin
+          wait_edges(1);
+          if (edge_count - bulk[bulk_count - 1].fabric[0].b_edge > 400) begin
+            fail($sformatf("%s never released", flags[i].fabric[0].describe()));
+            finish_run();
+          end
+        end
+      end
+      foreach (flags[i]) begin
+        int latency;
+        latency = int'(flags[i].fabric[0].first_valid_edge - flags[i].fabric[0].complete_edge);
+        if (i < 2 && latency > first_two_max)
+          first_two_max = latency;
+        if (latency > 10 + 2 * (i > 0 ? i - 1 : 0))
+          note($sformatf("case %0d: flag %0d of a chain of %0d at edge %0d, over its bound", c, i + 1, chain, latency));
+      end
+      drain(2000);
+    end
+    report_latency = 1'b0;
+    $display("FIGURE flag_release_max_cycles %0d", first_two_max);
+    finish_test();
+  endtask
+
+  // SAME-STREAM B RESPONSES
+  // Rounds of four 64-byte writes of one stream, one per port, answered four per cycle in
+  // consecutive cycles. Flags split each round into 1, 2 or 4 epochs.
+  task automatic run_same_stream();
+    int epochs_per_round [3] = '{1, 2, 4};
+    power_up();
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      int stream;
+      host_write rounds [$];
+      longint start;
+      stream = int'(below(512));
+      stall_stream = stream;
+      for (int r = 0; r < 8; r++) begin
+        for (int p = 0; p < 4; p++) begin
+          host_write d;
+          d = bulk_write(stream, port_address(p), 1);
+          d.hold_b = 1'b1;
+          rounds.push_back(d);
+          send(d);
+          if ((p + 1) % (4 / epochs_per_round[pattern]) == 0)
+            send(flag_write(stream, int'(below(4)), 1));
+        end
+      end
+      foreach (rounds[i])
+        wait_on_fabric(rounds[i], 3000);
+      wait_edges(40);
+      start = edge_count + 4;
+      foreach (rounds[i])
+        release_all(rounds[i], start + i / 4);
+      drain(2000);
+      note($sformatf("same-stream pattern of %0d epochs a cycle: %0d stall cycles so far", epochs_per_round[pattern], stall_cycles));
+    end
+    stall_stream = -1;
+    $display("FIGURE same_stream_b_stall_cycles %0d", stall_cycles);
+    finish_test();
+  endtask
+
+  // ORDERING UNDER RANDOM TRAFFIC
+  function automatic host_write random_write(int stream);
+    int pick;
+    pick = int'(below(100));
+    if (pick < 55) begin
+      int beats;
+      logic [47:0] address;
+      beats = chance(60) ? between(1, 4) : between(5, 16);
+      address = random_address();
+      address[11:0] = 12'(below(4096 - 64 * beats + 1));
+      if (beats == 1 && chance(40))
+        return make_write(stream, 0, address, 1, between(0, 6), int'(below(4)), chance(30));
+      return make_write(stream, 0, address, beats, 6, BURST_INCR, chance(30));
+    end
+    if (pick < 88) begin
+      host_write f;
+      logic [47:0] address;
+      int size;
+      size = between(0, 4);
+      address = random_address();
+      address[3:0] = address[3:0] & ~4'((1 << size) - 1);
+      f = make_write(stream, between(1, 2), address, 1, size, int'(below(4)), chance(20));
+      return f;
+    end
+    if (pick < 92)
+      return make_write(stream, 3, port_address(int'(below(4))), between(1, 3), 6, BURST_INCR, 1'b0);
+    if (pick < 95) begin
+      // flag that spans two 16-byte blocks, or a multi-beat flag
+      host_write f;
+      f = make_write(stream, between(1, 2), port_address(int'(below(4))), chance(50) ? 1 : 2, 6, BURST_INCR, 1'b0);
+      f.strobe[0] = lanes(12, 19);
+      return f;
+    end
+    // multi-beat burst of the wrong size or type
+    if (chance(50))
+      return make_write(stream, 0, port_address(int'(below(4))), between(2, 4), between(0, 5), BURST_INCR, 1'b0);
+    return make_write(stream, 0, port_address(int'(below(4))), between(2, 4), 6, chance(50) ? BURST_FIXED : BURST_WRAP, 1'b0);
+  endfunction
+
+  function automatic host_write legal_write(int stream);
+    if (chance(25))
+      return flag_write(stream, int'(below(4)), between(1, 2));
+    return bulk_write(stream, port_address(int'(below(4))), between(1, 4));
+  endfunction
+
+  task automatic run_ordering();
+    int streams [4];
+    power_up();
+    host_gap_percent = 20;
+    host_bready_percent = 80;
+    aw_ready_percent = 75;
+    w_ready_percent = 75;
+    b_latency_min = 1;
+    b_latency_max = 80;
+    b_error_percent = 6;
+    fake_b_percent = 3;
+    foreach (streams[i])
+      streams[i] = int'(below(512));
+    for (int n = 0; n < 700; n++) begin
+      host_write w;
+      w = random_write(streams[below(4)]);
+      if (chance(5))
+        w.w_delay = between(1, 30);
+      send(w);
+      while (aw_queue.size() > 6)
+        wait_edges(1);
+    end
+    drain(3000);
+    fake_b_percent = 0;
+    finish_test();
+  endtask
+
+  // DIRECTED CORNER CASES
+  // R1: the epoch's last B lands from before to after the close, counted from the flag's W handshake.
+  task automatic corner_close_race();
+    for (int offset = -6; offset <= 16; offset++) begin
+      int stream;
+      host_write early;
+      host_write flag;
+      host_write later;
+      longint flag_w_edge;
+      stream = int'(below(512));
+      early = bulk_write(stream, port_address(int'(below(4))), 1);
+      early.hold_b = 1'b1;
+      send(early);
+      wait_on_fabric(early, 1000);
+      wait_edges(10);
+
+      // flag offered 8 cycles from now, and the idle unit takes its AW and W at once
+      flag = flag_write(stream, int'(below(4)), 1);
+      host_aw_hold = 1'b1;
+      send(flag);
+      flag_w_edge = edge_count + 10;
+      release_b(early.fabric[0], flag_w_edge + offset);
+      wait_edges(8);
+      host_aw_hold = 1'b0;
+      wait_until_sent(flag, 1000);
+
+      // mirror case, a later write of the stream answered as fast as the fabric can
+      later = bulk_write(stream, port_address(int'(below(4))), 1);
+      send(later);
+      drain(2000);
+      note($sformatf("close race: last B of the epoch %0d edges after the flag's W handshake",
+                     early.fabric[0].b_done_edge - flag.w_done_edge));
+    end
+  endtask
+
+  // R1: the close waits behind a backlog of B responses of other streams while a later
+  // write of the stream completes, and the epoch's own write is still outstanding.
+  task automatic corner_close_backlog();
+    for (int trial = 0; trial < 6; trial++) begin
+      int stream;
+      host_write others [$];
+      host_write early;
+      host_write flag;
+      host_write later;
+      longint start;
+      stream = int'(below(512));
+      for (int i = 0; i < 48; i++) begin
+        host_write d;
+        d = bulk_write(int'(below(512)), port_address(i % 4), 1);
+        d.hold_b = 1'b1;
+        others.push_back(d);
+        send(d);
+      end
+      early = bulk_write(stream, port_address(int'(below(4))), 1);
+      early.hold_b = 1'b1;
+      send(early);
+      foreach (others[i])
+        wait_on_fabric(others[i], 3000);
+      wait_on_fabric(early, 1000);
+      wait_edges(10);
+
+      flag = flag_write(stream, int'(below(4)), 2);
+      later = bulk_write(stream, port_address(int'(below(4))), 1);
+      later.hold_b = 1'b1;
+      host_aw_hold = 1'b1;
+      send(flag);
+      send(later);
+      start = edge_count + 8;
+      foreach (others[i])
+        release_all(others[i], start + trial + i / 4);
+      host_aw_hold = 1'b0;
+      wait_on_fabric(later, 1000);
+      release_all(later, edge_count + 2);
+      wait_edges(60);
+      release_all(early, edge_count + 2);
+      drain(2000);
+    end
+  endtask
+
+  // R2: a long burst, then a flag of an idle stream whose W beat comes late.
+  task automatic corner_late_flag_data();
+    for (int trial = 0; trial < 4; trial++) begin
+      host_write burst;
+      host_write flag;
+      logic [47:0] address;
+      address = random_address();
+      address[11:0] = 12'd0;
+      burst = bulk_write(int'(below(512)), address, 64);
+      send(burst);
+      flag = flag_write(int'(below(512)), trial, 1 + trial % 2);
+      flag.address[4] = trial[0];
+      flag.strobe[0] = '0;
+      flag.strobe[0][16 * int'(flag.address[5:4]) +: 16] = 16'(random32()) | 16'h1;
+      flag.w_delay = 60 + 20 * trial;
+      send(flag);
+      drain(2000);
+    end
+  endtask
+
+  // A5 and rejected writes: none of them may close the stream's epoch.
+  task automatic corner_flag_fit();
+    int stream;
+    host_write early;
+    host_write later;
+    host_write flag;
+    host_write wide;
+    host_write spanning;
+    host_write reserved;
+    host_write bad_burst [$];
+    host_write final_flag;
+    logic [31:0] value;
+
+    stream = int'(below(512));
+    early = bulk_write(stream, port_address(1), 2);
+    early.hold_b = 1'b1;
+    send(early);
+    wait_on_fabric(early, 1000);
+
+    // legal: AWSIZE 6 at 0x1008 with strobes 8 to 15
+    wide = make_write(stream, 1, 48'h1008, 1, 6, BURST_INCR, 1'b0);
+    wide.strobe[0] = lanes(8, 15);
+    send(wide);
+
+    // illegal: strobes over two 16-byte blocks
+    spanning = make_write(stream, 2, port_address(2) | 48'h8, 1, 6, BURST_INCR, 1'b0);
+    spanning.strobe[0] = lanes(8, 23);
+    send(spanning);
+
+    reserved = make_write(stream, 3, port_address(3), 2, 6, BURST_INCR, 1'b0);
+    send(reserved);
+    bad_burst.push_back(make_write(stream, 0, port_address(0), 4, 5, BURST_INCR, 1'b0));
+    bad_burst.push_back(make_write(stream, 0, port_address(0), 2, 6, BURST_WRAP, 1'b0));
+    bad_burst.push_back(make_write(stream, 0, port_address(0), 3, 6, BURST_FIXED, 1'b0));
+    bad_burst.push_back(make_write(stream, 1, port_address(0), 2, 6, BURST_INCR, 1'b0));
+    foreach (bad_burst[i])
+      send(bad_burst[i]);
+
+    // a later bulk write answered at once, then a flag that still needs the early write
+    later = bulk_write(stream, port_address(2), 1);
+    send(later);
+    flag = flag_write(stream, 3, 1);
+    send(flag);
+    wait_until_sent(flag, 2000);
+    wait_edges(80);
+    if (wide.fabric[0].aw_edge >= 0 || flag.fabric[0].aw_edge >= 0)
+      fail("a flag left while the early bulk write was unanswered");
+    release_all(early, edge_count + 2);
+
+    // the last logged event is the last bad write
+    final_flag = make_write(stream, 0, port_address(0), 2, 4, BURST_INCR, 1'b0);
+    send(final_flag);
+    drain(2000);
+    wait_edges(20);
+    reg_expect(REG_LAST_ERROR, {20'h0, final_flag.id, 4'd9}, "LAST_ERROR after a bad burst");
+  endtask
+
+  task automatic run_corners();
+    power_up();
+    b_latency_min = 1;
+    b_latency_max = 3;
+    corner_close_race();
+    corner_close_backlog();
+    corner_late_flag_data();
+    corner_flag_fit();
+    finish_test();
+  endtask
+
+  // REGISTERS
+  // Sends a fake B on a port once no AW can take the tag.
+  task automatic inject_unexpected_b(int port, int tag);
+    while (busy[port][tag] != null)
+      wait_edges(1);
+    wait_edges(1);
+    forced_fake_tag[port] = tag;
+    while (forced_fake_tag[port] >= 0)
+      wait_edges(1);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    host_write held [$];
+    host_write burst;
+    host_write w;
+    real cleared_at;
+
+    power_up();
+
+    // reset values and unused words
+    reg_expect(REG_CTRL, 32'h1, "CTRL");
+    reg_expect(REG_STATUS, 32'h3, "STATUS");
+    for (int a = 3; a < 64; a++)
+      reg_expect(6'(a), 32'h0, $sformatf("word 0x%02h", a));
+    for (int a = 0; a < 64; a++)
+      if (a != 1 && a != 3)
+        reg_write(6'(a), random32());
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_STATUS, 32'h3, "STATUS after a write");
+    for (int a = 4; a < 64; a++)
+      reg_expect(6'(a), 32'h0, $sformatf("word 0x%02h after a write", a));
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after writing 0xFFFFFFFE");
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h1, "CTRL after writing all ones");
+
+    // counters, OUTSTANDING and OCCUPANCY with answers held
+    for (int i = 0; i < 12; i++) begin
+      w = bulk_write(20, port_address(i % 4), 1 + i % 4);
+      w.hold_b = 1'b1;
+      held.push_back(w);
+      send(w);
+    end
+    send(flag_write(20, 0, 1));
+    send(flag_write(20, 1, 2));
+    foreach (held[i])
+      wait_on_fabric(held[i], 2000);
+    wait_edges(40);
+    begin
+      int tags [4];
+      foreach (tags[p])
+        tags[p] = answer_list[p].size();
+      reg_expect(REG_OUTSTANDING, {8'(tags[3]), 8'(tags[2]), 8'(tags[1]), 8'(tags[0])}, "OUTSTANDING with answers held");
+    end
+    reg_expect(REG_OCCUPANCY, {17'h0, 7'd2, 8'h0}, "OCCUPANCY with two parked flags");
+    reg_expect(REG_STATUS, 32'h1, "STATUS while busy");
+    reg_expect(REG_BEATS_IN, 32'(count_beats_in), "BEATS_IN");
+    reg_expect(REG_BEATS_OUT, 32'(count_beats_out), "BEATS_OUT");
+    reg_expect(REG_FLAGS_RELEASED, 32'h0, "FLAGS_RELEASED while parked");
+    foreach (held[i])
+      release_all(held[i], edge_count + 2 + i);
+    drain(2000);
+    check_final_registers();
+
+    // ERROR, LAST_ERROR and ERROR_COUNTS, one event at a time
+    for (int p = 0; p < 4; p++) begin
+      int tag;
+      tag = int'(below(128));
+      inject_unexpected_b(p, tag);
+      wait_edges(20);
+      reg_expect(REG_LAST_ERROR, {20'h0, 1'b0, 7'(tag), 4'(p)}, $sformatf("LAST_ERROR after an unexpected B on port %0d", p));
+    end
+    for (int p = 0; p < 4; p++) begin
+      w = bulk_write(21, port_address(p), 1);
+      w.hold_b = 1'b1;
+      send(w);
+      wait_on_fabric(w, 1000);
+      w.fabric[0].b_response = 2'd2;
+      release_all(w, edge_count + 2);
+      drain(1000);
+      wait_edges(20);
+      reg_expect(REG_LAST_ERROR, {20'h0, 1'b0, 7'(w.fabric[0].tag), 4'(4 + p)}, $sformatf("LAST_ERROR after an error response on port %0d", p));
+    end
+    w = make_write(22, 1, port_address(0), 1, 6, BURST_INCR, 1'b0);
+    send(w);
+    drain(1000);
+    wait_edges(20);
+    reg_expect(REG_LAST_ERROR, {20'h0, w.id, 4'd8}, "LAST_ERROR after a rejected flag");
+    w = make_write(22, 3, port_address(0), 1, 6, BURST_INCR, 1'b0);
+    send(w);
+    drain(1000);
+    wait_edges(20);
+    reg_expect(REG_LAST_ERROR, {20'h0, w.id, 4'd9}, "LAST_ERROR after a reserved write");
+    reg_expect(REG_ERROR, 32'h3FF, "ERROR with every event");
+    reg_expect(REG_ERROR_COUNTS, {saturate(count_unexpected_b), saturate(count_fabric_errors)}, "ERROR_COUNTS");
+    reg_write(REG_ERROR, 32'h0);
+    reg_expect(REG_ERROR, 32'h3FF, "ERROR after writing 0");
+    reg_write(REG_ERROR, 32'h00F);
+    reg_expect(REG_ERROR, 32'h3F0, "ERROR after clearing bits 3:0");
+    reg_write(REG_ERROR, 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR, 32'h0, "ERROR after clearing all");
+    error_expected = '0;
+
+    // write 1 to clear while a new event lands, swept over the crossing
+    for (int offset = 0; offset < 40; offset++) begin
+      longint event_edge;
+      real request_time;
+      real event_time;
+      inject_unexpected_b(0, int'(below(128)));
+      wait_edges(10);
+      fork
+        reg_write(REG_ERROR, 32'h1);
+        begin
+          while (reg_phase != 1)
+            @(negedge clk);
+          request_time = reg_phase_start;
+          wait_edges(offset);
+          forced_fake_tag[0] = int'(below(128));
+          while (forced_fake_tag[0] >= 0)
+            @(negedge clk);
+          event_time = last_fake_time;
+        end
+      join
+      wait_edges(4);
+      reg_read(REG_ERROR, value);
+      if (event_time > reg_ack_time && value[0] !== 1'b1)
+        fail($sformatf("unexpected B after the clear's reg_ack was lost (offset %0d)", offset));
+      if (event_time + 3.0 * clk_period < request_time && value[0] !== 1'b0)
+        fail($sformatf("ERROR bit 0 not cleared (offset %0d)", offset));
+      reg_write(REG_ERROR, 32'h1);
+      reg_expect(REG_ERROR, 32'h0, "ERROR after clearing bit 0");
+    end
+    error_expected = '0;
+
+    // CTRL.ingress_enable: a burst half taken, then no new AW
+    burst = bulk_write(23, port_address(0), 16);
+    burst.w_delay = 300;
+    send(burst);
+    while (!burst.aw_done)
+      wait_edges(1);
+    for (int i = 0; i < 6; i++)
+      send(bulk_write(23, port_address(i % 4), 1));
+    reg_write(REG_CTRL, 32'h0);
+    cleared_at = reg_ack_time;
+    wait_edges(400);
+    if (last_host_aw_time > cleared_at)
+      fail("an AW was accepted after CTRL.ingress_enable was cleared");
+    if (!burst.b_done)
+      fail("the half-taken burst did not finish after CTRL.ingress_enable was cleared");
+    reg_write(REG_CTRL, 32'h1);
+    drain(2000);
+    check_final_registers();
+    finish_run();
+  endtask
+
+  // CORE RESET ALONE
+  task automatic background_traffic(int count, int streams);
+    for (int n = 0; n < count; n++) begin
+      if (aw_queue.size() < 4)
+        send(random_write(int'(below(streams))));
+      wait_edges(1);
+    end
+  endtask
+
+  bit read_finished;
+
+  task automatic run_reset_core();
+    power_up();
+    b_latency_min = 5;
+    b_latency_max = 120;
+    for (int round = 0; round < 3; round++) begin
+      int stream;
+      host_write old;
+      host_write first;
+      host_write flag;
+      logic [31:0] value;
+      logic [31:0] during;
+      bit aborted;
+      stream = 7 + round;
+
+      // the stream has a write outstanding when the reset comes
+      old = bulk_write(stream, port_address(round), 2);
+      old.hold_b = 1'b1;
+      send(old);
+      background_traffic(300 + int'(below(300)), 16);
+      inject_unexpected_b(3, 5);
+      for (int i = 0; i < 8; i++)
+        send(random_write(int'(below(16))));
+      wait_edges(between(0, 12));
+
+      // reset in mid-traffic, a register read waiting through it
+      read_finished = 1'b0;
+      fork
+        core_reset_pulse(32);
+        begin
+          wait_edges(3);
+          reg_access(1'b0, REG_ERROR, 32'h0, during, aborted);
+          read_finished = 1'b1;
+        end
+      join_none
+      wait_edges(2);
+      while (!rst_n)
+        wait_edges(1);
+
+      // offered in the first cycle after the release
+      first = bulk_write(stream, port_address(int'(below(4))), 1);
+      flag = flag_write(stream, int'(below(4)), 1);
+      send(first);
+      send(flag);
+      wait_init(300);
+      wait_edges(1);
+      if (first.aw_edge != init_edge)
+        fail($sformatf("first AW after the reset taken at edge %0d, ready rose at edge %0d", first.aw_edge, init_edge));
+      while (!read_finished)
+        wait_edges(1);
+      if (during !== 32'h0)
+        fail($sformatf("ERROR read across the core reset gave 0x%08h, expected the reset value 0", during));
+      drain(2000);
+      reg_expect(REG_CTRL, 32'h1, "CTRL after the core reset");
+      check_final_registers();
+    end
+    finish_test();
+  endtask
+
+  // REGISTER-PORT RESET ALONE
+  bit traffic_on;
+
+  task automatic run_reset_reg();
+    logic [31:0] value;
+    logic [31:0] error_before;
+    power_up();
+    b_latency_min = 5;
+    b_latency_max = 60;
+    inject_unexpected_b(1, 9);
+    wait_edges(20);
+    reg_read(REG_ERROR, error_before);
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        if (aw_queue.size() < 4)
+          send(legal_write(int'(below(8))));
+        wait_edges(1);
+      end
+    join_none
+    for (int position = 0; position < 16; position++) begin
+      logic [31:0] result;
+      bit aborted;
+      bit write;
+      logic [5:0] address;
+      write = position % 3 == 1;
+      address = write ? (position % 2 == 0 ? REG_CTRL : 6'h2F) : REG_ID;
+      fork
+        reg_access(write, address, 32'h1, result, aborted);
+        begin
+          @(negedge reg_clk);
+          while (reg_phase == 0)
+            @(negedge reg_clk);
+          repeat (position)
+            @(posedge reg_clk);
+          reg_reset_pulse(8);
+        end
+      join
+      // a transfer at once after the release
+      reg_expect(REG_ID, ID_VALUE, $sformatf("ID at once after a register-port reset at position %0d", position));
+      reg_expect(REG_ERROR, error_before, "ERROR kept through a register-port reset");
+      reg_expect(REG_CTRL, 32'h1, "CTRL kept through a register-port reset");
+    end
+    traffic_on = 1'b0;
+    finish_test();
+  endtask
+
+  // BOTH RESETS
+  task automatic run_reset_both();
+    power_up();
+    b_latency_min = 5;
+    b_latency_max = 100;
+    for (int round = 0; round < 4; round++) begin
+      int core_first;
+      logic [31:0] result;
+      bit aborted;
+      host_write first;
+      background_traffic(200 + int'(below(400)), 32);
+      inject_unexpected_b(round, 3);
+      for (int i = 0; i < 6; i++)
+        send(random_write(int'(below(32))));
+      wait_edges(between(0, 8));
+      fork
+        reg_access(1'b0, REG_BEATS_IN, 32'h0, result, aborted);
+        begin
+          case (round)
+            0: fork
+                 core_reset_pulse(32);
+                 reg_reset_pulse(8);
+               join
+            1: fork
+                 core_reset_pulse(32);
+                 begin
+                   #(clk_period * 10.3);
+                   reg_reset_pulse(8);
+                 end
+               join
+            2: fork
+                 begin
+                   #(reg_period * 3.7);
+                   core_reset_pulse(32);
+                 end
+                 reg_reset_pulse(8);
+               join
+            default: fork
+                 core_reset_pulse(32 + int'(below(20)));
+                 reg_reset_pulse(8 + int'(below(4)));
+               join
+          endcase
+        end
+      join
+      reg_expect(REG_ID, ID_VALUE, "ID at once after both resets");
+      first = bulk_write(int'(below(32)), port_address(int'(below(4))), 2);
+      send(first);
+      send(flag_write(first.stream, int'(below(4)), 2));
+      wait_init(300);
+      drain(2000);
+      reg_expect(REG_CTRL, 32'h1, "CTRL after both resets");
+      check_final_registers();
+    end
+    finish_test();
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    #(0.01);
+    case (test_name)
+      "workload":     begin watchdog_edges = 40000;  run_workload();     end
+      "flag_heavy":   begin watchdog_edges = 30000;  run_flag_heavy();   end
+      "flag_latency": begin watchdog_edges = 30000;  run_flag_latency(); end
+      "same_stream":  begin watchdog_edges = 20000;  run_same_stream();  end
+      "ordering":     begin watchdog_edges = 60000;  run_ordering();     end
+      "corners":      begin watchdog_edges = 60000;  run_corners();      end
+      "registers":    begin watchdog_edges = 80000;  run_registers();    end
+      "reset_core":   begin watchdog_edges = 40000;  run_reset_core();   end
+      "reset_reg":    begin watchdog_edges = 60000;  run_reset_reg();    end
+      "reset_both":   begin watchdog_edges = 40000;  run_reset_both();   end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
