@@ -452,8 +452,8 @@ module wou_ingress (
 
   // A flag is taken only while the flag store is sure to accept its park
   // four cycles later, so its close reaches the count pipeline at a fixed
-  // latency, ahead of any B of a later bulk write. Four entries of margin
-  // cover the delay of flags_used behind the park handshake.
+  // latency, ahead of any B of a later bulk write. flags_used shows a park
+  // three cycles late, so the limit leaves room for three unseen parks.
   logic [2:0] flag_fill_next;
 
   assign flag_fill_next = flag_fill + {2'd0, flag_take} - {2'd0, park_valid};
@@ -462,7 +462,7 @@ module wou_ingress (
     if (reset)
       flag_room <= 1'b0;
     else
-      flag_room <= ({1'b0, flags_used} + {5'd0, flag_fill_next}) < 8'd60;
+      flag_room <= ({1'b0, flags_used} + {5'd0, flag_fill_next}) < 8'd61;
   end
   assign park_valid = park_head & park_ready;
   assign {park_stream, park_address, park_data, park_strobe, park_interrupt} = flag_entry[flag_read_pointer];
