@@ -154,6 +154,7 @@ module wou_completion (
   // RELEASE SCHEDULER
   logic [63:0] stored;
   logic [63:0] hold;
+  logic [63:0] leaving;
   logic        read_enable;
   logic [5:0]  read_entry;
   logic [5:0]  release_entry;
@@ -182,6 +183,7 @@ module wou_completion (
     .load_zero        (load_zero),
     .flag_ready       (flag_ready),
     .live             (flag_live),
+    .leaving          (leaving),
     .read_enable      (read_enable),
     .read_entry       (read_entry),
     .flag_valid       (flag_valid),
@@ -218,6 +220,7 @@ module wou_completion (
     .flag_left_entry (flag_left_entry),
     .hold            (hold),
     .live            (flag_live),
+    .leaving         (leaving),
     .stored          (stored),
     .used_count      (flags_used),
     .empty           (store_empty)

@@ -23,6 +23,7 @@ module wou_flag_store (
   input  logic [3:0][5:0] flag_left_entry,
   input  logic [63:0]     hold,
   output logic [63:0]     live,                // allocated, AW not yet handshaken
+  output logic [63:0]     leaving,             // AW handshake in this cycle
   output logic [63:0]     stored,              // allocated, data written
   output logic [6:0]      used_count,
   output logic            empty
@@ -33,7 +34,6 @@ module wou_flag_store (
   // allocation, so the allocated bit is also the data valid bit.
   logic [63:0] used;
   logic [63:0] alloc_mask;
-  logic [63:0] left_mask;
   logic [63:0] live_next;
   logic        park_fire;
 
@@ -41,13 +41,13 @@ module wou_flag_store (
   assign alloc_mask = park_fire ? (64'd1 << park_entry) : 64'd0;
 
   always_comb begin
-    left_mask = 64'd0;
+    leaving = 64'd0;
     for (int port = 0; port < 4; port++) begin
-      left_mask = left_mask | (flag_left[port] ? (64'd1 << flag_left_entry[port]) : 64'd0);
+      leaving = leaving | (flag_left[port] ? (64'd1 << flag_left_entry[port]) : 64'd0);
     end
   end
 
-  assign live_next = (live & ~left_mask) | alloc_mask;
+  assign live_next = (live & ~leaving) | alloc_mask;
 
   // An entry whose AW has left stays allocated while it is the predecessor
   // of a flag not yet dispatched, so that flag's after entry never names a
@@ -171,7 +171,7 @@ module wou_flag_store (
 
   assign unused_read = {read_data[3], read_data[2][63:60]};
 
-  left_is_live : assert property (@(posedge clk) disable iff (reset) (left_mask & ~live) == 64'd0);
+  left_is_live : assert property (@(posedge clk) disable iff (reset) (leaving & ~live) == 64'd0);
   park_needs_entry : assert property (@(posedge clk) disable iff (reset) !(park_valid) || (park_ready));
 
 endmodule

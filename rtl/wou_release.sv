@@ -25,6 +25,7 @@ module wou_release (
 
   input  logic [3:0]      flag_ready,
   input  logic [63:0]     live,
+  input  logic [63:0]     leaving,             // AW handshake this cycle
   output logic            read_enable,         // flag store read of the selected entry
   output logic [5:0]      read_entry,
   output logic [3:0]      flag_valid,          // flag store data is on the outputs
@@ -95,7 +96,9 @@ module wou_release (
   logic [5:0] link_entry;
   logic       link_dispatched;
 
-  assign tail_hit = match_close ? (key_live & tail & stream_hit) : 64'd0;
+  // A predecessor whose AW handshake is in this cycle is no longer linked,
+  // since its entry may be freed at this edge.
+  assign tail_hit = match_close ? (key_live & ~leaving & tail & stream_hit) : 64'd0;
   assign link_found = tail_hit != 64'd0;
   assign link_dispatched = (tail_hit & (dispatched | select_mask)) != 64'd0;
 
