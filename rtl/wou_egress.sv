@@ -401,6 +401,13 @@ module wou_egress #(
   logic       head_flag;
   logic       head_slot;
 
+  // Both neighbours of the fill are formed from registers, so the late
+  // aw_load only selects between them.
+  logic [2:0] order_fill_up;
+  logic [2:0] order_fill_down;
+
+  assign order_fill_up = order_fill + 3'd1;
+  assign order_fill_down = order_fill - 3'd1;
   assign head_flag = order_flag[order_read_pointer];
   assign head_slot = order_slot[order_read_pointer];
 
@@ -414,7 +421,10 @@ module wou_egress #(
         order_write_pointer <= order_write_pointer + 2'd1;
       if (order_pop)
         order_read_pointer <= order_read_pointer + 2'd1;
-      order_fill <= order_fill + {2'd0, aw_load} - {2'd0, order_pop};
+      if (aw_load && !order_pop)
+        order_fill <= order_fill_up;
+      else if (order_pop && !aw_load)
+        order_fill <= order_fill_down;
     end
   end
 
