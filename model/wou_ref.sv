@@ -51,9 +51,10 @@ package wou_ref_pkg;
     endfunction
 
     function string describe();
-      return $sformatf("%s stream %0d seq %0d port %0d addr 0x%012h awlen %0d",
+      return $sformatf("%s stream %0d seq %0d port %0d addr 0x%012h awlen %0d (host write %0d%s)",
                        flag ? (interrupt ? "interrupt" : "flag") : "bulk",
-                       stream, order, port, address, length);
+                       stream, order, port, address, length, host_serial,
+                       complete_edge >= 0 ? $sformatf(", count complete at edge %0d", complete_edge) : "");
     endfunction
   endclass
 

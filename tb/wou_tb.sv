@@ -66,6 +66,7 @@ module wou_tb;
     if (finished)
       return;
     finished = 1'b1;
+    summary();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -48,6 +48,7 @@
   int              outstanding_writes;
   longint          aw_first_edge [4];
 
+  bit [3:0]     aw_ready_hold;                          // a test holds AWREADY low on these ports
   int           aw_ready_percent;
   int           w_ready_percent;
   int           b_latency_min;
@@ -64,6 +65,8 @@
   longint       count_unexpected_b;
   logic [9:0]   error_expected;                         // ERROR events since the last clear
   longint       count_host_b;
+
+  longint       total_core_resets;
 
   // FIGURES
   longint       window_start;
@@ -114,6 +117,7 @@
     host_aw_hold = 1'b0;
     expected_left = 0;
     outstanding_writes = 0;
+    aw_ready_hold = '0;
     aw_ready_percent = 100;
     w_ready_percent = 100;
     b_latency_min = 10;
@@ -168,6 +172,14 @@
     end
     last_fake_time = 0.0;
     last_host_aw_time = 0.0;
+    total_host_writes = 0;
+    total_fabric_writes = 0;
+    total_flags = 0;
+    total_fabric_b = 0;
+    total_unexpected_b = 0;
+    total_error_b = 0;
+    total_rejected = 0;
+    total_core_resets = 0;
     clear_counts();
   end
 
@@ -211,6 +223,20 @@
     end
     model.reset();
     clear_counts();
+  endfunction
+
+  // RUN TOTALS
+  longint       total_host_writes;
+  longint       total_fabric_writes;
+  longint       total_flags;
+  longint       total_fabric_b;
+  longint       total_unexpected_b;
+  longint       total_error_b;
+  longint       total_rejected;
+
+  function automatic void summary();
+    $display("SUMMARY host writes %0d (rejected %0d), fabric writes %0d (flag class %0d), fabric B %0d (error %0d, unexpected %0d), core resets seen %0d",
+             total_host_writes, total_rejected, total_fabric_writes, total_flags, total_fabric_b, total_error_b, total_unexpected_b, total_core_resets);
   endfunction
 
   // STIMULUS HELPERS
@@ -259,6 +285,9 @@
   endfunction
 
   function automatic void account_complete(int p, fabric_write f, int tag);
+    total_fabric_writes++;
+    if (f.flag)
+      total_flags++;
     expected_left--;
     outstanding_writes++;
     f.tag = tag;
@@ -407,6 +436,7 @@
   function automatic void fabric_b_handshake(int p);
     last_progress_edge = edge_count;
     if (b_fake[p]) begin
+      total_unexpected_b++;
       count_unexpected_b++;
       error_expected[p] = 1'b1;
       fake_blocking[p] = 1'b0;
@@ -419,7 +449,9 @@
       last_freed_tag[p] = f.tag;
       f.b_done_edge = edge_count;
       outstanding_writes--;
+      total_fabric_b++;
       if (f.b_response != 2'd0) begin
+        total_error_b++;
         count_fabric_errors++;
         error_expected[4 + p] = 1'b1;
       end
@@ -438,14 +470,12 @@
     longint soonest;
     chosen = -1;
     soonest = 0;
-    if (forced_fake_tag[p] >= 0) begin
-      if (busy[p][forced_fake_tag[p]] == null) begin
-        b_active[p] = 1'b1;
-        b_fake[p] = 1'b1;
-        fake_blocking[p] = 1'b1;
-        m_bid[p] <= 7'(forced_fake_tag[p]);
-        m_bresp[p] <= 2'd0;
-      end
+    if (forced_fake_tag[p] >= 0 && busy[p][forced_fake_tag[p]] == null) begin
+      b_active[p] = 1'b1;
+      b_fake[p] = 1'b1;
+      fake_blocking[p] = 1'b1;
+      m_bid[p] <= 7'(forced_fake_tag[p]);
+      m_bresp[p] <= 2'd0;
       return;
     end
     foreach (answer_list[p][i]) begin
@@ -498,14 +528,17 @@
     rst_fell = 1'b0;
 
     if (edge_count >= watchdog_edges) begin
-      fail($sformatf("watchdog: run still going at edge %0d", edge_count));
+      fail($sformatf("watchdog: run still going at edge %0d, last progress at edge %0d", edge_count, last_progress_edge));
+      dump_pending();
       finish_run();
     end
 
     if (!rst_n) begin
       reset_low_edges++;
-      if (reset_low_edges == 1)
+      if (reset_low_edges == 1) begin
         discard_traffic();
+        total_core_resets++;
+      end
       if (reset_low_edges >= 4) begin
         reset_has_acted = 1'b1;
         if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
@@ -617,6 +650,9 @@
       last_host_aw_time = $realtime;
       model.accept(w, edge_count);
       expect_fabric(w);
+      total_host_writes++;
+      if (w.kind == KIND_REJECT_FLAG || w.kind == KIND_REJECT_HOST)
+        total_rejected++;
       if (w.kind == KIND_REJECT_FLAG)
         error_expected[8] = 1'b1;
       if (w.kind == KIND_REJECT_HOST)
@@ -722,7 +758,7 @@
       if (!b_active[p])
         choose_b(p);
       m_bvalid_q[p] <= b_active[p];
-      m_awready_q[p] <= !fake_blocking[p] && chance(aw_ready_percent);
+      m_awready_q[p] <= !fake_blocking[p] && !aw_ready_hold[p] && chance(aw_ready_percent);
       m_wready_q[p] <= chance(w_ready_percent);
     end
   endtask

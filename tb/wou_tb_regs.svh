@@ -28,6 +28,7 @@
   int           reg_reset_edges;
   real          reg_ack_time;                           // last rising reg_ack, as sampled
   int           reg_transfers;
+  bit           reg_cut_read;                           // a read cut by the reset may still load reg_rdata
 
   initial begin
     reg_command = 1'b0;
@@ -38,6 +39,7 @@
     reg_reset_edges = 0;
     reg_ack_time = 0.0;
     reg_transfers = 0;
+    reg_cut_read = 1'b0;
     reg_req_q = 1'b0;
     reg_we = 1'b0;
     reg_addr = '0;
@@ -61,6 +63,8 @@
       reg_reset_edges++;
       if (reg_reset_edges >= 4 && reg_ack !== 1'b0)
         fail($sformatf("reg_ack not low %0d reg_clk edges into the register-port reset", reg_reset_edges));
+      if (reg_phase == 1 && !reg_command_write)
+        reg_cut_read = 1'b1;
       if (reg_phase != 0 && reg_command) begin
         reg_aborted = 1'b1;
         reg_done = 1'b1;
@@ -70,8 +74,12 @@
       reg_req_q <= 1'b0;
     end else begin
       reg_reset_edges = 0;
-      if (reg_rdata_known && reg_rdata !== reg_rdata_last && !(reg_phase == 1 && !reg_command_write))
-        fail($sformatf("reg_rdata changed to 0x%08h outside a read (held 0x%08h)", reg_rdata, reg_rdata_last));
+      if (reg_rdata_known && reg_rdata !== reg_rdata_last && !(reg_phase == 1 && !reg_command_write)) begin
+        if (reg_cut_read)
+          reg_rdata_last = reg_rdata;
+        else
+          fail($sformatf("reg_rdata changed to 0x%08h outside a read (held 0x%08h)", reg_rdata, reg_rdata_last));
+      end
       case (reg_phase)
         0: begin
           if (reg_ack !== 1'b0)
@@ -89,6 +97,7 @@
         1: begin
           if (reg_ack === 1'b1) begin
             check_phase_time("request");
+            reg_cut_read = 1'b0;
             reg_result = reg_rdata;
             reg_ack_time = $realtime;
             if (!reg_command_write) begin

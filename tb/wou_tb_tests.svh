@@ -185,7 +185,7 @@
       fabric_write waiting [$];
       waiting = expected_flag[address];
       foreach (waiting[i]) begin
-        if (shown < 12)
+        if (shown < 40)
           note($sformatf("not seen: %s", waiting[i].describe()));
         shown++;
       end
@@ -617,6 +617,200 @@
     reg_expect(REG_LAST_ERROR, {20'h0, final_flag.id, 4'd9}, "LAST_ERROR after a bad burst");
   endtask
 
+  // Queues writes behind a closed AW channel and opens it 8 cycles later. The idle unit then
+  // takes one AW and one W beat a cycle, the first at the returned edge.
+  function automatic longint queue_held(host_write writes [$]);
+    host_aw_hold = 1'b1;
+    foreach (writes[i])
+      send(writes[i]);
+    return edge_count + 10;
+  endfunction
+
+  task automatic open_host();
+    wait_edges(8);
+    host_aw_hold = 1'b0;
+  endtask
+
+  function automatic host_write held_bulk(int stream, int port);
+    host_write w;
+    w = bulk_write(stream, port_address(port), 1);
+    w.hold_b = 1'b1;
+    return w;
+  endfunction
+
+  // Model-check counterexample 1: a flag and an interrupt parked for one port, the port's
+  // AWREADY low for 20 cycles from the completing B.
+  task automatic corner_same_port_pair();
+    for (int trial = 0; trial < 4; trial++) begin
+      int stream;
+      int port;
+      host_write bulk;
+      host_write flag;
+      host_write interrupt;
+      longint release_edge_number;
+      stream = int'(below(512));
+      port = trial;
+      bulk = held_bulk(stream, (port + 1) % 4);
+      send(bulk);
+      flag = flag_write(stream, port, 1);
+      interrupt = flag_write(stream, port, 2);
+      send(flag);
+      send(interrupt);
+      wait_until_sent(interrupt, 1000);
+      wait_on_fabric(bulk, 1000);
+      wait_edges(20);
+      release_edge_number = edge_count + 3;
+      release_all(bulk, release_edge_number);
+      wait_edges(2);
+      aw_ready_hold[port] = 1'b1;
+      wait_edges(20);
+      aw_ready_hold[port] = 1'b0;
+      drain(1000);
+      if (interrupt.fabric[0].aw_edge <= flag.fabric[0].aw_edge)
+        fail("same-port pair: the interrupt did not follow the flag");
+    end
+  endtask
+
+  // Model-check counterexample 2: two bulk writes answered in one cycle, the flag sent from
+  // 6 cycles before to 6 cycles after, then the stream's next flag.
+  task automatic corner_close_next_to_last_b();
+    for (int offset = -6; offset <= 6; offset++) begin
+      int stream;
+      host_write first;
+      host_write second;
+      host_write flag;
+      host_write next_flag;
+      host_write queued [$];
+      longint flag_edge;
+      stream = int'(below(512));
+      first = held_bulk(stream, 0);
+      second = held_bulk(stream, 2);
+      send(first);
+      send(second);
+      wait_on_fabric(first, 1000);
+      wait_on_fabric(second, 1000);
+      flag = flag_write(stream, int'(below(4)), 1);
+      queued.push_back(flag);
+      flag_edge = queue_held(queued);
+      release_all(first, flag_edge - offset);
+      release_all(second, flag_edge - offset);
+      open_host();
+      wait_until_sent(flag, 1000);
+      next_flag = flag_write(stream, int'(below(4)), 2);
+      send(next_flag);
+      drain(1000);
+      note($sformatf("close next to the last B: flag W at edge %0d, both B at %0d, flag AWVALID %0d edges after the B",
+                     flag.w_done_edge, first.fabric[0].b_done_edge, flag.fabric[0].first_valid_edge - first.fabric[0].b_done_edge));
+      if (first.fabric[0].b_done_edge != second.fabric[0].b_done_edge)
+        note("close next to the last B: the two B handshakes did not share a cycle");
+    end
+  endtask
+
+  // Model-check counterexample 3: two closes back to back, the bulk B swept around them.
+  task automatic corner_two_closes();
+    for (int offset = -4; offset <= 6; offset++) begin
+      int stream;
+      host_write bulk;
+      host_write queued [$];
+      longint flag_edge;
+      stream = int'(below(512));
+      bulk = held_bulk(stream, int'(below(4)));
+      send(bulk);
+      wait_on_fabric(bulk, 1000);
+      queued.push_back(flag_write(stream, int'(below(4)), 1));
+      queued.push_back(flag_write(stream, int'(below(4)), 2));
+      flag_edge = queue_held(queued);
+      release_all(bulk, flag_edge + offset);
+      open_host();
+      drain(1000);
+    end
+  endtask
+
+  // Model-check counterexample 4: a bulk AW with its W held back, then a flag AW of the stream.
+  task automatic corner_aw_ahead_of_w();
+    for (int trial = 0; trial < 4; trial++) begin
+      int stream;
+      host_write bulk;
+      host_write flag;
+      stream = int'(below(512));
+      bulk = bulk_write(stream, port_address(int'(below(4))), 1 + trial);
+      bulk.w_delay = 20 + 10 * trial;
+      bulk.hold_b = (trial % 2 == 0);
+      flag = flag_write(stream, int'(below(4)), 1);
+      send(bulk);
+      send(flag);
+      if (bulk.hold_b) begin
+        wait_on_fabric(bulk, 1000);
+        wait_edges(40);
+        if (flag.fabric[0].aw_edge >= 0)
+          fail("a flag left before the bulk write whose W came after the flag's AW");
+        release_all(bulk, edge_count + 2);
+      end
+      drain(1000);
+    end
+  endtask
+
+  // Model-check counterexample 5: a flag, then a later bulk write of the stream answered at the
+  // fabric's minimum latency, or not at all until the flag has left.
+  task automatic corner_fast_b_after_flag();
+    for (int trial = 0; trial < 6; trial++) begin
+      int stream;
+      host_write earlier;
+      host_write flag;
+      host_write later;
+      stream = int'(below(512));
+      earlier = bulk_write(stream, port_address(int'(below(4))), 1);
+      send(earlier);
+      flag = flag_write(stream, int'(below(4)), 1 + trial % 2);
+      later = bulk_write(stream, port_address(int'(below(4))), 1);
+      later.hold_b = (trial >= 3);
+      send(flag);
+      send(later);
+      if (later.hold_b) begin
+        wait_on_fabric(later, 1000);
+        wait_edges(60);
+        if (flag.fabric[0].aw_edge < 0)
+          fail("a flag waited for a bulk write that arrived after it");
+        release_all(later, edge_count + 2);
+      end
+      drain(1000);
+    end
+  endtask
+
+  // Model-check case: an update behind closes. Four B responses of the stream in one cycle
+  // while flags of four idle streams arrive around them, then a flag of the stream.
+  task automatic corner_update_behind_closes();
+    for (int offset = -3; offset <= 3; offset++) begin
+      int stream;
+      host_write bulk [4];
+      host_write queued [$];
+      host_write flag;
+      longint flag_edge;
+      longint stalls_before;
+      stream = int'(below(512));
+      foreach (bulk[p]) begin
+        bulk[p] = held_bulk(stream, p);
+        send(bulk[p]);
+      end
+      foreach (bulk[p])
+        wait_on_fabric(bulk[p], 1000);
+      for (int i = 0; i < 4; i++)
+        queued.push_back(flag_write((stream + 1 + i) % 512, i, 1));
+      flag = flag_write(stream, int'(below(4)), 2);
+      queued.push_back(flag);
+      flag_edge = queue_held(queued);
+      foreach (bulk[p])
+        release_all(bulk[p], flag_edge + 1 + offset);
+      stall_stream = stream;
+      stalls_before = stall_cycles;
+      open_host();
+      drain(1000);
+      stall_stream = -1;
+      if (stall_cycles != stalls_before)
+        note($sformatf("update behind closes: %0d bready stall cycles at offset %0d", stall_cycles - stalls_before, offset));
+    end
+  endtask
+
   task automatic run_corners();
     power_up();
     b_latency_min = 1;
@@ -625,6 +819,12 @@
     corner_close_backlog();
     corner_late_flag_data();
     corner_flag_fit();
+    corner_same_port_pair();
+    corner_close_next_to_last_b();
+    corner_two_closes();
+    corner_aw_ahead_of_w();
+    corner_fast_b_after_flag();
+    corner_update_behind_closes();
     finish_test();
   endtask
 
