@@ -1,4 +1,4 @@
-// Flag counters, per-stream order and oldest-first release of parked flags.
+// Flag counters, per-stream order and round-robin release of parked flags.
 module wou_release (
   input  logic            clk,
   input  logic            reset,
@@ -36,7 +36,6 @@ module wou_release (
 );
 
   localparam int ENTRIES = 64;
-  localparam int AGE_BITS = ENTRIES * (ENTRIES - 1) / 2;
 
   // ENTRY STATE
   logic [ENTRIES-1:0][8:0] stream;
@@ -181,42 +180,19 @@ module wou_release (
     end
   end
 
-  // AGE MATRIX
-  // Bit (first, second) with first < second is set while entry first was
-  // allocated before entry second. It is written when either is allocated.
-  logic [AGE_BITS-1:0]  age;
-  logic [ENTRIES-1:0][ENTRIES-1:0] older_than;  // [entry][other]: other is older
-
-  always_ff @(posedge clk) begin
-    for (int first = 0; first < ENTRIES; first++) begin
-      for (int second = first + 1; second < ENTRIES; second++) begin
-        if (alloc_mask[second]) begin
-          age[first * ENTRIES - first * (first + 1) / 2 + second - first - 1] <= 1'b1;
-        end else if (alloc_mask[first]) begin
-          age[first * ENTRIES - first * (first + 1) / 2 + second - first - 1] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_older
-    for (genvar other = 0; other < ENTRIES; other++) begin : g_other
-      if (other < entry) begin : g_below
-        assign older_than[entry][other] = age[other * ENTRIES - other * (other + 1) / 2 + entry - other - 1];
-      end else if (other > entry) begin : g_above
-        assign older_than[entry][other] = ~age[entry * ENTRIES - entry * (entry + 1) / 2 + other - entry - 1];
-      end else begin : g_self
-        assign older_than[entry][other] = 1'b0;
-      end
-    end
-  end
-
   // SELECTION
-  // A port that gets a flag this cycle still shows flag_ready, so it is
-  // skipped for one cycle.
-  logic [ENTRIES-1:0] ready;
-  logic [ENTRIES-1:0] candidate;
-  logic [3:0]         port_open;
+  // Ready flags are served round-robin, starting after the last entry
+  // dispatched. A port that gets a flag this cycle still shows flag_ready,
+  // so it is skipped for one cycle.
+  logic [ENTRIES-1:0]     ready;
+  logic [ENTRIES-1:0]     candidate;
+  logic [3:0]             port_open;
+  logic [5:0]             last_entry;
+  logic [ENTRIES-1:0]     after_last;
+  logic [2*ENTRIES-1:0]   search;
+  logic [15:0]            group_any;
+  logic [15:0][2:0]       group_first;
+  logic [3:0]             first_group;
 
   assign ready = key_live & stored & zero & ~dispatched & ~waiting;
   assign port_open = flag_ready & ~flag_valid;
@@ -224,9 +200,39 @@ module wou_release (
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       candidate[entry] = ready[entry] & port_open[port[entry]];
+      after_last[entry] = 6'(entry) > last_entry;
     end
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      select_mask[entry] = candidate[entry] & ((candidate & older_than[entry]) == 64'd0);
+  end
+
+  assign search = {candidate, candidate & after_last};
+
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      group_any[group] = |search[8 * group +: 8];
+      group_first[group] = 3'd0;
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (search[8 * group + bit_index]) begin
+          group_first[group] = 3'(bit_index);
+        end
+      end
+    end
+    first_group = 4'd0;
+    for (int group = 15; group >= 0; group--) begin
+      if (group_any[group]) begin
+        first_group = 4'(group);
+      end
+    end
+  end
+
+  assign read_enable = candidate != 64'd0;
+  assign read_entry = {first_group[2:0], group_first[first_group]};
+  assign select_mask = read_enable ? (64'd1 << read_entry) : 64'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_entry <= 6'd63;
+    end else if (read_enable) begin
+      last_entry <= read_entry;
     end
   end
 
@@ -234,20 +240,9 @@ module wou_release (
   logic       select_has_pred;
   logic [5:0] select_pred;
 
-  always_comb begin
-    read_entry = 6'd0;
-    select_port = 2'd0;
-    select_has_pred = 1'b0;
-    select_pred = 6'd0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      read_entry = read_entry | (select_mask[entry] ? 6'(entry) : 6'd0);
-      select_port = select_port | (select_mask[entry] ? port[entry] : 2'd0);
-      select_has_pred = select_has_pred | (select_mask[entry] & has_pred[entry]);
-      select_pred = select_pred | (select_mask[entry] ? pred[entry] : 6'd0);
-    end
-  end
-
-  assign read_enable = candidate != 64'd0;
+  assign select_port = port[read_entry];
+  assign select_has_pred = has_pred[read_entry];
+  assign select_pred = pred[read_entry];
 
   // DISPATCH
   logic       dispatch_has_pred;
