@@ -111,23 +111,21 @@ module wou_flag_store (
   logic [3:0][63:0] write_data;
   logic [3:0][63:0] write_mask;
   logic [3:0][63:0] read_data;
-  logic [3:0]       read_bank;
 
   assign write_data[0] = park_data[63:0];
   assign write_data[1] = park_data[127:64];
-  assign write_data[2] = {3'd0, park_interrupt, park_strobe, park_address};
-  assign write_data[3] = {55'd0, park_stream};
+  assign write_data[2] = {19'd0, park_interrupt, park_address};
+  assign write_data[3] = {39'd0, park_stream, park_strobe};
   assign write_mask[0] = {64{1'b1}};
   assign write_mask[1] = {64{1'b1}};
-  assign write_mask[2] = {3'd0, {61{1'b1}}};
-  assign write_mask[3] = {55'd0, {9{1'b1}}};
+  assign write_mask[2] = {19'd0, {45{1'b1}}};
+  assign write_mask[3] = {39'd0, {25{1'b1}}};
 
-  // Bank 3 holds only the stream, which no output needs, so it is not read.
-  assign read_bank = {1'b0, {3{read_enable}}};
-
+  // The strobes are kept in bank 3 rather than beside the address, so that
+  // every bank has a used read and none is removed by synthesis.
   wou_sram_64x64 u_bank [3:0] (
     .clk           (clk),
-    .read_enable   (read_bank),
+    .read_enable   ({4{read_enable}}),
     .read_address  ({4{read_entry}}),
     .read_data     (read_data),
     .write_enable  ({4{park_fire}}),
@@ -138,7 +136,7 @@ module wou_flag_store (
 
   assign flag_data = {read_data[1], read_data[0]};
   assign flag_address = read_data[2][43:0];
-  assign flag_strobe = read_data[2][59:44];
+  assign flag_strobe = read_data[3][15:0];
 
   // OCCUPANCY
   // Counted in two registered steps, since it is status only.
@@ -169,7 +167,7 @@ module wou_flag_store (
   // CHECKS
   logic [67:0] unused_read;
 
-  assign unused_read = {read_data[3], read_data[2][63:60]};
+  assign unused_read = {read_data[3][63:16], read_data[2][63:44]};
 
   left_is_live : assert property (@(posedge clk) disable iff (reset) (leaving & ~live) == 64'd0);
   park_needs_entry : assert property (@(posedge clk) disable iff (reset) !(park_valid) || (park_ready));
