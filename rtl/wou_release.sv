@@ -99,7 +99,7 @@ module wou_release (
   // since its entry may be freed at this edge.
   assign tail_hit = match_close ? (key_live & ~leaving & tail & stream_hit) : 64'd0;
   assign link_found = tail_hit != 64'd0;
-  assign link_dispatched = (tail_hit & (dispatched | select_mask)) != 64'd0;
+  assign link_dispatched = (tail_hit & dispatched) != 64'd0;
 
   always_comb begin
     link_entry = 6'd0;
@@ -165,9 +165,12 @@ module wou_release (
           tail[entry] <= 1'b0;
         end
 
+        // The wait ends in the cycle after the predecessor's selection. That
+        // costs the release bound nothing, because the flag still waits for
+        // the predecessor's AW handshake, and it keeps the selection short.
         if (close_mask[entry]) begin
           waiting[entry] <= link_found & ~link_dispatched;
-        end else if (read_enable && pred[entry] == read_entry) begin
+        end else if (flag_valid != 4'd0 && pred[entry] == flag_entry) begin
           waiting[entry] <= 1'b0;
         end
 
