@@ -68,6 +68,15 @@
 
   longint       total_core_resets;
 
+  // RUN TOTALS
+  longint       total_host_writes;
+  longint       total_fabric_writes;
+  longint       total_flags;
+  longint       total_fabric_b;
+  longint       total_unexpected_b;
+  longint       total_error_b;
+  longint       total_rejected;
+
   // FIGURES
   longint       window_start;
   longint       window_end;
@@ -225,14 +234,6 @@
     clear_counts();
   endfunction
 
-  // RUN TOTALS
-  longint       total_host_writes;
-  longint       total_fabric_writes;
-  longint       total_flags;
-  longint       total_fabric_b;
-  longint       total_unexpected_b;
-  longint       total_error_b;
-  longint       total_rejected;
 
   function automatic void summary();
     $display("SUMMARY host writes %0d (rejected %0d), fabric writes %0d (flag class %0d), fabric B %0d (error %0d, unexpected %0d), core resets seen %0d",
@@ -478,7 +479,7 @@
       m_bresp[p] <= 2'd0;
       return;
     end
-    foreach (answer_list[p][i]) begin
+    for (int i = 0; i < answer_list[p].size(); i++) begin
       fabric_write f;
       f = answer_list[p][i];
       if (!f.hold_b && f.b_edge >= 0 && f.b_edge <= edge_count + 1) begin
@@ -588,6 +589,8 @@
     if (s_axi_awready === 1'b1) begin
       if (since < 128 || since > 141)
         fail($sformatf("s_axi_awready rose %0d edges after release, allowed 128 to 140", since));
+      else
+        note($sformatf("s_axi_awready high %0d edges after the release", since));
       init_pending = 1'b0;
       init_edge = edge_count;
     end else if (since == 142) begin

@@ -447,7 +447,7 @@
     fake_b_percent = 3;
     foreach (streams[i])
       streams[i] = int'(below(512));
-    for (int n = 0; n < 700; n++) begin
+    for (int n = 0; n < 2000; n++) begin
       host_write w;
       w = random_write(streams[below(4)]);
       if (chance(5))
@@ -458,6 +458,35 @@
     end
     drain(3000);
     fake_b_percent = 0;
+
+    // every tag of port 0 outstanding, then more parked flags than the flag store holds
+    begin
+      host_write held [$];
+      host_gap_percent = 0;
+      aw_ready_percent = 100;
+      w_ready_percent = 100;
+      for (int i = 0; i < 140; i++) begin
+        host_write w;
+        w = bulk_write(streams[i % 4], port_address(0), 1);
+        w.hold_b = 1'b1;
+        held.push_back(w);
+        send(w);
+        send(bulk_write(streams[i % 4], port_address(1 + i % 3), 1));
+        while (aw_queue.size() > 8)
+          wait_edges(1);
+      end
+      for (int i = 0; i < 80; i++) begin
+        send(flag_write(streams[i % 4], int'(below(4)), 1 + i % 2));
+        while (aw_queue.size() > 8 && edge_count - last_progress_edge < 300)
+          wait_edges(1);
+      end
+      wait_edges(300);
+      foreach (held[i])
+        if (held[i].fabric[0].tag < 0 && i < 128)
+          fail($sformatf("port 0 took only %0d writes before its tags ran out", i));
+      foreach (held[i])
+        release_all(held[i], edge_count + 2 + i / 2);
+    end
     finish_test();
   endtask
 
@@ -811,6 +840,43 @@
     end
   endtask
 
+  // Counts past the acknowledge width: one epoch of 1100 bulk writes, the first one held.
+  task automatic corner_count_wrap();
+    int stream;
+    host_write first;
+    host_write flag;
+    stream = int'(below(512));
+    first = held_bulk(stream, int'(below(4)));
+    send(first);
+    for (int i = 0; i < 1100; i++) begin
+      send(bulk_write(stream, port_address(int'(below(4))), 1));
+      while (aw_queue.size() > 8)
+        wait_edges(1);
+    end
+    flag = flag_write(stream, int'(below(4)), 1);
+    send(flag);
+    wait_until_sent(flag, 3000);
+    wait_on_fabric(first, 3000);
+    wait_edges(100);
+    if (flag.fabric[0].aw_edge >= 0)
+      fail("flag after 1101 bulk writes left with the first one unanswered");
+    release_all(first, edge_count + 2);
+    drain(2000);
+  endtask
+
+  // Epoch numbers past 8 bits: 300 bulk writes of one stream, each followed by a flag.
+  task automatic corner_epoch_wrap();
+    int stream;
+    stream = int'(below(512));
+    for (int i = 0; i < 300; i++) begin
+      send(bulk_write(stream, port_address(int'(below(4))), 1));
+      send(flag_write(stream, int'(below(4)), 1 + i % 2));
+      while (aw_queue.size() > 8)
+        wait_edges(1);
+    end
+    drain(2000);
+  endtask
+
   task automatic run_corners();
     power_up();
     b_latency_min = 1;
@@ -825,6 +891,8 @@
     corner_aw_ahead_of_w();
     corner_fast_b_after_flag();
     corner_update_behind_closes();
+    corner_count_wrap();
+    corner_epoch_wrap();
     finish_test();
   endtask
 
