@@ -31,13 +31,13 @@ reason = "outside reset pins, each synchronized on its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.*request*", "u_regs.*acknowledge*"]
+from = ["u_regs.request", "u_regs.core_ack"]
 modes = ["func"]
 reason = "four-phase request and acknowledge of the register port"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.*hold*"]
+from = ["u_regs.hold_*", "u_regs.read_hold"]
 modes = ["func"]
 reason = "address, write data and read data held stable while the synchronized request or acknowledge is high"
 
