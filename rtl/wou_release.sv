@@ -190,8 +190,7 @@ module wou_release (
   logic [ENTRIES-1:0]     ready;
   logic [ENTRIES-1:0]     candidate;
   logic [3:0]             port_open;
-  logic [5:0]             last_entry;
-  logic [ENTRIES-1:0]     after_last;
+  logic [ENTRIES-1:0]     after_last;           // entries above the last one dispatched
   logic [2*ENTRIES-1:0]   search;
   logic [15:0]            group_any;
   logic [15:0][2:0]       group_first;
@@ -203,7 +202,6 @@ module wou_release (
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       candidate[entry] = ready[entry] & port_open[port[entry]];
-      after_last[entry] = 6'(entry) > last_entry;
     end
   end
 
@@ -231,11 +229,14 @@ module wou_release (
   assign read_entry = {first_group[2:0], group_first[first_group]};
   assign select_mask = read_enable ? (64'd1 << read_entry) : 64'd0;
 
+  // The mask is kept as a register so that the search starts from flops.
   always_ff @(posedge clk) begin
     if (reset) begin
-      last_entry <= 6'd63;
+      after_last <= 64'd0;
     end else if (read_enable) begin
-      last_entry <= read_entry;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        after_last[entry] <= 6'(entry) > read_entry;
+      end
     end
   end
 
