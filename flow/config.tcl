@@ -78,6 +78,9 @@ set floorplan(centre_channel) 12.0
 set floorplan(tag_setback) 8.0
 set floorplan(halo_pin) 2.0
 set floorplan(halo_other) 0.54
+# Abutted columns keep this gap, since the macros' obstructions reach their
+# edges on M1 to M3 and the router needs metal spacing between them.
+set floorplan(abut_gap) 0.108
 set floorplan(manufacturing_grid) 0.001
 set floorplan(tap_distance) 25
 set floorplan(pin_hor_layer) M4

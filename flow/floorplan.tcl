@@ -143,15 +143,58 @@ proc snap_down {value step} {
 
 set macro_width [um [[[lindex $macros(write_buffer) 0] getMaster] getWidth]]
 
+# A macro pin whose centre lies on a track of the layer above makes the
+# router drop a via onto it, whose enclosure then clashes with the
+# neighbouring pins. A column moves west by whole sites until its pins are
+# off those tracks.
+set above_layer [[[ord::get_db] getTech] findLayer $floorplan(pin_ver_layer)]
+lassign [[$block findTrackGrid $above_layer] getGridPatternX 0] above_origin above_count above_step
+set pin_offsets {}
+set sample [[lindex $macros(write_buffer) 0] getMaster]
+foreach inst [concat {*}[lmap role [array names macros] {set macros($role)}]] {
+  set master [$inst getMaster]
+  if {[$master getWidth] != [$sample getWidth]} {
+    error "macros of different widths: [$master getName]"
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict set pin_offsets [expr {([$box xMin] + [$box xMax]) / 2}] 1
+      }
+    }
+  }
+}
+proc clear_of_tracks {x orient} {
+  global dbu site_width above_origin above_step pin_offsets sample
+  for {set step 0} {$step < 8} {incr step} {
+    set left [expr {round($x * $dbu)}]
+    set on_track 0
+    foreach offset [dict keys $pin_offsets] {
+      set centre [expr {$orient eq "MY" ? $left + [$sample getWidth] - $offset : $left + $offset}]
+      if {($centre - $above_origin) % $above_step == 0} {
+        set on_track 1
+      }
+    }
+    if {!$on_track} {
+      return $x
+    }
+    set x [expr {$x - $site_width}]
+  }
+  error "no site keeps the macro pins off the $::floorplan(pin_ver_layer) tracks"
+}
+
 # Columns are worked out from the east edge inwards. The kit's macros have
 # their pins on the west edge, so R0 faces west and MY faces east.
 set east_band [expr {$floorplan(east_band) * $width}]
-set x_flag [snap_down [expr {$width - $east_band - $macro_width}] $site_width]
-set x_count [snap_down [expr {$x_flag - $floorplan(centre_channel) - $macro_width}] $site_width]
-set x_buffer_east [snap_down [expr {$x_count - $macro_width}] $site_width]
-set x_buffer_west [snap_down [expr {$x_buffer_east - $floorplan(write_buffer_channel) - $macro_width}] $site_width]
-set x_header [snap_down [expr {$x_buffer_west - $macro_width}] $site_width]
-set x_tag [snap_down [expr {$width - $floorplan(tag_setback) - $macro_width}] $site_width]
+set x_flag [clear_of_tracks [snap_down [expr {$width - $east_band - $macro_width}] $site_width] R0]
+set x_count [clear_of_tracks [snap_down [expr {$x_flag - $floorplan(centre_channel) - $macro_width}] $site_width] MY]
+set x_buffer_east [clear_of_tracks [snap_down [expr {$x_count - $floorplan(abut_gap) - $macro_width}] $site_width] R0]
+set x_buffer_west [clear_of_tracks [snap_down [expr {$x_buffer_east - $floorplan(write_buffer_channel) - $macro_width}] $site_width] MY]
+set x_header [clear_of_tracks [snap_down [expr {$x_buffer_west - $floorplan(abut_gap) - $macro_width}] $site_width] R0]
+set x_tag [clear_of_tracks [snap_down [expr {$width - $floorplan(tag_setback) - $macro_width}] $site_width] MY]
 if {$x_header < $floorplan(west_band_min)} {
   error [format "west band %.2f um is under %.2f um" $x_header $floorplan(west_band_min)]
 }
@@ -159,16 +202,32 @@ if {$x_tag - ($x_flag + $macro_width) < 2 * $floorplan(halo_other) + 10.0} {
   error "no room for logic between the flag store and the tag tables"
 }
 
-# A column is stacked from north to south, each macro on the next row.
+# The macros' pins are on M4, which runs along the rows, so a macro's y
+# must be a multiple of both the row height and the M4 track pitch for its
+# pins to sit on tracks. Off-track pins leave the router no access point.
+set pin_layer [[[ord::get_db] getTech] findLayer $floorplan(pin_hor_layer)]
+set pin_grid [$block findTrackGrid $pin_layer]
+lassign [$pin_grid getGridPatternY 0] track_origin track_count track_step
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set row_dbu [$site getHeight]
+set macro_step [um [expr {$row_dbu / [gcd $row_dbu $track_step] * $track_step}]]
+
+# A column is stacked from north to south, each macro on the next free
+# step of the macro grid.
 proc place_column {insts x orient centre} {
-  global row_height
+  global row_height macro_step
   set total 0.0
   foreach inst $insts {
     set total [expr {$total + [um [[$inst getMaster] getHeight]] + $row_height}]
   }
-  set top [snap_up [expr {$centre + $total / 2.0}] $row_height]
+  set top [snap_up [expr {$centre + $total / 2.0}] $macro_step]
   foreach inst $insts {
-    set y [snap_down [expr {$top - [um [[$inst getMaster] getHeight]]}] $row_height]
+    set y [snap_down [expr {$top - [um [[$inst getMaster] getHeight]]}] $macro_step]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     set top $y
   }
@@ -190,8 +249,31 @@ foreach inst $macros(tag) {
   place_column [list $inst] $x_tag MY [expr {$height - ($port + 0.5) * $slice}]
 }
 
+set off_track 0
 foreach inst [concat {*}[lmap role [array names macros] {set macros($role)}]] {
   $inst setPlacementStatus FIRM
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "[$inst getName] is [$inst getOrient], the pin check knows R0 and MY"
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $pin_layer} {
+          continue
+        }
+        set y [expr {[[$inst getBBox] yMin] + ([$box yMin] + [$box yMax]) / 2}]
+        if {($y - $track_origin) % $track_step != 0} {
+          incr off_track
+        }
+      }
+    }
+  }
+}
+if {$off_track > 0} {
+  error "$off_track macro pin shapes lie off the $floorplan(pin_hor_layer) tracks"
 }
 
 # HALOS
@@ -302,48 +384,6 @@ foreach row [$block getRows] {
   incr added_taps
 }
 puts "short rows: $added_taps taps added, $removed_rows rows removed"
-
-# PINS
-set hor $floorplan(pin_hor_layer)
-set ver $floorplan(pin_ver_layer)
-proc ports_matching {pattern} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    if {[regexp $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return $names
-}
-
-# The clock enters at the southwest corner.
-place_pin -pin_name clk -layer $ver -location [list [expr {2 * $site_width + 0.024}] 0] -pin_size {0.024 0.2}
-
-set host_pins [ports_matching {^s_axi_}]
-set margin [expr {(1.0 - $floorplan(host_pin_span)) / 2.0 * $height}]
-set_io_pin_constraint -pin_names $host_pins -region left:[format %.3f $margin]-[format %.3f [expr {$height - $margin}]]
-
-foreach port {0 1 2 3} {
-  set top [expr {$height - $port * $slice}]
-  set bottom [expr {$top - $slice}]
-  set_io_pin_constraint -pin_names [ports_matching "^m${port}_axi_"] -group \
-    -region right:[format %.3f [expr {$bottom + 1.0}]]-[format %.3f [expr {$top - 1.0}]]
-}
-
-set south_pins [ports_matching {^(reg_|scan_|test_mode$|rst_n$)}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.3f [expr {0.1 * $width}]]-[format %.3f [expr {0.9 * $width}]]
-
-set left_over {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {$name ni [concat clk $host_pins $south_pins] && ![regexp {^m[0-3]_axi_} $name]} {
-    lappend left_over $name
-  }
-}
-if {[llength $left_over] > 0} {
-  error "ports without an edge: $left_over"
-}
-place_pins -hor_layers $hor -ver_layers $ver -min_distance 2 -min_distance_in_tracks
 
 # REPORT
 set report [open $out/floorplan.rpt w]

@@ -118,6 +118,89 @@ foreach net_name {VDD VSS} {
 }
 puts "supply pins off $route(supply_pin_layer) removed: $pruned"
 
+# PINS
+# Pins are placed once the grid stands, so that the ones on the strap layer
+# keep clear of the straps that reach the die edge.
+set die [$block getDieArea]
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+set slice [expr {$height / 4.0}]
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set hor $floorplan(pin_hor_layer)
+set ver $floorplan(pin_ver_layer)
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[regexp $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# The clock enters at the southwest corner, on the first track of its layer
+# two sites in.
+lassign [[$block findTrackGrid [$tech findLayer $ver]] getGridPatternX 0] track_origin track_count track_step
+set clock_x [expr {$track_origin + $track_step * int(ceil((2 * $site_width * $dbu - $track_origin) / double($track_step)))}]
+place_pin -pin_name clk -layer $ver -location [list [expr {double($clock_x) / $dbu}] 0] -pin_size {0.024 0.2}
+
+set host_pins [ports_matching {^s_axi_}]
+set margin [expr {(1.0 - $floorplan(host_pin_span)) / 2.0 * $height}]
+set_io_pin_constraint -pin_names $host_pins -region left:[format %.3f $margin]-[format %.3f [expr {$height - $margin}]]
+
+foreach port {0 1 2 3} {
+  set top [expr {$height - $port * $slice}]
+  set bottom [expr {$top - $slice}]
+  set_io_pin_constraint -pin_names [ports_matching "^m${port}_axi_"] -group \
+    -region right:[format %.3f [expr {$bottom + 1.0}]]-[format %.3f [expr {$top - 1.0}]]
+}
+
+set south_pins [ports_matching {^(reg_|scan_|test_mode$|rst_n$)}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.3f [expr {0.1 * $width}]]-[format %.3f [expr {0.9 * $width}]]
+
+set left_over {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {$name ni [concat clk $host_pins $south_pins] && ![regexp {^m[0-3]_axi_} $name]} {
+    lappend left_over $name
+  }
+}
+if {[llength $left_over] > 0} {
+  error "ports without an edge: $left_over"
+}
+
+# Each supply wire on a pin layer that reaches an edge is kept free of pins,
+# with one track pitch of clearance each side.
+set excluded {}
+foreach name [list $hor $ver] {
+  set layer [$tech findLayer $name]
+  set clearance [$layer getPitch]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} {
+          continue
+        }
+        foreach {edge low high touches} [list \
+          bottom [$sbox xMin] [$sbox xMax] [expr {[$sbox yMin] <= [$die yMin]}] \
+          top [$sbox xMin] [$sbox xMax] [expr {[$sbox yMax] >= [$die yMax]}] \
+          left [$sbox yMin] [$sbox yMax] [expr {[$sbox xMin] <= [$die xMin]}] \
+          right [$sbox yMin] [$sbox yMax] [expr {[$sbox xMax] >= [$die xMax]}]] {
+          if {$touches} {
+            lappend excluded -exclude [format "%s:%.3f-%.3f" $edge \
+              [expr {double($low - $clearance) / $dbu}] [expr {double($high + $clearance) / $dbu}]]
+          }
+        }
+      }
+    }
+  }
+}
+puts "pin slots kept off supply wires: [expr {[llength $excluded] / 2}]"
+place_pins -hor_layers $hor -ver_layers $ver -min_distance 2 -min_distance_in_tracks {*}$excluded
+
 # RESERVED TRACKS
 # Where a macro's edge clips a strap crossing, the via stack moves off the
 # centre of the strap and can touch a reserved track. Such stacks are taken
