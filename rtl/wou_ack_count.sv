@@ -195,9 +195,9 @@ module wou_ack_count (
 
   assign unused_count = close_count[15:10];
 
-  one_open_epoch : assert property (@(posedge clk) disable iff (reset) !(match_update) || ((open_pair & (open_pair - 4'd1)) == 4'd0));
-  open_epoch_checked : assert property (@(posedge clk) disable iff (reset) !(stage_valid && !stage_close && stage_increment != 3'd0) || (check_match));
-  close_epoch_checked : assert property (@(posedge clk) disable iff (reset) !(stage_valid && stage_close) || (check_current == stage_check - 6'd1));
-  no_close_in_clear : assert property (@(posedge clk) disable iff (reset) !(close_valid) || (!clear_active));
+  one_open_epoch : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(match_update) || ((open_pair & (open_pair - 4'd1)) == 4'd0));
+  open_epoch_checked : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(stage_valid && !stage_close && stage_increment != 3'd0) || (check_match));
+  close_epoch_checked : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(stage_valid && stage_close) || (check_current == stage_check - 6'd1));
+  no_close_in_clear : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(close_valid) || (!clear_active));
 
 endmodule

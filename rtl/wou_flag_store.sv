@@ -169,7 +169,7 @@ module wou_flag_store (
 
   assign unused_read = {read_data[3][63:16], read_data[2][63:44]};
 
-  left_is_live : assert property (@(posedge clk) disable iff (reset) (leaving & ~live) == 64'd0);
-  park_needs_entry : assert property (@(posedge clk) disable iff (reset) !(park_valid) || (park_ready));
+  left_is_live : assert property (@(posedge clk) disable iff (reset !== 1'b0) (leaving & ~live) == 64'd0);
+  park_needs_entry : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(park_valid) || (park_ready));
 
 endmodule

@@ -147,7 +147,7 @@ module wou_merger (
   assign busy = (held_valid != 4'd0) | (spare_valid != 4'd0) | update_valid;
 
   // CHECKS
-  one_choice : assert property (@(posedge clk) disable iff (reset) (choice & (choice - 4'd1)) == 4'd0);
-  chosen_consumed : assert property (@(posedge clk) disable iff (reset) !(update_load && counted != 4'd0) || ((consume & choice) == choice));
+  one_choice : assert property (@(posedge clk) disable iff (reset !== 1'b0) (choice & (choice - 4'd1)) == 4'd0);
+  chosen_consumed : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(update_load && counted != 4'd0) || ((consume & choice) == choice));
 
 endmodule

@@ -275,12 +275,12 @@ module wou_release (
   assign pred_release = ((flag_valid != 4'd0) && dispatch_has_pred) ? (64'd1 << dispatch_pred) : 64'd0;
 
   // CHECKS
-  one_selected : assert property (@(posedge clk) disable iff (reset) (select_mask & (select_mask - 64'd1)) == 64'd0);
-  one_tail : assert property (@(posedge clk) disable iff (reset) (tail_hit & (tail_hit - 64'd1)) == 64'd0);
-  close_on_allocated : assert property (@(posedge clk) disable iff (reset) !(match_close) || (live[match_entry] & ~keyed[match_entry]));
+  one_selected : assert property (@(posedge clk) disable iff (reset !== 1'b0) (select_mask & (select_mask - 64'd1)) == 64'd0);
+  one_tail : assert property (@(posedge clk) disable iff (reset !== 1'b0) (tail_hit & (tail_hit - 64'd1)) == 64'd0);
+  close_on_allocated : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(match_close) || (live[match_entry] & ~keyed[match_entry]));
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_check
-    no_underflow : assert property (@(posedge clk) disable iff (reset) !(stage_decrement[entry] != 3'd0) || (key_live[entry] && !zero[entry] && counter[entry] >= 10'(stage_decrement[entry])));
+    no_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(stage_decrement[entry] != 3'd0) || (key_live[entry] && !zero[entry] && counter[entry] >= 10'(stage_decrement[entry])));
   end
 
 endmodule

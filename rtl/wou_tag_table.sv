@@ -228,7 +228,7 @@ module wou_tag_table (
 
   assign unused_spare = read_entry[31:19];
 
-  take_needs_offer : assert property (@(posedge clk) disable iff (reset) !(take) || (free_valid));
-  entry_written : assert property (@(posedge clk) disable iff (reset) !(entry_valid) || (read_entry[18]));
+  take_needs_offer : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(take) || (free_valid));
+  entry_written : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(entry_valid) || (read_entry[18]));
 
 endmodule
