@@ -80,7 +80,7 @@ Units
    * - Release scheduler
      - ``wou_release``
      - 64 flag counters matched by (stream, epoch), per-stream order,
-       oldest-first release
+       round-robin release
    * - Flag store
      - ``wou_flag_store``
      - four macros, free list of 64 entries, data valid bits
@@ -358,20 +358,24 @@ number.
      - [43:0]
      - block address bits [47:4]
    * - bank 2
-     - [59:44]
-     - strobes
-   * - bank 2
-     - [60]
+     - [44]
      - interrupt (class 2)
    * - bank 2
-     - [63:61]
+     - [63:45]
      - spare
    * - bank 3
-     - [8:0]
+     - [15:0]
+     - strobes
+   * - bank 3
+     - [24:16]
      - stream
    * - bank 3
-     - [63:9]
+     - [63:25]
      - spare
+
+The strobes are kept in bank 3 so that every bank is read at a release. With
+only the stream there, bank 3 would be written and never read, and synthesis
+removes a macro whose read data is unused.
 
 A data valid bit per entry, in registers, says that the W beat has been
 written. A flag is never released before it is set. Without it a flag whose
@@ -414,7 +418,7 @@ gives what is registered at that edge, and edge 0 is the B handshake.
      - count update and write back, counters updated, zero registered
      -
    * - 6
-     - oldest released flag selected, flag store read
+     - released flag selected, flag store read
      -
    * - 7
      - flag registered at its port's AW and W
@@ -433,6 +437,18 @@ A third flag of the chain follows the second in the same way, two cycles
 later. A released flag takes its port's AW channel ahead of waiting bulk
 headers. Its AW may leave while a bulk W burst is still running on that
 port, and its W beat follows the burst.
+
+Release selection
+-----------------
+
+Among the flags whose counter is zero, whose data is in the store and whose
+predecessor has been dispatched, the scheduler picks one a cycle in
+round-robin order over the 64 entries. The plan asked for oldest first. An age
+matrix for 64 entries costs about 2,000 flops and 8,000 cells, and the order
+between streams is free at the ports, so we dropped it. Within a stream the
+order is kept by the links. A ready flag waits at most 63 selections, and a
+port that has just been sent a flag is skipped for one cycle because its
+``flag_ready`` has not fallen yet.
 
 Count update loop
 =================
