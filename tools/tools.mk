@@ -4,6 +4,8 @@
 #   PNR          place and route in batch, 4 threads: $(PNR) [-log FILE] SCRIPT.tcl
 #                (OpenROAD commands and Tcl)
 #   SIM          simulator, compiles and runs: $(SIM) -f FILES.f --top TB
+#   SIM_RTL, SIM_GATES  the same in four states for own benches, on RTL and
+#                on netlists with the PDK's cell models
 #   EQCHECK      equivalence checker; EQCHECK_RUN proves $(EQ_NETLIST) against the RTL
 #   TOOL_VERSIONS  the four versions, part of every stage's stamp
 
@@ -15,6 +17,12 @@ SIM = poppy sim --threads $(THREADS)
 EQCHECK = eqcheck
 
 TOOL_VERSIONS = $(eval TOOL_VERSIONS := $$(shell gatesyn --version; laypnr --version; poppy --version; eqcheck --version))$(TOOL_VERSIONS)
+
+# OWN FOUR-STATE BENCHES
+# Netlists run without specify blocks, so the cell models' zero delays and
+# timing checks play no part.
+SIM_RTL = $(SIM) --timescale 1ns/1ps
+SIM_GATES = $(SIM_RTL) -nospecify
 
 # SYNTHESIS
 # The script reads its inputs from the environment.
