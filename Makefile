@@ -52,6 +52,8 @@ export THREADS
 # FLOW_LAST_NETLIST (the last Verilog netlist of the layout) and FLOW_FINAL
 # (the files that the whole sign-off reads).
 -include flow/stages.mk
+-include checks/checks.mk
+-include views/views.mk
 
 .PHONY: all synth floorplan place place-global check-floorplan model bench \
 	early early-synth early-place eqcheck ci signoff docs clean FORCE
