@@ -257,9 +257,9 @@ writes, even when they touch the same bytes.
      - none
      - SLVERR, ERROR bit 9
 
-Flags and interrupts together form the flag class. The two behave alike in
-every respect and are only counted apart. The fit of a flag-class write is
-judged from its strobes, never from AWADDR, AWSIZE or AWLEN. An 8-byte flag
+Flags and interrupts together form the flag class. The unit handles the two
+identically and does not count them apart, so FLAGS_RELEASED counts both.
+The fit of a flag-class write is judged from its strobes, never from AWADDR, AWSIZE or AWLEN. An 8-byte flag
 sent as AWSIZE 6 at AWADDR 0x1008 with strobes 8 to 15 set is legal. A flag
 without any strobe set belongs to the 16-byte block that holds AWADDR.
 
@@ -423,11 +423,15 @@ send one.
 ``mP_axi_bready`` is high outside reset and the table clear that follows it,
 except that it may fall for a few cycles when B responses of different
 streams arrive faster than the count pipeline takes them (one stream per
-cycle, closes first). B responses of one stream never lower it. Up to four B
-handshakes of one stream, one on each port, are taken in every cycle, whether
-they belong to one epoch or several. The testbench figure
-``same_stream_b_stall_cycles`` counts the cycles of that case with some
-``mP_axi_bvalid`` high and its ``bready`` low, and must be 0.
+cycle). Every flag-class write sends a close to the same pipeline, and a
+close goes ahead of a waiting B update. While an update waits, the unit
+therefore takes at most one flag-class write in any two consecutive cycles,
+so flag-class writes of other streams, even one in every cycle, can delay a
+B update by no more than 6 cycles. B responses of one stream never lower
+``bready``. Up to four B handshakes of one stream, one on each port, are
+taken in every cycle, whether they belong to one epoch or several. The
+testbench figure ``same_stream_b_stall_cycles`` counts the cycles of that
+case with some ``mP_axi_bvalid`` high and its ``bready`` low, and must be 0.
 
 Flag release bound
 ==================
@@ -435,20 +439,66 @@ Flag release bound
 Without contention, the ``AWVALID`` of a flag-class write is sampled high at
 its port at an edge no later than edge 10, where edge 0 is the fabric B
 handshake that completes its stream's count. That is the B that leaves no
-bulk write ahead of the flag outstanding.
+bulk write ahead of the flag outstanding. In the design the first write is
+sampled high at edge 8.
 
-The same bound holds for the second of two parked flag-class writes of one
-stream (a flag and then an interrupt, say) completed by the same B, on the
-same port or on different ports. In a chain of three or more completed by
-one B, each later write may take two more edges than the one before it
-(edge 12 for the third, edge 14 for the fourth).
+Several parked flag-class writes of one stream (a flag and then an
+interrupt, say) can be completed by the same B. They form a chain, and their
+AW handshakes stay in host order. Each later write of the chain waits for
+the AW handshake of the write before it:
 
-Without contention means that the flag's data is already in the flag store,
-the stream's previous flag-class write has left, ``mP_axi_awready`` is high
-on every port concerned, no other AW is waiting on those ports, and no other
-flag is released in the same cycles. A released flag takes its port's AW
-channel ahead of bulk writes that are waiting there. A flag whose count is
+- On another port, its ``AWVALID`` is sampled high at the edge after that
+  handshake.
+- On the same port, it is sampled high two edges after that handshake,
+  because the port offers its next free tag only after the handshake that
+  takes the current one.
+
+.. list-table:: Edges of a chain without contention
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ports of the chain
+     - first
+     - second
+     - third
+     - fourth
+   * - each write on another port than the one before
+     - 8
+     - 9
+     - 10
+     - 11
+   * - first and second on one port, the rest each on another port
+     - 8
+     - 10
+     - 11
+     - 12
+
+The second write of a chain therefore meets edge 10 on the same port or on
+different ports, and the third meets it exactly, with no spare cycle, when
+no two consecutive writes share a port. This is a limit of the design and
+an open item against the bound. AW handshakes of one stream are
+serialized, so with the first write at edge 8 a fourth or later write, or a
+third that follows its predecessor on the same port, cannot reach edge 10.
+
+A flag is without contention when all of the following hold from the
+completing B to its AW handshake:
+
+- Its W beat is in the flag store, its close has reached the count
+  pipeline before the completing B, and every earlier flag-class write of
+  its stream outside the chain has left.
+- No B response of another stream and no close reaches the count pipeline
+  between the completing B and the flag's match stage (edges 1 to 4).
+- The ports of the flag and of its predecessors in the chain have
+  ``awready`` high and a free tag, no other AW is waiting there, and no
+  earlier flag-class write there is still waiting to send its W beat.
+- No other flag-class write is released in those cycles.
+
+Earlier writes of the same stream completed by the same B are not
+contention. They are covered by the chain rule above. A flag whose count is
 already complete when it arrives has no bound beyond the throughput goal.
+
+A released flag goes ahead of bulk writes waiting at its port, so under
+contention at most one bulk AW handshake comes before it.
 
 Throughput
 ==========
@@ -474,6 +524,11 @@ fabric B responses come back in any order after 10 to 500 cycles.
    * - ``flag_heavy_beats_in_per_kcycle``
      - 64-byte bulk writes each followed by a flag, B after 10 to 100 cycles
      - 990 or more
+
+Flag-class writes offered in consecutive cycles are taken at one every
+second cycle while a B update waits at the count pipeline. A long run of
+them then goes at half rate. A bulk beat between two flags is enough to
+avoid the limit, so the flag-heavy traffic above keeps full rate.
 
 The figures are taken over a steady window of at least 10,000 cycles. A bulk
 host beat has left when both of its fabric beats have had their W handshake,
