@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] bands.tcl]
 
-# The placed DEF is the default input; CHECK_DEF names another one.
-set def $flow(build)/place/wou_place.def
+# The stitched DEF is the default input; CHECK_DEF names another one.
+set def $flow(build)/scan/wou_scan.def
 if {[info exists ::env(CHECK_DEF)]} {
   set def $::env(CHECK_DEF)
 }
@@ -303,11 +303,12 @@ foreach name $overlay(reserved_layers) {
 }
 
 # SCAN
+# Lockup latches are the scan stage's own and are counted with the chains.
 set plain 0
-set scan 0
+set scan_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [$master getName] eq $scan(lockup_master)} {
     continue
   }
   set cell [get_lib_cells -quiet */[$master getName]]
@@ -317,10 +318,54 @@ foreach inst [$block getInsts] {
   if {[$master findMTerm SE] eq "NULL"} {
     incr plain
   } else {
-    incr scan
+    incr scan_count
   }
 }
-check scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
+check scan_flops [expr {$plain == 0 && $scan_count > 0}] "$scan_count scan flops, $plain plain flops"
+
+# CHAINS
+# The hand-off file of the scan stage, traced from the netlist there.
+set chains_file [file join [file dirname $def] wou_scan_chains.txt]
+set lengths {}
+set bad_ends 0
+set bad_lockups 0
+set on_chains 0
+if {[file readable $chains_file]} {
+  set file [open $chains_file]
+  while {[gets $file line] >= 0} {
+    switch [lindex $line 0] {
+      chain {
+        lappend lengths [lindex $line 7]
+        set clocks [llength [split [lindex $line 9] ,]]
+        set lockups 0
+      }
+      flop {
+        incr on_chains
+        set last [lindex $line 4]
+      }
+      lockup {
+        incr lockups
+      }
+      end {
+        if {[string match $scan(not_last) $last]} {
+          incr bad_ends
+        }
+        if {$lockups != $clocks - 1 || $lockups > 1} {
+          incr bad_lockups
+        }
+      }
+    }
+  }
+  close $file
+}
+check chain_count [expr {[llength $lengths] == $scan(chains)}] "[llength $lengths] chains in $chains_file"
+if {[llength $lengths] > 0} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  check chain_balance [expr {$spread <= 1}] "lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+}
+check chain_flops [expr {$on_chains == $scan_count}] "$on_chains of $scan_count scan flops on chains"
+check chain_ends [expr {$bad_ends == 0}] "$bad_ends chains end on a synchronizer's first stage"
+check chain_lockups [expr {$bad_lockups == 0}] "$bad_lockups chains change clock without exactly one lockup latch"
 
 if {[llength $failures] > 0} {
   error "floorplan check failed: [lsort -unique $failures]"

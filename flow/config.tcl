@@ -94,6 +94,12 @@ set overlay(reserved_layers) {M6 M7}
 set overlay(reserved_every) 4
 set overlay(clock_layers) {M6 M7}
 
+# RULE CHECK
+# Lower-layer shapes of a clock net above the leaf level count as pin
+# access where their whole length lies within this distance (um) of the
+# net's pins. The router's access jogs reach about 0.9 um from a pin.
+set rules(pin_access) 1.0
+
 # POWER
 set pdn(rail_layers) {M1 M2}
 set pdn(strap_layer) M5
@@ -109,9 +115,49 @@ set pdn(macro_strap_pitch) 2.048
 set route(signal_layers) M1-M7
 set route(min_signal_layer) M2
 set route(max_signal_layer) M7
-set route(clock_layers) M4-M7
+# Clock nets above the leaf level, as the router takes them, on the
+# overlay's clock layers. Leaf nets route as signals.
+set route(clock_layers) M6-M7
 set route(supply_pin_layer) M9
 set route(layer_adjustment) 0.25
+# Detailed routing starts only within these misses at global route (ps)
+set route(setup_miss_allowed) 25
+set route(hold_miss_allowed) 5
+set route(filler_masters) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# SCAN
+# Chains start and end on the south edge. A lockup latch, open while its
+# clock is low, sits where a chain passes from the first clock's flops to the
+# second's. Flops whose name matches scan(not_last) never end a chain.
+set scan(chains) 16
+set scan(clock_ports) {clk reg_clk}
+set scan(lockup_master) DLLx1_ASAP7_75t_R
+set scan(not_last) {*sync_stage1*}
+
+# CLOCK TREE
+# LVT buffers keep the insertion delay at the slow corner down. Trunk and
+# branch nets run on the clock layers of the overlay, so their wire estimate
+# comes from those layers too.
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(macro_buffer) BUFx12f_ASAP7_75t_L
+set cts(macro_reach) {25 50 100}
+set cts(macro_tolerance) 10
+set cts(delay_buffer) BUFx2_ASAP7_75t_R
+set cts(balance_tolerance) 10
+set cts(balance_buffers) 40
+set cts(cluster_size) 24
+set cts(cluster_diameter) 20
+set cts(corners) {SS FF}
+set cts(setup_margin) 0
+set cts(hold_margin) 10
+set cts(skew_target) 80
+set cts(insertion_target) 350
+
+# ECO
+# Repair runs when a slack (ps) falls below its margin.
+set eco(setup_margin) 0
+set eco(hold_margin) 0
 
 # PLACEMENT
 set place(density) 0.60

@@ -1,12 +1,20 @@
 source [file join [file dirname [info script]] config.tcl]
-set out $flow(build)/place
+
+# The placed design is drawn unless PICTURE_DEF and PICTURE_PNG name another.
+set def $flow(build)/place/wou_place.def
+set png $flow(build)/place/wou_place.png
+if {[info exists ::env(PICTURE_DEF)]} {
+  set def $::env(PICTURE_DEF)
+  set png $::env(PICTURE_PNG)
+}
 
 read_lef $kit(tech_lef)
 foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
   read_lef $lef
 }
-read_def $out/wou_place.def
-save_image -resolution 0.1 $out/wou_place.png
-if {![file exists $out/wou_place.png]} {
+read_def $def
+file delete $png
+save_image -resolution 0.1 $png
+if {![file exists $png]} {
   error "no picture written"
 }

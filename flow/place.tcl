@@ -65,7 +65,10 @@ if {$place(routability_driven)} {
 global_placement {*}$options
 
 # REPAIR AND LEGALIZE
+# Every port gets a buffer of its own, also where a port register sits right
+# behind the pin, so that no port meets logic directly.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 repair_timing -setup

@@ -80,9 +80,9 @@ foreach pair $swapped {
   dict set nets SE $enable_net
   dict set nets SI [dict get $nets QN]
   odb::dbInst_destroy $inst
-  set scan [odb::dbInst_create $block $twin $name]
+  set scan_flop [odb::dbInst_create $block $twin $name]
   dict for {pin net} $nets {
-    [$scan findITerm $pin] connect $net
+    [$scan_flop findITerm $pin] connect $net
   }
   dict incr count "$from -> [$twin getName]"
 }

@@ -1,20 +1,51 @@
 # LAYOUT STAGES
 # Floorplan, power grid, rule overlay and scan swap make one target, each
-# script reading the checkpoint of the one before. Every stage reruns when
-# the hash of its inputs changes.
+# script reading the checkpoint of the one before. Every later stage is a
+# target of its own that reads the checkpoint of the stage before it. Every
+# stage reruns when the hash of its inputs changes.
 FLOORPLAN_DIR := $(FLOW)/floorplan
 PLACE_DIR := $(FLOW)/place
+SCAN_DIR := $(FLOW)/scan
+CTS_DIR := $(FLOW)/cts
+ROUTE_DIR := $(FLOW)/route
+ECO_DIR := $(FLOW)/eco
+FINAL_DIR := $(FLOW)/final
 LAYOUT_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(FLOW)) \
 	FLOW_NETLIST=$(abspath $(SYNTH_DIR)/$(TOP).v) FLOW_SDC=$(abspath $(FUNC_SDC))
 LAYOUT_SETTINGS := $(THREADS) $(FLOW_HOME) $(TOOL_VERSIONS)
 FLOORPLAN_STAGES := floorplan pdn overlay scan_swap
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v flow/config.tcl $(addprefix flow/,$(addsuffix .tcl,$(FLOORPLAN_STAGES)))
+CONSTRAINT_INPUTS := $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl flow/constraints.tcl $(FLOORPLAN_DIR)/padding.tcl
 PLACE_INPUTS := $(FLOORPLAN_DIR)/4_scan.odb flow/config.tcl flow/bands.tcl flow/place.tcl \
 	$(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl
+SCAN_INPUTS := $(PLACE_DIR)/wou_place.odb flow/config.tcl flow/scan_stitch.tcl $(CONSTRAINT_INPUTS)
+CTS_INPUTS := $(SCAN_DIR)/wou_scan.odb flow/config.tcl flow/clock_nets.tcl flow/slack.tcl flow/cts.tcl $(CONSTRAINT_INPUTS)
+ROUTE_INPUTS := $(CTS_DIR)/wou_cts.odb flow/config.tcl flow/slack.tcl flow/clock_nets.tcl flow/wires.tcl \
+	flow/route.tcl $(CONSTRAINT_INPUTS)
 
-PLACED_DEF := $(PLACE_DIR)/wou_place.def
-FLOW_LAST_NETLIST := $(PLACE_DIR)/wou_place.v
+# The ECO reads the sign-off's parasitics when ECO_SPEF lists them, one
+# CORNER=FILE pair a corner (SS, FF); otherwise the route stage's own.
+ECO_SPEF ?=
+ECO_INPUTS := $(ROUTE_DIR)/5_2_route.odb $(ROUTE_DIR)/5_2_route.spef flow/config.tcl flow/slack.tcl flow/clock_nets.tcl \
+	flow/wires.tcl flow/eco.tcl \
+	$(CONSTRAINT_INPUTS) $(foreach pair,$(ECO_SPEF),$(lastword $(subst =, ,$(pair))))
+FINAL_INPUTS := $(ECO_DIR)/wou_eco.odb flow/config.tcl flow/fill.tcl
 
+PLACE_DEF := $(PLACE_DIR)/wou_place.def
+PLACED_DEF := $(SCAN_DIR)/wou_scan.def
+FLOW_LAST_NETLIST := $(SCAN_DIR)/wou_scan.v
+FLOW_FINAL := $(FINAL_DIR)/wou.def $(FINAL_DIR)/wou.gds
+
+# $(call layout_stage,NAME,SCRIPT,FOLDER) runs one stage script with its
+# log in the folder and prints its wall time.
+define layout_stage
+@echo "layout stage $(1), log in $(3)/$(1).log"
+@start=$$(date +%s); \
+	$(LAYOUT_ENV) $(PNR) $(2) > $(3)/$(1).log 2>&1 || { tail -n 30 $(3)/$(1).log; exit 1; }; \
+	echo "layout stage $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# FLOORPLAN
 $(FLOORPLAN_DIR)/inputs.stamp: $(SYNTH_DIR)/$(TOP).v FORCE
 	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(FLOORPLAN_INPUTS)
 
@@ -29,36 +60,133 @@ $(FLOORPLAN_DIR)/4_scan.odb: $(FLOORPLAN_DIR)/inputs.stamp
 
 floorplan: $(FLOORPLAN_DIR)/4_scan.odb
 
+# PLACEMENT
 $(PLACE_DIR)/inputs.stamp: $(FLOORPLAN_DIR)/4_scan.odb FORCE
 	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(PLACE_INPUTS)
 
-$(PLACED_DEF): $(PLACE_DIR)/inputs.stamp $(FLOORPLAN_DIR)/4_scan.odb
+$(PLACE_DEF): $(PLACE_DIR)/inputs.stamp $(FLOORPLAN_DIR)/4_scan.odb
 	rm -f $(PLACE_DIR)/wou_place.*
-	@echo "placement, log in $(PLACE_DIR)/place.log"
-	@$(LAYOUT_ENV) $(PNR) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
-		|| { tail -n 30 $(PLACE_DIR)/place.log; exit 1; }
+	mkdir -p $(PLACE_DIR)
+	$(call layout_stage,place,flow/place.tcl,$(PLACE_DIR))
 	cat $(PLACE_DIR)/place.rpt $(PLACE_DIR)/timing.rpt
 
-$(FLOW_LAST_NETLIST): $(PLACED_DEF)
+$(PLACE_DIR)/wou_place.odb: $(PLACE_DEF)
 
-place: $(PLACED_DEF)
+place: $(PLACE_DEF)
 
-# The placement stage runs global placement, repair and legalization in one
-# session, so the flow through global placement is the whole stage.
-place-global: place
+# SCAN CHAINS
+# Chains are stitched by location on the placed design.
+$(SCAN_DIR)/inputs.stamp: $(PLACE_DEF) FORCE
+	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(SCAN_INPUTS)
+
+$(PLACED_DEF): $(SCAN_DIR)/inputs.stamp $(PLACE_DEF)
+	rm -f $(SCAN_DIR)/wou_scan.*
+	mkdir -p $(SCAN_DIR)
+	$(call layout_stage,scan,flow/scan_stitch.tcl,$(SCAN_DIR))
+	cat $(SCAN_DIR)/scan.rpt
+
+$(SCAN_DIR)/wou_scan.odb $(FLOW_LAST_NETLIST): $(PLACED_DEF)
+
+scan: $(PLACED_DEF)
+
+# The flow through global placement ends with the stitched chains, since
+# the chains are part of what the placed design is held to.
+place-global: scan
+
+# CLOCK TREE
+$(CTS_DIR)/inputs.stamp: $(PLACED_DEF) FORCE
+	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(CTS_INPUTS)
+
+$(CTS_DIR)/wou_cts.odb: $(CTS_DIR)/inputs.stamp $(PLACED_DEF)
+	rm -f $(CTS_DIR)/wou_cts.*
+	mkdir -p $(CTS_DIR)
+	$(call layout_stage,cts,flow/cts.tcl,$(CTS_DIR))
+	cat $(CTS_DIR)/cts.rpt $(CTS_DIR)/timing.rpt
+
+cts: $(CTS_DIR)/wou_cts.odb
+
+# ROUTING
+$(ROUTE_DIR)/inputs.stamp: $(CTS_DIR)/wou_cts.odb FORCE
+	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(ROUTE_INPUTS)
+
+$(ROUTE_DIR)/5_2_route.odb: $(ROUTE_DIR)/inputs.stamp $(CTS_DIR)/wou_cts.odb
+	rm -f $(ROUTE_DIR)/5_*
+	mkdir -p $(ROUTE_DIR)
+	$(call layout_stage,route,flow/route.tcl,$(ROUTE_DIR))
+	cat $(ROUTE_DIR)/route.rpt $(ROUTE_DIR)/timing.rpt
+
+$(ROUTE_DIR)/5_2_route.spef: $(ROUTE_DIR)/5_2_route.odb
+
+route: $(ROUTE_DIR)/5_2_route.odb
+
+# ECO
+$(ECO_DIR)/inputs.stamp: $(ROUTE_DIR)/5_2_route.odb FORCE
+	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS) $(ECO_SPEF)' $(ECO_INPUTS)
+
+$(ECO_DIR)/wou_eco.odb: $(ECO_DIR)/inputs.stamp $(ROUTE_DIR)/5_2_route.odb
+	rm -f $(ECO_DIR)/wou_eco.*
+	mkdir -p $(ECO_DIR)
+	$(call layout_stage,eco,flow/eco.tcl,$(ECO_DIR))
+	cat $(ECO_DIR)/eco.rpt
+
+eco: $(ECO_DIR)/wou_eco.odb
+
+# FINAL
+# Fill, the final database, DEF and netlist, then the GDS merged with the
+# PDK's cell layouts. The register files have no layout and stay empty.
+$(FINAL_DIR)/inputs.stamp: $(ECO_DIR)/wou_eco.odb FORCE
+	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(FINAL_INPUTS)
+
+$(FINAL_DIR)/wou.odb: $(FINAL_DIR)/inputs.stamp $(ECO_DIR)/wou_eco.odb
+	rm -f $(FINAL_DIR)/wou.*
+	mkdir -p $(FINAL_DIR)
+	$(call layout_stage,fill,flow/fill.tcl,$(FINAL_DIR))
+	cat $(FINAL_DIR)/fill.rpt
+
+$(FINAL_DIR)/wou.def $(FINAL_DIR)/wou.v: $(FINAL_DIR)/wou.odb
+
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_DIR)/wou.gds: $(FINAL_DIR)/wou.def flow/gds.py
+	rm -f $@
+	$(GDS_PYTHON) flow/gds.py --def $< --out $@ --lyt $(GDS_LAYERS) \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake.*' \
+		> $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+	tail -n 1 $(FINAL_DIR)/gds.log
+
+$(FINAL_DIR)/wou_final.png: $(FINAL_DIR)/wou.def flow/picture.tcl
+	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		$(PICTURE) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+		|| { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
+
+final: $(FLOW_FINAL) $(FINAL_DIR)/wou_final.png
+
+# The three manufacturability rules on the final database. It always runs
+# and fails on any count above zero.
+check-rules: $(FINAL_DIR)/wou.odb flow/check_rules.tcl flow/clock_nets.tcl flow/wires.tcl
+	@$(LAYOUT_ENV) $(PNR) flow/check_rules.tcl > $(FINAL_DIR)/check_rules.log 2>&1; \
+		status=$$?; cat $(FINAL_DIR)/wou_rules.rpt 2>/dev/null || tail -n 20 $(FINAL_DIR)/check_rules.log; \
+		tail -n 1 $(FINAL_DIR)/check_rules.log; exit $$status
+
+layout: final check-rules
 
 # The picture is drawn by OpenROAD's own viewer without a display, since
 # the router's tool draws none.
 PICTURE ?= openroad -no_init -no_splash -exit
 
-$(PLACE_DIR)/wou_place.png: $(PLACED_DEF) flow/picture.tcl
+$(PLACE_DIR)/wou_place.png: $(PLACE_DEF) flow/picture.tcl
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 		|| { tail -n 20 $(PLACE_DIR)/picture.log; exit 1; }
 
 place-picture: $(PLACE_DIR)/wou_place.png
 
 check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/bands.tcl
-	@$(LAYOUT_ENV) $(PNR) flow/check_floorplan.tcl > $(PLACE_DIR)/check_floorplan.log 2>&1; \
-		status=$$?; grep -E "^(FAIL|pass) |check|Error" $(PLACE_DIR)/check_floorplan.log; exit $$status
+	@$(LAYOUT_ENV) CHECK_DEF=$(abspath $(PLACED_DEF)) $(PNR) flow/check_floorplan.tcl > $(SCAN_DIR)/check_floorplan.log 2>&1; \
+		status=$$?; grep -E "^(FAIL|pass) |check|Error" $(SCAN_DIR)/check_floorplan.log; exit $$status
 
-.PHONY: place-picture
+.PHONY: place-picture scan cts route eco final check-rules layout

@@ -1,0 +1,28 @@
+# Constraints of the layout stages after placement. The caller sets
+# ::clock_tree_built before sourcing this file.
+
+# An object query in the SDC that matches nothing stops the run, so that a
+# constraint never silently drops out.
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $command sdc_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set found [sdc_COMMAND {*}$args]
+    if {[llength $found] == 0 && "-quiet" ni $args} {
+      error "COMMAND $args matches nothing"
+    }
+    return $found
+  }]
+}
+if {![file readable $flow(sdc)]} {
+  error "constraints missing: $flow(sdc)"
+}
+read_sdc $flow(sdc)
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $command {}
+  rename sdc_$command $command
+}
+
+# The functional constraints hold scan_en low. The layout lets it float, so
+# that each path from a flop to the next flop's SI is timed as well and gets
+# its hold repair from the same passes as the functional paths.
+unset_case_analysis [get_ports scan_en]

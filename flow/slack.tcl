@@ -1,0 +1,21 @@
+# Worst and total negative slack in ps: setup at the first corner of
+# cts(corners) and hold at the last, as {setup_wns setup_tns hold_wns hold_tns}.
+proc corner_slack {} {
+  global cts
+  set setup [sta::find_scene [lindex $cts(corners) 0]]
+  set hold [sta::find_scene [lindex $cts(corners) end]]
+  return [list \
+    [expr {[sta::worst_slack_scene $setup max] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $setup max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $hold min] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $hold min] * 1e12}]]
+}
+
+proc write_slack {path} {
+  global cts
+  lassign [corner_slack] setup_wns setup_tns hold_wns hold_tns
+  set file [open $path w]
+  puts $file [format "setup at %s: worst %.1f ps, total negative %.1f ps" [lindex $cts(corners) 0] $setup_wns $setup_tns]
+  puts $file [format "hold at %s: worst %.1f ps, total negative %.1f ps" [lindex $cts(corners) end] $hold_wns $hold_tns]
+  close $file
+}
