@@ -424,10 +424,10 @@ send one.
 except that it may fall for a few cycles when B responses of different
 streams arrive faster than the count pipeline takes them (one stream per
 cycle). Every flag-class write sends a close to the same pipeline, and a
-close goes ahead of a waiting B update. While an update waits, the unit
-therefore takes at most one flag-class write in any two consecutive cycles,
-so flag-class writes of other streams, even one in every cycle, can delay a
-B update by no more than 6 cycles. B responses of one stream never lower
+close goes ahead of a waiting B update. The unit takes at most four
+flag-class writes in any five consecutive cycles, so flag-class writes of
+other streams, even when offered in every cycle, delay a B update at the
+pipeline by no more than 4 cycles. B responses of one stream never lower
 ``bready``. Up to four B handshakes of one stream, one on each port, are
 taken in every cycle, whether they belong to one epoch or several. The
 testbench figure ``same_stream_b_stall_cycles`` counts the cycles of that
@@ -525,10 +525,10 @@ fabric B responses come back in any order after 10 to 500 cycles.
      - 64-byte bulk writes each followed by a flag, B after 10 to 100 cycles
      - 990 or more
 
-Flag-class writes offered in consecutive cycles are taken at one every
-second cycle while a B update waits at the count pipeline. A long run of
-them then goes at half rate. A bulk beat between two flags is enough to
-avoid the limit, so the flag-heavy traffic above keeps full rate.
+Flag-class writes are taken at most four in any five consecutive cycles, so
+a long run of them alone goes at 800 per 1,000 cycles. A bulk beat between
+two flags is enough to avoid the limit, so the flag-heavy traffic above
+keeps full rate.
 
 The figures are taken over a steady window of at least 10,000 cycles. A bulk
 host beat has left when both of its fabric beats have had their W handshake,
