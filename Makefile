@@ -55,7 +55,7 @@ export THREADS
 -include checks/checks.mk
 -include views/views.mk
 
-.PHONY: all synth floorplan place place-global check-floorplan model bench \
+.PHONY: all synth floorplan place place-global check-floorplan model bench function \
 	early early-synth early-place eqcheck ci signoff docs clean FORCE
 
 all: synth
@@ -103,6 +103,11 @@ bench:
 	mkdir -p $(SIGNOFF_OUT)/bench
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+# The bench with its mutants and coverage, as the landing checks run it.
+function:
+	mkdir -p $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+
 early-synth: $(SYNTH_NETLIST)
 	mkdir -p $(SIGNOFF_OUT)/early-synth
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early-synth \
@@ -125,7 +130,7 @@ signoff: $(SYNTH_NETLIST) $(FLOW_FINAL)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
 
 # CONTINUOUS INTEGRATION
-ci: bench place-global eqcheck early check-floorplan
+ci: function place-global eqcheck early check-floorplan
 
 # OTHER
 model:
