@@ -330,7 +330,7 @@ set on_chain {}
 set file [open $out/wou_scan_chains.txt w]
 puts $file "# chain CHAIN scan_in PORT scan_out PORT length N clocks LIST scan_out_inverted 0|1"
 puts $file "# flop POSITION CLOCK INVERTED INSTANCE  (INVERTED 1: the flop holds the complement of the bit shifted in)"
-puts $file "# lockup CLOCK INSTANCE  (latch open while CLOCK is low, between the clocks)"
+puts $file "# lockup CLOCK INSTANCE  (latch on the clock of the flops before it, open while that clock is low)"
 set report [open $out/scan.rpt w]
 puts $report "chains: $chains, scan flops: $scan_flops, tie cells removed: $removed_ties"
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -394,7 +394,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set last_flop $inst
       }
       lockup {
-        lappend lines "lockup [[[$inst findITerm CLK] getNet] getName] [$inst getName]"
+        lappend lines "lockup [lindex $clocks end] [$inst getName]"
       }
       inverter {
         set polarity [expr {!$polarity}]
