@@ -423,12 +423,12 @@ send one.
 ``mP_axi_bready`` is high outside reset and the table clear that follows it,
 except that it may fall for a few cycles when B responses of different
 streams arrive faster than the count pipeline takes them (one stream per
-cycle). Every flag-class write sends a close to the same pipeline, and a
-close goes ahead of a waiting B update. The unit takes at most four
-flag-class writes in any five consecutive cycles, so flag-class writes of
-other streams, even when offered in every cycle, delay a B update at the
-pipeline by no more than 4 cycles. B responses of one stream never lower
-``bready``. Up to four B handshakes of one stream, one on each port, are
+cycle, and none in a cycle in which a close enters it). Every flag-class
+write sends one close to the pipeline, ahead of any waiting B update. The
+unit takes at most four flag-class writes into its classifier in any five
+consecutive cycles, so closes never hold an update back for more than four
+cycles, even when the host offers flag-class writes in every cycle. B
+responses of one stream never lower ``bready``. Up to four B handshakes of one stream, one on each port, are
 taken in every cycle, whether they belong to one epoch or several. The
 testbench figure ``same_stream_b_stall_cycles`` counts the cycles of that
 case with some ``mP_axi_bvalid`` high and its ``bready`` low, and must be 0.
@@ -525,10 +525,12 @@ fabric B responses come back in any order after 10 to 500 cycles.
      - 64-byte bulk writes each followed by a flag, B after 10 to 100 cycles
      - 990 or more
 
-Flag-class writes are taken at most four in any five consecutive cycles, so
-a long run of them alone goes at 800 per 1,000 cycles. A bulk beat between
-two flags is enough to avoid the limit, so the flag-heavy traffic above
-keeps full rate.
+A long run of flag-class writes alone goes at 800 per 1,000 cycles, because
+the classifier takes at most four of them in any five consecutive cycles.
+The W input buffer holds two beats, so the host can still see up to six
+flag-class W handshakes in consecutive cycles before ``s_axi_wready`` falls.
+A bulk beat between two flags is enough to avoid the limit, so the
+flag-heavy traffic above keeps full rate.
 
 The figures are taken over a steady window of at least 10,000 cycles. A bulk
 host beat has left when both of its fabric beats have had their W handshake,
