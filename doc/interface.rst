@@ -428,10 +428,11 @@ write sends one close to the pipeline, ahead of any waiting B update. The
 unit takes at most four flag-class writes into its classifier in any five
 consecutive cycles, so closes never hold an update back for more than four
 cycles, even when the host offers flag-class writes in every cycle. B
-responses of one stream never lower ``bready``. Up to four B handshakes of one stream, one on each port, are
-taken in every cycle, whether they belong to one epoch or several. The
-testbench figure ``same_stream_b_stall_cycles`` counts the cycles of that
-case with some ``mP_axi_bvalid`` high and its ``bready`` low, and must be 0.
+responses of one stream never lower ``bready``. Up to four B handshakes of
+one stream, one on each port, are taken in every cycle, whether they belong
+to one epoch or several. The testbench figure ``same_stream_b_stall_cycles``
+counts the cycles of that case with some ``mP_axi_bvalid`` high and its
+``bready`` low, and must be 0.
 
 Flag release bound
 ==================
