@@ -208,7 +208,6 @@ module wou (
   logic [47:4]        park_address;
   logic [127:0]       park_data;
   logic [15:0]        park_strobe;
-  logic               park_interrupt;
 
   logic [3:0]         tag_free_valid;
   logic [3:0][6:0]    tag_free;
@@ -228,6 +227,7 @@ module wou (
   logic [63:0]        flag_live;
   logic [3:0]         flag_left;
   logic [3:0][5:0]    flag_left_entry;
+  logic [3:0]         flag_aw_pending;
 
   logic [3:0]         event_unexpected_b;
   logic [3:0]         event_fabric_error;
@@ -310,7 +310,6 @@ module wou (
     .park_address        (park_address),
     .park_data           (park_data),
     .park_strobe         (park_strobe),
-    .park_interrupt      (park_interrupt),
     .event_flag_reject   (event_flag_reject),
     .event_host_reject   (event_host_reject),
     .event_host_id       (event_host_id),
@@ -411,6 +410,10 @@ module wou (
       .flag_live           (flag_live),
       .flag_left           (flag_left[port]),
       .flag_left_entry     (flag_left_entry[port]),
+      .flag_aw_pending     (flag_aw_pending[port]),
+      .peer_flag_pending   (flag_aw_pending),
+      .peer_flag_entry     (flag_left_entry),
+      .peer_awready        (m_awready),
       .m_axi_awvalid       (m_awvalid[port]),
       .m_axi_awready       (m_awready[port]),
       .m_axi_awid          (m_awid[port]),
@@ -447,7 +450,6 @@ module wou (
     .park_address       (park_address),
     .park_data          (park_data),
     .park_strobe        (park_strobe),
-    .park_interrupt     (park_interrupt),
     .tag_free_valid     (tag_free_valid),
     .tag_free           (tag_free),
     .tag_take           (tag_take),

@@ -13,7 +13,6 @@ module wou_completion (
   input  logic [47:4]       park_address,
   input  logic [127:0]      park_data,
   input  logic [15:0]       park_strobe,
-  input  logic              park_interrupt,
 
   output logic [3:0]        tag_free_valid,
   output logic [3:0][6:0]   tag_free,
@@ -154,7 +153,6 @@ module wou_completion (
   // RELEASE SCHEDULER
   logic [63:0] stored;
   logic [63:0] hold;
-  logic [63:0] leaving;
   logic        read_enable;
   logic [5:0]  read_entry;
   logic [5:0]  release_entry;
@@ -183,7 +181,6 @@ module wou_completion (
     .load_zero        (load_zero),
     .flag_ready       (flag_ready),
     .live             (flag_live),
-    .leaving          (leaving),
     .read_enable      (read_enable),
     .read_entry       (read_entry),
     .flag_valid       (flag_valid),
@@ -209,8 +206,6 @@ module wou_completion (
     .park_address    (park_address),
     .park_data       (park_data),
     .park_strobe     (park_strobe),
-    .park_stream     (park_stream),
-    .park_interrupt  (park_interrupt),
     .read_enable     (read_enable),
     .read_entry      (read_entry),
     .flag_address    (store_address),
@@ -220,7 +215,6 @@ module wou_completion (
     .flag_left_entry (flag_left_entry),
     .hold            (hold),
     .live            (flag_live),
-    .leaving         (leaving),
     .stored          (stored),
     .used_count      (flags_used),
     .empty           (store_empty)

@@ -42,6 +42,10 @@ module wou_egress #(
   input  logic [63:0]   flag_live,
   output logic          flag_left,
   output logic [5:0]    flag_left_entry,
+  output logic          flag_aw_pending, // a flag's AW is on offer
+  input  logic [3:0]    peer_flag_pending,
+  input  logic [3:0][5:0] peer_flag_entry, // flag_left_entry of every port
+  input  logic [3:0]    peer_awready,
 
   output logic          m_axi_awvalid,
   input  logic          m_axi_awready,
@@ -287,6 +291,45 @@ module wou_egress #(
   assign bulk_aw_load = aw_space & (order_fill < 3'd3) & ~|held_ready & ~(flag_accept & incoming_free) & bulk_candidate;
   assign aw_load = flag_aw_held | flag_aw_incoming | bulk_aw_load;
 
+  // LINK TO A PREDECESSOR ON ANOTHER PORT
+  // A flag whose predecessor is on offer at another port is loaded into the
+  // idle AW register, and the predecessor's handshake sets its AWVALID in
+  // the same cycle. The late awready inputs pass only an AND-OR to the valid
+  // flop, and the order queue and slot state follow from link_fired.
+  logic [3:0]      peer_offer;
+  logic [3:0]      incoming_link;
+  logic [1:0][3:0] held_link;
+  logic [1:0]      held_linkable;
+  logic            incoming_linkable;
+  logic            link_from_slot;
+  logic            link_slot;
+  logic            link_load;
+  logic [3:0]      link_port;
+  logic            link_fire;
+  logic            link_fired;
+  logic            link_fired_slot;
+
+  always_comb begin
+    for (int peer = 0; peer < 4; peer++) begin
+      peer_offer[peer] = (peer != PORT) & peer_flag_pending[peer] & ~reset_early;
+      incoming_link[peer] = peer_offer[peer] & (peer_flag_entry[peer] == flag_after_entry);
+      for (int entry = 0; entry < 2; entry++) begin
+        held_link[entry][peer] = peer_offer[peer] & (peer_flag_entry[peer] == slot_after[entry]);
+      end
+    end
+    for (int entry = 0; entry < 2; entry++) begin
+      held_linkable[entry] = slot_valid[entry] & ~slot_issued[entry] & slot_waiting[entry] & |held_link[entry];
+    end
+  end
+
+  assign incoming_linkable = flag_accept & ~incoming_free & |incoming_link;
+  assign link_from_slot = |held_linkable;
+  assign link_slot = (held_linkable == 2'b11) ? slot_older : held_linkable[1];
+  assign link_load = aw_space & (order_fill != 3'd4) & ~|held_ready & ~(flag_accept & incoming_free)
+                     & ~((order_fill < 3'd3) & bulk_candidate) & (link_from_slot | incoming_linkable);
+  assign link_port = {4{link_load}} & (link_from_slot ? held_link[link_slot] : incoming_link);
+  assign link_fire = |(link_port & peer_awready);
+
   logic       aw_flag;
   logic [5:0] aw_entry;
   logic [8:0] aw_stream;
@@ -299,14 +342,32 @@ module wou_egress #(
   assign aw_fire = m_axi_awvalid & m_axi_awready;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       aw_valid <= 1'b0;
-    else
-      aw_valid <= aw_load | (aw_valid & ~aw_fire);
+      link_fired <= 1'b0;
+    end else begin
+      aw_valid <= aw_load | link_fire | (aw_valid & ~aw_fire);
+      link_fired <= link_fire;
+    end
+  end
+
+  // A linked load whose predecessor does not leave this cycle leaves only
+  // data behind an invalid AW, and the next load overwrites it. The data
+  // select follows the load priority without the load conditions, because
+  // the data matter only when a load happens.
+  logic       aw_from_slot;
+  logic       aw_slot;
+
+  assign aw_from_slot = |held_ready | (link_from_slot & ~(flag_accept & incoming_free));
+  assign aw_slot = |held_ready ? held_pick : link_slot;
+
+  always_ff @(posedge clk) begin
+    if (link_load)
+      link_fired_slot <= link_from_slot ? link_slot : accept_slot;
   end
 
   always_ff @(posedge clk) begin
-    if (aw_load) begin
+    if (aw_load | link_load) begin
       m_axi_awid <= tag_free;
       if (bulk_aw_load) begin
         aw_flag <= 1'b0;
@@ -315,12 +376,12 @@ module wou_egress #(
         aw_length <= {ring_beats[ring_aw_pointer], 1'b1};
         aw_stream <= ring_stream[ring_aw_pointer];
         aw_epoch <= ring_epoch[ring_aw_pointer];
-      end else if (flag_aw_held) begin
+      end else if (aw_from_slot) begin
         aw_flag <= 1'b1;
-        aw_address_high <= slot_address[held_pick][47:10];
-        aw_address_low <= slot_address[held_pick][7:5];
+        aw_address_high <= slot_address[aw_slot][47:10];
+        aw_address_low <= slot_address[aw_slot][7:5];
         aw_length <= 3'd0;
-        aw_entry <= slot_entry[held_pick];
+        aw_entry <= slot_entry[aw_slot];
         aw_stream <= 9'd0;
         aw_epoch <= 8'd0;
       end else begin
@@ -345,6 +406,7 @@ module wou_egress #(
   assign tag_flag = aw_flag;
   assign flag_left = aw_fire & aw_flag;
   assign flag_left_entry = aw_entry;
+  assign flag_aw_pending = aw_valid & aw_flag;
 
   // FLAG SLOT STATE
   logic [1:0] slot_valid_next;
@@ -371,6 +433,8 @@ module wou_egress #(
         if (slot_waiting[entry] && !flag_live[slot_after[entry]])
           slot_waiting[entry] <= 1'b0;
         if (flag_aw_held && held_pick == entry[0])
+          slot_issued[entry] <= 1'b1;
+        if (link_fired && link_fired_slot == entry[0])
           slot_issued[entry] <= 1'b1;
         if (flag_accept && accept_slot == entry[0]) begin
           slot_issued[entry] <= flag_aw_incoming;
@@ -411,27 +475,38 @@ module wou_egress #(
   assign head_flag = order_flag[order_read_pointer];
   assign head_slot = order_slot[order_read_pointer];
 
+  // A linked flag enters the queue in the cycle after its load, which is
+  // free because its AW register is then full.
+  logic order_push;
+
+  assign order_push = aw_load | link_fired;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       order_write_pointer <= 2'd0;
       order_read_pointer <= 2'd0;
       order_fill <= 3'd0;
     end else begin
-      if (aw_load)
+      if (order_push)
         order_write_pointer <= order_write_pointer + 2'd1;
       if (order_pop)
         order_read_pointer <= order_read_pointer + 2'd1;
-      if (aw_load && !order_pop)
+      if (order_push && !order_pop)
         order_fill <= order_fill_up;
-      else if (order_pop && !aw_load)
+      else if (order_pop && !order_push)
         order_fill <= order_fill_down;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (aw_load) begin
+    if (order_push) begin
       order_flag[order_write_pointer] <= ~bulk_aw_load;
-      order_slot[order_write_pointer] <= flag_aw_held ? held_pick : accept_slot;
+      if (link_fired)
+        order_slot[order_write_pointer] <= link_fired_slot;
+      else if (flag_aw_held)
+        order_slot[order_write_pointer] <= held_pick;
+      else
+        order_slot[order_write_pointer] <= accept_slot;
     end
   end
 
@@ -542,5 +617,8 @@ module wou_egress #(
               & ~aw_valid & (order_fill == 3'd0) & ~w_valid & (slot_valid == 2'b00);
     end
   end
+
+  // CHECKS
+  link_push_alone : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(link_fired) || (!aw_load));
 
 endmodule

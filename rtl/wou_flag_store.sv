@@ -10,8 +10,6 @@ module wou_flag_store (
   input  logic [47:4]     park_address,
   input  logic [127:0]    park_data,
   input  logic [15:0]     park_strobe,
-  input  logic [8:0]      park_stream,
-  input  logic            park_interrupt,
 
   input  logic            read_enable,
   input  logic [5:0]      read_entry,
@@ -23,7 +21,6 @@ module wou_flag_store (
   input  logic [3:0][5:0] flag_left_entry,
   input  logic [63:0]     hold,
   output logic [63:0]     live,                // allocated, AW not yet handshaken
-  output logic [63:0]     leaving,             // AW handshake in this cycle
   output logic [63:0]     stored,              // allocated, data written
   output logic [6:0]      used_count,
   output logic            empty
@@ -33,6 +30,7 @@ module wou_flag_store (
   // The W beat comes with the park and is written at the same edge as the
   // allocation, so the allocated bit is also the data valid bit.
   logic [63:0] used;
+  logic [63:0] leaving;
   logic [63:0] alloc_mask;
   logic [63:0] live_next;
   logic        park_fire;
@@ -114,12 +112,12 @@ module wou_flag_store (
 
   assign write_data[0] = park_data[63:0];
   assign write_data[1] = park_data[127:64];
-  assign write_data[2] = {19'd0, park_interrupt, park_address};
-  assign write_data[3] = {39'd0, park_stream, park_strobe};
+  assign write_data[2] = {20'd0, park_address};
+  assign write_data[3] = {48'd0, park_strobe};
   assign write_mask[0] = {64{1'b1}};
   assign write_mask[1] = {64{1'b1}};
-  assign write_mask[2] = {19'd0, {45{1'b1}}};
-  assign write_mask[3] = {39'd0, {25{1'b1}}};
+  assign write_mask[2] = {20'd0, {44{1'b1}}};
+  assign write_mask[3] = {48'd0, {16{1'b1}}};
 
   // The strobes are kept in bank 3 rather than beside the address, so that
   // every bank has a used read and none is removed by synthesis.

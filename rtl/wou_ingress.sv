@@ -58,7 +58,6 @@ module wou_ingress (
   output logic [47:4]   park_address,
   output logic [127:0]  park_data,
   output logic [15:0]   park_strobe,
-  output logic          park_interrupt,
 
   output logic          event_flag_reject,
   output logic          event_host_reject,
@@ -273,6 +272,10 @@ module wou_ingress (
   assign slot_available = |slot_free_mask;
   assign header_available = header_credit[beat_port] != 5'd0;
   assign b_available = b_fill != 3'd4;
+
+  // At most four flags sit between take and park, four cycles each, so no
+  // more than four closes reach the count pipeline in a row. A B update
+  // held back by them enters within four cycles.
   assign flag_available = flag_room & (flag_fill != 3'd4);
 
   always_comb begin
@@ -405,7 +408,7 @@ module wou_ingress (
   assign header_epoch = result_epoch;
 
   // FLAG FIFO
-  localparam int FLAG_WIDTH = 198;
+  localparam int FLAG_WIDTH = 197;
 
   logic [1:0]            flag_write_pointer;
   logic [1:0]            flag_result_pointer;
@@ -422,7 +425,7 @@ module wou_ingress (
 
   assign flag_take = advance & flag;
   assign flag_result = result_valid & result_close;
-  assign flag_fields = {aw_stream, beat_address[47:6], lane, beat_data[128 * lane +: 128], beat_strobe[16 * lane +: 16], aw_class == 2'd2};
+  assign flag_fields = {aw_stream, beat_address[47:6], lane, beat_data[128 * lane +: 128], beat_strobe[16 * lane +: 16]};
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_flag_entry
     wou_clock_gate u_gate (
@@ -465,7 +468,7 @@ module wou_ingress (
       flag_room <= ({1'b0, flags_used} + {5'd0, flag_fill_next}) < 8'd61;
   end
   assign park_valid = park_head & park_ready;
-  assign {park_stream, park_address, park_data, park_strobe, park_interrupt} = flag_entry[flag_read_pointer];
+  assign {park_stream, park_address, park_data, park_strobe} = flag_entry[flag_read_pointer];
   assign park_epoch = flag_epoch[flag_read_pointer];
   assign park_count = flag_count[flag_read_pointer];
 

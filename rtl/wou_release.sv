@@ -25,14 +25,13 @@ module wou_release (
 
   input  logic [3:0]      flag_ready,
   input  logic [63:0]     live,
-  input  logic [63:0]     leaving,             // AW handshake this cycle
   output logic            read_enable,         // flag store read of the selected entry
   output logic [5:0]      read_entry,
   output logic [3:0]      flag_valid,          // flag store data is on the outputs
   output logic [5:0]      flag_entry,
   output logic            flag_after_valid,
   output logic [5:0]      flag_after_entry,
-  output logic [63:0]     hold                 // entry is the predecessor of an undispatched flag
+  output logic [63:0]     hold                 // keep the entry, it is the predecessor of an undispatched flag
 );
 
   localparam int ENTRIES = 64;
@@ -52,6 +51,7 @@ module wou_release (
   logic [ENTRIES-1:0] tail;                    // last flag of its stream
   logic [ENTRIES-1:0] has_pred;
   logic [ENTRIES-1:0] waiting;                 // predecessor not yet dispatched
+  logic [ENTRIES-1:0] linked;                  // successor not yet dispatched
 
   logic [ENTRIES-1:0] alloc_mask;
   logic [ENTRIES-1:0] close_mask;
@@ -62,6 +62,7 @@ module wou_release (
   logic [ENTRIES-1:0] tail_hit;
   logic [ENTRIES-1:0] select_mask;
   logic [ENTRIES-1:0] pred_release;
+  logic [ENTRIES-1:0] pred_dispatched;         // predecessor dispatched last cycle
 
   assign alloc_mask = alloc_valid ? (64'd1 << alloc_entry) : 64'd0;
   assign close_mask = match_close ? (64'd1 << match_entry) : 64'd0;
@@ -91,13 +92,16 @@ module wou_release (
   end
 
   // STREAM LINK
+  assign hold = linked | tail_hit;
+
   logic       link_found;
   logic [5:0] link_entry;
   logic       link_dispatched;
 
-  // A predecessor whose AW handshake is in this cycle is no longer linked,
-  // since its entry may be freed at this edge.
-  assign tail_hit = match_close ? (key_live & ~leaving & tail & stream_hit) : 64'd0;
+  // A predecessor whose AW handshake is in this cycle is still linked, and
+  // hold keeps its entry from being freed at this edge. Looking at the
+  // handshake here would put the port's awready on a long path.
+  assign tail_hit = match_close ? (key_live & tail & stream_hit) : 64'd0;
   assign link_found = tail_hit != 64'd0;
   assign link_dispatched = (tail_hit & dispatched) != 64'd0;
 
@@ -136,7 +140,7 @@ module wou_release (
       dispatched <= '0;
       tail <= '0;
       waiting <= '0;
-      hold <= '0;
+      linked <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (alloc_mask[entry]) begin
@@ -165,86 +169,113 @@ module wou_release (
           tail[entry] <= 1'b0;
         end
 
-        // The wait ends in the cycle after the predecessor's selection. That
-        // costs the release bound nothing, because the flag still waits for
-        // the predecessor's AW handshake, and it keeps the selection short.
         if (close_mask[entry]) begin
           waiting[entry] <= link_found & ~link_dispatched;
-        end else if (flag_valid != 4'd0 && pred[entry] == flag_entry) begin
+        end else if (pred_dispatched[entry]) begin
           waiting[entry] <= 1'b0;
         end
 
         if (tail_hit[entry]) begin
-          hold[entry] <= 1'b1;
+          linked[entry] <= 1'b1;
         end else if (pred_release[entry]) begin
-          hold[entry] <= 1'b0;
+          linked[entry] <= 1'b0;
         end
       end
     end
   end
 
   // SELECTION
-  // Ready flags are served round-robin, starting after the last entry
-  // dispatched. A port that gets a flag this cycle still shows flag_ready,
-  // so it is skipped for one cycle.
-  logic [ENTRIES-1:0]     ready;
-  logic [ENTRIES-1:0]     candidate;
-  logic [3:0]             port_open;
-  logic [ENTRIES-1:0]     after_last;           // entries above the last one dispatched
-  logic [2*ENTRIES-1:0]   search;
-  logic [15:0]            group_any;
-  logic [15:0][2:0]       group_first;
-  logic [3:0]             first_group;
-
-  assign ready = key_live & stored & zero & ~dispatched & ~waiting;
-  assign port_open = flag_ready & ~flag_valid;
+  // The successor of the flag dispatched last cycle is ready at once, so a
+  // chain of one stream is selected one flag per cycle.
+  logic [ENTRIES-1:0]       ready;
+  logic [3:0]               port_open;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      candidate[entry] = ready[entry] & port_open[port[entry]];
+      pred_dispatched[entry] = (flag_valid != 4'd0) & (pred[entry] == flag_entry);
     end
   end
 
-  assign search = {candidate, candidate & after_last};
+  assign ready = key_live & stored & zero & ~dispatched & (~waiting | pred_dispatched);
+
+  // Each port has its own round-robin pointer over the entries and the
+  // ports take turns, so a ready flag waits only behind the ready flags of
+  // its own port and at most three turns of the others.
+  logic [3:0][ENTRIES-1:0]    after_last;      // entries above the last one dispatched to the port
+  logic [3:0][ENTRIES-1:0]    port_candidate;
+  logic [3:0][2*ENTRIES-1:0]  port_search;
+  logic [3:0][15:0]           group_any;
+  logic [3:0][15:0][2:0]      group_first;
+  logic [3:0][3:0]            first_group;
+  logic [3:0]                 port_found;
+  logic [3:0][5:0]            port_entry;
 
   always_comb begin
-    for (int group = 0; group < 16; group++) begin
-      group_any[group] = |search[8 * group +: 8];
-      group_first[group] = 3'd0;
-      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-        if (search[8 * group + bit_index]) begin
-          group_first[group] = 3'(bit_index);
+    for (int port_index = 0; port_index < 4; port_index++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        port_candidate[port_index][entry] = ready[entry] & (port[entry] == 2'(port_index));
+      end
+      port_search[port_index] = {port_candidate[port_index], port_candidate[port_index] & after_last[port_index]};
+
+      for (int group = 0; group < 16; group++) begin
+        group_any[port_index][group] = |port_search[port_index][8 * group +: 8];
+        group_first[port_index][group] = 3'd0;
+        for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+          if (port_search[port_index][8 * group + bit_index]) begin
+            group_first[port_index][group] = 3'(bit_index);
+          end
         end
       end
+      first_group[port_index] = 4'd0;
+      for (int group = 15; group >= 0; group--) begin
+        if (group_any[port_index][group]) begin
+          first_group[port_index] = 4'(group);
+        end
+      end
+
+      port_found[port_index] = port_candidate[port_index] != 64'd0;
+      port_entry[port_index] = {first_group[port_index][2:0], group_first[port_index][first_group[port_index]]};
     end
-    first_group = 4'd0;
-    for (int group = 15; group >= 0; group--) begin
-      if (group_any[group]) begin
-        first_group = 4'(group);
+  end
+
+  // A port that gets a flag this cycle still shows flag_ready, so it is
+  // skipped for one cycle.
+  logic [3:0] port_eligible;
+  logic [1:0] last_port;
+  logic [1:0] select_port;
+
+  assign port_open = flag_ready & ~flag_valid;
+  assign port_eligible = port_found & port_open;
+
+  always_comb begin
+    select_port = last_port;
+    for (int step = 4; step >= 1; step--) begin
+      if (port_eligible[2'(last_port + 2'(step))]) begin
+        select_port = 2'(last_port + 2'(step));
       end
     end
   end
 
-  assign read_enable = candidate != 64'd0;
-  assign read_entry = {first_group[2:0], group_first[first_group]};
+  assign read_enable = port_eligible != 4'd0;
+  assign read_entry = port_entry[select_port];
   assign select_mask = read_enable ? (64'd1 << read_entry) : 64'd0;
 
-  // The mask is kept as a register so that the search starts from flops.
+  // The masks are kept as registers so that the search starts from flops.
   always_ff @(posedge clk) begin
     if (reset) begin
-      after_last <= 64'd0;
+      after_last <= '0;
+      last_port <= 2'd0;
     end else if (read_enable) begin
+      last_port <= select_port;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        after_last[entry] <= 6'(entry) > read_entry;
+        after_last[select_port][entry] <= 6'(entry) > read_entry;
       end
     end
   end
 
-  logic [1:0] select_port;
   logic       select_has_pred;
   logic [5:0] select_pred;
 
-  assign select_port = port[read_entry];
   assign select_has_pred = has_pred[read_entry];
   assign select_pred = pred[read_entry];
 
