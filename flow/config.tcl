@@ -132,6 +132,7 @@ set route(filler_masters) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7
 set scan(chains) 16
 set scan(clock_ports) {clk reg_clk}
 set scan(lockup_master) DLLx1_ASAP7_75t_R
+set scan(port_buffer) BUFx2_ASAP7_75t_R
 set scan(not_last) {*sync_stage1*}
 
 # CLOCK TREE

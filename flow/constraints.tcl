@@ -26,3 +26,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
 # that each path from a flop to the next flop's SI is timed as well and gets
 # its hold repair from the same passes as the functional paths.
 unset_case_analysis [get_ports scan_en]
+
+# The scan inputs have no delay in the functional constraints. The layout
+# gives them the shift mode's minimum of 0 against the main clock's mean
+# arrival, so that hold repair also covers each scan_in pin's path to the
+# first flop of its chain.
+set_input_delay {*}[at_mean_arrival [lindex $scan(clock_ports) 0]] -min 0 [get_ports scan_in*]

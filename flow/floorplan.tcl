@@ -143,10 +143,11 @@ proc snap_down {value step} {
 
 set macro_width [um [[[lindex $macros(write_buffer) 0] getMaster] getWidth]]
 
-# A macro pin whose centre lies on a track of the layer above makes the
-# router drop a via onto it, whose enclosure then clashes with the
-# neighbouring pins. A column moves west by whole sites until its pins are
-# off those tracks.
+# A macro pin whose centre lies on or near a track of the layer above makes
+# the router drop a via onto it, whose enclosure then clashes with the
+# neighbouring pins and the macro's own supply pins. A column moves west by
+# whole sites until its pins lie in the middle quarter between two of those
+# tracks (the site width is off the track pitch, so a few sites reach it).
 set above_layer [[[ord::get_db] getTech] findLayer $floorplan(pin_ver_layer)]
 lassign [[$block findTrackGrid $above_layer] getGridPatternX 0] above_origin above_count above_step
 set pin_offsets {}
@@ -169,16 +170,17 @@ foreach inst [concat {*}[lmap role [array names macros] {set macros($role)}]] {
 }
 proc clear_of_tracks {x orient} {
   global dbu site_width above_origin above_step pin_offsets sample
-  for {set step 0} {$step < 8} {incr step} {
+  for {set step 0} {$step < 16} {incr step} {
     set left [expr {round($x * $dbu)}]
-    set on_track 0
+    set near_track 0
     foreach offset [dict keys $pin_offsets] {
       set centre [expr {$orient eq "MY" ? $left + [$sample getWidth] - $offset : $left + $offset}]
-      if {($centre - $above_origin) % $above_step == 0} {
-        set on_track 1
+      set phase [expr {($centre - $above_origin) % $above_step}]
+      if {min($phase, $above_step - $phase) < 3 * $above_step / 8} {
+        set near_track 1
       }
     }
-    if {!$on_track} {
+    if {!$near_track} {
       return $x
     }
     set x [expr {$x - $site_width}]

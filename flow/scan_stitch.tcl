@@ -237,12 +237,23 @@ if {$lockup eq "NULL"} {
   error "lockup latch $scan(lockup_master) not found"
 }
 set removed_ties 0
+set port_buffer [$db findMaster $scan(port_buffer)]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    [$block findBTerm "scan_in\[$chain\]"] connect $previous
+  # Each scan input meets its chain through a buffer of its own beside the
+  # pin, as every other port does.
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $bterm connect $port_net
   }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$chain]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMax]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$buffer findITerm Y] connect $previous
   set previous_flop ""
   foreach inst $order($chain) {
     if {$previous_flop ne "" && $clock_of([$inst getId]) ne $clock_of([$previous_flop getId])} {
