@@ -108,9 +108,9 @@ and opens the next one. Flag-class writes are never counted in an epoch.
   epoch, with the low six bits of the epoch as a check.
 - A flag sends a close (stream, epoch, issue count) to the count pipeline.
   Closes have priority at the pipeline input and reach the match stage a
-  fixed number of cycles after the flag's W handshake. The flag gets a
-  counter equal to the issue count less the B responses already counted, and
-  the open count restarts at zero for the next epoch.
+  fixed number of cycles after the flag is taken by the classifier. The
+  flag gets a counter equal to the issue count less the B responses already
+  counted, and the open count restarts at zero for the next epoch.
 - A flag is released when its counter is zero, its data is in the flag store
   and the stream's previous flag-class write has had its AW handshake. A flag
   whose epoch has nothing outstanding is released from the close.
@@ -131,7 +131,8 @@ over one to four epochs, therefore make exactly one table operation.
 Responses of different streams in one cycle make one operation each. They
 wait in a short queue in front of the pipeline, behind any close, and
 ``bready`` falls on every port while that queue cannot take another cycle of
-responses.
+responses. Closes never enter in more than four consecutive cycles, so an
+update waits at most four cycles for them (see below).
 
 Each beat carries at most one host write, so closes and open-epoch increments
 together average at most one per cycle, even for 64-byte writes each followed
@@ -189,6 +190,32 @@ The close takes the W input register, the classifier, the issue and epoch
 table read with forwarding and the pipeline input, and we fix its entry at
 edge 6. That leaves seven cycles of margin against edge 13. The RTL must keep
 the close entry latency fixed and below 13 edges.
+
+The table counts from the cycle in which the classifier takes the flag. A
+flag held in the W input buffer holds every later beat behind it as well,
+because the classifier works in host order, so a late take moves both sides
+of the race alike and the margin stays seven cycles.
+
+Closes keep their priority, so B updates must not be starved by them. The
+classifier takes a flag only while fewer than four flags sit between take
+and park, and each flag stays there for four cycles. Closes therefore enter
+the pipeline in at most four consecutive cycles, and a B update held back by
+them enters within four cycles, even when the host sends flag-class writes
+of other streams in every cycle. A long run of flags alone goes at 800 per
+1,000 cycles. The flag-heavy traffic (a bulk beat between any two flags)
+never meets the limit. A B update that is delayed reaches the match stage
+later, which the close bypass and the parked counters cover in the same way
+as a B that comes back later from the fabric.
+
+Note that B responses of one stream that arrive in every cycle need the
+pipeline in every cycle, because the merger folds the responses of one cycle
+only. A close among them leaves a backlog that lasts as long as the burst.
+The buffers in front of the pipeline absorb a few such closes, as the
+same-stream run shows, but flag-class writes of other streams offered in
+every cycle during a long burst lower ``bready`` (38 cycles in all for 16
+cycles of four responses in the simulator). This is an open item against the
+stall-free same-stream requirement. Folding a waiting update with the next
+responses of its stream in the merger would remove it.
 
 Tables and memories
 ===================
@@ -358,24 +385,19 @@ number.
      - [43:0]
      - block address bits [47:4]
    * - bank 2
-     - [44]
-     - interrupt (class 2)
-   * - bank 2
-     - [63:45]
-     - spare
+     - [63:44]
+     - spare, not written
    * - bank 3
      - [15:0]
      - strobes
    * - bank 3
-     - [24:16]
-     - stream
-   * - bank 3
-     - [63:25]
-     - spare
+     - [63:16]
+     - spare, not written
 
-The strobes are kept in bank 3 so that every bank is read at a release. With
-only the stream there, bank 3 would be written and never read, and synthesis
-removes a macro whose read data is unused.
+The strobes are kept in bank 3 so that every bank is read at a release,
+because synthesis removes a macro whose read data is unused. The store holds
+only what a release reads. Flags and interrupts are handled identically, so
+the class is not stored, and the stream is kept in the release scheduler.
 
 A data valid bit per entry, in registers, says that the W beat has been
 written. A flag is never released before it is set. Without it a flag whose
@@ -386,69 +408,141 @@ Release path
 ============
 
 The release bound is 10 cycles from the B handshake that completes a flag's
-count to ``AWVALID`` at its port, without contention. We plan 8 for the first
-flag and keep 2 for timing fixes. The second of a pair completed by the same
-B is selected and read one cycle after the first, waits at its port and
-raises ``AWVALID`` from the registered AW handshake of the first. Each row
-gives what is registered at that edge, and edge 0 is the B handshake.
+count to ``AWVALID`` at its port, without contention. The first flag reaches
+its port at edge 8, which leaves 2 cycles for timing fixes. Each row gives
+what is registered at that edge, and edge 0 is the B handshake.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 10 90
 
    * - edge
      - first flag
-     - second flag
    * - 0
      - B handshake at the port
-     -
    * - 1
      - B input register, tag table read
-     -
    * - 2
      - tag entry registered at the merger
-     -
    * - 3
      - merged update registered
-     -
    * - 4
      - match stage (closes enter their key), acknowledge table read
-     -
    * - 5
      - count update and write back, counters updated, zero registered
-     -
    * - 6
      - released flag selected, flag store read
-     -
    * - 7
      - flag registered at its port's AW and W
-     - selected, flag store read
    * - 8
      - ``AWVALID`` sampled high, AW handshake
-     - held at its port, ``flag_live`` of the first cleared by its handshake
+
+A released flag takes its port's AW channel ahead of waiting bulk headers.
+Its AW may leave while a bulk W burst is still running on that port, and its
+W beat follows the burst.
+
+Chains of one stream
+--------------------
+
+Several flags of one stream parked behind the same bulk writes are completed
+by one B and form a chain. Their AW handshakes must stay in order, so each
+waits for the one before it. Two rules make the chain move one edge per
+flag:
+
+- A flag is ready for selection in the cycle after its predecessor is
+  selected. The scheduler compares every entry's predecessor with the entry
+  dispatched in the previous cycle and adds the match to the ready vector,
+  so the successor is selected one cycle after its predecessor and its data
+  are at its port one cycle after that.
+- A flag that arrives at an idle port while its predecessor is on offer at
+  another port is loaded into the AW register at once, with ``AWVALID`` low.
+  The predecessor's handshake sets the successor's ``AWVALID`` flop in the
+  same cycle. Each egress compares its candidate's predecessor entry with
+  the AW register of every other port from flops, so the other ports'
+  ``awready`` inputs pass only an AND-OR to the valid flop. The W order
+  queue and the slot state are updated from a registered copy of that
+  handshake one cycle later, when the AW register is full and nothing else
+  can load. If the predecessor does not leave, the loaded data stay behind
+  an invalid AW and the next load overwrites them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - edge
+     - first flag (port P)
+     - second flag (port Q)
+     - third flag (port R)
+   * - 6
+     - selected, store read
+     -
+     -
+   * - 7
+     - registered at P
+     - selected, store read
+     -
+   * - 8
+     - ``AWVALID`` sampled, AW handshake
+     - loaded at Q, ``AWVALID`` set by the handshake at P
+     - selected, store read
    * - 9
      -
-     - ``AWVALID`` register set
+     - ``AWVALID`` sampled, AW handshake
+     - loaded at R, ``AWVALID`` set by the handshake at Q
    * - 10
      -
-     - ``AWVALID`` sampled high
+     -
+     - ``AWVALID`` sampled, AW handshake
 
-A third flag of the chain follows the second in the same way, two cycles
-later. A released flag takes its port's AW channel ahead of waiting bulk
-headers. Its AW may leave while a bulk W burst is still running on that
-port, and its W beat follows the burst.
+A chain on changing ports therefore gives edges 8, 9, 10 and 11. The first
+flag has 2 cycles of margin against the bound, the second 1 and the third
+none, and a fourth cannot meet it. AW handshakes of one stream are
+serialized, so the chain cannot go faster than one edge per flag after the
+first, and this is a limit of the design.
+
+A successor on the same port as its predecessor follows two edges after the
+predecessor's handshake. The port offers its next free tag only after the
+handshake that takes the current one, and its AW register is busy until
+then. The successor waits in the second flag slot and is loaded in the
+cycle after the handshake. A pair on one port gives edges 8 and 10, and a
+chain whose first two flags share a port gives 8, 10 and 11. Loading the
+successor at the handshake itself would need the tag table to offer the tag
+after next.
+
+A port has two flag slots, and a slot is free again once its flag's W beat
+has moved to the W output register. Without contention both are free when
+the chain arrives, so the first flag and a same-port successor each get
+one. Earlier flags whose W beats wait behind a held W channel can fill the
+slots, and the interface counts that as contention.
 
 Release selection
 -----------------
 
 Among the flags whose counter is zero, whose data is in the store and whose
-predecessor has been dispatched, the scheduler picks one a cycle in
-round-robin order over the 64 entries. The plan asked for oldest first. An age
-matrix for 64 entries costs about 2,000 flops and 8,000 cells, and the order
-between streams is free at the ports, so we dropped it. Within a stream the
-order is kept by the links. A ready flag waits at most 63 selections, and a
-port that has just been sent a flag is skipped for one cycle because its
-``flag_ready`` has not fallen yet.
+predecessor has been dispatched, the scheduler picks one a cycle. Each port
+has its own round-robin pointer over the 64 entries, kept as a registered
+mask of the entries above the last one dispatched to that port, and the
+ports take turns, starting after the port served last. A port that has just
+been sent a flag is skipped for one cycle because its ``flag_ready`` has not
+fallen yet.
+
+The plan asked for oldest first. An age matrix for 64 entries costs about
+2,000 flops and 8,000 cells, and the order between streams is free at the
+ports, so we use round robin. Within a stream the order is kept by the
+links. A single pointer over all entries is not enough, because the pointer
+can pass a ready flag while its port is busy and pass it again each time
+round, so the flag can wait indefinitely behind other ports' flags.
+
+With a pointer per port the wait is bounded:
+
+- A port with a ready flag that can take a flag keeps that state until it
+  is served, because only a dispatch to it fills its slots. The turn among
+  ports reaches it within four cycles.
+- Each dispatch to a port moves its pointer past the flag dispatched, so a
+  ready flag is dispatched after at most 63 other flags of its own port.
+
+A ready flag therefore waits only for flags of its own port and for the
+port's slots to drain. The three extra pointers take 192 flops.
 
 Count update loop
 =================
