@@ -499,7 +499,11 @@ contention. They are covered by the chain rule above. A flag whose count is
 already complete when it arrives has no bound beyond the throughput goal.
 
 A released flag goes ahead of bulk writes waiting at its port, so under
-contention at most one bulk AW handshake comes before it.
+contention at most one bulk AW handshake comes before it. Under contention
+a flag whose count is complete still leaves. It waits only behind
+flag-class writes of its own port and its own stream, and for its port to
+accept them, so a busy or stalled port never delays the flags of another
+port beyond their turn, which comes at least every fourth release.
 
 Throughput
 ==========
