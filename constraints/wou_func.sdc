@@ -73,6 +73,12 @@ set_output_delay {*}$register_arrival -min 0 $register_outputs
 # Each reset pin is asynchronous and meets only its own two-flop synchronizer.
 # The bound of one period of that clock keeps the pin's wire short, and hold
 # is not checked because the synchronizer absorbs any arrival time.
+# The pins get an arrival at the clock edge, because a path that starts at a
+# port with no input delay is reported unconstrained and the maximum delay
+# would not bind. The maximum delay still replaces the clock relation.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival reg_clk] -max 2200 [get_ports reg_rst_n]
+set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1176
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 5000
