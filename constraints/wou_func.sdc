@@ -69,6 +69,17 @@ set_input_delay {*}$register_arrival -min 0 $register_inputs
 set_output_delay {*}$register_arrival -max 2200 $register_outputs
 set_output_delay {*}$register_arrival -min 0 $register_outputs
 
+# SCAN PINS
+# In functional mode the chains still run from scan_in to scan_out, but
+# nothing outside uses them. They get the host side's budget so that their
+# wires stay short and the tester's shift paths are not left untimed.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}[at_mean_arrival clk] -max 470 $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
+set_output_delay {*}[at_mean_arrival clk] -max 470 $scan_outputs
+set_output_delay {*}[at_mean_arrival clk] -min 0 $scan_outputs
+
 # RESETS
 # Each reset pin is asynchronous and meets only its own two-flop synchronizer.
 # The bound of one period of that clock keeps the pin's wire short, and hold
