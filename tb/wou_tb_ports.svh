@@ -87,6 +87,7 @@
   bit           report_latency;
   int           stall_stream;
   longint       stall_cycles;
+  logic [49:0]  flag_take_window;                       // legal flag-class W handshakes in the last 50 cycles
 
   // RESET TRACKING
   int           reset_low_edges;
@@ -143,6 +144,7 @@
     report_latency = 1'b0;
     stall_stream = -1;
     stall_cycles = 0;
+    flag_take_window = '0;
     reset_low_edges = 0;
     reset_has_acted = 1'b0;
     release_edge = -1;
@@ -230,6 +232,7 @@
       for (int t = 0; t < 128; t++)
         busy[p][t] = null;
     end
+    flag_take_window = '0;
     model.reset();
     clear_counts();
   endfunction
@@ -642,6 +645,7 @@
 
   function automatic void handshakes();
     bit stalled;
+    bit flag_taken;
 
     // host AW
     if (s_axi_awvalid && s_axi_awready) begin
@@ -665,6 +669,7 @@
     end
 
     // host W
+    flag_taken = 1'b0;
     if (s_axi_wvalid && s_axi_wready) begin
       host_write w;
       w = w_queue[0];
@@ -674,6 +679,7 @@
       w_presenting = 1'b0;
       last_progress_edge = edge_count;
       if (w_beat == int'(w.length)) begin
+        flag_taken = (wou_ref::classify(w) == KIND_FLAG);
         w.w_done = 1'b1;
         w.w_done_edge = edge_count;
         w_queue.pop_front();
@@ -682,6 +688,14 @@
         w_beat++;
       end
     end
+
+    // The classifier takes at most four flag-class writes in any five cycles, and the W input
+    // buffer holds two more beats, so the host sees at most 42 in 50 cycles and six in a row.
+    flag_take_window = {flag_take_window[48:0], flag_taken};
+    if (flag_take_window[6:0] == 7'h7F)
+      fail("seven flag-class W handshakes in consecutive cycles");
+    if (flag_taken && $countones(flag_take_window) > 42)
+      fail($sformatf("%0d flag-class W handshakes in 50 cycles, allowed 42", $countones(flag_take_window)));
 
     // host B, in AW order
     if (s_axi_bvalid && s_axi_bready) begin

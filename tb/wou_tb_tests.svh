@@ -287,68 +287,126 @@
   endtask
 
   // FLAG RELEASE LATENCY
-  // A bulk write waits for its B at the fabric while one to three flag-class writes of its
-  // stream park behind it. Its B then completes them all, with nothing else going on.
-  task automatic run_flag_latency();
-    int first_two_max;
-    power_up();
-    report_latency = 1'b1;
-    first_two_max = 0;
-    for (int c = 0; c < 18; c++) begin
-      int stream;
-      int chain;
-      host_write bulk [$];
-      host_write flags [$];
-      int bulk_count;
-      stream = int'(below(512));
-      chain = (c % 3) + 1;
-      bulk_count = 1 + (c % 2);
-      for (int i = 0; i < bulk_count; i++) begin
-        host_write d;
-        d = bulk_write(stream, port_address(int'(below(4))), 1 + int'(below(4)));
-        d.hold_b = 1'b1;
-        bulk.push_back(d);
-        send(d);
-      end
-      for (int i = 0; i < chain; i++) begin
-        host_write f;
-        f = flag_write(stream, (c + 1 + i) % 4, (i % 2) + 1);
-        flags.push_back(f);
-        send(f);
-      end
-      foreach (flags[i])
-        wait_until_sent(flags[i], 2000);
-      foreach (bulk[i])
-        wait_on_fabric(bulk[i], 2000);
-      wait_edges(30);
+  // A bulk write waits for its B at the fabric while a chain of one to four flag-class writes
+  // of its stream parks behind it. Its B then completes the whole chain, with nothing else going on.
+  localparam int PORTS_SPREAD = 0;                      // each write on another port than the one before
+  localparam int PORTS_PAIR   = 1;                      // first two on one port, then each on another
+  localparam int PORTS_ONE    = 2;                      // every write on one port
 
-      // earlier bulk writes first, the last one completes the count
-      for (int i = 0; i + 1 < bulk_count; i++) begin
-        release_all(bulk[i], edge_count + 3);
-        wait_edges(20);
-      end
-      release_all(bulk[bulk_count - 1], edge_count + 3);
-      foreach (flags[i]) begin
-        while (flags[i].fabric[0].aw_edge < 0) begin
-          wait_edges(1);
-          if (edge_count - bulk[bulk_count - 1].fabric[0].b_edge > 400) begin
-            fail($sformatf("%s never released", flags[i].fabric[0].describe()));
-            finish_run();
-          end
+  function automatic int other_port(int port);
+    return (port + 1 + int'(below(3))) % 4;
+  endfunction
+
+  task automatic latency_chain(int chain, int pattern, int bulk_count, ref int figure_max, ref int met_max);
+    int stream;
+    int ports [$];
+    host_write bulk [$];
+    host_write flags [$];
+    int first_class;
+    int expected;
+    longint released;
+    string port_list;
+
+    stream = int'(below(512));
+    ports.push_back(int'(below(4)));
+    for (int i = 1; i < chain; i++) begin
+      if (pattern == PORTS_ONE || (pattern == PORTS_PAIR && i == 1))
+        ports.push_back(ports[i - 1]);
+      else
+        ports.push_back(other_port(ports[i - 1]));
+    end
+
+    for (int i = 0; i < bulk_count; i++) begin
+      host_write d;
+      d = bulk_write(stream, port_address(int'(below(4))), 1 + int'(below(4)));
+      d.hold_b = 1'b1;
+      bulk.push_back(d);
+      send(d);
+    end
+    first_class = chance(50) ? 1 : 2;
+    for (int i = 0; i < chain; i++) begin
+      host_write f;
+      f = flag_write(stream, ports[i], 1 + (first_class - 1 + i) % 2);
+      flags.push_back(f);
+      send(f);
+    end
+    foreach (flags[i])
+      wait_until_sent(flags[i], 2000);
+    foreach (bulk[i])
+      wait_on_fabric(bulk[i], 2000);
+    wait_edges(30);
+
+    // earlier bulk writes first, the last one completes the count
+    for (int i = 0; i + 1 < bulk_count; i++) begin
+      release_all(bulk[i], edge_count + 3);
+      wait_edges(20);
+    end
+    release_all(bulk[bulk_count - 1], edge_count + 3);
+    released = edge_count;
+    foreach (flags[i]) begin
+      while (flags[i].fabric[0].aw_edge < 0) begin
+        wait_edges(1);
+        if (edge_count - released > 400) begin
+          fail($sformatf("%s never released", flags[i].fabric[0].describe()));
+          finish_run();
         end
       end
-      foreach (flags[i]) begin
-        int latency;
-        latency = int'(flags[i].fabric[0].first_valid_edge - flags[i].fabric[0].complete_edge);
-        if (i < 2 && latency > first_two_max)
-          first_two_max = latency;
-        if (latency > 10 + 2 * (i > 0 ? i - 1 : 0))
-          note($sformatf("case %0d: flag %0d of a chain of %0d at edge %0d, over its bound", c, i + 1, chain, latency));
+    end
+
+    // chain edges
+    expected = 8;
+    port_list = "";
+    foreach (ports[i])
+      port_list = {port_list, i == 0 ? "" : ",", $sformatf("%0d", ports[i])};
+    foreach (flags[i]) begin
+      fabric_write f;
+      int latency;
+      int gap;
+      f = flags[i].fabric[0];
+      latency = int'(f.first_valid_edge - f.complete_edge);
+      if (f.complete_edge != flags[0].fabric[0].complete_edge)
+        fail($sformatf("%s: count not completed by the B that completed the chain's first write", f.describe()));
+      if (i > 0) begin
+        fabric_write previous;
+        previous = flags[i - 1].fabric[0];
+        gap = (ports[i] == ports[i - 1]) ? 2 : 1;
+        expected += gap;
+        if (f.first_valid_edge - previous.aw_edge > gap)
+          fail($sformatf("%s: AWVALID %0d edges after the previous AW handshake of the chain, allowed %0d",
+                         f.describe(), f.first_valid_edge - previous.aw_edge, gap));
       end
-      drain(2000);
+      if (latency > expected)
+        fail($sformatf("write %0d of a chain of %0d on ports %s: AWVALID at edge %0d, interface gives edge %0d",
+                       i + 1, chain, port_list, latency, expected));
+      if (i < 3 && latency > figure_max)
+        figure_max = latency;
+      if (expected <= 10 && latency > met_max)
+        met_max = latency;
+      if (i == 3)
+        note($sformatf("fourth write of a chain on ports %s: AWVALID at edge %0d, stated limit edge %0d", port_list, latency, expected));
+    end
+    drain(2000);
+  endtask
+
+  task automatic run_flag_latency();
+    int figure_max;
+    int met_max;
+    power_up();
+    report_latency = 1'b1;
+    figure_max = 0;
+    met_max = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int chain = 1; chain <= 4; chain++) begin
+        for (int pattern = PORTS_SPREAD; pattern <= PORTS_ONE; pattern++) begin
+          if ((chain == 1 && pattern != PORTS_SPREAD) || (chain == 2 && pattern == PORTS_ONE))
+            continue;
+          latency_chain(chain, pattern, 1 + (round + chain) % 2, figure_max, met_max);
+        end
+      end
     end
     report_latency = 1'b0;
-    $display("FIGURE flag_release_max_cycles %0d", first_two_max);
+    note($sformatf("writes that the interface places at edge 10 or earlier: latest AWVALID at edge %0d", met_max));
+    $display("FIGURE flag_release_max_cycles %0d", figure_max);
     finish_test();
   endtask
 
@@ -877,6 +935,248 @@
     drain(2000);
   endtask
 
+  // RELEASE UNDER CONTENTION
+  // A ready flag is dispatched after at most 63 other flags of its own port, and its port's
+  // turn comes at least every fourth release. So every flag of its port that reaches the port
+  // between the edge at which the flag is ready and its own AWVALID counts against the 63,
+  // except one selected just before, and at most three flags of other ports come per turn,
+  // plus one a port selected just before. A port whose AWREADY is rationed is exempt from the
+  // second rule, because its flags also wait for the port to accept them.
+  // A flag completed by a B is ready 10 edges after that B. A flag that closes an empty epoch
+  // may sit in the two-beat W input buffer and the classifier while the flag store is full, so
+  // it is taken as ready 10 edges after the W handshake of the third host write behind it.
+  // The last three of a list have none and are not checked.
+  function automatic longint ready_edge(host_write flags [$], int i);
+    fabric_write f;
+    f = flags[i].fabric[0];
+    if (f.complete_by_b)
+      return (f.complete_edge > flags[i].w_done_edge ? f.complete_edge : flags[i].w_done_edge) + 10;
+    if (i + 3 >= flags.size())
+      return -1;
+    return (flags[i + 3].w_done_edge > flags[i].w_done_edge ? flags[i + 3].w_done_edge : flags[i].w_done_edge) + 10;
+  endfunction
+
+  function automatic void check_release_waits(host_write flags [$], int rationed_port, string what);
+    int worst_port;
+    int worst_all;
+    int worst_edges;
+    worst_port = 0;
+    worst_all = 0;
+    worst_edges = 0;
+    foreach (flags[i]) begin
+      fabric_write f;
+      longint ready;
+      int same_port;
+      int all_ports;
+      f = flags[i].fabric[0];
+      ready = ready_edge(flags, i);
+      if (ready < 0)
+        continue;
+      same_port = 0;
+      all_ports = 0;
+      foreach (flags[j]) begin
+        fabric_write g;
+        g = flags[j].fabric[0];
+        if (j != i && g.first_valid_edge >= ready && g.first_valid_edge < f.first_valid_edge) begin
+          all_ports++;
+          if (g.port == f.port)
+            same_port++;
+        end
+      end
+      if (same_port > 64)
+        fail($sformatf("%s: %s, %0d flags of its port reached the port ahead of it while it was ready, allowed 64",
+                       what, f.describe(), same_port));
+      if (f.port != rationed_port && all_ports - same_port > 3 * (same_port + 1) + 3)
+        fail($sformatf("%s: %s, %0d flags of other ports reached their ports while it was ready and %0d of its own, allowed %0d",
+                       what, f.describe(), all_ports - same_port, same_port, 3 * (same_port + 1) + 3));
+      if (same_port > worst_port)
+        worst_port = same_port;
+      if (all_ports > worst_all)
+        worst_all = all_ports;
+      if (f.first_valid_edge - ready > worst_edges)
+        worst_edges = int'(f.first_valid_edge - ready);
+    end
+    note($sformatf("%s: %0d flags, longest wait %0d edges from ready, passed by %0d flags of its port and %0d in all",
+                   what, flags.size(), worst_edges, worst_port, worst_all));
+  endfunction
+
+  // Flag storm: flag-class writes of other streams offered in every cycle while stream S has
+  // B responses on all four ports in every cycle, then S's flag. The storm's own B responses
+  // are held back so that only S's B responses reach the ports in that time. With the storm
+  // parked behind held bulk writes, only S's flag is released, and its B update can be held
+  // back by closes alone, by at most 4 cycles, so its AWVALID comes by edge 8 + 4.
+  task automatic corner_flag_storm(bit storm_parked);
+    int stream;
+    int storm_size;
+    host_write bulk [$];
+    host_write storm [$];
+    host_write storm_bulk [$];
+    host_write flag;
+    host_write released [$];
+    longint flag_edge;
+    longint stalls_before;
+    longint started;
+    int latency;
+    int closes_near;
+
+    stream = int'(below(512));
+    storm_size = storm_parked ? 60 : 200;
+    for (int i = 0; i < storm_size; i++) begin
+      host_write f;
+      f = flag_write((stream + 1 + i) % 512, int'(below(4)), chance(50) ? 1 : 2);
+      f.hold_b = !storm_parked;
+      storm.push_back(f);
+      if (storm_parked) begin
+        storm_bulk.push_back(held_bulk((stream + 1 + i) % 512, int'(below(4))));
+        send(storm_bulk[i]);
+      end
+    end
+    for (int r = 0; r < 16; r++)
+      for (int p = 0; p < 4; p++) begin
+        bulk.push_back(held_bulk(stream, p));
+        send(bulk[$]);
+      end
+    flag = flag_write(stream, int'(below(4)), chance(50) ? 1 : 2);
+    send(flag);
+    foreach (storm_bulk[i])
+      wait_on_fabric(storm_bulk[i], 3000);
+    foreach (bulk[i])
+      wait_on_fabric(bulk[i], 3000);
+    wait_until_sent(flag, 1000);
+    wait_edges(30);
+
+    // S answered four a cycle from 8 cycles into the storm
+    flag_edge = queue_held(storm);
+    foreach (bulk[i])
+      release_all(bulk[i], flag_edge + 8 + i / 4);
+    stall_stream = stream;
+    stalls_before = stall_cycles;
+    open_host();
+    started = edge_count;
+    while (flag.fabric[0].aw_edge < 0 || bulk[$].fabric[0].b_done_edge < 0) begin
+      wait_edges(1);
+      if (edge_count - started > 3000) begin
+        fail($sformatf("flag storm: %s never released", flag.fabric[0].describe()));
+        finish_run();
+      end
+    end
+    stall_stream = -1;
+    if (stall_cycles != stalls_before)
+      fail($sformatf("flag storm: bready low for %0d cycles against the B responses of one stream", stall_cycles - stalls_before));
+    while (!storm[$].w_done)
+      wait_edges(1);
+    note($sformatf("flag storm: %0d flag-class writes taken in %0d cycles", storm_size, storm[$].w_done_edge - storm[0].w_done_edge + 1));
+
+    latency = int'(flag.fabric[0].first_valid_edge - flag.fabric[0].complete_edge);
+    closes_near = 0;
+    foreach (storm[i])
+      if (storm[i].w_done && storm[i].w_done_edge >= flag.fabric[0].complete_edge - 4 && storm[i].w_done_edge <= flag.fabric[0].complete_edge + 2)
+        closes_near++;
+    note($sformatf("flag storm (%s): S's flag AWVALID at edge %0d after its completing B, %0d storm closes near its update",
+                   storm_parked ? "parked" : "released", latency, closes_near));
+    if (storm_parked && latency > 12)
+      fail($sformatf("flag storm: %s AWVALID at edge %0d behind closes alone, allowed 12", flag.fabric[0].describe(), latency));
+
+    foreach (storm_bulk[i])
+      release_all(storm_bulk[i], edge_count + 2 + i / 4);
+    foreach (storm[i]) begin
+      storm[i].hold_b = 1'b0;
+      release_all(storm[i], edge_count + 2);
+    end
+    drain(3000);
+    if (!storm_parked) begin
+      released = storm;
+      released.push_front(flag);
+      check_release_waits(released, -1, "flag storm");
+    end
+  endtask
+
+  // Release starvation: the flag store full of ready flags of distinct streams, most of them
+  // for port P, while new port-P flags keep arriving. Once the store is full the ports open,
+  // and after the first trial port P takes an AW only in some cycles.
+  bit throttle_on;
+
+  function automatic int idle_stream(ref int next, ref host_write last [int]);
+    int stream;
+    stream = next % 512;
+    while (last.exists(stream) && last[stream].fabric.size() != 0 && last[stream].fabric[0].aw_edge < 0) begin
+      next++;
+      stream = next % 512;
+    end
+    next++;
+    return stream;
+  endfunction
+
+  task automatic corner_release_starvation();
+    for (int trial = 0; trial < 4; trial++) begin
+      int port;
+      int next;
+      host_write last [int];
+      host_write flags [$];
+      longint started;
+      bit all_left;
+      port = int'(below(4));
+      next = int'(below(512));
+
+      // fill the flag store behind closed ports
+      aw_ready_hold = 4'hF;
+      for (int i = 0; i < 80; i++) begin
+        host_write f;
+        f = flag_write(idle_stream(next, last), chance(60) ? port : int'(below(4)), chance(50) ? 1 : 2);
+        last[int'(f.stream)] = f;
+        flags.push_back(f);
+        send(f);
+      end
+      started = edge_count;
+      while (edge_count - last_progress_edge < 100 && edge_count - started < 2000)
+        wait_edges(1);
+
+      // open the ports, ration port P and keep port-P flags coming
+      throttle_on = 1'b1;
+      fork
+        while (throttle_on) begin
+          case (trial)
+            0:       aw_ready_hold[port] = 1'b0;
+            3:       aw_ready_hold[port] = !chance(30);
+            default: aw_ready_hold[port] = (edge_count % (trial + 1)) != 0;
+          endcase
+          wait_edges(1);
+        end
+      join_none
+      for (int p = 0; p < 4; p++)
+        if (p != port)
+          aw_ready_hold[p] = 1'b0;
+      for (int i = 0; i < 240; i++) begin
+        host_write f;
+        f = flag_write(idle_stream(next, last), chance(75) ? port : int'(below(4)), chance(50) ? 1 : 2);
+        last[int'(f.stream)] = f;
+        flags.push_back(f);
+        send(f);
+        while (aw_queue.size() > 2)
+          wait_edges(1);
+      end
+      started = edge_count;
+      all_left = 1'b0;
+      while (!all_left) begin
+        wait_edges(1);
+        all_left = 1'b1;
+        foreach (flags[i])
+          if (flags[i].fabric.size() == 0 || flags[i].fabric[0].aw_edge < 0)
+            all_left = 1'b0;
+        if (edge_count - started > 5000) begin
+          fail($sformatf("release starvation: a flag for port %0d still parked 5000 cycles after the last arrived", port));
+          dump_pending();
+          finish_run();
+        end
+      end
+      throttle_on = 1'b0;
+      wait_edges(2);
+      aw_ready_hold = '0;
+      drain(2000);
+      check_release_waits(flags, trial == 0 ? -1 : port, $sformatf("release starvation, port %0d, trial %0d", port, trial));
+    end
+  endtask
+
   task automatic run_corners();
     power_up();
     b_latency_min = 1;
@@ -893,6 +1193,9 @@
     corner_update_behind_closes();
     corner_count_wrap();
     corner_epoch_wrap();
+    corner_flag_storm(1'b1);
+    corner_flag_storm(1'b0);
+    corner_release_starvation();
     finish_test();
   endtask
 
