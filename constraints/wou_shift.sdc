@@ -46,3 +46,10 @@ set_input_delay {*}$tester_arrival -max 3000 $inputs
 set_input_delay {*}$tester_arrival -min 0 $inputs
 set_output_delay {*}$tester_arrival -max 3000 $outputs
 set_output_delay {*}$tester_arrival -min 0 $outputs
+
+# RESET SYNCHRONIZERS
+# With scan_en held high every scan flop loads its scan input, so the first
+# synchronizer stage never samples the reset pin in this mode, and test_mode
+# takes the resets around the synchronizers anyway. The hold check from the
+# pin to that stage's D input therefore guards nothing.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [get_pins u_*_reset_sync.sync_stage1*/D]
