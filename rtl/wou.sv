@@ -211,13 +211,16 @@ module wou (
 
   logic [3:0]         tag_free_valid;
   logic [3:0][6:0]    tag_free;
+  logic [3:0]         tag_next_valid;
+  logic [3:0][6:0]    tag_next;
   logic [3:0]         tag_take;
   logic [3:0][8:0]    tag_stream;
   logic [3:0][7:0]    tag_epoch;
   logic [3:0]         tag_flag;
 
   logic [3:0]         flag_valid;
-  logic [3:0]         flag_ready;
+  logic [3:0]         flag_room;
+  logic [3:0]         flag_room_behind;
   logic [3:0][47:4]   flag_address;
   logic [3:0][127:0]  flag_data;
   logic [3:0][15:0]   flag_strobe;
@@ -395,12 +398,15 @@ module wou (
       .read_strobe         (read_strobe),
       .tag_free_valid      (tag_free_valid[port]),
       .tag_free            (tag_free[port]),
+      .tag_next_valid      (tag_next_valid[port]),
+      .tag_next            (tag_next[port]),
       .tag_take            (tag_take[port]),
       .tag_stream          (tag_stream[port]),
       .tag_epoch           (tag_epoch[port]),
       .tag_flag            (tag_flag[port]),
       .flag_valid          (flag_valid[port]),
-      .flag_ready          (flag_ready[port]),
+      .flag_room           (flag_room[port]),
+      .flag_room_behind    (flag_room_behind[port]),
       .flag_address        (flag_address[port]),
       .flag_data           (flag_data[port]),
       .flag_strobe         (flag_strobe[port]),
@@ -452,6 +458,8 @@ module wou (
     .park_strobe        (park_strobe),
     .tag_free_valid     (tag_free_valid),
     .tag_free           (tag_free),
+    .tag_next_valid     (tag_next_valid),
+    .tag_next           (tag_next),
     .tag_take           (tag_take),
     .tag_stream         (tag_stream),
     .tag_epoch          (tag_epoch),
@@ -461,7 +469,8 @@ module wou (
     .b_id               (m_bid),
     .b_resp             (m_bresp),
     .flag_valid         (flag_valid),
-    .flag_ready         (flag_ready),
+    .flag_room          (flag_room),
+    .flag_room_behind   (flag_room_behind),
     .flag_address       (flag_address),
     .flag_data          (flag_data),
     .flag_strobe        (flag_strobe),

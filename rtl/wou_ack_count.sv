@@ -15,7 +15,7 @@ module wou_ack_count (
   input  logic [8:0]      update_stream,
   input  logic [3:0]      update_pair_valid,
   input  logic [3:0][7:0] update_pair_epoch,
-  input  logic [3:0][2:0] update_pair_count,
+  input  logic [3:0][4:0] update_pair_count,
 
   output logic            match_update,        // match stage
   output logic            match_close,
@@ -78,7 +78,7 @@ module wou_ack_count (
 
   // MATCH STAGE
   logic [3:0] open_pair;
-  logic [2:0] open_increment;
+  logic [4:0] open_increment;
   logic [5:0] open_check;
 
   assign update_ready = ~close_held & ~clear_active;
@@ -92,10 +92,10 @@ module wou_ack_count (
   assign open_pair = update_pair_valid & ~match_pair_found;
 
   always_comb begin
-    open_increment = 3'd0;
+    open_increment = 5'd0;
     open_check = 6'd0;
     for (int pair = 0; pair < 4; pair++) begin
-      open_increment = open_increment | (open_pair[pair] ? update_pair_count[pair] : 3'd0);
+      open_increment = open_increment | (open_pair[pair] ? update_pair_count[pair] : 5'd0);
       open_check = open_check | (open_pair[pair] ? update_pair_epoch[pair][5:0] : 6'd0);
     end
   end
@@ -105,7 +105,7 @@ module wou_ack_count (
   logic       stage_close;
   logic [8:0] stage_stream;
   logic       stage_forward;
-  logic [2:0] stage_increment;
+  logic [4:0] stage_increment;
   logic [5:0] stage_check;
   logic [9:0] stage_count;
   logic [5:0] stage_entry;
@@ -196,7 +196,7 @@ module wou_ack_count (
   assign unused_count = close_count[15:10];
 
   one_open_epoch : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(match_update) || ((open_pair & (open_pair - 4'd1)) == 4'd0));
-  open_epoch_checked : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(stage_valid && !stage_close && stage_increment != 3'd0) || (check_match));
+  open_epoch_checked : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(stage_valid && !stage_close && stage_increment != 5'd0) || (check_match));
   close_epoch_checked : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(stage_valid && stage_close) || (check_current == stage_check - 6'd1));
   no_close_in_clear : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(close_valid) || (!clear_active));
 

@@ -16,6 +16,8 @@ module wou_completion (
 
   output logic [3:0]        tag_free_valid,
   output logic [3:0][6:0]   tag_free,
+  output logic [3:0]        tag_next_valid,
+  output logic [3:0][6:0]   tag_next,
   input  logic [3:0]        tag_take,
   input  logic [3:0][8:0]   tag_stream,
   input  logic [3:0][7:0]   tag_epoch,
@@ -27,7 +29,8 @@ module wou_completion (
   input  logic [3:0][1:0]   b_resp,
 
   output logic [3:0]        flag_valid,
-  input  logic [3:0]        flag_ready,
+  input  logic [3:0]        flag_room,
+  input  logic [3:0]        flag_room_behind,
   output logic [3:0][47:4]  flag_address,
   output logic [3:0][127:0] flag_data,
   output logic [3:0][15:0]  flag_strobe,
@@ -59,6 +62,8 @@ module wou_completion (
     .reset              (reset),
     .free_valid         (tag_free_valid),
     .free_tag           (tag_free),
+    .next_valid         (tag_next_valid),
+    .next_tag           (tag_next),
     .take               (tag_take),
     .take_stream        (tag_stream),
     .take_epoch         (tag_epoch),
@@ -85,7 +90,7 @@ module wou_completion (
   logic [8:0]      update_stream;
   logic [3:0]      update_pair_valid;
   logic [3:0][7:0] update_pair_epoch;
-  logic [3:0][2:0] update_pair_count;
+  logic [3:0][4:0] update_pair_count;
   logic            merger_busy;
 
   wou_merger u_merger (
@@ -179,7 +184,8 @@ module wou_completion (
     .load_entry       (load_entry),
     .load_count       (load_count),
     .load_zero        (load_zero),
-    .flag_ready       (flag_ready),
+    .flag_room        (flag_room),
+    .flag_room_behind (flag_room_behind),
     .live             (flag_live),
     .read_enable      (read_enable),
     .read_entry       (read_entry),

@@ -26,13 +26,16 @@ module wou_egress #(
 
   input  logic          tag_free_valid,
   input  logic [6:0]    tag_free,
+  input  logic          tag_next_valid,
+  input  logic [6:0]    tag_next,        // offered after tag_free
   output logic          tag_take,
   output logic [8:0]    tag_stream,
   output logic [7:0]    tag_epoch,
   output logic          tag_flag,
 
   input  logic          flag_valid,
-  output logic          flag_ready,
+  output logic          flag_room,       // a flag sent now finds a slot
+  output logic          flag_room_behind, // the same while flag_valid is high
   input  logic [47:4]   flag_address,
   input  logic [127:0]  flag_data,
   input  logic [15:0]   flag_strobe,
@@ -231,6 +234,7 @@ module wou_egress #(
   logic [1:0][5:0]    slot_after;
   logic               slot_older;        // the slot accepted first when both are held
   logic [1:0]         slot_clock;
+  logic               flag_ready;
   logic               flag_accept;
   logic               accept_slot;
   logic               incoming_free;
@@ -341,13 +345,36 @@ module wou_egress #(
   assign m_axi_awvalid = aw_valid & ~reset_early;
   assign aw_fire = m_axi_awvalid & m_axi_awready;
 
+  // LINK TO A PREDECESSOR ON THIS PORT
+  // A successor of the flag on offer here is loaded at that flag's handshake
+  // with the tag after next, so it follows one edge later. Its order push
+  // and slot state follow from link_fired, as for a link to another port.
+  logic [1:0] self_held;
+  logic       self_incoming;
+  logic       self_from_slot;
+  logic       self_slot;
+  logic       self_link;
+  logic       self_fire;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      self_held[entry] = slot_valid[entry] & ~slot_issued[entry] & slot_waiting[entry] & (slot_after[entry] == aw_entry);
+    end
+  end
+
+  assign self_incoming = flag_accept & ~incoming_free & (flag_after_entry == aw_entry);
+  assign self_from_slot = |self_held;
+  assign self_slot = self_held[1];
+  assign self_link = aw_valid & aw_flag & tag_next_valid & (order_fill < 3'd3) & (self_from_slot | self_incoming);
+  assign self_fire = self_link & m_axi_awready & ~reset_early;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       aw_valid <= 1'b0;
       link_fired <= 1'b0;
     end else begin
-      aw_valid <= aw_load | link_fire | (aw_valid & ~aw_fire);
-      link_fired <= link_fire;
+      aw_valid <= aw_load | link_fire | self_fire | (aw_valid & ~aw_fire);
+      link_fired <= link_fire | self_fire;
     end
   end
 
@@ -358,17 +385,27 @@ module wou_egress #(
   logic       aw_from_slot;
   logic       aw_slot;
 
-  assign aw_from_slot = |held_ready | (link_from_slot & ~(flag_accept & incoming_free));
-  assign aw_slot = |held_ready ? held_pick : link_slot;
+  // With the AW register full only a successor on this port can load.
+  always_comb begin
+    if (aw_valid) begin
+      aw_from_slot = self_from_slot;
+      aw_slot = self_slot;
+    end else begin
+      aw_from_slot = |held_ready | (link_from_slot & ~(flag_accept & incoming_free));
+      aw_slot = |held_ready ? held_pick : link_slot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (link_load)
       link_fired_slot <= link_from_slot ? link_slot : accept_slot;
+    else if (self_link)
+      link_fired_slot <= self_from_slot ? self_slot : accept_slot;
   end
 
   always_ff @(posedge clk) begin
-    if (aw_load | link_load) begin
-      m_axi_awid <= tag_free;
+    if (aw_load | link_load | self_fire) begin
+      m_axi_awid <= aw_valid ? tag_next : tag_free;
       if (bulk_aw_load) begin
         aw_flag <= 1'b0;
         aw_address_high <= ring_address[ring_aw_pointer];
@@ -409,7 +446,12 @@ module wou_egress #(
   assign flag_aw_pending = aw_valid & aw_flag;
 
   // FLAG SLOT STATE
+  // The scheduler sends a flag two cycles before it needs a slot. A flag
+  // pushed into an empty W order queue while the W register empties will
+  // certainly move its beat out in the next cycle, so its slot counts as
+  // free for that decision, and a chain of one port need not wait for it.
   logic [1:0] slot_valid_next;
+  logic       slot_freed_next;
 
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
@@ -428,6 +470,8 @@ module wou_egress #(
       slot_waiting <= 2'b00;
       slot_older <= 1'b0;
       flag_ready <= 1'b0;
+      flag_room <= 1'b0;
+      flag_room_behind <= 1'b0;
     end else begin
       for (int entry = 0; entry < 2; entry++) begin
         if (slot_waiting[entry] && !flag_live[slot_after[entry]])
@@ -445,6 +489,8 @@ module wou_egress #(
         slot_older <= ~accept_slot;
       slot_valid <= slot_valid_next;
       flag_ready <= slot_valid_next != 2'b11;
+      flag_room <= (slot_valid_next != 2'b11) | slot_freed_next;
+      flag_room_behind <= (slot_valid_next == 2'b00) | ((slot_valid_next != 2'b11) & slot_freed_next);
     end
   end
 
@@ -523,6 +569,7 @@ module wou_egress #(
   assign m_axi_wvalid = w_valid & ~reset_early;
   assign w_fire = m_axi_wvalid & m_axi_wready;
   assign w_space = ~w_valid | m_axi_wready;
+  assign slot_freed_next = (order_fill == 3'd0) & order_push & ~bulk_aw_load & ~(w_valid & ~w_fire);
 
   logic         drain_last;
 
@@ -620,5 +667,6 @@ module wou_egress #(
 
   // CHECKS
   link_push_alone : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(link_fired) || (!aw_load));
+  flag_taken : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(flag_valid) || (flag_ready));
 
 endmodule

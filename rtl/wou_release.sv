@@ -15,7 +15,7 @@ module wou_release (
   input  logic [5:0]      match_entry,
   input  logic [3:0]      pair_valid,
   input  logic [3:0][7:0] pair_epoch,
-  input  logic [3:0][2:0] pair_count,
+  input  logic [3:0][4:0] pair_count,
   output logic [3:0]      pair_found,
 
   input  logic            load_valid,
@@ -23,7 +23,8 @@ module wou_release (
   input  logic [9:0]      load_count,
   input  logic            load_zero,
 
-  input  logic [3:0]      flag_ready,
+  input  logic [3:0]      flag_room,           // a flag sent now finds a slot at the port
+  input  logic [3:0]      flag_room_behind,    // the same behind the flag sent last cycle
   input  logic [63:0]     live,
   output logic            read_enable,         // flag store read of the selected entry
   output logic [5:0]      read_entry,
@@ -42,8 +43,8 @@ module wou_release (
   logic [ENTRIES-1:0][1:0] port;
   logic [ENTRIES-1:0][9:0] counter;
   logic [ENTRIES-1:0][5:0] pred;
-  logic [ENTRIES-1:0][2:0] decrement;
-  logic [ENTRIES-1:0][2:0] stage_decrement;
+  logic [ENTRIES-1:0][4:0] decrement;
+  logic [ENTRIES-1:0][4:0] stage_decrement;
 
   logic [ENTRIES-1:0] keyed;                   // close has entered the key
   logic [ENTRIES-1:0] zero;
@@ -84,9 +85,9 @@ module wou_release (
       pair_found[pair] = pair_hit[pair] != 64'd0;
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      decrement[entry] = 3'd0;
+      decrement[entry] = 5'd0;
       for (int pair = 0; pair < 4; pair++) begin
-        decrement[entry] = decrement[entry] | (pair_hit[pair][entry] ? pair_count[pair] : 3'd0);
+        decrement[entry] = decrement[entry] | (pair_hit[pair][entry] ? pair_count[pair] : 5'd0);
       end
     end
   end
@@ -127,7 +128,7 @@ module wou_release (
       end
       if (load_mask[entry]) begin
         counter[entry] <= load_count;
-      end else if (stage_decrement[entry] != 3'd0) begin
+      end else if (stage_decrement[entry] != 5'd0) begin
         counter[entry] <= counter[entry] - 10'(stage_decrement[entry]);
       end
     end
@@ -159,7 +160,7 @@ module wou_release (
           zero[entry] <= 1'b0;
         end else if (load_mask[entry]) begin
           zero[entry] <= load_zero;
-        end else if (stage_decrement[entry] != 3'd0) begin
+        end else if (stage_decrement[entry] != 5'd0) begin
           zero[entry] <= counter[entry] == 10'(stage_decrement[entry]);
         end
 
@@ -238,13 +239,13 @@ module wou_release (
     end
   end
 
-  // A port that gets a flag this cycle still shows flag_ready, so it is
-  // skipped for one cycle.
+  // A port that gets a flag this cycle takes another only if its slots
+  // leave room for both.
   logic [3:0] port_eligible;
   logic [1:0] last_port;
   logic [1:0] select_port;
 
-  assign port_open = flag_ready & ~flag_valid;
+  assign port_open = (flag_valid & flag_room_behind) | (~flag_valid & flag_room);
   assign port_eligible = port_found & port_open;
 
   always_comb begin
@@ -311,7 +312,7 @@ module wou_release (
   close_on_allocated : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(match_close) || (live[match_entry] & ~keyed[match_entry]));
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_check
-    no_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(stage_decrement[entry] != 3'd0) || (key_live[entry] && !zero[entry] && counter[entry] >= 10'(stage_decrement[entry])));
+    no_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(stage_decrement[entry] != 5'd0) || (key_live[entry] && !zero[entry] && counter[entry] >= 10'(stage_decrement[entry])));
   end
 
 endmodule

@@ -5,6 +5,8 @@ module wou_tag_table (
 
   output logic       free_valid,
   output logic [6:0] free_tag,          // held until taken
+  output logic       next_valid,
+  output logic [6:0] next_tag,          // offered after free_tag, held until then
   input  logic       take,
   input  logic [8:0] take_stream,
   input  logic [7:0] take_epoch,
@@ -62,15 +64,18 @@ module wou_tag_table (
   end
 
   // FREE TAG OFFER
-  // A find-first over the free bits, excluding the tag on offer, is loaded
-  // only when the offer is taken, so free_tag never changes under the egress.
+  // Two tags are on offer so that a port can load its next AW at the
+  // handshake that takes free_tag. A find-first over the free bits, excluding
+  // both offered tags, refills the pair one tag a cycle, and an offered tag
+  // never changes until it is taken.
   logic [127:0]   free_mask;
   logic [15:0]    group_free;
   logic [15:0][2:0] group_first;
   logic [3:0]     first_group;
   logic [6:0]     candidate;
+  logic           candidate_valid;
 
-  assign free_mask = ~outstanding & ~(free_valid ? (128'd1 << free_tag) : 128'd0);
+  assign free_mask = ~outstanding & ~(free_valid ? (128'd1 << free_tag) : 128'd0) & ~(next_valid ? (128'd1 << next_tag) : 128'd0);
 
   always_comb begin
     for (int group = 0; group < 16; group++) begin
@@ -91,18 +96,32 @@ module wou_tag_table (
   end
 
   assign candidate = {first_group, group_first[first_group]};
+  assign candidate_valid = |group_free;
 
+  // The take selects between holding, shifting next_tag forward and loading
+  // the candidate, so awready passes one multiplexer to these flops.
   always_ff @(posedge clk) begin
     if (reset) begin
       free_valid <= 1'b0;
-    end else if (~free_valid | take) begin
-      free_valid <= |group_free;
+      next_valid <= 1'b0;
+    end else if (take) begin
+      free_valid <= next_valid | candidate_valid;
+      next_valid <= next_valid & candidate_valid;
+    end else if (~free_valid) begin
+      free_valid <= candidate_valid;
+    end else if (~next_valid) begin
+      next_valid <= candidate_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~free_valid | take) begin
+    if (take) begin
+      free_tag <= next_valid ? next_tag : candidate;
+      next_tag <= candidate;
+    end else if (~free_valid) begin
       free_tag <= candidate;
+    end else if (~next_valid) begin
+      next_tag <= candidate;
     end
   end
 
@@ -229,6 +248,7 @@ module wou_tag_table (
   assign unused_spare = read_entry[31:19];
 
   take_needs_offer : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(take) || (free_valid));
+  next_behind_free : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(next_valid) || (free_valid && next_tag != free_tag));
   entry_written : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(entry_valid) || (read_entry[18]));
 
 endmodule
