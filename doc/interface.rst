@@ -427,12 +427,26 @@ cycle, and none in a cycle in which a close enters it). Every flag-class
 write sends one close to the pipeline, ahead of any waiting B update. The
 unit takes at most four flag-class writes into its classifier in any five
 consecutive cycles, so closes never hold an update back for more than four
-cycles, even when the host offers flag-class writes in every cycle. B
-responses of one stream never lower ``bready``. Up to four B handshakes of
-one stream, one on each port, are taken in every cycle, whether they belong
-to one epoch or several. The testbench figure ``same_stream_b_stall_cycles``
-counts the cycles of that case with some ``mP_axi_bvalid`` high and its
-``bready`` low, and must be 0.
+cycles, even when the host offers flag-class writes in every cycle.
+
+B responses of one stream alone never lower ``bready``. Up to four B
+handshakes of one stream, one on each port, are taken in every cycle,
+whether they belong to one epoch or several. While closes hold an update
+back, the B responses of its stream that arrive are added to it instead of
+waiting behind it. An
+update holds up to four epochs, one place for each port. A response joins
+the place of its epoch, or opens a new epoch in the place of its own port
+when that place is free and no lower port opens the same epoch in that
+cycle. A response that can do neither waits like a response of another
+stream. Responses that all belong to epochs already in the update, as in a
+burst of one epoch, are therefore always taken at once, whatever the closes
+do.
+
+The testbench figure ``same_stream_b_stall_cycles`` counts the cycles of
+these cases with some ``mP_axi_bvalid`` high and its ``bready`` low, and must
+be 0. An update waits at most four cycles, so a flag whose only contention
+is closes has its ``AWVALID`` at edge 12 at the latest, also when its
+completing B arrives in the middle of such a burst.
 
 Flag release bound
 ==================
@@ -446,13 +460,13 @@ sampled high at edge 8.
 Several parked flag-class writes of one stream (a flag and then an
 interrupt, say) can be completed by the same B. They form a chain, and their
 AW handshakes stay in host order. Each later write of the chain waits for
-the AW handshake of the write before it:
+the AW handshake of the write before it, and its ``AWVALID`` is sampled high
+at the edge after that handshake, on another port or on the same one.
 
-- On another port, its ``AWVALID`` is sampled high at the edge after that
-  handshake.
-- On the same port, it is sampled high two edges after that handshake,
-  because the port offers its next free tag only after the handshake that
-  takes the current one.
+The one exception comes from the two flag-class writes that a port holds
+until their W beats have left. A write whose two predecessors in the chain
+are on its own port, and neither of them is the first write of the chain, is
+sampled high two edges after its predecessor's handshake.
 
 .. list-table:: Edges of a chain without contention
    :header-rows: 1
@@ -463,23 +477,20 @@ the AW handshake of the write before it:
      - second
      - third
      - fourth
-   * - each write on another port than the one before
+   * - any, unless the second, third and fourth share a port
      - 8
      - 9
      - 10
      - 11
-   * - first and second on one port, the rest each on another port
+   * - second, third and fourth on one port
      - 8
+     - 9
      - 10
-     - 11
      - 12
 
-The second write of a chain therefore meets edge 10 on the same port or on
-different ports, and the third meets it exactly, with no spare cycle, when
-no two consecutive writes share a port. This is a limit of the design and
-an open item against the bound. AW handshakes of one stream are
-serialized, so with the first write at edge 8 a fourth or later write, or a
-third that follows its predecessor on the same port, cannot reach edge 10.
+The first three writes of a chain therefore meet edge 10 on any ports. AW
+handshakes of one stream are serialized, so with the first write at edge 8
+a fourth or later write cannot reach edge 10. This is a limit of the design.
 
 A flag is without contention when all of the following hold from the
 completing B to its AW handshake:
@@ -490,8 +501,10 @@ completing B to its AW handshake:
 - No B response of another stream and no close reaches the count pipeline
   between the completing B and the flag's match stage (edges 1 to 4).
 - The ports of the flag and of its predecessors in the chain have
-  ``awready`` high and a free tag, no other AW is waiting there, and no
+  ``awready`` high and two free tags, no other AW is waiting there, and no
   earlier flag-class write there is still waiting to send its W beat.
+- Where three consecutive writes of the chain share a port, no W beat is
+  waiting or on offer at that port when the first of them arrives.
 - No other flag-class write is released in those cycles.
 
 Earlier writes of the same stream completed by the same B are not

@@ -29,8 +29,8 @@ A host write passes these steps:
   entries, takes a free tag and sends AW and then W as pairs of 32-byte
   beats.
 - The B response is matched to its tag entry, which gives the stream and
-  epoch. The merger folds the responses of one stream in a cycle into one
-  update, and the count pipeline counts it.
+  epoch. The merger folds the responses of one stream into one update,
+  and the count pipeline counts it.
 - A flag-class write is stored in the flag store and closes its stream's open
   epoch. Its counter in the release scheduler reaches zero when the epoch's
   last bulk write is acknowledged, and the scheduler then sends it to its
@@ -70,10 +70,12 @@ Units
        flag store
    * - Tag tables (four)
      - ``wou_tag_table``
-     - one macro, outstanding bit and free list of 128 tags, B input
+     - one macro, outstanding bits of 128 tags, two free tags on offer, B
+       input
    * - Merger
      - ``wou_merger``
-     - folds up to four B responses of one stream into one update
+     - folds the B responses of one stream into one update, within a cycle
+       and while the update waits
    * - Count pipeline
      - ``wou_ack_count``
      - acknowledge table, close operations, same-stream forwarding
@@ -133,6 +135,29 @@ wait in a short queue in front of the pipeline, behind any close, and
 ``bready`` falls on every port while that queue cannot take another cycle of
 responses. Closes never enter in more than four consecutive cycles, so an
 update waits at most four cycles for them (see below).
+
+While an update waits, the merger adds the responses of its stream that
+reach it in the following cycles:
+
+- A response whose epoch is already a pair of the update adds one to that
+  pair's count.
+- A response of a new epoch opens the pair of its own port if that pair is
+  empty and no lower port opens the same epoch in that cycle.
+- Any other response waits for the next update.
+
+A burst of one epoch therefore never backs up behind closes, and its flag
+sees no more than the four-cycle delay of the update. A pair counts up to
+four responses a cycle, for the cycle that forms the update and at most four
+waiting cycles, so pair counts, the open-epoch increment and the flag
+counter decrements are five bits wide (at most 20). The merger stops adding
+after four waiting cycles, which keeps the counts in range even if closes
+ever held an update longer.
+
+Adding a response to a waiting update never lets it reach the match stage
+earlier than it could have alone, because an update that waits has already
+been formed. The close latency margin below is therefore unchanged. The
+count pipeline model treats each cycle's responses as one update and does
+not cover the addition.
 
 Each beat carries at most one host write, so closes and open-epoch increments
 together average at most one per cycle, even for 64-byte writes each followed
@@ -207,15 +232,12 @@ never meets the limit. A B update that is delayed reaches the match stage
 later, which the close bypass and the parked counters cover in the same way
 as a B that comes back later from the fabric.
 
-Note that B responses of one stream that arrive in every cycle need the
-pipeline in every cycle, because the merger folds the responses of one cycle
-only. A close among them leaves a backlog that lasts as long as the burst.
-The buffers in front of the pipeline absorb a few such closes, as the
-same-stream run shows, but flag-class writes of other streams offered in
-every cycle during a long burst lower ``bready`` (38 cycles in all for 16
-cycles of four responses in the simulator). This is an open item against the
-stall-free same-stream requirement. Folding a waiting update with the next
-responses of its stream in the merger would remove it.
+B responses of one stream that arrive in every cycle need the pipeline in
+every cycle. Closes of other streams among them no longer leave a backlog,
+because the waiting update takes the stream's later responses. With four
+responses a cycle for 16 cycles against flag-class writes of other streams
+at the intake limit, the simulator shows ``bready`` high throughout and the
+stream's flag at edge 11.
 
 Tables and memories
 ===================
@@ -363,6 +385,11 @@ Whether a tag is outstanding is kept in 128 registers per port. The entry is
 read only for a B whose tag is outstanding, so its unknown power-up contents
 are never used. The valid bit is a check only.
 
+Each table offers two free tags, the next one and the one after it, found by
+a find-first over the free bits that excludes both. An offered tag never
+changes until it is taken. A take moves the second tag forward and loads a
+new one behind it, so ``awready`` passes one multiplexer to these registers.
+
 Flag store entry
 ----------------
 
@@ -446,7 +473,7 @@ Chains of one stream
 
 Several flags of one stream parked behind the same bulk writes are completed
 by one B and form a chain. Their AW handshakes must stay in order, so each
-waits for the one before it. Two rules make the chain move one edge per
+waits for the one before it. Three rules make the chain move one edge per
 flag:
 
 - A flag is ready for selection in the cycle after its predecessor is
@@ -464,6 +491,11 @@ flag:
   handshake one cycle later, when the AW register is full and nothing else
   can load. If the predecessor does not leave, the loaded data stay behind
   an invalid AW and the next load overwrites them.
+- A flag that arrives while its predecessor is on offer at its own port is
+  loaded into the AW register at the predecessor's handshake, with the tag
+  after next, and its ``AWVALID`` stays high. Here ``awready`` reaches the
+  enable of the AW data register as well. The W order queue and the slot
+  state again follow one cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -494,26 +526,31 @@ flag:
      -
      - ``AWVALID`` sampled, AW handshake
 
-A chain on changing ports therefore gives edges 8, 9, 10 and 11. The first
-flag has 2 cycles of margin against the bound, the second 1 and the third
-none, and a fourth cannot meet it. AW handshakes of one stream are
-serialized, so the chain cannot go faster than one edge per flag after the
-first, and this is a limit of the design.
-
-A successor on the same port as its predecessor follows two edges after the
-predecessor's handshake. The port offers its next free tag only after the
-handshake that takes the current one, and its AW register is busy until
-then. The successor waits in the second flag slot and is loaded in the
-cycle after the handshake. A pair on one port gives edges 8 and 10, and a
-chain whose first two flags share a port gives 8, 10 and 11. Loading the
-successor at the handshake itself would need the tag table to offer the tag
-after next.
+The second and third flags may be on port P as well, and the edges stay
+the same. A chain therefore gives edges 8, 9, 10 and 11. The first flag has
+2 cycles of margin against the bound, the second 1 and the third none, and a
+fourth cannot meet it. AW handshakes of one stream are serialized, so the
+chain cannot go faster than one edge per flag after the first, and this is a
+limit of the design.
 
 A port has two flag slots, and a slot is free again once its flag's W beat
-has moved to the W output register. Without contention both are free when
-the chain arrives, so the first flag and a same-port successor each get
-one. Earlier flags whose W beats wait behind a held W channel can fill the
-slots, and the interface counts that as contention.
+has moved to the W output register. The scheduler decides from registers
+of the previous cycle for a flag that needs its slot in the next cycle, so
+each egress gives it two registered signals:
+``flag_room``, a flag sent now finds a slot, and ``flag_room_behind``, the
+same while the flag sent in the previous cycle is still arriving. Both count
+a slot as free when its flag has just been pushed into an empty W order
+queue while the W register empties, because that beat certainly moves out in
+the next cycle. This lets the third flag of a chain on one port be sent
+while the first still holds its slot.
+
+A flag loaded at its predecessor's handshake on the same port is pushed into
+the W order queue one cycle after that handshake, so its slot is held a
+cycle longer than the first flag's. When the second, third and fourth flags
+of a chain share a port, the fourth finds both slots full and follows two
+edges after the third's handshake, at edge 12. Earlier flags whose W beats
+wait behind a held W channel can fill the slots too, and the interface
+counts that as contention.
 
 Release selection
 -----------------
@@ -523,8 +560,8 @@ predecessor has been dispatched, the scheduler picks one a cycle. Each port
 has its own round-robin pointer over the 64 entries, kept as a registered
 mask of the entries above the last one dispatched to that port, and the
 ports take turns, starting after the port served last. A port that has just
-been sent a flag is skipped for one cycle because its ``flag_ready`` has not
-fallen yet.
+been sent a flag is open again in the next cycle only if its
+``flag_room_behind`` is set, and otherwise its ``flag_room`` decides.
 
 The plan asked for oldest first. An age matrix for 64 entries costs about
 2,000 flops and 8,000 cells, and the order between streams is free at the
@@ -556,6 +593,9 @@ pipelined. A second stage would make the next update of the same stream wait
 for a result that is one cycle too late, and a stall there would break both
 the stall-free same-stream case and the release budget. The loop is placed
 next to the acknowledge table macro and gets the fastest cells first.
+
+The increment comes from a register and is five bits wide, so the wider
+counts of a waiting update lengthen no path in the loop.
 
 The issue tables use the same loop on their own macros, with the close
 taking the place of the B increment.
