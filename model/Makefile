@@ -53,10 +53,13 @@ seeded: rumur | $(BUILD)
 	$(call expect_failure,no_forward,close finds another epoch in the acknowledge table)
 	sed -e '/!behind_close(tag\[p\]\[t\].stream/d' messages.m > $(BUILD)/slow_close.m
 	$(call expect_failure,slow_close,B response of an epoch that is neither open nor parked)
-	sed -e 's/^    slot\[i\] := waiting\[0\];$$/&\n    slot[i].epoch := open_epoch[slot[i].stream];/' \
-	    messages.m > $(BUILD)/epoch_at_w.m
-	$(call expect_failure,epoch_at_w,flag counter differs from the writes outstanding in its epoch)
-	sed -e 's/-> entry\[entry\[f\].predecessor\].state = HELD)$$/-> entry[entry[f].predecessor].state != PARKED)/' \
-	    -e '/entry\[g\].state = PRESENTED & entry\[g\].port = entry\[f\].port end$$/d' \
+	sed -e '/^    close_epoch(waiting\[0\]);$$/d' -e '/^    park(waiting\[0\]);$$/d' \
+	    -e 's/^  announced\[s\] := announced\[s\] + 1;$$/  close_epoch(waiting[waiting_len]);\n  park(waiting[waiting_len]);\n&/' \
+	    messages.m > $(BUILD)/close_at_aw.m
+	$(call expect_failure,close_at_aw,flag leaves before an earlier bulk write of its stream has its B)
+	sed -e '/^  & (entry\[f\].after -> entry\[entry\[f\].predecessor\].state = HELD)$$/d' \
 	    messages.m > $(BUILD)/early_select.m
 	$(call expect_failure,early_select,liveness property)
+	sed -e 's/^        n.flag\[f\].awvalid := !n.flag\[f\].after;$$/        n.flag[f].awvalid := !(n.flag[f].after \& st.flag[n.flag[f].predecessor].phase = OFFERED);/' \
+	    pipeline.m > $(BUILD)/early_awvalid.m
+	$(call expect_failure,early_awvalid,flag-class writes of a stream leave out of arrival order)

@@ -5,7 +5,7 @@ const
   PORTS: 2;
   TAGS: 1;            -- per port
   SLOTS: 1;           -- write buffer
-  WAITING: 2;         -- host writes accepted whose W beat has not arrived
+  WAITING: 2;         -- host AWs accepted whose W beat has not arrived
   FLAGS: 2;           -- flag store entries and counters
   EPOCHS: 4;          -- epoch numbers wrap at this
   COUNT_MOD: 8;       -- issue and acknowledge counts wrap at this
@@ -19,18 +19,17 @@ type
   flag_t: 0..FLAGS-1;
   epoch_t: 0..EPOCHS-1;
   count_t: 0..COUNT_MOD-1;
-  data_t: 0..1;
-  marks_t: array [flag_t] of boolean;      -- flags this bulk write must precede
+  ahead_t: 0..FLAGS + WAITING;
 
   class_t: enum { BULK, FLAG };
 
   host_write_t: record
     class: class_t;
     stream: stream_t;
-    epoch: epoch_t;
     port: port_t;
-    entry: flag_t;
-    marks: marks_t;
+    ahead: ahead_t;            -- flag-class writes of the stream with an earlier host AW still to leave
+    epoch: epoch_t;            -- taken at the W beat
+    count: count_t;            -- flag: bulk writes issued in the epoch it closes
   end;
 
   tag_entry_t: record
@@ -38,7 +37,7 @@ type
     flag: boolean;
     stream: stream_t;
     epoch: epoch_t;
-    marks: marks_t;
+    ahead: ahead_t;
   end;
 
   close_t: record
@@ -48,7 +47,7 @@ type
     entry: flag_t;
   end;
 
-  entry_state_t: enum { FREE, PARKED, PRESENTED, HELD };
+  entry_state_t: enum { FREE, PARKED, HELD };
 
   flag_entry_t: record
     state: entry_state_t;
@@ -58,10 +57,9 @@ type
     counted: boolean;          -- counter written by the close
     counter: count_t;
     data_valid: boolean;
-    data: data_t;
-    sent_data: data_t;         -- what the host wrote
     after: boolean;            -- predecessor has not left
     predecessor: flag_t;
+    ahead: ahead_t;
   end;
 
 var
@@ -87,9 +85,8 @@ var
   tail_valid: array [stream_t] of boolean;
   tail: array [stream_t] of flag_t;
 
-  -- arrival order of parked flags, for the checks only
-  order: array [stream_t] of array [flag_t] of flag_t;
-  order_len: array [stream_t] of 0..FLAGS;
+  -- flag-class host AWs of each stream that have not left, for the checks only
+  announced: array [stream_t] of ahead_t;
 
 -- HELPERS
 
@@ -98,17 +95,10 @@ begin
   return entry[f].state != FREE;
 end;
 
-function outstanding(s: stream_t; e: epoch_t): 0..WAITING + SLOTS + PORTS * TAGS;
-var total: 0..WAITING + SLOTS + PORTS * TAGS;
+function outstanding(s: stream_t; e: epoch_t): 0..SLOTS + PORTS * TAGS;
+var total: 0..SLOTS + PORTS * TAGS;
 begin
   total := 0;
-  for w: waiting_t do
-    if w < waiting_len then
-      if waiting[w].class = BULK & waiting[w].stream = s & waiting[w].epoch = e then
-        total := total + 1;
-      end;
-    end;
-  end;
   for i: slot_t do
     if slot_busy[i] then
       if slot[i].stream = s & slot[i].epoch = e then
@@ -128,20 +118,19 @@ begin
   return total;
 end;
 
-function marked(f: flag_t): boolean;
+-- A bulk write with nothing ahead came before every flag-class write of its stream still to leave.
+function earlier_bulk(s: stream_t): boolean;
 begin
   for w: waiting_t do
     if w < waiting_len then
-      if waiting[w].class = BULK then
-        if waiting[w].marks[f] then
-          return true;
-        end;
+      if waiting[w].class = BULK & waiting[w].stream = s & waiting[w].ahead = 0 then
+        return true;
       end;
     end;
   end;
   for i: slot_t do
     if slot_busy[i] then
-      if slot[i].marks[f] then
+      if slot[i].stream = s & slot[i].ahead = 0 then
         return true;
       end;
     end;
@@ -149,10 +138,8 @@ begin
   for p: port_t do
     for t: tag_t do
       if tag[p][t].busy then
-        if !tag[p][t].flag then
-          if tag[p][t].marks[f] then
-            return true;
-          end;
+        if !tag[p][t].flag & tag[p][t].stream = s & tag[p][t].ahead = 0 then
+          return true;
         end;
       end;
     end;
@@ -181,6 +168,58 @@ begin
   entry[f].state := FREE;
 end;
 
+procedure pop_waiting();
+begin
+  for w: waiting_t do
+    if w + 1 < waiting_len then
+      waiting[w] := waiting[w + 1];
+    end;
+  end;
+  waiting_len := waiting_len - 1;
+  undefine waiting[waiting_len];
+end;
+
+-- The flag's W beat closes the open epoch of its stream.
+procedure close_epoch(var w: host_write_t);
+begin
+  w.epoch := open_epoch[w.stream];
+  w.count := issue[w.stream];
+  open_epoch[w.stream] := (open_epoch[w.stream] + 1) % EPOCHS;
+  issue[w.stream] := 0;
+end;
+
+-- The flag takes an entry behind the last flag of its stream and sends its close.
+procedure park(w: host_write_t);
+var f: flag_t;
+begin
+  for i: flag_t do
+    if !live(i) then
+      f := i;
+    end;
+  end;
+
+  undefine entry[f];
+  entry[f].state := PARKED;
+  entry[f].stream := w.stream;
+  entry[f].epoch := w.epoch;
+  entry[f].port := w.port;
+  entry[f].counted := false;
+  entry[f].data_valid := false;
+  entry[f].ahead := w.ahead;
+  entry[f].after := tail_valid[w.stream];
+  if tail_valid[w.stream] then
+    entry[f].predecessor := tail[w.stream];
+  end;
+  tail_valid[w.stream] := true;
+  tail[w.stream] := f;
+
+  closes[closes_len].stream := w.stream;
+  closes[closes_len].epoch := w.epoch;
+  closes[closes_len].count := w.count;
+  closes[closes_len].entry := f;
+  closes_len := closes_len + 1;
+end;
+
 -- RESET
 
 startstate "reset"
@@ -192,8 +231,7 @@ begin
     ack_epoch[s] := 0;
     tail_valid[s] := false;
     undefine tail[s];
-    undefine order[s];
-    order_len[s] := 0;
+    announced[s] := 0;
   end;
   undefine waiting;
   waiting_len := 0;
@@ -216,6 +254,7 @@ end;
 
 -- HOST AW, IN ARRIVAL ORDER
 
+-- An AW is only queued. The write is classified and counted with its W beat.
 ruleset s: stream_t; p: port_t do
 rule "host bulk AW"
   waiting_len < WAITING
@@ -224,119 +263,65 @@ begin
   undefine waiting[waiting_len];
   waiting[waiting_len].class := BULK;
   waiting[waiting_len].stream := s;
-  waiting[waiting_len].epoch := open_epoch[s];
   waiting[waiting_len].port := p;
-  for f: flag_t do
-    waiting[waiting_len].marks[f] := false;
-  end;
+  waiting[waiting_len].ahead := announced[s];
   waiting_len := waiting_len + 1;
-  issue[s] := (issue[s] + 1) % COUNT_MOD;
 end;
 end;
 
--- A flag-class write closes its stream's open epoch, takes a flag entry and sends its close.
-ruleset s: stream_t; p: port_t; d: data_t do
+-- The host keeps at most FLAGS flag-class writes of a stream in flight, so the flag store never
+-- stalls a W beat. This bounds the model and is not a rule of the interface.
+ruleset s: stream_t; p: port_t do
 rule "host flag AW"
-  waiting_len < WAITING & exists f: flag_t do !live(f) end
+  waiting_len < WAITING & announced[s] < FLAGS
 ==>
-var f: flag_t;
 begin
-  for i: flag_t do
-    if !live(i) then
-      f := i;
-    end;
-  end;
-
-  -- ENTRY AND ORDER
-  undefine entry[f];
-  entry[f].state := PARKED;
-  entry[f].stream := s;
-  entry[f].epoch := open_epoch[s];
-  entry[f].port := p;
-  entry[f].counted := false;
-  entry[f].data_valid := false;
-  entry[f].sent_data := d;
-  entry[f].after := tail_valid[s];
-  if tail_valid[s] then
-    entry[f].predecessor := tail[s];
-  end;
-  tail_valid[s] := true;
-  tail[s] := f;
-  order[s][order_len[s]] := f;
-  order_len[s] := order_len[s] + 1;
-
-  -- EARLIER BULK WRITES OF THE STREAM
-  for w: waiting_t do
-    if w < waiting_len then
-      if waiting[w].class = BULK & waiting[w].stream = s then
-        waiting[w].marks[f] := true;
-      end;
-    end;
-  end;
-  for i: slot_t do
-    if slot_busy[i] then
-      if slot[i].stream = s then
-        slot[i].marks[f] := true;
-      end;
-    end;
-  end;
-  for q: port_t do
-    for t: tag_t do
-      if tag[q][t].busy then
-        if !tag[q][t].flag & tag[q][t].stream = s then
-          tag[q][t].marks[f] := true;
-        end;
-      end;
-    end;
-  end;
-
-  -- CLOSE
-  closes[closes_len].stream := s;
-  closes[closes_len].epoch := open_epoch[s];
-  closes[closes_len].count := issue[s];
-  closes[closes_len].entry := f;
-  closes_len := closes_len + 1;
-  open_epoch[s] := (open_epoch[s] + 1) % EPOCHS;
-  issue[s] := 0;
-
-  -- W BEAT TO FOLLOW
   undefine waiting[waiting_len];
   waiting[waiting_len].class := FLAG;
   waiting[waiting_len].stream := s;
-  waiting[waiting_len].entry := f;
+  waiting[waiting_len].port := p;
+  waiting[waiting_len].ahead := announced[s];
+  announced[s] := announced[s] + 1;
   waiting_len := waiting_len + 1;
 end;
 end;
 
 -- HOST W, IN AW ORDER
 
+-- A flag's W beat waits while the flag store is full.
 rule "host W"
-  waiting_len > 0 & (waiting[0].class = FLAG | exists i: slot_t do !slot_busy[i] end)
+  waiting_len > 0
+  & (waiting[0].class = BULK -> exists i: slot_t do !slot_busy[i] end)
+  & (waiting[0].class = FLAG -> exists f: flag_t do !live(f) end)
 ==>
 var i: slot_t;
 begin
-  if waiting[0].class = FLAG then
-    assert entry[waiting[0].entry].state = PARKED & !entry[waiting[0].entry].data_valid
-      "flag data for an entry that does not expect it";
-    entry[waiting[0].entry].data := entry[waiting[0].entry].sent_data;
-    entry[waiting[0].entry].data_valid := true;
-  else
+  if waiting[0].class = BULK then
     for j: slot_t do
       if !slot_busy[j] then
         i := j;
       end;
     end;
     slot[i] := waiting[0];
+    slot[i].epoch := open_epoch[slot[i].stream];
     slot_busy[i] := true;
+    issue[slot[i].stream] := (issue[slot[i].stream] + 1) % COUNT_MOD;
+  else
+    close_epoch(waiting[0]);
+    park(waiting[0]);
   end;
+  pop_waiting();
+end;
 
-  for w: waiting_t do
-    if w + 1 < waiting_len then
-      waiting[w] := waiting[w + 1];
-    end;
-  end;
-  waiting_len := waiting_len - 1;
-  undefine waiting[waiting_len];
+-- FLAG STORE WRITE, BEFORE OR AFTER THE CLOSE
+
+ruleset f: flag_t do
+rule "flag data"
+  entry[f].state = PARKED & !entry[f].data_valid
+==>
+begin
+  entry[f].data_valid := true;
+end;
 end;
 
 -- FABRIC AW OF BULK WRITES, ANY ORDER
@@ -350,7 +335,7 @@ begin
   tag[slot[i].port][t].flag := false;
   tag[slot[i].port][t].stream := slot[i].stream;
   tag[slot[i].port][t].epoch := slot[i].epoch;
-  tag[slot[i].port][t].marks := slot[i].marks;
+  tag[slot[i].port][t].ahead := slot[i].ahead;
   undefine slot[i];
   slot_busy[i] := false;
 end;
@@ -424,22 +409,12 @@ end;
 
 -- RELEASE
 
--- A flag is selected once its count is complete, its data is stored and its predecessor is held
--- at a port. Selecting it earlier lets it take its port ahead of a predecessor on the same port.
+-- A flag is dispatched into a flag slot of its port once its count is complete, its data is stored
+-- and its predecessor has been dispatched. The scheduler may pick the ready flags in any order.
 ruleset f: flag_t do
-rule "select"
+rule "dispatch"
   entry[f].state = PARKED & entry[f].counted & entry[f].counter = 0 & entry[f].data_valid
   & (entry[f].after -> entry[entry[f].predecessor].state = HELD)
-  & !exists g: flag_t do entry[g].state = PRESENTED & entry[g].port = entry[f].port end
-==>
-begin
-  entry[f].state := PRESENTED;
-end;
-end;
-
-ruleset f: flag_t do
-rule "port takes flag"
-  entry[f].state = PRESENTED
   & !exists g: flag_t do entry[g].state = HELD & entry[g].port = entry[f].port end
 ==>
 begin
@@ -454,15 +429,48 @@ rule "flag AW"
 var s: stream_t;
 begin
   s := entry[f].stream;
-  assert order[s][0] = f "flag-class writes of a stream leave out of arrival order";
-  assert !marked(f) "flag leaves before an earlier bulk write of its stream has its B";
-  assert entry[f].data_valid & entry[f].data = entry[f].sent_data "flag leaves without its own data";
+  assert entry[f].ahead = 0 "flag-class writes of a stream leave out of arrival order";
+  assert !earlier_bulk(s) "flag leaves before an earlier bulk write of its stream has its B";
+  assert entry[f].data_valid "flag leaves without its data";
 
   tag[entry[f].port][t].busy := true;
   tag[entry[f].port][t].flag := true;
   undefine tag[entry[f].port][t].stream;
   undefine tag[entry[f].port][t].epoch;
-  undefine tag[entry[f].port][t].marks;
+  undefine tag[entry[f].port][t].ahead;
+
+  -- LATER WRITES OF THE STREAM
+  for w: waiting_t do
+    if w < waiting_len then
+      if waiting[w].stream = s & waiting[w].ahead > 0 then
+        waiting[w].ahead := waiting[w].ahead - 1;
+      end;
+    end;
+  end;
+  for i: slot_t do
+    if slot_busy[i] then
+      if slot[i].stream = s & slot[i].ahead > 0 then
+        slot[i].ahead := slot[i].ahead - 1;
+      end;
+    end;
+  end;
+  for p: port_t do
+    for u: tag_t do
+      if tag[p][u].busy & !tag[p][u].flag then
+        if tag[p][u].stream = s & tag[p][u].ahead > 0 then
+          tag[p][u].ahead := tag[p][u].ahead - 1;
+        end;
+      end;
+    end;
+  end;
+  for g: flag_t do
+    if live(g) & g != f then
+      if entry[g].stream = s then
+        entry[g].ahead := entry[g].ahead - 1;
+      end;
+    end;
+  end;
+  announced[s] := announced[s] - 1;
 
   -- SUCCESSORS NO LONGER WAIT
   for g: flag_t do
@@ -479,14 +487,6 @@ begin
       undefine tail[s];
     end;
   end;
-
-  for i: flag_t do
-    if i + 1 < order_len[s] then
-      order[s][i] := order[s][i + 1];
-    end;
-  end;
-  order_len[s] := order_len[s] - 1;
-  undefine order[s][order_len[s]];
   free_entry(f);
 end;
 end;
@@ -495,9 +495,8 @@ end;
 
 invariant "open count plus outstanding writes equals issue count"
   forall s: stream_t do
-    (!exists c: flag_t do c < closes_len & closes[c].stream = s end)
-    -> (ack_epoch[s] = open_epoch[s]
-        & (ack[s] + outstanding(s, open_epoch[s])) % COUNT_MOD = issue[s])
+    ack_epoch[s] = open_epoch[s]
+    -> (ack[s] + outstanding(s, open_epoch[s])) % COUNT_MOD = issue[s]
   end;
 
 invariant "flag counter equals its epoch's outstanding writes"

@@ -1,4 +1,4 @@
--- Count pipeline of one stream, cycle by cycle, from fabric B to flag release.
+-- Count pipeline and release of one stream, cycle by cycle, from fabric B to the flag's AW handshake.
 
 const
   EPOCHS: 4;          -- epoch numbers wrap at this
@@ -16,6 +16,7 @@ type
   target_t: 0..FLAGS;          -- FLAGS selects the open epoch
   queue_t: 0..QUEUE-1;
   group_t: array [epoch_t] of num_t;
+  moves_t: 0..(1 << FLAGS) - 1;    -- one bit per flag, its port is free this cycle
 
   kind_t: enum { IDLE, CLOSE, UPDATE };
 
@@ -30,12 +31,18 @@ type
     read_epoch: epoch_t;
   end;
 
+  phase_t: enum { PARKED, SELECTED, HELD, OFFERED };
+
   flag_entry_t: record
     live: boolean;
     keyed: boolean;            -- key is in the match array
     valid: boolean;            -- counter written
     epoch: epoch_t;
     counter: count_t;
+    phase: phase_t;            -- selected and read, waiting in a port slot, in the AW register
+    awvalid: boolean;
+    after: boolean;            -- predecessor has not had its AW handshake
+    predecessor: flag_t;
   end;
 
   state_t: record
@@ -93,37 +100,62 @@ begin
   return op;
 end;
 
-function pending(s: state_t; e: epoch_t): 0..EPOCHS * WRITES;
+function pending(e: epoch_t): 0..EPOCHS * WRITES;
 var total: 0..EPOCHS * WRITES;
 begin
-  total := s.fabric[e] + s.s1[e] + s.s2[e] + s.s3[e];
+  total := st.fabric[e] + st.s1[e] + st.s2[e] + st.s3[e];
   for q: queue_t do
-    if q < s.queue_len then
-      total := total + s.queue[q][e];
+    if q < st.queue_len then
+      total := total + st.queue[q][e];
     end;
   end;
-  total := total + s.s4.b[e] + s.s5.b[e];
+  total := total + st.s4.b[e] + st.s5.b[e];
   return total;
 end;
 
-function pending_all(s: state_t): 0..EPOCHS * EPOCHS * WRITES;
+function pending_all(): 0..EPOCHS * EPOCHS * WRITES;
 var total: 0..EPOCHS * EPOCHS * WRITES;
 begin
   total := 0;
   for e: epoch_t do
-    total := total + pending(s, e);
+    total := total + pending(e);
   end;
   return total;
 end;
 
-function closing(s: state_t): boolean;
+function closing(): boolean;
 begin
-  return s.close_in.kind = CLOSE | s.s4.kind = CLOSE | s.s5.kind = CLOSE;
+  return st.close_in.kind = CLOSE | st.s4.kind = CLOSE | st.s5.kind = CLOSE;
 end;
 
-function stalled(s: state_t): boolean;
+function stalled(): boolean;
 begin
-  return s.close_in.kind = CLOSE & group_size(s.s3) > 0 & s.queue_len = QUEUE;
+  return st.close_in.kind = CLOSE & group_size(st.s3) > 0 & st.queue_len = QUEUE;
+end;
+
+function window(k: 0..FLAGS): epoch_t;
+begin
+  return (st.open_epoch + EPOCHS - FLAGS + k) % EPOCHS;
+end;
+
+function port_free(moves: moves_t; f: flag_t): boolean;
+begin
+  return (moves >> f) % 2 = 1;
+end;
+
+-- Ready for selection from the cycle after the predecessor was selected.
+function ready(f: flag_t): boolean;
+begin
+  return st.flag[f].live & st.flag[f].valid & st.flag[f].counter = 0 & st.flag[f].phase = PARKED
+         & (st.flag[f].after -> st.flag[st.flag[f].predecessor].phase != PARKED);
+end;
+
+-- A free port either loads a flag into its AW register or takes the AW that is offered.
+function can_move(f: flag_t): boolean;
+begin
+  return st.flag[f].live
+         & (st.flag[f].phase = SELECTED | st.flag[f].phase = HELD
+            | (st.flag[f].phase = OFFERED & st.flag[f].awvalid));
 end;
 
 -- RESET
@@ -155,20 +187,21 @@ end;
 -- ONE CLOCK CYCLE
 
 -- host: 0 nothing, 1 bulk write, 2 flag-class write
--- b0..b3: B handshakes this cycle, per epoch
-ruleset host: 0..2; b0: num_t; b1: num_t; b2: num_t; b3: num_t do
+-- b0..b2: B handshakes this cycle in the epochs two back, one back and open
+-- Only the open epoch and those of the live flags can have writes in flight, so the B handshakes
+-- are chosen for these three epochs alone. That keeps the number of rules down.
+ruleset host: 0..2; b0: num_t; b1: num_t; b2: num_t do
 rule "cycle"
-  b0 <= st.fabric[0] & b1 <= st.fabric[1] & b2 <= st.fabric[2] & b3 <= st.fabric[3]
-  & b0 + b1 + b2 + b3 <= PORTS
-  & (stalled(st) -> b0 + b1 + b2 + b3 = 0)
-  & (host = 1 -> pending_all(st) < WRITES)
+  b0 <= st.fabric[window(0)] & b1 <= st.fabric[window(1)] & b2 <= st.fabric[window(2)]
+  & b0 + b1 + b2 <= PORTS
+  & (stalled() -> b0 + b1 + b2 = 0)
+  & (host = 1 -> pending_all() < WRITES)
   & (host = 2 -> exists f: flag_t do !st.flag[f].live end)
 ==>
 var
   n: state_t;
   b: group_t;
   op: op_t;
-  head: flag_t;
   base_count: count_t;
   base_epoch: epoch_t;
   opened: 0..EPOCHS;
@@ -176,36 +209,10 @@ var
   slot: flag_t;
 begin
   n := st;
-  b[0] := b0;
-  b[1] := b1;
-  b[2] := b2;
-  b[3] := b3;
-
-  -- STAGE 6: RELEASE
-  if st.order_len > 0 then
-    head := st.order[0];
-    if st.flag[head].valid & st.flag[head].counter = 0 then
-      for e: epoch_t do
-        if pending(st, e) > 0 then
-          assert (e + EPOCHS - st.flag[head].epoch) % EPOCHS > 0
-               & (e + EPOCHS - st.flag[head].epoch) % EPOCHS
-                 <= (st.open_epoch + EPOCHS - st.flag[head].epoch) % EPOCHS
-            "flag released before an earlier bulk write was counted";
-        end;
-      end;
-      undefine n.flag[head];
-      n.flag[head].live := false;
-      n.flag[head].keyed := false;
-      n.flag[head].valid := false;
-      for i: flag_t do
-        if i + 1 < st.order_len then
-          n.order[i] := st.order[i + 1];
-        end;
-      end;
-      undefine n.order[st.order_len - 1];
-      n.order_len := st.order_len - 1;
-    end;
-  end;
+  b := empty_group();
+  b[window(0)] := b0;
+  b[window(1)] := b1;
+  b[window(2)] := b2;
 
   -- STAGE 5: COUNT UPDATE AND WRITE BACK
   op := st.s5;
@@ -224,7 +231,7 @@ begin
 
   if op.kind = CLOSE then
     assert base_epoch = op.epoch "close finds another epoch in the acknowledge table";
-    assert (op.count + COUNT_MOD - base_count) % COUNT_MOD = pending(st, op.epoch)
+    assert (op.count + COUNT_MOD - base_count) % COUNT_MOD = pending(op.epoch)
       "new flag counter differs from the writes outstanding in its epoch";
     n.flag[op.entry].valid := true;
     n.flag[op.entry].counter := (op.count + COUNT_MOD - base_count) % COUNT_MOD;
@@ -288,7 +295,7 @@ begin
   n.s5 := op;
 
   -- PIPELINE INPUT: CLOSES FIRST
-  if stalled(st) then
+  if stalled() then
     n.s4 := st.close_in;
   else
     if st.close_in.kind = CLOSE then
@@ -352,6 +359,11 @@ begin
     n.flag[slot].valid := false;
     n.flag[slot].epoch := st.open_epoch;
     n.flag[slot].counter := 0;
+    n.flag[slot].phase := PARKED;
+    n.flag[slot].after := n.order_len > 0;
+    if n.order_len > 0 then
+      n.flag[slot].predecessor := n.order[n.order_len - 1];
+    end;
     n.order[n.order_len] := slot;
     n.order_len := n.order_len + 1;
     n.close_in.kind := CLOSE;
@@ -366,26 +378,120 @@ begin
 end;
 end;
 
+-- ONE CLOCK CYCLE OF THE RELEASE SIDE
+
+-- The release side has a rule of its own, interleaved with the pipeline's cycle in every order.
+-- That includes the lockstep order, and it lets a ready flag wait any number of cycles.
+-- select: the scheduler picks this stream's ready flag, otherwise a flag of another stream
+-- moves: ports that load a waiting flag or take an offered AW this cycle
+ruleset select: boolean; moves: moves_t do
+rule "release cycle"
+  (select | moves != 0)
+  & (select -> exists f: flag_t do ready(f) end)
+  & (forall f: flag_t do port_free(moves, f) -> can_move(f) end)
+==>
+var n: state_t;
+begin
+  n := st;
+
+  -- FLAG AW HANDSHAKE
+  for f: flag_t do
+    if port_free(moves, f) & st.flag[f].phase = OFFERED then
+      assert st.order[0] = f "flag-class writes of a stream leave out of arrival order";
+      undefine n.flag[f];
+      n.flag[f].live := false;
+      n.flag[f].keyed := false;
+      n.flag[f].valid := false;
+      for i: flag_t do
+        if i + 1 < n.order_len then
+          n.order[i] := n.order[i + 1];
+        end;
+      end;
+      n.order_len := n.order_len - 1;
+      undefine n.order[n.order_len];
+
+      -- The handshake sets the AWVALID flop of a successor waiting in the AW register of another port.
+      for g: flag_t do
+        if st.flag[g].live & g != f then
+          if st.flag[g].after & st.flag[g].predecessor = f then
+            n.flag[g].after := false;
+            undefine n.flag[g].predecessor;
+            if st.flag[g].phase = OFFERED then
+              n.flag[g].awvalid := true;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- FLAG AT ITS PORT
+  for f: flag_t do
+    if st.flag[f].live & (st.flag[f].phase = SELECTED | st.flag[f].phase = HELD) then
+      if port_free(moves, f) then
+        n.flag[f].phase := OFFERED;
+        n.flag[f].awvalid := !n.flag[f].after;
+      else
+        n.flag[f].phase := HELD;
+      end;
+    end;
+  end;
+
+  -- SELECTION AND FLAG STORE READ
+  if select then
+    for f: flag_t do
+      if ready(f) then
+        for e: epoch_t do
+          if pending(e) > 0 then
+            assert (e + EPOCHS - st.flag[f].epoch) % EPOCHS > 0
+                 & (e + EPOCHS - st.flag[f].epoch) % EPOCHS
+                   <= (st.open_epoch + EPOCHS - st.flag[f].epoch) % EPOCHS
+              "flag released before an earlier bulk write was counted";
+          end;
+        end;
+        n.flag[f].phase := SELECTED;
+      end;
+    end;
+  end;
+
+  st := n;
+end;
+end;
+
 -- PROPERTIES
 
 invariant "flag counter equals its epoch's uncounted writes"
   forall f: flag_t do
-    st.flag[f].live & st.flag[f].valid -> st.flag[f].counter = pending(st, st.flag[f].epoch)
+    st.flag[f].live & st.flag[f].valid -> st.flag[f].counter = pending(st.flag[f].epoch)
   end;
 
 invariant "open count plus uncounted writes equals issue count"
-  !closing(st) ->
+  !closing() ->
     (st.ack_epoch = st.open_epoch
-     & (st.ack_count + pending(st, st.open_epoch)) % COUNT_MOD = st.issue);
+     & (st.ack_count + pending(st.open_epoch)) % COUNT_MOD = st.issue);
 
 invariant "live epochs fit the epoch range"
-  st.order_len < EPOCHS;
+  st.order_len < EPOCHS
+  & forall e: epoch_t do
+      pending(e) > 0 -> (st.open_epoch + EPOCHS - e) % EPOCHS <= FLAGS
+    end;
 
 invariant "a quiet pipeline holds only releasable flags"
-  (pending_all(st) = 0 & !closing(st)) ->
+  (pending_all() = 0 & !closing()) ->
     forall f: flag_t do
       st.flag[f].live -> (st.flag[f].valid & st.flag[f].counter = 0)
     end;
+
+invariant "an offered flag that waits for nothing has AWVALID"
+  forall f: flag_t do
+    (st.flag[f].live & st.flag[f].phase = OFFERED & !st.flag[f].after) -> st.flag[f].awvalid
+  end;
+
+invariant "a flag waits only for another live flag"
+  forall f: flag_t do
+    (st.flag[f].live & st.flag[f].after)
+    -> (st.flag[f].predecessor != f & st.flag[st.flag[f].predecessor].live)
+  end;
 
 -- CASES THAT MUST BE REACHED
 
@@ -396,13 +502,13 @@ cover "B counted one cycle ahead of the close"
   st.s5.kind = UPDATE & st.s4.kind = CLOSE & st.s5.b[st.s4.epoch] > 0;
 
 cover "last B two cycles behind its close"
-  st.s5.kind = CLOSE & group_size(st.s3) > 0 & st.s3[st.s5.epoch] = pending(st, st.s5.epoch);
+  st.s5.kind = CLOSE & group_size(st.s3) > 0 & st.s3[st.s5.epoch] = pending(st.s5.epoch);
 
 cover "update waits behind a close"
   st.queue_len > 0 & st.s4.kind = CLOSE;
 
 cover "B input stalled behind closes"
-  stalled(st);
+  stalled();
 
 cover "four B responses in one cycle"
   group_size(st.s1) = PORTS;
@@ -418,3 +524,15 @@ cover "one update completes two flags"
   & st.flag[0].counter = st.s5.b[st.flag[0].epoch]
   & st.flag[1].counter = st.s5.b[st.flag[1].epoch]
   & st.flag[0].counter > 0 & st.flag[1].counter > 0;
+
+cover "successor loaded at its port while its predecessor is offered"
+  exists f: flag_t do
+    st.flag[f].live & st.flag[f].phase = OFFERED & st.flag[f].after & !st.flag[f].awvalid
+    & st.flag[st.flag[f].predecessor].phase = OFFERED
+  end;
+
+cover "successor selected while its predecessor waits at its port"
+  exists f: flag_t do
+    st.flag[f].live & st.flag[f].phase = SELECTED & st.flag[f].after
+    & st.flag[st.flag[f].predecessor].phase = HELD
+  end;
