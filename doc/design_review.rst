@@ -129,8 +129,8 @@ ordering unit interface". The runs are those of the testbench.
      - Flag then interrupt of one stream, completed by one B, on idle ports.
        The interrupt's AWVALID came at cycle 11.
      - medium
-     - The second flag is read early and held at its port, and its AWVALID is
-       raised from the registered AW handshake of its predecessor.
+     - The second flag is read early and held at its port, and its AWVALID
+       rises at its predecessor's AW handshake edge (see C1).
      - ``+test=flag_latency``
    * - A5
      - A flag sent as a full-width beat (AWSIZE 6, AWADDR 0x1008, strobes 8
@@ -139,3 +139,89 @@ ordering unit interface". The runs are those of the testbench.
      - The fit is judged by the strobes, and a flag is classified with its W
        beat.
      - ``+test=corners``
+
+Review of the changes after the first synthesis
+===============================================
+
+The specification then changed the plan in six places: round-robin release
+instead of oldest first, B input that may stall between streams, flags
+classified with their W beat, an early dispatch of a flag's successor,
+synchronous reset assertion, and a new flag store layout. A reviewer who had
+no part in the design read only the requirements, the specification and the
+interface, and worked cases through them. Findings C1 to C8 came from that
+read. Change 3 (close latency against the round trip), change 5 (resets) and
+change 6 (flag store layout) held in every case tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A chain of three flag-class writes of one stream on different ports,
+       completed by one B. With a two-edge link from a handshake to the next
+       AWVALID the writes came at edges 8, 10 and 12 against the bound of
+       10.
+     - high
+     - The successor is loaded into its AW register early and its AWVALID
+       rises at the predecessor's handshake edge, so a chain gives 8, 9, 10
+       and 11. A fourth write of a chain cannot reach 10 while the first
+       needs 8, because the handshakes of one stream are serialized. That is
+       a stated limit of the design.
+     - ``+test=flag_latency`` (chains of two to four writes)
+   * - C2
+     - A flag and an interrupt of one stream on the same port. The second
+       could only follow once the port offered its next free tag, after the
+       first's handshake, so a same-port chain of three reached edge 12.
+     - medium
+     - The tag table offers the tag after next as well, so a same-port
+       successor follows one edge after its predecessor's handshake.
+     - ``+test=flag_latency`` (same-port pairs and chains)
+   * - C3
+     - "Without contention" did not exclude B responses of other streams or
+       closes at the count pipeline in the same cycles, so the bound could
+       not hold as written.
+     - medium
+     - The interface defines contention precisely.
+     - interface, section on the release bound
+   * - C4
+     - Flag-class writes of other streams arriving every cycle took the count
+       pipeline's input, so one stream's merged updates waited, its bready
+       fell for about 39 cycles and its flag left at edge 24 to 32.
+     - medium
+     - The ingress takes at most four flag-class writes in five cycles, and
+       a waiting update folds in the next cycles' B responses of its stream,
+       so one stream's B responses never lower bready.
+     - ``+test=corners`` (flag storm against one stream's B burst)
+   * - C5
+     - With one round-robin pointer over 64 entries and a port skipped after
+       a dispatch, a ready flag could be passed over forever.
+     - medium
+     - One round-robin pointer per port, with the ports taking turns. A
+       ready flag waits behind at most 63 flags of its own port.
+     - ``+test=corners`` (release starvation with a full flag store)
+   * - C6
+     - The release path had no spare cycle left for the chain while the
+       specification still claimed two.
+     - low
+     - The specification states the margin: 8 of 10 for the first write and
+       10 of 10 for the third of a chain.
+     - specification, section on the release path
+   * - C7
+     - The message model still classified writes at their AW and released
+       the oldest flag, so it no longer modelled the specified protocol.
+     - low
+     - The models were changed to classification at the W beat and to any
+       eligible release, and run again.
+     - ``make model``
+   * - C8
+     - The interrupt bit was stored in the flag store and never read, and no
+       register counted interrupts apart.
+     - low
+     - Flags and interrupts are handled and counted alike, and the bit is
+       gone.
+     - ``+test=registers``

@@ -497,6 +497,14 @@ flag:
   enable of the AW data register as well. The W order queue and the slot
   state again follow one cycle later.
 
+Wherever the predecessor is (on offer at a port, waiting in a slot behind a
+busy AW register, or not yet dispatched), the successor's ``AWVALID`` stays
+low until the predecessor's AW handshake. The egress checks the
+predecessor's live bit as well as the other ports' AW registers. The
+message model showed the successor leaving first when it waited only for a
+predecessor on offer (document "Model checking of the ordering protocol",
+counterexample 6).
+
 .. list-table::
    :header-rows: 1
    :widths: 10 30 30 30
