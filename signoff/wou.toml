@@ -41,6 +41,13 @@ from = ["u_regs.hold_*", "u_regs.read_hold"]
 modes = ["func"]
 reason = "address, write data and read data held stable while the synchronized request or acknowledge is high"
 
+[[crossing]]
+scheme = "static"
+from = ["u_regs.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a scan chain that ends on a reg_clk flop reaches its scan_out pin, which the tester reads only in shift mode under one clock"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -52,3 +59,30 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from clk flops to reg_clk flops"
+
+[[allow]]
+what = "constant_output"
+names = [
+    "m*_axi_awaddr[0]", "m*_axi_awaddr[1]", "m*_axi_awaddr[2]", "m*_axi_awaddr[3]",
+    "m*_axi_awaddr[4]", "m*_axi_awaddr[8]", "m*_axi_awaddr[9]", "m*_axi_awlen[3]",
+    "m*_axi_awlen[4]", "m*_axi_awlen[5]", "m*_axi_awlen[6]", "m*_axi_awlen[7]"
+]
+reason = "a fabric write starts on a 32-byte boundary, its port is given by address bits 9:8, and it has at most 8 beats"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]",
+    "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]",
+    "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+    "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+    "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]",
+    "reg_wdata[30]", "reg_wdata[31]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+    "s_axi_awaddr[2]", "s_axi_awaddr[3]", "s_axi_wlast"
+]
+reason = "no register has writable bits above bit 9, the strobes give the bytes within a 16-byte block, and beats are counted from AWLEN"
