@@ -55,7 +55,7 @@ export THREADS
 -include checks/checks.mk
 -include views/views.mk
 
-.PHONY: all synth floorplan place place-global check-floorplan model bench function \
+.PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views \
 	early early-synth early-place eqcheck ci signoff docs clean FORCE
 
 all: synth
@@ -97,25 +97,35 @@ EQ_NETLIST := $(or $(FLOW_LAST_NETLIST),$(SYNTH_NETLIST))
 eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) $(EQ_TOOL_FILES) scripts/drop_outputs.tcl
 	$(EQCHECK_RUN)
 
+# MACRO POWER VIEWS
+# Sign-off adds the specification's power per register file to what its
+# Liberty states, so it reads copies without the placeholder internal power.
+MACRO_POWER_LIBS := $(BUILD)/macros/fakeregfile_128x64.lib $(BUILD)/macros/fakeregfile_64x64.lib
+
+$(BUILD)/macros/%.lib: $(LIB_DIR)/%.lib scripts/macro_liberty.tcl
+	tclsh scripts/macro_liberty.tcl $< $@
+
+macro-views: $(MACRO_POWER_LIBS)
+
 # SIGN-OFF
 # Each use of signoff writes to its own folder, which it empties first.
-bench:
+bench: $(MACRO_POWER_LIBS)
 	mkdir -p $(SIGNOFF_OUT)/bench
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 # The bench with its mutants and coverage, as the landing checks run it.
-function:
+function: $(MACRO_POWER_LIBS)
 	mkdir -p $(SIGNOFF_OUT)/function
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
-early-synth: $(SYNTH_NETLIST)
+early-synth: $(SYNTH_NETLIST) $(MACRO_POWER_LIBS)
 	mkdir -p $(SIGNOFF_OUT)/early-synth
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early-synth \
 		> $(SIGNOFF_OUT)/early-synth.log 2>&1; status=$$?; \
 		tail -n 40 $(SIGNOFF_OUT)/early-synth.log; \
 		[ $$status -eq 0 ] && tail -n 1 $(SIGNOFF_OUT)/early-synth.log | grep -q "SIGNOFF PARTIAL"
 
-early-place: $(PLACED_DEF)
+early-place: $(PLACED_DEF) $(MACRO_POWER_LIBS)
 	@[ -n "$(PLACED_DEF)" ] || { echo "no placed DEF: flow/stages.mk does not define PLACED_DEF" >&2; exit 1; }
 	mkdir -p $(SIGNOFF_OUT)/early-place
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early-place \
@@ -125,7 +135,7 @@ early-place: $(PLACED_DEF)
 
 early: $(if $(PLACED_DEF),early-place,early-synth)
 
-signoff: $(SYNTH_NETLIST) $(FLOW_FINAL)
+signoff: $(SYNTH_NETLIST) $(FLOW_FINAL) $(MACRO_POWER_LIBS)
 	mkdir -p $(SIGNOFF_OUT)/$(TOP)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
 

@@ -18,10 +18,12 @@ sdc = ["constraints/wou_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/sram/fakeregfile_128x64.v"]
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["model/sram/fakeregfile_64x64.v"]
+lib = { typical = "build/macros/fakeregfile_64x64.lib" }
 
 [[crossing]]
 scheme = "reset"
