@@ -101,15 +101,28 @@ set overlay(clock_layers) {M6 M7}
 set rules(pin_access) 1.0
 
 # POWER
+# Most of the current is the macros' (about 7 mW each at the workload), so
+# the macro straps and the M5 to M8 stacks carry the drop. A stack keeps its
+# M6 and M7 landing pads between two reserved tracks, which leaves room for
+# two cuts by two at the stack pitch.
 set pdn(rail_layers) {M1 M2}
 set pdn(strap_layer) M5
 set pdn(strap_width) 0.12
-set pdn(strap_pitch) 5.12
+set pdn(strap_pitch) 2.56
 set pdn(mesh_layers) {M8 M9}
 set pdn(mesh_width) 0.48
-set pdn(mesh_pitch) 10.24
+set pdn(mesh_pitch) 5.12
+set pdn(top_width) 1.6
+set pdn(top_pitch) 10.24
+set pdn(stack_cuts) 2
+set pdn(stack_cut_pitch) 0.08
 set pdn(macro_strap_width) 0.12
-set pdn(macro_strap_pitch) 2.048
+set pdn(macro_strap_pitch) 1.024
+# Supply (V) and workload power (W) at the typical corner, for the drop estimate
+set pdn(supply) 0.7
+set pdn(workload_power) 0.175
+set pdn(macro_power) {fakeregfile_128x64 3.0e-3 fakeregfile_64x64 2.0e-3}
+set pdn(drop_limit) 0.02
 
 # ROUTING
 set route(signal_layers) M1-M7
@@ -156,9 +169,17 @@ set cts(skew_target) 80
 set cts(insertion_target) 350
 
 # ECO
-# Repair runs when a slack (ps) falls below its margin.
+# Repair runs when a slack (ps) falls below its margin, or a slew or load
+# limit is broken at the first corner of cts(corners).
 set eco(setup_margin) 0
 set eco(hold_margin) 0
+
+# ELECTRICAL
+# Hold buffers are sized for delay, not for their loads, so every hold
+# repair is followed by repair_design. The margins (percent of the
+# Liberty limits) cover the step from estimated to extracted wires.
+set electrical(slew_margin) 10
+set electrical(cap_margin) 10
 
 # PLACEMENT
 set place(density) 0.60

@@ -51,6 +51,7 @@ dict for {corner file} $spef {
   read_spef -corner $corner $file
 }
 lassign [corner_slack] setup_before setup_total hold_before hold_total
+lassign [electrical_misses $out/electrical_before.rpt] slew_before cap_before
 report_checks -path_delay max -corner [lindex $cts(corners) 0] -group_path_count 10 -digits 1 > $out/setup_before.rpt
 report_checks -path_delay min -corner [lindex $cts(corners) end] -group_path_count 10 -digits 1 > $out/hold_before.rpt
 
@@ -59,7 +60,8 @@ set added 0
 set resized 0
 set rerouted 0
 set violations 0
-set repair [expr {$setup_before < $eco(setup_margin) || $hold_before < $eco(hold_margin)}]
+set repair [expr {$setup_before < $eco(setup_margin) || $hold_before < $eco(hold_margin) \
+  || $slew_before > 0 || $cap_before > 0}]
 if {$repair} {
   set before {}
   foreach inst [$block getInsts] {
@@ -69,6 +71,7 @@ if {$repair} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco(setup_margin)
   repair_timing -hold -hold_margin $eco(hold_margin)
+  repair_design -slew_margin $electrical(slew_margin) -cap_margin $electrical(cap_margin)
 
   # Only new and resized cells may move in legalization, so the rest of the
   # routing stays valid.
@@ -124,22 +127,30 @@ write_def $out/wou_eco.def
 write_verilog $out/wou_eco.v
 
 # REPORT
+# The limits are checked on extracted wires before the final stage takes
+# this database.
 if {$repair} {
   extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
 }
 lassign [corner_slack] setup_after setup_total hold_after hold_total
+lassign [electrical_misses $out/electrical.rpt] slew_after cap_after
 
 set report [open $out/eco.rpt w]
 puts $report "parasitics: $source"
 puts $report [format "setup slack at %s %.1f ps before, %.1f ps after" [lindex $cts(corners) 0] $setup_before $setup_after]
 puts $report [format "hold slack at %s %.1f ps before, %.1f ps after" [lindex $cts(corners) end] $hold_before $hold_after]
+puts $report "pins over the slew limit at [lindex $cts(corners) 0]: $slew_before before, $slew_after after"
+puts $report "pins over the load limit at [lindex $cts(corners) 0]: $cap_before before, $cap_after after"
 if {$repair} {
   puts $report "cells added $added, resized $resized, nets routed again $rerouted, router violations $violations"
 } else {
-  puts $report "nothing to repair: both slacks are within the margins"
+  puts $report "nothing to repair: slacks within the margins, no slew or load miss"
 }
 close $report
 puts [read [open $out/eco.rpt]]
 if {$violations > 0} {
   error "the ECO route left $violations violations, see $out/drc.rpt"
+}
+if {$slew_after > 0 || $cap_after > 0} {
+  error "$slew_after pins over the slew limit and $cap_after over the load limit after the ECO, see $out/electrical.rpt"
 }

@@ -20,10 +20,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAP POSITIONS
 # Straps that meet M8 are centred between two reserved tracks of M7 (M5
-# straps) or of M6 (M8 straps), and every via stack through M6 and M7 is a
-# single cut, so the stacks stay clear of the reserved tracks. The reserved
-# tracks are the first of every four of the kit's track grid. A strap offset
-# is to its centre line, VSS first.
+# straps) or of M6 (M8 straps), and every via stack through M6 and M7 has at
+# most two cuts by two, so its landing pads stay clear of the reserved
+# tracks. The reserved tracks are the first of every four of the kit's
+# track grid. A strap offset is to its centre line, VSS first.
 proc reserved_gap_centre {layer_name near} {
   set layer [$::tech findLayer $layer_name]
   set grid [$::block findTrackGrid $layer]
@@ -58,13 +58,16 @@ add_pdn_stripe -grid core -layer $pdn(strap_layer) -width $pdn(strap_width) -pit
 lassign $pdn(mesh_layers) mesh_low mesh_high
 add_pdn_stripe -grid core -layer $mesh_low -width $pdn(mesh_width) -pitch $pdn(mesh_pitch) \
   -offset $mesh_y -spacing [expr {$pair_spacing - $pdn(mesh_width)}]
-add_pdn_stripe -grid core -layer $mesh_high -width $pdn(mesh_width) -pitch $pdn(mesh_pitch) \
-  -offset [expr {$strap_x + 2.0}] -spacing [expr {$pair_spacing - $pdn(mesh_width)}] \
-  -extend_to_boundary
+set top_spacing [expr {$pdn(top_pitch) / 2 - $pdn(top_width)}]
+add_pdn_stripe -grid core -layer $mesh_high -width $pdn(top_width) -pitch $pdn(top_pitch) \
+  -offset [expr {$strap_x + 2.0}] -spacing $top_spacing -extend_to_boundary
 
+# The cut pitch keeps V5 to V7 cuts 48 nm apart, since the deck wants 45
+# between V6 cuts and the router's rules allow less.
+set stack [list -max_rows $pdn(stack_cuts) -max_columns $pdn(stack_cuts) -cut_pitch $pdn(stack_cut_pitch)]
 add_pdn_connect -grid core -layers [list {*}$pdn(rail_layers)]
 add_pdn_connect -grid core -layers [list [lindex $pdn(rail_layers) end] $pdn(strap_layer)]
-add_pdn_connect -grid core -layers [list $pdn(strap_layer) $mesh_low] -max_rows 1 -max_columns 1
+add_pdn_connect -grid core -layers [list $pdn(strap_layer) $mesh_low] {*}$stack
 add_pdn_connect -grid core -layers [list $mesh_low $mesh_high] -cut_pitch 0.114
 
 # MACRO GRIDS
@@ -87,7 +90,7 @@ foreach inst [$block getInsts] {
   add_pdn_stripe -grid macro_$name -layer $pdn(strap_layer) -width $pdn(macro_strap_width) \
     -pitch $pdn(macro_strap_pitch) -offset $offset -spacing [expr {$reserved_period - $pdn(macro_strap_width)}]
   add_pdn_connect -grid macro_$name -layers [list M4 $pdn(strap_layer)]
-  add_pdn_connect -grid macro_$name -layers [list $pdn(strap_layer) $mesh_low] -max_rows 1 -max_columns 1
+  add_pdn_connect -grid macro_$name -layers [list $pdn(strap_layer) $mesh_low] {*}$stack
 }
 
 pdngen

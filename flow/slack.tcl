@@ -19,3 +19,26 @@ proc write_slack {path} {
   puts $file [format "hold at %s: worst %.1f ps, total negative %.1f ps" [lindex $cts(corners) end] $hold_wns $hold_tns]
   close $file
 }
+
+# Pins over their slew or capacitance limit at the first corner of
+# cts(corners), as {slew capacitance}. The full list goes to the file.
+proc electrical_misses {path} {
+  global cts
+  set corner [lindex $cts(corners) 0]
+  report_check_types -max_slew -max_capacitance -violators -scenes $corner -digits 3 > $path
+  set text [read [set file [open $path]]]
+  close $file
+  set slew 0
+  set cap 0
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp -nocase {^\s*max slew} $line]} {
+      set section slew
+    } elseif {[regexp -nocase {^\s*max capacitance} $line]} {
+      set section cap
+    } elseif {[string match *VIOLATED* $line] && $section ne ""} {
+      incr $section
+    }
+  }
+  return [list $slew $cap]
+}

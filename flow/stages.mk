@@ -173,7 +173,16 @@ check-rules: $(FINAL_DIR)/wou.odb flow/check_rules.tcl flow/clock_nets.tcl flow/
 		status=$$?; cat $(FINAL_DIR)/wou_rules.rpt 2>/dev/null || tail -n 20 $(FINAL_DIR)/check_rules.log; \
 		tail -n 1 $(FINAL_DIR)/check_rules.log; exit $$status
 
-layout: final check-rules
+# Static drop on the final database, from a current estimate scaled to the
+# workload's power. It fails above the margin that config.tcl sets.
+$(FINAL_DIR)/ir.rpt: $(FINAL_DIR)/wou.odb flow/ir.tcl flow/config.tcl flow/constraints.tcl
+	rm -f $@
+	$(call layout_stage,ir,flow/ir.tcl,$(FINAL_DIR))
+	cat $@
+
+ir: $(FINAL_DIR)/ir.rpt
+
+layout: final check-rules ir
 
 # The picture is drawn by OpenROAD's own viewer without a display, since
 # the router's tool draws none.
@@ -189,4 +198,4 @@ check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/bands.tcl
 	@$(LAYOUT_ENV) CHECK_DEF=$(abspath $(PLACED_DEF)) $(PNR) flow/check_floorplan.tcl > $(SCAN_DIR)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E "^(FAIL|pass) |check|Error" $(SCAN_DIR)/check_floorplan.log; exit $$status
 
-.PHONY: place-picture scan cts route eco final check-rules layout
+.PHONY: place-picture scan cts route eco final check-rules ir layout
