@@ -53,3 +53,10 @@ set_output_delay {*}$tester_arrival -min 0 $outputs
 # takes the resets around the synchronizers anyway. The hold check from the
 # pin to that stage's D input therefore guards nothing.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [get_pins u_*_reset_sync.sync_stage1*/D]
+
+# REGISTER PORT CROSSING
+# In functional mode these registers sit on either side of an asynchronous
+# crossing that has no hold check. Here both clocks are the tester clock,
+# but scan_en is high, so the receiving flops load their scan inputs and
+# never sample D. Their D-pin hold checks guard nothing in this mode.
+set_false_path -hold -from [get_cells {u_regs.hold_* u_regs.read_hold*}] -to [get_pins {u_regs.core_*/D u_regs.reg_rdata*/D}]

@@ -727,6 +727,41 @@ Every input is driven by BUFx4_ASAP7_75t_L and every output is loaded with
 5 fF. The figure left inside is the period less the delay and the setup
 uncertainty.
 
+Timing exceptions
+-----------------
+
+Each exception in the constraints has its reason beside it. Those that lie
+inside one clock are proved here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - mode
+     - exception
+     - reason
+   * - func
+     - maximum delay of one period, no hold check, from ``rst_n`` and
+       ``reg_rst_n``
+     - Asynchronous pins that meet only their own two-flop synchronizer.
+   * - func
+     - maximum delay of 1.176 ns, no hold check, between ``clk`` and
+       ``reg_clk`` in both directions
+     - The register port crossing: request and acknowledge pass two-flop
+       synchronizers, and the held address, data and read data are stable
+       while they are sampled (interface, register port).
+   * - shift
+     - no hold check from the reset pins to the first synchronizer stages
+     - Inside the tester clock. Proof: ``scan_en`` is held at 1 by case
+       analysis and drives the SE pin of every scan flop, and an SDFH flop
+       with SE at 1 stores SI, so the D input of these flops is never
+       sampled in this mode. The scan shift simulation shifts every chain
+       with ``scan_en`` at 1.
+   * - shift
+     - no hold check from the register port's held registers to the D pins
+       of the core-side registers and ``reg_rdata``
+     - Inside the tester clock, with the same proof as the row above.
+
 Floorplan
 =========
 
