@@ -1057,6 +1057,32 @@ synthesized and routed netlists. Beyond it:
 RTL freeze
 ==========
 
-The outline is fixed at RTL freeze from the first full pass, and the limits
-then take it in. Freeze has not been declared yet, so the outline above is
-the starting estimate.
+The RTL is frozen at commit 097d96c, after the first full passes through
+routing and sign-off and the review fixes that they called for. From here
+an RTL change needs a reason from a report, a review or a failing test.
+
+The outline is fixed from the synthesized netlist of the frozen RTL at 52%
+starting utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized cells (21 macros included)
+     - 55,978
+   * - standard-cell area at synthesis
+     - 8,712.0 um2
+   * - macro area
+     - 5,477.5 um2
+   * - core area at 52%
+     - (8,712.0 + 5,477.5) / 0.52 = 27,287 um2
+   * - width, snapped to sites
+     - 116.802 um
+   * - height, twice the width in an even number of rows
+     - 233.820 um
+   * - die area
+     - 27,310.6 um2
+
+The width is a fixed setting of the floorplan stage from now on, so a later
+netlist no longer moves the outline.

@@ -69,8 +69,9 @@ set kit(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 # FLOORPLAN
 set floorplan(utilization) 0.52
 set floorplan(aspect) 2.0
-# Frozen die width in um, empty until the outline is frozen
-set floorplan(frozen_width) ""
+# Die width in um, frozen with the RTL from the synthesized area of its
+# first full pass (8,712 um2 of cells and 5,477.5 um2 of macros at 52%)
+set floorplan(frozen_width) 116.802
 set floorplan(west_band_min) 14.0
 set floorplan(east_band) 0.30
 set floorplan(write_buffer_channel) 12.0
