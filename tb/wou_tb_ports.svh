@@ -47,6 +47,8 @@
   real             last_host_aw_time;
   int              outstanding_writes;
   longint          aw_first_edge [4];
+  longint          bulk_aw_edges [4][$];                // bulk AW handshakes while recording
+  bit              record_bulk_aw;
 
   bit [3:0]     aw_ready_hold;                          // a test holds AWREADY low on these ports
   int           aw_ready_percent;
@@ -181,6 +183,7 @@
       for (int t = 0; t < 128; t++)
         busy[p][t] = null;
     end
+    record_bulk_aw = 1'b0;
     last_fake_time = 0.0;
     last_host_aw_time = 0.0;
     total_host_writes = 0;
@@ -229,6 +232,7 @@
       b_fake[p] = 1'b0;
       fake_blocking[p] = 1'b0;
       aw_first_edge[p] = -1;
+      bulk_aw_edges[p].delete();
       for (int t = 0; t < 128; t++)
         busy[p][t] = null;
     end
@@ -360,6 +364,8 @@
     if (busy[p][a.tag] != null)
       fail($sformatf("port %0d: tag %0d reused while outstanding", p, a.tag));
     busy[p][a.tag] = a;
+    if (m_awlen[p] != 0 && record_bulk_aw)
+      bulk_aw_edges[p].push_back(edge_count);
 
     // flag class, ordering rules
     if (m_awlen[p] == 0) begin

@@ -287,17 +287,27 @@
   endtask
 
   // FLAG RELEASE LATENCY
-  // A bulk write waits for its B at the fabric while a chain of one to four flag-class writes
+  // A bulk write waits for its B at the fabric while a chain of one to five flag-class writes
   // of its stream parks behind it. Its B then completes the whole chain, with nothing else going on.
   localparam int PORTS_SPREAD = 0;                      // each write on another port than the one before
   localparam int PORTS_PAIR   = 1;                      // first two on one port, then each on another
   localparam int PORTS_ONE    = 2;                      // every write on one port
+  localparam int PORTS_TAIL   = 3;                      // first on one port, the rest on another
+  localparam int PORTS_SPLIT  = 4;                      // all on one port but the third
 
   function automatic int other_port(int port);
     return (port + 1 + int'(below(3))) % 4;
   endfunction
 
-  task automatic latency_chain(int chain, int pattern, int bulk_count, ref int figure_max, ref int met_max);
+  // A write follows its predecessor's handshake by one edge, or by two when the two writes
+  // before it share its port and neither is the first of the chain.
+  function automatic int chain_gap(int ports [$], int i);
+    if (i >= 3 && ports[i] == ports[i - 1] && ports[i] == ports[i - 2])
+      return 2;
+    return 1;
+  endfunction
+
+  task automatic latency_chain(int chain, int pattern, int first_port, int bulk_count, ref int figure_max, ref int met_max);
     int stream;
     int ports [$];
     host_write bulk [$];
@@ -308,10 +318,12 @@
     string port_list;
 
     stream = int'(below(512));
-    ports.push_back(int'(below(4)));
+    ports.push_back(first_port);
     for (int i = 1; i < chain; i++) begin
-      if (pattern == PORTS_ONE || (pattern == PORTS_PAIR && i == 1))
+      if (pattern == PORTS_ONE || (pattern == PORTS_PAIR && i == 1) || (pattern == PORTS_TAIL && i > 1))
         ports.push_back(ports[i - 1]);
+      else if (pattern == PORTS_SPLIT && i != 2)
+        ports.push_back(ports[0]);
       else
         ports.push_back(other_port(ports[i - 1]));
     end
@@ -369,7 +381,7 @@
       if (i > 0) begin
         fabric_write previous;
         previous = flags[i - 1].fabric[0];
-        gap = (ports[i] == ports[i - 1]) ? 2 : 1;
+        gap = chain_gap(ports, i);
         expected += gap;
         if (f.first_valid_edge - previous.aw_edge > gap)
           fail($sformatf("%s: AWVALID %0d edges after the previous AW handshake of the chain, allowed %0d",
@@ -382,8 +394,8 @@
         figure_max = latency;
       if (expected <= 10 && latency > met_max)
         met_max = latency;
-      if (i == 3)
-        note($sformatf("fourth write of a chain on ports %s: AWVALID at edge %0d, stated limit edge %0d", port_list, latency, expected));
+      if (i >= 3)
+        note($sformatf("write %0d of a chain on ports %s: AWVALID at edge %0d, stated limit edge %0d", i + 1, port_list, latency, expected));
     end
     drain(2000);
   endtask
@@ -395,12 +407,13 @@
     report_latency = 1'b1;
     figure_max = 0;
     met_max = 0;
-    for (int round = 0; round < 3; round++) begin
-      for (int chain = 1; chain <= 4; chain++) begin
-        for (int pattern = PORTS_SPREAD; pattern <= PORTS_ONE; pattern++) begin
-          if ((chain == 1 && pattern != PORTS_SPREAD) || (chain == 2 && pattern == PORTS_ONE))
+    // every pattern starts once on each port
+    for (int round = 0; round < 4; round++) begin
+      for (int chain = 1; chain <= 5; chain++) begin
+        for (int pattern = PORTS_SPREAD; pattern <= PORTS_SPLIT; pattern++) begin
+          if ((chain == 1 && pattern != PORTS_SPREAD) || (chain == 2 && pattern >= PORTS_ONE) || (chain == 3 && pattern == PORTS_SPLIT))
             continue;
-          latency_chain(chain, pattern, 1 + (round + chain) % 2, figure_max, met_max);
+          latency_chain(chain, pattern, (round + chain + pattern) % 4, 1 + (round + chain) % 2, figure_max, met_max);
         end
       end
     end
@@ -864,6 +877,59 @@
     end
   endtask
 
+  // Model-check counterexample 6: a flag held in its port's slot behind a waiting bulk AW while
+  // the stream's interrupt reaches another port, whose own AW channel is busy as well. The
+  // flag's port opens first and the interrupt's port 0 to 6 cycles later. The interrupt is
+  // released by the flag's handshake while it already waits at its port, so from that edge
+  // only the bulk AW on offer there may go ahead of it.
+  task automatic corner_busy_predecessor();
+    for (int trial = 0; trial < 28; trial++) begin
+      int stream;
+      int flag_port;
+      int interrupt_port;
+      int offset;
+      int overtaking;
+      host_write flag;
+      host_write interrupt;
+      stream = int'(below(512));
+      interrupt_port = trial / 7;
+      flag_port = other_port(interrupt_port);
+      offset = trial % 7;
+
+      // both ports closed, bulk writes of other streams waiting at each
+      aw_ready_hold[flag_port] = 1'b1;
+      aw_ready_hold[interrupt_port] = 1'b1;
+      send(bulk_write((stream + 1) % 512, port_address(flag_port), 1));
+      for (int i = 0; i < 4; i++)
+        send(bulk_write((stream + 2 + i) % 512, port_address(interrupt_port), 1));
+      flag = flag_write(stream, flag_port, 1);
+      interrupt = flag_write(stream, interrupt_port, 2);
+      send(flag);
+      send(interrupt);
+      wait_until_sent(interrupt, 1000);
+      wait_edges(30);
+
+      record_bulk_aw = 1'b1;
+      aw_ready_hold[flag_port] = 1'b0;
+      wait_edges(offset);
+      aw_ready_hold[interrupt_port] = 1'b0;
+      drain(1000);
+      record_bulk_aw = 1'b0;
+
+      overtaking = 0;
+      foreach (bulk_aw_edges[interrupt_port][i])
+        if (bulk_aw_edges[interrupt_port][i] >= flag.fabric[0].aw_edge && bulk_aw_edges[interrupt_port][i] < interrupt.fabric[0].aw_edge)
+          overtaking++;
+      bulk_aw_edges[interrupt_port].delete();
+      if (interrupt.fabric[0].aw_edge <= flag.fabric[0].aw_edge)
+        fail($sformatf("predecessor at a busy port: %s handshake at edge %0d, its flag at edge %0d",
+                       interrupt.fabric[0].describe(), interrupt.fabric[0].aw_edge, flag.fabric[0].aw_edge));
+      if (overtaking > 1)
+        fail($sformatf("predecessor at a busy port, offset %0d: %0d bulk AW handshakes on port %0d between the flag's handshake and %s",
+                       offset, overtaking, interrupt_port, interrupt.fabric[0].describe()));
+    end
+  endtask
+
   // Model-check case: an update behind closes. Four B responses of the stream in one cycle
   // while flags of four idle streams arrive around them, then a flag of the stream.
   task automatic corner_update_behind_closes();
@@ -1177,6 +1243,103 @@
     end
   endtask
 
+  // FULL FLAG STORE
+  // Flags of distinct streams, each parked behind one held bulk write on port 2. The bulk writes
+  // go first and the flags follow in a burst.
+  task automatic park_behind(int first_stream, int count, ref host_write bulk [$], ref host_write flags [$]);
+    for (int i = 0; i < count; i++) begin
+      bulk.push_back(held_bulk((first_stream + i) % 512, 2));
+      send(bulk[$]);
+    end
+    foreach (bulk[i])
+      wait_on_fabric(bulk[i], 2000);
+    for (int i = 0; i < count; i++) begin
+      flags.push_back(flag_write((first_stream + i) % 512, int'(below(4)), chance(50) ? 1 : 2));
+      send(flags[$]);
+    end
+  endtask
+
+  // Flags wait for each other to leave until the limit, then any still parked fail.
+  task automatic expect_left(host_write flags [$], int limit);
+    longint started;
+    bit all_left;
+    started = edge_count;
+    all_left = 1'b0;
+    while (!all_left && edge_count - started < limit) begin
+      wait_edges(1);
+      all_left = 1'b1;
+      foreach (flags[i])
+        if (flags[i].fabric.size() == 0 || flags[i].fabric[0].aw_edge < 0)
+          all_left = 1'b0;
+    end
+    foreach (flags[i])
+      if (flags[i].fabric.size() == 0 || flags[i].fabric[0].aw_edge < 0)
+        fail($sformatf("full store: %s still parked %0d cycles after the answers to its bulk writes began", flags[i].describe(), limit));
+  endtask
+
+  // The store fills from empty with four single flags and then pairs of streams with two flags
+  // each, A and B, arriving A, A, B, B. Every A leaves while its B still waits for its own bulk
+  // write, and more flags than the store then holds arrive. Every B must leave once its count
+  // completes, without waiting for any flag that parked after its A left. Every bulk write is
+  // answered alone on port 2, so each flag also takes its completing update alone.
+  task automatic corner_full_store();
+    int base;
+    host_write first_bulk [$];
+    host_write second_bulk [$];
+    host_write flag_a [$];
+    host_write flag_b [$];
+    host_write bulk [$];
+    host_write flags [$];
+    logic [31:0] value;
+
+    base = int'(below(512));
+    park_behind(base, 4, bulk, flags);
+    for (int pair = 0; pair < 9; pair++) begin
+      for (int k = 0; k < 2; k++) begin
+        first_bulk.push_back(held_bulk((base + 4 + 2 * pair + k) % 512, 2));
+        send(first_bulk[$]);
+      end
+      for (int k = 0; k < 2; k++) begin
+        flag_a.push_back(flag_write((base + 4 + 2 * pair + k) % 512, int'(below(4)), 1));
+        send(flag_a[$]);
+      end
+      for (int k = 0; k < 2; k++) begin
+        second_bulk.push_back(held_bulk((base + 4 + 2 * pair + k) % 512, 2));
+        send(second_bulk[$]);
+      end
+      for (int k = 0; k < 2; k++) begin
+        flag_b.push_back(flag_write((base + 4 + 2 * pair + k) % 512, int'(below(4)), 2));
+        send(flag_b[$]);
+      end
+    end
+    foreach (flag_b[i])
+      wait_until_sent(flag_b[i], 2000);
+    foreach (second_bulk[i])
+      wait_on_fabric(second_bulk[i], 1000);
+    wait_edges(20);
+
+    // every A leaves, every B stays
+    foreach (first_bulk[i])
+      release_all(first_bulk[i], edge_count + 2 + 2 * i);
+    expect_left(flag_a, 2 * first_bulk.size() + 200);
+    wait_edges(10);
+
+    // more flags than the store holds
+    park_behind((base + 22) % 512, 32, bulk, flags);
+    while (edge_count - last_progress_edge < 100)
+      wait_edges(1);
+    reg_read(REG_OCCUPANCY, value);
+    note($sformatf("full store: %0d flag entries in use", value[14:8]));
+
+    foreach (second_bulk[i])
+      release_all(second_bulk[i], edge_count + 2 + 2 * i);
+    expect_left(flag_b, 2 * second_bulk.size() + 200);
+    foreach (bulk[i])
+      release_all(bulk[i], edge_count + 2 + 2 * i);
+    expect_left(flags, 2 * bulk.size() + 200);
+    drain(2000);
+  endtask
+
   task automatic run_corners();
     power_up();
     b_latency_min = 1;
@@ -1190,12 +1353,14 @@
     corner_two_closes();
     corner_aw_ahead_of_w();
     corner_fast_b_after_flag();
+    corner_busy_predecessor();
     corner_update_behind_closes();
     corner_count_wrap();
     corner_epoch_wrap();
     corner_flag_storm(1'b1);
     corner_flag_storm(1'b0);
     corner_release_starvation();
+    corner_full_store();
     finish_test();
   endtask
 
