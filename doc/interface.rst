@@ -373,9 +373,11 @@ which they reach memory is the fabric's.
      - order free
    * - a host write while an earlier one to the same bytes is still buffered
      - both are sent, nothing is merged or forwarded
-   * - write buffer (32 slots of 256 bytes) or flag store (64 entries) full
+   * - write buffer (32 slots of 256 bytes) full, or 61 of the flag
+       store's 64 entries in use or on their way
      - the host is held by ``s_axi_awready`` or ``s_axi_wready`` low, and
-       nothing is dropped
+       nothing is dropped (the last three entries fill only when flags
+       arrive back to back)
    * - all 128 tags of a port outstanding
      - that port's writes wait, the other ports go on
 
@@ -491,6 +493,9 @@ sampled high two edges after its predecessor's handshake.
 The first three writes of a chain therefore meet edge 10 on any ports. AW
 handshakes of one stream are serialized, so with the first write at edge 8
 a fourth or later write cannot reach edge 10. This is a limit of the design.
+Beyond the fourth write the table gives no edge. Each later write is sampled
+high no more than two edges after its predecessor's handshake (a chain on
+ports X, P, P, Y, P, P brings its sixth write at edge 14).
 
 A flag is without contention when all of the following hold from the
 completing B to its AW handshake:
@@ -543,8 +548,10 @@ fabric B responses come back in any order after 10 to 500 cycles.
      - 64-byte bulk writes each followed by a flag, B after 10 to 100 cycles
      - 990 or more
 
-A long run of flag-class writes alone goes at 800 per 1,000 cycles, because
-the classifier takes at most four of them in any five consecutive cycles.
+A long run of flag-class writes alone, spread over the ports, goes at 800
+per 1,000 cycles, because the classifier takes at most four of them in any
+five consecutive cycles. Flags that all go to one port are limited by that
+port's two flag slots and go at about 480 per 1,000 cycles.
 The W input buffer holds two beats, so the host can still see up to six
 flag-class W handshakes in consecutive cycles before ``s_axi_wready`` falls.
 A bulk beat between two flags is enough to avoid the limit, so the
