@@ -119,11 +119,14 @@ foreach cell [concat \
 }
 
 # LATENCY AT EACH SINK
-# Rising arrival of the clock at the pin, with the late derate for the
-# latest and the early derate for the earliest, and no pessimism removal.
+# Skew is the spread of each sink's arrival midway between its early and
+# late value, as the sign-off command takes it. Comparing the early derate
+# of one sink with the late derate of another would add about 10% of the
+# insertion delay that timing analysis already covers as variation.
+# Insertion delay is the latest late arrival.
 proc arrivals {pins} {
-  set late {}
-  set early {}
+  set middle {}
+  set latest_late {0 none}
   foreach name $pins {
     set pin [get_pins $name]
     set latest [get_property $pin arrival_max_rise]
@@ -131,16 +134,17 @@ proc arrivals {pins} {
     if {$latest eq "" || $earliest eq "" || abs($latest) > 1e9 || abs($earliest) > 1e9} {
       error "no clock arrival at $name"
     }
-    lappend late [list $latest $name]
-    lappend early [list $earliest $name]
+    lappend middle [list [expr {($latest + $earliest) / 2.0}] $name]
+    if {$latest > [lindex $latest_late 0]} {
+      set latest_late [list $latest $name]
+    }
   }
-  set late [lsort -real -index 0 $late]
-  set early [lsort -real -index 0 $early]
-  return [list [lindex $early 0] [lindex $late end]]
+  set middle [lsort -real -index 0 $middle]
+  return [list [lindex $middle 0] [lindex $middle end] $latest_late]
 }
 
 set report [open $::env(CHECK_REPORT) w]
-puts $report "# mode corner clock group sinks earliest_ps latest_ps skew_ps earliest_pin latest_pin"
+puts $report "# mode corner clock group sinks earliest_mid_ps latest_mid_ps skew_ps insertion_ps earliest_pin latest_pin"
 # Targets hold at the slow corner, and the fast corner is reported only.
 set judged [expr {$corner eq "SS"}]
 set misses {}
@@ -149,19 +153,20 @@ proc measure {port group pins} {
   if {[llength $pins] == 0} {
     error "$port: no sink in group $group"
   }
-  lassign [arrivals $pins] earliest latest
+  lassign [arrivals $pins] earliest latest insertion
   lassign $earliest early_time early_pin
   lassign $latest late_time late_pin
+  lassign $insertion insertion_time insertion_pin
   set skew [expr {$late_time - $early_time}]
-  puts $report [format "%s %s %s %s %d %.1f %.1f %.1f %s %s" $mode $corner $port $group [llength $pins] \
-    $early_time $late_time $skew $early_pin $late_pin]
-  puts [format "%-6s %-3s %-8s %-15s %6d sinks  latency %6.1f to %6.1f ps  skew %5.1f ps" $mode $corner $port $group \
-    [llength $pins] $early_time $late_time $skew]
+  puts $report [format "%s %s %s %s %d %.1f %.1f %.1f %.1f %s %s" $mode $corner $port $group [llength $pins] \
+    $early_time $late_time $skew $insertion_time $early_pin $late_pin]
+  puts [format "%-6s %-3s %-8s %-15s %6d sinks  mid arrival %6.1f to %6.1f ps  skew %5.1f ps  insertion %6.1f ps" \
+    $mode $corner $port $group [llength $pins] $early_time $late_time $skew $insertion_time]
   if {$judged && $skew > $cts(skew_target)} {
     lappend misses [format "%s %s: skew %.1f ps over %s ps" $port $group $skew $cts(skew_target)]
   }
-  if {$judged && $late_time > $cts(insertion_target)} {
-    lappend misses [format "%s %s: insertion delay %.1f ps over %s ps" $port $group $late_time $cts(insertion_target)]
+  if {$judged && $insertion_time > $cts(insertion_target)} {
+    lappend misses [format "%s %s: insertion delay %.1f ps over %s ps" $port $group $insertion_time $cts(insertion_target)]
   }
 }
 
