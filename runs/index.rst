@@ -1,0 +1,72 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is at the slow
+corner (SS) for setup and the fast corner (FF) for hold, in ps. Area is the
+standard-cell area without fill and taps. The record of each run is in the
+file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 8 6 8 9 6 9 9
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - r01 egress sizing
+     - 2c06469
+     - synthesis, bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - 50,156 to 56,646
+   * - r02 first placement
+     - 6ff0109
+     - placement
+     - +62.7
+     - 0
+     -
+     -
+     -
+     - 10,479
+     - 69,321
+   * - r03 first full pass
+     - 308d176
+     - sign-off
+     - +65.7
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 11,247
+     - 73,458
+   * - r04 frozen layout
+     - f7ee8c2
+     - sign-off
+     - +46.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 11,568
+     - 75,527
+   * - r05 frozen layout, new bench
+     - 14540c4
+     - sign-off (PASS)
+     - +46.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 11,568
+     - 75,527
