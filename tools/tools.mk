@@ -6,7 +6,7 @@
 #   SIM          simulator, compiles and runs: $(SIM) -f FILES.f --top TB
 #   SIM_RTL, SIM_GATES  the same in four states for own benches, on RTL and
 #                on netlists with the PDK's cell models
-#   EQCHECK      equivalence checker; EQCHECK_RUN proves $(EQ_NETLIST) against the RTL
+#   EQCHECK      equivalence checker; EQUIVALENCE_RUN proves $(EQ_NETLIST) against the RTL
 #   TOOL_VERSIONS  the four versions, part of every stage's stamp
 
 THREADS ?= 4
@@ -52,7 +52,7 @@ quoted_list = $(subst '$(space)','$(comma)$(space)',$(foreach item,$(1),'$(item)
 EQ_LIBS = $(call quoted_list,$(SLOW_LIBS) $(MACRO_LIBS))
 EQ_CLOCKS = $(call quoted_list,$(CLOCK_PORTS))
 
-define EQCHECK_RUN
+define EQUIVALENCE_RUN
 rm -rf $(EQ_DIR)
 mkdir -p $(EQ_DIR)/inputs
 @echo "equivalence of $(EQ_NETLIST) with the RTL, in $(EQ_DIR)"
