@@ -6,7 +6,7 @@ TOP := wou
 BUILD := build
 FLOW := $(BUILD)/flow
 SYNTH_DIR := $(FLOW)/synth
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # DESIGN
@@ -56,7 +56,7 @@ export THREADS
 -include views/views.mk
 
 .PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views \
-	early early-synth early-place eqcheck ci signoff docs clean FORCE
+	early early-synth early-place equivalence ci signoff docs clean FORCE
 
 all: synth
 
@@ -94,8 +94,8 @@ endif
 # synthesized one.
 EQ_NETLIST := $(or $(FLOW_LAST_NETLIST),$(SYNTH_NETLIST))
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) $(EQ_TOOL_FILES) scripts/drop_outputs.tcl
-	$(EQCHECK_RUN)
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST) $(EQ_TOOL_FILES) scripts/drop_outputs.tcl
+	$(EQUIVALENCE_RUN)
 
 # MACRO POWER VIEWS
 # Sign-off adds the specification's power per register file to what its
@@ -148,7 +148,7 @@ signoff: $(MACRO_POWER_LIBS)
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: function place-global eqcheck early check-floorplan
+ci: function place-global equivalence early check-floorplan
 
 # OTHER
 model:
