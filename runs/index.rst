@@ -70,3 +70,13 @@ file named in the first column.
      - 0
      - 11,568
      - 75,527
+   * - r06 clean ``make signoff``
+     - e3ccfc5
+     - sign-off (PASS), own checks, hand-off views
+     - +46.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 11,568
+     - 75,527

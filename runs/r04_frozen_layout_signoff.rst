@@ -78,6 +78,11 @@ compared one sink's early-derated arrival with another's late-derated one,
 which counts the 5% variation twice, and now takes the spread of mid
 arrivals as the sign-off command does.
 
-Not checked: the runs read a copy of the repository with the built
-database copied in, not a clean checkout built by ``make signoff``. Four
+The runs read a copy of the repository with the built database copied in.
+Run r06 then ran ``make signoff`` on a clean checkout of e3ccfc5: it rebuilt
+the layout in 4 minutes, the sign-off command gave SIGNOFF PASS with 29
+checks (``record`` compared with r05's figures and passed), the own checks
+passed (clock skew 45.2 ps and insertion 312.1 ps at SS, read with the
+sign-off parasitics) and the hand-off views were written. It took 29
+minutes in all. Four
 items remain open in ``signoff/pending``.
