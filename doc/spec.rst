@@ -1085,4 +1085,6 @@ starting utilization:
      - 27,310.6 um2
 
 The width is a fixed setting of the floorplan stage from now on, so a later
-netlist no longer moves the outline.
+netlist no longer moves the outline. The outline is also a sign-off goal:
+the locked limits bound the die area to between 27,310 and 27,311 um2, so a
+layout whose outline moves fails sign-off.

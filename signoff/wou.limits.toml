@@ -75,3 +75,8 @@ max = 10
 [[goal]]
 figure = "bench_same_stream_b_stall_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 27310
+max = 27311
