@@ -55,7 +55,7 @@ export THREADS
 -include checks/checks.mk
 -include views/views.mk
 
-.PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views \
+.PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views cell-origin \
 	early early-synth early-place equivalence ci signoff docs clean FORCE
 
 all: synth
@@ -106,6 +106,25 @@ $(BUILD)/macros/%.lib: $(LIB_DIR)/%.lib scripts/macro_liberty.tcl
 	tclsh scripts/macro_liberty.tcl $< $@
 
 macro-views: $(MACRO_POWER_LIBS)
+
+# CELL COUNT BY ORIGIN
+# Standard cells of each layout stage's database by what added them, and
+# the hold cells of the last stage by the kind of path. The databases are
+# never rebuilt from here.
+CELL_ORIGIN_STAGES := floorplan:floorplan/4_scan.odb place:place/wou_place.odb scan:scan/wou_scan.odb \
+	cts:cts/wou_cts.odb route:route/5_2_route.odb eco:eco/wou_eco.odb
+
+cell-origin: flow/cell_origin.tcl
+	@rm -f $(FLOW)/cell_origin.rpt
+	@for entry in $(CELL_ORIGIN_STAGES); do \
+		CELL_STAGE=$${entry%%:*} CELL_DB=$(FLOW)/$${entry#*:} $(LAYOUT_ENV) $(PNR) flow/cell_origin.tcl \
+			> $(FLOW)/cell_origin.log 2>&1 || { tail -n 5 $(FLOW)/cell_origin.log; exit 1; }; \
+		tail -n 2 $(FLOW)/cell_origin.log > $(FLOW)/cell_origin.line; \
+		[ -s $(FLOW)/cell_origin.rpt ] || head -n 1 $(FLOW)/cell_origin.line > $(FLOW)/cell_origin.rpt; \
+		tail -n 1 $(FLOW)/cell_origin.line >> $(FLOW)/cell_origin.rpt; \
+	done
+	@rm -f $(FLOW)/cell_origin.line
+	@column -t $(FLOW)/cell_origin.rpt
 
 # SIGN-OFF
 # Each use of signoff writes to its own folder, which it empties first.
