@@ -57,7 +57,7 @@ source $input/padding.tcl
 # so that legalization with the per-master padding moves cells little.
 set options [list -density $place(density) -pad_left $overlay(padding_sites) -pad_right $overlay(padding_sites)]
 if {$place(timing_driven)} {
-  lappend options -timing_driven
+  lappend options -timing_driven -keep_resize_below_overflow 0
 }
 if {$place(routability_driven)} {
   lappend options -routability_driven
@@ -71,7 +71,73 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
-repair_timing -setup
+
+# TIE CELLS
+# The electrical repair gives each constant pin a tie cell of its own. The
+# register files' constant pins (write masks of full-row writes and unused
+# data bits) sit side by side on one edge, so neighbouring pins of one
+# macro and one value share a tie cell. Shared nets are kept whole by later
+# repairs, since a tie cell has no load limit.
+set dbu [$block getDbUnitsPerMicron]
+set tied {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TIE* $master]} {
+    continue
+  }
+  set value [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  set net [[$inst findITerm $value] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set macro [$load getInst]
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  lassign [$load getAvgXY] found x y
+  dict lappend tied "[$macro getName] $value" [list $y $load $inst]
+}
+set shared 0
+set removed 0
+dict for {key pins} $tied {
+  set value [lindex $key end]
+  set group {}
+  foreach pin [concat [lsort -integer -index 0 $pins] {{}}] {
+    if {[llength $group] > 0 && ($pin eq "" || [llength $group] == $place(tie_pins)
+        || [lindex $pin 0] - [lindex $group 0 0] > $place(tie_span) * $dbu)} {
+      set keeper [lindex $group [expr {[llength $group] / 2}] 2]
+      set net [[$keeper findITerm $value] getNet]
+      foreach member $group {
+        lassign $member position load tie
+        if {$tie eq $keeper} {
+          continue
+        }
+        set old_net [[$tie findITerm $value] getNet]
+        $load disconnect
+        $load connect $net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+        incr removed
+      }
+      set_dont_touch [get_nets [$net getName]]
+      incr shared
+      set group {}
+    }
+    if {$pin ne ""} {
+      lappend group $pin
+    }
+  }
+}
+puts "tie cells at register files: $shared shared, $removed removed"
+detailed_placement
+repair_timing -setup -skip_remap
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $out/check_placement.rpt
