@@ -27,6 +27,14 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
 # its hold repair from the same passes as the functional paths.
 unset_case_analysis [get_ports scan_en]
 
+# Shift mode times the register port's crossings as paths of one tester
+# clock, but the functional constraints drop hold between clk and reg_clk.
+# The layout restores that hold check, so that it repairs the crossings
+# too. Both clocks have an edge at time zero, which gives the hold check of
+# shift mode.
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
 # The scan inputs have no delay in the functional constraints. The layout
 # gives them the shift mode's minimum of 0 against the main clock's mean
 # arrival, so that hold repair also covers each scan_in pin's path to the
