@@ -65,6 +65,7 @@ foreach file [concat $kit(tech_lef) $kit(cell_lefs) $kit(macro_lefs) $kit(libs,S
 set kit(tap) TAPCELL_ASAP7_75t_R
 set kit(tie_low) TIELOx1_ASAP7_75t_R
 set kit(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set kit(hold_cells) {*/HB1xp67_ASAP7* */HB2xp67_ASAP7* */HB3xp67_ASAP7* */HB4xp67_ASAP7*}
 
 # FLOORPLAN
 set floorplan(utilization) 0.52

@@ -226,7 +226,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] constraints.tcl]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_hold $cts(hold_margin)
 repair_design -slew_margin $electrical(slew_margin) -cap_margin $electrical(cap_margin)
 detailed_placement
 check_placement -verbose -report_file_name $out/check_placement.rpt

@@ -70,7 +70,7 @@ if {$repair} {
 
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco(setup_margin)
-  repair_timing -hold -hold_margin $eco(hold_margin)
+  repair_hold $eco(hold_margin)
   repair_design -slew_margin $electrical(slew_margin) -cap_margin $electrical(cap_margin)
 
   # Only new and resized cells may move in legalization, so the rest of the

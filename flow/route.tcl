@@ -46,7 +46,7 @@ if {$antenna_nets > 0} {
 # TIMING REPAIR
 global_route -start_incremental
 repair_timing -setup -setup_margin $cts(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_hold $cts(hold_margin)
 repair_design -slew_margin $electrical(slew_margin) -cap_margin $electrical(cap_margin)
 detailed_placement
 check_placement -verbose -report_file_name $out/check_placement.rpt

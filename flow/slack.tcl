@@ -42,3 +42,19 @@ proc electrical_misses {path} {
   }
   return [list $slew $cap]
 }
+
+# Hold repair first uses the PDK's delay cells, which the dont-use list
+# bars with the other fractional-drive cells. One delay cell stands in for
+# two or three buffers, so far fewer cells are added. Their output slew is
+# slow, so the electrical repair that follows may resize some of them and
+# lose their delay. A second pass, with the delay cells barred again, mends
+# with buffers what is left. Ends that meet the margin get no padding beyond
+# it: the margin is what we keep for extraction and variation.
+proc repair_hold {margin} {
+  global kit electrical
+  unset_dont_use [get_lib_cells $kit(hold_cells)]
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  set_dont_use [get_lib_cells $kit(hold_cells)]
+  repair_design -slew_margin $electrical(slew_margin) -cap_margin $electrical(cap_margin)
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
