@@ -188,6 +188,7 @@ set place(density) 0.60
 set place(timing_driven) 1
 set place(routability_driven) 1
 set place(band_density_limit) 0.65
+set place(output_buffer) BUFx3_ASAP7_75t_SL
 # Constant pins of one register file and one value share a tie cell, up to
 # this many pins within this span (um) along the macro's pin edge.
 set place(tie_pins) 8

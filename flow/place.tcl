@@ -65,10 +65,25 @@ if {$place(routability_driven)} {
 global_placement {*}$options
 
 # REPAIR AND LEGALIZE
-# Every port gets a buffer of its own, also where a port register sits right
-# behind the pin, so that no port meets logic directly.
+# Every input port gets a buffer of its own, also where a port register
+# sits right behind the pin, so that no input pin meets logic directly and
+# the short path into the register has some delay for hold. Most outputs
+# are driven by the inverter behind their register's inverted output, which
+# buffers the pin already. The valid and ready outputs come from their
+# reset gates, so these get a buffer.
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -inputs
+set output_buffer [lindex [get_lib_cells */$place(output_buffer)] 0]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && ![regexp {^(BUF|INV|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+      insert_buffer -buffer_cell $output_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_name output -net_name output_net
+    }
+  }
+}
 repair_design
 detailed_placement
 
