@@ -88,3 +88,45 @@ names = [
     "s_axi_awaddr[2]", "s_axi_awaddr[3]", "s_axi_wlast"
 ]
 reason = "no register has writable bits above bit 9, the strobes give the bytes within a 16-byte block, and beats are counted from AWLEN"
+
+[[fault]]
+name = "floorplan_tag_table_turned"
+build = "make -f tests/faults/faults.mk plant-macro_rotate THREADS=4"
+command = "make check-floorplan THREADS=4"
+says = "FAIL  orient_tag"
+
+[[fault]]
+name = "rules_clock_trunk_on_m2"
+build = "make -f tests/faults/faults.mk plant-rule_clock_layer THREADS=4"
+command = "make check-rules-count THREADS=4"
+says = "rule 1: 1"
+
+[[fault]]
+name = "rules_flop_without_padding"
+build = "make -f tests/faults/faults.mk plant-rule_padding THREADS=4"
+command = "make check-rules-count THREADS=4"
+says = "rule 2: 1"
+
+[[fault]]
+name = "rules_wire_on_reserved_track"
+build = "make -f tests/faults/faults.mk plant-rule_reserved_track THREADS=4"
+command = "make check-rules-count THREADS=4"
+says = "rule 3: 1"
+
+[[fault]]
+name = "clock_tree_slow_leaf"
+build = "make -f tests/faults/faults.mk plant-clock_leaf_delay THREADS=4"
+command = "make check-clock-tree THREADS=4"
+says = "FAIL func SS clk registers: skew"
+
+[[fault]]
+name = "slvt_swapped_en_masse"
+build = "make -f tests/faults/faults.mk plant-slvt_swap THREADS=4"
+command = "make check-slvt THREADS=4"
+says = "FAIL SLVT share"
+
+[[fault]]
+name = "density_west_band_crowded"
+build = "make -f tests/faults/faults.mk plant-density_shift THREADS=4"
+command = "make check-density THREADS=4"
+says = "FAIL density over 65.0% in west_band"
