@@ -130,3 +130,23 @@ name = "density_west_band_crowded"
 build = "make -f tests/faults/faults.mk plant-density_shift THREADS=4"
 command = "make check-density THREADS=4"
 says = "FAIL density over 65.0% in west_band"
+
+[[fault]]
+name = "clock_path_slew_unmeasured"
+patch = "tests/faults/clock_path_slew.patch"
+command = "make check-clock-slew THREADS=4"
+says = "FAIL a clock-path slew limit is set"
+
+[[fault]]
+name = "reset_x_awvalid_without_reset"
+patch = "tests/faults/awvalid_reset.patch"
+command = "make reset-x THREADS=4"
+says = "X FAIL m0_axi_awvalid unknown"
+release = true
+
+[[fault]]
+name = "scan_shift_inputs_swapped"
+build = "tclsh tests/faults/scan_swap.tcl build/flow/final/wou.v"
+command = "make scan-shift THREADS=4"
+says = "chains failed"
+release = true
