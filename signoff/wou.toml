@@ -94,42 +94,57 @@ name = "floorplan_tag_table_turned"
 build = "make -f tests/faults/faults.mk plant-macro_rotate THREADS=4"
 command = "make check-floorplan THREADS=4"
 says = "FAIL  orient_tag"
+needs = [
+    "build/flow/scan/wou_scan.odb",
+    "build/flow/scan/wou_scan.def",
+    "build/flow/scan/wou_scan_chains.txt",
+    "build/flow/place/wou_place.odb",
+    "build/flow/place/wou_place.def",
+    "build/flow/floorplan/4_scan.odb",
+    "build/flow/synth/wou.v"
+]
 
 [[fault]]
 name = "rules_clock_trunk_on_m2"
 build = "make -f tests/faults/faults.mk plant-rule_clock_layer THREADS=4"
 command = "make check-rules-count THREADS=4"
 says = "rule 1: 1"
+needs = ["build/flow/final/wou.odb"]
 
 [[fault]]
 name = "rules_flop_without_padding"
 build = "make -f tests/faults/faults.mk plant-rule_padding THREADS=4"
 command = "make check-rules-count THREADS=4"
 says = "rule 2: 1"
+needs = ["build/flow/final/wou.odb"]
 
 [[fault]]
 name = "rules_wire_on_reserved_track"
 build = "make -f tests/faults/faults.mk plant-rule_reserved_track THREADS=4"
 command = "make check-rules-count THREADS=4"
 says = "rule 3: 1"
+needs = ["build/flow/final/wou.odb"]
 
 [[fault]]
 name = "clock_tree_slow_leaf"
 build = "make -f tests/faults/faults.mk plant-clock_leaf_delay THREADS=4"
 command = "make check-clock-tree THREADS=4"
 says = "FAIL func SS clk registers: skew"
+needs = ["build/flow/final/wou.odb", "build/flow/final/wou.def"]
 
 [[fault]]
 name = "slvt_swapped_en_masse"
 build = "make -f tests/faults/faults.mk plant-slvt_swap THREADS=4"
 command = "make check-slvt THREADS=4"
 says = "FAIL SLVT share"
+needs = ["build/flow/final/wou.odb", "build/flow/final/wou.def"]
 
 [[fault]]
 name = "density_west_band_crowded"
 build = "make -f tests/faults/faults.mk plant-density_shift THREADS=4"
 command = "make check-density THREADS=4"
 says = "FAIL density over 65.0% in west_band"
+needs = ["build/flow/final/wou.odb", "build/flow/final/wou.def"]
 
 [[fault]]
 name = "clock_path_slew_unmeasured"
@@ -142,6 +157,7 @@ name = "reset_x_awvalid_without_reset"
 patch = "tests/faults/awvalid_reset.patch"
 command = "make reset-x THREADS=4"
 says = "X FAIL m0_axi_awvalid unknown"
+needs = ["build/flow/synth/wou.v"]
 release = true
 
 [[fault]]
@@ -149,4 +165,5 @@ name = "scan_shift_inputs_swapped"
 build = "tclsh tests/faults/scan_swap.tcl build/flow/final/wou.v"
 command = "make scan-shift THREADS=4"
 says = "chains failed"
+needs = ["build/flow/final/wou.v", "build/flow/scan/wou_scan_chains.txt"]
 release = true
