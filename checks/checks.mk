@@ -164,3 +164,19 @@ own-checks:
 	done; \
 	echo "=== summary"; cat $(CHECKS_OUT)/summary.txt; \
 	! grep -q FAIL $(CHECKS_OUT)/summary.txt
+
+# RESERVED TRACKS AND PINS OF THE ABSTRACT
+# The hand-off abstract is written first when it is missing or older than
+# the final database.
+CHECK_LEF ?= $(BUILD)/handoff/$(TOP).lef
+
+check-lef: checks/lef_tracks.tcl flow/config.tcl
+	@$(MAKE) --no-print-directory $(CHECK_LEF) || { echo "$@: input missing: $(CHECK_LEF)" >&2; exit 1; }
+	$(call require,$(CHECK_LEF) $(CHECK_DEF))
+	@mkdir -p $(CHECKS_OUT)
+	@$(CHECK_ENV) CHECK_LEF=$(CHECK_LEF) CHECK_DEF=$(CHECK_DEF) tclsh checks/lef_tracks.tcl \
+		> $(CHECKS_OUT)/lef.log 2>&1; status=$$?; \
+	cat $(CHECKS_OUT)/lef.log; exit $$status
+
+.PHONY: check-lef
+OWN_CHECKS += check-lef
