@@ -28,7 +28,11 @@ read_spef $::env(VIEW_SPEF)
 # sign-off helper
 switch [file extension $::env(VIEW_RESULT)] {
   .lib {
-    write_timing_model -library_name wou_$corner -cell_name wou $::env(VIEW_RESULT)
+    set library wou_$corner
+    if {[info exists ::env(VIEW_LIBRARY)]} {
+      set library $::env(VIEW_LIBRARY)
+    }
+    write_timing_model -library_name $library -cell_name wou $::env(VIEW_RESULT)
   }
   .sdc {
     write_sdc $::env(VIEW_RESULT)
