@@ -9,10 +9,13 @@ HANDOFF_GDS ?= $(FLOW)/final/$(TOP).gds
 HANDOFF_STIL ?= $(FLOW)/final/$(TOP)_scan.stil
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
+# The model writer puts the one tester clock of shift on clk alone, so
+# reg_clk is no clock pin in such a model: only the functional mode gets one.
+HANDOFF_MODEL_MODES := func
 VIEW_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(FLOW)) VIEW_DB=$(abspath $(HANDOFF_DB))
 
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
-HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc $(HANDOFF_DIR)/$(TOP)_$(mode)_resolved.sdc)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
 	$(HANDOFF_DIR)/$(TOP)_power.v $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_SDC) \
@@ -93,10 +96,11 @@ $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(MODEL_SDC_DIR)/$(TOP)_$(1)_model.sdc $(HA
 	$$(call view_session,$(1)_$(2)_model,views/timing.tcl,VIEW_CORNER=$(2) VIEW_SDC=$$(abspath $$(word 1,$$^)) \
 		VIEW_SPEF=$$(abspath $$(word 2,$$^)) VIEW_LIBRARY=$(TOP)_$(1)_$(2) VIEW_RESULT=$$(abspath $$@))
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
 
 HANDOFF_SESSION_LOGS := $(addprefix $(HANDOFF_DIR)/logs/,abstract.log spef.log \
-	$(foreach mode,$(HANDOFF_MODES),$(mode)_resolved_sdc.log $(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)_model.log)))
+	$(foreach mode,$(HANDOFF_MODES),$(mode)_resolved_sdc.log) \
+	$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)_model.log)))
 
 # MANIFEST
 # The source commit, the database and sign-off files the views come from,
