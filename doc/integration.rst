@@ -6,7 +6,195 @@ The write ordering unit is one flat hard block, ``wou``, placed between the
 PCIe controller to its west and the coherent fabric to its east. Its ports
 and their behaviour are in the document "Write ordering unit interface", and
 its design in the document "Write ordering unit design specification". These
-notes cover what the chip needs to place, connect and time it.
+notes give what the chip needs to place, connect, power, clock and time it.
+
+Unless a row says otherwise, the figures come from run r10, which built the
+hand-off views and ran the checks named below on the final layout of run r06.
+The layout has been frozen since run r04. Every figure is measured again by
+the closing sign-off run, whose record replaces the run named here.
+
+Outline and placement
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 116.802 x 233.820 um, origin at the southwest corner
+   * - site
+     - ``asap7sc7p5t`` (0.054 x 0.270 um), 2,163 by 866 sites
+   * - orientation
+     - R0 only, because the pin edges are fixed
+   * - routing layers used inside
+     - M1 to M7 for signals, M8 and M9 for the power mesh
+   * - layers open to the chip over the block
+     - the reserved M6 and M7 tracks for signals, M9 for the supply
+
+The block is placed on the chip's site grid with its southwest corner towards
+the host-interface PLL, because ``clk`` enters there.
+
+Pins
+====
+
+Every signal pin sits on the outline, on the layer of its edge. Spans are
+along the edge from the southwest corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - span (um)
+   * - ``s_axi_``
+     - west
+     - M4
+     - y 46.8 to 187.0
+   * - ``m0_axi_``
+     - east
+     - M4
+     - y 176.4 to 211.6
+   * - ``m1_axi_``
+     - east
+     - M4
+     - y 139.2 to 174.3
+   * - ``m2_axi_``
+     - east
+     - M4
+     - y 80.7 to 115.8
+   * - ``m3_axi_``
+     - east
+     - M4
+     - y 22.2 to 57.4
+   * - ``reg_wdata``
+     - south
+     - M5
+     - x 11.8 to 103.6
+   * - ``reg_addr``, ``reg_rdata``, ``reg_req``, ``reg_we``, ``reg_ack``,
+       ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``test_mode``
+     - south
+     - M5
+     - x 85.7 to 91.7
+   * - ``scan_in``
+     - south
+     - M5
+     - x 103.6 to 105.1
+   * - ``scan_out``
+     - south
+     - M5
+     - x 63.2 to 69.5
+   * - ``scan_en``
+     - south
+     - M5
+     - x 38.4
+   * - ``clk``
+     - south, at the southwest corner
+     - M5
+     - x 0.108
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M9
+     - see below
+
+The fabric ports have no AWSIZE or AWBURST. Tie the fabric's AWSIZE to 5 (32
+bytes) and AWBURST to 1 (INCR). AWLEN bits [7:3] are always 0. There are no
+cache, protection or QoS signals on either side.
+
+Note that in the layout the ``clk`` pin shape reaches 0.1 um below the
+outline (y from -0.1 to 0.1 um). The abstract clips it to the outline.
+
+Reserved tracks
+===============
+
+One track in four on M6 and M7 is kept free of the block's own shapes over
+the whole outline for the chip's nets. They are the first track of the
+block's grid and every fourth after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - reserved tracks
+     - count
+   * - M6
+     - horizontal
+     - y = 0.016 + 0.256 k um
+     - 914
+   * - M7
+     - vertical
+     - x = 0.016 + 0.256 k um
+     - 457
+
+The chip's M6 and M7 track grids must line up with these. In the abstract
+each reserved track has an open corridor of 0.096 um (its 0.032 um wire and
+0.032 um spacing each side). Everything between corridors is an obstruction
+drawn with a design rule width of 0.032 um, because the block's own wires
+there are single-width. A layout shape closer to a reserved track than the
+spacing its own width asks for is kept in the abstract as drawn.
+
+The own check ``make check-lef`` counts the reserved tracks that are open
+over the whole outline, with no exception for supply shapes. In run r10 all
+457 M7 tracks were open, but only 732 of the 914 M6 tracks. The other 182
+pass the power grid's M5 to M8 via stacks, whose M6 landing pads are 0.054 um
+wide and lie 0.045 um from the reserved tracks on either side, where the
+PDK's spacing table asks 0.072 um for that width. A chip wire on those tracks
+would break M6 spacing beside every stack, so the chip must not route on
+them until the grid is changed.
+
+Power
+=====
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, which run the full
+height of the block. The chip's M9 or a higher layer connects to them along
+their length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - straps
+     - width
+     - first strap at x
+     - pitch
+   * - ``VDD``
+     - 11
+     - 1.6 um
+     - 7.232 um
+     - 10.24 um
+   * - ``VSS``
+     - 12
+     - 1.6 um
+     - 2.112 um
+     - 10.24 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - power at the workload, TT
+     - 79.3 mW (estimate)
+     - sign-off, run r06
+   * - current at 0.7 V (TT)
+     - 113 mA, about 10.3 mA a ``VDD`` strap (estimate)
+     - from the power
+   * - current at 0.63 V (SS), same power
+     - 126 mA, about 11.4 mA a ``VDD`` strap (estimate)
+     - from the power
+   * - static IR drop inside the block, ``VDD``
+     - 0.42%
+     - sign-off, run r06
+
+The power is an estimate because the register files have a typical view
+only and their power is the specification's 3.0 mW per 128x64 and 2.0 mW per
+64x64 macro. Sign-off reports power at TT only, so the SS current assumes the
+same power. The drop limit of 3% is shared between the block and the chip,
+because their drops add. The block uses 0.42%, which leaves the chip 2.5% to
+the M9 pins.
 
 Clocks
 ======
@@ -17,25 +205,149 @@ Clocks
    * - clock
      - frequency
      - source
-     - pin
    * - ``clk``
      - 850 MHz (1.176 ns)
      - host-interface PLL
-     - south edge at the southwest corner
    * - ``reg_clk``
      - 200 MHz (5.0 ns), asynchronous to ``clk``
      - register network
-     - south edge
+   * - ``clk`` and ``reg_clk`` in scan shift
+     - 100 MHz (10.0 ns), one tester clock on both pins
+     - tester
 
-In scan shift both pins take the same 100 MHz tester clock. Inside, the core
-clock runs on an M6 and M7 trunk from the southwest corner to the east band.
-The block's clock targets are 80 ps of skew and 350 ps of insertion delay.
+Inside, ``clk`` runs from the southwest corner to the east band on M6 and
+M7. The block's own targets are 80 ps of skew and 350 ps of insertion delay
+at SS.
+
+The chip's tree must treat each clock pin as a sink with the insertion delay
+below. The Liberty models give it as the clock tree path at the pin, for a
+20 ps slew at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - tree path, rise, min to max (model)
+     - register arrivals, mid (clock check)
+     - insertion (clock check)
+   * - ``clk``
+     - SS
+     - 229.0 to 288.0 ps
+     - 241.0 to 289.9 ps
+     - 310.5 ps
+   * - ``clk``
+     - FF
+     - 145.2 to 184.5 ps
+     - 149.8 to 183.3 ps
+     - 196.0 ps
+   * - ``reg_clk``
+     - SS
+     - 273.7 to 287.4 ps
+     - 278.1 to 279.2 ps
+     - 299.7 ps
+   * - ``reg_clk``
+     - FF
+     - 144.3 to 150.4 ps
+     - 143.4 to 144.3 ps
+     - 154.3 ps
+
+The clock check (``make check-clock-tree``) counts from the input driver of
+the constraints (BUFx4_ASAP7_75t_L) and applies the 5% derates, so its
+insertion is the latest late arrival. Its mid arrivals are midway between
+the early and late values. Skew of ``clk`` over all sinks was 49.0 ps at SS
+and 33.5 ps at FF, and 39.1 ps over the port registers at SS. These figures
+use the hand-off extraction. The macros' clock arrivals rest on their typical
+view and are estimates.
+
+Boundary timing
+===============
+
+Every port is registered inside the block. The budgets are what the block
+assumes of the chip, taken against the mean clock arrival at the block's
+boundary registers, with 0 as the minimum delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func
+     - shift
+   * - ``s_axi_``
+     - 470 ps
+     - 3.0 ns
+   * - ``mP_axi_``
+     - 590 ps
+     - 3.0 ns
+   * - ``reg_``
+     - 2.2 ns
+     - 3.0 ns
+   * - ``scan_in``, ``scan_out``
+     - 470 ps
+     - 3.0 ns
+   * - ``rst_n``
+     - 0, with the path inside bounded by one ``clk`` period and no hold
+       check
+     - 3.0 ns
+   * - ``reg_rst_n``
+     - 2.2 ns, with the path inside bounded by one ``reg_clk`` period and
+       no hold check
+     - 3.0 ns
+
+Inputs are assumed to be driven by BUFx4_ASAP7_75t_L and outputs to see
+5 fF. Uncertainty is 35 ps for setup and 8 ps for hold. ``scan_en`` and
+``test_mode`` are held at 0 in functional mode and at 1 in shift. The block is
+timed at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and 10% on its
+register files, whose timing is typical only, and hold also at FF.
+
+The functional Liberty models hold the block's own figures, so the chip
+times the boundary against them rather than against the budgets. A few ports
+from the models, with the port's clock edge at the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - figure
+     - SS
+     - FF
+   * - ``s_axi_awvalid``
+     - setup, hold
+     - 53.8, 171.0 ps
+     - -9.3, 122.6 ps
+   * - ``s_axi_awready``
+     - clock to output, max and min
+     - 581.5, 395.0 ps
+     - 331.5, 221.8 ps
+   * - ``m0_axi_bvalid``
+     - setup, hold
+     - 46.2, 105.7 ps
+     - -12.3, 97.0 ps
+   * - ``m2_axi_wdata[0]``
+     - clock to output, max and min
+     - 646.3, 562.0 ps
+     - 338.7, 295.0 ps
+   * - ``reg_addr[0]``
+     - setup, hold
+     - -108.4, 207.0 ps
+     - -61.5, 110.7 ps
+   * - ``reg_rdata[0]``
+     - clock to output, max and min
+     - 574.4, 499.4 ps
+     - 276.5, 242.0 ps
+
+The models carry the 5% derates in their setup and hold checks but not in
+their delay arcs. The chip must therefore apply its cell-delay derate of 5%
+to the model as to any cell, and no check derate. Read so, the models agree
+with flat timing of the routed netlist within 1.0 ps at every compared port
+(run r10). The hold figures at the inputs are large because the data must
+outlast the block's own insertion delay.
 
 Resets
 ======
 
 Both resets are active low and may be asserted and released asynchronously.
-They are synchronized inside on their own clocks.
+Each is synchronized inside on its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -56,111 +368,92 @@ They are synchronized inside on their own clocks.
      - released in any order
 
 The ``rst_n`` rule matters, because the fabric tags restart after a core
-reset. An old B for a reused tag would complete a new write and could release
-a flag early, and a fabric W burst cut by the reset would stay unfinished.
-After ``rst_n`` rises the unit clears its tables and accepts host writes
-within 140 ``clk`` cycles. The register port works during that time and
-STATUS.init_done shows the end of it.
-
-Fabric tie-offs
-===============
-
-The fabric ports have no AWSIZE or AWBURST. Tie the fabric's AWSIZE to 5 (32
-bytes) and AWBURST to 1 (INCR). AWLEN bits [7:3] are always 0. There are no
-cache, protection or QoS signals on either side.
-
-Pins and layers
-===============
-
-.. list-table::
-   :header-rows: 1
-
-   * - pins
-     - edge
-     - layer
-   * - ``s_axi_``
-     - west, over the middle
-     - M4
-   * - ``m0_axi_`` to ``m3_axi_``
-     - east, port 0 northmost, each port in its own quarter
-     - M4
-   * - ``reg_``, ``reg_clk``, resets, scan, ``test_mode``
-     - south
-     - M5
-   * - ``clk``
-     - south, at the southwest corner
-     - M5
-   * - ``VDD``, ``VSS``
-     - over the block
-     - M9
-
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh. One
-track in four on M6 and M7 is kept free over the whole outline for the
-chip's own nets, and the block draws no power on M6 or M7. The outline is a
-rectangle twice as tall as it is wide, about 112 x 224 um until it is fixed
-at RTL freeze.
+reset. An old B for a reused tag would complete a new write and could
+release a flag early, and a fabric W burst cut by the reset would stay
+unfinished. Ready and valid outputs of a domain are low from the third
+rising edge of its clock after its reset pin falls. After ``rst_n`` rises,
+``s_axi_awready`` and ``s_axi_wready`` rise between edge 128 and edge 140
+after the first edge that samples ``rst_n`` high, while the unit clears its
+tables. The register port works during that time and STATUS.init_done shows
+the end of it. The document "Write ordering unit interface", section
+"Resets", gives the rest.
 
 Scan
 ====
 
-There are 16 chains, balanced to within one flop, on ``scan_in[15:0]`` and
-``scan_out[15:0]``. ``scan_en`` selects shift and also enables the clock
-gates. ``test_mode`` must be high for the whole of scan test and low in
-functional operation. It takes both resets straight from their pins, so the
-tester controls them. Shift runs at 100 MHz with both clocks on one tester
-clock. The chain definitions are part of the hand-off.
+There are 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced
+to within one flop (1,039 or 1,040 flops each in run r06's layout, 16,628 in
+all). The tester must:
 
-Boundary timing
-===============
+- hold ``test_mode`` high for the whole of scan test and low in functional
+  operation, because it takes both resets straight from their pins,
+- drive ``clk`` and ``reg_clk`` from one tester clock at up to 100 MHz,
+- hold ``scan_en`` high to shift, which also enables every clock gate.
 
-Every port is registered inside the block. The budgets below are what the
-block assumes of the chip, against the mean clock arrival at the boundary.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - input and output delay, func
-     - shift
-   * - ``s_axi_``
-     - 470 ps
-     - 3.0 ns
-   * - ``mP_axi_``
-     - 590 ps
-     - 3.0 ns
-   * - ``reg_``
-     - 2.2 ns
-     - 3.0 ns
-
-The minimum delay is 0 on every port. Inputs are assumed to be driven by
-BUFx4_ASAP7_75t_L and outputs to see 5 fF. Uncertainty is 35 ps for setup
-and 8 ps for hold. The block is timed at SS (0.63 V, 100 C) with 5% OCV, and
-10% on its macros, whose timing is typical only, and hold also at FF.
+The flops are SDFH scan flops with an inverting output, so a chain may
+invert between scan cells. Chain 7 passes once from ``clk`` flops to
+``reg_clk`` flops, through a lockup latch (``scan_lockup_7``) that is open
+while ``clk`` is low. The chain definitions, with every scan cell, its clock
+and its inversion, are the STIL file of the hand-off.
 
 Hand-off views
 ==============
 
-All views are built by make from the routed database.
+``make handoff`` builds every view from the final database of the layout,
+the one that sign-off reads, and writes a manifest with the source commit,
+the checksums of the database, DEF and GDS, and the checksum of each view.
+It fails, naming the file, when an input is missing.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
    * - GDS
-     - the block's layout merged with its cells and macros
+     - ``wou.gds``
+     - the merged layout with fill, as DRC and LVS read it
    * - LEF abstract
-     - outline, pins and obstructions
+     - ``wou.lef``
+     - outline, site, pins, obstructions with the reserved corridors
    * - Liberty
-     - one timing model per corner
+     - ``wou_func_SS.lib``, ``wou_func_FF.lib``
+     - functional timing models, one session each
    * - netlist
-     - the routed Verilog netlist
+     - ``wou.v``, ``wou_power.v``
+     - the routed netlist without and with supply pins
    * - SPEF
+     - ``wou_SS.spef``, ``wou_FF.spef``
      - parasitics of the routed block
-   * - SDC
-     - one constraint file per mode (func, shift)
+   * - SDC, as committed
+     - ``wou_func.sdc``, ``wou_shift.sdc``
+     - the constraints per mode, which source the sign-off helper
+       ``/opt/signoff/sdc.tcl``
+   * - SDC, resolved
+     - ``wou_func_resolved.sdc``, ``wou_shift_resolved.sdc``
+     - the same with every port delay resolved on the final layout at SS,
+       for tools that cannot source the helper
    * - scan chains
-     - chain definitions, in shift order
+     - ``wou_scan.stil``
+     - chain definitions from the final layout
+   * - manifest
+     - ``manifest.txt``
+     - commit, sources and checksums
 
-The timing of the macros rests on their typical view, so every view that
-includes them is an estimate there.
+Note these limits of the views:
+
+- The PDK has one set of extraction rules, so both SPEF files hold the same
+  extraction.
+- The resolved constraints name reference registers inside the block, so
+  they serve its netlist and not its timing model.
+- There is no shift-mode model, because the model writer puts the tester
+  clock on ``clk`` alone and leaves ``reg_clk`` without a clock. Shift has
+  3.0 ns budgets at 10 ns and the block meets it with ns to spare. A chip
+  that times shift across the boundary uses the netlist, SPEF and resolved
+  shift constraints.
+- Every view that contains the register files rests on their typical view
+  and is an estimate there.
+
+In run r10 every view except the chain definitions was built from run r06's
+database. The STIL file is not yet written by the layout, so ``make
+handoff`` stopped on it by name.
