@@ -139,8 +139,8 @@ The own check ``make check-lef`` counts the reserved tracks that are open
 over the whole outline, with no exception for supply shapes. In run r10 all
 457 M7 tracks were open, but only 732 of the 914 M6 tracks. The other 182
 pass the power grid's M5 to M8 via stacks, whose M6 landing pads are 0.054 um
-wide and lie 0.045 um from the reserved tracks on either side, where the
-PDK's spacing table asks 0.072 um for that width. A chip wire on those tracks
+wide and lie 0.045 um from the reserved tracks on either side (eight of them
+0.023 um), where the PDK's spacing table asks 0.072 um for that width. A chip wire on those tracks
 would break M6 spacing beside every stack, so the chip must not route on
 them until the grid is changed.
 
