@@ -141,8 +141,9 @@ over the whole outline, with no exception for supply shapes. In run r10 all
 pass the power grid's M5 to M8 via stacks, whose M6 landing pads are 0.054 um
 wide and lie 0.045 um from the reserved tracks on either side (eight of them
 0.023 um), where the PDK's spacing table asks 0.072 um for that width. A chip wire on those tracks
-would break M6 spacing beside every stack, so the chip must not route on
-them until the grid is changed.
+would break the LEF's M6 spacing beside every stack, so the chip must not
+route on them until the grid is changed. The DRC deck asks only the minimum
+spacing of 0.032 um, which all but one of these tracks (y = 90.128 um) keep.
 
 Power
 =====

@@ -126,7 +126,11 @@ from the reserved wires on either side, which keeps the minimum spacing of
 0.032 um, but the PDK's spacing table asks 0.072 um for a shape wider than
 0.033 um. Eight single-cut pads at y 90.035 to 90.089 um (x 73.8 to
 81.1 um, where M5 straps end at y 90.108 um) are 0.023 um from a reserved
-track, closer than even the minimum spacing. The layout's own
+track, closer than even the minimum spacing. The DRC deck that sign-off runs
+asks only the minimum spacing on M6 (M6.S.1, 32 nm). With that spacing in
+place of the table, a trial copy of the check found 913 of 914 M6 tracks
+open, all but the one at y 90.128 um beside those eight pads. We keep the
+table, because the chip's router reads it and will not route those tracks. The layout's own
 rule count (rule 3, shapes on reserved tracks) is 0, because nothing lies on
 the tracks themselves. A stack with a single cut row on M6 gives a pad
 0.054 um tall and leaves 0.085 um each side. That is a change of the power

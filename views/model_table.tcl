@@ -1,6 +1,4 @@
-# Model against flat figures per port and corner, in ps. The model passes
-# where every figure is within the tolerance of the flat one.
-set tolerance 5.0
+set tolerance 5.0 ;# ps between a model figure and the flat one
 
 if {[llength $argv] == 0 || [llength $argv] % 2 != 0} {
   puts "FAIL give flat and model result files in pairs"
