@@ -38,10 +38,14 @@ define view_session
 	|| { tail -n 20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 endef
 
+# The stamp is renewed whenever one of the layout's final files is newer,
+# so every view is built again from the same files.
 $(HANDOFF_DIR)/stamp: FORCE
 	$(call require_input,$(HANDOFF_DB))
 	@mkdir -p $(HANDOFF_DIR)
-	@[ -f $@ ] && [ $@ -nt $(HANDOFF_DB) ] || touch $@
+	@for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_STIL); do \
+		[ ! -e $$file ] || [ $@ -nt $$file ] || { touch $@; break; }; \
+	done
 
 # LAYOUT
 # The merged GDS with fill, as DRC and LVS read it
