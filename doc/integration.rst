@@ -138,18 +138,19 @@ spacing its own width asks for is kept in the abstract as drawn.
 The own check ``make check-lef`` counts the reserved tracks that are open
 over the whole outline, with no exception for supply shapes. In run r10 all
 457 M7 tracks were open, but only 732 of the 914 M6 tracks. The other 182
-pass the power grid's M5 to M8 via stacks, whose M6 landing pads are 0.054 um
-wide and lie 0.045 um from the reserved tracks on either side (eight of them
-0.023 um), where the PDK's spacing table asks 0.072 um for that width. A chip wire on those tracks
-would break the LEF's M6 spacing beside every stack, so the chip must not
-route on them until the grid is changed. The DRC deck asks only the minimum
-spacing of 0.032 um, which all but one of these tracks (y = 90.128 um) keep.
+pass the power grid's M5 to M8 via stacks, whose M6 landing pads are
+0.054 um wide and lie 0.045 um from the reserved tracks on either side (eight
+of them 0.023 um), where the PDK's spacing table asks 0.072 um for that
+width. A chip wire on those tracks would break the LEF's M6 spacing beside
+every stack, so the chip must not route on them until the grid is changed.
+The DRC deck asks only the minimum spacing of 0.032 um, which all but one of
+these tracks (y = 90.128 um) keep.
 
 Power
 =====
 
 ``VDD`` and ``VSS`` are pins on the block's M9 straps, which run the full
-height of the block. The chip's M9 or a higher layer connects to them along
+height of the block. The chip connects to them from above, anywhere along
 their length.
 
 .. list-table::
