@@ -105,8 +105,10 @@ set rules(pin_access) 1.0
 # POWER
 # Most of the current is the macros' (about 7 mW each at the workload), so
 # the macro straps and the M5 to M8 stacks carry the drop. A stack keeps its
-# M6 and M7 landing pads between two reserved tracks, which leaves room for
-# two cuts by two at the stack pitch.
+# M6 and M7 landing pads between two reserved tracks. A chip net on a
+# reserved track must keep the LEF's spacing table (0.072 um beside a pad)
+# from them, so a stack has one row of cuts, which keeps its M6 pad 0.085 um
+# from the reserved tracks on each side, and two columns.
 set pdn(rail_layers) {M1 M2}
 set pdn(strap_layer) M5
 set pdn(strap_width) 0.12
@@ -116,8 +118,10 @@ set pdn(mesh_width) 0.48
 set pdn(mesh_pitch) 5.12
 set pdn(top_width) 1.6
 set pdn(top_pitch) 10.24
-set pdn(stack_cuts) 2
+set pdn(stack_rows) 1
+set pdn(stack_columns) 2
 set pdn(stack_cut_pitch) 0.08
+set pdn(reserved_clearance) 0.072
 set pdn(macro_strap_width) 0.12
 set pdn(macro_strap_pitch) 1.024
 # Supply (V) and workload power (W) at the typical corner, for the drop estimate

@@ -20,10 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAP POSITIONS
 # Straps that meet M8 are centred between two reserved tracks of M7 (M5
-# straps) or of M6 (M8 straps), and every via stack through M6 and M7 has at
-# most two cuts by two, so its landing pads stay clear of the reserved
-# tracks. The reserved tracks are the first of every four of the kit's
-# track grid. A strap offset is to its centre line, VSS first.
+# straps) or of M6 (M8 straps), and every via stack through M6 and M7 has
+# one row of two cuts, so its landing pads stay clear of the reserved
+# tracks by the LEF's spacing. The reserved tracks are the first of every
+# four of the kit's track grid. A strap offset is to its centre line, VSS
+# first.
 proc reserved_gap_centre {layer_name near} {
   set layer [$::tech findLayer $layer_name]
   set grid [$::block findTrackGrid $layer]
@@ -64,7 +65,7 @@ add_pdn_stripe -grid core -layer $mesh_high -width $pdn(top_width) -pitch $pdn(t
 
 # The cut pitch keeps V5 to V7 cuts 48 nm apart, since the deck wants 45
 # between V6 cuts and the router's rules allow less.
-set stack [list -max_rows $pdn(stack_cuts) -max_columns $pdn(stack_cuts) -cut_pitch $pdn(stack_cut_pitch)]
+set stack [list -max_rows $pdn(stack_rows) -max_columns $pdn(stack_columns) -cut_pitch $pdn(stack_cut_pitch)]
 add_pdn_connect -grid core -layers [list {*}$pdn(rail_layers)]
 add_pdn_connect -grid core -layers [list [lindex $pdn(rail_layers) end] $pdn(strap_layer)]
 add_pdn_connect -grid core -layers [list $pdn(strap_layer) $mesh_low] {*}$stack
@@ -142,10 +143,13 @@ proc ports_matching {pattern} {
 }
 
 # The clock enters at the southwest corner, on the first track of its layer
-# two sites in.
+# two sites in. The location is the pin's centre, so the pin sits half its
+# length above the die edge.
 lassign [[$block findTrackGrid [$tech findLayer $ver]] getGridPatternX 0] track_origin track_count track_step
 set clock_x [expr {$track_origin + $track_step * int(ceil((2 * $site_width * $dbu - $track_origin) / double($track_step)))}]
-place_pin -pin_name clk -layer $ver -location [list [expr {double($clock_x) / $dbu}] 0] -pin_size {0.024 0.2}
+set clock_pin_size {0.024 0.2}
+place_pin -pin_name clk -layer $ver -location [list [expr {double($clock_x) / $dbu}] [expr {[lindex $clock_pin_size 1] / 2}]] \
+  -pin_size $clock_pin_size
 
 set host_pins [ports_matching {^s_axi_}]
 set margin [expr {(1.0 - $floorplan(host_pin_span)) / 2.0 * $height}]
@@ -206,8 +210,9 @@ place_pins -hor_layers $hor -ver_layers $ver -min_distance 2 -min_distance_in_tr
 
 # RESERVED TRACKS
 # Where a macro's edge clips a strap crossing, the via stack moves off the
-# centre of the strap and can touch a reserved track. Such stacks are taken
-# out, and the grid is checked afterwards without them.
+# centre of the strap and can come closer to a reserved track than a chip
+# net on it may pass. Such stacks are taken out, and the grid is checked
+# afterwards without them.
 proc reserved_clashes {layer_names} {
   set clashes {}
   foreach name $layer_names {
@@ -217,7 +222,7 @@ proc reserved_clashes {layer_names} {
     set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
     set first [lindex $tracks 0]
     set period [expr {([lindex $tracks 1] - $first) * $::overlay(reserved_every)}]
-    set half [expr {[$layer getWidth] / 2}]
+    set half [expr {[$layer getWidth] / 2 + round($::pdn(reserved_clearance) * $::dbu)}]
     foreach net_name {VDD VSS} {
       foreach swire [[$::block findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
