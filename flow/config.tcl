@@ -142,12 +142,16 @@ set route(filler_masters) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7
 # SCAN
 # Chains start and end on the south edge. A lockup latch, open while its
 # clock is low, sits where a chain passes from the first clock's flops to the
-# second's. Flops whose name matches scan(not_last) never end a chain.
+# second's. Flops whose name matches scan(not_last) never end a chain. Each
+# chain's end reaches scan_out through an AND with test_mode, because the
+# flops there have no reset.
 set scan(chains) 16
 set scan(clock_ports) {clk reg_clk}
 set scan(lockup_master) DLLx1_ASAP7_75t_R
 set scan(port_buffer) BUFx2_ASAP7_75t_R
 set scan(not_last) {*sync_stage1*}
+set scan(test_mode) test_mode
+set scan(out_gate) AND2x2_ASAP7_75t_R
 
 # CLOCK TREE
 # LVT buffers keep the insertion delay at the slow corner down. Trunk and

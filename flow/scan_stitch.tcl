@@ -44,6 +44,23 @@ proc input_iterm {inst} {
   }
   return NULL
 }
+
+# The port that drives a net through buffers, or an empty string
+proc port_behind {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_kind $driver is_buffer]} {
+      return ""
+    }
+    set net [[input_iterm $driver] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -236,6 +253,15 @@ set lockup [$db findMaster $scan(lockup_master)]
 if {$lockup eq "NULL"} {
   error "lockup latch $scan(lockup_master) not found"
 }
+set out_gate [$db findMaster $scan(out_gate)]
+if {$out_gate eq "NULL"} {
+  error "scan output gate $scan(out_gate) not found"
+}
+set test_mode_bterm [$block findBTerm $scan(test_mode)]
+if {$test_mode_bterm eq "NULL" || [$test_mode_bterm getNet] eq "NULL"} {
+  error "port $scan(test_mode) missing or unconnected"
+}
+set test_mode_net [$test_mode_bterm getNet]
 set removed_ties 0
 set port_buffer [$db findMaster $scan(port_buffer)]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -276,6 +302,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_flop $inst
   }
 
+  # The chain leaves through an AND with test_mode, so that scan_out is low
+  # in functional mode, whatever the unreset last flop holds.
+  set gate [odb::dbInst_create $block $out_gate "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set previous [odb::dbNet_create $block "scan_out_${chain}_gated"]
+  [$gate findITerm Y] connect $previous
+
   # The RTL ties each scan output low, through port buffers. The buffer next
   # to the tie cell takes the chain instead, and a tie cell left without a
   # load is removed.
@@ -309,10 +343,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set iterm [input_iterm [lindex $buffers end]]
     $iterm disconnect
     $iterm connect $previous
+    set near [lindex $buffers end]
   } else {
     $bterm disconnect
     $bterm connect $previous
+    set near $tie
   }
+  $gate setLocation [[$near getBBox] xMin] [[$near getBBox] yMin]
+  $gate setPlacementStatus PLACED
   set loads 0
   foreach iterm [$tie_net getITerms] {
     if {[$iterm getIoType] ne "OUTPUT"} {
@@ -342,6 +380,7 @@ set file [open $out/wou_scan_chains.txt w]
 puts $file "# chain CHAIN scan_in PORT scan_out PORT length N clocks LIST scan_out_inverted 0|1"
 puts $file "# flop POSITION CLOCK INVERTED INSTANCE  (INVERTED 1: the flop holds the complement of the bit shifted in)"
 puts $file "# lockup CLOCK INSTANCE  (latch on the clock of the flops before it, open while that clock is low)"
+puts $file "# gate PORT INSTANCE  (AND of the chain's end and PORT, driving scan_out)"
 set report [open $out/scan.rpt w]
 puts $report "chains: $chains, scan flops: $scan_flops, tie cells removed: $removed_ties"
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -373,6 +412,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     } elseif {[[$inst getMaster] getName] eq $scan(lockup_master)} {
       set path [linsert $path 0 [list lockup $inst]]
       set net [[$inst findITerm D] getNet]
+    } elseif {[[$inst getMaster] getName] eq $scan(out_gate) && [llength $path] == 0} {
+      if {[port_behind [[$inst findITerm B] getNet]] ne $scan(test_mode)} {
+        error "chain $chain: [$inst getName] is not gated by $scan(test_mode)"
+      }
+      lappend path [list gate $inst]
+      set net [[$inst findITerm A] getNet]
     } elseif {[is_kind $inst is_buffer]} {
       set net [[input_iterm $inst] getNet]
     } elseif {[is_kind $inst is_inverter]} {
@@ -410,8 +455,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       inverter {
         set polarity [expr {!$polarity}]
       }
+      gate {
+        set gated [$inst getName]
+      }
     }
   }
+  if {![info exists gated]} {
+    error "chain $chain reaches $out_port without the $scan(test_mode) gate"
+  }
+  lappend lines "gate $scan(test_mode) $gated"
+  unset gated
   if {[llength $clocks] > 2 || ([llength $clocks] == 2 && [llength [lsearch -all $lines lockup*]] != 1)} {
     error "chain $chain changes clock without exactly one lockup latch"
   }
