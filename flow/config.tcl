@@ -152,6 +152,10 @@ set scan(port_buffer) BUFx2_ASAP7_75t_R
 set scan(not_last) {*sync_stage1*}
 set scan(test_mode) test_mode
 set scan(out_gate) AND2x2_ASAP7_75t_R
+# Once the clock tree stands, each chain is stitched again down the tree
+# (scan_reorder.tcl). Among branches or leaves of one node, one whose clock
+# arrives later than the flop left costs this many um for each ps.
+set scan(late_step_cost) 2.0
 
 # CLOCK TREE
 # LVT buffers keep the insertion delay at the slow corner down. Trunk and

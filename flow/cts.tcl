@@ -219,6 +219,10 @@ foreach port [lrange $scan(clock_ports) 1 end] {
   puts [format "%s delayed by %d buffers: median arrival %.1f ps against %.1f ps" $port $added [median_arrival $port] $main]
 }
 
+# SCAN ORDER
+# Chains are stitched again leaf by leaf before hold repair.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # TIMING REPAIR
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again now that the tree stands.
