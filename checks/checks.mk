@@ -7,7 +7,7 @@ CHECK_FINAL_DIR := $(FLOW)/final
 CHECK_DEF := $(CHECK_FINAL_DIR)/$(TOP).def
 CHECK_DB := $(CHECK_FINAL_DIR)/$(TOP).odb
 CHECK_NETLIST := $(CHECK_FINAL_DIR)/$(TOP).v
-CHECK_CHAINS := $(FLOW)/scan/$(TOP)_scan_chains.txt
+CHECK_CHAINS := $(CHECK_FINAL_DIR)/$(TOP)_scan.stil
 SCAN_CHAIN_COUNT := 16
 SLVT_LIMIT_PCT := 28
 CHECK_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(FLOW))
@@ -61,8 +61,8 @@ reset-x-synth: $(RESET_NETLIST) $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(RESET_B
 	@{ cat $(CELL_MODELS)/cells.f; printf '%s\n' $(MACRO_MODELS) $(RESET_NETLIST) $(RESET_BENCH); } > $(RESET_DIR)/synth.f
 	$(call run_sim,$(SIM_GATES),$(RESET_DIR)/synth.f,wou_reset_x_tb,$(RESET_DIR)/synth.log,RESET X PASS)
 
-# The final netlist carries the stitched chains, so scan_out is checked on
-# the chains' last flops.
+# The final netlist carries the stitched chains, so scan_out is checked
+# behind their test_mode gates.
 reset-x-final: $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(RESET_BENCH)
 	$(call require,$(CHECK_NETLIST))
 	@mkdir -p $(RESET_DIR)
@@ -70,6 +70,8 @@ reset-x-final: $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(RESET_BENCH)
 	$(call run_sim,$(SIM_GATES),$(RESET_DIR)/final.f,wou_reset_x_tb,$(RESET_DIR)/final.log,RESET X PASS)
 
 # SCAN SHIFT
+# The chains come from the hand-off definitions, and every cell they name
+# is checked in the netlist.
 SCAN_SHIFT_DIR := $(CHECKS_OUT)/scan-shift
 SCAN_BENCH := tests/scan/wou_scan_shift_tb.sv
 

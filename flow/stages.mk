@@ -166,6 +166,15 @@ $(FINAL_DIR)/wou_final.png: $(FINAL_DIR)/wou.def flow/picture.tcl
 
 final: $(FLOW_FINAL) $(FINAL_DIR)/wou_final.png
 
+# SCAN CHAIN DEFINITIONS
+# Traced from the final database, so that they and its netlist agree.
+$(FINAL_DIR)/wou_scan.stil: $(FINAL_DIR)/wou.odb flow/scan_definitions.tcl flow/config.tcl
+	rm -f $@
+	$(call layout_stage,scan_definitions,flow/scan_definitions.tcl,$(FINAL_DIR))
+	cat $(FINAL_DIR)/scan_definitions.rpt
+
+final: $(FINAL_DIR)/wou_scan.stil
+
 # The three manufacturability rules on the final database. It always runs
 # and fails on any count above zero.
 check-rules: $(FINAL_DIR)/wou.odb flow/check_rules.tcl flow/clock_nets.tcl flow/wires.tcl

@@ -9,6 +9,7 @@ module wou_scan_shift_tb;
   localparam int EXTRA_CYCLES = 96;
   localparam int SHIFT_CYCLES = LONGEST_CHAIN + EXTRA_CYCLES;
   localparam int REPORT_LIMIT = 4;
+  localparam int CELL_CHECKS = 16;          // last edges at which every cell is read
 
   // TESTER CLOCK
   // Both clock pins take the one tester clock in shift.
@@ -141,9 +142,31 @@ module wou_scan_shift_tb;
       @(negedge test_clock);
       for (int chain = 0; chain < CHAINS; chain++)
         observed[chain][edges] = scan_out[chain];
+      if (edges > SHIFT_CYCLES - CELL_CHECKS)
+        check_cells(edges);
     end
     check();
   end
+
+  // CELLS
+  // After e edges the cell at position p holds the bit shifted in before
+  // edge e - p + 1, inverted where the definitions say so, and its QN pin
+  // shows the complement. A cell named out of order is caught here even
+  // when the chain's length and polarity are right.
+  int wrong_cells = 0;
+  int cells_checked = 0;
+
+  function automatic void check_cell(int chain, int position, string name, bit inverted, logic qn, int edges);
+    logic expected;
+    expected = ~(pattern[chain][edges - position] ^ inverted);
+    cells_checked++;
+    if (qn !== expected) begin
+      wrong_cells++;
+      if (wrong_cells <= REPORT_LIMIT * 4)
+        $display("SCAN FAIL chain %0d cell %0d (%s): QN %b after %0d edges, expected %b",
+          chain, position, name, qn, edges, expected);
+    end
+  endfunction
 
   // CHECK
   // After edge e the last flop holds the bit that went in before edge
@@ -202,8 +225,9 @@ module wou_scan_shift_tb;
       end
     end
 
-    if (broken > 0) begin
-      $display("%0d of %0d chains failed", broken, CHAINS);
+    $display("%0d cell states checked, %0d wrong", cells_checked, wrong_cells);
+    if (broken > 0 || wrong_cells > 0) begin
+      $display("%0d of %0d chains failed at scan_out", broken, CHAINS);
       $display("SCAN SHIFT FAIL");
       $fatal(1, "scan shift failed");
     end
