@@ -66,7 +66,9 @@ From ``build/flow/cts/scan_reorder.rpt``::
   all       leaf changes 9651 -> 2934  across branches 7575 -> 957  to later leaves 4820 -> 1501  wire 29138 -> 58983 um
   buffers of the old links removed: 7
 
-The walk down the tree doubles the wire of the chain links. Ordering only
+The walk down the tree doubles the wire of the chain links, which adds
+about 5% to the routed wire, while the fewer hold buffers ease the global
+route (every gcell edge still has free tracks in both layouts). Ordering only
 by leaf and parent net, with the parents nearest first, gave 46.2 mm but
 left 319 links with hold buffers at the clock tree stage against 76, so we
 kept the walk.
@@ -101,9 +103,12 @@ Results
    * - wire of the chain links (flop to flop, Manhattan)
      - 29.1 mm
      - 59.0 mm
-   * - global route wire, M2 to M7
-     - 701.7 mm
-     - 736.1 mm
+   * - routed wire, M2 to M7
+     - 707.8 mm
+     - 741.9 mm
+   * - gcell edges over the adjusted capacity after global route repair
+     - 689
+     - 401
    * - setup slack, func, SS (sign-off timing)
      - +46.7 ps
      - +38.3 ps
