@@ -43,13 +43,6 @@ from = ["u_regs.hold_*", "u_regs.read_hold"]
 modes = ["func"]
 reason = "address, write data and read data held stable while the synchronized request or acknowledge is high"
 
-[[crossing]]
-scheme = "static"
-from = ["u_regs.*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "a scan chain that ends on a reg_clk flop reaches its scan_out pin, which the tester reads only in shift mode under one clock"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -158,12 +151,10 @@ patch = "tests/faults/awvalid_reset.patch"
 command = "make reset-x THREADS=4"
 says = "X FAIL m0_axi_awvalid unknown"
 needs = ["build/flow/synth/wou.v"]
-release = true
 
 [[fault]]
 name = "scan_shift_inputs_swapped"
 build = "tclsh tests/faults/scan_swap.tcl build/flow/final/wou.v"
 command = "make scan-shift THREADS=4"
 says = "chains failed"
-needs = ["build/flow/final/wou.v", "build/flow/scan/wou_scan_chains.txt"]
-release = true
+needs = ["build/flow/final/wou.v", "build/flow/final/wou_scan.stil"]
