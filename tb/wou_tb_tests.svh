@@ -283,50 +283,120 @@
       generating = (edge_count <= window_end);
     end
     $display("FIGURE flag_heavy_beats_in_per_kcycle %0d", window_beats_in * 1000 / (window_end - window_start));
+    port_pairs();
     finish_test();
   endtask
 
+  // PORT PAIRS
+  // 64-byte writes alternate between two ports, for each of the six pairs, so the header queue
+  // turns from every port to every other. Two ports can drain the full input rate, and each
+  // pair must keep the interface's 990 beats per 1,000 cycles.
+  task automatic port_pairs();
+    int worst;
+    worst = 1000;
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        int n;
+        int rate;
+        drain(2000);
+        window_start = edge_count + 300;
+        window_end = window_start + 2500;
+        window_beats_in = 0;
+        n = 0;
+        while (edge_count <= window_end) begin
+          while (aw_queue.size() < 8) begin
+            send(bulk_write(int'(below(512)), port_address(n % 2 == 0 ? first : second), 1));
+            n++;
+          end
+          wait_edges(1);
+        end
+        rate = int'(window_beats_in * 1000 / (window_end - window_start));
+        if (rate < 990)
+          fail($sformatf("64-byte writes on ports %0d and %0d: %0d beats in per 1,000 cycles, allowed 990", first, second, rate));
+        if (rate < worst)
+          worst = rate;
+      end
+    end
+    $display("FIGURE port_pair_min_beats_in_per_kcycle %0d", worst);
+  endtask
+
   // FLAG RELEASE LATENCY
-  // A bulk write waits for its B at the fabric while a chain of one to five flag-class writes
+  // A bulk write waits for its B at the fabric while a chain of one to six flag-class writes
   // of its stream parks behind it. Its B then completes the whole chain, with nothing else going on.
+  // The chain's first write is timed from the B, every later one from its predecessor's handshake.
   localparam int PORTS_SPREAD = 0;                      // each write on another port than the one before
   localparam int PORTS_PAIR   = 1;                      // first two on one port, then each on another
   localparam int PORTS_ONE    = 2;                      // every write on one port
   localparam int PORTS_TAIL   = 3;                      // first on one port, the rest on another
   localparam int PORTS_SPLIT  = 4;                      // all on one port but the third
+  localparam int PORTS_RETURN = 5;                      // X, P, P, Y, P, P
+  localparam int PORTS_RANDOM = 6;                      // each on the port before it or on any port
+
+  int           head_latency_max;                       // chain heads and lone flags, edges from the B
+  int           link_max;                               // one-edge links, edges from the predecessor's handshake
+  int           same_port_link_max;                     // two-edge links
+  int           links_checked;
 
   function automatic int other_port(int port);
     return (port + 1 + int'(below(3))) % 4;
   endfunction
 
-  // A write follows its predecessor's handshake by one edge, or by two when the two writes
-  // before it share its port and neither is the first of the chain.
+  function automatic int chain_port(int pattern, int ports [$], int i);
+    case (pattern)
+      PORTS_ONE:    return ports[i - 1];
+      PORTS_PAIR:   return i == 1 ? ports[0] : other_port(ports[i - 1]);
+      PORTS_TAIL:   return i == 1 ? other_port(ports[0]) : ports[i - 1];
+      PORTS_SPLIT:  return i == 2 ? other_port(ports[0]) : ports[0];
+      PORTS_RETURN: return i == 2 || i >= 4 ? ports[1] : other_port(ports[i - 1]);
+      PORTS_RANDOM: return chance(45) ? ports[i - 1] : int'(below(4));
+      default:      return other_port(ports[i - 1]);
+    endcase
+  endfunction
+
+  // A write follows its predecessor's handshake by one edge, or by two when its port still
+  // holds two earlier writes of the chain: the two before it are on its port and neither is
+  // the first, or the one before it and the third and fourth before it are, and the fourth
+  // before it is not the first.
   function automatic int chain_gap(int ports [$], int i);
     if (i >= 3 && ports[i] == ports[i - 1] && ports[i] == ports[i - 2])
+      return 2;
+    if (i >= 5 && ports[i] == ports[i - 1] && ports[i] != ports[i - 2] && ports[i] == ports[i - 3] && ports[i] == ports[i - 4])
       return 2;
     return 1;
   endfunction
 
-  task automatic latency_chain(int chain, int pattern, int first_port, int bulk_count, ref int figure_max, ref int met_max);
+  // A slow link stops the run at once.
+  function automatic void check_link(fabric_write f, fabric_write previous, int gap, string port_list, int position);
+    longint edges;
+    edges = f.first_valid_edge - previous.aw_edge;
+    links_checked++;
+    if (gap == 2 && edges > same_port_link_max)
+      same_port_link_max = int'(edges);
+    if (gap == 1 && edges > link_max)
+      link_max = int'(edges);
+    if (edges > gap) begin
+      string message;
+      message = $sformatf("write %0d of a chain on ports %s: AWVALID %0d edges after its predecessor's handshake, the interface gives %0d",
+                          position, port_list, edges, gap);
+      fail(message);
+      $error("%s", message);
+    end
+  endfunction
+
+  task automatic latency_chain(int chain, int pattern, int first_port, int bulk_count);
     int stream;
     int ports [$];
     host_write bulk [$];
     host_write flags [$];
     int first_class;
-    int expected;
     longint released;
     string port_list;
+    fabric_write head;
 
     stream = int'(below(512));
     ports.push_back(first_port);
-    for (int i = 1; i < chain; i++) begin
-      if (pattern == PORTS_ONE || (pattern == PORTS_PAIR && i == 1) || (pattern == PORTS_TAIL && i > 1))
-        ports.push_back(ports[i - 1]);
-      else if (pattern == PORTS_SPLIT && i != 2)
-        ports.push_back(ports[0]);
-      else
-        ports.push_back(other_port(ports[i - 1]));
-    end
+    for (int i = 1; i < chain; i++)
+      ports.push_back(chain_port(pattern, ports, i));
 
     for (int i = 0; i < bulk_count; i++) begin
       host_write d;
@@ -365,61 +435,104 @@
       end
     end
 
-    // chain edges
-    expected = 8;
+    // the head against the bound, every later write against its link
     port_list = "";
     foreach (ports[i])
       port_list = {port_list, i == 0 ? "" : ",", $sformatf("%0d", ports[i])};
-    foreach (flags[i]) begin
+    head = flags[0].fabric[0];
+    check_head(head, $sformatf("chain on ports %s", port_list));
+    for (int i = 1; i < flags.size(); i++) begin
       fabric_write f;
-      int latency;
-      int gap;
       f = flags[i].fabric[0];
-      latency = int'(f.first_valid_edge - f.complete_edge);
-      if (f.complete_edge != flags[0].fabric[0].complete_edge)
+      if (f.complete_edge != head.complete_edge)
         fail($sformatf("%s: count not completed by the B that completed the chain's first write", f.describe()));
-      if (i > 0) begin
-        fabric_write previous;
-        previous = flags[i - 1].fabric[0];
-        gap = chain_gap(ports, i);
-        expected += gap;
-        if (f.first_valid_edge - previous.aw_edge > gap)
-          fail($sformatf("%s: AWVALID %0d edges after the previous AW handshake of the chain, allowed %0d",
-                         f.describe(), f.first_valid_edge - previous.aw_edge, gap));
+      check_link(f, flags[i - 1].fabric[0], chain_gap(ports, i), port_list, i + 1);
+    end
+    if (chain >= 4)
+      note($sformatf("chain on ports %s: AWVALID at edge %0d for the last of %0d writes", port_list,
+                     flags[chain - 1].fabric[0].first_valid_edge - head.complete_edge, chain));
+    drain(2000);
+  endtask
+
+  // A chain's first write, or a lone flag, comes at edge 8 after its completing B.
+  function automatic void check_head(fabric_write f, string what);
+    int latency;
+    latency = int'(f.first_valid_edge - f.complete_edge);
+    if (!f.complete_by_b)
+      fail($sformatf("%s: %s not completed by a B", what, f.describe()));
+    else if (latency > 8)
+      fail($sformatf("%s: %s AWVALID at edge %0d after its completing B, the interface gives edge 8", what, f.describe(), latency));
+    if (latency > head_latency_max)
+      head_latency_max = latency;
+  endfunction
+
+  // Lone flags of 64 streams park in arrival order, so they take the flag store's entries from
+  // the lowest up, each behind a held bulk write of its own stream. They are then released one
+  // at a time. A flag that finds the store full parks once an entry frees, and the quiet edges
+  // after each release keep its close out of the next flag's window.
+  task automatic latency_entries();
+    int base;
+    host_write bulk [$];
+    host_write flags [$];
+    longint released;
+
+    base = int'(below(512));
+    for (int i = 0; i < 64; i++) begin
+      bulk.push_back(held_bulk((base + i) % 512, int'(below(4))));
+      send(bulk[$]);
+    end
+    foreach (bulk[i])
+      wait_on_fabric(bulk[i], 2000);
+    for (int i = 0; i < 64; i++) begin
+      flags.push_back(flag_write((base + i) % 512, int'(below(4)), chance(50) ? 1 : 2));
+      send(flags[$]);
+    end
+    while (edge_count - last_progress_edge < 40)
+      wait_edges(1);
+
+    foreach (flags[i]) begin
+      wait_until_sent(flags[i], 2000);
+      wait_edges(20);
+      release_all(bulk[i], edge_count + 3);
+      released = edge_count;
+      while (flags[i].fabric[0].aw_edge < 0) begin
+        wait_edges(1);
+        if (edge_count - released > 400) begin
+          fail($sformatf("%s never released", flags[i].fabric[0].describe()));
+          finish_run();
+        end
       end
-      if (latency > expected)
-        fail($sformatf("write %0d of a chain of %0d on ports %s: AWVALID at edge %0d, interface gives edge %0d",
-                       i + 1, chain, port_list, latency, expected));
-      if (i < 3 && latency > figure_max)
-        figure_max = latency;
-      if (expected <= 10 && latency > met_max)
-        met_max = latency;
-      if (i >= 3)
-        note($sformatf("write %0d of a chain on ports %s: AWVALID at edge %0d, stated limit edge %0d", i + 1, port_list, latency, expected));
+      check_head(flags[i].fabric[0], $sformatf("lone flag %0d of the store sweep", i));
     end
     drain(2000);
   endtask
 
   task automatic run_flag_latency();
-    int figure_max;
-    int met_max;
     power_up();
     report_latency = 1'b1;
-    figure_max = 0;
-    met_max = 0;
+    head_latency_max = 0;
+    link_max = 0;
+    same_port_link_max = 0;
+    links_checked = 0;
     // every pattern starts once on each port
     for (int round = 0; round < 4; round++) begin
-      for (int chain = 1; chain <= 5; chain++) begin
-        for (int pattern = PORTS_SPREAD; pattern <= PORTS_SPLIT; pattern++) begin
-          if ((chain == 1 && pattern != PORTS_SPREAD) || (chain == 2 && pattern >= PORTS_ONE) || (chain == 3 && pattern == PORTS_SPLIT))
+      for (int chain = 1; chain <= 6; chain++) begin
+        for (int pattern = PORTS_SPREAD; pattern <= PORTS_RETURN; pattern++) begin
+          if ((chain == 1 && pattern != PORTS_SPREAD) || (chain == 2 && pattern >= PORTS_ONE) ||
+              (chain == 3 && pattern >= PORTS_SPLIT) || (chain == 4 && pattern == PORTS_RETURN))
             continue;
-          latency_chain(chain, pattern, (round + chain + pattern) % 4, 1 + (round + chain) % 2, figure_max, met_max);
+          latency_chain(chain, pattern, (round + chain + pattern) % 4, 1 + (round + chain) % 2);
         end
       end
     end
+    for (int trial = 0; trial < 16; trial++)
+      latency_chain(8, PORTS_RANDOM, int'(below(4)), 1);
+    latency_entries();
     report_latency = 1'b0;
-    note($sformatf("writes that the interface places at edge 10 or earlier: latest AWVALID at edge %0d", met_max));
-    $display("FIGURE flag_release_max_cycles %0d", figure_max);
+    note($sformatf("%0d chain links checked", links_checked));
+    $display("FIGURE flag_release_max_cycles %0d", head_latency_max);
+    $display("FIGURE flag_chain_link_max_edges %0d", link_max);
+    $display("FIGURE flag_chain_same_port_link_max_edges %0d", same_port_link_max);
     finish_test();
   endtask
 
@@ -657,6 +770,23 @@
       flag.w_delay = 60 + 20 * trial;
       send(flag);
       drain(2000);
+    end
+  endtask
+
+  // Bursts of 65, 128 and 256 beats cross 4 KB boundaries and are split like any other, each
+  // followed by a flag of its stream, which the model holds to the burst's B responses.
+  task automatic corner_long_burst();
+    int lengths [3] = '{65, 128, 256};
+    foreach (lengths[i]) begin
+      int stream;
+      logic [47:0] address;
+      stream = int'(below(512));
+      address = random_address();
+      address[47:46] = 2'd0;
+      address[11:0] = 12'(64 * between(1, 63));
+      send(bulk_write(stream, address, lengths[i]));
+      send(flag_write(stream, int'(below(4)), 1 + i % 2));
+      drain(3000);
     end
   endtask
 
@@ -1347,6 +1477,7 @@
     corner_close_race();
     corner_close_backlog();
     corner_late_flag_data();
+    corner_long_burst();
     corner_flag_fit();
     corner_same_port_pair();
     corner_close_next_to_last_b();
@@ -1697,7 +1828,7 @@
     #(0.01);
     case (test_name)
       "workload":     begin watchdog_edges = 40000;  run_workload();     end
-      "flag_heavy":   begin watchdog_edges = 30000;  run_flag_heavy();   end
+      "flag_heavy":   begin watchdog_edges = 45000;  run_flag_heavy();   end
       "flag_latency": begin watchdog_edges = 30000;  run_flag_latency(); end
       "same_stream":  begin watchdog_edges = 20000;  run_same_stream();  end
       "ordering":     begin watchdog_edges = 60000;  run_ordering();     end
