@@ -225,3 +225,36 @@ change 6 (flag store layout) held in every case tried.
      - Flags and interrupts are handled and counted alike, and the bit is
        gone.
      - ``+test=registers``
+
+Review of the chain bound
+=========================
+
+The release bound was settled for chains of one stream after the sign-off
+runs. The finding comes from the testbench's chain cases and run r07, and
+the fix is part of the document "Write ordering unit interface".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A chain of four or more flag-class writes of one stream, completed
+       by one B. Handshakes of one stream are serialized and the head
+       leaves at edge 8, so the fourth write came at edge 11 or 12 against
+       the bound of 10. Timed only from the B, the later writes also hid a
+       slow link: on ports X, P, P, Y, P, P the sixth write follows the
+       fifth by two edges, which the stated same-port case did not cover.
+     - medium
+     - A flag-class write that waits for an earlier one of its own stream
+       is in contention with it, so the bound applies to the head of a
+       chain. Every later write is held to one edge after its
+       predecessor's handshake, or two where its port may still hold two
+       earlier writes of the chain, and the two-edge case now includes a
+       port that returns after one other port.
+     - ``+test=flag_latency`` (chains of one to eight writes, lone flags
+       in every flag store entry), run r07

@@ -456,19 +456,27 @@ Flag release bound
 Without contention, the ``AWVALID`` of a flag-class write is sampled high at
 its port at an edge no later than edge 10, where edge 0 is the fabric B
 handshake that completes its stream's count. That is the B that leaves no
-bulk write ahead of the flag outstanding. In the design the first write is
-sampled high at edge 8.
+bulk write ahead of the flag outstanding. In the design the write is sampled
+high at edge 8.
 
 Several parked flag-class writes of one stream (a flag and then an
 interrupt, say) can be completed by the same B. They form a chain, and their
-AW handshakes stay in host order. Each later write of the chain waits for
-the AW handshake of the write before it, and its ``AWVALID`` is sampled high
-at the edge after that handshake, on another port or on the same one.
+AW handshakes stay in host order, so only one of them can leave at a time. A
+flag-class write that waits for an earlier flag-class write of its own
+stream to leave is therefore in contention with it. The bound holds for the
+first write of a chain, its head, and each later write is timed from the AW
+handshake of the write before it:
 
-The one exception comes from the two flag-class writes that a port holds
-until their W beats have left. A write whose two predecessors in the chain
-are on its own port, and neither of them is the first write of the chain, is
-sampled high two edges after its predecessor's handshake.
+- A later write is sampled high at the edge after its predecessor's
+  handshake, on another port or on the same one.
+- A port holds two flag-class writes until their W beats have left, and a
+  write loaded at the handshake of a predecessor on its own port holds its
+  place a cycle longer. A later write whose port may still hold two earlier
+  writes of the chain is sampled high no later than two edges after its
+  predecessor's handshake. That is the case when the two writes before it
+  are on its port and neither of them is the head, and when the write
+  before it and the third and fourth before it are on its port and the
+  fourth before it is not the head.
 
 .. list-table:: Edges of a chain without contention
    :header-rows: 1
@@ -490,31 +498,44 @@ sampled high two edges after its predecessor's handshake.
      - 10
      - 12
 
-The first three writes of a chain therefore meet edge 10 on any ports. AW
-handshakes of one stream are serialized, so with the first write at edge 8
-a fourth or later write cannot reach edge 10. This is a limit of the design.
-Beyond the fourth write the table gives no edge. Each later write is sampled
-high no more than two edges after its predecessor's handshake (a chain on
-ports X, P, P, Y, P, P brings its sixth write at edge 14).
+Later writes follow the same rule, so a chain on ports X, P, P, Y, P, P
+gives edges 8, 9, 10, 11, 12 and 14.
 
 A flag is without contention when all of the following hold from the
 completing B to its AW handshake:
 
 - Its W beat is in the flag store, its close has reached the count
   pipeline before the completing B, and every earlier flag-class write of
-  its stream outside the chain has left.
+  its stream has left, apart from the earlier writes of its own chain.
 - No B response of another stream and no close reaches the count pipeline
   between the completing B and the flag's match stage (edges 1 to 4).
 - The ports of the flag and of its predecessors in the chain have
   ``awready`` high and two free tags, no other AW is waiting there, and no
   earlier flag-class write there is still waiting to send its W beat.
-- Where three consecutive writes of the chain share a port, no W beat is
-  waiting or on offer at that port when the first of them arrives.
+- No W beat is waiting or on offer at a port that takes more than one write
+  of the chain when the first of them arrives.
 - No other flag-class write is released in those cycles.
 
-Earlier writes of the same stream completed by the same B are not
-contention. They are covered by the chain rule above. A flag whose count is
-already complete when it arrives has no bound beyond the throughput goal.
+The head then meets the bound, and every later write of the chain meets
+its edge after its predecessor's handshake. A flag whose count is already
+complete when it arrives has no bound beyond the throughput goal.
+
+.. list-table:: Testbench figures of ``+test=flag_latency``
+   :header-rows: 1
+   :widths: 38 46 16
+
+   * - figure
+     - edges
+     - pass
+   * - ``flag_release_max_cycles``
+     - from the completing B to ``AWVALID``, over chain heads and lone flags
+     - 10 or less
+   * - ``flag_chain_link_max_edges``
+     - from a predecessor's handshake to ``AWVALID``, over one-edge links
+     - 1
+   * - ``flag_chain_same_port_link_max_edges``
+     - the same over links that may take two edges
+     - 2 or less
 
 A released flag goes ahead of bulk writes waiting at its port, so under
 contention at most one bulk AW handshake comes before it. Under contention
