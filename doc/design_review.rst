@@ -170,8 +170,8 @@ change 6 (flag store layout) held in every case tried.
      - The successor is loaded into its AW register early and its AWVALID
        rises at the predecessor's handshake edge, so a chain gives 8, 9, 10
        and 11. A fourth write of a chain cannot reach 10 while the first
-       needs 8, because the handshakes of one stream are serialized. That is
-       a stated limit of the design.
+       needs 8, because the handshakes of one stream are serialized. D1
+       settles this by contention.
      - ``+test=flag_latency`` (chains of two to four writes)
    * - C2
      - A flag and an interrupt of one stream on the same port. The second

@@ -209,7 +209,7 @@ flop and a ready or valid output is the reset gating described under Resets.
      - out
      - 16
      - clk
-     - scan chain outputs, low until the chains are stitched
+     - scan chain outputs, low while ``test_mode`` is low
    * - ``scan_en``
      - in
      - 1
@@ -567,6 +567,9 @@ fabric B responses come back in any order after 10 to 500 cycles.
      - 990 or more
    * - ``flag_heavy_beats_in_per_kcycle``
      - 64-byte bulk writes each followed by a flag, B after 10 to 100 cycles
+     - 990 or more
+   * - ``port_pair_min_beats_in_per_kcycle``
+     - 64-byte writes alternating over each pair of ports, the lowest pair
      - 990 or more
 
 A long run of flag-class writes alone, spread over the ports, goes at 800

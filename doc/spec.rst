@@ -535,11 +535,13 @@ counterexample 6).
      - ``AWVALID`` sampled, AW handshake
 
 The second and third flags may be on port P as well, and the edges stay
-the same. A chain therefore gives edges 8, 9, 10 and 11. The first flag has
-2 cycles of margin against the bound, the second 1 and the third none, and a
-fourth cannot meet it. AW handshakes of one stream are serialized, so the
-chain cannot go faster than one edge per flag after the first, and this is a
-limit of the design.
+the same. A chain therefore gives edges 8, 9, 10 and 11. AW handshakes of
+one stream are serialized, so no design can move a chain faster than one
+edge per flag after the first. A flag that waits for an earlier flag of its
+own stream is therefore in contention with it (interface, section "Flag
+release bound"): the 10-cycle bound applies to the head of a chain, which
+has 2 cycles of margin, and every later flag is held to its link of one
+edge after its predecessor's handshake, or two in the cases below.
 
 A port has two flag slots, and a slot is free again once its flag's W beat
 has moved to the W output register. The scheduler decides from registers
