@@ -154,7 +154,7 @@ check-clock-slew:
 	@echo "no clock-path slew limit (set_max_transition -clock_path) in $(CHECK_SDC_FILES), so none is measured"
 
 # SUMMARY
-OWN_CHECKS := reset-x scan-shift check-clock-tree check-slvt check-density check-rules-count check-clock-slew
+OWN_CHECKS := reset-x reset-x-final scan-shift check-clock-tree check-slvt check-density check-rules-count check-clock-slew
 
 own-checks:
 	@mkdir -p $(CHECKS_OUT)
@@ -168,12 +168,11 @@ own-checks:
 	! grep -q FAIL $(CHECKS_OUT)/summary.txt
 
 # RESERVED TRACKS AND PINS OF THE ABSTRACT
-# The hand-off abstract is written first when it is missing or older than
-# the final database.
+# The hand-off abstract comes from make handoff, which make signoff runs
+# ahead of these checks.
 CHECK_LEF ?= $(BUILD)/handoff/$(TOP).lef
 
 check-lef: checks/lef_tracks.tcl flow/config.tcl
-	@$(MAKE) --no-print-directory $(CHECK_LEF) || { echo "$@: input missing: $(CHECK_LEF)" >&2; exit 1; }
 	$(call require,$(CHECK_LEF) $(CHECK_DEF))
 	@mkdir -p $(CHECKS_OUT)
 	@$(CHECK_ENV) CHECK_LEF=$(CHECK_LEF) CHECK_DEF=$(CHECK_DEF) tclsh checks/lef_tracks.tcl \

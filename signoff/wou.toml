@@ -158,3 +158,17 @@ build = "tclsh tests/faults/scan_swap.tcl build/flow/final/wou.v"
 command = "make scan-shift THREADS=4"
 says = "chains failed"
 needs = ["build/flow/final/wou.v", "build/flow/final/wou_scan.stil"]
+
+[[fault]]
+name = "reset_x_final_scan_out_ungated"
+build = "tclsh tests/faults/scan_out_ungated.tcl build/flow/final/wou.v"
+command = "make reset-x-final THREADS=4"
+says = "X FAIL scan_out unknown"
+needs = ["build/flow/final/wou.v"]
+
+[[fault]]
+name = "abstract_reserved_tracks_blocked"
+build = "tclsh tests/faults/lef_blocked.tcl build/handoff/wou.lef"
+command = "make check-lef THREADS=4"
+says = "FAIL M6: 914 of 914 reserved tracks blocked"
+needs = ["build/handoff/wou.lef", "build/flow/final/wou.def"]

@@ -38,14 +38,11 @@ define view_session
 	|| { tail -n 20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 endef
 
-# The stamp is renewed whenever one of the layout's final files is newer,
-# so every view is built again from the same files.
+# The stamp is renewed whenever the content of one of the layout's final
+# files changes, so every view is built again from the same files.
 $(HANDOFF_DIR)/stamp: FORCE
 	$(call require_input,$(HANDOFF_DB))
-	@mkdir -p $(HANDOFF_DIR)
-	@for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_STIL); do \
-		[ ! -e $$file ] || [ $@ -nt $$file ] || { touch $@; break; }; \
-	done
+	@scripts/stamp.sh $@ '$(TOP) $(TOOL_VERSIONS)' $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_STIL)
 
 # LAYOUT
 # The merged GDS with fill, as DRC and LVS read it
