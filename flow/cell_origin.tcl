@@ -17,7 +17,7 @@ if {![file readable $::env(CELL_DB)]} {
 proc origin {name master} {
   switch -regexp -- $name {
     {^(input|output)[0-9]+$} { return "port buffers" }
-    {^(rebuffer|load_slew|split|wire|fanout|max_cap|max_length)[0-9]+$} { return "buffering and repair" }
+    {^(rebuffer|load_slew|split|wire|fanout|max_cap|max_length|remap)[0-9]+$} { return "buffering and repair" }
     {^clkbuf_} { return "clock tree" }
     {^scan_} { return "scan stitching" }
     {^hold[0-9]+$} { return "hold repair" }
