@@ -11,8 +11,9 @@ flag class) are parked until every earlier bulk write of their stream has its
 B response, and the flag-class writes of a stream then leave in arrival
 order. The ports, the register map and every rule seen from outside are in
 the document "Write ordering unit interface". This document gives the design
-behind them. The design runs at 850 MHz on the ASAP7 PDK, with about 50,000
-placed cells and 21 SRAM macros.
+behind them. The design runs at 850 MHz on the ASAP7 PDK, with about 56,000
+synthesized and 64,000 placed standard cells (section "Cell count") and 21
+SRAM macros.
 
 Data flow
 =========
@@ -826,6 +827,37 @@ register tree after it is built, which keeps those hold buffers down.
 
 The 0.54 um halo on the sides without pins is two rows, or ten sites. It
 keeps the rows next to a macro whole for taps and end caps.
+
+Cell count
+----------
+
+The estimate of about 50,000 cells does not hold, for two causes that we
+keep. The RTL has 16,628 flops where the outline assumed 11,000 to 12,000.
+Every ASAP7 scan flop has an inverted output only, and synthesis keeps each
+register's polarity so that equivalence and sign-off pair registers by
+name, so 7,643 inverters restore the true value behind flop outputs. The
+measured sizes are these (run r11, counted by ``make cell-origin``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - item
+     - cells
+     - note
+   * - synthesized standard cells
+     - 55,957
+     - 16,628 flops, 11,697 inverters, 36 clock gates
+   * - placed standard cells, fill and taps apart
+     - 64,099
+     - after routing and ECO
+   * - of them added by layout
+     - 8,142
+     - clock tree 1,748, repair 3,518, hold 2,364, ports 736, ties 136,
+       scan 33, less 395 synthesized cells that repair took out
+
+The free-area density stays within the budget above, because the outline
+was fixed from the synthesized area (8,712 um2) and not from the estimate.
 
 Placement
 ---------
