@@ -104,18 +104,27 @@ foreach port $scan(clock_ports) {
 
 # PORT REGISTERS
 # Registers that capture from or launch to the host, fabric and register
-# ports, resets and test pins aside.
-set port_patterns {s_axi_* m?_axi_* reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
-set port_inputs [get_ports -quiet [lmap pattern $port_patterns {set pattern}] -filter "direction==input"]
-set port_outputs [get_ports -quiet [lmap pattern $port_patterns {set pattern}] -filter "direction==output"]
-if {[llength $port_inputs] == 0 || [llength $port_outputs] == 0} {
-  error "no host, fabric or register port found"
+# ports, resets and test pins aside, by interface.
+set interfaces {
+  host {s_axi_*}
+  port0 {m0_axi_*}
+  port1 {m1_axi_*}
+  port2 {m2_axi_*}
+  port3 {m3_axi_*}
+  register {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
 }
 set port_cells {}
-foreach cell [concat \
-    [get_fanout -from $port_inputs -endpoints_only -only_cells] \
-    [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
-  dict set port_cells [string map {\\ {}} [get_full_name $cell]] 1
+dict for {interface patterns} $interfaces {
+  set port_inputs [get_ports -quiet $patterns -filter "direction==input"]
+  set port_outputs [get_ports -quiet $patterns -filter "direction==output"]
+  if {[llength $port_inputs] == 0 || [llength $port_outputs] == 0} {
+    error "no input or output found for the $interface interface ($patterns)"
+  }
+  foreach cell [concat \
+      [get_fanout -from $port_inputs -endpoints_only -only_cells] \
+      [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
+    dict lappend port_cells [string map {\\ {}} [get_full_name $cell]] $interface
+  }
 }
 
 # LATENCY AT EACH SINK
@@ -174,12 +183,20 @@ foreach port $scan(clock_ports) {
   measure $port all [concat $sinks($port) $macro_sinks($port)]
   measure $port registers $sinks($port)
   set port_sinks {}
+  set interface_sinks {}
   foreach pin $sinks($port) {
-    if {[dict exists $port_cells [string map {\\ {}} [file dirname $pin]]]} {
+    set cell [string map {\\ {}} [file dirname $pin]]
+    if {[dict exists $port_cells $cell]} {
       lappend port_sinks $pin
+      foreach interface [lsort -unique [dict get $port_cells $cell]] {
+        dict lappend interface_sinks $interface $pin
+      }
     }
   }
   measure $port port_registers $port_sinks
+  dict for {interface pins} $interface_sinks {
+    measure $port ports_$interface $pins
+  }
   if {[llength $macro_sinks($port)] > 0} {
     measure $port macros $macro_sinks($port)
   }
