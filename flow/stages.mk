@@ -199,3 +199,22 @@ check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/bands.tcl
 		status=$$?; grep -E "^(FAIL|pass) |check|Error" $(SCAN_DIR)/check_floorplan.log; exit $$status
 
 .PHONY: place-picture scan cts route eco final check-rules ir layout
+
+# CLOCK TREE PICTURE
+# Every clock wire of the final layout beside the wires on M6 and M7 alone,
+# where the trunk and the upper levels run, scaled down for the documents.
+CONVERT ?= convert
+CLOCK_PICTURE := doc/images/wou_clock_tree.png
+
+$(FINAL_DIR)/wou_clock_tree.png: $(FINAL_DIR)/wou.def flow/clock_picture.tcl
+	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $<) PICTURE_TREE=$(abspath $(FINAL_DIR))/clock_tree_all.png \
+		PICTURE_TRUNK=$(abspath $(FINAL_DIR))/clock_tree_trunk.png QT_QPA_PLATFORM=offscreen \
+		$(PICTURE) flow/clock_picture.tcl > $(FINAL_DIR)/clock_picture.log 2>&1 \
+		|| { tail -n 20 $(FINAL_DIR)/clock_picture.log; exit 1; }
+	$(CONVERT) $(FINAL_DIR)/clock_tree_all.png $(FINAL_DIR)/clock_tree_trunk.png -bordercolor white -border 6 \
+		+append -resize 640x $@
+
+clock-picture: $(FINAL_DIR)/wou_clock_tree.png
+	cp $< $(CLOCK_PICTURE)
+
+.PHONY: clock-picture
