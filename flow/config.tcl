@@ -150,19 +150,38 @@ set scan(port_buffer) BUFx2_ASAP7_75t_R
 set scan(not_last) {*sync_stage1*}
 
 # CLOCK TREE
-# LVT buffers keep the insertion delay at the slow corner down. Trunk and
-# branch nets run on the clock layers of the overlay, so their wire estimate
-# comes from those layers too.
-set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts(root_buffer) BUFx16f_ASAP7_75t_L
+# SLVT buffers keep the insertion delay at the slow corner down, since the
+# tree behind a clock gate spans up to half the die. Trunk and branch nets
+# run on the clock layers of the overlay, so their wire estimate comes from
+# those layers too.
+set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts(root_buffer) BUFx16f_ASAP7_75t_SL
 set cts(macro_buffer) BUFx12f_ASAP7_75t_L
+set cts(trunk_buffer) BUFx24_ASAP7_75t_SL
+set cts(hub_buffer) BUFx24_ASAP7_75t_SL
+# Cells at the root of each branch, fastest first. Branch balance steps an
+# early branch down its ladder.
+set cts(tap_ladder) {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set cts(gate_ladder) {ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL ICGx3_ASAP7_75t_L
+  ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx1_ASAP7_75t_R}
+set cts(trunk_step) 200                  ;# um between trunk repeaters
+set cts(tap_sinks) 600                   ;# direct loads per tap
+set cts(balance_rounds) 12
+# With the macros at the flops' median arrival, 643 of the 1,995 register-file
+# inputs missed hold at FF before repair (worst -28.4 ps), while setup into
+# the macros kept +147 ps at SS (run r09). Clocking them 50 ps early at SS,
+# about 25 ps at FF, clears nearly all of those misses and keeps the skew
+# over registers and macros within its target.
+set cts(macro_offset) 50
 set cts(macro_reach) {25 50 100}
 set cts(macro_tolerance) 10
 set cts(delay_buffer) BUFx2_ASAP7_75t_R
 set cts(balance_tolerance) 10
 set cts(balance_buffers) 40
-set cts(cluster_size) 24
-set cts(cluster_diameter) 20
+set cts(cluster_size) 32
+set cts(cluster_diameter) 40
 set cts(corners) {SS FF}
 set cts(setup_margin) 0
 set cts(hold_margin) 10

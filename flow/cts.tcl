@@ -52,21 +52,38 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the clock: [llength $macro_pins]"
 
-# TREE
-clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
-  -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
-  -sink_clustering_max_diameter $cts(cluster_diameter) -balance_levels
+# TRUNK
+source [file join [file dirname [info script]] clock_trunk.tcl]
 
+# TREE
+# The builder works below the taps and the clock gates only, and keeps the
+# trunk above them as it stands.
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+  -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+  -sink_clustering_max_diameter $cts(cluster_diameter) -balance_levels -apply_ndr none
+
+# BRANCH BALANCE
+# The trunk, its taps and the gates keep the cells chosen here through
+# every later repair.
+lassign [balance_branches $block $branch_roots] swaps earliest latest
+set trunk_report [format "clk trunk: %d taps, %d gates, %d cells swapped, branch medians %.1f to %.1f ps" \
+  [llength $taps] [llength $gate_pins] $swaps $earliest $latest]
+puts $trunk_report
+foreach inst $trunk_insts {
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach pair $gate_pins {
+  set_dont_touch [get_cells [[[lindex $pair 0] getInst] getName]]
+}
+
+# MACRO CLOCK FEED
 # Each macro gets a buffer of its own beside its clock pins (25 fF each),
 # so that no leaf of flops carries them. Candidate feeds are the ungated
-# leaf nets and the nets that drive their buffers, each with the pin whose
-# arrival it offers.
+# clock nets at every level and the nets that drive their buffers, each
+# with the pin whose arrival it offers.
 set feeds {}
 foreach pair [clock_nets $block $scan(clock_ports) 0] {
   lassign $pair net kind
-  if {$kind ne "leaf"} {
-    continue
-  }
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "OUTPUT"} {
       continue
@@ -127,10 +144,10 @@ dict for {name iterms} $pins_of {
 global_connect
 detailed_placement
 
-# Then each buffer moves to the feed that brings its output closest to the
-# median arrival of the flops, since leaves hang at different depths of the
-# tree. The search widens through the reaches of cts(macro_reach) until a
-# feed comes within cts(macro_tolerance).
+# Then each buffer moves to the feed that brings its output closest to
+# cts(macro_offset) before the median arrival of the flops, since leaves
+# hang at different depths of the tree. The search widens through the
+# reaches of cts(macro_reach) until a feed comes within cts(macro_tolerance).
 estimate_parasitics -placement
 proc median_arrival {port} {
   set arrivals {}
@@ -145,7 +162,7 @@ proc median_arrival {port} {
   }
   return [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
 }
-set target [median_arrival [lindex $scan(clock_ports) 0]]
+set target [expr {[median_arrival [lindex $scan(clock_ports) 0]] - $cts(macro_offset)}]
 foreach entry $buffers {
   lassign $entry buffer x y
   set name [$buffer getName]
@@ -172,8 +189,55 @@ foreach entry $buffers {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $best
   }
-  puts [format "macro clock buffer %s: delay %.1f ps, feed %s, %.1f ps from the median %.1f ps" $name $delay [$best getName] $best_error $target]
+  puts [format "macro clock buffer %s: delay %.1f ps, feed %s, %.1f ps from the target %.1f ps" $name $delay [$best getName] $best_error $target]
 }
+
+# MACRO TIMING
+# Slack at the register files before any repair: setup into them and out of
+# them at SS, and hold at their data inputs at FF, which sets how many hold
+# buffers they will need.
+estimate_parasitics -placement
+set macro_inputs {}
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend macro_clocks $pin
+    } else {
+      lappend macro_inputs $pin
+    }
+  }
+}
+proc endpoint_slacks {args} {
+  set slacks {}
+  foreach path [find_timing_paths {*}$args -group_path_count 100000 -endpoint_path_count 1] {
+    lappend slacks [get_property $path slack]
+  }
+  if {[llength $slacks] == 0} {
+    error "no timing path found for $args"
+  }
+  return [lsort -real $slacks]
+}
+proc slack_line {label slacks} {
+  return [format "%-34s %5d ends  worst %7.1f  median %7.1f  under 0: %d" $label [llength $slacks] \
+    [lindex $slacks 0] [lindex $slacks [expr {[llength $slacks] / 2}]] [llength [lmap slack $slacks {expr {$slack < 0 ? 1 : [continue]}}]]]
+}
+set macro_report {}
+lappend macro_report [slack_line "macro inputs, setup at [lindex $cts(corners) 0]" \
+  [endpoint_slacks -to $macro_inputs -path_delay max -corner [lindex $cts(corners) 0]]]
+lappend macro_report [slack_line "macro outputs, setup at [lindex $cts(corners) 0]" \
+  [endpoint_slacks -from $macro_clocks -path_delay max -corner [lindex $cts(corners) 0]]]
+lappend macro_report [slack_line "macro inputs, hold at [lindex $cts(corners) end]" \
+  [endpoint_slacks -to $macro_inputs -path_delay min -corner [lindex $cts(corners) end]]]
+puts [join $macro_report \n]
 
 # BALANCED CLOCKS
 # In shift mode one tester clock drives both clock pins, so the paths
@@ -278,6 +342,67 @@ foreach port $scan(clock_ports) {
     $cts(skew_target) [expr {$spread <= $cts(skew_target) ? "met" : "MISSED"}] \
     $cts(insertion_target) [expr {$insertion <= $cts(insertion_target) ? "met" : "MISSED"}]]
 }
+
+# Port registers of each interface, found from the ports as sign-off
+# finds them, and the macros, at the slow corner.
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property -quiet $pin arrival_max_rise]
+  if {$arrival ne ""} {
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $arrival
+  }
+}
+set interfaces {host s_axi_* port0 m0_axi_* port1 m1_axi_* port2 m2_axi_* port3 m3_axi_* register reg_*}
+foreach {name pattern} $interfaces {
+  set inputs [get_ports -quiet $pattern -filter "direction==input"]
+  set outputs [get_ports -quiet $pattern -filter "direction==output"]
+  set cells {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+      [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    set cell_name [get_full_name $cell]
+    if {[dict exists $clock_pins $cell_name]} {
+      dict set cells $cell_name [dict get $clock_pins $cell_name]
+    }
+  }
+  if {[dict size $cells] == 0} {
+    error "no port register found for $pattern"
+  }
+  set low [tcl::mathfunc::min {*}[dict values $cells]]
+  set high [tcl::mathfunc::max {*}[dict values $cells]]
+  puts $report [format "%-8s %-9s sinks %6d  insertion %6.1f to %6.1f ps  spread %5.1f ps" \
+    $name [string map {* {}} $pattern] [dict size $cells] $low $high [expr {$high - $low}]]
+}
+
+# Hold buffers that drive a macro data input, alone or in a chain.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach pin [$net getITerms] {
+        if {[$pin getIoType] eq "OUTPUT"} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match hold* [$driver getName]]} {
+        break
+      }
+      dict set hold_buffers [$driver getName] 1
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+puts $report "hold buffers at macro inputs: [dict size $hold_buffers]"
+puts $report $trunk_report
+puts $report "before repair:"
+puts $report [join $macro_report \n]
 close $report
 puts [read [open $out/cts.rpt]]
 puts [read [open $out/skew.rpt]]

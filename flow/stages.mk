@@ -19,7 +19,8 @@ CONSTRAINT_INPUTS := $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl flow/constraints.tcl
 PLACE_INPUTS := $(FLOORPLAN_DIR)/4_scan.odb flow/config.tcl flow/bands.tcl flow/place.tcl \
 	$(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl
 SCAN_INPUTS := $(PLACE_DIR)/wou_place.odb flow/config.tcl flow/scan_stitch.tcl $(CONSTRAINT_INPUTS)
-CTS_INPUTS := $(SCAN_DIR)/wou_scan.odb flow/config.tcl flow/clock_nets.tcl flow/slack.tcl flow/cts.tcl $(CONSTRAINT_INPUTS)
+CTS_INPUTS := $(SCAN_DIR)/wou_scan.odb flow/config.tcl flow/clock_nets.tcl flow/slack.tcl flow/cts.tcl \
+	flow/clock_trunk.tcl flow/bands.tcl $(CONSTRAINT_INPUTS)
 ROUTE_INPUTS := $(CTS_DIR)/wou_cts.odb flow/config.tcl flow/slack.tcl flow/clock_nets.tcl flow/wires.tcl \
 	flow/route.tcl $(CONSTRAINT_INPUTS)
 
