@@ -47,20 +47,17 @@ foreach obstruction [$block getObstructions] {
 puts "drawn: [llength [$block getInsts]] instances, [llength [$block getNets]] clock nets"
 
 # PICTURES
-# One with every clock wire, one with M6 and M7 alone, where the trunk and
-# the upper levels of the tree run.
+# One with every clock wire and clock cell, one with the scripted trunk
+# alone: the pin's net, the repeater, centre and hub nets, their buffers,
+# the taps and the clock gates they feed.
 set die [$block getDieArea]
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 set resolution [expr {0.2 * $dbu}]
-set hidden {Misc/Instances/Names Misc/Instances/Pins Misc/Instances/Pin\ Names}
-foreach {png layers} [list $::env(PICTURE_TREE) {} $::env(PICTURE_TRUNK) {M1 M2 M3 M4 M5 M8 M9}] {
+proc draw {png area resolution} {
   set settings [gui::DisplayControlMap]
-  foreach name $hidden {
+  foreach name {Misc/Instances/Names Misc/Instances/Pins {Misc/Instances/Pin Names} Blockages/Placement Blockages/Routing} {
     $settings set $name false
-  }
-  foreach layer $layers {
-    $settings set Layers/$layer false
   }
   file delete $png
   gui::save_image $png {*}$area 0 $resolution $settings
@@ -68,3 +65,33 @@ foreach {png layers} [list $::env(PICTURE_TREE) {} $::env(PICTURE_TRUNK) {M1 M2 
     error "no picture written to $png"
   }
 }
+draw $::env(PICTURE_TREE) $area $resolution
+
+set trunk_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {$name eq [lindex $scan(clock_ports) 0] || [string match clk_trunk_* $name] || [string match clk_hub_* $name]} {
+    dict set trunk_nets $name 1
+  }
+}
+if {[dict size $trunk_nets] == 0} {
+  error "no trunk net found"
+}
+set keep {}
+dict for {name flag} $trunk_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    dict set keep [[$iterm getInst] getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $keep [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $trunk_nets [$net getName]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "trunk: [dict size $trunk_nets] nets, [llength [$block getInsts]] cells and macros"
+draw $::env(PICTURE_TRUNK) $area $resolution

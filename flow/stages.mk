@@ -202,8 +202,8 @@ check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/bands.tcl
 .PHONY: place-picture scan cts route eco final check-rules ir layout
 
 # CLOCK TREE PICTURE
-# Every clock wire of the final layout beside the wires on M6 and M7 alone,
-# where the trunk and the upper levels run, scaled down for the documents.
+# Every clock wire and clock cell of the final layout beside the scripted
+# trunk alone, scaled down for the documents.
 CONVERT ?= convert
 CLOCK_PICTURE := doc/images/wou_clock_tree.png
 
@@ -213,7 +213,7 @@ $(FINAL_DIR)/wou_clock_tree.png: $(FINAL_DIR)/wou.def flow/clock_picture.tcl
 		$(PICTURE) flow/clock_picture.tcl > $(FINAL_DIR)/clock_picture.log 2>&1 \
 		|| { tail -n 20 $(FINAL_DIR)/clock_picture.log; exit 1; }
 	$(CONVERT) $(FINAL_DIR)/clock_tree_all.png $(FINAL_DIR)/clock_tree_trunk.png -bordercolor white -border 6 \
-		+append -resize 640x $@
+		+append -resize 800x $@
 
 clock-picture: $(FINAL_DIR)/wou_clock_tree.png
 	cp $< $(CLOCK_PICTURE)
