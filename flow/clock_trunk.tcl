@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] bands.tcl]
 
+# Trunk buffers are named clkbuf_* and their nets clk_*. A net that shares
+# its name with an instance loses its parasitics in the sign-off timer,
+# which reads the SPEF node NAME:N as a pin of that instance.
 proc place_buffer {block master name x y} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -114,7 +117,7 @@ set taps {}
 foreach group $groups {
   lassign $group band name sinks
   lassign [centre_of [lmap sink $sinks {lrange $sink 1 2}]] x y
-  set tap [place_buffer $block $tap_master clk_tap_$name $x $y]
+  set tap [place_buffer $block $tap_master clkbuf_tap_$name $x $y]
   set net [clock_net $block clk_tap_$name]
   [$tap findITerm Y] connect $net
   foreach sink $sinks {
@@ -136,14 +139,14 @@ set ys [lmap tap $taps {lindex $tap 2}]
 set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
 set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
 set hub_master [[ord::get_db] findMaster $cts(hub_buffer)]
-set centre [place_buffer $block $hub_master clk_trunk_centre $centre_x $centre_y]
+set centre [place_buffer $block $hub_master clkbuf_trunk_centre $centre_x $centre_y]
 set centre_net [clock_net $block clk_trunk_centre]
 [$centre findITerm Y] connect $centre_net
 set trunk_insts [list $centre]
 dict for {band sinks} $band_sinks {
   set band_taps [lsearch -all -inline -index 5 $taps $band]
   lassign [centre_of [lmap tap $band_taps {lrange $tap 1 2}]] x y
-  set hub [place_buffer $block $hub_master clk_hub_$band $x $centre_y]
+  set hub [place_buffer $block $hub_master clkbuf_hub_$band $x $centre_y]
   set net [clock_net $block clk_hub_$band]
   [$hub findITerm A] connect $centre_net
   [$hub findITerm Y] connect $net
@@ -155,7 +158,7 @@ dict for {band sinks} $band_sinks {
 set feed_loads [list [$centre findITerm A]]
 if {[llength $gate_pins] > 0} {
   lassign [centre_of [lmap pin $gate_pins {lrange $pin 1 2}]] x y
-  set gate_hub [place_buffer $block $hub_master clk_hub_gates $x $y]
+  set gate_hub [place_buffer $block $hub_master clkbuf_hub_gates $x $y]
   set net [clock_net $block clk_hub_gates]
   [$gate_hub findITerm Y] connect $net
   foreach pin $gate_pins {
@@ -181,7 +184,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   set fraction [expr {double($stage) / $stages}]
   set x [expr {$start_x + $fraction * ($centre_x - $start_x)}]
   set y [expr {$start_y + $fraction * ($centre_y - $start_y)}]
-  set repeater [place_buffer $block $trunk_master clk_trunk_$stage $x $y]
+  set repeater [place_buffer $block $trunk_master clkbuf_trunk_$stage $x $y]
   [$repeater findITerm A] connect $driver_net
   set driver_net [clock_net $block clk_trunk_$stage]
   [$repeater findITerm Y] connect $driver_net

@@ -343,8 +343,8 @@ foreach port $scan(clock_ports) {
     $cts(insertion_target) [expr {$insertion <= $cts(insertion_target) ? "met" : "MISSED"}]]
 }
 
-# Port registers of each interface, found from the ports as sign-off
-# finds them, and the macros, at the slow corner.
+# Port registers of each interface, found from the ports, at the slow
+# corner.
 set clock_pins {}
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property -quiet $pin arrival_max_rise]
@@ -352,10 +352,17 @@ foreach pin [all_registers -clock_pins] {
     dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $arrival
   }
 }
-set interfaces {host s_axi_* port0 m0_axi_* port1 m1_axi_* port2 m2_axi_* port3 m3_axi_* register reg_*}
-foreach {name pattern} $interfaces {
-  set inputs [get_ports -quiet $pattern -filter "direction==input"]
-  set outputs [get_ports -quiet $pattern -filter "direction==output"]
+set interfaces {
+  host {s_axi_*}
+  port0 {m0_axi_*}
+  port1 {m1_axi_*}
+  port2 {m2_axi_*}
+  port3 {m3_axi_*}
+  register {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
+}
+foreach {name patterns} $interfaces {
+  set inputs [get_ports -quiet $patterns -filter "direction==input"]
+  set outputs [get_ports -quiet $patterns -filter "direction==output"]
   set cells {}
   foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
       [get_fanin -to $outputs -startpoints_only -only_cells]] {
@@ -365,12 +372,12 @@ foreach {name pattern} $interfaces {
     }
   }
   if {[dict size $cells] == 0} {
-    error "no port register found for $pattern"
+    error "no port register found for the $name interface"
   }
   set low [tcl::mathfunc::min {*}[dict values $cells]]
   set high [tcl::mathfunc::max {*}[dict values $cells]]
   puts $report [format "%-8s %-9s sinks %6d  insertion %6.1f to %6.1f ps  spread %5.1f ps" \
-    $name [string map {* {}} $pattern] [dict size $cells] $low $high [expr {$high - $low}]]
+    $name ports [dict size $cells] $low $high [expr {$high - $low}]]
 }
 
 # Hold buffers that drive a macro data input, alone or in a chain.
