@@ -232,7 +232,7 @@ puts [format "clock trunk: %d repeaters over %.1f um to the centre at %.1f %.1f 
 # stand, every branch whose median register arrival is early takes the next
 # slower cell of its ladder at its root (the tap buffer or the clock gate),
 # and one that overshoots steps back, until every branch comes within
-# cts(balance_tolerance) of the branch that was latest at the start. No net
+# cts(branch_tolerance) of the branch that was latest at the start. No net
 # is added, so the trunk keeps its wires on the clock layers.
 proc branch_sinks {net} {
   set pins {}
@@ -304,9 +304,9 @@ proc balance_branches {block roots} {
     dict for {name branch} $branches {
       lassign $branch root pins ladder step
       set gap [expr {$latest - [dict get $medians $name]}]
-      if {$gap > $cts(balance_tolerance) && $step < [llength $ladder] - 1} {
+      if {$gap > $cts(branch_tolerance) && $step < [llength $ladder] - 1} {
         incr step
-      } elseif {$gap < -$cts(balance_tolerance) && $step > 0} {
+      } elseif {$gap < -$cts(branch_tolerance) && $step > 0} {
         incr step -1
       } else {
         continue

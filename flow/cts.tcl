@@ -244,16 +244,16 @@ puts [join $macro_report \n]
 # between the two clocks' registers and the register port's outputs are
 # timed as one clock. The smaller tree is delayed at its root by a chain of
 # buffers beside its pin until its registers' median arrival comes within
-# cts(balance_tolerance) of the main clock's. Functional timing does not
-# change: the crossings are bounded without clock latency and the port
-# budgets follow each clock's own mean arrival.
+# cts(balance_tolerance) of the main clock's plus cts(balance_offset).
+# Functional timing does not change: the crossings are bounded without
+# clock latency and the port budgets follow each clock's own mean arrival.
 set delay_buffer [[ord::get_db] findMaster $cts(delay_buffer)]
 set main [median_arrival [lindex $scan(clock_ports) 0]]
 foreach port [lrange $scan(clock_ports) 1 end] {
   set bterm [$block findBTerm $port]
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set added 0
-  while {[median_arrival $port] < $main - $cts(balance_tolerance)} {
+  while {[median_arrival $port] < $main + $cts(balance_offset) - $cts(balance_tolerance)} {
     if {$added == $cts(balance_buffers)} {
       error [format "%d buffers leave %s %.1f ps short of %s" $added $port [expr {$main - [median_arrival $port]}] [lindex $scan(clock_ports) 0]]
     }
