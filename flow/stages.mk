@@ -19,7 +19,8 @@ CONSTRAINT_INPUTS := $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl flow/constraints.tcl
 PLACE_INPUTS := $(FLOORPLAN_DIR)/4_scan.odb flow/config.tcl flow/bands.tcl flow/place.tcl \
 	$(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl
 SCAN_INPUTS := $(PLACE_DIR)/wou_place.odb flow/config.tcl flow/scan_stitch.tcl $(CONSTRAINT_INPUTS)
-CTS_INPUTS := $(SCAN_DIR)/wou_scan.odb flow/config.tcl flow/clock_nets.tcl flow/slack.tcl flow/scan_reorder.tcl flow/cts.tcl $(CONSTRAINT_INPUTS)
+CTS_INPUTS := $(SCAN_DIR)/wou_scan.odb flow/config.tcl flow/clock_nets.tcl flow/slack.tcl flow/cts.tcl \
+	flow/clock_trunk.tcl flow/bands.tcl flow/scan_reorder.tcl $(CONSTRAINT_INPUTS)
 ROUTE_INPUTS := $(CTS_DIR)/wou_cts.odb flow/config.tcl flow/slack.tcl flow/clock_nets.tcl flow/wires.tcl \
 	flow/route.tcl $(CONSTRAINT_INPUTS)
 
@@ -208,3 +209,22 @@ check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/bands.tcl
 		status=$$?; grep -E "^(FAIL|pass) |check|Error" $(SCAN_DIR)/check_floorplan.log; exit $$status
 
 .PHONY: place-picture scan cts route eco final check-rules ir layout
+
+# CLOCK TREE PICTURE
+# Every clock wire and clock cell of the final layout beside the scripted
+# trunk alone, scaled down for the documents.
+CONVERT ?= convert
+CLOCK_PICTURE := doc/images/wou_clock_tree.png
+
+$(FINAL_DIR)/wou_clock_tree.png: $(FINAL_DIR)/wou.def flow/clock_picture.tcl
+	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $<) PICTURE_TREE=$(abspath $(FINAL_DIR))/clock_tree_all.png \
+		PICTURE_TRUNK=$(abspath $(FINAL_DIR))/clock_tree_trunk.png QT_QPA_PLATFORM=offscreen \
+		$(PICTURE) flow/clock_picture.tcl > $(FINAL_DIR)/clock_picture.log 2>&1 \
+		|| { tail -n 20 $(FINAL_DIR)/clock_picture.log; exit 1; }
+	$(CONVERT) $(FINAL_DIR)/clock_tree_all.png $(FINAL_DIR)/clock_tree_trunk.png -bordercolor white -border 6 \
+		+append -resize 800x $@
+
+clock-picture: $(FINAL_DIR)/wou_clock_tree.png
+	cp $< $(CLOCK_PICTURE)
+
+.PHONY: clock-picture
