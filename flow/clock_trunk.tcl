@@ -232,8 +232,9 @@ puts [format "clock trunk: %d repeaters over %.1f um to the centre at %.1f %.1f 
 # stand, every branch whose median register arrival is early takes the next
 # slower cell of its ladder at its root (the tap buffer or the clock gate),
 # and one that overshoots steps back, until every branch comes within
-# cts(branch_tolerance) of the branch that was latest at the start. No net
-# is added, so the trunk keeps its wires on the clock layers.
+# cts(branch_tolerance) of the branch that was latest at the start, or of
+# a given target. No net is added, so the trunk keeps its wires on the
+# clock layers.
 proc branch_sinks {net} {
   set pins {}
   set queue [list $net]
@@ -268,7 +269,7 @@ proc median_of {pins} {
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
-proc balance_branches {block roots} {
+proc balance_branches {block roots {target ""}} {
   global cts
   set branches {}
   foreach name $roots {
@@ -289,7 +290,7 @@ proc balance_branches {block roots} {
       dict set branches $name [list $root $pins $ladder $step]
     }
   }
-  set latest ""
+  set latest $target
   set swaps 0
   for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
     estimate_parasitics -placement

@@ -63,18 +63,10 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts(root_buffer) -buf_list 
   -sink_clustering_max_diameter $cts(cluster_diameter) -balance_levels -apply_ndr none
 
 # BRANCH BALANCE
-# The trunk, its taps and the gates keep the cells chosen here through
-# every later repair.
 lassign [balance_branches $block $branch_roots] swaps earliest latest
 set trunk_report [format "clk trunk: %d taps, %d gates, %d cells swapped, branch medians %.1f to %.1f ps" \
   [llength $taps] [llength $gate_pins] $swaps $earliest $latest]
 puts $trunk_report
-foreach inst $trunk_insts {
-  set_dont_touch [get_cells [$inst getName]]
-}
-foreach pair $gate_pins {
-  set_dont_touch [get_cells [[[lindex $pair 0] getInst] getName]]
-}
 
 # MACRO CLOCK FEED
 # Each macro gets a buffer of its own beside its clock pins (25 fF each),
@@ -190,6 +182,21 @@ foreach entry $buffers {
     [$buffer findITerm A] connect $best
   }
   puts [format "macro clock buffer %s: delay %.1f ps, feed %s, %.1f ps from the target %.1f ps" $name $delay [$best getName] $best_error $target]
+}
+
+# The macro buffers load the nets they feed from, some of them right
+# behind a branch root that balance made slow, which delays that branch.
+# Balance runs again towards the latest median of the first pass.
+lassign [balance_branches $block $branch_roots $latest] swaps earliest latest
+puts [format "branch balance with the macro clocks: %d cells swapped, branch medians %.1f to %.1f ps" $swaps $earliest $latest]
+
+# The trunk, its taps and the gates keep the cells chosen by balance
+# through every later repair.
+foreach inst $trunk_insts {
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach pair $gate_pins {
+  set_dont_touch [get_cells [[[lindex $pair 0] getInst] getName]]
 }
 
 # MACRO TIMING
