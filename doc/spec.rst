@@ -896,6 +896,37 @@ them.
 The core clock enters at the southwest corner and reaches the east band over
 a trunk on M6 and M7.
 
+Clock tree
+----------
+
+The ``clk`` trunk is built by ``flow/clock_trunk.tcl`` before the tree
+builder runs, from the registers that it finds in the database:
+
+- The registers on the pin's net are grouped by band, with the band edges
+  taken from the macro columns, and each band is cut by height into groups
+  of about 600. Each group gets a tap buffer at its centre, 12 in all.
+- One repeater carries the clock about 170 um from the pin to a centre
+  buffer in the middle of the taps. The centre drives one hub per band,
+  level with it, and each hub drives its taps.
+- The 36 clock gates move to the centre of their registers and have a hub
+  of their own.
+- The tree builder works only below the taps, the gates and the ``reg_clk``
+  pin. Each branch whose median register arrival is early then takes a
+  slower cell at its root, until all branches come within 10 ps, and again
+  once the macro clocks hang on the tree. No net is added for balance, so
+  the trunk keeps its wires on M6 and M7.
+- The register files are clocked 50 ps before the registers' median at SS,
+  which clears nearly all hold misses at their inputs while setup into
+  them keeps about 100 ps.
+
+.. image:: images/wou_clock_tree.png
+   :width: 400
+   :alt: clock tree of the routed layout, whole tree and trunk alone
+
+The picture (``make clock-picture``) shows every clock wire and clock cell
+with the macros, and the scripted trunk alone. It was drawn from the final
+layout of commit d013507, the layout that the closing run r12 signed off.
+
 Write buffer channel
 --------------------
 

@@ -14,7 +14,9 @@ foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
 }
 read_def $def
 file delete $png
-save_image -resolution 0.1 $png
+
+# The supply grid covers a routed design, so it is left out of the picture
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $png
 if {![file exists $png]} {
   error "no picture written"
 }

@@ -204,11 +204,17 @@ $(PLACE_DIR)/wou_place.png: $(PLACE_DEF) flow/picture.tcl
 
 place-picture: $(PLACE_DIR)/wou_place.png
 
+# The README's picture: the routed design without its supply grid, scaled
+LAYOUT_PICTURE := doc/images/wou_layout.png
+
+layout-picture: $(FINAL_DIR)/wou_final.png
+	convert $< -resize 300x $(LAYOUT_PICTURE)
+
 check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/bands.tcl
 	@$(LAYOUT_ENV) CHECK_DEF=$(abspath $(PLACED_DEF)) $(PNR) flow/check_floorplan.tcl > $(SCAN_DIR)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E "^(FAIL|pass) |check|Error" $(SCAN_DIR)/check_floorplan.log; exit $$status
 
-.PHONY: place-picture scan cts route eco final check-rules ir layout
+.PHONY: place-picture layout-picture scan cts route eco final check-rules ir layout
 
 # CLOCK TREE PICTURE
 # Every clock wire and clock cell of the final layout beside the scripted

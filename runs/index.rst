@@ -80,3 +80,53 @@ file named in the first column.
      - 0
      - 11,568
      - 75,527
+   * - r07 bench chains and mutants
+     - c881ca6
+     - bench, mutants, coverage, gate simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r08 scan order
+     - f908906
+     - layout, own checks, sign-off groups
+     - +38.3
+     - 0
+     - -0.2 (shift)
+     - 0
+     - 0
+     - 11,341
+     - 72,107
+   * - r09 scripted clock trunk
+     - 4fcaed9
+     - layout, own clock and rule checks, sign-off slack and clocks
+     - +86.3
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 11,713
+     - 76,201
+   * - r10 hand-off views
+     - fe03ed3
+     - hand-off views of r06's database, abstract check (failed)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r11 cell count
+     - dad3047
+     - layout, sign-off slack and electrical on earlier steps
+     -
+     -
+     -
+     - 0
+     - 0
+     - 10,788
+     - 64,099
