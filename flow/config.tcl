@@ -212,11 +212,12 @@ set cts(insertion_target) 350
 # Repair runs when a slack (ps) falls below its margin, or a slew or load
 # limit is broken at the first corner of cts(corners).
 set eco(setup_margin) 0
-# Sign-off's extraction reads hold at FF about 5 ps worse than the route
-# stage's: the routed layout of commit 1038528 had +4.3 ps there and
-# -0.6 ps at sign-off, on a scan input. The ECO pads every end that the
-# route stage's extraction puts under 6 ps.
-set eco(hold_margin) 6
+# Sign-off times each corner alone, so its reference for port delays (the
+# register at the mean clock arrival) can differ from the layout's, which
+# has both corners loaded. A scan input that the route stage's extraction
+# put at +6 ps or more missed hold at FF by 0.6 ps at sign-off (commits
+# 1038528 and d013507). The ECO pads every end under 10 ps.
+set eco(hold_margin) 10
 
 # ELECTRICAL
 # Hold buffers are sized for delay, not for their loads, so every hold
