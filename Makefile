@@ -154,15 +154,16 @@ early-place: $(PLACED_DEF) $(MACRO_POWER_LIBS)
 
 early: $(if $(PLACED_DEF),early-place,early-synth)
 
-# The whole sign-off: the layout from synthesis on, the sign-off command,
-# the hand-off views and the project's own checks, which read some views. Every part runs even when
-# an earlier one fails, and the target fails if any did.
+# The whole sign-off: the layout from synthesis on, the hand-off views, the
+# sign-off command, whose planted faults read the views too, and the
+# project's own checks. Every part runs even when an earlier one fails, and
+# the target fails if any did.
 signoff: $(MACRO_POWER_LIBS)
 	status=0; \
 	$(MAKE) layout || status=1; \
+	$(MAKE) handoff || status=1; \
 	mkdir -p $(SIGNOFF_OUT)/$(TOP); \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
-	$(MAKE) handoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -10,8 +10,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # SLOW LEAF DRIVER
-# The clk leaf net with the most registers gets the weakest delay cell as
-# its driver, which delays every register on it.
+# The clk leaf net of the tree builder with the most registers gets the
+# weakest delay cell as its driver, which delays every register on it. The
+# trunk's own cells are held and left alone.
 set widest NULL
 set widest_sinks 0
 foreach pair [clock_nets $block clk] {
@@ -28,7 +29,7 @@ foreach pair [clock_nets $block clk] {
       incr sinks
     }
   }
-  if {$driver ne "NULL" && $sinks > $widest_sinks && [string match BUF* [[$driver getMaster] getName]]} {
+  if {$driver ne "NULL" && ![$driver isDoNotTouch] && $sinks > $widest_sinks && [string match BUF* [[$driver getMaster] getName]]} {
     set widest $driver
     set widest_sinks $sinks
   }

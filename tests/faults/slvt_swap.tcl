@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set twin [$db findMaster $twin_name]
+  $inst setDoNotTouch 0
   if {$twin eq "NULL" || ![$inst swapMaster $twin]} {
     error "[$inst getName]: no swap to $twin_name"
   }
