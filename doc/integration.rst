@@ -8,10 +8,9 @@ and their behaviour are in the document "Write ordering unit interface", and
 its design in the document "Write ordering unit design specification". These
 notes give what the chip needs to place, connect, power, clock and time it.
 
-Unless a row says otherwise, the figures come from run r10, which built the
-hand-off views and ran the checks named below on the final layout of run r06.
-The layout has been frozen since run r04. Every figure is measured again by
-the closing sign-off run, whose record replaces the run named here.
+The figures come from the closing run r12, which signs off the final layout
+of the flow at commit 7a3837b. The hand-off views were built from that layout,
+and the checks named below were run on it.
 
 Outline and placement
 =====================
@@ -38,8 +37,8 @@ the host-interface PLL, because ``clk`` enters there.
 Pins
 ====
 
-Every signal pin sits on the outline, on the layer of its edge. Spans are
-along the edge from the southwest corner.
+Every signal pin sits on the outline, on the layer of its edge, and inside
+it. Spans are along the edge from the southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +75,7 @@ along the edge from the southwest corner.
        ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``test_mode``
      - south
      - M5
-     - x 85.7 to 91.7
+     - x 85.9 to 91.8
    * - ``scan_in``
      - south
      - M5
@@ -84,15 +83,15 @@ along the edge from the southwest corner.
    * - ``scan_out``
      - south
      - M5
-     - x 63.2 to 69.5
+     - x 63.4 to 69.5
    * - ``scan_en``
      - south
      - M5
-     - x 38.4
+     - x 61.5
    * - ``clk``
      - south, at the southwest corner
      - M5
-     - x 0.108
+     - x 0.108, y 0 to 0.2
    * - ``VDD``, ``VSS``
      - over the block
      - M9
@@ -101,9 +100,6 @@ along the edge from the southwest corner.
 The fabric ports have no AWSIZE or AWBURST. Tie the fabric's AWSIZE to 5 (32
 bytes) and AWBURST to 1 (INCR). AWLEN bits [7:3] are always 0. There are no
 cache, protection or QoS signals on either side.
-
-Note that in the layout the ``clk`` pin shape reaches 0.1 um below the
-outline (y from -0.1 to 0.1 um). The abstract clips it to the outline.
 
 Reserved tracks
 ===============
@@ -132,19 +128,16 @@ The chip's M6 and M7 track grids must line up with these. In the abstract
 each reserved track has an open corridor of 0.096 um (its 0.032 um wire and
 0.032 um spacing each side). Everything between corridors is an obstruction
 drawn with a design rule width of 0.032 um, because the block's own wires
-there are single-width. A layout shape closer to a reserved track than the
-spacing its own width asks for is kept in the abstract as drawn.
+there are single-width. No layout shape comes closer to a reserved track
+than the spacing its own width asks for.
 
-The own check ``make check-lef`` counts the reserved tracks that are open
-over the whole outline, with no exception for supply shapes. In run r10 all
-457 M7 tracks were open, but only 732 of the 914 M6 tracks. The other 182
-pass the power grid's M5 to M8 via stacks, whose M6 landing pads are
-0.054 um wide and lie 0.045 um from the reserved tracks on either side (eight
-of them 0.023 um), where the PDK's spacing table asks 0.072 um for that
-width. A chip wire on those tracks would break the LEF's M6 spacing beside
-every stack, so the chip must not route on them until the grid is changed.
-The DRC deck asks only the minimum spacing of 0.032 um, which all but one of
-these tracks (y = 90.128 um) keep.
+The power grid's M5 to M8 via stacks have one row of cuts, so their M6 and
+M7 landing pads keep the LEF's spacing of 0.072 um from the reserved tracks.
+The 11 stacks that would have come closer were left out of the grid. The own
+check ``make check-lef`` counts the reserved tracks that are open over the
+whole outline, with no exception for supply shapes. In run r12 all 914 M6
+tracks and all 457 M7 tracks were open, so the chip may route on every
+reserved track.
 
 Power
 =====
@@ -179,24 +172,29 @@ their length.
      - value
      - source
    * - power at the workload, TT
-     - 79.3 mW (estimate)
-     - sign-off, run r06
+     - 79.1 mW (estimate)
+     - sign-off, run r12
    * - current at 0.7 V (TT)
      - 113 mA, about 10.3 mA a ``VDD`` strap (estimate)
-     - from the power
+     - from the power, run r12
    * - current at 0.63 V (SS), same power
      - 126 mA, about 11.4 mA a ``VDD`` strap (estimate)
-     - from the power
+     - from the power, run r12
    * - static IR drop inside the block, ``VDD``
-     - 0.42%
-     - sign-off, run r06
+     - 0.54% (estimate)
+     - sign-off, run r12
+   * - static IR drop inside the block, ``VSS``
+     - 0.59% (estimate)
+     - sign-off, run r12
 
 The power is an estimate because the register files have a typical view
 only and their power is the specification's 3.0 mW per 128x64 and 2.0 mW per
-64x64 macro. Sign-off reports power at TT only, so the SS current assumes the
-same power. The drop limit of 3% is shared between the block and the chip,
-because their drops add. The block uses 0.42%, which leaves the chip 2.5% to
-the M9 pins.
+64x64 macro. The drop rests on that power and is an estimate too. Sign-off
+reports power at TT only, so the SS current assumes the same power. The drop
+limit of 3% is shared between the block and the chip, because their drops
+add.
+
+The block uses 0.59% at most, which leaves the chip 2.4% to the M9 pins.
 
 Clocks
 ======
@@ -235,32 +233,51 @@ below. The Liberty models give it as the clock tree path at the pin, for a
      - insertion (clock check)
    * - ``clk``
      - SS
-     - 229.0 to 288.0 ps
-     - 241.0 to 289.9 ps
-     - 310.5 ps
+     - 222.2 to 301.1 ps
+     - 254.5 to 303.7 ps
+     - 325.0 ps
    * - ``clk``
      - FF
-     - 145.2 to 184.5 ps
-     - 149.8 to 183.3 ps
-     - 196.0 ps
+     - 150.2 to 216.3 ps
+     - 180.2 to 219.3 ps
+     - 234.1 ps
    * - ``reg_clk``
      - SS
-     - 273.7 to 287.4 ps
-     - 278.1 to 279.2 ps
-     - 299.7 ps
+     - 295.3 to 306.6 ps
+     - 297.3 to 298.5 ps
+     - 318.8 ps
    * - ``reg_clk``
      - FF
-     - 144.3 to 150.4 ps
-     - 143.4 to 144.3 ps
-     - 154.3 ps
+     - 180.9 to 186.5 ps
+     - 180.6 to 181.8 ps
+     - 193.3 ps
 
 The clock check (``make check-clock-tree``) counts from the input driver of
 the constraints (BUFx4_ASAP7_75t_L) and applies the 5% derates, so its
 insertion is the latest late arrival. Its mid arrivals are midway between
-the early and late values. Skew of ``clk`` over all sinks was 49.0 ps at SS
-and 33.5 ps at FF, and 39.1 ps over the port registers at SS. These figures
-use the hand-off extraction. The macros' clock arrivals rest on their typical
-view and are estimates.
+the early and late values. The figures are from run r12 and use the
+sign-off command's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - skew of ``clk``
+     - SS
+     - FF
+   * - all sinks, register file clock pins included (estimate)
+     - 73.0 ps
+     - 63.9 ps
+   * - registers
+     - 49.2 ps
+     - 39.1 ps
+   * - port registers
+     - 48.8 ps
+     - 36.5 ps
+
+The skew of ``reg_clk`` was 1.2 ps at both corners. The register files'
+clock arrivals rest on their typical view and are estimates. They arrive
+earliest of all sinks, which sets the skew over all sinks and the shortest
+tree path of the ``clk`` models.
 
 Boundary timing
 ===============
@@ -303,47 +320,101 @@ timed at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and 10% on its
 register files, whose timing is typical only, and hold also at FF.
 
 The functional Liberty models hold the block's own figures, so the chip
-times the boundary against them rather than against the budgets. A few ports
-from the models, with the port's clock edge at the clock pin:
+times the boundary against them rather than against the budgets. The models
+carry the 5% derates in their setup and hold checks but not in their delay
+arcs. The chip must therefore apply its cell-delay derate of 5% to the model
+as to any cell, and no check derate.
+
+Read so, the models agree with flat timing of the routed netlist with its
+parasitics within 4.2 ps at every compared port, against a tolerance of
+5.0 ps (``make model-compare``, run r12). A few of the compared ports follow,
+with the port's clock edge at the clock pin and all figures in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - figure
-     - SS
-     - FF
+     - SS model
+     - SS flat
+     - FF model
+     - FF flat
    * - ``s_axi_awvalid``
-     - setup, hold
-     - 53.8, 171.0 ps
-     - -9.3, 122.6 ps
+     - setup
+     - 87.5
+     - 83.3
+     - 2.9
+     - 1.9
+   * - ``s_axi_awvalid``
+     - hold
+     - 144.4
+     - 144.4
+     - 139.6
+     - 139.6
    * - ``s_axi_awready``
-     - clock to output, max and min
-     - 581.5, 395.0 ps
-     - 331.5, 221.8 ps
+     - clock to output, max
+     - 621.4
+     - 620.8
+     - 374.4
+     - 374.1
+   * - ``s_axi_awready``
+     - clock to output, min
+     - 402.9
+     - 403.4
+     - 250.3
+     - 250.6
    * - ``m0_axi_bvalid``
-     - setup, hold
-     - 46.2, 105.7 ps
-     - -12.3, 97.0 ps
+     - setup
+     - -16.2
+     - -18.0
+     - -64.2
+     - -64.7
+   * - ``m0_axi_bvalid``
+     - hold
+     - 142.7
+     - 142.4
+     - 134.8
+     - 134.7
    * - ``m2_axi_wdata[0]``
-     - clock to output, max and min
-     - 646.3, 562.0 ps
-     - 338.7, 295.0 ps
+     - clock to output, max
+     - 520.2
+     - 520.2
+     - 325.3
+     - 325.2
+   * - ``m2_axi_wdata[0]``
+     - clock to output, min
+     - 433.3
+     - 433.6
+     - 276.0
+     - 276.1
    * - ``reg_addr[0]``
-     - setup, hold
-     - -108.4, 207.0 ps
-     - -61.5, 110.7 ps
+     - setup
+     - -123.9
+     - -123.9
+     - -99.1
+     - -99.1
+   * - ``reg_addr[0]``
+     - hold
+     - 222.9
+     - 222.9
+     - 150.2
+     - 150.2
    * - ``reg_rdata[0]``
-     - clock to output, max and min
-     - 574.4, 499.4 ps
-     - 276.5, 242.0 ps
+     - clock to output, max
+     - 483.4
+     - 483.5
+     - 270.0
+     - 270.1
+   * - ``reg_rdata[0]``
+     - clock to output, min
+     - 409.9
+     - 410.3
+     - 234.9
+     - 235.2
 
-The models carry the 5% derates in their setup and hold checks but not in
-their delay arcs. The chip must therefore apply its cell-delay derate of 5%
-to the model as to any cell, and no check derate. Read so, the models agree
-with flat timing of the routed netlist within 1.0 ps at every compared port
-(run r10). The hold figures at the inputs are large because the data must
-outlast the block's own insertion delay.
+The largest difference is the setup of ``s_axi_awvalid`` at SS, where the
+model is 4.2 ps more pessimistic. The hold figures at the inputs are large
+because the data must outlast the block's own insertion delay.
 
 Resets
 ======
@@ -384,8 +455,10 @@ Scan
 ====
 
 There are 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced
-to within one flop (1,039 or 1,040 flops each in run r06's layout, 16,628 in
-all). The tester must:
+to within one flop. Chains 0 to 3 hold 1,040 flops and chains 4 to 15 hold
+1,039, 16,628 in all (run r12). Each ``scan_out`` is the AND of its chain's
+last cell and ``test_mode``, so it is low while ``test_mode`` is low. The
+tester must:
 
 - hold ``test_mode`` high for the whole of scan test and low in functional
   operation, because it takes both resets straight from their pins,
@@ -393,8 +466,8 @@ all). The tester must:
 - hold ``scan_en`` high to shift, which also enables every clock gate.
 
 The flops are SDFH scan flops with an inverting output, so a chain may
-invert between scan cells. Chain 7 passes once from ``clk`` flops to
-``reg_clk`` flops, through a lockup latch (``scan_lockup_7``) that is open
+invert between scan cells. Chain 6 passes once from ``clk`` flops to
+``reg_clk`` flops, through a lockup latch (``scan_lockup_6``) that is open
 while ``clk`` is low. The chain definitions, with every scan cell, its clock
 and its inversion, are the STIL file of the hand-off.
 
@@ -456,6 +529,5 @@ Note these limits of the views:
 - Every view that contains the register files rests on their typical view
   and is an estimate there.
 
-In run r10 every view except the chain definitions was built from run r06's
-database. The STIL file is not yet written by the layout, so ``make
-handoff`` stopped on it by name.
+The views of run r12, the chain definitions included, were built from the
+final layout of the flow at commit 7a3837b.

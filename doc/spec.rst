@@ -12,7 +12,7 @@ B response, and the flag-class writes of a stream then leave in arrival
 order. The ports, the register map and every rule seen from outside are in
 the document "Write ordering unit interface". This document gives the design
 behind them. The design runs at 850 MHz on the ASAP7 PDK, with about 56,000
-synthesized and 64,000 placed standard cells (section "Cell count") and 21
+synthesized and 62,000 placed standard cells (section "Cell count") and 21
 SRAM macros.
 
 Data flow
@@ -836,7 +836,7 @@ keep. The RTL has 16,628 flops where the outline assumed 11,000 to 12,000.
 Every ASAP7 scan flop has an inverted output only, and synthesis keeps each
 register's polarity so that equivalence and sign-off pair registers by
 name, so 7,643 inverters restore the true value behind flop outputs. The
-measured sizes are these (run r11, counted by ``make cell-origin``):
+measured sizes are these (run r12, counted by ``make cell-origin``):
 
 .. list-table::
    :header-rows: 1
@@ -849,12 +849,12 @@ measured sizes are these (run r11, counted by ``make cell-origin``):
      - 55,957
      - 16,628 flops, 11,697 inverters, 36 clock gates
    * - placed standard cells, fill and taps apart
-     - 64,099
+     - 62,416
      - after routing and ECO
    * - of them added by layout
-     - 8,142
-     - clock tree 1,748, repair 3,518, hold 2,364, ports 736, ties 136,
-       scan 33, less 395 synthesized cells that repair took out
+     - 6,459
+     - repair 2,855, hold 1,765, clock tree 1,245, ports 738, ties 136,
+       scan 33, less 313 synthesized cells that repair took out
 
 The free-area density stays within the budget above, because the outline
 was fixed from the synthesized area (8,712 um2) and not from the estimate.

@@ -130,3 +130,13 @@ file named in the first column.
      - 0
      - 10,788
      - 64,099
+   * - r12 closing run and release
+     - 7a3837b
+     - clean ``make signoff`` (PASS), own checks, hand-off views, release run
+     - +43.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 10,735
+     - 62,416
