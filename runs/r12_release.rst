@@ -168,5 +168,7 @@ constraints (the held register-port data into the core-side registers)
 needs the project's proof. The specification gives it, in section "Timing
 exceptions".
 
-Not run here: the Murphi models (``make model``, outside CI) and CI itself,
-which ran on its own clean clone (see the run table).
+CI (``.ci/run``) then ran on a clean clone of commit cebaf6e, which adds
+only documents to the signed-off commit, with an empty ``HOME``: 8 passed,
+0 failed, in 7.4 minutes. The Murphi models (``make model``) run outside
+CI and were not run here.
