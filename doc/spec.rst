@@ -925,7 +925,7 @@ builder runs, from the registers that it finds in the database:
 
 The picture (``make clock-picture``) shows every clock wire and clock cell
 with the macros, and the scripted trunk alone. It was drawn from the final
-layout of commit d013507, the layout that the closing run r12 signed off.
+layout of run r12 (commit 7a3837b).
 
 Write buffer channel
 --------------------
