@@ -48,12 +48,13 @@ Trunk, hubs and taps route on M6 and M7 with the other clock nets above
 the leaf level. No wire is drawn by script.
 
 The picture shows every clock wire and clock cell with the macros (left)
-and the scripted trunk alone (right). ``make clock-picture`` drew it from
-this run's final DEF.
+and the scripted trunk alone (right). ``make clock-picture`` drew it first
+from this run's final DEF. The committed file has since been redrawn from
+the final layout of run r12, whose trunk is built the same way.
 
 .. image:: ../doc/images/wou_clock_tree.png
    :width: 500
-   :alt: clock tree of run r09, whole tree and scripted trunk
+   :alt: clock tree of run r12, whole tree and scripted trunk
 
 How it got there
 ----------------
