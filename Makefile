@@ -55,7 +55,7 @@ export THREADS
 -include checks/checks.mk
 -include views/views.mk
 
-.PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views cell-origin \
+.PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views cell-origin cell-classes \
 	early early-synth early-place equivalence ci signoff docs clean FORCE
 
 all: synth
@@ -125,6 +125,16 @@ cell-origin: flow/cell_origin.tcl
 	done
 	@rm -f $(FLOW)/cell_origin.line
 	@column -t $(FLOW)/cell_origin.rpt
+
+# CELL COUNT BY CLASS
+# Standard cells of a netlist by class and by unit, and the enable
+# multiplexers by register. The synthesized netlist is the default.
+CLASS_NETLIST ?= $(SYNTH_NETLIST)
+
+cell-classes: $(CLASS_NETLIST) flow/cell_classes.tcl
+	@CLASS_NETLIST=$(abspath $(CLASS_NETLIST)) $(LAYOUT_ENV) $(PNR) flow/cell_classes.tcl \
+		> $(FLOW)/cell_classes.log 2>&1 || { tail -n 5 $(FLOW)/cell_classes.log; exit 1; }
+	@sed -n '/^unit /,$$p' $(FLOW)/cell_classes.log | tee $(FLOW)/cell_classes.rpt
 
 # SIGN-OFF
 # Each use of signoff writes to its own folder, which it empties first.
