@@ -614,11 +614,20 @@ module wou_egress #(
     .gated_clk   (w_clock)
   );
 
+  // Data and strobes are stored inverted, so that the port takes the
+  // flip-flops' inverted outputs and the staging entries feed the select
+  // with theirs, without an inverter on either side.
+  logic [255:0] w_data_n;
+  logic [31:0]  w_strobe_n;
+
   always_ff @(posedge w_clock) begin
-    m_axi_wdata <= w_data_next;
-    m_axi_wstrb <= w_strobe_next;
+    w_data_n <= ~w_data_next;
+    w_strobe_n <= ~w_strobe_next;
     m_axi_wlast <= w_last_next;
   end
+
+  assign m_axi_wdata = ~w_data_n;
+  assign m_axi_wstrb = ~w_strobe_n;
 
   always_ff @(posedge clk) begin
     if (reset) begin
