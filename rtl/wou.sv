@@ -339,6 +339,7 @@ module wou (
   wou_write_buffer u_write_buffer (
     .clk               (clk),
     .reset             (core_reset),
+    .test_enable       (scan_en),
     .write_enable      (buffer_write_enable),
     .write_row         (buffer_write_row),
     .write_data        (buffer_write_data),

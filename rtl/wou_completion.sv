@@ -167,6 +167,7 @@ module wou_completion (
   wou_release u_release (
     .clk              (clk),
     .reset            (reset),
+    .test_enable      (test_enable),
     .alloc_valid      (close_valid),
     .alloc_entry      (park_entry),
     .alloc_port       (park_address[9:8]),
@@ -237,10 +238,8 @@ module wou_completion (
 
   // STATUS
   logic nothing_outstanding;
-  logic unused_test_enable;
 
   assign nothing_outstanding = tags_outstanding == 32'd0;
-  assign unused_test_enable = test_enable;
 
   always_ff @(posedge clk) begin
     if (reset) begin

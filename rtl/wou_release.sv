@@ -2,6 +2,7 @@
 module wou_release (
   input  logic            clk,
   input  logic            reset,
+  input  logic            test_enable,
 
   input  logic            alloc_valid,         // park handshake
   input  logic [5:0]      alloc_entry,
@@ -38,11 +39,16 @@ module wou_release (
   localparam int ENTRIES = 64;
 
   // ENTRY STATE
+  // Stream and predecessor are stored inverted. Every entry loads them from
+  // one bus, so an inverter per bus bit replaces one per register bit behind
+  // the flip-flops' inverted outputs.
+  logic [ENTRIES-1:0][8:0] stream_n;
+  logic [ENTRIES-1:0][5:0] pred_n;
   logic [ENTRIES-1:0][8:0] stream;
   logic [ENTRIES-1:0][7:0] epoch;
+  logic [ENTRIES-1:0][5:0] pred;
   logic [ENTRIES-1:0][1:0] port;
   logic [ENTRIES-1:0][9:0] counter;
-  logic [ENTRIES-1:0][5:0] pred;
   logic [ENTRIES-1:0][4:0] decrement;
   logic [ENTRIES-1:0][4:0] stage_decrement;
 
@@ -113,18 +119,35 @@ module wou_release (
     end
   end
 
+  // KEYS
+  // A clock gate per entry, opened by the close that keys the entry
+  logic [ENTRIES-1:0] close_clock;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_key
+    wou_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (close_mask[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (close_clock[entry])
+    );
+
+    always_ff @(posedge close_clock[entry]) begin
+      stream_n[entry] <= ~match_stream;
+      epoch[entry] <= match_epoch;
+      pred_n[entry] <= ~link_entry;
+      has_pred[entry] <= link_found;
+    end
+  end
+
+  assign stream = ~stream_n;
+  assign pred = ~pred_n;
+
   // COUNTERS
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       stage_decrement[entry] <= decrement[entry];
       if (alloc_mask[entry]) begin
         port[entry] <= alloc_port;
-      end
-      if (close_mask[entry]) begin
-        stream[entry] <= match_stream;
-        epoch[entry] <= match_epoch;
-        pred[entry] <= link_entry;
-        has_pred[entry] <= link_found;
       end
       if (load_mask[entry]) begin
         counter[entry] <= load_count;

@@ -2,6 +2,7 @@
 module wou_write_buffer (
   input  logic            clk,
   input  logic            reset,
+  input  logic            test_enable,
 
   input  logic            write_enable,
   input  logic [6:0]      write_row,      // slot and beat index
@@ -28,18 +29,28 @@ module wou_write_buffer (
 );
 
   // SLOT STREAM AND EPOCH
-  logic [31:0][8:0] slot_stream;
-  logic [31:0][7:0] slot_epoch;
+  // Stored inverted, since every slot loads them from one bus, behind a
+  // clock gate per slot
+  logic [31:0][8:0] slot_stream_n;
+  logic [31:0][7:0] slot_epoch_n;
+  logic [31:0]      slot_clock;
 
-  always_ff @(posedge clk) begin
-    if (slot_write) begin
-      slot_stream[slot_write_slot] <= slot_write_stream;
-      slot_epoch[slot_write_slot] <= slot_write_epoch;
+  for (genvar slot = 0; slot < 32; slot++) begin : g_slot
+    wou_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write && slot_write_slot == 5'(slot)),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clock[slot])
+    );
+
+    always_ff @(posedge slot_clock[slot]) begin
+      slot_stream_n[slot] <= ~slot_write_stream;
+      slot_epoch_n[slot] <= ~slot_write_epoch;
     end
   end
 
-  assign lookup_stream = slot_stream[lookup_slot];
-  assign lookup_epoch = slot_epoch[lookup_slot];
+  assign lookup_stream = ~slot_stream_n[lookup_slot];
+  assign lookup_epoch = ~slot_epoch_n[lookup_slot];
 
   // READ ARBITER
   logic [1:0] last_port;
