@@ -53,6 +53,7 @@ set tap_master [[ord::get_db] findMaster [lindex $cts(tap_ladder) 0]]
 # of its ladder, which shortens that tree by about 40 ps at SS.
 set gate_master [[ord::get_db] findMaster [lindex $cts(gate_ladder) 0]]
 set gate_pins {}
+set small_gate_pins {}
 foreach iterm [$port_net getITerms] {
   set gate [$iterm getInst]
   if {[$iterm getIoType] ne "INPUT" || ![is_clock_gate $gate]} {
@@ -77,7 +78,11 @@ foreach iterm [$port_net getITerms] {
     lassign [centre_of $points] x y
     $gate setLocation [expr {round($x)}] [expr {round($y)}]
   }
-  lappend gate_pins [list $iterm $x $y]
+  if {[llength $points] <= $cts(small_gate_sinks)} {
+    lappend small_gate_pins [list $iterm $x $y]
+  } else {
+    lappend gate_pins [list $iterm $x $y]
+  }
 }
 
 # SINKS BY BAND
@@ -170,6 +175,42 @@ if {[llength $gate_pins] > 0} {
   lappend trunk_insts $gate_hub
 }
 
+# Gates of a few registers each, such as those of the flag counters' keys,
+# have shallow trees behind them. Those of a band hang on a tap of their
+# own below the band's hub, so that they reach their registers at the
+# depth of the band's taps, and the tree builder makes the tree from that
+# tap to the gates.
+set gate_tap_nets {}
+set band_gates {}
+foreach pin $small_gate_pins {
+  set band east_band
+  dict for {name span} $bands {
+    if {[lindex $pin 1] < [lindex $span 1]} {
+      set band $name
+      break
+    }
+  }
+  dict lappend band_gates $band $pin
+}
+dict for {band pins} $band_gates {
+  lassign [centre_of [lmap pin $pins {lrange $pin 1 2}]] x y
+  set gate_tap [place_buffer $block $tap_master clkbuf_tap_gates_$band $x $y]
+  set net [clock_net $block clk_tap_gates_$band]
+  [$gate_tap findITerm Y] connect $net
+  foreach pin $pins {
+    set iterm [lindex $pin 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set hub_net [$block findNet clk_hub_$band]
+  if {$hub_net eq "NULL"} {
+    set hub_net $centre_net
+  }
+  [$gate_tap findITerm A] connect $hub_net
+  lappend gate_tap_nets $net
+  lappend trunk_insts $gate_tap
+}
+
 # FEED FROM THE PIN
 # Repeaters at most cts(trunk_step) apart carry the clock from the pin to
 # the centre.
@@ -202,7 +243,8 @@ foreach tap $taps {
 # get no tree. The other clocks keep a tree from their pin.
 set tree_nets [lmap tap $taps {lindex $tap 3}]
 set branch_roots [lmap net $tree_nets {$net getName}]
-foreach pair $gate_pins {
+lappend tree_nets {*}$gate_tap_nets
+foreach pair [concat $gate_pins $small_gate_pins] {
   foreach output [[[lindex $pair 0] getInst] getITerms] {
     if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
       lappend tree_nets [$output getNet]
@@ -224,7 +266,7 @@ foreach tap $taps {
 }
 puts [format "clock trunk: %d repeaters over %.1f um to the centre at %.1f %.1f um, %d taps, %d gates moved" \
   $stages [expr {$length / double($dbu)}] [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] \
-  [llength $taps] [llength $gate_pins]]
+  [llength $taps] [expr {[llength $gate_pins] + [llength $small_gate_pins]}]]
 
 # BRANCH BALANCE
 # The tree builder balances each listed net on its own, so a tap's
@@ -284,7 +326,7 @@ proc balance_branches {block roots {target ""}} {
     set ladder [expr {[is_clock_gate $root] ? $cts(gate_ladder) : $cts(tap_ladder)}]
     set step [lsearch -exact $ladder [[$root getMaster] getName]]
     if {$step < 0} {
-      error "[$root getName] is no cell of its ladder"
+      error "[$root getName] ([[$root getMaster] getName]) is no cell of its ladder"
     }
     if {[llength $pins] > 0} {
       dict set branches $name [list $root $pins $ladder $step]
@@ -324,5 +366,9 @@ proc balance_branches {block roots {target ""}} {
   }
   estimate_parasitics -placement
   set medians [lmap {name branch} $branches {median_of [lindex $branch 1]}]
+  foreach {name branch} $branches median $medians {
+    lassign $branch root pins ladder step
+    puts [format "branch %-40s %-24s %5d sinks  median %6.1f ps" $name [lindex $ladder $step] [llength $pins] $median]
+  }
   return [list $swaps [tcl::mathfunc::min {*}$medians] [tcl::mathfunc::max {*}$medians]]
 }

@@ -181,6 +181,7 @@ set cts(gate_ladder) {ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL I
   ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx1_ASAP7_75t_R}
 set cts(trunk_step) 200                  ;# um between trunk repeaters
 set cts(tap_sinks) 600                   ;# direct loads per tap
+set cts(small_gate_sinks) 32             ;# registers of a gate that hangs on its band's gate tap
 set cts(balance_rounds) 12
 # With the macros at the flops' median arrival, 644 of the 1,995 register-file
 # inputs missed hold at FF before repair (worst -27.0 ps), while setup into

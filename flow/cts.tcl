@@ -65,7 +65,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts(root_buffer) -buf_list 
 # BRANCH BALANCE
 lassign [balance_branches $block $branch_roots] swaps earliest latest
 set trunk_report [format "clk trunk: %d taps, %d gates, %d cells swapped, branch medians %.1f to %.1f ps" \
-  [llength $taps] [llength $gate_pins] $swaps $earliest $latest]
+  [llength $taps] [expr {[llength $gate_pins] + [llength $small_gate_pins]}] $swaps $earliest $latest]
 puts $trunk_report
 
 # MACRO CLOCK FEED
@@ -195,7 +195,7 @@ puts [format "branch balance with the macro clocks: %d cells swapped, branch med
 foreach inst $trunk_insts {
   set_dont_touch [get_cells [$inst getName]]
 }
-foreach pair $gate_pins {
+foreach pair [concat $gate_pins $small_gate_pins] {
   set_dont_touch [get_cells [[[lindex $pair 0] getInst] getName]]
 }
 
