@@ -177,9 +177,9 @@ if {[llength $gate_pins] > 0} {
 
 # Gates of a few registers each, such as those of the flag counters' keys,
 # have shallow trees behind them. Those of a band hang on a tap of their
-# own below the band's hub, so that they reach their registers at the
-# depth of the band's taps, and the tree builder makes the tree from that
-# tap to the gates.
+# own, fed by the centre buffer level with the band hubs, so that they
+# reach their registers at about the depth of the band's taps. The tree
+# builder makes the tree from that tap to the gates.
 set gate_tap_nets {}
 set band_gates {}
 foreach pin $small_gate_pins {
@@ -202,11 +202,7 @@ dict for {band pins} $band_gates {
     $iterm disconnect
     $iterm connect $net
   }
-  set hub_net [$block findNet clk_hub_$band]
-  if {$hub_net eq "NULL"} {
-    set hub_net $centre_net
-  }
-  [$gate_tap findITerm A] connect $hub_net
+  [$gate_tap findITerm A] connect $centre_net
   lappend gate_tap_nets $net
   lappend trunk_insts $gate_tap
 }
