@@ -70,7 +70,8 @@ global_placement {*}$options
 # the short path into the register has some delay for hold. Most outputs
 # are driven by the inverter behind their register's inverted output, which
 # buffers the pin already. The valid and ready outputs come from their
-# reset gates, so these get a buffer.
+# reset gates, and the W data and strobes straight from their registers'
+# inverted outputs, so these get a buffer.
 estimate_parasitics -placement
 buffer_ports -inputs
 set output_buffer [lindex [get_lib_cells */$place(output_buffer)] 0]
