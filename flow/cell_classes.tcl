@@ -71,7 +71,7 @@ set classes {
 array set class {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
     continue
   }
   if {[is_register $inst]} {
