@@ -150,4 +150,5 @@ $(MODEL_COMPARE_DIR)/model_%.txt: $(HANDOFF_DIR)/$(TOP)_func_%.lib $(HANDOFF_DIR
 		VIEW_NETLIST=$(abspath $(HANDOFF_DIR)/$(TOP).v) VIEW_RESULT=$(abspath $@))
 
 model-compare: $(MODEL_COMPARE) views/model_table.tcl
-	tclsh views/model_table.tcl $(MODEL_COMPARE) | tee $(MODEL_COMPARE_DIR)/table.txt
+	@tclsh views/model_table.tcl $(MODEL_COMPARE) > $(MODEL_COMPARE_DIR)/table.txt; \
+		status=$$?; cat $(MODEL_COMPARE_DIR)/table.txt; exit $$status
