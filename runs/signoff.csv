@@ -7,16 +7,16 @@ wou,bench_flag_heavy_beats_in_per_kcycle,997
 wou,bench_flag_release_max_cycles,8
 wou,bench_port_pair_min_beats_in_per_kcycle,1000
 wou,bench_same_stream_b_stall_cycles,0
-wou,cell_area_um2,10733.8
+wou,cell_area_um2,10509.6
 wou,core_area_um2,27310.6
 wou,die_area_um2,27310.6
 wou,excepted_endpoints,167
 wou,exceptions,14
-wou,hold_slack_ns,0.006536
+wou,hold_slack_ns,0.004481
 wou,max_delays_ns,6.176
 wou,period_ns,1.176
-wou,power_mw,79.1152
-wou,setup_slack_ns,0.043545
-wou,synth_cells,55957
-wou,timed_endpoints,73432
-wou,wire_length_um,743914
+wou,power_mw,76.1542
+wou,setup_slack_ns,0.026138
+wou,synth_cells,50345
+wou,timed_endpoints,73624
+wou,wire_length_um,727571
