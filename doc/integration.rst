@@ -8,9 +8,9 @@ and their behaviour are in the document "Write ordering unit interface", and
 its design in the document "Write ordering unit design specification". These
 notes give what the chip needs to place, connect, power, clock and time it.
 
-The figures come from the closing run r12, which signs off the final layout
-of the flow at commit 7a3837b. The hand-off views were built from that layout,
-and the checks named below were run on it.
+The figures come from run r13, which signs off the final layout of release
+1.1, built by the flow at commit d3fa287. The hand-off views were built
+from that layout, and the checks named below were run on it.
 
 Outline and placement
 =====================
@@ -135,7 +135,7 @@ The power grid's M5 to M8 via stacks have one row of cuts, so their M6 and
 M7 landing pads keep the LEF's spacing of 0.072 um from the reserved tracks.
 The 11 stacks that would have come closer were left out of the grid. The own
 check ``make check-lef`` counts the reserved tracks that are open over the
-whole outline, with no exception for supply shapes. In run r12 all 914 M6
+whole outline, with no exception for supply shapes. In run r13 all 914 M6
 tracks and all 457 M7 tracks were open, so the chip may route on every
 reserved track.
 
@@ -172,20 +172,20 @@ their length.
      - value
      - source
    * - power at the workload, TT
-     - 79.1 mW (estimate)
-     - sign-off, run r12
+     - 76.2 mW, 58.1 mW of it in the register files (estimate)
+     - sign-off, run r13
    * - current at 0.7 V (TT)
-     - 113 mA, about 10.3 mA a ``VDD`` strap (estimate)
-     - from the power, run r12
+     - 109 mA, about 9.9 mA a ``VDD`` strap (estimate)
+     - from the power, run r13
    * - current at 0.63 V (SS), same power
-     - 126 mA, about 11.4 mA a ``VDD`` strap (estimate)
-     - from the power, run r12
+     - 121 mA, about 11.0 mA a ``VDD`` strap (estimate)
+     - from the power, run r13
    * - static IR drop inside the block, ``VDD``
      - 0.54% (estimate)
-     - sign-off, run r12
+     - sign-off, run r13
    * - static IR drop inside the block, ``VSS``
-     - 0.59% (estimate)
-     - sign-off, run r12
+     - 0.58% (estimate)
+     - sign-off, run r13
 
 The power is an estimate because the register files have a typical view
 only and their power is the specification's 3.0 mW per 128x64 and 2.0 mW per
@@ -194,7 +194,7 @@ reports power at TT only, so the SS current assumes the same power. The drop
 limit of 3% is shared between the block and the chip, because their drops
 add.
 
-The block uses 0.59% at most, which leaves the chip 2.4% to the M9 pins.
+The block uses 0.58% at most, which leaves the chip 2.4% to the M9 pins.
 
 Clocks
 ======
@@ -233,29 +233,29 @@ below. The Liberty models give it as the clock tree path at the pin, for a
      - insertion (clock check)
    * - ``clk``
      - SS
-     - 222.2 to 301.1 ps
-     - 254.5 to 303.7 ps
-     - 325.0 ps
+     - 229.4 to 309.5 ps
+     - 238.8 to 302.0 ps
+     - 327.9 ps
    * - ``clk``
      - FF
-     - 150.2 to 216.3 ps
-     - 180.2 to 219.3 ps
-     - 234.1 ps
+     - 163.3 to 224.6 ps
+     - 167.9 to 221.4 ps
+     - 240.3 ps
    * - ``reg_clk``
      - SS
-     - 295.3 to 306.6 ps
-     - 297.3 to 298.5 ps
-     - 318.8 ps
+     - 295.8 to 308.1 ps
+     - 300.4 to 301.8 ps
+     - 322.5 ps
    * - ``reg_clk``
      - FF
-     - 180.9 to 186.5 ps
-     - 180.6 to 181.8 ps
-     - 193.3 ps
+     - 181.3 to 187.6 ps
+     - 181.3 to 182.7 ps
+     - 194.3 ps
 
 The clock check (``make check-clock-tree``) counts from the input driver of
 the constraints (BUFx4_ASAP7_75t_L) and applies the 5% derates, so its
 insertion is the latest late arrival. Its mid arrivals are midway between
-the early and late values. The figures are from run r12 and use the
+the early and late values. The figures are from run r13 and use the
 sign-off command's extraction.
 
 .. list-table::
@@ -265,16 +265,16 @@ sign-off command's extraction.
      - SS
      - FF
    * - all sinks, register file clock pins included (estimate)
-     - 73.0 ps
-     - 63.9 ps
+     - 63.3 ps
+     - 53.5 ps
    * - registers
-     - 49.2 ps
-     - 39.1 ps
+     - 59.7 ps
+     - 48.7 ps
    * - port registers
-     - 48.8 ps
-     - 36.5 ps
+     - 54.8 ps
+     - 39.5 ps
 
-The skew of ``reg_clk`` was 1.2 ps at both corners. The register files'
+The skew of ``reg_clk`` was 1.4 ps at both corners. The register files'
 clock arrivals rest on their typical view and are estimates. They arrive
 earliest of all sinks, which sets the skew over all sinks and the shortest
 tree path of the ``clk`` models.
@@ -326,9 +326,10 @@ arcs. The chip must therefore apply its cell-delay derate of 5% to the model
 as to any cell, and no check derate.
 
 Read so, the models agree with flat timing of the routed netlist with its
-parasitics within 4.2 ps at every compared port, against a tolerance of
-5.0 ps (``make model-compare``, run r12). A few of the compared ports follow,
-with the port's clock edge at the clock pin and all figures in ps:
+parasitics within 4.1 ps at every compared port but one, against a
+tolerance of 5.0 ps (``make model-compare``, run r13). A few of the
+compared ports follow, with the port's clock edge at the clock pin and all
+figures in ps:
 
 .. list-table::
    :header-rows: 1
@@ -341,80 +342,84 @@ with the port's clock edge at the clock pin and all figures in ps:
      - FF flat
    * - ``s_axi_awvalid``
      - setup
-     - 87.5
-     - 83.3
-     - 2.9
-     - 1.9
+     - 93.0
+     - 85.7
+     - 3.1
+     - 1.5
    * - ``s_axi_awvalid``
      - hold
-     - 144.4
-     - 144.4
-     - 139.6
-     - 139.6
+     - 181.5
+     - 181.5
+     - 159.7
+     - 159.7
    * - ``s_axi_awready``
      - clock to output, max
-     - 621.4
-     - 620.8
-     - 374.4
-     - 374.1
+     - 705.6
+     - 705.0
+     - 399.1
+     - 398.8
    * - ``s_axi_awready``
      - clock to output, min
-     - 402.9
-     - 403.4
-     - 250.3
-     - 250.6
+     - 402.6
+     - 403.0
+     - 252.8
+     - 253.1
    * - ``m0_axi_bvalid``
      - setup
-     - -16.2
-     - -18.0
-     - -64.2
-     - -64.7
+     - -34.3
+     - -35.5
+     - -80.7
+     - -81.1
    * - ``m0_axi_bvalid``
      - hold
-     - 142.7
-     - 142.4
-     - 134.8
-     - 134.7
+     - 170.6
+     - 170.3
+     - 161.7
+     - 161.6
    * - ``m2_axi_wdata[0]``
      - clock to output, max
-     - 520.2
-     - 520.2
-     - 325.3
-     - 325.2
+     - 526.2
+     - 526.6
+     - 329.8
+     - 329.9
    * - ``m2_axi_wdata[0]``
      - clock to output, min
-     - 433.3
-     - 433.6
-     - 276.0
-     - 276.1
+     - 446.3
+     - 446.7
+     - 282.3
+     - 282.4
    * - ``reg_addr[0]``
      - setup
-     - -123.9
-     - -123.9
-     - -99.1
-     - -99.1
+     - -121.6
+     - -121.6
+     - -98.0
+     - -98.0
    * - ``reg_addr[0]``
      - hold
-     - 222.9
-     - 222.9
-     - 150.2
-     - 150.2
+     - 221.3
+     - 221.3
+     - 149.2
+     - 149.3
    * - ``reg_rdata[0]``
      - clock to output, max
-     - 483.4
-     - 483.5
-     - 270.0
-     - 270.1
+     - 487.8
+     - 487.6
+     - 269.0
+     - 268.9
    * - ``reg_rdata[0]``
      - clock to output, min
-     - 409.9
-     - 410.3
-     - 234.9
-     - 235.2
+     - 412.2
+     - 412.8
+     - 234.2
+     - 234.5
 
-The largest difference is the setup of ``s_axi_awvalid`` at SS, where the
-model is 4.2 ps more pessimistic. The hold figures at the inputs are large
-because the data must outlast the block's own insertion delay.
+The exception is the setup of ``s_axi_awvalid`` at SS, where the model is
+7.3 ps more pessimistic than flat timing (4.2 ps in release 1.0). Its worst
+path ends at the gating check of the ingress AW clock gates, whose clock pin
+sits high in the tree, and the model states that check with more margin
+than flat timing finds. A chip that times the model sees that input 7.3 ps
+tighter than it is. The hold figures at the inputs are large because the
+data must outlast the block's own insertion delay.
 
 Resets
 ======
@@ -456,7 +461,7 @@ Scan
 
 There are 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced
 to within one flop. Chains 0 to 3 hold 1,040 flops and chains 4 to 15 hold
-1,039, 16,628 in all (run r12). Each ``scan_out`` is the AND of its chain's
+1,039, 16,628 in all (run r13). Each ``scan_out`` is the AND of its chain's
 last cell and ``test_mode``, so it is low while ``test_mode`` is low. The
 tester must:
 
@@ -466,8 +471,8 @@ tester must:
 - hold ``scan_en`` high to shift, which also enables every clock gate.
 
 The flops are SDFH scan flops with an inverting output, so a chain may
-invert between scan cells. Chain 6 passes once from ``clk`` flops to
-``reg_clk`` flops, through a lockup latch (``scan_lockup_6``) that is open
+invert between scan cells. Chain 7 passes once from ``clk`` flops to
+``reg_clk`` flops, through a lockup latch (``scan_lockup_7``) that is open
 while ``clk`` is low. The chain definitions, with every scan cell, its clock
 and its inversion, are the STIL file of the hand-off.
 
@@ -529,5 +534,5 @@ Note these limits of the views:
 - Every view that contains the register files rests on their typical view
   and is an estimate there.
 
-The views of run r12, the chain definitions included, were built from the
-final layout of the flow at commit 7a3837b.
+The views of run r13, the chain definitions included, were built from the
+final layout of the flow at commit d3fa287.

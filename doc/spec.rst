@@ -831,12 +831,16 @@ keeps the rows next to a macro whole for taps and end caps.
 Cell count
 ----------
 
-The estimate of about 50,000 cells does not hold, for two causes that we
-keep. The RTL has 16,628 flops where the outline assumed 11,000 to 12,000.
-Every ASAP7 scan flop has an inverted output only, and synthesis keeps each
+The estimate of about 50,000 cells does not hold for the placed design.
+The RTL has 16,628 flops where the outline assumed 11,000 to 12,000, and
+every ASAP7 scan flop has an inverted output only. Synthesis keeps each
 register's polarity so that equivalence and sign-off pair registers by
-name, so 7,643 inverters restore the true value behind flop outputs. The
-measured sizes are these (run r12, counted by ``make cell-origin``):
+name, so an inverter restores the true value behind a flop's output unless
+the RTL stores the complement. Three groups do (the egress W data, the
+flag counters' stream and predecessor, and the write buffer's slot
+fields), and the last two load through clock gates of their own. The
+measured sizes of release 1.1 are these (run r13, counted by ``make
+cell-classes`` and ``make cell-origin``):
 
 .. list-table::
    :header-rows: 1
@@ -846,18 +850,20 @@ measured sizes are these (run r12, counted by ``make cell-origin``):
      - cells
      - note
    * - synthesized standard cells
-     - 55,957
-     - 16,628 flops, 11,697 inverters, 36 clock gates
+     - 50,345
+     - 16,628 flops, 5,442 flop-output inverters, 2,359 enable
+       multiplexers, 132 clock gates
    * - placed standard cells, fill and taps apart
-     - 62,416
+     - 58,849
      - after routing and ECO
    * - of them added by layout
-     - 6,459
-     - repair 2,855, hold 1,765, clock tree 1,245, ports 738, ties 136,
-       scan 33, less 313 synthesized cells that repair took out
+     - 8,504
+     - repair 3,647, hold 2,194, ports 1,868, clock tree 1,412, ties 136,
+       scan 33, less 786 synthesized cells that repair took out
 
-The free-area density stays within the budget above, because the outline
-was fixed from the synthesized area (8,712 um2) and not from the estimate.
+Release 1.0 had 55,957 synthesized and 62,416 placed cells. The free-area
+density stays within the budget above, because the outline was fixed from
+the synthesized area (8,712 um2) and not from the estimate.
 
 Placement
 ---------
@@ -904,12 +910,18 @@ builder runs, from the registers that it finds in the database:
 
 - The registers on the pin's net are grouped by band, with the band edges
   taken from the macro columns, and each band is cut by height into groups
-  of about 600. Each group gets a tap buffer at its centre, 12 in all.
-- One repeater carries the clock about 170 um from the pin to a centre
+  of about 600. Each group gets a tap buffer at its centre, 9 in all.
+- One repeater carries the clock about 130 um from the pin to a centre
   buffer in the middle of the taps. The centre drives one hub per band,
   level with it, and each hub drives its taps.
-- The 36 clock gates move to the centre of their registers and have a hub
-  of their own.
+- The 36 clock gates of more than 32 registers move to the centre of their
+  registers and have a hub of their own.
+- The 96 gates of 17 and 24 registers (flag counter keys and write buffer
+  slots) also move to the centre of their registers. Those of a band hang
+  on a gate tap of their own, which the centre buffer feeds level with the
+  band hubs, and the tree builder makes the tree from the gate tap to the
+  gates. Fed from their own hub or below a band hub, they arrived too late
+  or too early against the taps (run r13).
 - The tree builder works only below the taps, the gates and the ``reg_clk``
   pin. Each branch whose median register arrival is early then takes a
   slower cell at its root, until all branches come within 10 ps, and again
@@ -925,7 +937,7 @@ builder runs, from the registers that it finds in the database:
 
 The picture (``make clock-picture``) shows every clock wire and clock cell
 with the macros, and the scripted trunk alone. It was drawn from the final
-layout of run r12 (commit 7a3837b).
+layout of run r13 (commit d3fa287).
 
 Write buffer channel
 --------------------
@@ -1148,6 +1160,10 @@ starting utilization:
      - 233.820 um
    * - die area
      - 27,310.6 um2
+
+Release 1.1 changed the RTL for area and power, each change with its
+reason from ``make cell-classes`` (run r13). The outline, pins, macro
+placement and floorplan stayed.
 
 The width is a fixed setting of the floorplan stage from now on, so a later
 netlist no longer moves the outline. The outline is also a sign-off goal:

@@ -140,3 +140,13 @@ file named in the first column.
      - 0
      - 10,735
      - 62,416
+   * - r13 area recovery and release 1.1
+     - d3fa287
+     - clean ``make signoff`` (PASS), own checks, hand-off views, release run
+     - +26.1
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 10,510
+     - 58,849
