@@ -924,7 +924,9 @@ builder runs, from the registers that it finds in the database:
   or too early against the taps (run r13).
 - The tree builder works only below the taps, the gates and the ``reg_clk``
   pin. Each branch whose median register arrival is early then takes a
-  slower cell at its root, until all branches come within 10 ps, and again
+  slower cell at its root, until all branches come within 10 ps or reach
+  the slowest cell of their ladder (in run r13 the medians span 263.1 to
+  304.5 ps, with four taps at their slowest cell), and again
   once the macro clocks hang on the tree. No net is added for balance, so
   the trunk keeps its wires on M6 and M7.
 - The register files are clocked 50 ps before the registers' median at SS,
