@@ -287,7 +287,10 @@ release 1.1.
 
 Placing the output buffers at their pins was tried too and not kept: the
 flops' outputs then drove the long wires, and repair added about 1,150
-buffers (60,178 placed cells).
+buffers (60,178 placed cells). Inserting them before global placement, so
+that the placer places them, was also tried on the release 1.1 design and
+stopped at the tree: the setup repair there inserted 1,701 buffers against
+847.
 
 Release 1.1 against release 1.0
 -------------------------------
