@@ -1022,6 +1022,123 @@ resets straight from their pins, so a tester controls them.
 
 With 11,000 to 12,000 flops a chain is about 700 to 750 flops long.
 
+Spare cells
+===========
+
+The base layers hold clusters of spare cells, so that a logic fix found
+after tape-out can be made in the metal and via layers alone. The spare
+stage (``flow/spares.tcl``) places them after global placement and fixes
+them there, before the chains are stitched and the clock tree is built.
+
+Mix
+---
+
+We size a cluster for the fixes that this block is likely to need: a
+missing term in a handshake or release condition, a changed polarity, a
+register or a qualified load added to a control path, and a net whose load
+or length a fix raises. Every cluster holds the cells below. A metal-only
+change cannot alter a cell's threshold voltage or drive, so the faster and
+stronger cells must be there from the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - cell
+     - count
+     - use
+   * - INVx2 (RVT)
+     - 2
+     - polarity fixes, the commonest single-gate change; two make a delay
+       pair
+   * - BUFx2 (RVT)
+     - 1
+     - repeats a net that a fix lengthens, or delays a short path for hold
+   * - BUFx4 (LVT)
+     - 1
+     - stronger and faster drive for a net whose load a fix raises, or on
+       a path that a fix makes critical
+   * - NAND2x1, NOR2x1 (RVT)
+     - 1 each
+     - a missing term of a condition
+   * - AOI21x1, AOI22x1, OAI22x1 (RVT)
+     - 1 each
+     - an and-or term in one cell, or with an inverter a two-input
+       multiplexer for a hold or select fix
+   * - XOR2x1 (RVT)
+     - 1
+     - a polarity that depends on a signal, a compare or a parity bit
+   * - SDFHx1 (RVT)
+     - 1
+     - the block's own scan flop, for a fix that needs a state bit or a
+       pipeline stage
+   * - ICGx1 (RVT)
+     - every second cluster
+     - most registers of the block load through enables and clock gates,
+       so a fix that adds a register group needs a gate
+   * - TIELOx1 (RVT)
+     - 1
+     - ties the cluster's inputs
+
+A cluster therefore holds 12 cells, or 13 with its clock gate, with 10
+logic gates and one flop. RVT matches the bulk of the block (89% of its
+cells in release 1.1).
+
+Count and spread
+----------------
+
+We plan for a change of about 20 gates and two flops anywhere in the block,
+which must find its cells within about 15 um of the nets that it touches.
+Two clusters hold that much, so the goal is two clusters within 15 um of
+every placed cell. The budget is 2.2% of the cells placed at the spare
+stage, about 2% of the final count, so a little under 100 clusters. They
+are placed one at a time. The candidate places are the centres of the
+placed cells in windows of 6 um, and each cluster goes to the candidate
+that brings the most placed cells nearer to two clusters within 15 um,
+counting cells that have none first. The clusters therefore gather where
+the cells are dense (the port slices of the east band and the count logic
+of the centre), and the sparse corners still get one. At the block's edges
+and beside the macros, where fewer clusters lie within reach, the budget
+does not reach two clusters for every cell. The floorplan check requires a
+cluster within 15 um of every placed cell and two within 15 um of at least
+90% of them, and the spare stage reports the distance at which every cell
+has two.
+
+Connections
+-----------
+
+- Every input of a cluster is tied low through the cluster's own tie cell,
+  never straight to a rail, so that an ECO frees an input by cutting metal
+  above the cell. With all inputs low every output sits at a known level
+  and draws no crowbar current. Outputs are left open.
+- A spare flop has D, SE and SI on the tie net, QN open and CLK on
+  ``clk``, where the tree builder connects it like any other register. An
+  ECO then needs no new clock wiring, and the flop holds a known value
+  after its first clock edge, so the four-state reset check keeps its
+  meaning. Spare flops stay off the scan chains.
+- A spare clock gate has CLK, ENA and SE on the tie net and is not part
+  of the clock tree. An ECO that uses it moves CLK to the nearest leaf
+  clock net of ``clk``.
+- Hooking the spare flops to the tree costs one sink each, about 0.6% of
+  the ``clk`` sinks, and their clock pin power. Run records give the
+  measured cost.
+
+The spare stage sets every spare cell to FIRM placement (FIXED in the DEF),
+so no later legalization moves it. Every spare cell apart from the flops,
+and every tie net, is marked dont_touch, so that no repair step resizes,
+buffers or removes it. The flops stay free, because the tree builder must
+move their clock pins to its taps. The placement padding and the other
+manufacturability rules apply to the spare cells as to the rest.
+
+Names and lists
+---------------
+
+A spare cell is named ``spare_c<NNN>_<kind>_<k>``, for example
+``spare_c014_nand2_0``, its tie cell ``spare_c<NNN>_tie`` and its tie net
+``spare_c<NNN>_low``. Clusters are numbered from north to south. Reports,
+sign-off lists and the hand-off spare-cell list name them so. ``make
+cell-origin`` and ``make cell-classes`` count them as a class of their own.
+
 Manufacturability rules
 =======================
 
