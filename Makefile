@@ -111,7 +111,7 @@ macro-views: $(MACRO_POWER_LIBS)
 # Standard cells of each layout stage's database by what added them, and
 # the hold cells of the last stage by the kind of path. The databases are
 # never rebuilt from here.
-CELL_ORIGIN_STAGES := floorplan:floorplan/4_scan.odb place:place/wou_place.odb scan:scan/wou_scan.odb \
+CELL_ORIGIN_STAGES := floorplan:floorplan/4_scan.odb place:place/wou_place.odb spares:spares/wou_spares.odb scan:scan/wou_scan.odb \
 	cts:cts/wou_cts.odb route:route/5_2_route.odb eco:eco/wou_eco.odb
 
 cell-origin: flow/cell_origin.tcl

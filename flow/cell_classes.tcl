@@ -66,7 +66,7 @@ proc input_nets {inst} {
 # its inverter.
 set classes {
   "flip-flops" "flop-output inverters" "enable multiplexers" "clock gates"
-  "adders and parity" "buffers, other inverters" "tie cells" "other logic"
+  "adders and parity" "buffers, other inverters" "tie cells" "other logic" "spare cells"
 }
 array set class {}
 foreach inst [$block getInsts] {
@@ -74,7 +74,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
     continue
   }
-  if {[is_register $inst]} {
+  if {[string match spare_* [$inst getName]]} {
+    set class($inst) "spare cells"
+  } elseif {[is_register $inst]} {
     set class($inst) "flip-flops"
   } elseif {[string match ICG* $master]} {
     set class($inst) "clock gates"

@@ -21,6 +21,7 @@ proc origin {name master} {
     {^clkbuf_} { return "clock tree" }
     {^scan_} { return "scan stitching" }
     {^hold[0-9]+$} { return "hold repair" }
+    {^spare_} { return "spare cells" }
   }
   if {[string match TIE* $master]} {
     return "tie cells"
@@ -83,7 +84,7 @@ proc hold_endpoint {inst} {
   return other
 }
 
-set origins {synthesis "port buffers" "buffering and repair" "tie cells" "scan stitching" "clock tree" "hold repair"}
+set origins {synthesis "port buffers" "buffering and repair" "tie cells" "scan stitching" "clock tree" "hold repair" "spare cells"}
 set hold_kinds {"register-file input" "scan input" "input port" "output port" other}
 foreach key [concat $origins $hold_kinds total] {
   set count($key) 0

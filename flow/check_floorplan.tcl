@@ -317,11 +317,118 @@ foreach inst [$block getInsts] {
   }
   if {[$master findMTerm SE] eq "NULL"} {
     incr plain
-  } else {
+  } elseif {![string match $spares(prefix)* [$inst getName]]} {
     incr scan_count
   }
 }
 check scan_flops [expr {$plain == 0 && $scan_count > 0}] "$scan_count scan flops, $plain plain flops"
+
+# SPARE CELLS
+# Every spare is fixed and has each input on its cluster's tie cell, the
+# clock pins of its flops aside, which are on the clock port's net. The
+# count and the reach are those that the spare stage was set to give.
+set spare_cells 0
+set design_cells 0
+set loose 0
+set untied 0
+set clusters {}
+set design_points {}
+set clock_net [[$block findBTerm $spares(clock)] getNet]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $kit(tap) || [$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {![regexp "^$spares(prefix)(c\\d+)_" [$inst getName] -> cluster]} {
+    incr design_cells
+    lappend design_points [list $x $y]
+    continue
+  }
+  incr spare_cells
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    incr loose
+  }
+  set cell [lindex [get_lib_cells */[$master getName]] 0]
+  set kind logic
+  if {[get_property $cell is_clock_gate]} {
+    set kind gate
+  } elseif {[get_property $cell is_sequential]} {
+    set kind flop
+  } elseif {[string match TIE* [$master getName]]} {
+    set kind tie
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set wanted ${spares(prefix)}${cluster}_low
+    if {$kind eq "flop" && [$mterm getName] eq "CLK"} {
+      set ok [expr {$net ne "NULL" && ([$net getName] eq [$clock_net getName] || [$net getSigType] eq "CLOCK"
+        || [string match clk* [$net getName]])}]
+    } else {
+      set ok [expr {$net ne "NULL" && [$net getName] eq $wanted}]
+    }
+    if {!$ok} {
+      incr untied
+    }
+  }
+  dict lappend clusters $cluster [list $x $y $kind]
+}
+set share [expr {$design_cells > 0 ? 100.0 * $spare_cells / $design_cells : 0}]
+check spare_share [expr {$share >= 1.0 && $share <= 2.5}] [format "%d spare cells in %d clusters, %.2f%% of %d placed cells" \
+  $spare_cells [dict size $clusters] $share $design_cells]
+check spare_fixed [expr {$spare_cells > 0 && $loose == 0}] "$loose spare cells not fixed"
+check spare_ties [expr {$spare_cells > 0 && $untied == 0}] "$untied spare inputs off their cluster's tie cell or the clock"
+
+set centres {}
+dict for {cluster members} $clusters {
+  set logic 0
+  set flops 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign $member x y kind
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    switch $kind {
+      logic { incr logic }
+      flop { incr flops }
+    }
+  }
+  lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $logic $flops]
+}
+set reach [expr {$spares(reach) * $dbu}]
+set short 0
+set unreached 0
+foreach point $design_points {
+  lassign $point x y
+  set logic 0
+  set flops 0
+  set nearest 1e12
+  foreach centre $centres {
+    set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+    set nearest [expr {min($nearest, $distance)}]
+    if {$distance <= $reach} {
+      incr logic [lindex $centre 2]
+      incr flops [lindex $centre 3]
+    }
+  }
+  if {$nearest > $reach} {
+    incr unreached
+  }
+  if {$logic < $spares(change_gates) || $flops < $spares(change_flops)} {
+    incr short
+  }
+}
+set covered [expr {[llength $design_points] > 0 ? 100.0 * ([llength $design_points] - $short) / [llength $design_points] : 0}]
+check spare_reach [expr {[llength $centres] > 0 && $unreached == 0 && $covered >= $spares(covered_pct)}] \
+  [format "%d placed cells without a cluster within %.1f um; %.1f%% with %d spare gates and %d spare flops within it" \
+  $unreached $spares(reach) $covered $spares(change_gates) $spares(change_flops)]
 
 # CHAINS
 # The hand-off file of the scan stage, traced from the netlist there.

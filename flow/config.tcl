@@ -144,6 +144,32 @@ set route(setup_miss_allowed) 25
 set route(hold_miss_allowed) 5
 set route(filler_masters) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# SPARE CELLS
+# Clusters of unused cells for fixes in the metal layers alone, placed after
+# global placement and fixed there. A change of spares(change_gates) gates
+# and spares(change_flops) flops should find them within spares(reach) um,
+# so clusters go where they bring the most placed cells up to spares(cover)
+# clusters in reach, until spares(share) of the placed cells are spares.
+# Every second cluster also holds a clock gate. All inputs are tied low
+# through the cluster's own tie cell, and the flops' clock pins hang on clk,
+# so a spare flop needs no new clock wiring.
+set spares(prefix) spare_
+set spares(share) 0.022
+set spares(reach) 15.0
+set spares(cover) 2
+set spares(change_gates) 20
+set spares(change_flops) 2
+set spares(covered_pct) 90             ;# placed cells, percent, that must have them in reach
+set spares(bin) 2.0                      ;# um, bins of placed cells
+set spares(candidate) 6.0                ;# um, windows whose cell centre may take a cluster
+set spares(cells) {INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L
+  NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
+  XOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spares(gate_cells) {ICGx1_ASAP7_75t_R}
+set spares(tie) TIELOx1_ASAP7_75t_R
+set spares(clock) clk
+set spares(max_spread) 4.0               ;# um from a cluster's target after legalization
+
 # SCAN
 # Chains start and end on the south edge. A lockup latch, open while its
 # clock is low, sits where a chain passes from the first clock's flops to the

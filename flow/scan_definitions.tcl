@@ -85,8 +85,11 @@ proc clock_of {inst} {
   return [list $port $edge]
 }
 
+# Spare flops are no chain elements, and a chain that reaches one fails.
 proc is_scan_flop {inst} {
-  return [expr {[$inst findITerm SE] ne "NULL" && [$inst findITerm SI] ne "NULL"}]
+  global spares
+  return [expr {[$inst findITerm SE] ne "NULL" && [$inst findITerm SI] ne "NULL"
+    && ![string match $spares(prefix)* [$inst getName]]}]
 }
 
 # CHAINS FROM THE NETLIST

@@ -1,11 +1,11 @@
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $flow(threads)
-set input $flow(build)/place
+set input $flow(build)/spares
 set out $flow(build)/scan
 file mkdir $out
 
 # READ
-read_db $input/wou_place.odb
+read_db $input/wou_spares.odb
 foreach lib $kit(libs,SS) {
   read_liberty $lib
 }
@@ -17,9 +17,12 @@ source $kit(rc)
 set_dont_use $kit(dont_use)
 source $flow(build)/floorplan/padding.tcl
 
+# Spare flops stay off the chains, with their scan pins tied.
 proc is_scan_flop {inst} {
+  global spares
   set master [$inst getMaster]
-  return [expr {[$master findMTerm SE] ne "NULL" && [$master findMTerm SI] ne "NULL"}]
+  return [expr {[$master findMTerm SE] ne "NULL" && [$master findMTerm SI] ne "NULL"
+    && ![string match $spares(prefix)* [$inst getName]]}]
 }
 proc lib_cell {inst} {
   return [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]

@@ -5,6 +5,7 @@
 # stage reruns when the hash of its inputs changes.
 FLOORPLAN_DIR := $(FLOW)/floorplan
 PLACE_DIR := $(FLOW)/place
+SPARES_DIR := $(FLOW)/spares
 SCAN_DIR := $(FLOW)/scan
 CTS_DIR := $(FLOW)/cts
 ROUTE_DIR := $(FLOW)/route
@@ -18,7 +19,8 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v flow/config.tcl $(addprefix flow/,$(ad
 CONSTRAINT_INPUTS := $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl flow/constraints.tcl $(FLOORPLAN_DIR)/padding.tcl
 PLACE_INPUTS := $(FLOORPLAN_DIR)/4_scan.odb flow/config.tcl flow/bands.tcl flow/place.tcl \
 	$(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl
-SCAN_INPUTS := $(PLACE_DIR)/wou_place.odb flow/config.tcl flow/scan_stitch.tcl $(CONSTRAINT_INPUTS)
+SPARES_INPUTS := $(PLACE_DIR)/wou_place.odb flow/config.tcl flow/spares.tcl $(FLOORPLAN_DIR)/padding.tcl
+SCAN_INPUTS := $(SPARES_DIR)/wou_spares.odb flow/config.tcl flow/scan_stitch.tcl $(CONSTRAINT_INPUTS)
 CTS_INPUTS := $(SCAN_DIR)/wou_scan.odb flow/config.tcl flow/clock_nets.tcl flow/slack.tcl flow/cts.tcl \
 	flow/clock_trunk.tcl flow/bands.tcl flow/scan_reorder.tcl $(CONSTRAINT_INPUTS)
 ROUTE_INPUTS := $(CTS_DIR)/wou_cts.odb flow/config.tcl flow/slack.tcl flow/clock_nets.tcl flow/wires.tcl \
@@ -75,12 +77,29 @@ $(PLACE_DIR)/wou_place.odb: $(PLACE_DEF)
 
 place: $(PLACE_DEF)
 
+# SPARE CELLS
+# Clusters of spare cells are placed among the placed design and fixed.
+SPARES_DEF := $(SPARES_DIR)/wou_spares.def
+
+$(SPARES_DIR)/inputs.stamp: $(PLACE_DEF) FORCE
+	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(SPARES_INPUTS)
+
+$(SPARES_DEF): $(SPARES_DIR)/inputs.stamp $(PLACE_DEF)
+	rm -f $(SPARES_DIR)/wou_spares.*
+	mkdir -p $(SPARES_DIR)
+	$(call layout_stage,spares,flow/spares.tcl,$(SPARES_DIR))
+	cat $(SPARES_DIR)/spares.rpt
+
+$(SPARES_DIR)/wou_spares.odb: $(SPARES_DEF)
+
+spares: $(SPARES_DEF)
+
 # SCAN CHAINS
-# Chains are stitched by location on the placed design.
-$(SCAN_DIR)/inputs.stamp: $(PLACE_DEF) FORCE
+# Chains are stitched by location on the placed design, spare flops apart.
+$(SCAN_DIR)/inputs.stamp: $(SPARES_DEF) FORCE
 	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(SCAN_INPUTS)
 
-$(PLACED_DEF): $(SCAN_DIR)/inputs.stamp $(PLACE_DEF)
+$(PLACED_DEF): $(SCAN_DIR)/inputs.stamp $(SPARES_DEF)
 	rm -f $(SCAN_DIR)/wou_scan.*
 	mkdir -p $(SCAN_DIR)
 	$(call layout_stage,scan,flow/scan_stitch.tcl,$(SCAN_DIR))
@@ -214,7 +233,7 @@ check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/bands.tcl
 	@$(LAYOUT_ENV) CHECK_DEF=$(abspath $(PLACED_DEF)) $(PNR) flow/check_floorplan.tcl > $(SCAN_DIR)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E "^(FAIL|pass) |check|Error" $(SCAN_DIR)/check_floorplan.log; exit $$status
 
-.PHONY: place-picture layout-picture scan cts route eco final check-rules ir layout
+.PHONY: place-picture layout-picture spares scan cts route eco final check-rules ir layout
 
 # CLOCK TREE PICTURE
 # Every clock wire and clock cell of the final layout beside the scripted
@@ -234,3 +253,21 @@ clock-picture: $(FINAL_DIR)/wou_clock_tree.png
 	cp $< $(CLOCK_PICTURE)
 
 .PHONY: clock-picture
+
+# SPARE CELL PICTURE
+# The final layout's cells dimmed, with the spare clusters and macros of
+# the same layout drawn over them, scaled down for the documents.
+SPARE_PICTURE := doc/images/wou_spares.png
+
+$(FINAL_DIR)/wou_spares.png: $(FINAL_DIR)/wou.def flow/spare_picture.tcl flow/config.tcl
+	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $<) PICTURE_CELLS=$(abspath $(FINAL_DIR))/spares_cells.png \
+		PICTURE_SPARES=$(abspath $(FINAL_DIR))/spares_only.png QT_QPA_PLATFORM=offscreen \
+		$(PICTURE) flow/spare_picture.tcl > $(FINAL_DIR)/spare_picture.log 2>&1 \
+		|| { tail -n 20 $(FINAL_DIR)/spare_picture.log; exit 1; }
+	$(CONVERT) $(FINAL_DIR)/spares_cells.png -modulate 35 $(FINAL_DIR)/spares_only.png -compose lighten -composite \
+		-resize 300x $@
+
+spare-picture: $(FINAL_DIR)/wou_spares.png
+	cp $< $(SPARE_PICTURE)
+
+.PHONY: spare-picture
