@@ -84,14 +84,16 @@ scan-shift: $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(SCAN_BENCH) tests/scan/chai
 	$(call run_sim,$(SIM_GATES),$(SCAN_SHIFT_DIR)/files.f,wou_scan_shift_tb,$(SCAN_SHIFT_DIR)/shift.log,SCAN SHIFT PASS)
 
 # CLOCK TREE
-# Parasitics come from the sign-off run when it is newer than the final
-# DEF, else from the hand-off extraction.
+# Parasitics come from the extraction that CLOCK_PARASITICS names, never
+# from a choice by file dates: sign-off's (the default, which make signoff
+# writes ahead of these checks) or the hand-off views' own, which make
+# builds from the final database. Each extraction gives figures of its own
+# (1.8 ps of skew apart on one layout). The check fails without the sign-off
+# parasitics or where they are older than the final DEF.
 CLOCK_DIR := $(CHECKS_OUT)/clock-tree
 CLOCK_MODES := func shift
 CLOCK_CORNERS := SS FF
-signoff_spef = $(shell [ $(SIGNOFF_OUT)/$(TOP)/parasitics/$(1).spef -nt $(CHECK_DEF) ] 2>/dev/null \
-	&& echo $(SIGNOFF_OUT)/$(TOP)/parasitics/$(1).spef)
-clock_spef = $(or $(call signoff_spef,$(1)),$(HANDOFF_DIR)/$(TOP)_$(1).spef)
+CLOCK_PARASITICS ?= signoff
 CLOCK_REPORTS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode)_$(corner).txt))
 
 $(CLOCK_DIR)/%.txt: FORCE checks/clock_tree.tcl flow/config.tcl
@@ -99,8 +101,14 @@ $(CLOCK_DIR)/%.txt: FORCE checks/clock_tree.tcl flow/config.tcl
 	$(call require,$(CHECK_DEF))
 	@mkdir -p $(CLOCK_DIR)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	case $$corner in SS) spef=$(call clock_spef,SS);; FF) spef=$(call clock_spef,FF);; *) exit 1;; esac; \
-	$(MAKE) --no-print-directory $$spef || exit 1; \
+	case "$(CLOCK_PARASITICS)" in \
+	signoff) spef=$(SIGNOFF_OUT)/$(TOP)/parasitics/$$corner.spef; \
+		[ -r $$spef ] || { echo "FAIL no sign-off parasitics $$spef: run the sign-off on this layout first" >&2; exit 1; }; \
+		[ $$spef -nt $(CHECK_DEF) ] || { echo "FAIL $$spef is older than $(CHECK_DEF)" >&2; exit 1; };; \
+	handoff) spef=$(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
+		$(MAKE) --no-print-directory $$spef || exit 1;; \
+	*) echo "FAIL CLOCK_PARASITICS is $(CLOCK_PARASITICS), not signoff or handoff" >&2; exit 1;; \
+	esac; \
 	echo "clock tree $$mode $$corner, parasitics $$spef"; \
 	$(CHECK_ENV) CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/$(TOP)_$$mode.sdc CHECK_MODE=$$mode \
 		CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_REPORT=$@.part \

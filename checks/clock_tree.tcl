@@ -153,6 +153,7 @@ proc arrivals {pins} {
 }
 
 set report [open $::env(CHECK_REPORT) w]
+puts $report "# parasitics $::env(CHECK_SPEF)"
 puts $report "# mode corner clock group sinks earliest_mid_ps latest_mid_ps skew_ps insertion_ps earliest_pin latest_pin"
 # Targets hold at the slow corner, and the fast corner is reported only.
 set judged [expr {$corner eq "SS"}]

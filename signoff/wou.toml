@@ -91,6 +91,25 @@ needs = [
     "build/flow/scan/wou_scan.odb",
     "build/flow/scan/wou_scan.def",
     "build/flow/scan/wou_scan_chains.txt",
+    "build/flow/spares/wou_spares.odb",
+    "build/flow/spares/wou_spares.def",
+    "build/flow/place/wou_place.odb",
+    "build/flow/place/wou_place.def",
+    "build/flow/floorplan/4_scan.odb",
+    "build/flow/synth/wou.v"
+]
+
+[[fault]]
+name = "floorplan_spare_clusters_removed"
+build = "make -f tests/faults/faults.mk plant-spares_removed THREADS=4"
+command = "make check-floorplan THREADS=4"
+says = "FAIL  spare_reach"
+needs = [
+    "build/flow/scan/wou_scan.odb",
+    "build/flow/scan/wou_scan.def",
+    "build/flow/scan/wou_scan_chains.txt",
+    "build/flow/spares/wou_spares.odb",
+    "build/flow/spares/wou_spares.def",
     "build/flow/place/wou_place.odb",
     "build/flow/place/wou_place.def",
     "build/flow/floorplan/4_scan.odb",
@@ -121,7 +140,7 @@ needs = ["build/flow/final/wou.odb"]
 [[fault]]
 name = "clock_tree_slow_leaf"
 build = "make -f tests/faults/faults.mk plant-clock_leaf_delay THREADS=4"
-command = "make check-clock-tree THREADS=4"
+command = "make check-clock-tree THREADS=4 CLOCK_PARASITICS=handoff"
 says = "FAIL func SS clk registers: skew"
 needs = ["build/flow/final/wou.odb", "build/flow/final/wou.def"]
 

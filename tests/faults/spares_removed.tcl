@@ -8,8 +8,14 @@ set block [ord::get_db_block]
 # The spare cells of the ten northmost clusters are taken out, which leaves
 # the north end of the block without a cluster in reach.
 set removed 0
+foreach net [$block getNets] {
+  if {[regexp "^$spares(prefix)c00\[0-9\]_" [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
 foreach inst [$block getInsts] {
   if {[regexp "^$spares(prefix)c00\[0-9\]_" [$inst getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
   }
