@@ -255,17 +255,17 @@ clock-picture: $(FINAL_DIR)/wou_clock_tree.png
 .PHONY: clock-picture
 
 # SPARE CELL PICTURE
-# The final layout's cells dimmed, with the spare clusters and macros of
-# the same layout drawn over them, scaled down for the documents.
+# The final layout's cells and macros without wires, dimmed, with a red
+# frame around each spare cluster, scaled down for the documents.
 SPARE_PICTURE := doc/images/wou_spares.png
 
 $(FINAL_DIR)/wou_spares.png: $(FINAL_DIR)/wou.def flow/spare_picture.tcl flow/config.tcl
 	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $<) PICTURE_CELLS=$(abspath $(FINAL_DIR))/spares_cells.png \
-		PICTURE_SPARES=$(abspath $(FINAL_DIR))/spares_only.png QT_QPA_PLATFORM=offscreen \
+		PICTURE_SPARES=$(abspath $(FINAL_DIR))/spares_boxes.txt QT_QPA_PLATFORM=offscreen \
 		$(PICTURE) flow/spare_picture.tcl > $(FINAL_DIR)/spare_picture.log 2>&1 \
 		|| { tail -n 20 $(FINAL_DIR)/spare_picture.log; exit 1; }
-	$(CONVERT) $(FINAL_DIR)/spares_cells.png -modulate 35 $(FINAL_DIR)/spares_only.png -compose lighten -composite \
-		-resize 300x $@
+	$(CONVERT) $(FINAL_DIR)/spares_cells.png -modulate 60 -fill none -stroke red -strokewidth 3 \
+		-draw "$$(cat $(FINAL_DIR)/spares_boxes.txt)" -resize 300x $@
 
 spare-picture: $(FINAL_DIR)/wou_spares.png
 	cp $< $(SPARE_PICTURE)

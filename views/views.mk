@@ -19,7 +19,7 @@ HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc $(HANDOFF_DIR)/$(TOP)_$(mode)_resolved.sdc)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
 	$(HANDOFF_DIR)/$(TOP)_power.v $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_SDC) \
-	$(HANDOFF_DIR)/$(TOP)_scan.stil
+	$(HANDOFF_DIR)/$(TOP)_scan.stil $(HANDOFF_DIR)/$(TOP)_spares.txt
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 
 .PHONY: handoff model-compare
@@ -62,6 +62,13 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v 
 	$(call view_session,abstract,views/abstract.tcl,VIEW_OUT=$(abspath $(HANDOFF_DIR)))
 	@grep -E "^(outline|M[67]:|pin shapes)" $(HANDOFF_DIR)/logs/abstract.log
 
+# SPARE CELLS
+# Every spare cell of the final database with its place and the nets on
+# its pins, for metal-only changes
+$(HANDOFF_DIR)/$(TOP)_spares.txt: $(HANDOFF_DIR)/stamp views/spares.tcl flow/config.tcl $(FUNC_SDC)
+	$(call view_session,spares,views/spares.tcl,VIEW_SDC=$(abspath $(FUNC_SDC)) VIEW_RESULT=$(abspath $@))
+	@grep -E "^(spare|  )" $(HANDOFF_DIR)/logs/spares.log
+
 # PARASITICS
 $(HANDOFF_SPEF) &: $(HANDOFF_DIR)/stamp views/spef.tcl
 	$(call view_session,spef,views/spef.tcl,VIEW_OUT=$(abspath $(HANDOFF_DIR)) VIEW_CORNERS="$(HANDOFF_CORNERS)")
@@ -99,7 +106,7 @@ $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(MODEL_SDC_DIR)/$(TOP)_$(1)_model.sdc $(HA
 endef
 $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
 
-HANDOFF_SESSION_LOGS := $(addprefix $(HANDOFF_DIR)/logs/,abstract.log spef.log \
+HANDOFF_SESSION_LOGS := $(addprefix $(HANDOFF_DIR)/logs/,abstract.log spef.log spares.log \
 	$(foreach mode,$(HANDOFF_MODES),$(mode)_resolved_sdc.log) \
 	$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)_model.log)))
 
