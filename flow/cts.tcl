@@ -296,8 +296,11 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # TIMING REPAIR
 # Port budgets count from the tree's mean arrival, so the constraints are
-# read again now that the tree stands.
+# read again now that the tree stands. The reference register is chosen by
+# its arrival with wires, so the wires are estimated first, and again after
+# the constraints have set the output loads.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 source [file join [file dirname [info script]] constraints.tcl]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin)

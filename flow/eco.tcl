@@ -50,6 +50,17 @@ dict for {corner file} $spef {
   }
   read_spef -corner $corner $file
 }
+
+# Port budgets count from the register at the mean clock arrival, which the
+# constraints choose from the arrivals that they see. Read before the
+# parasitics, they chose one 50 ps earlier than sign-off's, and a port path
+# that the repair saw at +21.6 ps missed by 16.8 ps at sign-off. They are
+# read again now, and the parasitics after them, since the constraints set
+# the output loads.
+source [file join [file dirname [info script]] constraints.tcl]
+dict for {corner file} $spef {
+  read_spef -corner $corner $file
+}
 lassign [corner_slack] setup_before setup_total hold_before hold_total
 lassign [electrical_misses $out/electrical_before.rpt] slew_before cap_before
 report_checks -path_delay max -corner [lindex $cts(corners) 0] -group_path_count 10 -digits 1 > $out/setup_before.rpt

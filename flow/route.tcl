@@ -34,6 +34,12 @@ set_global_routing_layer_adjustment $route(min_signal_layer)-$route(max_signal_l
 global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 
+# The constraints are read again with the global route's wires, so that the
+# port budgets count from the register at the mean arrival with wires, as
+# sign-off's do.
+source [file join [file dirname [info script]] constraints.tcl]
+estimate_parasitics -global_routing
+
 # ANTENNAS
 # The PDK's LEF has no antenna rules, so the check is expected to be clean
 # and a violation stops the run rather than being repaired blindly.
@@ -82,6 +88,10 @@ write_def $out/5_2_route.def
 # extraction drops the router's patches.
 extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
 write_spef $out/5_2_route.spef
+source [file join [file dirname [info script]] constraints.tcl]
+foreach corner $cts(corners) {
+  read_spef -corner $corner $out/5_2_route.spef
+}
 write_slack $out/timing.rpt
 report_checks -path_delay max -corner [lindex $cts(corners) 0] -group_path_count 10 -digits 1 > $out/worst_setup.rpt
 report_checks -path_delay min -corner [lindex $cts(corners) end] -group_path_count 10 -digits 1 > $out/worst_hold.rpt

@@ -23,6 +23,12 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
+# The port delays count from the register at the mean clock arrival, which
+# the constraints can only find with the wires annotated, so they are read
+# again, and the parasitics after them for the output loads.
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(VIEW_SPEF)
+
 # A Liberty model, or the constraints with every port delay and clock
 # arrival resolved for this layout, for a tool that cannot source the
 # sign-off helper
