@@ -323,6 +323,22 @@ foreach inst [$block getInsts] {
 }
 check scan_flops [expr {$plain == 0 && $scan_count > 0}] "$scan_count scan flops, $plain plain flops"
 
+# PORT NETS
+# No output port's net is read inside the block.
+set read_back {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend read_back [$bterm getName]
+      break
+    }
+  }
+}
+check port_nets [expr {[llength $read_back] == 0}] "[llength $read_back] output port nets read inside[expr {[llength $read_back] ? ", first [lindex $read_back 0]" : ""}]"
+
 # SPARE CELLS
 # Every spare is fixed and has each input on its cluster's tie cell, the
 # clock pins of its flops aside, which are on the clock port's net. The

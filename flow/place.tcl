@@ -85,6 +85,65 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# PORT NETS READ INSIDE
+# An output's net may also feed logic inside the block (a valid or ready
+# that the block reads back). The load outside then slows that logic, and
+# the timing model, which states every input check at the outputs' load
+# limit, disagreed with flat timing by 7.3 ps on s_axi_awvalid (run r13).
+# The inside loads move to the input of the port's buffer, and a port
+# driven by any other cell gets a buffer of its own first.
+set numbers [lmap inst [$block getInsts] {
+  expr {[regexp {^output([0-9]+)$} [$inst getName] -> number] ? $number : 0}
+}]
+set next_number [expr {[tcl::mathfunc::max 0 {*}$numbers] + 1}]
+set moved 0
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    } elseif {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0 || $driver eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![regexp {^output[0-9]+$} [$buffer getName]]} {
+    # The driver and the inside loads move to a net of their own, so the
+    # port keeps the net that carries its name.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $place(output_buffer)] output$next_number]
+    set inside [odb::dbNet_create $block output_net_inside$next_number]
+    incr next_number
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm [concat [list $driver] $loads] {
+      $iterm disconnect
+      $iterm connect $inside
+    }
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm Y] connect $net
+    incr added
+    continue
+  }
+  set inside [[$buffer findITerm A] getNet]
+  foreach load $loads {
+    $load disconnect
+    $load connect $inside
+    incr moved
+  }
+}
+global_connect
+puts "output ports read inside: $moved loads moved ahead of their port buffer, $added port buffers added"
 repair_design
 detailed_placement
 
