@@ -199,7 +199,7 @@ foreach inst [array names class] {
   incr count($unit,$class($inst))
   incr count(total,$class($inst))
 }
-set short {flops inverters enable_mux gates adders buffers ties logic}
+set short {flops inverters enable_mux gates adders buffers ties logic spares}
 puts [format "%-28s %s %8s" unit [join [lmap name $short {format %11s $name}] ""] cells]
 foreach row $rows {
   set sum 0
