@@ -11,9 +11,9 @@ flag class) are parked until every earlier bulk write of their stream has its
 B response, and the flag-class writes of a stream then leave in arrival
 order. The ports, the register map and every rule seen from outside are in
 the document "Write ordering unit interface". This document gives the design
-behind them. The design runs at 850 MHz on the ASAP7 PDK, with about 56,000
-synthesized and 62,000 placed standard cells (section "Cell count") and 21
-SRAM macros.
+behind them. The design runs at 850 MHz on the ASAP7 PDK, with about 50,000
+synthesized and 61,000 placed standard cells, 1,200 of them spare cells
+(sections "Cell count" and "Spare cells"), and 21 SRAM macros.
 
 Data flow
 =========
@@ -902,6 +902,13 @@ them.
 The core clock enters at the southwest corner and reaches the east band over
 a trunk on M6 and M7.
 
+Every output port is driven by a buffer whose output net reaches the pin
+and nothing else. The valid and ready outputs that the block reads back,
+and the W outputs, whose hold multiplexers read the register's own output,
+take that value ahead of the buffer. The load outside the block therefore
+never slows a path inside it, and the timing model, which states every
+input check at the outputs' load limit, agrees with flat timing.
+
 Clock tree
 ----------
 
@@ -910,7 +917,10 @@ builder runs, from the registers that it finds in the database:
 
 - The registers on the pin's net are grouped by band, with the band edges
   taken from the macro columns, and each band is cut by height into groups
-  of about 600. Each group gets a tap buffer at its centre, 9 in all.
+  of about 600 registers that span at most 60 um of height. Each group gets
+  a tap buffer at its centre, 16 in all. With the count alone (9 taps), a
+  tap could serve registers 80 um away, which arrived 27 ps after its
+  median (run r14).
 - One repeater carries the clock about 130 um from the pin to a centre
   buffer in the middle of the taps. The centre drives one hub per band,
   level with it, and each hub drives its taps.
@@ -929,9 +939,10 @@ builder runs, from the registers that it finds in the database:
   304.5 ps, with four taps at their slowest cell), and again
   once the macro clocks hang on the tree. No net is added for balance, so
   the trunk keeps its wires on M6 and M7.
-- The register files are clocked 50 ps before the registers' median at SS,
-  which clears nearly all hold misses at their inputs while setup into
-  them keeps about 100 ps.
+- The register files are clocked 40 ps before the registers' median at SS,
+  which clears most hold misses at their inputs while setup into them
+  keeps about 80 ps. At 50 ps, the balance that follows their hookup left
+  one of them 85 ps before the latest register (run r14).
 
 .. image:: images/wou_clock_tree.png
    :width: 400

@@ -88,7 +88,10 @@ foreach iterm [$port_net getITerms] {
 # SINKS BY BAND
 # The registers left on the port net are grouped by floorplan band, and
 # each band is cut by height into groups of about cts(tap_sinks) registers,
-# each with a tap at its centre of gravity.
+# each with a tap at its centre of gravity. A group spans at most
+# cts(tap_span) um of height: with count alone, the tag tables' free lists
+# north of the write buffer hung on a tap 80 um south of them and arrived
+# 27 ps after that tap's median (run r14).
 set bands [floorplan_bands $block]
 set band_sinks {}
 foreach iterm [$port_net getITerms] {
@@ -108,8 +111,9 @@ foreach iterm [$port_net getITerms] {
 set groups {}
 dict for {band sinks} $band_sinks {
   set count [llength $sinks]
-  set slices [expr {max(1, round(double($count) / $cts(tap_sinks)))}]
   set sinks [lsort -real -index 2 $sinks]
+  set span [expr {([lindex $sinks end 2] - [lindex $sinks 0 2]) / double([$block getDbUnitsPerMicron])}]
+  set slices [expr {max(1, round(double($count) / $cts(tap_sinks)), int(ceil($span / $cts(tap_span))))}]
   for {set slice 0} {$slice < $slices} {incr slice} {
     set first [expr {$slice * $count / $slices}]
     set last [expr {($slice + 1) * $count / $slices - 1}]

@@ -207,14 +207,17 @@ set cts(gate_ladder) {ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL I
   ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx1_ASAP7_75t_R}
 set cts(trunk_step) 200                  ;# um between trunk repeaters
 set cts(tap_sinks) 600                   ;# direct loads per tap
+set cts(tap_span) 60                     ;# um of height that one tap's registers may span
 set cts(small_gate_sinks) 32             ;# registers of a gate that hangs on its band's gate tap
 set cts(balance_rounds) 12
 # With the macros at the flops' median arrival, 644 of the 1,995 register-file
 # inputs missed hold at FF before repair (worst -27.0 ps), while setup into
-# the macros kept +146 ps at SS (run r09). Clocking them 50 ps early at SS,
-# about 25 ps at FF, clears nearly all of those misses and keeps the skew
-# over registers and macros within its target.
-set cts(macro_offset) 50
+# the macros kept +146 ps at SS (run r09). Clocking them 40 ps early at SS
+# clears most of those misses (295 left, worst -22.1 ps, run r14) and keeps
+# the skew over registers and macros within its target. At 50 ps, branch
+# balance after the macros hang on the tree left one register file 85 ps
+# before the latest register (run r14).
+set cts(macro_offset) 40
 set cts(macro_reach) {25 50 100}
 set cts(macro_tolerance) 10
 # The register port's clock is delayed by SLVT buffers to 20 to 30 ps after
