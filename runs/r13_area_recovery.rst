@@ -430,3 +430,27 @@ From ``make model-compare`` on the same views::
   s_axi_awvalid    setup                     85.7      93.0 <       1.5       3.1
   largest difference 7.3 ps, tolerance 5.0 ps
   FAIL 1 figures of the model differ from flat timing by more than 5.0 ps
+
+Clock-tree figures quoted from this run
+---------------------------------------
+
+The table above, the README, the specification and the integration notes
+of release 1.1 quote 59.7 ps of ``clk`` skew over registers (63.3 ps with
+the register files) and 327.9 ps of insertion at SS, and 1.4 / 322.5 ps for
+``reg_clk``. Those are not the figures of this run's own check. ``make
+check-clock-tree`` took sign-off's parasitics when they were newer than the
+final DEF, and the hand-off extraction otherwise, and the quoted figures
+come from a build where no sign-off had written parasitics. On this run's
+own database the hand-off extraction gives exactly the quoted figures (the
+sign-off command's clean copy for the planted clock fault ran the same
+check on it), while ``make signoff`` of this run read sign-off's extraction
+and printed::
+
+  func   SS  clk      registers        16573 sinks  mid arrival  246.5 to  304.5 ps  skew  57.9 ps  insertion  330.5 ps
+  func   SS  clk      all              16615 sinks  mid arrival  240.9 to  304.5 ps  skew  63.5 ps  insertion  330.5 ps
+
+and 1.2 / 320.3 ps for ``reg_clk``. A clean ``make signoff`` of commit
+ddede6a gave the same. The database is the same and the two extractions
+differ. Since release 1.2 the check reads the extraction that
+``CLOCK_PARASITICS`` names (sign-off's by default) and fails without it, and
+its report names the file it read (run r14).
