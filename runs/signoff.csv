@@ -7,16 +7,16 @@ wou,bench_flag_heavy_beats_in_per_kcycle,997
 wou,bench_flag_release_max_cycles,8
 wou,bench_port_pair_min_beats_in_per_kcycle,1000
 wou,bench_same_stream_b_stall_cycles,0
-wou,cell_area_um2,10509.6
+wou,cell_area_um2,10699.6
 wou,core_area_um2,27310.6
 wou,die_area_um2,27310.6
 wou,excepted_endpoints,167
 wou,exceptions,14
-wou,hold_slack_ns,0.004481
+wou,hold_slack_ns,0.004613
 wou,max_delays_ns,6.176
 wou,period_ns,1.176
-wou,power_mw,76.1542
-wou,setup_slack_ns,0.026138
+wou,power_mw,76.8637
+wou,setup_slack_ns,0.079138
 wou,synth_cells,50345
 wou,timed_endpoints,73624
-wou,wire_length_um,727571
+wou,wire_length_um,728730
