@@ -150,3 +150,13 @@ file named in the first column.
      - 0
      - 10,510
      - 58,849
+   * - r14 spare cells and release 1.2
+     - 551a7a7
+     - clean ``make signoff`` (PASS), own checks, hand-off views, release run
+     - +79.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 10,700
+     - 60,413
