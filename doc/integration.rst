@@ -8,8 +8,8 @@ and their behaviour are in the document "Write ordering unit interface", and
 its design in the document "Write ordering unit design specification". These
 notes give what the chip needs to place, connect, power, clock and time it.
 
-The figures come from run r13, which signs off the final layout of release
-1.1, built by the flow at commit d3fa287. The hand-off views were built
+The figures come from run r14, which signs off the final layout of release
+1.2, built by the flow at commit 551a7a7. The hand-off views were built
 from that layout, and the checks named below were run on it.
 
 Outline and placement
@@ -135,7 +135,7 @@ The power grid's M5 to M8 via stacks have one row of cuts, so their M6 and
 M7 landing pads keep the LEF's spacing of 0.072 um from the reserved tracks.
 The 11 stacks that would have come closer were left out of the grid. The own
 check ``make check-lef`` counts the reserved tracks that are open over the
-whole outline, with no exception for supply shapes. In run r13 all 914 M6
+whole outline, with no exception for supply shapes. In run r14 all 914 M6
 tracks and all 457 M7 tracks were open, so the chip may route on every
 reserved track.
 
@@ -172,20 +172,20 @@ their length.
      - value
      - source
    * - power at the workload, TT
-     - 76.2 mW, 58.1 mW of it in the register files (estimate)
-     - sign-off, run r13
+     - 76.9 mW, 58.1 mW of it in the register files (estimate)
+     - sign-off, run r14
    * - current at 0.7 V (TT)
-     - 109 mA, about 9.9 mA a ``VDD`` strap (estimate)
-     - from the power, run r13
+     - 110 mA, about 10.0 mA a ``VDD`` strap (estimate)
+     - from the power, run r14
    * - current at 0.63 V (SS), same power
-     - 121 mA, about 11.0 mA a ``VDD`` strap (estimate)
-     - from the power, run r13
+     - 122 mA, about 11.1 mA a ``VDD`` strap (estimate)
+     - from the power, run r14
    * - static IR drop inside the block, ``VDD``
      - 0.54% (estimate)
-     - sign-off, run r13
+     - sign-off, run r14
    * - static IR drop inside the block, ``VSS``
      - 0.58% (estimate)
-     - sign-off, run r13
+     - sign-off, run r14
 
 The power is an estimate because the register files have a typical view
 only and their power is the specification's 3.0 mW per 128x64 and 2.0 mW per
@@ -233,30 +233,31 @@ below. The Liberty models give it as the clock tree path at the pin, for a
      - insertion (clock check)
    * - ``clk``
      - SS
-     - 229.4 to 309.5 ps
-     - 238.8 to 302.0 ps
-     - 327.9 ps
+     - 228.3 to 305.2 ps
+     - 245.0 to 302.7 ps
+     - 324.2 ps
    * - ``clk``
      - FF
-     - 163.3 to 224.6 ps
-     - 167.9 to 221.4 ps
-     - 240.3 ps
+     - 166.4 to 215.8 ps
+     - 173.4 to 221.1 ps
+     - 236.0 ps
    * - ``reg_clk``
      - SS
-     - 295.8 to 308.1 ps
-     - 300.4 to 301.8 ps
-     - 322.5 ps
+     - 296.7 to 308.9 ps
+     - 299.2 to 300.2 ps
+     - 320.8 ps
    * - ``reg_clk``
      - FF
-     - 181.3 to 187.6 ps
-     - 181.3 to 182.7 ps
-     - 194.3 ps
+     - 182.1 to 187.9 ps
+     - 182.1 to 182.9 ps
+     - 194.5 ps
 
 The clock check (``make check-clock-tree``) counts from the input driver of
 the constraints (BUFx4_ASAP7_75t_L) and applies the 5% derates, so its
 insertion is the latest late arrival. Its mid arrivals are midway between
-the early and late values. The figures are from run r13 and use the
-sign-off command's extraction.
+the early and late values. The figures are from run r14 and use the
+sign-off command's extraction, which the check reads unless
+``CLOCK_PARASITICS=handoff`` names the hand-off SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -265,19 +266,20 @@ sign-off command's extraction.
      - SS
      - FF
    * - all sinks, register file clock pins included (estimate)
-     - 63.3 ps
-     - 53.5 ps
+     - 57.7 ps
+     - 47.7 ps
    * - registers
-     - 59.7 ps
-     - 48.7 ps
+     - 57.7 ps
+     - 44.1 ps
    * - port registers
-     - 54.8 ps
-     - 39.5 ps
+     - 57.4 ps
+     - 43.5 ps
 
-The skew of ``reg_clk`` was 1.4 ps at both corners. The register files'
-clock arrivals rest on their typical view and are estimates. They arrive
-earliest of all sinks, which sets the skew over all sinks and the shortest
-tree path of the ``clk`` models.
+The skew of ``reg_clk`` was 1.0 ps at SS and 0.8 ps at FF. The register
+files are clocked about 40 ps before the registers' median. Their clock
+arrivals rest on their typical view and are estimates. At SS they lie
+inside the registers' range (249.4 to 287.0 ps), and at FF one of them
+arrives first of all sinks.
 
 Boundary timing
 ===============
@@ -326,10 +328,9 @@ arcs. The chip must therefore apply its cell-delay derate of 5% to the model
 as to any cell, and no check derate.
 
 Read so, the models agree with flat timing of the routed netlist with its
-parasitics within 4.1 ps at every compared port but one, against a
-tolerance of 5.0 ps (``make model-compare``, run r13). A few of the
-compared ports follow, with the port's clock edge at the clock pin and all
-figures in ps:
+parasitics within 0.8 ps at every compared port, against a tolerance of 5.0
+ps (``make model-compare``, run r14). A few of the compared ports follow,
+with the port's clock edge at the clock pin and all figures in ps:
 
 .. list-table::
    :header-rows: 1
@@ -342,84 +343,98 @@ figures in ps:
      - FF flat
    * - ``s_axi_awvalid``
      - setup
-     - 93.0
-     - 85.7
-     - 3.1
-     - 1.5
+     - 116.0
+     - 116.0
+     - 15.4
+     - 15.4
    * - ``s_axi_awvalid``
      - hold
-     - 181.5
-     - 181.5
-     - 159.7
-     - 159.7
+     - 166.4
+     - 166.4
+     - 148.7
+     - 148.7
    * - ``s_axi_awready``
      - clock to output, max
-     - 705.6
-     - 705.0
-     - 399.1
-     - 398.8
+     - 614.3
+     - 613.6
+     - 363.1
+     - 362.8
    * - ``s_axi_awready``
      - clock to output, min
-     - 402.6
-     - 403.0
-     - 252.8
-     - 253.1
+     - 424.3
+     - 424.4
+     - 259.8
+     - 259.8
    * - ``m0_axi_bvalid``
      - setup
-     - -34.3
-     - -35.5
-     - -80.7
-     - -81.1
+     - -42.3
+     - -42.4
+     - -72.2
+     - -72.2
    * - ``m0_axi_bvalid``
      - hold
-     - 170.6
-     - 170.3
-     - 161.7
-     - 161.6
+     - 175.8
+     - 175.5
+     - 148.5
+     - 148.4
    * - ``m2_axi_wdata[0]``
      - clock to output, max
-     - 526.2
-     - 526.6
-     - 329.8
-     - 329.9
+     - 578.6
+     - 579.0
+     - 350.5
+     - 350.6
    * - ``m2_axi_wdata[0]``
      - clock to output, min
-     - 446.3
-     - 446.7
-     - 282.3
-     - 282.4
+     - 485.6
+     - 486.1
+     - 300.3
+     - 300.5
    * - ``reg_addr[0]``
      - setup
-     - -121.6
-     - -121.6
+     - -121.7
+     - -121.7
      - -98.0
      - -98.0
    * - ``reg_addr[0]``
      - hold
-     - 221.3
-     - 221.3
-     - 149.2
-     - 149.3
+     - 221.4
+     - 221.4
+     - 149.4
+     - 149.4
    * - ``reg_rdata[0]``
      - clock to output, max
-     - 487.8
-     - 487.6
-     - 269.0
-     - 268.9
+     - 493.8
+     - 493.6
+     - 274.2
+     - 274.1
    * - ``reg_rdata[0]``
      - clock to output, min
-     - 412.2
-     - 412.8
-     - 234.2
-     - 234.5
+     - 420.8
+     - 421.0
+     - 239.5
+     - 239.6
 
-The exception is the setup of ``s_axi_awvalid`` at SS, where the model is
-7.3 ps more pessimistic than flat timing (4.2 ps in release 1.0). Its worst
-path ends at the gating check of the ingress AW clock gates, whose clock pin
-sits high in the tree, and the model states that check with more margin
-than flat timing finds. A chip that times the model sees that input 7.3 ps
-tighter than it is. The hold figures at the inputs are large because the
-data must outlast the block's own insertion delay.
+The hold figures at the inputs are large because the data must outlast the
+block's own insertion delay.
+
+The enable check of a clock gate is modelled like a register's setup and
+hold. The gate cell's own check from its enable to its clock pin becomes a
+setup or hold arc from the input port to the model's ``clk`` pin, indexed
+by the slews at the two pins. Its value is the data delay from the port to
+the enable, less the clock arrival at the gate's own clock pin, plus the
+cell's check. That arrival comes from the routed tree at the gate, about
+130 ps at SS, because the gates hang on taps high in the tree, and not from
+the registers' latency. The worst setup of ``s_axi_awvalid`` ends at such a
+check, at the ingress AW clock gates. The derates are inside the check, and
+the chip adds its own tree latency up to the ``clk`` pin as for any cell.
+
+The model writer states every input check with each output loaded to its
+driver's limit, whatever load the constraints set. The block therefore
+drives every output port through a buffer whose output net reaches the pin
+and nothing else, so no output's load reaches a path inside the block and
+the input checks of the model hold at any legal load. In release 1.1,
+``s_axi_awready`` was also read inside on the path to those gates, and the
+model stated the setup of ``s_axi_awvalid`` 7.3 ps above flat timing.
 
 Resets
 ======
@@ -461,7 +476,7 @@ Scan
 
 There are 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced
 to within one flop. Chains 0 to 3 hold 1,040 flops and chains 4 to 15 hold
-1,039, 16,628 in all (run r13). Each ``scan_out`` is the AND of its chain's
+1,039, 16,628 in all (run r14). Each ``scan_out`` is the AND of its chain's
 last cell and ``test_mode``, so it is low while ``test_mode`` is low. The
 tester must:
 
@@ -470,11 +485,39 @@ tester must:
 - drive ``clk`` and ``reg_clk`` from one tester clock at up to 100 MHz,
 - hold ``scan_en`` high to shift, which also enables every clock gate.
 
-The flops are SDFH scan flops with an inverting output, so a chain may
-invert between scan cells. Chain 7 passes once from ``clk`` flops to
+The spare flops are on no chain (see "Spare cells"). The flops are SDFH
+scan flops with an inverting output, so a chain may invert between scan
+cells. Chain 7 passes once from ``clk`` flops to
 ``reg_clk`` flops, through a lockup latch (``scan_lockup_7``) that is open
 while ``clk`` is low. The chain definitions, with every scan cell, its clock
 and its inversion, are the STIL file of the hand-off.
+
+Spare cells
+===========
+
+The base layers hold clusters of spare cells for fixes made in the metal
+and via layers alone. The document "Write ordering unit design
+specification", section "Spare cells", gives the mix, the count and how the
+clusters are spread. A cluster ``spare_c<NNN>`` holds 12 cells, or 13 with a
+clock gate, and its cells are named ``spare_c<NNN>_<kind>_<k>``.
+
+- Every input of a cluster is held low by the cluster's TIELOx1
+  (``spare_c<NNN>_tie``) through the net ``spare_c<NNN>_low``. An ECO frees
+  an input by cutting its branch of that net above the cell.
+- The outputs are open.
+- A spare flop (SDFHx1) has its clock pin on a leaf net of ``clk`` and D,
+  SE and SI on the tie net. It is on no scan chain, so a flop taken into
+  use stays out of scan unless the ECO also stitches it.
+- A spare clock gate (ICGx1, in every second cluster) has CLK, ENA and SE
+  on the tie net. An ECO moves CLK to a leaf net of ``clk`` and SE to
+  ``scan_en``, as for every other gate of the block.
+- The cells are FIRM (FIXED in the DEF) and dont_touch in the final
+  database. The chip's flow must keep them, although they drive nothing.
+
+``wou_spares.txt`` lists every spare cell on one line: instance, cell,
+lower-left corner in um from the block's origin, orientation, placement
+status, each input pin with its net, and the outputs, which are open. It is
+written by the flow from the final database.
 
 Hand-off views
 ==============
@@ -516,6 +559,10 @@ It fails, naming the file, when an input is missing.
    * - scan chains
      - ``wou_scan.stil``
      - chain definitions from the final layout
+   * - spare cells
+     - ``wou_spares.txt``
+     - every spare cell with its place, orientation, placement status, the
+       net on each input and its open outputs
    * - manifest
      - ``manifest.txt``
      - commit, sources and checksums
@@ -534,5 +581,5 @@ Note these limits of the views:
 - Every view that contains the register files rests on their typical view
   and is an estimate there.
 
-The views of run r13, the chain definitions included, were built from the
-final layout of the flow at commit d3fa287.
+The views of run r14, the chain definitions and the spare-cell list
+included, were built from the final layout of the flow at commit 551a7a7.

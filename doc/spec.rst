@@ -839,7 +839,7 @@ name, so an inverter restores the true value behind a flop's output unless
 the RTL stores the complement. Three groups do (the egress W data, the
 flag counters' stream and predecessor, and the write buffer's slot
 fields), and the last two load through clock gates of their own. The
-measured sizes of release 1.1 are these (run r13, counted by ``make
+measured sizes of release 1.2 are these (run r14, counted by ``make
 cell-classes`` and ``make cell-origin``):
 
 .. list-table::
@@ -854,16 +854,20 @@ cell-classes`` and ``make cell-origin``):
      - 16,628 flops, 5,442 flop-output inverters, 2,359 enable
        multiplexers, 132 clock gates
    * - placed standard cells, fill and taps apart
-     - 58,849
-     - after routing and ECO
+     - 60,413
+     - after routing and ECO, 59,213 without the spare cells
+   * - of them spare cells
+     - 1,200
+     - section "Spare cells"
    * - of them added by layout
-     - 8,504
-     - repair 3,647, hold 2,194, ports 1,868, clock tree 1,412, ties 136,
-       scan 33, less 786 synthesized cells that repair took out
+     - 8,868
+     - hold 2,709, repair 3,335, ports 1,959, clock tree 1,428, ties 138,
+       scan 33, less 734 synthesized cells that repair took out
 
-Release 1.0 had 55,957 synthesized and 62,416 placed cells. The free-area
-density stays within the budget above, because the outline was fixed from
-the synthesized area (8,712 um2) and not from the estimate.
+Release 1.0 had 55,957 synthesized and 62,416 placed cells, release 1.1
+50,345 and 58,849. The free-area density stays within the budget above,
+because the outline was fixed from the synthesized area (8,712 um2) and
+not from the estimate.
 
 Placement
 ---------
@@ -935,8 +939,8 @@ builder runs, from the registers that it finds in the database:
 - The tree builder works only below the taps, the gates and the ``reg_clk``
   pin. Each branch whose median register arrival is early then takes a
   slower cell at its root, until all branches come within 10 ps or reach
-  the slowest cell of their ladder (in run r13 the medians span 263.1 to
-  304.5 ps, with four taps at their slowest cell), and again
+  the slowest cell of their ladder (in run r14 the medians span 263.4 to
+  314.4 ps, with four taps at their slowest cell), and again
   once the macro clocks hang on the tree. No net is added for balance, so
   the trunk keeps its wires on M6 and M7.
 - The register files are clocked 40 ps before the registers' median at SS,
@@ -950,7 +954,7 @@ builder runs, from the registers that it finds in the database:
 
 The picture (``make clock-picture``) shows every clock wire and clock cell
 with the macros, and the scripted trunk alone. It was drawn from the final
-layout of run r13 (commit d3fa287).
+layout of run r14 (commit 551a7a7).
 
 Write buffer channel
 --------------------
@@ -1113,7 +1117,16 @@ and beside the macros, where fewer clusters lie within reach, the budget
 does not reach two clusters for every cell. The floorplan check requires a
 cluster within 15 um of every placed cell and two within 15 um of at least
 90% of them, and the spare stage reports the distance at which every cell
-has two.
+has two. In run r14 the stage placed 96 clusters (1,200 cells, 152.6 um2).
+93.6% of the placed cells had two within 15 um, and every cell had two
+within 22.2 um.
+
+.. image:: images/wou_spares.png
+   :width: 300
+   :alt: spare clusters framed over the cells and macros of the final layout
+
+The picture (``make spare-picture``) frames each cluster over the cells and
+macros of run r14's final layout (commit 551a7a7).
 
 Connections
 -----------
@@ -1131,8 +1144,8 @@ Connections
   of the clock tree. An ECO that uses it moves CLK to the nearest leaf
   clock net of ``clk``.
 - Hooking the spare flops to the tree costs one sink each, about 0.6% of
-  the ``clk`` sinks, and their clock pin power. Run records give the
-  measured cost.
+  the ``clk`` sinks, and their clock pin power, about 0.10 mW at the
+  workload in run r14. Their leakage is 0.36 uW at TT.
 
 The spare stage sets every spare cell to FIRM placement (FIXED in the DEF),
 so no later legalization moves it. Every spare cell apart from the flops,
