@@ -15,8 +15,7 @@ if {![dict exists $design {*}$keys]} {
     puts stderr "design_files.tcl: $path has no entry [join $keys .]"
     exit 1
 }
-# Patterns count from the folder of design.json.
-cd [file dirname $path]
+# Patterns count from the project's root, as in the sign-off.
 set files {}
 foreach pattern [dict get $design {*}$keys] {
     set found [lsort [glob -nocomplain -types f $pattern]]
