@@ -1,0 +1,142 @@
+# METAL-ONLY PATCH
+# Release 1.2's layout, rebuilt by the stages of flow/stages.mk and held
+# to its checksums, is the base. The functional change stands in eco/ as
+# patches to the RTL and the bench, which are applied to a copy. The patch
+# stages synthesize the copy, compare it with the base netlist, connect
+# spare cells of the base and route only the nets whose pins changed. Every
+# later target of the release (views, sign-off, own checks) then runs with
+# PATCH_VARIABLES, which point the build folders at the patched design.
+PATCH := $(BUILD)/patch
+PATCH_SRC := $(PATCH)/src
+PATCH_FLOW := $(PATCH)/flow
+PATCH_SYNTH := $(PATCH_FLOW)/synth/$(TOP).v
+PATCH_MAP := $(PATCH)/map
+PATCH_LAYOUT := $(PATCH)/layout
+PATCH_FINAL_DIR := $(PATCH_FLOW)/final
+BASE_FINAL_DIR := $(BUILD)/flow/final
+PATCH_FILES := eco/rtl.patch eco/bench.patch
+PATCH_CONFIG := signoff/wou_eco.toml
+PATCH_BASE_SUMS := eco/base.sha256
+PATCH_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(PATCH_FLOW)) \
+	PATCH_DIR=$(abspath $(PATCH_LAYOUT)) PATCH_FINAL_DIR=$(abspath $(PATCH_FINAL_DIR)) PATCH_NET_PREFIX=$(PATCH_NET_PREFIX)
+
+# Spare kinds that the mapping may use, with their cells, and the prefix
+# of the patch's new nets
+PATCH_KINDS := INV=INVx2_ASAP7_75t_R NAND2=NAND2x1_ASAP7_75t_R NOR2=NOR2x1_ASAP7_75t_R XOR2=XOR2x1_ASAP7_75t_R
+PATCH_NET_PREFIX := patch_n
+PATCH_SOLVER_JOBS ?= 8
+PATCH_SOLVER_MS := 2000
+
+PATCH_VARIABLES = FLOW=$(PATCH_FLOW) CHECKS_OUT=$(PATCH)/checks SIGNOFF_OUT=$(PATCH)/signoff \
+	HANDOFF_DIR=$(PATCH)/handoff CHECK_LEF=$(PATCH)/handoff/$(TOP).lef SIGNOFF_CONFIG=$(PATCH_CONFIG) \
+	DESIGN_JSON=$(PATCH_SRC)/design.json HANDOFF_MASKS=$(PATCH)/checks/mask-layers/masks.txt
+
+.PHONY: patch patch-base-check patch-sources patch-synth patch-map patch-layout patch-final
+
+# The patch is built from the base's folders only. With PATCH_VARIABLES
+# the folders of flow/stages.mk are the patched design's, which no stage
+# may build, so the rules below are left out.
+ifneq ($(abspath $(FLOW)),$(abspath $(PATCH_FLOW)))
+
+# BASE
+# The base must be release 1.2's final netlist and DEF byte for byte.
+patch-base-check:
+	$(call require,$(PATCH_BASE_SUMS) $(BASE_FINAL_DIR)/$(TOP).def $(BASE_FINAL_DIR)/$(TOP).v)
+	@echo "base layout against $(PATCH_BASE_SUMS):"
+	@sha256sum --check --strict $(PATCH_BASE_SUMS) || { echo "FAIL the base is not release 1.2's layout" >&2; exit 1; }
+
+# SOURCES
+$(PATCH_SRC)/inputs.stamp: FORCE
+	@scripts/stamp.sh $@ '' $(PATCH_FILES) scripts/patch_sources.sh design.json \
+		$(RTL_FILES) $(sort $(wildcard tb/* model/*.sv model/sram/*.v))
+
+$(PATCH_SRC)/design.json: $(PATCH_SRC)/inputs.stamp
+	scripts/patch_sources.sh $(PATCH_SRC) $(PATCH_FILES)
+
+patch-sources: $(PATCH_SRC)/design.json
+
+# SYNTHESIS
+# The patched copy goes through the same synthesis as release 1.2.
+patch-synth: patch-sources
+	@$(MAKE) --no-print-directory synth FLOW=$(PATCH_FLOW) DESIGN_JSON=$(PATCH_SRC)/design.json
+
+# CONE COMPARISON AND MAPPING
+$(PATCH_MAP)/inputs.stamp: FORCE
+	@scripts/stamp.sh $@ '$(PATCH_KINDS) $(PATCH_NET_PREFIX) $(PATCH_SOLVER_MS)' $(FINAL_DIR)/$(TOP).v \
+		$(FINAL_DIR)/$(TOP).def $(PATCH_SYNTH) flow/patch_cones.py $(SLOW_LIBS) $(MACRO_LIBS)
+
+$(PATCH_MAP)/patch.tcl: $(PATCH_MAP)/inputs.stamp
+	rm -rf $(PATCH_MAP)/*.smt2 $@
+	@echo "cone comparison, log in $(PATCH_MAP)/patch.log"
+	@python3 flow/patch_cones.py --base $(FINAL_DIR)/$(TOP).v --new $(PATCH_SYNTH) --def $(FINAL_DIR)/$(TOP).def \
+		$(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --lef ,$(GDS_LEFS)) \
+		--hold test_mode=0 --hold scan_en=0 --spare-prefix spare_ $(addprefix --spare-cell ,$(PATCH_KINDS)) \
+		--net-prefix $(PATCH_NET_PREFIX) --jobs $(PATCH_SOLVER_JOBS) --timeout-ms $(PATCH_SOLVER_MS) \
+		--workdir $(PATCH_MAP) --tcl $@.part --report $(PATCH_MAP)/patch.rpt > $(PATCH_MAP)/patch.log 2>&1 \
+		|| { tail -n 20 $(PATCH_MAP)/patch.log; exit 1; }
+	rm -f $(PATCH_MAP)/*.smt2
+	mv $@.part $@
+	grep -v "^    " $(PATCH_MAP)/patch.rpt
+
+patch-map: $(PATCH_MAP)/patch.tcl
+
+# SPARE CONNECTIONS AND ROUTING
+# The base database gets the patch's connections; a scratch session then
+# holds every other net as fixed metal and routes the changed nets, whose
+# wiring is spliced into the connected DEF.
+$(PATCH_LAYOUT)/inputs.stamp: $(PATCH_MAP)/patch.tcl FORCE
+	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(FINAL_DIR)/$(TOP).odb $(PATCH_MAP)/patch.tcl flow/config.tcl \
+		flow/patch_config.tcl flow/patch_connect.tcl flow/patch_route.tcl flow/patch_splice.py
+
+$(PATCH_LAYOUT)/spliced.def: $(PATCH_LAYOUT)/inputs.stamp
+	rm -rf $(PATCH_LAYOUT)
+	mkdir -p $(PATCH_LAYOUT)
+	@echo "patch stage connect, log in $(PATCH_LAYOUT)/connect.log"
+	@$(PATCH_ENV) PATCH_BASE_DB=$(abspath $(FINAL_DIR))/$(TOP).odb PATCH_CONNECTIONS=$(abspath $(PATCH_MAP))/patch.tcl \
+		$(PNR) flow/patch_connect.tcl > $(PATCH_LAYOUT)/connect.log 2>&1 || { tail -n 30 $(PATCH_LAYOUT)/connect.log; exit 1; }
+	@echo "patch stage route, log in $(PATCH_LAYOUT)/route.log"
+	@$(PATCH_ENV) $(PNR) flow/patch_route.tcl > $(PATCH_LAYOUT)/route.log 2>&1 || { tail -n 30 $(PATCH_LAYOUT)/route.log; exit 1; }
+	python3 flow/patch_splice.py $(PATCH_LAYOUT)/connected.def $(PATCH_LAYOUT)/routed_changed.def \
+		$(PATCH_LAYOUT)/changed_nets.txt $@
+	cat $(PATCH_LAYOUT)/connect.rpt $(PATCH_LAYOUT)/route.rpt
+
+patch-layout: $(PATCH_LAYOUT)/spliced.def
+
+# FINAL
+# The patched database, DEF and netlist, the GDS merged as for the base,
+# and the scan chain definitions traced again.
+$(PATCH_FINAL_DIR)/$(TOP).odb: $(PATCH_LAYOUT)/spliced.def flow/patch_final.tcl
+	rm -rf $(PATCH_FINAL_DIR)
+	mkdir -p $(PATCH_FINAL_DIR)
+	@$(PATCH_ENV) $(PNR) flow/patch_final.tcl > $(PATCH_LAYOUT)/final.log 2>&1 || { tail -n 30 $(PATCH_LAYOUT)/final.log; exit 1; }
+
+$(PATCH_FINAL_DIR)/$(TOP).def $(PATCH_FINAL_DIR)/$(TOP).v: $(PATCH_FINAL_DIR)/$(TOP).odb
+
+$(PATCH_FINAL_DIR)/$(TOP).gds: $(PATCH_FINAL_DIR)/$(TOP).def flow/gds.py
+	rm -f $@
+	$(GDS_PYTHON) flow/gds.py --def $< --out $@ --lyt $(GDS_LAYERS) \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake.*' \
+		> $(PATCH_FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(PATCH_FINAL_DIR)/gds.log; exit 1; }
+	tail -n 1 $(PATCH_FINAL_DIR)/gds.log
+
+$(PATCH_FINAL_DIR)/$(TOP)_scan.stil: $(PATCH_FINAL_DIR)/$(TOP).odb flow/scan_definitions.tcl flow/config.tcl
+	rm -f $@
+	@$(PATCH_ENV) $(PNR) flow/scan_definitions.tcl > $(PATCH_FINAL_DIR)/scan_definitions.log 2>&1 \
+		|| { tail -n 30 $(PATCH_FINAL_DIR)/scan_definitions.log; exit 1; }
+	cat $(PATCH_FINAL_DIR)/scan_definitions.rpt
+
+$(PATCH_FINAL_DIR)/ir.rpt: $(PATCH_FINAL_DIR)/$(TOP).odb flow/ir.tcl flow/config.tcl flow/constraints.tcl
+	rm -f $@
+	@$(PATCH_ENV) $(PNR) flow/ir.tcl > $(PATCH_FINAL_DIR)/ir.log 2>&1 || { tail -n 30 $(PATCH_FINAL_DIR)/ir.log; exit 1; }
+	cat $@
+
+patch-final: $(PATCH_FINAL_DIR)/$(TOP).gds $(PATCH_FINAL_DIR)/$(TOP)_scan.stil $(PATCH_FINAL_DIR)/ir.rpt
+
+# The whole patch from the base layout on, with its own checks
+patch: patch-synth
+	@$(MAKE) --no-print-directory final
+	@$(MAKE) --no-print-directory patch-base-check
+	@$(MAKE) --no-print-directory patch-final
+	@$(MAKE) --no-print-directory $(PATCH_VARIABLES) check-held-wiring check-mask-layers
+
+endif

@@ -1,0 +1,7 @@
+# Settings of the metal-only patch, kept apart from config.tcl so that the
+# base layout's stages do not rerun when they change.
+
+# Layers that the patch's new wires may use. Pin access needs V1 and M2;
+# the layers above top_layer keep release 1.2's wires.
+set patch(bottom_layer) M2
+set patch(top_layer) M3
