@@ -189,3 +189,6 @@ check-lef: checks/lef_tracks.tcl flow/config.tcl
 
 .PHONY: check-lef
 OWN_CHECKS += check-lef
+
+# METAL-ONLY PATCH
+-include checks/patch_checks.mk
