@@ -10,9 +10,10 @@ EQ_DIR := $(BUILD)/equivalence
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # DESIGN
-RTL_FILES := $(shell tclsh scripts/design_files.tcl design.json files)
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) files)
 ifeq ($(RTL_FILES),)
-$(error design.json names no RTL file that exists)
+$(error $(DESIGN_JSON) names no RTL file that exists)
 endif
 CLOCK_PORTS := clk reg_clk
 FUNC_SDC := constraints/wou_func.sdc
@@ -52,11 +53,12 @@ export THREADS
 # FLOW_LAST_NETLIST (the last Verilog netlist of the layout) and FLOW_FINAL
 # (the files that the whole sign-off reads).
 -include flow/stages.mk
+-include flow/patch.mk
 -include checks/checks.mk
 -include views/views.mk
 
 .PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views cell-origin cell-classes \
-	early early-synth early-place equivalence ci signoff docs clean FORCE
+	early early-synth early-place equivalence ci signoff signoff-base patch-function docs clean FORCE
 
 all: synth
 
@@ -164,11 +166,27 @@ early-place: $(PLACED_DEF) $(MACRO_POWER_LIBS)
 
 early: $(if $(PLACED_DEF),early-place,early-synth)
 
-# The whole sign-off: the layout from synthesis on, the hand-off views, the
-# sign-off command, whose planted faults read the views too, and the
-# project's own checks. Every part runs even when an earlier one fails, and
-# the target fails if any did.
+# The whole sign-off of the current release, 1.2.1: release 1.2's layout
+# from synthesis on, the metal-only patch with its checks, the hand-off
+# views of the patched layout, the sign-off command on the patch's
+# configuration, whose planted faults read the views too, and the
+# project's own checks and the model comparison on the patched layout.
+# Every part runs even when an earlier one fails, and the target fails if
+# any did.
+PATCH_OWN_CHECKS = $(OWN_CHECKS) patch-base-check check-held-wiring check-mask-layers
+
 signoff: $(MACRO_POWER_LIBS)
+	status=0; \
+	$(MAKE) patch || status=1; \
+	$(MAKE) $(PATCH_VARIABLES) handoff || status=1; \
+	mkdir -p $(PATCH)/signoff/$(TOP); \
+	signoff run $(PATCH_CONFIG) --out $(PATCH)/signoff/$(TOP) || status=1; \
+	$(MAKE) $(PATCH_VARIABLES) OWN_CHECKS="$(PATCH_OWN_CHECKS)" own-checks || status=1; \
+	$(MAKE) $(PATCH_VARIABLES) model-compare || status=1; \
+	exit $$status
+
+# Release 1.2 alone, on the same base layout
+signoff-base: $(MACRO_POWER_LIBS)
 	status=0; \
 	$(MAKE) layout || status=1; \
 	$(MAKE) handoff || status=1; \
@@ -177,8 +195,12 @@ signoff: $(MACRO_POWER_LIBS)
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# The bench, mutants and coverage of the patched design
+patch-function: patch-sources
+	@$(MAKE) --no-print-directory $(PATCH_VARIABLES) function
+
 # CONTINUOUS INTEGRATION
-ci: function place-global equivalence early check-floorplan
+ci: function patch-function place-global equivalence early check-floorplan
 
 # OTHER
 model:
@@ -191,4 +213,4 @@ docs:
 	done
 
 clean:
-	rm -rf $(FLOW) $(EQ_DIR) $(SIGNOFF_OUT) $(BUILD)/docs
+	rm -rf $(FLOW) $(EQ_DIR) $(SIGNOFF_OUT) $(BUILD)/docs $(BUILD)/patch

@@ -139,4 +139,29 @@ patch: patch-synth
 	@$(MAKE) --no-print-directory patch-final
 	@$(MAKE) --no-print-directory $(PATCH_VARIABLES) check-held-wiring check-mask-layers
 
+
+# PATCH PICTURE
+# The whole layout, dimmed, with a frame around the patch, beside the
+# patch's area with its rerouted nets and the used spare cells framed.
+PATCH_PICTURE := doc/images/wou_patch.png
+
+$(PATCH_FINAL_DIR)/wou_patch.png: $(PATCH_FINAL_DIR)/$(TOP).def $(PATCH_LAYOUT)/changed_nets.txt flow/patch_picture.tcl
+	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $<) PICTURE_NETS=$(abspath $(PATCH_LAYOUT))/changed_nets.txt \
+		PICTURE_WHOLE=$(abspath $(PATCH_FINAL_DIR))/patch_whole.png PICTURE_ZOOM=$(abspath $(PATCH_FINAL_DIR))/patch_zoom.png \
+		PICTURE_BOXES=$(abspath $(PATCH_FINAL_DIR))/patch_boxes.txt QT_QPA_PLATFORM=offscreen \
+		$(PICTURE) flow/patch_picture.tcl > $(PATCH_FINAL_DIR)/patch_picture.log 2>&1 \
+		|| { tail -n 20 $(PATCH_FINAL_DIR)/patch_picture.log; exit 1; }
+	$(CONVERT) $(PATCH_FINAL_DIR)/patch_whole.png -modulate 60 -fill none -stroke red -strokewidth 3 \
+		-draw "$$(grep '^whole' $(PATCH_FINAL_DIR)/patch_boxes.txt | cut -d' ' -f2-)" -resize x600 $(PATCH_FINAL_DIR)/patch_whole_framed.png
+	$(CONVERT) $(PATCH_FINAL_DIR)/patch_zoom.png -fill none -stroke red -strokewidth 3 \
+		-draw "$$(grep '^zoom' $(PATCH_FINAL_DIR)/patch_boxes.txt | cut -d' ' -f2- | tr '\n' ' ')" \
+		-resize x600 $(PATCH_FINAL_DIR)/patch_zoom_framed.png
+	$(CONVERT) $(PATCH_FINAL_DIR)/patch_whole_framed.png $(PATCH_FINAL_DIR)/patch_zoom_framed.png \
+		-bordercolor white -border 6 +append $@
+
+patch-picture: $(PATCH_FINAL_DIR)/wou_patch.png
+	cp $< $(PATCH_PICTURE)
+
+.PHONY: patch-picture
+
 endif

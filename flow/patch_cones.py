@@ -704,6 +704,11 @@ def main():
     if undecided:
         report.append(f"  undecided within {options.timeout_ms} ms, taken as unchanged on 256 random "
                       f"patterns and left to the sign-off's equivalence proof: {len(undecided)}")
+        units = {}
+        for key in undecided:
+            unit = ".".join(key.split(" ", 1)[1].split("/")[0].split(".")[:2])
+            units[unit] = units.get(unit, 0) + 1
+        report.append("    by unit: " + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items())))
         for key in undecided[:10]:
             report.append(f"    {key}")
     used = []

@@ -26,11 +26,12 @@ set dbu [$block getDbUnitsPerMicron]
 # LIST
 set result [open $::env(VIEW_RESULT) w]
 puts $result "# spare cells of $flow(top): instance, cell, lower-left x and y (um), orientation, placement status,"
-puts $result "# input pins and the net that holds each (tie net or clock), open outputs"
+puts $result "# input pins and the net that holds each (tie net or clock), outputs, and use (free, used by a change, tie)"
 set count 0
 set area 0.0
 set clusters {}
 set kinds {}
+set uses {free 0 used 0 tie 0}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   set name [$inst getName]
   if {![string match $spares(prefix)* $name]} {
@@ -47,6 +48,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set area [expr {$area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
   set inputs {}
   set outputs {}
+  set tie $spares(prefix)${cluster}_low
+  set use free
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
@@ -56,16 +59,27 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
     if {[$iterm getIoType] eq "INPUT"} {
       lappend inputs [$mterm getName]=$net_name
+      set clock_pin [expr {[$iterm isClocked] || [$mterm getSigType] eq "CLOCK"}]
+      if {$net ne "NULL" && $net_name ne $tie && !$clock_pin && [$net getSigType] ne "CLOCK"} {
+        set use used
+      }
     } elseif {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
       lappend outputs [$mterm getName]
     } else {
       lappend outputs [$mterm getName]=$net_name
+      if {$net_name ne $tie} {
+        set use used
+      }
     }
   }
+  if {[$master getName] eq $spares(tie)} {
+    set use tie
+  }
+  dict incr uses $use
   lassign [$inst getLocation] x y
-  puts $result [format "%s %s %.3f %.3f %s %s %s %s" $name [$master getName] \
+  puts $result [format "%s %s %.3f %.3f %s %s %s %s %s" $name [$master getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [$inst getPlacementStatus] \
-    [expr {[llength $inputs] ? [join $inputs ,] : "-"}] [expr {[llength $outputs] ? [join $outputs ,] : "-"}]]
+    [expr {[llength $inputs] ? [join $inputs ,] : "-"}] [expr {[llength $outputs] ? [join $outputs ,] : "-"}] $use]
 }
 close $result
 if {$count == 0} {
@@ -73,7 +87,8 @@ if {$count == 0} {
 }
 
 # SUMMARY
-puts [format "spare cells %d in %d clusters, area %.1f um2" $count [dict size $clusters] $area]
+puts [format "spare cells %d in %d clusters, area %.1f um2: %d used, %d free, %d tie cells" $count \
+  [dict size $clusters] $area [dict get $uses used] [dict get $uses free] [dict get $uses tie]]
 dict for {master number} $kinds {
   puts [format "  %-24s %4d" $master $number]
 }

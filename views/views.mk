@@ -22,6 +22,12 @@ HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_D
 	$(HANDOFF_DIR)/$(TOP)_scan.stil $(HANDOFF_DIR)/$(TOP)_spares.txt
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 
+# A metal-only revision names the mask layers that differ from its base.
+HANDOFF_MASKS ?=
+ifneq ($(HANDOFF_MASKS),)
+HANDOFF_FILES += $(HANDOFF_DIR)/$(TOP)_masks.txt
+endif
+
 .PHONY: handoff model-compare
 
 # $(call require_input,FILE) stops the recipe when FILE is missing.
@@ -70,6 +76,11 @@ $(HANDOFF_DIR)/$(TOP)_spares.txt: $(HANDOFF_DIR)/stamp views/spares.tcl flow/con
 	@grep -E "^(spare|  )" $(HANDOFF_DIR)/logs/spares.log
 
 # PARASITICS
+$(HANDOFF_DIR)/$(TOP)_masks.txt: $(HANDOFF_DIR)/stamp
+	$(call require_input,$(HANDOFF_MASKS))
+	@{ echo "# mask layers that differ from the base layout, from the mask-layer check: name, purpose, layer/datatype"; \
+		cat $(HANDOFF_MASKS); } > $@
+
 $(HANDOFF_SPEF) &: $(HANDOFF_DIR)/stamp views/spef.tcl
 	$(call view_session,spef,views/spef.tcl,VIEW_OUT=$(abspath $(HANDOFF_DIR)) VIEW_CORNERS="$(HANDOFF_CORNERS)")
 
