@@ -689,9 +689,17 @@ by the core reset only. Bits not listed read 0 and ignore writes.
      - read 0, writes ignored
 
 STATUS.init_done is 1 once the table clear after the core reset has ended.
-STATUS.idle is 1 when no write is held in the unit, no tag is outstanding and
-no flag is parked. It does not look at host B responses that the host has
-not yet taken.
+STATUS.idle is 1 when no write is held in the unit, no tag is outstanding,
+no flag is parked and no host B response is held, neither queued nor on
+offer on ``s_axi_bvalid``. It follows the unit's state two ``clk`` cycles
+late: the B handshake that empties the unit is followed by STATUS.idle = 1
+at the second rising edge after it, and a read that the core samples from
+then on returns it. Software that waits for STATUS.idle = 1 before it
+asserts ``rst_n`` therefore loses no B response of a write that the unit
+has completed (section "Resets").
+
+Release 1.2 and earlier did not look at host B responses for STATUS.idle,
+and their ID register reads the same value as release 1.2.1.
 
 Every event is counted, so four fabric errors in one cycle add 4 to
 ERROR_COUNTS[15:0] and BEATS_OUT can grow by 4 in one cycle. BEATS_IN counts
@@ -754,8 +762,8 @@ value while their valid is low.
      - all of them low
    * - lost
      - every write accepted but not yet completed at the fabric, host B
-       responses not yet sent, parked flags, all tags and counts, every
-       register and counter (back to reset values)
+       responses not yet taken by the host, parked flags, all tags and
+       counts, every register and counter (back to reset values)
      - the register transfer in progress, which may or may not have taken
        effect
      - all of these
@@ -764,6 +772,9 @@ value while their valid is low.
        ``s_axi_wready`` rise and STATUS.init_done reads 1
      - a new transfer is accepted at once
      - both
+
+A core reset asserted while STATUS.idle reads 1 loses none of these,
+because nothing is then held in the unit.
 
 The minimum lengths cover the synchronizers and every pipeline that the
 reset must clear. The core reset is longer than four ``reg_clk`` cycles plus

@@ -1163,6 +1163,114 @@ A spare cell is named ``spare_c<NNN>_<kind>_<k>``, for example
 sign-off lists and the hand-off spare-cell list name them so. ``make
 cell-origin`` and ``make cell-classes`` count them as a class of their own.
 
+Metal-only revision
+===================
+
+Release 1.2.1 changes one status bit in the metal and via layers alone.
+STATUS.idle now also waits until no host B response is held in the unit
+(interface document, section "Registers"), so that software which waits
+for it before a core reset loses no B response. The base layers are those
+of release 1.2.
+
+Sources
+-------
+
+The change stands in ``eco/`` as two patches, one to the RTL and one to
+the testbench and ``design.json``. ``make patch-sources`` applies them to a
+copy of ``rtl/``, ``tb/``, ``model/`` and ``design.json`` in
+``build/patch/src``. The committed RTL and bench stay those of release 1.2,
+so the same flow still rebuilds release 1.2's layout. The reference model
+holds no register, so it needs no change.
+
+- RTL: the ingress idle term gains ``(b_fill == 3'd0) & ~b_valid``, the
+  queued and the offered host B response.
+- Bench: the run ``+test=idle_b`` completes five writes at the fabric
+  while ``s_axi_bready`` is low, checks that STATUS.idle reads 0 while any
+  host B is held and 1 once the last is taken. It fails on release 1.2's
+  RTL and passes on the patched RTL. Every other run is unchanged.
+
+Base
+----
+
+The patch starts from release 1.2's final database, rebuilt from the
+committed files by the stages of ``flow/stages.mk``. ``make
+patch-base-check`` compares its final netlist and DEF with the checksums of
+run r14 in ``eco/base.sha256``, and the patch stops on any difference. The
+checksums are those of files that every build of release 1.2 has given,
+so the check needs no history of the repository.
+
+Cone comparison
+---------------
+
+The patched copy goes through the same synthesis as release 1.2.
+``flow/patch_cones.py`` then compares every register input, clock-gate
+enable, macro input and output port of the new netlist with the same point
+of the base netlist. Both are simulated on 256 random patterns, with
+registers, macro outputs and inputs as shared free variables and
+``scan_en`` and ``test_mode`` low. The points that simulate alike go to the
+SMT solver (z3), 2 s a point. A point that simulates apart, or that the
+solver shows to differ, has changed. The solver leaves about 250 points
+undecided, all in the flag-counter match and the flag-store address logic,
+whose cones are large. We take them as unchanged, which the sign-off's
+equivalence proof of the patched netlist against the new synthesis then
+confirms or refutes.
+
+For each changed point the stage writes the new function as the base
+function ANDed (or ORed) with the terms that the base function does not
+imply, each step proved by the solver. Where no such form holds, it covers
+the new cone with the nearest base nets that the solver proves equal to
+parts of it. The logic that remains is mapped onto two-input NAND, NOR and
+XOR gates and inverters, in the polarity that needs fewer cells at each
+node, and each gate takes the free spare cell of its kind nearest to the
+mean place of its sources and the changed register.
+
+For STATUS.idle the changed point is ``u_ingress.idle``. Its new function
+is the base function ANDed with four of twenty terms (the three
+``b_fill`` bits and ``b_valid``), which takes five spare cells in clusters
+c052 and c053, all within 17 um of the nets they join.
+
+Connection and routing
+----------------------
+
+- ``flow/patch_connect.tcl`` moves the used spare inputs from their
+  cluster's tie net to the patch's nets, joins their outputs and moves the
+  changed register's input. No cell is added, removed, moved or resized,
+  and the spare cells keep FIRM placement and dont_touch. Every net whose
+  pins changed loses its wires.
+- ``flow/patch_route.tcl`` reads that DEF in a scratch session, turns every
+  other net into a special net with its wires as fixed special shapes, and
+  routes the changed nets on M2 and M3 alone. The router would otherwise
+  rip up and move neighbouring wires, and fixed wire types or dont_touch do
+  not stop it.
+- ``flow/patch_splice.py`` puts the changed nets' new wiring into the
+  connected DEF, so that every other net keeps release 1.2's wiring to the
+  byte.
+- ``flow/patch_final.tcl`` writes the patched database, DEF and netlist.
+  The GDS, scan chain definitions and drop estimate are made as for the
+  base.
+
+Checks
+------
+
+- ``make check-held-wiring`` compares the two DEFs net by net and fails
+  when a net whose connections did not change has other wiring.
+- ``make check-mask-layers`` compares the two GDS files layer by layer
+  (shape count and checksum over the flattened layout), lists the layers
+  that differ as the revision's masks, and fails when a layer below M1
+  differs.
+- The sign-off's ``frozen`` check compares the patched layout with the
+  rebuilt base. It keeps the base layers, ports, pins, pin order, outline
+  and clock tree, and the wires and vias of V4 to M9. Its ``equiv`` check
+  proves the patched netlist equal to the new synthesis.
+
+Each of our checks has a planted fault that makes it fail. The twelve nets
+whose pins changed are the five new ones, the two tie nets and the five
+base nets that gained or lost a load. Their old wiring reached M4 (both
+tie nets and three of the others), so M4 and V3 change as well, although
+the new wires use M2 and M3 alone. Seven of 42 layers differ: M1 to M4 and
+V1 to V3. Keeping part of a changed net's old wiring, which could hold M4,
+was not tried.
+
 Manufacturability rules
 =======================
 
@@ -1257,6 +1365,9 @@ the design. The last line of a passing run is ``BENCH PASS``.
        a transfer at once (A3)
    * - ``+test=reset_both``
      - both resets together and overlapping, from a random start state
+   * - ``+test=idle_b``
+     - STATUS.idle while host B responses are held with ``s_axi_bready``
+       low, and after the last is taken (release 1.2.1)
 
 All runs together take under 40 s. The testbench also runs on the
 synthesized and routed netlists. Beyond it:
@@ -1306,7 +1417,9 @@ starting utilization:
 
 Release 1.1 changed the RTL for area and power, each change with its
 reason from ``make cell-classes`` (run r13). The outline, pins, macro
-placement and floorplan stayed.
+placement and floorplan stayed. Release 1.2.1 changes the RTL by a patch
+in ``eco/`` (section "Metal-only revision"), and its base layers are
+release 1.2's.
 
 The width is a fixed setting of the floorplan stage from now on, so a later
 netlist no longer moves the outline. The outline is also a sign-off goal:
