@@ -8,9 +8,36 @@ and their behaviour are in the document "Write ordering unit interface", and
 its design in the document "Write ordering unit design specification". These
 notes give what the chip needs to place, connect, power, clock and time it.
 
-The figures come from run r14, which signs off the final layout of release
-1.2, built by the flow at commit 551a7a7. The hand-off views were built
-from that layout, and the checks named below were run on it.
+The figures come from run r15, which signs off release 1.2.1: the final
+layout of release 1.2 (run r14, commit 551a7a7), rebuilt by the same flow,
+with a metal-only patch. The hand-off views were built from the patched
+layout, and the checks named below were run on it. Figures that the patch
+cannot move (outline, pins, scan chains, clock tree) are those of release
+1.2.
+
+Release 1.2.1
+=============
+
+Release 1.2.1 changes one status bit. STATUS.idle now reads 1 only when, in
+addition, no host B response is held in the unit, neither queued nor on
+offer on ``s_axi_bvalid``. Software that waits for STATUS.idle before it
+asserts ``rst_n`` then loses no B response (document "Write ordering unit
+interface", sections "Registers" and "Resets"). Nothing else seen at the
+ports changes, and the ID register reads as in release 1.2.
+
+- The base layers are release 1.2's: every cell, its place and
+  orientation, fill, taps, the clock tree, the pins and the outline. The
+  sign-off's ``frozen`` check holds them to the rebuilt layout of release
+  1.2.
+- Five spare cells in clusters c052 and c053 (two NAND2, two NOR2, one
+  inverter) carry the change. Twelve nets were routed again, on M2 and M3;
+  every other net keeps its wiring exactly.
+- The masks that change are M1, V1, M2, V2, M3, V3 and M4. V4 to M9 are
+  unchanged, the reserved M6 and M7 tracks and the clock nets included.
+  ``wou_masks.txt`` in the hand-off lists them.
+- The LEF abstract, the pins and the reserved corridors are unchanged. The
+  Liberty models, netlists and SPEF are rebuilt from the patched layout and
+  differ only at the patched nets.
 
 Outline and placement
 =====================
@@ -135,7 +162,7 @@ The power grid's M5 to M8 via stacks have one row of cuts, so their M6 and
 M7 landing pads keep the LEF's spacing of 0.072 um from the reserved tracks.
 The 11 stacks that would have come closer were left out of the grid. The own
 check ``make check-lef`` counts the reserved tracks that are open over the
-whole outline, with no exception for supply shapes. In run r14 all 914 M6
+whole outline, with no exception for supply shapes. In run r15 all 914 M6
 tracks and all 457 M7 tracks were open, so the chip may route on every
 reserved track.
 
@@ -173,19 +200,19 @@ their length.
      - source
    * - power at the workload, TT
      - 76.9 mW, 58.1 mW of it in the register files (estimate)
-     - sign-off, run r14
+     - sign-off, run r15
    * - current at 0.7 V (TT)
      - 110 mA, about 10.0 mA a ``VDD`` strap (estimate)
-     - from the power, run r14
+     - from the power, run r15
    * - current at 0.63 V (SS), same power
      - 122 mA, about 11.1 mA a ``VDD`` strap (estimate)
-     - from the power, run r14
+     - from the power, run r15
    * - static IR drop inside the block, ``VDD``
      - 0.54% (estimate)
-     - sign-off, run r14
+     - sign-off, run r15
    * - static IR drop inside the block, ``VSS``
      - 0.58% (estimate)
-     - sign-off, run r14
+     - sign-off, run r15
 
 The power is an estimate because the register files have a typical view
 only and their power is the specification's 3.0 mW per 128x64 and 2.0 mW per
@@ -255,7 +282,7 @@ below. The Liberty models give it as the clock tree path at the pin, for a
 The clock check (``make check-clock-tree``) counts from the input driver of
 the constraints (BUFx4_ASAP7_75t_L) and applies the 5% derates, so its
 insertion is the latest late arrival. Its mid arrivals are midway between
-the early and late values. The figures are from run r14 and use the
+the early and late values. The figures are from run r15 and use the
 sign-off command's extraction, which the check reads unless
 ``CLOCK_PARASITICS=handoff`` names the hand-off SPEF.
 
@@ -329,7 +356,7 @@ as to any cell, and no check derate.
 
 Read so, the models agree with flat timing of the routed netlist with its
 parasitics within 0.8 ps at every compared port, against a tolerance of 5.0
-ps (``make model-compare``, run r14). A few of the compared ports follow,
+ps (``make model-compare``, run r15). A few of the compared ports follow,
 with the port's clock edge at the clock pin and all figures in ps:
 
 .. list-table::
@@ -476,7 +503,7 @@ Scan
 
 There are 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced
 to within one flop. Chains 0 to 3 hold 1,040 flops and chains 4 to 15 hold
-1,039, 16,628 in all (run r14). Each ``scan_out`` is the AND of its chain's
+1,039, 16,628 in all (run r15). Each ``scan_out`` is the AND of its chain's
 last cell and ``test_mode``, so it is low while ``test_mode`` is low. The
 tester must:
 
@@ -516,8 +543,10 @@ clock gate, and its cells are named ``spare_c<NNN>_<kind>_<k>``.
 
 ``wou_spares.txt`` lists every spare cell on one line: instance, cell,
 lower-left corner in um from the block's origin, orientation, placement
-status, each input pin with its net, and the outputs, which are open. It is
-written by the flow from the final database.
+status, each input pin with its net, its outputs with their nets where a
+change joined them, and its use: ``free``, ``used`` by a change, or ``tie``
+for a cluster's tie cell. It is written by the flow from the final
+database. In release 1.2.1 five cells are used and 1,099 are free.
 
 Hand-off views
 ==============
@@ -562,7 +591,11 @@ It fails, naming the file, when an input is missing.
    * - spare cells
      - ``wou_spares.txt``
      - every spare cell with its place, orientation, placement status, the
-       net on each input and its open outputs
+       net on each input and output, and whether a change uses it
+   * - mask layers
+     - ``wou_masks.txt``
+     - the layers whose masks differ from release 1.2's, from the
+       mask-layer check
    * - manifest
      - ``manifest.txt``
      - commit, sources and checksums
@@ -581,5 +614,7 @@ Note these limits of the views:
 - Every view that contains the register files rests on their typical view
   and is an estimate there.
 
-The views of run r14, the chain definitions and the spare-cell list
-included, were built from the final layout of the flow at commit 551a7a7.
+The views of run r15, the chain definitions, the spare-cell list and the
+mask list included, were built from the patched layout (section "Release
+1.2.1"). ``make signoff`` builds them under ``build/patch/handoff``, and
+``make signoff-base`` builds release 1.2's under ``build/handoff``.

@@ -128,8 +128,8 @@
 +      end
 +    end
 +
-+    // The interface gives no latency from the last B handshake to STATUS.idle, so the
-+    // test waits the 40 cycles that the final register check also allows.
++    // STATUS.idle needs two cycles after the last B handshake; the test waits the 40
++    // cycles that the final register check also allows.
 +    wait_edges(40);
 +    if (s_axi_bvalid !== 1'b0)
 +      fail("host B on offer after every write was answered");
