@@ -46,11 +46,12 @@ patch-base-check:
 	@sha256sum --check --strict $(PATCH_BASE_SUMS) || { echo "FAIL the base is not release 1.2's layout" >&2; exit 1; }
 
 # SOURCES
-$(PATCH_SRC)/inputs.stamp: FORCE
+# The stamps of the two stages that empty their folders lie beside them.
+$(PATCH)/src.stamp: FORCE
 	@scripts/stamp.sh $@ '' $(PATCH_FILES) scripts/patch_sources.sh design.json \
 		$(RTL_FILES) $(sort $(wildcard tb/* model/*.sv model/sram/*.v))
 
-$(PATCH_SRC)/design.json: $(PATCH_SRC)/inputs.stamp
+$(PATCH_SRC)/design.json: $(PATCH)/src.stamp
 	scripts/patch_sources.sh $(PATCH_SRC) $(PATCH_FILES)
 
 patch-sources: $(PATCH_SRC)/design.json
@@ -84,11 +85,11 @@ patch-map: $(PATCH_MAP)/patch.tcl
 # The base database gets the patch's connections; a scratch session then
 # holds every other net as fixed metal and routes the changed nets, whose
 # wiring is spliced into the connected DEF.
-$(PATCH_LAYOUT)/inputs.stamp: $(PATCH_MAP)/patch.tcl FORCE
+$(PATCH)/layout.stamp: $(PATCH_MAP)/patch.tcl FORCE
 	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(FINAL_DIR)/$(TOP).odb $(PATCH_MAP)/patch.tcl flow/config.tcl \
 		flow/patch_config.tcl flow/patch_connect.tcl flow/patch_route.tcl flow/patch_splice.py
 
-$(PATCH_LAYOUT)/spliced.def: $(PATCH_LAYOUT)/inputs.stamp
+$(PATCH_LAYOUT)/spliced.def: $(PATCH)/layout.stamp
 	rm -rf $(PATCH_LAYOUT)
 	mkdir -p $(PATCH_LAYOUT)
 	@echo "patch stage connect, log in $(PATCH_LAYOUT)/connect.log"
