@@ -17,13 +17,14 @@ BASE_FINAL_DIR := $(BUILD)/flow/final
 PATCH_FILES := eco/rtl.patch eco/bench.patch
 PATCH_CONFIG := signoff/wou_eco.toml
 PATCH_BASE_SUMS := eco/base.sha256
-PATCH_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(PATCH_FLOW)) \
-	PATCH_DIR=$(abspath $(PATCH_LAYOUT)) PATCH_FINAL_DIR=$(abspath $(PATCH_FINAL_DIR)) PATCH_NET_PREFIX=$(PATCH_NET_PREFIX)
 
 # Spare kinds that the mapping may use, with their cells, and the prefix
 # of the patch's new nets
 PATCH_KINDS := INV=INVx2_ASAP7_75t_R NAND2=NAND2x1_ASAP7_75t_R NOR2=NOR2x1_ASAP7_75t_R XOR2=XOR2x1_ASAP7_75t_R
 PATCH_NET_PREFIX := patch_n
+PATCH_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(PATCH_FLOW)) \
+	PATCH_DIR=$(abspath $(PATCH_LAYOUT)) PATCH_FINAL_DIR=$(abspath $(PATCH_FINAL_DIR)) PATCH_NET_PREFIX=$(PATCH_NET_PREFIX)
+
 PATCH_SOLVER_JOBS ?= 8
 PATCH_SOLVER_MS := 2000
 
