@@ -1209,10 +1209,10 @@ of the base netlist. Both are simulated on 256 random patterns, with
 registers, macro outputs and inputs as shared free variables and
 ``scan_en`` and ``test_mode`` low. The points that simulate alike go to the
 SMT solver (z3), 2 s a point. A point that simulates apart, or that the
-solver shows to differ, has changed. The solver leaves about 250 points
-undecided, all in the completion unit, whose cones are large: in run r15,
-241 in the release scheduler, 11 in the count pipeline and 12 at the flag
-store's read address. We take them as unchanged, which the sign-off's
+solver shows to differ, has changed. The solver leaves 240 to 510 points
+undecided, more when the machine is busy, all in the completion unit, whose
+cones are large: in run r15, 478 in the release scheduler, 11 in the count
+pipeline and 20 at the flag store's read address. We take them as unchanged, which the sign-off's
 equivalence proof of the patched netlist against the new synthesis then
 confirms or refutes.
 

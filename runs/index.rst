@@ -160,3 +160,14 @@ file named in the first column.
      - 0
      - 10,700
      - 60,413
+   * - r15 metal-only patch and release 1.2.1
+     - e7ec22c
+     - clean ``make signoff`` (PASS) with the patch, own checks, hand-off
+       views, release run
+     - +79.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 10,700
+     - 60,413
