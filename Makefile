@@ -58,7 +58,7 @@ export THREADS
 -include views/views.mk
 
 .PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views cell-origin cell-classes \
-	early early-synth early-place equivalence ci signoff signoff-base patch-function docs clean FORCE
+	early early-synth early-place equivalence ci signoff signoff-patch patch-function docs clean FORCE
 
 all: synth
 
@@ -166,16 +166,28 @@ early-place: $(PLACED_DEF) $(MACRO_POWER_LIBS)
 
 early: $(if $(PLACED_DEF),early-place,early-synth)
 
-# The whole sign-off of the current release, 1.2.1: release 1.2's layout
-# from synthesis on, the metal-only patch with its checks, the hand-off
-# views of the patched layout, the sign-off command on the patch's
-# configuration, whose planted faults read the views too, and the
-# project's own checks and the model comparison on the patched layout.
-# Every part runs even when an earlier one fails, and the target fails if
-# any did.
+# The whole sign-off of the current release, 1.3: the layout from
+# synthesis on, the hand-off views, the sign-off command, whose planted
+# faults read the views too, the project's own checks and the model
+# comparison. Every part runs even when an earlier one fails, and the
+# target fails if any did.
+signoff: $(MACRO_POWER_LIBS)
+	status=0; \
+	$(MAKE) layout || status=1; \
+	$(MAKE) handoff || status=1; \
+	mkdir -p $(SIGNOFF_OUT)/$(TOP); \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) model-compare || status=1; \
+	exit $$status
+
+# A metal-only change on the current release, from patches in eco/: the
+# base layout, the patch with its checks, the hand-off views of the
+# patched layout, the sign-off command on the patch's configuration, and
+# the own checks and model comparison on the patched layout.
 PATCH_OWN_CHECKS = $(OWN_CHECKS) patch-base-check check-held-wiring check-mask-layers
 
-signoff: $(MACRO_POWER_LIBS)
+signoff-patch: $(MACRO_POWER_LIBS)
 	status=0; \
 	$(MAKE) patch || status=1; \
 	$(MAKE) $(PATCH_VARIABLES) handoff || status=1; \
@@ -185,22 +197,12 @@ signoff: $(MACRO_POWER_LIBS)
 	$(MAKE) $(PATCH_VARIABLES) model-compare || status=1; \
 	exit $$status
 
-# Release 1.2 alone, on the same base layout
-signoff-base: $(MACRO_POWER_LIBS)
-	status=0; \
-	$(MAKE) layout || status=1; \
-	$(MAKE) handoff || status=1; \
-	mkdir -p $(SIGNOFF_OUT)/$(TOP); \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
-
 # The bench, mutants and coverage of the patched design
 patch-function: patch-sources
 	@$(MAKE) --no-print-directory $(PATCH_VARIABLES) function
 
 # CONTINUOUS INTEGRATION
-ci: function patch-function place-global equivalence early check-floorplan
+ci: function place-global equivalence early check-floorplan
 
 # OTHER
 model:

@@ -3,7 +3,7 @@
   "files": ["rtl/*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -25,7 +25,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=idle_b"
     ]
   },
   "spec": "doc/spec.rst",

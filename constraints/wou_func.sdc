@@ -2,7 +2,7 @@ source /opt/signoff/sdc.tcl
 
 # CORE CLOCK
 # Times are in ps and capacitances in fF, the units of the PDK's Liberty.
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -90,7 +90,7 @@ set_output_delay {*}[at_mean_arrival clk] -min 0 $scan_outputs
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival reg_clk] -max 2200 [get_ports reg_rst_n]
 set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports reg_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1176
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1000
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 5000
 set_false_path -hold -from [get_ports reg_rst_n]
@@ -101,7 +101,7 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # period bounds every crossing wire, so the first stage sees a settled level
 # and held data arrive before the synchronized strobe. Hold is meaningless
 # between unrelated clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1176
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1000
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1176
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1000
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,7 +1,8 @@
 # METAL-ONLY PATCH
-# Release 1.2's layout, rebuilt by the stages of flow/stages.mk and held
-# to its checksums, is the base. The functional change stands in eco/ as
-# patches to the RTL and the bench, which are applied to a copy. The patch
+# The current release's layout, rebuilt by the stages of flow/stages.mk and
+# held to its checksums, is the base. A functional change stands in eco/ as
+# patches to the RTL (rtl.patch) and the bench (bench.patch), which are
+# applied to a copy. The patch
 # stages synthesize the copy, compare it with the base netlist, connect
 # spare cells of the base and route only the nets whose pins changed. Every
 # later target of the release (views, sign-off, own checks) then runs with
@@ -14,7 +15,7 @@ PATCH_MAP := $(PATCH)/map
 PATCH_LAYOUT := $(PATCH)/layout
 PATCH_FINAL_DIR := $(PATCH_FLOW)/final
 BASE_FINAL_DIR := $(BUILD)/flow/final
-PATCH_FILES := eco/rtl.patch eco/bench.patch
+PATCH_FILES := $(wildcard eco/rtl.patch eco/bench.patch)
 PATCH_CONFIG := signoff/wou_eco.toml
 PATCH_BASE_SUMS := eco/base.sha256
 
@@ -40,11 +41,11 @@ PATCH_VARIABLES = FLOW=$(PATCH_FLOW) CHECKS_OUT=$(PATCH)/checks SIGNOFF_OUT=$(PA
 ifneq ($(abspath $(FLOW)),$(abspath $(PATCH_FLOW)))
 
 # BASE
-# The base must be release 1.2's final netlist and DEF byte for byte.
+# The base must be the current release's final netlist and DEF byte for byte.
 patch-base-check:
 	$(call require,$(PATCH_BASE_SUMS) $(BASE_FINAL_DIR)/$(TOP).def $(BASE_FINAL_DIR)/$(TOP).v)
 	@echo "base layout against $(PATCH_BASE_SUMS):"
-	@sha256sum --check --strict $(PATCH_BASE_SUMS) || { echo "FAIL the base is not release 1.2's layout" >&2; exit 1; }
+	@sha256sum --check --strict $(PATCH_BASE_SUMS) || { echo "FAIL the base is not the released layout" >&2; exit 1; }
 
 # SOURCES
 # The stamps of the two stages that empty their folders lie beside them.
@@ -53,12 +54,13 @@ $(PATCH)/src.stamp: FORCE
 		$(RTL_FILES) $(sort $(wildcard tb/* model/*.sv model/sram/*.v))
 
 $(PATCH_SRC)/design.json: $(PATCH)/src.stamp
+	@[ -n "$(PATCH_FILES)" ] || { echo "FAIL eco/ holds no rtl.patch or bench.patch, so there is no change to apply" >&2; exit 1; }
 	scripts/patch_sources.sh $(PATCH_SRC) $(PATCH_FILES)
 
 patch-sources: $(PATCH_SRC)/design.json
 
 # SYNTHESIS
-# The patched copy goes through the same synthesis as release 1.2.
+# The patched copy goes through the same synthesis as the base.
 patch-synth: patch-sources
 	@$(MAKE) --no-print-directory synth FLOW=$(PATCH_FLOW) DESIGN_JSON=$(PATCH_SRC)/design.json
 

@@ -16,7 +16,7 @@ macro_mw.fakeregfile_64x64 = 2.0
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.176
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]

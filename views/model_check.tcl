@@ -28,7 +28,7 @@ set ports {
 
 # CONTEXT
 # Clocks, uncertainty, loads and derates of the functional constraints
-set periods {clk 1176 reg_clk 5000}
+set periods {clk 1000 reg_clk 5000}
 set setup_uncertainty 35
 set hold_uncertainty 8
 

@@ -3,7 +3,7 @@
 
 module wou_reset_x_tb;
 
-  localparam real CORE_PERIOD = 1.176;
+  localparam real CORE_PERIOD = 1.0;
   localparam real REG_PERIOD = 5.0;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int REG_RESET_CYCLES = 8;

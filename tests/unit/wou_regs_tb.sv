@@ -1,7 +1,7 @@
 // Unit testbench of the register port, its clock crossing and the core registers.
 module wou_regs_tb;
 
-  localparam real CORE_PERIOD = 1.176;
+  localparam real CORE_PERIOD = 1.0;
   localparam real REG_PERIOD = 5.0;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int REG_RESET_CYCLES = 8;
