@@ -57,7 +57,7 @@ export THREADS
 -include checks/checks.mk
 -include views/views.mk
 
-.PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views cell-origin cell-classes \
+.PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views cell-origin cell-classes path-classes \
 	early early-synth early-place equivalence ci signoff signoff-patch patch-function docs clean FORCE
 
 all: synth
@@ -137,6 +137,26 @@ cell-classes: $(CLASS_NETLIST) flow/cell_classes.tcl
 	@CLASS_NETLIST=$(abspath $(CLASS_NETLIST)) $(LAYOUT_ENV) $(PNR) flow/cell_classes.tcl \
 		> $(FLOW)/cell_classes.log 2>&1 || { tail -n 5 $(FLOW)/cell_classes.log; exit 1; }
 	@sed -n '/^unit /,$$p' $(FLOW)/cell_classes.log | tee $(FLOW)/cell_classes.rpt
+
+# ENDPOINTS BY PATH CLASS
+# Setup at SS and hold at FF in both modes, one path an endpoint, classed
+# by interface, loop and unit, from a final DEF and the sign-off's
+# extraction. CLASS_FROM names another build folder, for an older layout.
+CLASS_FROM ?= $(BUILD)
+CLASS_DIR := $(FLOW)/classes
+CLASS_RUNS := func:setup:SS func:hold:FF shift:setup:SS shift:hold:FF
+
+path-classes: flow/path_classes.tcl
+	@mkdir -p $(CLASS_DIR)
+	@for run in $(CLASS_RUNS); do \
+		mode=$${run%%:*}; rest=$${run#*:}; check=$${rest%%:*}; corner=$${rest#*:}; \
+		CLASS_DEF=$(abspath $(CLASS_FROM))/flow/final/$(TOP).def CLASS_SDC=$(abspath constraints/wou_$$mode.sdc) \
+		CLASS_CORNER=$$corner CLASS_CHECK=$$check CLASS_REPORT=$(abspath $(CLASS_DIR))/$${mode}_$${check}_$$corner.rpt \
+		CLASS_SPEF=$(abspath $(CLASS_FROM))/signoff/$(TOP)/parasitics/$$corner.spef \
+		$(LAYOUT_ENV) $(PNR) flow/path_classes.tcl > $(CLASS_DIR)/$${mode}_$${check}.log 2>&1 \
+			|| { tail -n 5 $(CLASS_DIR)/$${mode}_$${check}.log; exit 1; }; \
+		tail -n 1 $(CLASS_DIR)/$${mode}_$${check}.log; \
+	done
 
 # SIGN-OFF
 # Each use of signoff writes to its own folder, which it empties first.
