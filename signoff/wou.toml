@@ -7,6 +7,14 @@ synth = "build/flow/synth/wou.v"
 def = "build/flow/final/wou.def"
 gds = "build/flow/final/wou.gds"
 
+# Release 1.3 replaces release 1.2.1 in the chip's floorplan, so its ports,
+# pin shapes, pin order and outline must equal that release's. The start
+# holds only the die area, rows, macros and pins of the 1.2.1 layout; the
+# check reads no start without cells, and the macros' places are not kept.
+[frozen]
+start = "signoff/footprint/wou_release_1.2.1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wou_func.sdc"]
