@@ -558,7 +558,6 @@ module wou_egress #(
 
   // W OUTPUT
   logic         w_valid;
-  logic         w_space;
   logic         bulk_beat_ready;
   logic [575:0] drain_beat;
   logic         w_clock;
@@ -568,7 +567,6 @@ module wou_egress #(
 
   assign m_axi_wvalid = w_valid & ~reset_early;
   assign w_fire = m_axi_wvalid & m_axi_wready;
-  assign w_space = ~w_valid | m_axi_wready;
   assign slot_freed_next = (order_fill == 3'd0) & order_push & ~bulk_aw_load & ~(w_valid & ~w_fire);
 
   logic         drain_last;
@@ -585,7 +583,16 @@ module wou_egress #(
       end
     end
   end
-  assign w_load = w_space & (order_fill != 3'd0) & (head_flag | bulk_beat_ready);
+  // The W gate's clock arrives well ahead of its registers' clock, so its
+  // enable leaves wready a single AND-OR, with both terms from registers.
+  logic         w_next_ready;
+  logic         w_load_empty;
+  logic         w_load_full;
+
+  assign w_next_ready = (order_fill != 3'd0) & (head_flag | bulk_beat_ready);
+  assign w_load_empty = ~w_valid & w_next_ready;
+  assign w_load_full = w_valid & w_next_ready;
+  assign w_load = w_load_empty | (w_load_full & m_axi_wready);
   assign w_flag_done = w_load & head_flag;
   assign w_flag_slot = head_slot;
   assign credit_return = w_load & ~head_flag & stage_half;

@@ -50,7 +50,15 @@ module wou_tag_table (
   logic         read_fire;
   logic         input_load;
 
-  assign take_mask = take ? (128'd1 << free_tag) : 128'd0;
+  // The take comes from the port's awready, so the outstanding bits and
+  // their count follow the registered copy of it (write_pending and
+  // write_tag, below) one cycle later. The free-tag search excludes that
+  // tag in the meantime. A B of the tag reaches the input register no
+  // earlier than two cycles after the AW handshake, after its W.
+  logic         write_pending;
+  logic [6:0]   write_tag;
+
+  assign take_mask = write_pending ? (128'd1 << write_tag) : 128'd0;
   assign clear_mask = read_fire ? (128'd1 << input_id) : 128'd0;
 
   always_ff @(posedge clk) begin
@@ -59,7 +67,7 @@ module wou_tag_table (
       outstanding_count <= 8'd0;
     end else begin
       outstanding <= (outstanding & ~clear_mask) | take_mask;
-      outstanding_count <= outstanding_count + 8'(take) - 8'(read_fire);
+      outstanding_count <= outstanding_count + 8'(write_pending) - 8'(read_fire);
     end
   end
 
@@ -75,7 +83,8 @@ module wou_tag_table (
   logic [6:0]     candidate;
   logic           candidate_valid;
 
-  assign free_mask = ~outstanding & ~(free_valid ? (128'd1 << free_tag) : 128'd0) & ~(next_valid ? (128'd1 << next_tag) : 128'd0);
+  assign free_mask = ~outstanding & ~take_mask & ~(free_valid ? (128'd1 << free_tag) : 128'd0)
+                     & ~(next_valid ? (128'd1 << next_tag) : 128'd0);
 
   always_comb begin
     for (int group = 0; group < 16; group++) begin
@@ -129,8 +138,6 @@ module wou_tag_table (
   // The take comes from the port's AW handshake late in the cycle, so the
   // entry is written one cycle later. The first B of that tag reads it no
   // earlier than the cycle after that.
-  logic        write_pending;
-  logic [6:0]  write_tag;
   logic [31:0] write_entry;
   logic [63:0] write_mask;
   logic [63:0] read_row;
@@ -225,7 +232,7 @@ module wou_tag_table (
   assign entry_stream = read_entry[8:0];
   assign entry_epoch = read_entry[16:9];
   assign entry_flag = read_entry[17];
-  assign busy = read_valid;
+  assign busy = read_valid | write_pending;
 
   // EVENTS
   always_ff @(posedge clk) begin
