@@ -26,7 +26,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=idle_b"
+      "+test=idle_b",
+      "+test=registers +period_ns=1.176"
     ]
   },
   "spec": "doc/spec.rst",
