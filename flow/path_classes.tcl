@@ -179,4 +179,78 @@ foreach class [lsort -command {apply {{a b} {expr {$::worst($a) < $::worst($b) ?
   report_checks -path_delay $kind_flag -from $start -to $end -fields {fanout cap slew input_pins} -digits 1 >> $detail
 }
 
+# REGISTER FILES
+# Setup only. The register files have a typical view with a 10% derate on
+# their delays, so for each group the report gives the worst path out of
+# and into it, the macro's own delay or setup on that path, and the derate
+# (or the setup) at which the slack would reach zero. These rest on the
+# typical view and are estimates.
+if {$check eq "setup"} {
+  set macro_groups {
+    {write buffer data}   u_write_buffer.u_data_bank*
+    {write buffer strobes} u_write_buffer.u_strobe_bank*
+    {header queue}        u_header_queue.u_sram*
+    {issue count table}   u_issue_tables.u_issue_sram*
+    {epoch table}         u_issue_tables.u_epoch_sram*
+    {acknowledge table}   u_completion.u_ack_count.u_sram*
+    {tag tables}          u_completion.u_tag_table*.u_sram*
+    {flag store}          u_completion.u_flag_store.u_bank*
+  }
+  set derate 1.10
+  set table [file rootname $::env(CLASS_REPORT)]_macros.rpt
+  set file [open $table w]
+  puts $file [format "%-22s %-4s %9s %9s %9s %6s  %s" group way slack macro zero depth "worst path"]
+  foreach {label pattern} $macro_groups {
+    set cells [get_cells $pattern -filter "ref_name =~ fakeregfile*"]
+    if {[llength $cells] == 0} {
+      error "no register file matches $pattern"
+    }
+    foreach way {out in} {
+      set pins [get_pins -of_objects $cells -filter [expr {$way eq "out" ? "direction == output" : "direction == input"}]]
+      set side [expr {$way eq "out" ? "-from" : "-to"}]
+      set scratch [file rootname $::env(CLASS_REPORT)]_scratch.rpt
+      report_checks -path_delay max $side $pins -digits 1 -format full > $scratch
+      set text [read [set handle [open $scratch]]]
+      close $handle
+      file delete $scratch
+      set slack ""
+      set macro ""
+      set launch open
+      foreach line [split $text \n] {
+        if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> value]} {
+          set slack $value
+        } elseif {$way eq "out" && $launch ne "done" && [regexp {^\s*([0-9.]+)\s+[0-9.]+\s+[v^]\s+\S+\s+\((\S+)\)} $line -> value cell]} {
+          # The launching macro's clock pin, then its output pin
+          if {[string match fakeregfile* $cell]} {
+            set macro $value
+            set launch seen
+          } elseif {$launch eq "seen"} {
+            set launch done
+          }
+        } elseif {$way eq "in" && [regexp {^\s*(-?[0-9.]+)\s+[0-9.]+\s+library setup time} $line -> value]} {
+          set macro [expr {-$value}]
+        }
+      }
+      # Logic depth: cells between the launching output and the endpoint,
+      # after the launch clock pin, the launching output and the endpoint
+      set steps [regexp -all -line {^\s*-?[0-9.]+\s+[0-9.]+\s+[v^]\s} $text]
+      set depth [expr {$steps - 3}]
+      if {$slack eq "" || $macro eq ""} {
+        error "no setup path $way of $label, or the report could not be read"
+      }
+      # Out: the derate on the macro's clock-to-output delay that uses up
+      # the slack. In: the setup time that uses it up.
+      if {$way eq "out"} {
+        set zero [format "x%.2f" [expr {$derate + $derate * $slack / $macro}]]
+      } else {
+        set zero [format "%.1f" [expr {$macro + $slack}]]
+      }
+      regexp {Startpoint: (\S+)} $text -> start
+      regexp {Endpoint: (\S+)} $text -> end
+      puts $file [format "%-22s %-4s %9.1f %9.1f %9s %6d  %s -> %s" $label $way $slack $macro $zero $depth $start $end]
+    }
+  }
+  close $file
+}
+
 puts "path classes: $all_failing of $all endpoints fail, report in $::env(CLASS_REPORT)"
