@@ -13,7 +13,7 @@ SLVT_LIMIT_PCT := 28
 CHECK_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(FLOW))
 
 .PHONY: reset-x reset-x-rtl reset-x-synth reset-x-final scan-shift check-clock-tree \
-	check-slvt check-density check-rules-count check-clock-slew own-checks
+	check-slvt check-density check-rules-count check-clock-slew own-checks unit-egress
 
 # $(call require,FILES) stops the recipe when an input is missing.
 define require
@@ -68,6 +68,13 @@ reset-x-final: $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(RESET_BENCH)
 	@mkdir -p $(RESET_DIR)
 	@{ cat $(CELL_MODELS)/cells.f; printf '%s\n' $(MACRO_MODELS) $(CHECK_NETLIST) $(RESET_BENCH); } > $(RESET_DIR)/final.f
 	$(call run_sim,$(SIM_GATES),$(RESET_DIR)/final.f,wou_reset_x_tb,$(RESET_DIR)/final.log,RESET X PASS)
+
+# EGRESS UNIT BENCH
+# UNIT_RTL names another RTL folder, such as a copy with a planted fault.
+UNIT_RTL ?= rtl
+
+unit-egress: tests/unit/run_egress.sh tests/unit/wou_egress_tb.sv
+	@SIM_RTL="$(SIM_RTL)" tests/unit/run_egress.sh $(UNIT_RTL)
 
 # SCAN SHIFT
 # The chains come from the hand-off definitions, and every cell they name
@@ -162,7 +169,7 @@ check-clock-slew:
 	@echo "no clock-path slew limit (set_max_transition -clock_path) in $(CHECK_SDC_FILES), so none is measured"
 
 # SUMMARY
-OWN_CHECKS := reset-x reset-x-final scan-shift check-clock-tree check-slvt check-density check-rules-count check-clock-slew
+OWN_CHECKS := unit-egress reset-x reset-x-final scan-shift check-clock-tree check-slvt check-density check-rules-count check-clock-slew
 
 own-checks:
 	@mkdir -p $(CHECKS_OUT)
