@@ -87,7 +87,8 @@ set floorplan(manufacturing_grid) 0.001
 set floorplan(tap_distance) 25
 set floorplan(pin_hor_layer) M4
 set floorplan(pin_ver_layer) M5
-set floorplan(host_pin_span) 0.6
+# Signal pins of release 1.2.1, which the chip's floorplan holds
+set floorplan(pin_footprint) $flow(root)/signoff/footprint/wou_release_1.2.1.def
 
 # OVERLAY
 set overlay(padding_sites) 1

@@ -123,90 +123,63 @@ foreach net_name {VDD VSS} {
 puts "supply pins off $route(supply_pin_layer) removed: $pruned"
 
 # PINS
-# Pins are placed once the grid stands, so that the ones on the strap layer
-# keep clear of the straps that reach the die edge.
-set die [$block getDieArea]
-set width [expr {double([$die dx]) / $dbu}]
-set height [expr {double([$die dy]) / $dbu}]
-set slice [expr {$height / 4.0}]
-set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
-set hor $floorplan(pin_hor_layer)
-set ver $floorplan(pin_ver_layer)
-proc ports_matching {pattern} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    if {[regexp $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
+# The block sits in the chip's floorplan since release 1.2.1, so every
+# signal pin keeps the layer and shape that release gave it. They are read
+# from that release's footprint DEF, after the grid, like the supply pins.
+set footprint $floorplan(pin_footprint)
+if {![file readable $footprint]} {
+  error "pin footprint missing: $footprint"
+}
+set text [read [set handle [open $footprint]]]
+close $handle
+set section [lindex [regexp -inline {PINS \d+ ;(.*?)END PINS} $text] 1]
+if {$section eq ""} {
+  error "$footprint has no PINS section"
+}
+set entries {}
+unset -nocomplain name
+foreach line [split $section \n] {
+  if {[regexp {^\s*- (\S+)} $line -> name]} {
+    dict set entries $name $line
+  } elseif {[info exists name]} {
+    dict append entries $name " $line"
   }
-  return $names
+}
+set footprint_pins {}
+dict for {name entry} $entries {
+  if {[regexp {USE (POWER|GROUND)} $entry]} {
+    continue
+  }
+  if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+      $entry -> layer x0 y0 x1 y1 x y]} {
+    error "pin $name in $footprint: no single shape in orientation N"
+  }
+  dict set footprint_pins $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
 }
 
-# The clock enters at the southwest corner, on the first track of its layer
-# two sites in. The location is the pin's centre, so the pin sits half its
-# length above the die edge.
-lassign [[$block findTrackGrid [$tech findLayer $ver]] getGridPatternX 0] track_origin track_count track_step
-set clock_x [expr {$track_origin + $track_step * int(ceil((2 * $site_width * $dbu - $track_origin) / double($track_step)))}]
-set clock_pin_size {0.024 0.2}
-place_pin -pin_name clk -layer $ver -location [list [expr {double($clock_x) / $dbu}] [expr {[lindex $clock_pin_size 1] / 2}]] \
-  -pin_size $clock_pin_size
-
-set host_pins [ports_matching {^s_axi_}]
-set margin [expr {(1.0 - $floorplan(host_pin_span)) / 2.0 * $height}]
-set_io_pin_constraint -pin_names $host_pins -region left:[format %.3f $margin]-[format %.3f [expr {$height - $margin}]]
-
-foreach port {0 1 2 3} {
-  set top [expr {$height - $port * $slice}]
-  set bottom [expr {$top - $slice}]
-  set_io_pin_constraint -pin_names [ports_matching "^m${port}_axi_"] -group \
-    -region right:[format %.3f [expr {$bottom + 1.0}]]-[format %.3f [expr {$top - 1.0}]]
-}
-
-set south_pins [ports_matching {^(reg_|scan_|test_mode$|rst_n$)}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.3f [expr {0.1 * $width}]]-[format %.3f [expr {0.9 * $width}]]
-
-set left_over {}
+set placed 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {$name ni [concat clk $host_pins $south_pins] && ![regexp {^m[0-3]_axi_} $name]} {
-    lappend left_over $name
+  if {![dict exists $footprint_pins $name]} {
+    error "port $name has no pin in $footprint"
   }
-}
-if {[llength $left_over] > 0} {
-  error "ports without an edge: $left_over"
-}
-
-# Each supply wire on a pin layer that reaches an edge is kept free of pins,
-# with one track pitch of clearance each side.
-set excluded {}
-foreach name [list $hor $ver] {
-  set layer [$tech findLayer $name]
-  set clearance [$layer getPitch]
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} {
-          continue
-        }
-        foreach {edge low high touches} [list \
-          bottom [$sbox xMin] [$sbox xMax] [expr {[$sbox yMin] <= [$die yMin]}] \
-          top [$sbox xMin] [$sbox xMax] [expr {[$sbox yMax] >= [$die yMax]}] \
-          left [$sbox yMin] [$sbox yMax] [expr {[$sbox xMin] <= [$die xMin]}] \
-          right [$sbox yMin] [$sbox yMax] [expr {[$sbox xMax] >= [$die xMax]}]] {
-          if {$touches} {
-            lappend excluded -exclude [format "%s:%.3f-%.3f" $edge \
-              [expr {double($low - $clearance) / $dbu}] [expr {double($high + $clearance) / $dbu}]]
-          }
-        }
-      }
-    }
+  lassign [dict get $footprint_pins $name] layer x0 y0 x1 y1
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
   }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus [expr {$name eq "clk" ? "FIRM" : "PLACED"}]
+  dict unset footprint_pins $name
+  incr placed
 }
-puts "pin slots kept off supply wires: [expr {[llength $excluded] / 2}]"
-place_pins -hor_layers $hor -ver_layers $ver -min_distance 2 -min_distance_in_tracks {*}$excluded
+if {[dict size $footprint_pins] > 0} {
+  error "pins in $footprint without a port: [dict keys $footprint_pins]"
+}
+puts "signal pins from the footprint: $placed"
 
 # RESERVED TRACKS
 # Where a macro's edge clips a strap crossing, the via stack moves off the

@@ -15,7 +15,8 @@ LAYOUT_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(F
 	FLOW_NETLIST=$(abspath $(SYNTH_DIR)/$(TOP).v) FLOW_SDC=$(abspath $(FUNC_SDC))
 LAYOUT_SETTINGS := $(THREADS) $(FLOW_HOME) $(TOOL_VERSIONS)
 FLOORPLAN_STAGES := floorplan pdn overlay scan_swap
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v flow/config.tcl $(addprefix flow/,$(addsuffix .tcl,$(FLOORPLAN_STAGES)))
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v flow/config.tcl $(addprefix flow/,$(addsuffix .tcl,$(FLOORPLAN_STAGES))) \
+	signoff/footprint/wou_release_1.2.1.def
 CONSTRAINT_INPUTS := $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl flow/constraints.tcl $(FLOORPLAN_DIR)/padding.tcl
 PLACE_INPUTS := $(FLOORPLAN_DIR)/4_scan.odb flow/config.tcl flow/bands.tcl flow/place.tcl \
 	$(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl
