@@ -29,9 +29,12 @@ foreach lib $kit(libs,$corner) {
   read_liberty $lib
 }
 read_def $::env(CLASS_DEF)
+
+# The parasitics come before the constraints, because the port budgets'
+# reference register is chosen from the clock arrivals when the SDC is read.
+read_spef $::env(CLASS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLASS_SDC)
-read_spef $::env(CLASS_SPEF)
 
 # CLASS OF A PATH
 # Port paths first, then paths that stay inside one count table's loop,
@@ -153,6 +156,10 @@ if {[llength $path_ends] == 0} {
 # Classes in order of their worst slack, passing ones too.
 set file [open $::env(CLASS_REPORT) w]
 puts $file [format "%s at %s: endpoints by class, slack in ps" $check $corner]
+# Port budgets count from the register that this session finds at the mean
+# clock arrival, which another timing session may pick differently.
+set core_clock [lindex [concat [get_clocks -quiet clk] [all_clocks]] 0]
+puts $file "port budgets from [get_full_name [lindex [at_mean_arrival [get_full_name $core_clock]] end]]"
 puts $file [format "%-44s %9s %7s %9s %11s  %s" class endpoints failing worst total "worst path"]
 set all 0
 set all_failing 0
