@@ -26,14 +26,19 @@ PATCH_NET_PREFIX := patch_n
 PATCH_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(PATCH_FLOW)) \
 	PATCH_DIR=$(abspath $(PATCH_LAYOUT)) PATCH_FINAL_DIR=$(abspath $(PATCH_FINAL_DIR)) PATCH_NET_PREFIX=$(PATCH_NET_PREFIX)
 
+# The solver's bound a point is a count of its own steps, not a time, so
+# that a busy machine leaves the same points undecided. 12 million steps
+# are about 2 s of one otherwise idle core.
 PATCH_SOLVER_JOBS ?= 8
-PATCH_SOLVER_MS := 2000
+PATCH_SOLVER_RLIMIT := 12000000
+# The step count of a query depends on the solver's build
+SOLVER_VERSION = $(shell z3 --version)
 
 PATCH_VARIABLES = FLOW=$(PATCH_FLOW) CHECKS_OUT=$(PATCH)/checks SIGNOFF_OUT=$(PATCH)/signoff \
 	HANDOFF_DIR=$(PATCH)/handoff CHECK_LEF=$(PATCH)/handoff/$(TOP).lef SIGNOFF_CONFIG=$(PATCH_CONFIG) \
 	DESIGN_JSON=$(PATCH_SRC)/design.json HANDOFF_MASKS=$(PATCH)/checks/mask-layers/masks.txt
 
-.PHONY: patch patch-base-check patch-sources patch-synth patch-map patch-layout patch-final
+.PHONY: patch patch-base-check patch-base-record patch-sources patch-synth patch-map patch-layout patch-final
 
 # The patch is built from the base's folders only. With PATCH_VARIABLES
 # the folders of flow/stages.mk are the patched design's, which no stage
@@ -46,6 +51,13 @@ patch-base-check:
 	$(call require,$(PATCH_BASE_SUMS) $(BASE_FINAL_DIR)/$(TOP).def $(BASE_FINAL_DIR)/$(TOP).v)
 	@echo "base layout against $(PATCH_BASE_SUMS):"
 	@sha256sum --check --strict $(PATCH_BASE_SUMS) || { echo "FAIL the base is not the released layout" >&2; exit 1; }
+
+# A new release's clean sign-off build records its checksums for the
+# next metal-only change.
+patch-base-record:
+	$(call require,$(BASE_FINAL_DIR)/$(TOP).def $(BASE_FINAL_DIR)/$(TOP).v)
+	sha256sum $(BASE_FINAL_DIR)/$(TOP).def $(BASE_FINAL_DIR)/$(TOP).v > $(PATCH_BASE_SUMS)
+	cat $(PATCH_BASE_SUMS)
 
 # SOURCES
 # The stamps of the two stages that empty their folders lie beside them.
@@ -66,16 +78,16 @@ patch-synth: patch-sources
 
 # CONE COMPARISON AND MAPPING
 $(PATCH_MAP)/inputs.stamp: FORCE
-	@scripts/stamp.sh $@ '$(PATCH_KINDS) $(PATCH_NET_PREFIX) $(PATCH_SOLVER_MS)' $(FINAL_DIR)/$(TOP).v \
+	@scripts/stamp.sh $@ '$(PATCH_KINDS) $(PATCH_NET_PREFIX) $(PATCH_SOLVER_RLIMIT) $(SOLVER_VERSION)' $(FINAL_DIR)/$(TOP).v \
 		$(FINAL_DIR)/$(TOP).def $(PATCH_SYNTH) flow/patch_cones.py $(SLOW_LIBS) $(MACRO_LIBS)
 
 $(PATCH_MAP)/patch.tcl: $(PATCH_MAP)/inputs.stamp
-	rm -rf $(PATCH_MAP)/*.smt2 $@
+	rm -rf $(PATCH_MAP)/*.smt2 $(PATCH_MAP)/patch.rpt $@
 	@echo "cone comparison, log in $(PATCH_MAP)/patch.log"
 	@python3 flow/patch_cones.py --base $(FINAL_DIR)/$(TOP).v --new $(PATCH_SYNTH) --def $(FINAL_DIR)/$(TOP).def \
 		$(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --lef ,$(GDS_LEFS)) \
 		--hold test_mode=0 --hold scan_en=0 --spare-prefix spare_ $(addprefix --spare-cell ,$(PATCH_KINDS)) \
-		--net-prefix $(PATCH_NET_PREFIX) --jobs $(PATCH_SOLVER_JOBS) --timeout-ms $(PATCH_SOLVER_MS) \
+		--net-prefix $(PATCH_NET_PREFIX) --jobs $(PATCH_SOLVER_JOBS) --solver-rlimit $(PATCH_SOLVER_RLIMIT) \
 		--workdir $(PATCH_MAP) --tcl $@.part --report $(PATCH_MAP)/patch.rpt > $(PATCH_MAP)/patch.log 2>&1 \
 		|| { tail -n 20 $(PATCH_MAP)/patch.log; exit 1; }
 	rm -f $(PATCH_MAP)/*.smt2

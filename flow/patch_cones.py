@@ -1,11 +1,16 @@
 import argparse
 import gzip
 import hashlib
+import os
 import re
+import subprocess
 import sys
+import tempfile
+import time
 
 WIDTH = 256
 MASK = (1 << WIDTH) - 1
+SOLVER_SESSIONS = 24
 
 
 def fail(message):
@@ -311,7 +316,9 @@ class Simulator:
                     body = f"(not |{key}|)" if inverted else f"|{key}|"
                 else:
                     function = info["functions"][pin]
-                    missing = [connections[name_] for name_ in input_names(function)
+                    # Sorted pins keep the order of the definitions, and so
+                    # the solver's steps, the same from run to run
+                    missing = [connections[name_] for name_ in sorted(input_names(function))
                                if f"|{tag}:{connections[name_]}|" not in emitted]
                     if missing:
                         stack.extend(missing)
@@ -400,32 +407,69 @@ def smt_expr(expr, names):
     return f"({expr.op} {args})"
 
 
-def solve(queries, definitions, variables, workdir, label, jobs=1, timeout_ms=1000):
-    """Runs each assertion in solver sessions side by side and returns for
-    each sat, unsat or unknown."""
-    import subprocess
-    chunks = [list(range(index, len(queries), jobs)) for index in range(jobs)]
+def solve(queries, definitions, variables, workdir, label, sessions, jobs, rlimit, guard_s):
+    """Runs the assertions in solver sessions, at most jobs of them side by
+    side, and returns for each sat, unsat or unknown."""
+    # The split into sessions must not follow jobs: a session carries its
+    # solver state from one query to the next, so another split can change
+    # which queries the step limit leaves undecided.
+    chunks = [list(range(index, len(queries), sessions)) for index in range(sessions)]
     chunks = [chunk for chunk in chunks if chunk]
-    processes = []
+    shared = os.path.abspath(f"{workdir}/{label}_definitions.smt2")
+    with open(shared, "w") as handle:
+        for key in sorted(variables):
+            handle.write(f"(declare-const |{key}| Bool)\n")
+        handle.write("\n".join(definitions) + "\n")
+    paths = []
     for number, chunk in enumerate(chunks):
         path = f"{workdir}/{label}_{number}.smt2"
         with open(path, "w") as handle:
-            handle.write(f"(set-option :timeout {timeout_ms})\n")
-            for key in sorted(variables):
-                handle.write(f"(declare-const |{key}| Bool)\n")
-            handle.write("\n".join(definitions) + "\n")
+            handle.write(f"(set-option :rlimit {rlimit})\n")
+            handle.write(f"(include \"{shared}\")\n")
             for index in chunk:
                 handle.write(f"(push 1)\n(assert {queries[index]})\n(check-sat)\n(pop 1)\n")
-        processes.append((path, chunk, subprocess.Popen(["z3", "-smt2", path], stdout=subprocess.PIPE,
-                                                         stderr=subprocess.PIPE, text=True)))
+        paths.append(path)
+
+    # Session pool
     answers = [None] * len(queries)
-    for path, chunk, process in processes:
-        stdout, stderr = process.communicate(timeout=7200)
-        words = stdout.split()
-        if len(words) != len(chunk) or any(word not in ("sat", "unsat", "unknown") for word in words):
-            fail(f"solver gave {len(words)} answers for {len(chunk)} queries in {path}: {stdout[:200]} {stderr[:200]}")
-        for index, word in zip(chunk, words):
-            answers[index] = word
+    waiting = list(range(len(chunks)))
+    running = {}
+    try:
+        while waiting or running:
+            while waiting and len(running) < jobs:
+                number = waiting.pop(0)
+                output = tempfile.TemporaryFile(mode="w+")
+                errors = tempfile.TemporaryFile(mode="w+")
+                process = subprocess.Popen(["z3", "-smt2", paths[number]], stdout=output, stderr=errors, text=True)
+                running[number] = (process, output, errors, time.monotonic())
+            time.sleep(0.05)
+            for number, (process, output, errors, started) in list(running.items()):
+                if process.poll() is None:
+                    if time.monotonic() - started > guard_s:
+                        fail(f"solver session {paths[number]} still ran after the guard of {guard_s} s, "
+                             f"so its points are neither proved nor refuted")
+                    continue
+                del running[number]
+                output.seek(0)
+                errors.seek(0)
+                stdout = output.read()
+                stderr = errors.read()
+                output.close()
+                errors.close()
+                words = stdout.split()
+                chunk = chunks[number]
+                if process.returncode != 0:
+                    lines = [line for line in (stderr + stdout).splitlines() if line.startswith("(error")]
+                    fail(f"solver session {paths[number]} exited with {process.returncode}: {' '.join(lines[:1])[:200]}")
+                if len(words) != len(chunk) or any(word not in ("sat", "unsat", "unknown") for word in words):
+                    fail(f"solver gave {len(words)} answers for {len(chunk)} queries in {paths[number]}: "
+                         f"{stdout[:200]} {stderr[:200]}")
+                for index, word in zip(chunk, words):
+                    answers[index] = word
+    finally:
+        for process, _, _, _ in running.values():
+            process.kill()
+            process.wait()
     return answers
 
 
@@ -609,7 +653,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--workdir", required=True, help="folder for the solver's files")
     parser.add_argument("--jobs", type=int, default=1, help="solver sessions side by side")
-    parser.add_argument("--timeout-ms", type=int, default=1000, help="solver time a point")
+    parser.add_argument("--solver-rlimit", type=int, required=True, help="solver steps a point")
+    parser.add_argument("--guard-s", type=int, default=7200, help="wall time a solver session may take")
     options = parser.parse_args()
 
     library = read_liberty(options.lib)
@@ -648,7 +693,8 @@ def main():
         left = base_sim.smt(base_points[key], "b", definitions, emitted, variables)
         right = new_sim.smt(new_points[key], "n", definitions, emitted, variables)
         queries.append(f"(xor {left} {right})")
-    answers = solve(queries, definitions, variables, options.workdir, "points", options.jobs, options.timeout_ms)
+    answers = solve(queries, definitions, variables, options.workdir, "points", SOLVER_SESSIONS, options.jobs,
+                    options.solver_rlimit, options.guard_s)
     changed += [key for key, answer in zip(alike, answers) if answer == "sat"]
     changed.sort()
     undecided = [key for key, answer in zip(alike, answers) if answer == "unknown"]
@@ -702,7 +748,7 @@ def main():
     for key in changed:
         report.append(f"  changed {key}")
     if undecided:
-        report.append(f"  undecided within {options.timeout_ms} ms, taken as unchanged on 256 random "
+        report.append(f"  undecided within {options.solver_rlimit} solver steps, taken as unchanged on 256 random "
                       f"patterns and left to the sign-off's equivalence proof: {len(undecided)}")
         units = {}
         for key in undecided:
@@ -744,7 +790,8 @@ def main():
                 right = f"(not {right})"
             queries = [f"(xor {base_sim.smt(candidate, 'b', definitions, emitted, variables)} {right})"
                        for candidate in candidates]
-            answers = solve(queries, definitions, variables, options.workdir, "match", 1, 10000)
+            answers = solve(queries, definitions, variables, options.workdir, "match", 1, 1,
+                            5 * options.solver_rlimit, options.guard_s)
             return [candidate for candidate, answer in zip(candidates, answers) if answer == "unsat"]
 
         def distance_to_anchor(net):
@@ -836,7 +883,8 @@ def main():
                     literal_text.append(text if polarity else f"(not {text})")
                 queries = [f"(and {new_value} (not {old}))"]
                 queries += [f"(and {old} (not {text}))" for text in literal_text]
-                answers = solve(queries, definitions, variables, options.workdir, "decompose", 1, 10000)
+                answers = solve(queries, definitions, variables, options.workdir, "decompose", 1, 1,
+                                5 * options.solver_rlimit, options.guard_s)
                 if "unknown" in answers or answers[0] != "unsat":
                     continue
                 extra = [literal for literal, answer in zip(literals, answers[1:]) if answer == "sat"]
