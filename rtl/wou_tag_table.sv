@@ -53,8 +53,8 @@ module wou_tag_table (
   // The take comes from the port's awready, so the outstanding bits and
   // their count follow the registered copy of it (write_pending and
   // write_tag, below) one cycle later. The free-tag search excludes that
-  // tag in the meantime. A B of the tag reaches the input register no
-  // earlier than two cycles after the AW handshake, after its W.
+  // tag in the meantime. A B may follow the AW handshake one cycle later
+  // at the earliest, and reaches the input register with the new bit.
   logic         write_pending;
   logic [6:0]   write_tag;
 
