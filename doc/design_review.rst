@@ -258,3 +258,77 @@ the fix is part of the document "Write ordering unit interface".
        port that returns after one other port.
      - ``+test=flag_latency`` (chains of one to eight writes, lone flags
        in every flag store entry), run r07
+
+Review of the 1 GHz grade
+=========================
+
+Release 1.3 runs ``clk`` at 1.0 ns instead of 1.176 ns, in the footprint of
+release 1.2.1 and with the port budgets of that release in absolute time.
+Findings S1 to S5 came from the review of the 1 GHz grade. The path class
+table is the report of ``make path-classes``, which sorts the endpoints of a
+final layout by class with their worst slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The worst path of the 850 MHz layout is on the release path
+       (release scheduler, ``pred_n`` to ``dispatch_pred``), +79.1 ps at
+       1.176 ns and -97.1 ps with that layout timed at 1.0 ns. A pipeline
+       stage added there on the strength of the requirements' 10 cycles
+       moves the head of a chain to edge 9, or a link to two edges. The
+       interface gives the head its AWVALID at edge 8 after the completing B
+       and each later write one edge after its predecessor's handshake, and
+       the testbench fails any later edge.
+     - high
+     - No stage between the B input registers and AWVALID, and none in the
+       loop that links a chain. The path is closed by restructuring,
+       placement and sizing.
+     - ``+test=flag_latency``, the release path's rows of the path class
+       table before and after, run r16
+   * - S2
+     - The AXI ready inputs (``m*_axi_awready``, ``m*_axi_wready``,
+       ``s_axi_bready``) cannot be registered, and at 1.0 ns only 375 ps
+       are left inside the block behind a fabric input. Deep logic between
+       a ready input and the flops that act on the handshake in its own
+       cycle fails setup.
+     - high
+     - Each ready input has its own rows in the path class table. Logic in
+       the handshake cycle is kept small. Bookkeeping follows a registered
+       copy of the handshake, a clock-gate enable meets the ready input in
+       one AND-OR, and the flops that a ready input reaches are placed near
+       its pin.
+     - the ready inputs' rows of the path class table, run r16, and the
+       sign-off's setup check at SS
+   * - S3
+     - The count-update loops and the other paths at the register files are
+       timed on a typical view with a 10% derate. The margin that hid a
+       slower macro at 850 MHz is gone at 1.0 ns.
+     - medium
+     - For each path class at a register file, run r16 and the document
+       "Integration notes" give its slack and the macro derate at which the
+       slack would reach zero, both marked as estimates.
+     - run r16
+   * - S4
+     - The outline goal bounds the die area alone, and the floorplan check
+       does not hold pin shapes. A pin moved for timing passes both and
+       breaks the chip's routing to the block.
+     - high
+     - No pin moves. The sign-off's ``frozen`` check keeps ports, pins, pin
+       order and outline against the footprint of release 1.2.1
+       (``signoff/footprint/wou_release_1.2.1.def``, cut from that
+       release's final DEF by ``scripts/footprint_def.py``).
+     - the ``frozen`` check of release 1.3's sign-off
+   * - S5
+     - The testbench runs ``clk`` at 1.0 ns and ``reg_clk`` at 5.0 ns, a
+       ratio of 5:1, so each run meets the register-port crossing at a single
+       phase. At 1.176 ns every phase was swept.
+     - low
+     - One run of the testbench with a clock ratio that is not an integer.
+     - the bench run ``+test=registers +period_ns=1.176`` (a ratio of 4.25)

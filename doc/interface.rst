@@ -34,7 +34,7 @@ flop and a ready or valid output is the reset gating described under Resets.
      - in
      - 1
      -
-     - core clock, 850 MHz (1.176 ns)
+     - core clock, 1 GHz (1.000 ns)
    * - ``rst_n``
      - in
      - 1

@@ -11,8 +11,8 @@ flag class) are parked until every earlier bulk write of their stream has its
 B response, and the flag-class writes of a stream then leave in arrival
 order. The ports, the register map and every rule seen from outside are in
 the document "Write ordering unit interface". This document gives the design
-behind them. The design runs at 850 MHz on the ASAP7 PDK, with about 50,000
-synthesized and 61,000 placed standard cells, 1,200 of them spare cells
+behind them. The design runs at 1 GHz on the ASAP7 PDK, with about 52,000
+synthesized and 62,000 placed standard cells, 1,238 of them spare cells
 (sections "Cell count" and "Spare cells"), and 21 SRAM macros.
 
 Data flow
@@ -391,6 +391,21 @@ a find-first over the free bits that excludes both. An offered tag never
 changes until it is taken. A take moves the second tag forward and loads a
 new one behind it, so ``awready`` passes one multiplexer to these registers.
 
+The take comes from ``awready`` late in the cycle, so the outstanding bit
+and the outstanding count follow the registered copy of the take, the one
+that also writes the tag entry, one cycle later. In that cycle the taken
+tag is neither offered nor yet outstanding, so the find-first excludes it
+as well. The fabric may answer a write only after its AW handshake, so its
+B reaches the B input register at the same edge as the outstanding bit at
+the earliest, and is checked against it in the cycle after. At 1.0 ns the
+direct form missed setup by 86.5 ps (run record r16).
+
+The W output register of a port loads through a clock gate, whose clock
+arrives about 170 ps ahead of the registers behind it. Its enable is
+written as a load into an empty register or, with ``wready``, into a full
+one, both terms from registers, so that ``wready`` meets a single AND-OR
+before the gate.
+
 Flag store entry
 ----------------
 
@@ -437,8 +452,8 @@ Release path
 
 The release bound is 10 cycles from the B handshake that completes a flag's
 count to ``AWVALID`` at its port, without contention. The first flag reaches
-its port at edge 8, which leaves 2 cycles for timing fixes. Each row gives
-what is registered at that edge, and edge 0 is the B handshake.
+its port at edge 8, which is 8.0 ns after the B handshake at 1 GHz. Each row
+gives what is registered at that edge, and edge 0 is the B handshake.
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +483,16 @@ what is registered at that edge, and edge 0 is the B handshake.
 A released flag takes its port's AW channel ahead of waiting bulk headers.
 Its AW may leave while a bulk W burst is still running on that port, and its
 W beat follows the burst.
+
+The two cycles between edge 8 and the bound are not free for timing fixes.
+The interface states edge 8 for the head of a chain and one edge after the
+predecessor's handshake for each later write (two in the cases it lists),
+and the testbench fails any later edge. No pipeline stage may therefore be
+added between the B input registers and ``AWVALID``, or in the loop that
+links the writes of a chain (section "Chains of one stream"). A path there
+that fails timing is restructured, placed or sized instead. Each stage has
+one period, which leaves 965 ps after the setup uncertainty at 1.0 ns,
+against 1,141 ps at 850 MHz.
 
 Chains of one stream
 --------------------
@@ -541,7 +566,7 @@ one stream are serialized, so no design can move a chain faster than one
 edge per flag after the first. A flag that waits for an earlier flag of its
 own stream is therefore in contention with it (interface, section "Flag
 release bound"): the 10-cycle bound applies to the head of a chain, which
-has 2 cycles of margin, and every later flag is held to its link of one
+leaves at edge 8, and every later flag is held to its link of one
 edge after its predecessor's handshake, or two in the cases below.
 
 A port has two flag slots, and a slot is free again once its flag's W beat
@@ -639,8 +664,8 @@ written since the reset.
    * - ``rst_n``
      - 32 ``clk`` cycles
      - a pending register acknowledge takes up to 4 ``reg_clk`` cycles
-       (17 ``clk`` cycles) plus the synchronizer depth of 3 cycles, and the
-       rest is margin
+       (20 ns, or 20 ``clk`` cycles at 1 GHz) plus the synchronizer depth
+       of 3 cycles, 23 cycles in all, and the other 9 are margin
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - the core must see the request fall (3 ``clk`` cycles), finish its
@@ -681,7 +706,7 @@ Clocks and modes
      - notes
    * - func
      - ``clk``
-     - 1.176 ns (850 MHz)
+     - 1.000 ns (1 GHz)
      -
    * - func
      - ``reg_clk``
@@ -691,6 +716,13 @@ Clocks and modes
      - ``clk``, ``reg_clk``
      - 10.0 ns (100 MHz)
      - one tester clock on both, timed together
+
+Releases up to 1.2.1 ran ``clk`` at 850 MHz (1.176 ns). Release 1.3 runs it
+at 1 GHz in the same footprint. Every path is timed against the one core
+clock or against port budgets given in absolute time, so the 1 GHz layout
+also serves the 850 MHz parts. One 64-byte beat a cycle carries 64 GB/s at
+1 GHz, the rate of PCIe Gen5 x16 before encoding, where 850 MHz gave
+54.4 GB/s.
 
 The two functional clocks are asynchronous groups. The only paths between
 them are the synchronizers and the holding registers of the register port,
@@ -711,24 +743,25 @@ boundary flops, with 0 as the minimum.
 
    * - ports
      - func
-     - left inside at 1.176 ns
+     - left inside
      - shift
    * - ``s_axi_``
      - 470 ps
-     - 671 ps
+     - 1,000 - 470 - 35 = 495 ps
      - 3.0 ns
    * - ``mP_axi_``
      - 590 ps
-     - 551 ps
+     - 1,000 - 590 - 35 = 375 ps
      - 3.0 ns
    * - ``reg_``
      - 2.2 ns
-     - 2.765 ns of 5.0 ns
+     - 5.0 - 2.2 - 0.035 = 2.765 ns
      - 3.0 ns
 
 Every input is driven by BUFx4_ASAP7_75t_L and every output is loaded with
-5 fF. The figure left inside is the period less the delay and the setup
-uncertainty.
+5 fF. The figure left inside is the period of the port's clock less the
+delay and the setup uncertainty. The budgets are those of release 1.2.1, so
+the ``clk`` ports keep 176 ps less inside than at 850 MHz.
 
 Timing exceptions
 -----------------
@@ -748,8 +781,8 @@ inside one clock are proved here.
        ``reg_rst_n``
      - Asynchronous pins that meet only their own two-flop synchronizer.
    * - func
-     - maximum delay of 1.176 ns, no hold check, between ``clk`` and
-       ``reg_clk`` in both directions
+     - maximum delay of one core period (1.0 ns), no hold check, between
+       ``clk`` and ``reg_clk`` in both directions
      - The register port crossing: request and acknowledge pass two-flop
        synchronizers, and the held address, data and read data are stable
        while they are sampled (interface, register port).
@@ -839,7 +872,7 @@ name, so an inverter restores the true value behind a flop's output unless
 the RTL stores the complement. Three groups do (the egress W data, the
 flag counters' stream and predecessor, and the write buffer's slot
 fields), and the last two load through clock gates of their own. The
-measured sizes of release 1.2 are these (run r14, counted by ``make
+measured sizes of release 1.3 are these (run r16, counted by ``make
 cell-classes`` and ``make cell-origin``):
 
 .. list-table::
@@ -850,22 +883,24 @@ cell-classes`` and ``make cell-origin``):
      - cells
      - note
    * - synthesized standard cells
-     - 50,345
-     - 16,628 flops, 5,442 flop-output inverters, 2,359 enable
+     - 51,621
+     - 16,628 flops, 5,179 flop-output inverters, 2,357 enable
        multiplexers, 132 clock gates
    * - placed standard cells, fill and taps apart
-     - 60,413
-     - after routing and ECO, 59,213 without the spare cells
+     - 62,103
+     - after routing and ECO, 60,865 without the spare cells
    * - of them spare cells
-     - 1,200
+     - 1,238
      - section "Spare cells"
    * - of them added by layout
-     - 8,868
-     - hold 2,709, repair 3,335, ports 1,959, clock tree 1,428, ties 138,
-       scan 33, less 734 synthesized cells that repair took out
+     - 9,244
+     - hold 2,540, repair 3,572, ports 2,097, clock tree 1,468, ties 138,
+       scan 33, less 604 synthesized cells that repair took out
 
 Release 1.0 had 55,957 synthesized and 62,416 placed cells, release 1.1
-50,345 and 58,849. The free-area density stays within the budget above,
+50,345 and 58,849, release 1.2 50,345 and 60,413. Synthesis for 1 GHz
+adds 1,345 cells over release 1.2.1's netlist, mostly in the egress, the
+tag tables and the release scheduler. The free-area density stays within the budget above,
 because the outline was fixed from the synthesized area (8,712 um2) and
 not from the estimate.
 
@@ -939,13 +974,13 @@ builder runs, from the registers that it finds in the database:
 - The tree builder works only below the taps, the gates and the ``reg_clk``
   pin. Each branch whose median register arrival is early then takes a
   slower cell at its root, until all branches come within 10 ps or reach
-  the slowest cell of their ladder (in run r14 the medians span 263.4 to
-  314.4 ps, with four taps at their slowest cell), and again
-  once the macro clocks hang on the tree. No net is added for balance, so
-  the trunk keeps its wires on M6 and M7.
+  the slowest cell of their ladder, and again once the macro clocks hang
+  on the tree. In run r16 the medians span 267.5 to 302.5 ps after the
+  first pass and 267.4 to 313.2 ps after the second. No net is added for balance, so the trunk keeps its wires on M6
+  and M7.
 - The register files are clocked 40 ps before the registers' median at SS,
   which clears most hold misses at their inputs while setup into them
-  keeps about 80 ps. At 50 ps, the balance that follows their hookup left
+  keeps at least 64.7 ps at 1.0 ns (run r16). At 50 ps, the balance that follows their hookup left
   one of them 85 ps before the latest register (run r14).
 
 .. image:: images/wou_clock_tree.png
@@ -954,7 +989,7 @@ builder runs, from the registers that it finds in the database:
 
 The picture (``make clock-picture``) shows every clock wire and clock cell
 with the macros, and the scripted trunk alone. It was drawn from the final
-layout of run r14 (commit 551a7a7).
+layout of run r16.
 
 Write buffer channel
 --------------------
@@ -1096,8 +1131,8 @@ stronger cells must be there from the start.
      - ties the cluster's inputs
 
 A cluster therefore holds 12 cells, or 13 with its clock gate, with 10
-logic gates and one flop. RVT matches the bulk of the block (89% of its
-cells in release 1.1).
+logic gates and one flop. RVT matches the bulk of the block (78.5% of its
+cells in release 1.3, run r16).
 
 Count and spread
 ----------------
@@ -1117,16 +1152,18 @@ and beside the macros, where fewer clusters lie within reach, the budget
 does not reach two clusters for every cell. The floorplan check requires a
 cluster within 15 um of every placed cell and two within 15 um of at least
 90% of them, and the spare stage reports the distance at which every cell
-has two. In run r14 the stage placed 96 clusters (1,200 cells, 152.6 um2).
-93.6% of the placed cells had two within 15 um, and every cell had two
-within 22.2 um.
+has two. In run r16 the stage placed 99 clusters (1,238 cells, 157.5 um2)
+for 56,138 placed cells, where release 1.2 placed 96 clusters (1,200 cells)
+for 54,500. The floorplan check found two within 15 um of 93.0% of the
+placed cells, and the spare stage every cell's second cluster within
+23.9 um.
 
 .. image:: images/wou_spares.png
    :width: 300
    :alt: spare clusters framed over the cells and macros of the final layout
 
 The picture (``make spare-picture``) frames each cluster over the cells and
-macros of run r14's final layout (commit 551a7a7).
+macros of run r16's final layout.
 
 Connections
 -----------
@@ -1144,8 +1181,9 @@ Connections
   of the clock tree. An ECO that uses it moves CLK to the nearest leaf
   clock net of ``clk``.
 - Hooking the spare flops to the tree costs one sink each, about 0.6% of
-  the ``clk`` sinks, and their clock pin power, about 0.10 mW at the
-  workload in run r14. Their leakage is 0.36 uW at TT.
+  the ``clk`` sinks, and their clock pin power. All spare cells together
+  draw 0.12 mW at the workload at 1 GHz (run r16), 0.37 uW of it leakage
+  at TT.
 
 The spare stage sets every spare cell to FIRM placement (FIXED in the DEF),
 so no later legalization moves it. Every spare cell apart from the flops,
@@ -1166,55 +1204,69 @@ cell-origin`` and ``make cell-classes`` count them as a class of their own.
 Metal-only revision
 ===================
 
-Release 1.2.1 changes one status bit in the metal and via layers alone.
+Release 1.2.1 changed one status bit in the metal and via layers alone.
 STATUS.idle now also waits until no host B response is held in the unit
 (interface document, section "Registers"), so that software which waits
-for it before a core reset loses no B response. The base layers are those
-of release 1.2.
+for it before a core reset loses no B response. Its base layers were those
+of release 1.2. Release 1.3 has the change in its committed RTL and bench,
+and the stages below stay for a later metal-only change on release 1.3's
+layout. They have not been run on that layout yet.
 
 Sources
 -------
 
-The change stands in ``eco/`` as two patches, one to the RTL and one to
-the testbench and ``design.json``. ``make patch-sources`` applies them to a
-copy of ``rtl/``, ``tb/``, ``model/`` and ``design.json`` in
-``build/patch/src``. The committed RTL and bench stay those of release 1.2,
-so the same flow still rebuilds release 1.2's layout. The reference model
-holds no register, so it needs no change.
+A change stands in ``eco/`` as two patches, ``rtl.patch`` to the RTL and
+``bench.patch`` to the testbench and ``design.json``. ``make
+patch-sources`` applies them to a copy of ``rtl/``, ``tb/``, ``model/`` and
+``design.json`` in ``build/patch/src``, so the committed sources still
+rebuild the release's layout, and it fails when ``eco/`` holds no patch.
+For release 1.2.1 they were these, now folded into the sources:
 
 - RTL: the ingress idle term gains ``(b_fill == 3'd0) & ~b_valid``, the
   queued and the offered host B response.
 - Bench: the run ``+test=idle_b`` completes five writes at the fabric
   while ``s_axi_bready`` is low, checks that STATUS.idle reads 0 while any
   host B is held and 1 once the last is taken. It fails on release 1.2's
-  RTL and passes on the patched RTL. Every other run is unchanged.
+  RTL and passes on the patched RTL.
+
+The reference model holds no register, so it needed no change.
 
 Base
 ----
 
-The patch starts from release 1.2's final database, rebuilt from the
+The patch starts from the release's final database, rebuilt from the
 committed files by the stages of ``flow/stages.mk``. ``make
-patch-base-check`` compares its final netlist and DEF with the checksums of
-run r14 in ``eco/base.sha256``, and the patch stops on any difference. The
-checksums are those of files that every build of release 1.2 has given,
-so the check needs no history of the repository.
+patch-base-check`` compares its final netlist and DEF with the checksums in
+``eco/base.sha256``, and the patch stops on any difference. ``make
+patch-base-record`` writes them from the release's clean sign-off build.
+They now hold release 1.3's (run r16), so the check needs no history of the
+repository.
 
 Cone comparison
 ---------------
 
-The patched copy goes through the same synthesis as release 1.2.
+The patched copy goes through the same synthesis as the base.
 ``flow/patch_cones.py`` then compares every register input, clock-gate
 enable, macro input and output port of the new netlist with the same point
 of the base netlist. Both are simulated on 256 random patterns, with
 registers, macro outputs and inputs as shared free variables and
 ``scan_en`` and ``test_mode`` low. The points that simulate alike go to the
-SMT solver (z3), 2 s a point. A point that simulates apart, or that the
-solver shows to differ, has changed. The solver leaves 240 to 510 points
-undecided, more when the machine is busy, all in the completion unit, whose
-cones are large: in run r15, 478 in the release scheduler, 11 in the count
-pipeline and 20 at the flag store's read address. We take them as unchanged, which the sign-off's
-equivalence proof of the patched netlist against the new synthesis then
-confirms or refutes.
+SMT solver (z3). A point that simulates apart, or that the solver shows to
+differ, has changed.
+
+The solver gets 12 million of its own steps a point (its ``rlimit``), about
+2 s on an idle machine. The limit is a count and not a time, so the same
+netlists leave the same points undecided however busy the machine is. The
+points are split into 24 solver sessions whatever the number of sessions
+run side by side, because a session's earlier queries steer its later
+ones. A session that fails, or that still runs after two hours, stops the
+stage. With the patch of release 1.2.1 the solver leaves 276 points
+undecided, all in the completion unit, whose cones are large: 254 in the
+release scheduler, 11 in the count pipeline and 11 at the flag store's read
+address. The earlier limit of 2 s a point left 241 to 509 depending on the
+load (509 in run r15). We take the undecided points as unchanged, which the
+sign-off's equivalence proof of the patched netlist against the new
+synthesis then confirms or refutes.
 
 For each changed point the stage writes the new function as the base
 function ANDed (or ORed) with the terms that the base function does not
@@ -1418,9 +1470,13 @@ starting utilization:
 
 Release 1.1 changed the RTL for area and power, each change with its
 reason from ``make cell-classes`` (run r13). The outline, pins, macro
-placement and floorplan stayed. Release 1.2.1 changes the RTL by a patch
-in ``eco/`` (section "Metal-only revision"), and its base layers are
-release 1.2's.
+placement and floorplan stayed. Release 1.2.1 changed the RTL by a patch
+in ``eco/`` (section "Metal-only revision"), on release 1.2's base
+layers. Release 1.3 folds that patch into the RTL and makes two changes
+for the 1 GHz grade, each with its reason from ``make path-classes`` (run
+record r16): the tag tables' outstanding bits follow the registered AW
+handshake, and the W output gate's enable meets ``wready`` in one AND-OR.
+The outline, pins and macro placement stay those of release 1.2.1.
 
 The width is a fixed setting of the floorplan stage from now on, so a later
 netlist no longer moves the outline. The outline is also a sign-off goal:
