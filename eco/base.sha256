@@ -1,2 +1,2 @@
-33ebd45ae8dc5acd16707ecc40b0996c22e8585b80246159afcab2682a3a0056  build/flow/final/wou.def
-d2051ef4cd5a909bdf2889c61d773772ce51916a95098b4af4780d7ef1106dd5  build/flow/final/wou.v
+c85c314385d8c930f0f6ab03d9d313c03f46ae69c153bad9b96c8bced2263b2c  build/flow/final/wou.def
+e833c22b6bff8149ed3cf6999d90964f8654889932935d1afd405d24244084ed  build/flow/final/wou.v
