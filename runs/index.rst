@@ -171,3 +171,13 @@ file named in the first column.
      - 0
      - 10,700
      - 60,413
+   * - r16 1 GHz grade and release 1.3
+     - 8a873e6
+     - clean ``make signoff`` (PASS), own checks, hand-off views, release run
+     - +18.0
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 10,900
+     - 62,103
