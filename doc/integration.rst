@@ -8,36 +8,188 @@ and their behaviour are in the document "Write ordering unit interface", and
 its design in the document "Write ordering unit design specification". These
 notes give what the chip needs to place, connect, power, clock and time it.
 
-The figures come from run r15, which signs off release 1.2.1: the final
-layout of release 1.2 (run r14, commit 551a7a7), rebuilt by the same flow,
-with a metal-only patch. The hand-off views were built from the patched
-layout, and the checks named below were run on it. Figures that the patch
-cannot move (outline, pins, scan chains, clock tree) are those of release
-1.2.
+The figures come from run r16, which signs off release 1.3, built by the
+flow at commit 8a873e6. The hand-off views were built from that layout, and
+the checks named below were run on it.
+
+Release 1.3
+===========
+
+Release 1.3 is a 1 GHz speed grade of the unit, with ``clk`` at 1.000 ns
+where release 1.2.1 had 850 MHz (1.176 ns). It is a drop-in replacement for
+release 1.2.1, with the same footprint and the same function.
+
+- The outline (116.802 x 233.820 um), the 21 register files and their
+  places, the supply pins and the reserved tracks are those of release
+  1.2.1, and so is the shape of the LEF abstract. Every signal pin keeps its
+  layer, shape, edge and order. The sign-off's ``frozen`` check compares
+  ports, pins, pin order and outline with a footprint cut from release
+  1.2.1's final layout, and in run r16 it found no change.
+- The function is that of release 1.2.1, whose STATUS.idle change is now
+  in the committed RTL. Two RTL changes made for timing are not seen at the
+  ports. The tag tables' outstanding bits and count follow a registered
+  copy of the AW handshake one cycle later, and the enable of each W output
+  clock gate meets ``mP_axi_wready`` in one AND-OR gate. The locked bench
+  passes unchanged.
+- ``reg_clk``, scan shift, the port budgets and the clock uncertainty are
+  unchanged (section "Boundary timing"). The budgets are absolute times, so
+  the chip's part of each boundary path is what it was, and the shorter
+  period comes out of the block's part.
+- The spare cells were placed again for the new layout, and none of them is
+  used (section "Spare cells"). There is no metal-only change yet.
+
+The layout closed at 1.0 ns also serves the 850 MHz parts, because every
+path is timed against the one core clock or against the absolute port
+budgets. The bench repeats its register test with ``clk`` at 1.176 ns, and
+it passed in run r16.
+
+The Liberty models of release 1.3 against those of release 1.2.1 (run
+r15's hand-off), at the ports compared in section "Boundary timing", in
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - figure
+     - SS, 1.2.1 / 1.3
+     - FF, 1.2.1 / 1.3
+   * - ``s_axi_awvalid``
+     - setup
+     - 118.8 / 79.8
+     - 19.6 / -1.8
+   * - ``s_axi_awvalid``
+     - hold
+     - 152.3 / 179.9
+     - 133.9 / 161.0
+   * - ``s_axi_wdata[0]``
+     - setup
+     - -43.6 / -18.7
+     - -74.4 / -71.4
+   * - ``s_axi_wdata[0]``
+     - hold
+     - 153.8 / 170.9
+     - 136.7 / 154.6
+   * - ``s_axi_awready``
+     - clock to output, max
+     - 597.3 / 555.4
+     - 345.0 / 345.1
+   * - ``s_axi_awready``
+     - clock to output, min
+     - 411.9 / 453.1
+     - 246.9 / 279.6
+   * - ``s_axi_bvalid``
+     - clock to output, max
+     - 577.9 / 557.5
+     - 336.1 / 337.5
+   * - ``s_axi_bvalid``
+     - clock to output, min
+     - 430.7 / 464.9
+     - 255.5 / 285.4
+   * - ``m0_axi_bvalid``
+     - setup
+     - -30.5 / -72.2
+     - -60.2 / -78.5
+   * - ``m0_axi_bvalid``
+     - hold
+     - 161.5 / 216.0
+     - 133.3 / 161.1
+   * - ``m0_axi_wdata[0]``
+     - clock to output, max
+     - 474.5 / 488.1
+     - 289.0 / 313.5
+   * - ``m0_axi_wdata[0]``
+     - clock to output, min
+     - 397.8 / 415.8
+     - 244.2 / 266.0
+   * - ``m1_axi_bvalid``
+     - setup
+     - -14.2 / -77.2
+     - -55.6 / -67.4
+   * - ``m1_axi_bvalid``
+     - hold
+     - 138.9 / 207.2
+     - 122.3 / 143.1
+   * - ``m1_axi_wdata[0]``
+     - clock to output, max
+     - 459.8 / 513.3
+     - 286.2 / 325.6
+   * - ``m1_axi_wdata[0]``
+     - clock to output, min
+     - 391.8 / 437.5
+     - 244.0 / 277.4
+   * - ``m2_axi_bvalid``
+     - setup
+     - -46.9 / -82.7
+     - -72.2 / -92.3
+   * - ``m2_axi_bvalid``
+     - hold
+     - 166.3 / 204.1
+     - 136.6 / 159.3
+   * - ``m2_axi_wdata[0]``
+     - clock to output, max
+     - 561.4 / 494.4
+     - 330.6 / 313.9
+   * - ``m2_axi_wdata[0]``
+     - clock to output, min
+     - 471.7 / 423.8
+     - 284.2 / 267.8
+   * - ``m3_axi_bvalid``
+     - setup
+     - -22.2 / -37.8
+     - -64.1 / -72.2
+   * - ``m3_axi_bvalid``
+     - hold
+     - 176.2 / 199.1
+     - 143.2 / 159.2
+   * - ``m3_axi_wdata[0]``
+     - clock to output, max
+     - 489.8 / 505.0
+     - 316.9 / 315.3
+   * - ``m3_axi_wdata[0]``
+     - clock to output, min
+     - 416.7 / 428.5
+     - 272.0 / 270.4
+   * - ``reg_addr[0]``
+     - setup
+     - -120.4 / -131.1
+     - -96.4 / -103.4
+   * - ``reg_addr[0]``
+     - hold
+     - 219.5 / 231.9
+     - 147.2 / 155.5
+   * - ``reg_rdata[0]``
+     - clock to output, max
+     - 491.1 / 547.9
+     - 271.2 / 300.3
+   * - ``reg_rdata[0]``
+     - clock to output, min
+     - 418.8 / 470.3
+     - 237.2 / 261.8
+
+For the chip this means:
+
+- The inputs ask for more hold at every compared port, from 12.4 ps
+  (``reg_addr[0]``) to 68.3 ps (``m1_axi_bvalid``) more at SS. Most ask
+  for less setup (up to 63.0 ps less), but ``s_axi_wdata[0]`` asks for
+  24.9 ps more at SS.
+- The outputs moved both ways. ``m2_axi_wdata[0]`` and ``s_axi_awready``
+  are valid 67.0 and 41.9 ps earlier at SS, ``m1_axi_wdata[0]`` 53.5 ps
+  later. The earliest change of most outputs comes later, but that of
+  ``m2_axi_wdata[0]`` 47.9 ps sooner, which the fabric's inputs must hold
+  against.
+- ``reg_rdata[0]`` leaves 56.8 ps later at SS, against its unchanged
+  budget of 2.2 ns in the 5.0 ns ``reg_clk`` period.
+- The chip times the boundary at 1.000 ns for the 1 GHz parts and at
+  1.176 ns for the 850 MHz parts, with the same models.
 
 Release 1.2.1
 =============
 
-Release 1.2.1 changes one status bit. STATUS.idle now reads 1 only when, in
-addition, no host B response is held in the unit, neither queued nor on
-offer on ``s_axi_bvalid``. Software that waits for STATUS.idle before it
-asserts ``rst_n`` then loses no B response (document "Write ordering unit
-interface", sections "Registers" and "Resets"). Nothing else seen at the
-ports changes, and the ID register reads as in release 1.2.
-
-- The base layers are release 1.2's: every cell, its place and
-  orientation, fill, taps, the clock tree, the pins and the outline. The
-  sign-off's ``frozen`` check holds them to the rebuilt layout of release
-  1.2.
-- Five spare cells in clusters c052 and c053 (two NAND2, two NOR2, one
-  inverter) carry the change. Twelve nets were routed again, on M2 and M3;
-  every other net keeps its wiring exactly.
-- The masks that change are M1, V1, M2, V2, M3, V3 and M4. V4 to M9 are
-  unchanged, the reserved M6 and M7 tracks and the clock nets included.
-  ``wou_masks.txt`` in the hand-off lists them.
-- The LEF abstract, the pins and the reserved corridors are unchanged. The
-  Liberty models, netlists and SPEF are rebuilt from the patched layout and
-  differ only at the patched nets.
+Release 1.2.1 (run r15) was release 1.2's layout with a metal-only patch,
+which made STATUS.idle read 1 only when no host B response is held in the
+unit either. Release 1.3 replaces it in the same footprint and with the
+same function.
 
 Outline and placement
 =====================
@@ -162,7 +314,7 @@ The power grid's M5 to M8 via stacks have one row of cuts, so their M6 and
 M7 landing pads keep the LEF's spacing of 0.072 um from the reserved tracks.
 The 11 stacks that would have come closer were left out of the grid. The own
 check ``make check-lef`` counts the reserved tracks that are open over the
-whole outline, with no exception for supply shapes. In run r15 all 914 M6
+whole outline, with no exception for supply shapes. In run r16 all 914 M6
 tracks and all 457 M7 tracks were open, so the chip may route on every
 reserved track.
 
@@ -198,21 +350,24 @@ their length.
    * - figure
      - value
      - source
-   * - power at the workload, TT
-     - 76.9 mW, 58.1 mW of it in the register files (estimate)
-     - sign-off, run r15
+   * - power at the workload, TT, ``clk`` at 1 GHz
+     - 80.9 mW, 58.3 mW of it in the register files (estimate)
+     - sign-off, run r16
+   * - leakage, TT
+     - 2.89 mW, 0.18 mW of it in standard cells (estimate)
+     - sign-off, run r16
    * - current at 0.7 V (TT)
-     - 110 mA, about 10.0 mA a ``VDD`` strap (estimate)
-     - from the power, run r15
+     - 116 mA, about 10.5 mA a ``VDD`` strap (estimate)
+     - from the power, run r16
    * - current at 0.63 V (SS), same power
-     - 122 mA, about 11.1 mA a ``VDD`` strap (estimate)
-     - from the power, run r15
+     - 128 mA, about 11.7 mA a ``VDD`` strap (estimate)
+     - from the power, run r16
    * - static IR drop inside the block, ``VDD``
-     - 0.54% (estimate)
-     - sign-off, run r15
+     - 0.59% (estimate)
+     - sign-off, run r16
    * - static IR drop inside the block, ``VSS``
-     - 0.58% (estimate)
-     - sign-off, run r15
+     - 0.69% (estimate)
+     - sign-off, run r16
 
 The power is an estimate because the register files have a typical view
 only and their power is the specification's 3.0 mW per 128x64 and 2.0 mW per
@@ -221,7 +376,7 @@ reports power at TT only, so the SS current assumes the same power. The drop
 limit of 3% is shared between the block and the chip, because their drops
 add.
 
-The block uses 0.58% at most, which leaves the chip 2.4% to the M9 pins.
+The block uses 0.69% at most, which leaves the chip 2.3% to the M9 pins.
 
 Clocks
 ======
@@ -233,7 +388,7 @@ Clocks
      - frequency
      - source
    * - ``clk``
-     - 850 MHz (1.176 ns)
+     - 1 GHz (1.000 ns)
      - host-interface PLL
    * - ``reg_clk``
      - 200 MHz (5.0 ns), asynchronous to ``clk``
@@ -260,29 +415,29 @@ below. The Liberty models give it as the clock tree path at the pin, for a
      - insertion (clock check)
    * - ``clk``
      - SS
-     - 228.3 to 305.2 ps
-     - 245.0 to 302.7 ps
-     - 324.2 ps
+     - 241.3 to 310.3 ps
+     - 255.4 to 316.0 ps
+     - 337.7 ps
    * - ``clk``
      - FF
-     - 166.4 to 215.8 ps
-     - 173.4 to 221.1 ps
-     - 236.0 ps
+     - 176.1 to 229.0 ps
+     - 184.7 to 227.8 ps
+     - 243.5 ps
    * - ``reg_clk``
      - SS
-     - 296.7 to 308.9 ps
-     - 299.2 to 300.2 ps
-     - 320.8 ps
+     - 303.9 to 316.4 ps
+     - 307.5 to 308.8 ps
+     - 329.9 ps
    * - ``reg_clk``
      - FF
-     - 182.1 to 187.9 ps
-     - 182.1 to 182.9 ps
-     - 194.5 ps
+     - 186.2 to 192.6 ps
+     - 186.8 to 188.1 ps
+     - 200.1 ps
 
 The clock check (``make check-clock-tree``) counts from the input driver of
 the constraints (BUFx4_ASAP7_75t_L) and applies the 5% derates, so its
 insertion is the latest late arrival. Its mid arrivals are midway between
-the early and late values. The figures are from run r15 and use the
+the early and late values. The figures are from run r16 and use the
 sign-off command's extraction, which the check reads unless
 ``CLOCK_PARASITICS=handoff`` names the hand-off SPEF.
 
@@ -293,27 +448,29 @@ sign-off command's extraction, which the check reads unless
      - SS
      - FF
    * - all sinks, register file clock pins included (estimate)
-     - 57.7 ps
-     - 47.7 ps
+     - 60.5 ps
+     - 47.0 ps
    * - registers
-     - 57.7 ps
-     - 44.1 ps
+     - 60.5 ps
+     - 43.1 ps
    * - port registers
-     - 57.4 ps
-     - 43.5 ps
+     - 60.4 ps
+     - 43.0 ps
 
-The skew of ``reg_clk`` was 1.0 ps at SS and 0.8 ps at FF. The register
-files are clocked about 40 ps before the registers' median. Their clock
-arrivals rest on their typical view and are estimates. At SS they lie
-inside the registers' range (249.4 to 287.0 ps), and at FF one of them
-arrives first of all sinks.
+The skew of ``reg_clk`` was 1.3 ps at both corners. The register files are
+clocked about 40 ps before the registers' median. Their clock arrivals rest
+on their typical view and are estimates. At SS they arrive from 263.9 to
+299.4 ps, inside the registers' range, and at FF one of them arrives first
+of all sinks (180.8 ps).
 
 Boundary timing
 ===============
 
 Every port is registered inside the block. The budgets are what the block
 assumes of the chip, taken against the mean clock arrival at the block's
-boundary registers, with 0 as the minimum delay.
+boundary registers, with 0 as the minimum delay. The specification's limit
+for a port register of ``clk`` is 50 ps from that mean (5% of the period).
+In run r16 the furthest lay 35.0 ps from it at SS.
 
 .. list-table::
    :header-rows: 1
@@ -355,8 +512,8 @@ arcs. The chip must therefore apply its cell-delay derate of 5% to the model
 as to any cell, and no check derate.
 
 Read so, the models agree with flat timing of the routed netlist with its
-parasitics within 0.8 ps at every compared port, against a tolerance of 5.0
-ps (``make model-compare``, run r15). A few of the compared ports follow,
+parasitics within 0.5 ps at every compared port, against a tolerance of 5.0
+ps (``make model-compare``, run r16). A few of the compared ports follow,
 with the port's clock edge at the clock pin and all figures in ps:
 
 .. list-table::
@@ -370,76 +527,76 @@ with the port's clock edge at the clock pin and all figures in ps:
      - FF flat
    * - ``s_axi_awvalid``
      - setup
-     - 116.0
-     - 116.0
-     - 15.4
-     - 15.4
+     - 79.8
+     - 79.8
+     - -1.8
+     - -1.8
    * - ``s_axi_awvalid``
      - hold
-     - 166.4
-     - 166.4
-     - 148.7
-     - 148.7
+     - 179.9
+     - 179.9
+     - 161.0
+     - 161.0
    * - ``s_axi_awready``
      - clock to output, max
-     - 614.3
-     - 613.6
-     - 363.1
-     - 362.8
+     - 555.4
+     - 555.0
+     - 345.1
+     - 345.0
    * - ``s_axi_awready``
      - clock to output, min
-     - 424.3
-     - 424.4
-     - 259.8
-     - 259.8
+     - 453.1
+     - 453.4
+     - 279.6
+     - 279.8
    * - ``m0_axi_bvalid``
      - setup
-     - -42.3
-     - -42.4
      - -72.2
      - -72.2
+     - -78.5
+     - -78.5
    * - ``m0_axi_bvalid``
      - hold
-     - 175.8
-     - 175.5
-     - 148.5
-     - 148.4
+     - 216.0
+     - 216.0
+     - 161.1
+     - 161.1
    * - ``m2_axi_wdata[0]``
      - clock to output, max
-     - 578.6
-     - 579.0
-     - 350.5
-     - 350.6
+     - 494.4
+     - 494.1
+     - 313.9
+     - 313.6
    * - ``m2_axi_wdata[0]``
      - clock to output, min
-     - 485.6
-     - 486.1
+     - 423.8
+     - 423.8
+     - 267.8
+     - 267.8
+   * - ``reg_addr[0]``
+     - setup
+     - -131.1
+     - -131.1
+     - -103.4
+     - -103.4
+   * - ``reg_addr[0]``
+     - hold
+     - 231.9
+     - 231.9
+     - 155.5
+     - 155.5
+   * - ``reg_rdata[0]``
+     - clock to output, max
+     - 547.9
+     - 547.8
      - 300.3
-     - 300.5
-   * - ``reg_addr[0]``
-     - setup
-     - -121.7
-     - -121.7
-     - -98.0
-     - -98.0
-   * - ``reg_addr[0]``
-     - hold
-     - 221.4
-     - 221.4
-     - 149.4
-     - 149.4
-   * - ``reg_rdata[0]``
-     - clock to output, max
-     - 493.8
-     - 493.6
-     - 274.2
-     - 274.1
+     - 299.8
    * - ``reg_rdata[0]``
      - clock to output, min
-     - 420.8
-     - 421.0
-     - 239.5
-     - 239.6
+     - 470.3
+     - 470.3
+     - 261.8
+     - 261.8
 
 The hold figures at the inputs are large because the data must outlast the
 block's own insertion delay.
@@ -452,8 +609,11 @@ the enable, less the clock arrival at the gate's own clock pin, plus the
 cell's check. That arrival comes from the routed tree at the gate, about
 130 ps at SS, because the gates hang on taps high in the tree, and not from
 the registers' latency. The worst setup of ``s_axi_awvalid`` ends at such a
-check, at the ingress AW clock gates. The derates are inside the check, and
-the chip adds its own tree latency up to the ``clk`` pin as for any cell.
+check, at the ingress AW clock gates. Paths from ``mP_axi_wready`` end at
+such checks too, at the W output clock gates, and in run r16 the block's
+worst setup path at SS is one of them (from ``m3_axi_wready``, 18.0 ps of
+slack). The derates are inside the check, and the chip adds its own tree
+latency up to the ``clk`` pin as for any cell.
 
 The model writer states every input check with each output loaded to its
 driver's limit, whatever load the constraints set. The block therefore
@@ -503,7 +663,7 @@ Scan
 
 There are 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced
 to within one flop. Chains 0 to 3 hold 1,040 flops and chains 4 to 15 hold
-1,039, 16,628 in all (run r15). Each ``scan_out`` is the AND of its chain's
+1,039, 16,628 in all (run r16). Each ``scan_out`` is the AND of its chain's
 last cell and ``test_mode``, so it is low while ``test_mode`` is low. The
 tester must:
 
@@ -514,10 +674,10 @@ tester must:
 
 The spare flops are on no chain (see "Spare cells"). The flops are SDFH
 scan flops with an inverting output, so a chain may invert between scan
-cells. Chain 7 passes once from ``clk`` flops to
-``reg_clk`` flops, through a lockup latch (``scan_lockup_7``) that is open
-while ``clk`` is low. The chain definitions, with every scan cell, its clock
-and its inversion, are the STIL file of the hand-off.
+cells. Chain 6 passes once from ``clk`` flops to ``reg_clk`` flops, through
+a lockup latch (``scan_lockup_6``) that is open while ``clk`` is low. The
+chain definitions, with every scan cell, its clock and its inversion, are
+the STIL file of the hand-off.
 
 Spare cells
 ===========
@@ -546,7 +706,13 @@ lower-left corner in um from the block's origin, orientation, placement
 status, each input pin with its net, its outputs with their nets where a
 change joined them, and its use: ``free``, ``used`` by a change, or ``tie``
 for a cluster's tie cell. It is written by the flow from the final
-database. In release 1.2.1 five cells are used and 1,099 are free.
+database.
+
+Release 1.3 has 1,238 spare cells in 99 clusters, by the specification's
+rule of 2.2% of the cells placed at the spare stage. Of them 1,139 are
+free, 99 are tie cells and none is used. Release 1.2.1 had 1,200 in 96
+clusters, five of them used by its patch. The mix and tie of a cluster and
+the reach that the clusters must meet are unchanged.
 
 Hand-off views
 ==============
@@ -592,10 +758,6 @@ It fails, naming the file, when an input is missing.
      - ``wou_spares.txt``
      - every spare cell with its place, orientation, placement status, the
        net on each input and output, and whether a change uses it
-   * - mask layers
-     - ``wou_masks.txt``
-     - the layers whose masks differ from release 1.2's, from the
-       mask-layer check
    * - manifest
      - ``manifest.txt``
      - commit, sources and checksums
@@ -614,7 +776,10 @@ Note these limits of the views:
 - Every view that contains the register files rests on their typical view
   and is an estimate there.
 
-The views of run r15, the chain definitions, the spare-cell list and the
-mask list included, were built from the patched layout (section "Release
-1.2.1"). ``make signoff`` builds them under ``build/patch/handoff``, and
-``make signoff-base`` builds release 1.2's under ``build/handoff``.
+The views of run r16, the chain definitions and the spare-cell list
+included, were built from the final layout of release 1.3. ``make signoff``
+builds them under ``build/handoff``. A metal-only change on release 1.3
+(``make signoff-patch``) builds its views under ``build/patch/handoff`` and
+adds ``wou_masks.txt``, the layers whose masks differ from the base, from
+the mask-layer check. Release 1.3 has no such change, so its hand-off has
+no mask list.
