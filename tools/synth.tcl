@@ -37,6 +37,18 @@ if {[llength $clock_gates]} {
 }
 puts "synth.tcl: [llength $clock_gates] instantiated clock gates kept"
 
+# Both tie cells of each metal revision bit and both their nets stay, and
+# the constant is not folded into the read multiplexer, so that the layout
+# has a pair for a metal-only change to switch.
+set revision_ties [get_cells -quiet -hierarchical -filter "full_name =~ u_regs.u_revision_*.u_tie_*"]
+set revision_nets [get_nets -quiet -of_objects $revision_ties]
+if {[llength $revision_ties] != 8 || [llength $revision_nets] != 8} {
+    error "synth.tcl: found [llength $revision_ties] revision tie cells and [llength $revision_nets] nets, expected 8 of each"
+}
+set_dont_touch $revision_ties
+set_dont_touch $revision_nets
+puts "synth.tcl: [llength $revision_ties] revision tie cells and their nets kept"
+
 # CONSTRAINTS
 read_sdc -read_dir [required SYNTH_SDC_DIR] [required SYNTH_SDC]
 
