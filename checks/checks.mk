@@ -51,9 +51,12 @@ RESET_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 reset-x: reset-x-rtl reset-x-synth
 
-reset-x-rtl: $(RTL_FILES) $(MACRO_MODELS) model/cells/ICGx1_ASAP7_75t_R.v $(RESET_BENCH)
+# The RTL instantiates the clock gate and the tie cells of the kit.
+RTL_CELL_MODELS := $(wildcard model/cells/*.v)
+
+reset-x-rtl: $(RTL_FILES) $(MACRO_MODELS) $(RTL_CELL_MODELS) $(RESET_BENCH)
 	@mkdir -p $(RESET_DIR)
-	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) model/cells/ICGx1_ASAP7_75t_R.v $(RESET_BENCH) > $(RESET_DIR)/rtl.f
+	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(RTL_CELL_MODELS) $(RESET_BENCH) > $(RESET_DIR)/rtl.f
 	$(call run_sim,$(SIM_RTL),$(RESET_DIR)/rtl.f,wou_reset_x_tb,$(RESET_DIR)/rtl.log,RESET X PASS)
 
 reset-x-synth: $(RESET_NETLIST) $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(RESET_BENCH)

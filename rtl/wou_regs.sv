@@ -33,7 +33,11 @@ module wou_regs (
   input  logic [3:0][7:0] tags_outstanding
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h574F_5501;
+  // ID: name, base revision (raised with every change of the base layers)
+  // and the metal revision, which comes from tie cells in the layout
+  localparam logic [23:0] ID_NAME = 24'h574F55;
+  localparam logic [3:0] BASE_REVISION = 4'h2;
+  localparam logic [3:0] METAL_REVISION = 4'h0;
 
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CTRL = 6'h01;
@@ -289,11 +293,31 @@ module wou_regs (
     end
   end
 
+  // METAL REVISION
+
+  logic [3:0] metal_revision;
+
+  wou_revision_bit #(.VALUE(METAL_REVISION[0])) u_revision_0 (
+    .value (metal_revision[0])
+  );
+
+  wou_revision_bit #(.VALUE(METAL_REVISION[1])) u_revision_1 (
+    .value (metal_revision[1])
+  );
+
+  wou_revision_bit #(.VALUE(METAL_REVISION[2])) u_revision_2 (
+    .value (metal_revision[2])
+  );
+
+  wou_revision_bit #(.VALUE(METAL_REVISION[3])) u_revision_3 (
+    .value (metal_revision[3])
+  );
+
   // READ MUX
 
   always_comb begin
     case (core_addr)
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = {ID_NAME, BASE_REVISION, metal_revision};
       ADDR_CTRL: read_value = {31'd0, ctrl_ingress_enable};
       ADDR_STATUS: read_value = {30'd0, idle, init_done};
       ADDR_ERROR: read_value = {22'd0, error};

@@ -129,7 +129,7 @@ module wou_reset_x_tb;
     .m3_axi_bready  (m_bready[3]),
     .m3_axi_bid     (7'd0),
     .m3_axi_bresp   (2'd0),
-    .reg_req        (1'b0),
+    .reg_req        (reg_req),
     .reg_ack        (reg_ack),
     .reg_we         (1'b0),
     .reg_addr       (6'd0),
@@ -225,6 +225,27 @@ module wou_reset_x_tb;
     end
   end
 
+  // ID READ
+  // The revision bits come from tie cells, so the ID is read once after
+  // both resets to see that their models give known values.
+  localparam logic [31:0] ID_VALUE = 32'h574F_5520;
+
+  logic reg_req = 1'b0;
+  bit id_read = 0;
+
+  initial begin
+    wait (release_edge >= 0 && reg_rst_n === 1'b1);
+    repeat (4) @(posedge reg_clk);
+    reg_req <= 1'b1;
+    do @(posedge reg_clk); while (reg_ack !== 1'b1);
+    if (reg_rdata !== ID_VALUE) begin
+      failures++;
+      $display("X FAIL ID reads %h, expected %h", reg_rdata, ID_VALUE);
+    end
+    reg_req <= 1'b0;
+    id_read = 1;
+  end
+
   // END
   initial begin
     wait (release_edge >= 0);
@@ -235,6 +256,10 @@ module wou_reset_x_tb;
       $display("X FAIL s_axi_awready still low %0d cycles after release", CHECK_CYCLES);
     end else begin
       $display("s_axi_awready rose %0d cycles after release", awready_edge - release_edge);
+    end
+    if (!id_read) begin
+      failures++;
+      $display("X FAIL ID read not answered %0d cycles after release", CHECK_CYCLES);
     end
     $display("%0d edge samples checked, %0d failures", checked, failures);
     if (failures > 0) begin

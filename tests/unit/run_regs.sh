@@ -9,7 +9,8 @@ mkdir -p "$build"
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
   --x-assign unique --x-initial unique --threads 1 -j 4 \
   --top-module wou_regs_tb --Mdir "$build/obj" \
-  "$rtl/wou_regs.sv" "$rtl/wou_sync.sv" "$rtl/wou_reset_sync.sv" \
+  "$rtl/wou_regs.sv" "$rtl/wou_sync.sv" "$rtl/wou_reset_sync.sv" "$rtl/wou_revision_bit.sv" \
+  model/cells/TIEHIx1_ASAP7_75t_R.v model/cells/TIELOx1_ASAP7_75t_R.v \
   tests/unit/wou_regs_tb.sv > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 
 status=0

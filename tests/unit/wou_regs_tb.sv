@@ -412,7 +412,7 @@ module wou_regs_tb;
       check_reg("CTRL after a core reset", ADDR_CTRL, (write && ack_time > release_time) ? 32'd0 : 32'd1);
       check_reg("BEATS_IN after a core reset", ADDR_BEATS_IN, 32'd0);
     end else begin
-      check_reg("ID after a port reset", ADDR_ID, 32'h574F_5501);
+      check_reg("ID after a port reset", ADDR_ID, 32'h574F_5520);
       check_reg("CTRL after a port reset", ADDR_CTRL, (write && trial_accessed) ? new_value : old_value);
       check_reg("BEATS_IN after a port reset", ADDR_BEATS_IN, beats_in_count);
       if (completed && !write)
@@ -478,7 +478,7 @@ module wou_regs_tb;
     powered_up = 1'b1;
 
     // Reset values and constants
-    check_reg("ID", ADDR_ID, 32'h574F_5501);
+    check_reg("ID", ADDR_ID, 32'h574F_5520);
     check_reg("CTRL reset value", ADDR_CTRL, 32'd1);
     if (ctrl_ingress_enable !== 1'b1)
       fail("ctrl_ingress_enable is not 1 after reset");
@@ -519,7 +519,7 @@ module wou_regs_tb;
       if (address != int'(ADDR_CTRL) && address != int'(ADDR_ERROR))
         write_reg(6'(address), 32'hFFFF_FFFF);
     end
-    check_reg("ID after a write", ADDR_ID, 32'h574F_5501);
+    check_reg("ID after a write", ADDR_ID, 32'h574F_5520);
     check_reg("CTRL after writes elsewhere", ADDR_CTRL, 32'd1);
     check_reg("ERROR after writes elsewhere", ADDR_ERROR, 32'd0);
     check_reg("BEATS_IN after a write", ADDR_BEATS_IN, 32'd0);
