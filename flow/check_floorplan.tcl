@@ -446,6 +446,107 @@ check spare_reach [expr {[llength $centres] > 0 && $unreached == 0 && $covered >
   [format "%d placed cells without a cluster within %.1f um; %.1f%% with %d spare gates and %d spare flops within it" \
   $unreached $spares(reach) $covered $spares(change_gates) $spares(change_flops)]
 
+# METAL REVISION
+# Each revision bit has its two tie cells fixed side by side, at most two
+# sites apart, each on a net of its own. Exactly one net has loads, it is
+# driven by its tie alone, and it reaches the bit's read register through
+# logic only.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set revision_faults {}
+for {set bit 0} {$bit < $floorplan(revision_bits)} {incr bit} {
+  set wrapper $floorplan(revision_wrapper)$bit
+  set ties {}
+  foreach {value master pin} [list low $kit(tie_low) L high $kit(tie_high) H] {
+    set inst [$block findInst $wrapper.u_tie_$value]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      lappend revision_faults "bit $bit: no $master $wrapper.u_tie_$value"
+      continue
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend revision_faults "bit $bit: $value tie not fixed"
+    }
+    dict set ties $value [list $inst [[$inst findITerm $pin] getNet]]
+  }
+  if {[dict size $ties] != 2} {
+    continue
+  }
+  lassign [dict get $ties low] low_inst low_net
+  lassign [dict get $ties high] high_inst high_net
+  if {$low_net eq "NULL" || $high_net eq "NULL" || $low_net eq $high_net} {
+    lappend revision_faults "bit $bit: the ties have no nets of their own"
+    continue
+  }
+  set low_box [$low_inst getBBox]
+  set high_box [$high_inst getBBox]
+  set gap [expr {max([$low_box xMin], [$high_box xMin]) - min([$low_box xMax], [$high_box xMax])}]
+  if {[$low_box yMin] != [$high_box yMin] || $gap > 2 * $site_width} {
+    lappend revision_faults "bit $bit: ties [expr {double($gap) / $site_width}] sites apart or in different rows"
+  }
+  set read {}
+  foreach value {low high} {
+    set net [lindex [dict get $ties $value] 1]
+    set drivers 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        incr drivers
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$drivers != 1 || [llength [$net getBTerms]] > 0} {
+      lappend revision_faults "bit $bit: net [$net getName] has $drivers drivers and [llength [$net getBTerms]] ports"
+    }
+    if {[llength $loads] > 0} {
+      lappend read $value $loads
+    }
+  }
+  if {[llength $read] != 2} {
+    lappend revision_faults "bit $bit: [expr {[llength $read] / 2}] of the two tie nets have loads"
+    continue
+  }
+
+  # Forward through logic cells, at most eight levels, to a register input
+  set target "u_regs.read_hold\[$bit\]"
+  set reached 0
+  set front [lindex $read 1]
+  set seen {}
+  for {set level 0} {$level < 8 && [llength $front] > 0 && !$reached} {incr level} {
+    set next {}
+    foreach iterm $front {
+      set inst [$iterm getInst]
+      set name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+      if {$cell ne "" && [get_property $cell is_sequential]} {
+        if {[string first $target $name] == 0 && [[$iterm getMTerm] getName] eq "D"} {
+          set reached 1
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load getIoType] eq "INPUT"} {
+            lappend next $load
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  if {!$reached} {
+    lappend revision_faults "bit $bit: the [lindex $read 0] tie's net does not reach $target"
+  }
+}
+check revision_ties [expr {[llength $revision_faults] == 0}] \
+  "$floorplan(revision_bits) bits[expr {[llength $revision_faults] ? ", [llength $revision_faults] faults, first: [lindex $revision_faults 0]" : ", each pair fixed, abutted and reaching its read register"}]"
+
 # CHAINS
 # The hand-off file of the scan stage, traced from the netlist there.
 set chains_file [file join [file dirname $def] wou_scan_chains.txt]

@@ -64,6 +64,7 @@ foreach file [concat $kit(tech_lef) $kit(cell_lefs) $kit(macro_lefs) $kit(libs,S
 }
 set kit(tap) TAPCELL_ASAP7_75t_R
 set kit(tie_low) TIELOx1_ASAP7_75t_R
+set kit(tie_high) TIEHIx1_ASAP7_75t_R
 set kit(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 set kit(hold_cells) {*/HB1xp67_ASAP7* */HB2xp67_ASAP7* */HB3xp67_ASAP7* */HB4xp67_ASAP7*}
 
@@ -89,6 +90,11 @@ set floorplan(pin_hor_layer) M4
 set floorplan(pin_ver_layer) M5
 # Signal pins of release 1.2.1, which the chip's floorplan holds
 set floorplan(pin_footprint) $flow(root)/signoff/footprint/wou_release_1.2.1.def
+# Metal revision tie pairs: one pair a row, stacked from this height above
+# the south edge, at the middle of the register port's read data pins
+set floorplan(revision_wrapper) u_regs.u_revision_
+set floorplan(revision_bits) 4
+set floorplan(revision_rise) 20.0
 
 # OVERLAY
 set overlay(padding_sites) 1

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count $flow(threads)
 set out $flow(build)/floorplan
 
-read_db $out/3_overlay.odb
+read_db $out/3_revision.odb
 foreach lib $kit(libs,SS) {
   read_liberty $lib
 }

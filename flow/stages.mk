@@ -14,7 +14,7 @@ FINAL_DIR := $(FLOW)/final
 LAYOUT_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(FLOW)) \
 	FLOW_NETLIST=$(abspath $(SYNTH_DIR)/$(TOP).v) FLOW_SDC=$(abspath $(FUNC_SDC))
 LAYOUT_SETTINGS := $(THREADS) $(FLOW_HOME) $(TOOL_VERSIONS)
-FLOORPLAN_STAGES := floorplan pdn overlay scan_swap
+FLOORPLAN_STAGES := floorplan pdn overlay revision scan_swap
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v flow/config.tcl $(addprefix flow/,$(addsuffix .tcl,$(FLOORPLAN_STAGES))) \
 	signoff/footprint/wou_release_1.2.1.def
 CONSTRAINT_INPUTS := $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl flow/constraints.tcl $(FLOORPLAN_DIR)/padding.tcl
@@ -60,7 +60,7 @@ $(FLOORPLAN_DIR)/4_scan.odb: $(FLOORPLAN_DIR)/inputs.stamp
 		$(LAYOUT_ENV) $(PNR) flow/$$stage.tcl > $(FLOORPLAN_DIR)/$$stage.log 2>&1 \
 			|| { tail -n 30 $(FLOORPLAN_DIR)/$$stage.log; exit 1; }; \
 	done
-	cat $(FLOORPLAN_DIR)/floorplan.rpt $(FLOORPLAN_DIR)/pdn.rpt $(FLOORPLAN_DIR)/overlay.rpt $(FLOORPLAN_DIR)/scan_swap.rpt
+	cat $(FLOORPLAN_DIR)/floorplan.rpt $(FLOORPLAN_DIR)/pdn.rpt $(FLOORPLAN_DIR)/overlay.rpt $(FLOORPLAN_DIR)/revision.rpt $(FLOORPLAN_DIR)/scan_swap.rpt
 
 floorplan: $(FLOORPLAN_DIR)/4_scan.odb
 

@@ -125,6 +125,23 @@ needs = [
 ]
 
 [[fault]]
+name = "floorplan_revision_pairs_removed"
+build = "make -f tests/faults/faults.mk plant-revision_pairs_removed THREADS=4"
+command = "make check-floorplan THREADS=4"
+says = "FAIL  revision_ties"
+needs = [
+    "build/flow/scan/wou_scan.odb",
+    "build/flow/scan/wou_scan.def",
+    "build/flow/scan/wou_scan_chains.txt",
+    "build/flow/spares/wou_spares.odb",
+    "build/flow/spares/wou_spares.def",
+    "build/flow/place/wou_place.odb",
+    "build/flow/place/wou_place.def",
+    "build/flow/floorplan/4_scan.odb",
+    "build/flow/synth/wou.v"
+]
+
+[[fault]]
 name = "rules_clock_trunk_on_m2"
 build = "make -f tests/faults/faults.mk plant-rule_clock_layer THREADS=4"
 command = "make check-rules-count THREADS=4"
