@@ -1,0 +1,349 @@
+=============
+Release notes
+=============
+
+The write ordering unit is released as one flat hard block. A release is
+the layout that ``make signoff`` builds from one commit, and it is signed
+off when the sign-off command ends in SIGNOFF PASS on a clean checkout of
+that commit and its release run passes on the same build. Every release
+below is rebuilt by a make target on a checkout of its own commit, and the
+run records give the reasons and full reports behind each change. The
+ID that each release reads is listed in the document "Write ordering unit
+interface", section "Identification".
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with an ID register from which software can
+tell releases apart. Function, pins, pin order and outline are those of
+release 1.3, and the ID value is the only difference seen at the ports and
+registers.
+
+What changed:
+
+- ID reads 0x574F5520. Bits [31:8] hold the name 0x574F55 ("WOU"), bits
+  [7:4] the base revision, an RTL constant that is raised by every release
+  whose base layers change (2 in release 1.4), and bits [3:0] the metal
+  revision, 0 in a base release.
+- Each metal revision bit is driven by a tie cell in the wrapper
+  ``wou_revision_bit``, with a tie cell of the other value placed beside
+  it on a net of its own. A later metal-only change can then flip the bit
+  by moving one connection in the lower metal layers, without a spare
+  cell. Synthesis keeps both ties and both nets of each bit (document
+  "Write ordering unit design specification", section "Identification").
+- The bench checks the new ID. The locked testbench and the register unit
+  bench expect 0x574F5520, and the four-state reset check reads the ID
+  once after both resets, with models of both tie cells beside the
+  clock-gate model. The run ``+test=idle_b`` sweeps the alignment of the
+  register-port crossing, so a STATUS.idle that looks only at
+  ``s_axi_bvalid`` fails it (document "Design review of the plan",
+  section "Review of release 1.4").
+- The README covers the current release alone, and the history of
+  releases, with how each is rebuilt, is kept in these notes.
+
+Release 1.4 is built and signed off by ``make signoff`` on a clean
+checkout, as release 1.3 was.
+
+Release 1.3
+===========
+
+Release 1.3 is the 1 GHz grade (``clk`` at 1.000 ns) of release 1.2.1,
+built and signed off by run r16 from commit 8a873e6. Function, die, core
+outline, pins and macro places are those of release 1.2.1, and every other
+target is unchanged. It replaces release 1.2.1 in the chip's floorplan and
+also serves the 850 MHz parts, since every path is timed against the one
+core clock or against port budgets in absolute time.
+
+Verdict: ``make signoff`` on a clean checkout (32 minutes) gave SIGNOFF
+PASS with all 31 checks, ``frozen`` against release 1.2.1's footprint,
+``equiv`` and the planted faults included. Every own check and ``make
+model-compare`` passed on the same database. The sign-off command's
+release run on the same build gave SIGNOFF PASS with all 31 checks (26
+minutes), with ``signoff/pending`` empty. The hand-off views, with the
+timing models at 1.0 ns, were built from that layout.
+
+What changed (run record r16):
+
+- Release 1.2.1's patch is folded into ``rtl/``, ``tb/`` and
+  ``design.json``, and the locked limits give ``clk`` 1.0 ns.
+- Timed at 1.0 ns, release 1.2.1's layout failed setup at 454 endpoints
+  (worst -97.1 ps, total -7,483.5 ps at SS). Two RTL changes answer the
+  ready-input rows of ``make path-classes``. The tag tables' outstanding
+  bits follow the registered AW handshake, and the W output gate's enable
+  meets ``wready`` in one AND-OR. Synthesis and repair for 1.0 ns closed
+  the release scheduler (-97.1 to +56.1 ps) without a pipeline stage.
+- The floorplan takes every signal pin from release 1.2.1's footprint
+  (``signoff/footprint/wou_release_1.2.1.def``), and the sign-off's
+  ``frozen`` check holds ports, pins, pin order and outline to it.
+- The bench gained a run with a clock ratio that is not an integer
+  (``+test=registers +period_ns=1.176``), and the egress unit bench
+  (``make unit-egress``) catches the mutant that the locked bench misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - 1.2.1 (r15, 1.176 ns)
+     - 1.3 (r16, 1.000 ns)
+   * - synthesized / placed standard cells, of them spare
+     - 50,276 / 60,413, 1,200
+     - 51,621 / 62,103, 1,238
+   * - SLVT share / standard-cell area
+     - 8.5% / 10,699.6 um2
+     - 12.6% / 10,899.6 um2
+   * - power at the workload, all / standard cells (estimate)
+     - 76.9 / 18.8 mW
+     - 80.9 / 22.6 mW
+   * - setup func SS / hold func FF
+     - +79.1 / +4.6 ps
+     - +18.0 / +4.3 ps
+   * - ``clk`` skew / insertion, SS
+     - 57.7 / 324.2 ps
+     - 60.5 / 337.7 ps
+   * - hold cells
+     - 2,709
+     - 2,540
+   * - mutants caught, all / control
+     - 28 of 30 / 20 of 20
+     - 27 of 30 / 20 of 20
+
+Open items: none in ``signoff/pending``. The placed count stays above the
+estimate of about 50,000 (specification, section "Cell count"), hold at FF
+keeps a thin margin, and the metal-only patch stages were not run on this
+layout. Run record r16 lists what was not checked.
+
+Rebuild: ``make signoff`` on a checkout of commit 8a873e6, or of commit
+c7ea78a, which adds only release 1.3's base checksums
+(``eco/base.sha256``), run records, pictures and documents.
+
+Release 1.2.1
+=============
+
+Release 1.2.1 is release 1.2's layout with one functional change made in
+metal alone, built and signed off at 850 MHz by run r15 from commit
+e7ec22c.
+
+Verdict: ``make signoff`` on a clean checkout (38 minutes) gave SIGNOFF
+PASS with all 31 checks. Every own check and ``make model-compare``
+passed, and the sign-off command's release run on the same build gave
+SIGNOFF PASS (24 minutes). The hand-off views were built from the patched
+layout.
+
+What changed: STATUS.idle reads 1 only when, in addition, no host B
+response is held in the unit, neither queued nor on offer on
+``s_axi_bvalid``. Software that waits for STATUS.idle before a core reset
+then loses no B response. The bench run ``+test=idle_b`` fails on release
+1.2's RTL and passes on 1.2.1's. The ID reads as in release 1.2.
+
+The change was a pair of patches in ``eco/`` that make applied to a copy
+of the RTL, bench and ``design.json``, and the committed sources of commit
+e7ec22c are release 1.2's (specification, section "Metal-only revision").
+``make signoff`` there rebuilds release 1.2's layout, checks its final
+netlist and DEF against run r14's checksums, synthesizes the patched copy,
+compares its cones with the base netlist and maps the change onto five
+spare cells, connects them, routes the twelve nets whose pins changed on M2
+and M3 with every other net held as fixed metal, and writes the GDS.
+
+.. image:: images/wou_patch.png
+   :width: 500
+   :alt: the patch's area framed on the layout, and the rerouted nets with the used spare cells
+
+The picture (``make patch-picture``, run r15) frames the patch's area on
+the dimmed layout and shows the twelve rerouted nets, with the five used
+spare cells framed in red.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - 1.2 (r14)
+     - 1.2.1 (r15)
+   * - spare cells used / free
+     - 0 / 1,104 (and 96 tie cells)
+     - 5 / 1,099: two NAND2, two NOR2, one INVx2
+   * - cells added, removed, resized, moved / nets rerouted
+     -
+     - 0, 0, 0, 0 / 12
+   * - layers that differ from 1.2
+     -
+     - M1, V1, M2, V2, M3, V3, M4
+   * - setup slack, func SS / hold slack, func FF and shift FF
+     - +79.1 / +4.6 and +4.6 ps
+     - +79.1 / +4.6 and +4.6 ps
+   * - worst path into the patched register, setup SS / hold FF
+     -
+     - +597.7 / +65.9 ps
+   * - ``clk`` skew / insertion, SS
+     - 57.7 / 324.2 ps
+     - 57.7 / 324.2 ps
+   * - bench runs / mutants / coverage
+     - 10 / 28 of 30, 20 of 20 / 100%, 98.7%
+     - 11 / 28 of 30, 20 of 20 / 100%, 98.7%
+
+Open items: none in ``signoff/pending``. The placed count stays above the
+estimate. Run record r15 lists what the patch and its checks leave out.
+
+Rebuild: ``make signoff`` on a checkout of commit e7ec22c, which rebuilds
+release 1.2's layout and applies the patch.
+
+Release 1.2
+===========
+
+Release 1.2 is the layout of commit 551a7a7, built and signed off by run
+r14, and the base layers of release 1.2.1.
+
+Verdict: ``make signoff`` on a clean checkout (30 minutes) gave SIGNOFF
+PASS with all 30 checks, and every own check and ``make model-compare``
+passed. The sign-off command's release run on the same build gave SIGNOFF
+PASS with all 30 checks (24 minutes). The hand-off views are those of that
+run, and they include the list of spare cells (``wou_spares.txt``).
+
+What changed (run record r14):
+
+- 96 clusters of spare cells (1,200 cells, 2.0% of the placed count) lie
+  fixed in the base layers, with their inputs tied, their flops clocked
+  and off the chains (specification, section "Spare cells").
+- No output port net is read inside the block any more, and the timing
+  model agrees with flat timing within 0.8 ps, where it was 7.3 ps apart.
+- The layout stages and the timing views read the constraints again once
+  the wires are annotated, so that port budgets count from the same
+  register as at sign-off.
+- The clock trunk has 16 taps, each serving at most 60 um of height, and
+  the register files are clocked 40 ps early instead of 50.
+- ``make check-clock-tree`` reads the extraction that ``CLOCK_PARASITICS``
+  names, by default sign-off's, and its figures repeat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - 1.1 (r13)
+     - 1.2 (r14)
+   * - placed standard cells, of them spare
+     - 58,849 / 0
+     - 60,413 / 1,200
+   * - standard-cell area
+     - 10,509.6 um2
+     - 10,699.6 um2
+   * - power at the workload, all / standard cells (estimate)
+     - 76.2 / 18.1 mW
+     - 76.9 / 18.8 mW
+   * - setup slack, func SS / hold slack, func FF
+     - +26.1 / +4.5 ps
+     - +79.1 / +4.6 ps
+   * - ``clk`` skew over registers (all sinks) / insertion, SS
+     - 57.9 (63.5) / 330.5 ps
+     - 57.7 (57.7) / 324.2 ps
+   * - timing model against flat timing
+     - 7.3 ps
+     - 0.8 ps
+
+Open items: none in ``signoff/pending``. The placed count stayed above the
+estimate, and the spare cells had not yet been used in a metal-only change.
+
+Rebuild: ``make signoff`` on a checkout of commit 551a7a7, or ``make
+signoff-base`` on commit e7ec22c, which signs off release 1.2 alone from
+the base layout of release 1.2.1.
+
+Release 1.1
+===========
+
+Release 1.1 is the layout of commit d3fa287, built and signed off by run
+r13. It changed the RTL for area and power, each change with its reason
+from ``make cell-classes``.
+
+Verdict: ``make signoff`` on a clean checkout (30 minutes) gave SIGNOFF
+PASS with all 30 checks and every own check passing. The sign-off
+command's release run on the same build gave SIGNOFF PASS with all 30
+checks (24 minutes). The hand-off views are those of that run, built and
+checked as in release 1.0.
+
+What changed (run record r13):
+
+- The egress W data and strobes, the flag counters' stream and predecessor
+  and the write buffer's slot fields are stored inverted, so that fewer
+  inverters follow the scan flops' inverted outputs (7,643 to 5,442).
+- Each flag counter entry loads its key, and each write buffer slot its
+  stream and epoch, through a clock gate of its own. The 96 new gates
+  replace about 2,000 hold multiplexers (enable multiplexers 4,312 to
+  2,359).
+- The clock trunk hangs the small gates on gate taps fed by the centre
+  buffer, and ``make model-compare`` fails when the model is off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - 1.0 (r12)
+     - 1.1 (r13)
+   * - synthesized / placed standard cells
+     - 55,957 / 62,416
+     - 50,345 / 58,849
+   * - standard-cell area
+     - 10,735.3 um2
+     - 10,509.6 um2
+   * - power at the workload, all / standard cells (estimate)
+     - 79.1 / 21.0 mW
+     - 76.2 / 18.1 mW
+   * - setup slack, func SS / hold slack, func FF
+     - +43.5 / +6.5 ps
+     - +26.1 / +4.5 ps
+   * - ``clk`` skew over registers / insertion, SS
+     - 49.2 / 325.0 ps
+     - 57.9 / 330.5 ps
+
+The clock figures of 1.1 are those of its own ``make signoff``. The
+documents of release 1.1 gave 59.7 and 327.9 ps, which the clock check
+gives with the hand-off extraction (run record r13).
+
+Open items: the model row in ``signoff/pending``, because the timing model
+stated the setup of ``s_axi_awvalid`` 7.3 ps above flat timing against a
+tolerance of 5.0 ps, and the placed count, 18% above the estimate.
+
+Rebuild: ``make signoff`` on a checkout of commit d3fa287.
+
+Release 1.0
+===========
+
+Release 1.0 is the layout of commit 7a3837b, built and signed off by run
+r12, the first release of the unit.
+
+Verdict: ``make signoff`` on a clean checkout (27 minutes) gave SIGNOFF
+PASS with all 30 checks and every own check passing. The sign-off
+command's release run on the same build gave SIGNOFF PASS with nothing
+open (23 minutes).
+
+The hand-off views are those of that run (``make handoff``): the GDS with
+fill, the LEF abstract, Liberty models of the functional mode at SS and FF,
+the netlist with and without supply pins, SPEF at SS and FF, the SDC of
+each mode as written and resolved, and the scan chains as STIL, with a
+manifest of the commit and checksums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - 1.0 (r12)
+   * - synthesized / placed standard cells
+     - 55,957 / 62,416
+   * - standard-cell area / utilization
+     - 10,735.3 um2 / 60.1%
+   * - power at the workload, TT (estimate)
+     - 79.1 mW
+   * - setup slack, func SS / hold slack, func FF and shift FF
+     - +43.5 / +6.5 and +6.8 ps
+   * - ``clk`` skew over registers / insertion, SS
+     - 49.2 / 325.0 ps
+   * - flag release of chain heads
+     - 8 cycles
+   * - mutants caught, all / control
+     - 27 of 30 / 20 of 20
+
+Open items: none in ``signoff/pending``.
+
+Rebuild: ``make signoff`` on a checkout of commit 7a3837b.
