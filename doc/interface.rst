@@ -627,8 +627,8 @@ by the core reset only. Bits not listed read 0 and ignore writes.
    * - 0x00
      - ID
      - RO
-     - 0x574F5501
-     - identification
+     - 0x574F5520
+     - [31:8] name 0x574F55, [7:4] base revision, [3:0] metal revision
    * - 0x01
      - CTRL
      - RW
@@ -698,8 +698,8 @@ then on returns it. Software that waits for STATUS.idle = 1 before it
 asserts ``rst_n`` therefore loses no B response of a write that the unit
 has completed (section "Resets").
 
-Release 1.2 and earlier did not look at host B responses for STATUS.idle,
-and their ID register reads the same value as release 1.2.1.
+Release 1.2 and earlier did not look at host B responses for STATUS.idle.
+Section "Identification" gives what software can tell from the ID.
 
 Every event is counted, so four fabric errors in one cycle add 4 to
 ERROR_COUNTS[15:0] and BEATS_OUT can grow by 4 in one cycle. BEATS_IN counts
@@ -730,6 +730,59 @@ logged when their W beat is accepted.
        write completes, only new AWs are held
    * - CTRL.ingress_enable cleared
      - no AW handshake occurs after the write's ``reg_ack`` rises
+
+Identification
+--------------
+
+ID names the unit and its revision. It holds one value for a release, and
+writes to it are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - bits
+     - field
+     - value
+   * - [31:8]
+     - name
+     - 0x574F55 ("WOU") in every release
+   * - [7:4]
+     - base revision
+     - raised by every release whose base layers change, 2 from release
+       1.4
+   * - [3:0]
+     - metal revision
+     - 0 in a base release, changed by a metal-only revision of it
+
+Releases before 1.4 read one fixed value, whose low byte was not split into
+fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - release
+     - ID
+   * - 1.0, 1.1, 1.2, 1.2.1, 1.3
+     - 0x574F5501
+   * - 1.4
+     - 0x574F5520
+
+Software tells releases apart by the base revision. ID[7:4] of 2 or more
+means release 1.4 or a later one. An ID of 0x574F5501 means one of
+releases 1.0 to 1.3 and no more. In particular, releases 1.2, 1.2.1 and
+1.3 cannot be told apart by the ID, nor releases 1.0 and 1.1 from them.
+
+This matters for STATUS.idle. From release 1.2.1 on, STATUS.idle reads 1
+only while no host B response is held in the unit, neither queued nor on
+offer on ``s_axi_bvalid``. In release 1.2 and earlier it does not look at
+host B responses that the host has not yet taken, so a core reset asserted
+while it reads 1 can lose them. A driver can therefore rely on STATUS.idle
+alone before it asserts ``rst_n`` only where ID[7:4] is 2 or more. For an
+ID of 0x574F5501 it must assume the older meaning, and it must know by
+other means that the host has taken the B response of every write before
+it resets the core.
 
 Resets
 ======
