@@ -92,8 +92,9 @@ Units
      - request and acknowledge on ``reg_clk``, crossing, registers and counters
    * - Wrappers
      - ``wou_sram_128x64``, ``wou_sram_64x64``, ``wou_clock_gate``,
-       ``wou_sync``, ``wou_reset_sync``
-     - macros, clock gate, synchronizers
+       ``wou_sync``, ``wou_reset_sync``, ``wou_revision_bit``
+     - macros, clock gate, synchronizers, the tie pair of a metal revision
+       bit
 
 Ordering by epochs
 ==================
@@ -1324,6 +1325,62 @@ the new wires use M2 and M3 alone. Seven of 42 layers differ: M1 to M4 and
 V1 to V3. Keeping part of a changed net's old wiring, which could hold M4,
 was not tried.
 
+Identification
+==============
+
+The ID register tells releases apart (interface document, section
+"Identification"). Bits [31:8] hold the name 0x574F55 and bits [7:4] the
+base revision, both constants of ``wou_regs`` (``ID_NAME`` and
+``BASE_REVISION``). Every release that changes the base layers raises
+``BASE_REVISION`` and sets the metal revision back to 0. Release 1.4 has
+base revision 2.
+
+Metal revision bits
+-------------------
+
+Bits [3:0] hold the metal revision, which a metal-only revision must be able
+to change without a spare cell. Each bit comes from a ``wou_revision_bit``
+wrapper (``u_regs.u_revision_0`` to ``u_revision_3``) that holds a pair of
+tie cells, a TIEHIx1 (``u_tie_high``) and a TIELOx1 (``u_tie_low``), each
+driving a net of its own. The wrapper's ``VALUE`` parameter, taken from
+``METAL_REVISION`` in ``wou_regs``, selects the net that the read
+multiplexer takes for the bit. The other net has its tie and no load.
+
+Synthesis writes a flat netlist. Left to itself it removes the unread tie,
+folds the used tie's constant into the read multiplexer, and repair later
+gives the remaining constant pin a tie of its own. The ID would still read
+right, so equivalence and the testbench pass, but the base layers would
+hold no pair to switch. Synthesis therefore keeps both ties and both nets
+of every bit, found by the wrapper's instance path, and marks them
+dont_touch. The name and the base revision fold like any other constant.
+
+Placement
+---------
+
+The eight ties are placed near the register port, the two ties of a bit
+side by side and close to the read register of their bit. They are set to
+FIRM placement (FIXED in the DEF) before repair, so no later step moves,
+resizes, buffers or removes them. The floorplan check requires, for every
+bit, that the used revision net is driven by its tie and feeds the read
+register of its bit, and that the other tie lies within two sites.
+
+Flipping a bit
+--------------
+
+A metal-only revision flips a bit by moving the read multiplexer's input
+from one tie's net to the other's. The two ties lie side by side, so that
+is one connection moved in the lower metal layers. The old net keeps its
+tie and loses its load, and the new net gains it. No cell is added,
+removed, moved or resized, and no spare cell is used. The revision's RTL
+patch changes ``METAL_REVISION``, so the new synthesis, against which the
+sign-off proves the patched netlist, reads the new value.
+
+The cone comparison and mapping of section "Metal-only revision" would
+build the changed read register input from spare NAND2, NOR2 and INV cells
+and never use the pair. The patch stages must therefore make this move in a revision step of
+their own, and the connection stage must accept the old net with its
+driver and no load.
+
 Manufacturability rules
 =======================
 
@@ -1420,7 +1477,8 @@ the design. The last line of a passing run is ``BENCH PASS``.
      - both resets together and overlapping, from a random start state
    * - ``+test=idle_b``
      - STATUS.idle while host B responses are held with ``s_axi_bready``
-       low, and after the last is taken (release 1.2.1)
+       low, and after the last is taken (release 1.2.1), over at least six
+       alignments of the register-port crossing (T3)
 
 All runs together take under 40 s. The testbench also runs on the
 synthesized and routed netlists. Beyond it:
@@ -1428,8 +1486,9 @@ synthesized and routed netlists. Beyond it:
 - The equivalence checker proves the synthesized netlist, and the last
   netlist of the flow run in CI, equal to the RTL, with ``scan_en`` held low
   and the scan outputs removed.
-- A four-state simulation with the macro models starting unknown shows that
-  no control output is unknown after reset.
+- A four-state simulation with the macro models starting unknown, and
+  models of the clock-gate and tie cells, shows that no control output is
+  unknown after reset, and reads the ID once after both resets.
 - A scan shift simulation passes a pattern through every chain.
 - Sign-off covers the testbench on RTL and netlists, coverage and mutants,
   equivalence, clock-domain crossings, timing in every mode and corner,
