@@ -12,6 +12,25 @@ The figures come from run r16, which signs off release 1.3, built by the
 flow at commit 8a873e6. The hand-off views were built from that layout, and
 the checks named below were run on it.
 
+Release 1.4
+===========
+
+Release 1.4 replaces release 1.3 in the same footprint. The outline, every
+signal pin and the pin order are those of release 1.3, and the function is
+unchanged apart from the ID register.
+
+- Software sees ID read 0x574F5520, where releases 1.0 to 1.3 read
+  0x574F5501. ID[7:4] is the base revision, 2 in release 1.4, and ID[3:0]
+  the metal revision, 0 in a base release. A driver can rely on STATUS.idle
+  alone before a core reset only where ID[7:4] is 2 or more, and it cannot
+  tell releases 1.2, 1.2.1 and 1.3 apart by the ID. The document "Write
+  ordering unit interface", section "Identification", gives the rule.
+- The block holds eight tie cells for the metal revision, two for each
+  bit, placed side by side near the register port and fixed. Four of them
+  drive a net without a load. The chip's flow must keep them all, as it
+  keeps the spare cells, because a later metal-only revision flips a bit
+  by moving its load from one tie's net to the other's.
+
 Release 1.3
 ===========
 
