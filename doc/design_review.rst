@@ -332,3 +332,73 @@ final layout by class with their worst slack.
      - low
      - One run of the testbench with a clock ratio that is not an integer.
      - the bench run ``+test=registers +period_ns=1.176`` (a ratio of 4.25)
+
+Review of release 1.4
+=====================
+
+Release 1.4 adds the base and metal revision fields of the ID (document
+"Write ordering unit interface", section "Identification") and the tie
+pairs behind the metal revision bits (document "Write ordering unit design
+specification", section "Identification"). Findings T1 to T5 came from the
+review of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Synthesis writes a flat netlist and keeps only the clock gates, so
+       the unread tie of each pair is removed, the used tie's constant
+       folds into the read multiplexer and repair gives the remaining
+       constant pin a tie of its own. The ID still reads right, so
+       equivalence and the testbench pass, and the base layers ship with
+       no pair to move.
+     - high
+     - Synthesis keeps both ties and both nets by the wrapper's instance
+       path, and they are placed and fixed before repair. The floorplan
+       check holds each revision net driven by its tie and feeding its
+       read register, with the other tie within two sites.
+     - the floorplan check, which must fail on a netlist without the pairs
+   * - T2
+     - The patch stages map a changed register input onto spare NAND2,
+       NOR2 and INV cells, so a flipped bit is built from spare gates and
+       the pair is never used. A move made by hand leaves the old tie's
+       net with a driver and no load, which the connection stage refuses.
+     - high
+     - A revision step in the patch stages moves the load to the other
+       tie's net and lets the old net keep only its driver.
+     - a rehearsal on release 1.4's layout: no spare cell used, two
+       changed nets per flipped bit, mask layers listed
+   * - T3
+     - A rejected single-beat write queues its B one cycle before
+       ``s_axi_bvalid`` rises, so a queued B with none on offer exists for
+       exactly one cycle. STATUS.idle read through the crossing samples one
+       fixed core phase at 1.0 and 5.0 ns, so a design whose STATUS.idle
+       looks at ``s_axi_bvalid`` alone passes ``idle_b``.
+     - medium
+     - ``+test=idle_b`` sweeps the alignment of the crossing over at least
+       six trials.
+     - ``+test=idle_b``, which must fail on a copy whose STATUS.idle looks
+       only at ``s_axi_bvalid``
+   * - T4
+     - The four-state reset check builds the RTL with a clock-gate model
+       only, so a wrapper that instantiates tie cells stops it on an
+       unresolved module, and its planted fault is missed.
+     - low
+     - Models of TIEHIx1 and TIELOx1 beside the clock-gate model, in the
+       same change as the wrapper. The reset check also reads the ID once.
+     - ``make reset-x`` and its planted fault in the sign-off
+   * - T5
+     - The patch sign-off's planted fault ``patch_base_not_release``
+       expects a message that the patch stage no longer prints, and the
+       base checksums are release 1.3's, so the rehearsal would end in
+       SIGNOFF FAIL or stop at the base check.
+     - medium
+     - The fault expects the current wording, and release 1.4's base
+       checksums are recorded from its clean sign-off before any patch.
+     - the patch sign-off of the rehearsal
