@@ -350,6 +350,12 @@ write that arrives after a flag may leave before it. Once two writes have
 left on different ports, or on one port with different tags, the order in
 which they reach memory is the fabric's.
 
+Rule 2 holds whatever the fabric does with ``awready``, because a raised
+``AWVALID`` stays high until its handshake. The ``AWVALID`` of a flag-class
+write is therefore first sampled high at an edge after the AW handshake of
+the previous flag-class write of its stream. AW handshakes of other writes,
+such as bulk writes on other ports, never let it rise earlier.
+
 .. list-table:: Requests that meet on one address or resource
    :header-rows: 1
    :widths: 45 55
