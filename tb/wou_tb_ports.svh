@@ -346,6 +346,19 @@
     fail($sformatf("port %0d tag %0d addr 0x%012h awlen %0d matches no expected write: %s", p, a.tag, a.address, a.length, difference));
   endfunction
 
+  // Read before the model records this handshake. Rule 2 must hold whatever awready does, so
+  // AWVALID may not be high at or before the previous flag-class write's handshake.
+  function automatic void check_after_predecessor(fabric_write f);
+    if (f.order == 0)
+      return;
+    if (model.flags_left[f.stream] < f.order)
+      fail($sformatf("%s: AWVALID high from edge %0d, before the stream's previous flag-class write had its AW handshake",
+                     f.describe(), f.first_valid_edge));
+    else if (f.first_valid_edge <= model.flag_left_edge[f.stream])
+      fail($sformatf("%s: AWVALID high from edge %0d, the stream's previous flag-class write had its AW handshake at edge %0d",
+                     f.describe(), f.first_valid_edge, model.flag_left_edge[f.stream]));
+  endfunction
+
   function automatic void fabric_aw_handshake(int p);
     fabric_aw_record a;
     a = new();
@@ -391,6 +404,7 @@
         a.write = f;
         f.aw_edge = edge_count;
         f.first_valid_edge = aw_first_edge[p];
+        check_after_predecessor(f);
         problem = model.flag_leaves(f, edge_count);
         if (problem != "")
           fail(problem);

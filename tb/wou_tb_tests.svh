@@ -1060,6 +1060,70 @@
     end
   endtask
 
+  // A flag waits at a busy port behind a bulk AW on offer, and the interrupt that follows it
+  // reaches a port with no AW waiting, open or closed until after the flag has left. Other bulk
+  // AWs leave first on the flag's port or on a third port, which opens before the flag's. Lone
+  // flags of other streams pass the ports beforehand, one of four on the port that opens
+  // first, at a position that moves with the trial.
+  task automatic corner_idle_successor();
+    for (int trial = 0; trial < 16; trial++) begin
+      int stream;
+      int first_open;
+      int flag_port;
+      int interrupt_port;
+      int position;
+      int waited;
+      host_write lone;
+      host_write flag;
+      host_write interrupt;
+      stream = int'(below(512));
+      first_open = (trial + trial / 4) % 4;
+      position = trial / 4;
+      interrupt_port = other_port(first_open);
+      flag_port = first_open;
+      if (trial % 2 == 1)
+        while (flag_port == first_open || flag_port == interrupt_port)
+          flag_port = int'(below(4));
+
+      // lone flags, each gone before the next
+      for (int i = 0; i < 4; i++) begin
+        lone = flag_write((stream + 1 + i) % 512, i == position ? first_open : other_port(first_open), 1 + i % 2);
+        send(lone);
+        drain(1000);
+      end
+
+      // bulk AWs of other streams on offer at the closed ports
+      aw_ready_hold[first_open] = 1'b1;
+      aw_ready_hold[flag_port] = 1'b1;
+      aw_ready_hold[interrupt_port] = (trial / 2) % 2 == 1;
+      send(bulk_write((stream + 5) % 512, port_address(first_open), 1));
+      if (flag_port != first_open)
+        send(bulk_write((stream + 6) % 512, port_address(flag_port), 1));
+      waited = 0;
+      while (m_awvalid[first_open] !== 1'b1 || m_awvalid[flag_port] !== 1'b1) begin
+        wait_edges(1);
+        waited++;
+        if (waited > 1000) begin
+          fail($sformatf("idle successor, trial %0d: no bulk AW on offer at the closed ports", trial));
+          finish_run();
+        end
+      end
+      flag = flag_write(stream, flag_port, 1);
+      interrupt = flag_write(stream, interrupt_port, 2);
+      send(flag);
+      send(interrupt);
+      wait_until_sent(interrupt, 1000);
+      wait_edges(30);
+
+      aw_ready_hold[first_open] = 1'b0;
+      wait_edges(3 + trial % 3);
+      aw_ready_hold[flag_port] = 1'b0;
+      wait_edges(6);
+      aw_ready_hold[interrupt_port] = 1'b0;
+      drain(1000);
+    end
+  endtask
+
   // Model-check case: an update behind closes. Four B responses of the stream in one cycle
   // while flags of four idle streams arrive around them, then a flag of the stream.
   task automatic corner_update_behind_closes();
@@ -1485,6 +1549,7 @@
     corner_aw_ahead_of_w();
     corner_fast_b_after_flag();
     corner_busy_predecessor();
+    corner_idle_successor();
     corner_update_behind_closes();
     corner_count_wrap();
     corner_epoch_wrap();
