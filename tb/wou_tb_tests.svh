@@ -2006,8 +2006,65 @@
     if (s_axi_bvalid !== 1'b0)
       fail("host B on offer after every write was answered");
     reg_expect(REG_STATUS, 32'h3, "STATUS after the last host B");
+    idle_b_sweep();
     host_bready_percent = 100;
     finish_test();
+  endtask
+
+  // SWEEP OVER THE CROSSING
+  // A lone rejected single-beat write queues its B a cycle before s_axi_bvalid rises, and a
+  // STATUS read samples one fixed core phase of the 5:1 crossing. The W beat is held until the
+  // read has raised reg_req and then handed over one edge later each trial, so the sampled
+  // cycle moves from the B on offer back through the queued B to the W beat still waiting.
+  task automatic idle_b_sweep();
+    for (int trial = 0; trial < 12; trial++) begin
+      host_write w;
+      logic [31:0] value;
+      longint request_edge;
+      longint offer_edge;
+      int waited;
+      w = make_write(int'(below(512)), 3, port_address(int'(below(4))), 1, 6, BURST_INCR, 1'b0);
+      w.w_delay = 1000000;
+      send(w);
+      waited = 0;
+      while (!w.aw_done) begin
+        wait_edges(1);
+        waited++;
+        if (waited > 200) begin
+          fail($sformatf("sweep trial %0d: %s not accepted", trial, w.describe()));
+          finish_run();
+        end
+      end
+      wait_edges(10);
+
+      offer_edge = -1;
+      fork
+        reg_read(REG_STATUS, value);
+        begin
+          while (reg_phase != 1)
+            @(negedge clk);
+          request_edge = edge_count + 1;
+          w.w_delay = int'(edge_count - w.aw_edge) + trial + 1;
+          while (s_axi_bvalid !== 1'b1 && edge_count - w.aw_edge < 400)
+            wait_edges(1);
+          offer_edge = edge_count + 1;
+        end
+      join
+      if (value !== 32'h1)
+        fail($sformatf("STATUS read 0x%08h with a rejected write's host B held, expected 0x00000001 (sweep trial %0d, W handshake at edge %0d)",
+                       value, trial, w.w_done_edge));
+      if (!w.w_done || s_axi_bvalid !== 1'b1) begin
+        fail($sformatf("sweep trial %0d: no host B on offer for %s", trial, w.describe()));
+        finish_run();
+      end
+      note($sformatf("sweep trial %0d: reg_req high from edge %0d, W handshake at edge %0d, s_axi_bvalid high from edge %0d",
+                     trial, request_edge, w.w_done_edge, offer_edge));
+
+      // the B stays on offer until it is taken
+      take_host_b(w, 2'd2);
+      wait_edges(40);
+      reg_expect(REG_STATUS, 32'h3, $sformatf("STATUS after the host B of sweep trial %0d", trial));
+    end
   endtask
 
   // RUN SELECTION
