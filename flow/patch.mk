@@ -23,6 +23,11 @@ PATCH_BASE_SUMS := eco/base.sha256
 # of the patch's new nets
 PATCH_KINDS := INV=INVx2_ASAP7_75t_R NAND2=NAND2x1_ASAP7_75t_R NOR2=NOR2x1_ASAP7_75t_R XOR2=XOR2x1_ASAP7_75t_R
 PATCH_NET_PREFIX := patch_n
+
+# Metal revision bits, each a pair of tie cells of which one drives the ID
+# register's read path. A new revision moves a bit's loads to the other tie.
+PATCH_REVISION_BITS := $(foreach bit,0 1 2 3,u_regs.u_revision_$(bit))
+
 PATCH_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(PATCH_FLOW)) \
 	PATCH_DIR=$(abspath $(PATCH_LAYOUT)) PATCH_FINAL_DIR=$(abspath $(PATCH_FINAL_DIR)) PATCH_NET_PREFIX=$(PATCH_NET_PREFIX)
 
@@ -78,7 +83,7 @@ patch-synth: patch-sources
 
 # CONE COMPARISON AND MAPPING
 $(PATCH_MAP)/inputs.stamp: FORCE
-	@scripts/stamp.sh $@ '$(PATCH_KINDS) $(PATCH_NET_PREFIX) $(PATCH_SOLVER_RLIMIT) $(SOLVER_VERSION)' $(FINAL_DIR)/$(TOP).v \
+	@scripts/stamp.sh $@ '$(PATCH_KINDS) $(PATCH_NET_PREFIX) $(PATCH_REVISION_BITS) $(PATCH_SOLVER_RLIMIT) $(SOLVER_VERSION)' $(FINAL_DIR)/$(TOP).v \
 		$(FINAL_DIR)/$(TOP).def $(PATCH_SYNTH) flow/patch_cones.py $(SLOW_LIBS) $(MACRO_LIBS)
 
 $(PATCH_MAP)/patch.tcl: $(PATCH_MAP)/inputs.stamp
@@ -87,7 +92,8 @@ $(PATCH_MAP)/patch.tcl: $(PATCH_MAP)/inputs.stamp
 	@python3 flow/patch_cones.py --base $(FINAL_DIR)/$(TOP).v --new $(PATCH_SYNTH) --def $(FINAL_DIR)/$(TOP).def \
 		$(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --lef ,$(GDS_LEFS)) \
 		--hold test_mode=0 --hold scan_en=0 --spare-prefix spare_ $(addprefix --spare-cell ,$(PATCH_KINDS)) \
-		--net-prefix $(PATCH_NET_PREFIX) --jobs $(PATCH_SOLVER_JOBS) --solver-rlimit $(PATCH_SOLVER_RLIMIT) \
+		--net-prefix $(PATCH_NET_PREFIX) $(addprefix --revision ,$(PATCH_REVISION_BITS)) \
+		--jobs $(PATCH_SOLVER_JOBS) --solver-rlimit $(PATCH_SOLVER_RLIMIT) \
 		--workdir $(PATCH_MAP) --tcl $@.part --report $(PATCH_MAP)/patch.rpt > $(PATCH_MAP)/patch.log 2>&1 \
 		|| { tail -n 20 $(PATCH_MAP)/patch.log; exit 1; }
 	rm -f $(PATCH_MAP)/*.smt2

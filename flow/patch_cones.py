@@ -514,6 +514,67 @@ def compare_points(netlist, library):
     return points
 
 
+# REVISION BITS
+
+REVISION_TIES = (("u_tie_high", 1), ("u_tie_low", 0))
+
+
+def revision_nets(netlist, library, bit, label):
+    """{tie: (net, loads)} of one revision bit, and the tie whose net has loads."""
+    nets = {}
+    for tie, value in REVISION_TIES:
+        instance = f"{bit}.{tie}"
+        if instance not in netlist.instances:
+            fail(f"revision bit {bit}: {label} netlist has no tie cell {instance}")
+        cell, connections = netlist.instances[instance]
+        info = library.get(cell)
+        functions = list(info["functions"].items()) if info and info["kind"] == "comb" else []
+        if len(functions) != 1 or functions[0][1] is None or functions[0][1].op != "const" \
+                or functions[0][1].name != value:
+            fail(f"revision bit {bit}: {instance} ({cell}) in the {label} netlist is not a tie cell of value {value}")
+        net = connections.get(functions[0][0])
+        if net is None:
+            fail(f"revision bit {bit}: output of {instance} is unconnected in the {label} netlist")
+        # A port or an assignment cannot be moved by reconnecting cell pins
+        if net in netlist.outputs or net in netlist.assigns.values():
+            fail(f"revision bit {bit}: net {net} of {instance} reaches a port or an assignment in the {label} netlist")
+        nets[tie] = (net, list(netlist.loads.get(net, [])))
+    loaded = [tie for tie, (net, loads) in nets.items() if loads]
+    if len(loaded) != 1:
+        state = "both nets have loads" if loaded else "neither net has a load"
+        fail(f"revision bit {bit}: {state} in the {label} netlist")
+    return nets, loaded[0]
+
+
+def revision_moves(base, new, library, bits):
+    """Moves the loads of each revision bit whose read tie differs in the
+    new netlist to the other tie's net of the base, and returns the moves
+    and every revision tie net of the base."""
+    pattern = re.compile(r"(.*)\.(" + "|".join(tie for tie, _ in REVISION_TIES) + r")$")
+    for netlist, label in ((base, "base"), (new, "new")):
+        found = {pattern.match(name).group(1) for name in netlist.instances if pattern.match(name)}
+        unknown = sorted(found - set(bits))
+        if unknown:
+            fail(f"the {label} netlist holds revision ties of bits that are not listed: {unknown}")
+    moves = []
+    tie_nets = set()
+    for bit in bits:
+        base_nets, base_tie = revision_nets(base, library, bit, "base")
+        _, new_tie = revision_nets(new, library, bit, "new")
+        tie_nets |= {net for net, _ in base_nets.values()}
+        if base_tie == new_tie:
+            moves.append((bit, base_tie, new_tie, None, None, []))
+            continue
+        old_net, loads = base_nets[base_tie]
+        new_net = base_nets[new_tie][0]
+        for instance, pin in loads:
+            base.instances[instance][1][pin] = new_net
+        base.loads[new_net] = loads
+        base.loads[old_net] = []
+        moves.append((bit, base_tie, new_tie, old_net, new_net, loads))
+    return moves, tie_nets
+
+
 # PLACEMENT
 
 def read_placement(path):
@@ -649,6 +710,8 @@ def main():
     parser.add_argument("--spare-prefix", required=True)
     parser.add_argument("--spare-cell", action="append", required=True, help="KIND=CELL")
     parser.add_argument("--net-prefix", required=True)
+    parser.add_argument("--revision", action="append", default=[],
+                        help="instance of a metal revision bit, holding the ties u_tie_high and u_tie_low")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--workdir", required=True, help="folder for the solver's files")
@@ -666,6 +729,12 @@ def main():
     new = Netlist(options.new)
     base.connect(library)
     new.connect(library)
+
+    # Revision bits
+    # A bit whose loads sit on the other tie in the new netlist has them
+    # moved in the base first, so that its read register compares equal and
+    # needs no spare cell.
+    moves, revision_tie_nets = revision_moves(base, new, library, options.revision)
     base_sim = Simulator(base, library, held)
     new_sim = Simulator(new, library, held)
 
@@ -702,8 +771,9 @@ def main():
         undriven = sorted(simulator.undriven - set(held))
         if undriven:
             fail(f"{name} netlist reads undriven nets, first {undriven[:5]}")
-    if not changed:
-        fail("no point of the new netlist differs from the base netlist")
+    moved = [move for move in moves if move[5]]
+    if not changed and not moved:
+        fail("no point of the new netlist differs from the base netlist and no revision bit changed")
 
     # Signatures of every base net that a patch may read
     spare_prefix = options.spare_prefix
@@ -712,7 +782,7 @@ def main():
         instance = base.driver.get(net, (None,))[0]
         if instance is not None and instance.startswith(spare_prefix):
             continue
-        if net in held:
+        if net in held or net in revision_tie_nets:
             continue
         by_signature.setdefault(base_sim.signature(net), []).append(net)
 
@@ -757,6 +827,18 @@ def main():
         report.append("    by unit: " + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items())))
         for key in undecided[:10]:
             report.append(f"    {key}")
+    report.append(f"revision bits {len(moves)}: {len(moved)} moved to the other tie, "
+                  f"{len(moves) - len(moved)} unchanged")
+    for bit, base_tie, new_tie, old_net, new_net, loads in moves:
+        if not loads:
+            report.append(f"  {bit}: {base_tie} in both netlists")
+            continue
+        report.append(f"  {bit}: {base_tie} in the base, {new_tie} in the new netlist, "
+                      f"{len(loads)} load{'s' if len(loads) > 1 else ''} moved from {old_net} to {new_net}")
+        for instance, pin in sorted(loads):
+            report.append(f"    {instance}/{pin}")
+            tcl_lines.append(f"lappend patch(reconnect) [list {{{instance}}} {pin} {{{new_net}}}]")
+        tcl_lines.append(f"lappend patch(revision) [list {{{bit}.{base_tie}}} {{{bit}.{new_tie}}}]")
     used = []
     net_count = 0
     for key in changed:
