@@ -1,7 +1,8 @@
 # Settings of the metal-only patch, kept apart from config.tcl so that the
 # base layout's stages do not rerun when they change.
 
-# Layers that the patch's new wires may use. Pin access needs V1 and M2;
-# the layers above top_layer keep release 1.2's wires.
+# Layers that the patch's new wires may use. Pin access needs V1 and M2.
+# A changed net loses all of its old wiring, so the layers above top_layer
+# change only where such wiring is removed.
 set patch(bottom_layer) M2
 set patch(top_layer) M3

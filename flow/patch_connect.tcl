@@ -9,6 +9,7 @@ read_db $::env(PATCH_BASE_DB)
 set block [ord::get_db_block]
 set patch(cells) {}
 set patch(reconnect) {}
+set patch(revision) {}
 source $::env(PATCH_CONNECTIONS)
 if {[llength $patch(cells)] == 0 && [llength $patch(reconnect)] == 0} {
   error "the patch connects nothing"
@@ -29,7 +30,9 @@ proc find_net {name} {
 
 
 # Spare cells keep their places and masters; only their pins move from the
-# cluster's tie net to the patch's nets.
+# cluster's tie net to the patch's nets. The revision ties' nets are
+# dont_touch, which odb enforces on disconnect and connect, so the flag is
+# lifted for the move and set again after it.
 proc connect_pin {inst pin net_name} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -38,10 +41,42 @@ proc connect_pin {inst pin net_name} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set ::changed [$old getName] 1
+    set kept [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $kept
   }
-  $iterm connect [find_net $net_name]
+  set net [find_net $net_name]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
+proc tie_net {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "revision tie $name not found"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "revision tie $name drives no net"
+}
+
+proc pin_counts {net} {
+  set drivers 0
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  return [list $drivers $loads]
 }
 
 # SPARE CELLS
@@ -83,21 +118,34 @@ foreach entry $patch(reconnect) {
   puts $report "input $name/$pin now on $net"
 }
 
-# A tie net keeps the tie cell and whatever spare inputs remain; one left
-# with its driver alone would be an antenna of no use, and is an error.
+# REVISION BITS
+# The moves themselves are reconnections above. The old tie keeps its cell
+# and its net with the driver alone, so that a later revision can move the
+# loads back.
+set driver_only [dict create]
+foreach entry $patch(revision) {
+  lassign $entry old_tie new_tie
+  set old_net [tie_net $old_tie]
+  set new_net [tie_net $new_tie]
+  lassign [pin_counts $old_net] - old_loads
+  lassign [pin_counts $new_net] - new_loads
+  if {$old_loads != 0 || $new_loads == 0} {
+    error "revision tie $old_tie keeps $old_loads loads and $new_tie has $new_loads after the moves"
+  }
+  dict set driver_only [$old_net getName] 1
+  puts $report "revision $old_tie to $new_tie: [$old_net getName] left with its driver, loads on [$new_net getName]: $new_loads"
+}
+
+# A spare tie net keeps the tie cell and whatever spare inputs remain; one
+# left with its driver alone would be an antenna of no use, and is an error.
+# Only the old net of a revision bit may be left so.
 set changed_nets [lsort [dict keys $changed]]
 foreach name $changed_nets {
   set net [$block findNet $name]
-  set drivers 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      incr drivers
-    } else {
-      incr loads
-    }
+  lassign [pin_counts $net] drivers loads
+  if {$drivers == 1 && $loads == 0 && [dict exists $driver_only $name]} {
+    continue
   }
-  incr loads [llength [$net getBTerms]]
   if {$drivers != 1 || $loads < 1} {
     error "net $name has $drivers drivers and $loads loads after the patch"
   }
@@ -105,15 +153,26 @@ foreach name $changed_nets {
 
 # Every changed net loses its wires; all others keep theirs.
 set unrouted 0
+set removed_layers [dict create]
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach name $changed_nets {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {![$shape isVia]} {
+        dict set removed_layers [[$shape getTechLayer] getName] 1
+      }
+    }
     odb::dbWire_destroy $wire
     incr unrouted
   }
 }
 puts $report "spare cells used: $spare_count"
+puts $report "revision bits moved: [llength $patch(revision)]"
+puts $report "metal of the removed wiring: [lsort [dict keys $removed_layers]]"
 puts $report "nets whose pins changed: [llength $changed_nets] ($unrouted lost their wires)"
 foreach name $changed_nets {
   puts $report "  $name"

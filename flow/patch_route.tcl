@@ -67,7 +67,9 @@ global_route -verbose
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc $out/route_drc.rpt -verbose 1
 
-# Nets left open or with router violations stop the stage.
+# Nets left open or with router violations stop the stage. A changed net
+# with one pin is a revision tie left with its driver, which the connect
+# stage allowed, and has nothing to route.
 set violations 0
 if {[file exists $out/route_drc.rpt]} {
   set drc [open $out/route_drc.rpt]
@@ -79,15 +81,19 @@ if {[file exists $out/route_drc.rpt]} {
   close $drc
 }
 set unrouted {}
+set single {}
 dict for {name _} $changed {
   set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    lappend single $name
+  } elseif {[$net getWire] eq "NULL"} {
     lappend unrouted $name
   }
 }
 set report [open $out/route.rpt w]
 puts $report "held nets: $held with $shapes shapes, kept as fixed metal"
-puts $report "routed nets: [dict size $changed] on $bottom to $top"
+puts $report "routed nets: [expr {[dict size $changed] - [llength $single]}] on $bottom to $top"
+puts $report "nets left with their driver alone: [llength $single] $single"
 puts $report "router violations: $violations"
 puts $report "nets without wires: [llength $unrouted] $unrouted"
 close $report

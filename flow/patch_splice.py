@@ -32,6 +32,16 @@ def net_statements(lines, path):
     return statements
 
 
+def pin_count(statement):
+    tokens = " ".join(statement).split()
+    count = 0
+    index = 2
+    while index < len(tokens) and tokens[index] == "(":
+        count += 1
+        index = tokens.index(")", index) + 1
+    return count
+
+
 def main():
     if len(sys.argv) != 5:
         fail("usage: patch_splice.py CONNECTED.def ROUTED.def CHANGED_NETS.txt OUT.def")
@@ -56,8 +66,9 @@ def main():
     missing = sorted(changed - set(routed_text))
     if missing:
         fail(f"{routed_path} lacks the changed nets {missing[:5]}")
+    # A revision tie left with its driver has one pin and no wiring
     for name, text in routed_text.items():
-        if not any("ROUTED" in line for line in text):
+        if not any("ROUTED" in line for line in text) and pin_count(text) > 1:
             fail(f"changed net {name} has no wiring in {routed_path}")
 
     output = []
