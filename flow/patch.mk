@@ -164,7 +164,8 @@ patch: patch-synth
 
 # PATCH PICTURE
 # The whole layout, dimmed, with a frame around the patch, beside the
-# patch's area with its rerouted nets and the used spare cells framed.
+# patch's area with its rerouted nets, and the used spare cells and revision
+# ties framed.
 PATCH_PICTURE := doc/images/wou_patch.png
 
 $(PATCH_FINAL_DIR)/wou_patch.png: $(PATCH_FINAL_DIR)/$(TOP).def $(PATCH_LAYOUT)/changed_nets.txt flow/patch_picture.tcl

@@ -44,11 +44,13 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {[string match $spares(prefix)* [$inst getName]] && ![string match $spares(prefix)*_low [$net getName]]} {
       dict set used [$inst getName] $inst
+    } elseif {![string match $spares(prefix)* [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+      dict set used [$inst getName] $inst
     }
   }
 }
 if {[dict size $used] == 0} {
-  error "no used spare cell on the rerouted nets"
+  error "no used spare cell or revision tie on the rerouted nets"
 }
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
@@ -85,7 +87,7 @@ draw $::env(PICTURE_WHOLE) [microns [list [$die xMin] [$die yMin] [$die xMax] [$
 draw $::env(PICTURE_ZOOM) [microns $zoom] $zoom_resolution
 
 # Rectangles in each picture's pixels (origin at the top left): the zoomed
-# area in the whole layout, each used spare cell in the zoom
+# area in the whole layout, each used spare cell and revision tie in the zoom
 set boxes [open $::env(PICTURE_BOXES) w]
 lassign $zoom x0 y0 x1 y1
 puts $boxes [format "whole rectangle %d,%d %d,%d" [expr {round(($x0 - [$die xMin]) / $whole_resolution)}] \
@@ -98,4 +100,4 @@ dict for {name inst} $used {
     [expr {round(($y1 - [$box yMin]) / $zoom_resolution)}]]
 }
 close $boxes
-puts "drawn: [dict size $changed] rerouted nets, [dict size $used] used spare cells"
+puts "drawn: [dict size $changed] rerouted nets, [dict size $used] used spare cells and revision ties"
