@@ -1,5 +1,5 @@
 # METAL-ONLY REVISION
-# The routed layout of release 1.2 against the patched one. Neither file is
+# The release's routed layout against the patched one. Neither file is
 # built from here.
 PATCH_FINAL_DIR ?= $(BUILD)/patch/flow/final
 BASE_FINAL_DIR ?= $(BUILD)/flow/final

@@ -11,8 +11,8 @@ gds = "build/patch/flow/final/wou.gds"
 [frozen]
 start = "build/flow/final/wou.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.2.1 changes release 1.2 in metal only: spare cells are connected and only the nets whose pins changed are routed again, on M2 and M3"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change of release 1.4: the revision step moves a bit's loads to its other tie cell, or spare cells are connected, and only the nets whose pins changed are routed again, on the lower metal layers (new wires on M2 and M3, old wires of the revision nets removed up to M5)"
 
 [[mode]]
 name = "func"
@@ -203,7 +203,7 @@ needs = ["build/patch/handoff/wou.lef", "build/patch/flow/final/wou.def"]
 name = "patch_base_not_release"
 build = "sh -c 'echo \"// planted\" >> build/flow/final/wou.v'"
 command = "make patch-base-check THREADS=4"
-says = "FAIL the base is not release 1.2's layout"
+says = "FAIL the base is not the released layout"
 needs = ["build/flow/final/wou.v", "build/flow/final/wou.def"]
 
 [[fault]]
