@@ -90,11 +90,9 @@ set floorplan(pin_hor_layer) M4
 set floorplan(pin_ver_layer) M5
 # Signal pins of release 1.2.1, which the chip's floorplan holds
 set floorplan(pin_footprint) $flow(root)/signoff/footprint/wou_release_1.2.1.def
-# Metal revision tie pairs: one pair a row, stacked from this height above
-# the south edge, at the middle of the register port's read data pins
+# Metal revision tie pairs, found by the wrapper's path
 set floorplan(revision_wrapper) u_regs.u_revision_
 set floorplan(revision_bits) 4
-set floorplan(revision_rise) 20.0
 
 # OVERLAY
 set overlay(padding_sites) 1

@@ -64,6 +64,104 @@ if {$place(routability_driven)} {
 }
 global_placement {*}$options
 
+# REVISION TIES
+# Each metal revision bit's pair goes beside the cell that reads it, so
+# that its net and the other tie's stay on the lowest layers, where a
+# metal-only change of the bit moves one connection. The pair is abutted
+# (low tie to the west) in the row nearest the load and fixed before any
+# repair. It slides along the row, alternately east and west by whole
+# sites, until it overlaps no fixed cell.
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set report [open $out/revision.rpt w]
+for {set bit 0} {$bit < $floorplan(revision_bits)} {incr bit} {
+  set wrapper $floorplan(revision_wrapper)$bit
+  set low [$block findInst $wrapper.u_tie_low]
+  set high [$block findInst $wrapper.u_tie_high]
+  if {$low eq "NULL" || $high eq "NULL"} {
+    error "revision bit $bit: tie pair of $wrapper missing"
+  }
+  set read_net [[$low findITerm L] getNet]
+  if {[llength [$read_net getITerms]] < 2} {
+    set read_net [[$high findITerm H] getNet]
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$read_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    error "revision bit $bit: neither tie has a load"
+  }
+  set load_x [expr {$sum_x / $loads}]
+  set load_y [expr {$sum_y / $loads}]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box xMin] > $load_x || [$box xMax] < $load_x} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] + [$box dy] / 2 - $load_y)}]
+    if {$row eq "" || $distance < $best} {
+      set row $candidate
+      set best $distance
+    }
+  }
+  if {$row eq ""} {
+    error "revision bit $bit: no row under its load"
+  }
+  set row_box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set origin_x [lindex [$row getOrigin] 0]
+  set y [$row_box yMin]
+  set width [expr {[[$low getMaster] getWidth] + [[$high getMaster] getWidth]}]
+  set height [[$low getMaster] getHeight]
+  set start [expr {$origin_x + (($load_x - $width / 2 - $origin_x) / $site_width) * $site_width}]
+  set x ""
+  for {set step 0} {$step < 400 && $x eq ""} {incr step} {
+    set candidate_x [expr {$start + (($step + 1) / 2) * ($step % 2 ? 1 : -1) * $site_width}]
+    if {$candidate_x < [$row_box xMin] || $candidate_x + $width > [$row_box xMax]} {
+      continue
+    }
+    set clear 1
+    foreach box $fixed_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $candidate_x + $width && $x1 > $candidate_x && $y0 < $y + $height && $y1 > $y} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set x $candidate_x
+    }
+  }
+  if {$x eq ""} {
+    error "revision bit $bit: no free place near its load"
+  }
+  foreach inst [list $low $high] place_x [list $x [expr {$x + [[$low getMaster] getWidth]}]] {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $place_x $y
+    $inst setPlacementStatus FIRM
+  }
+  lappend fixed_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  puts $report [format "bit %d  %-34s at %8.3f %8.3f um, %d loads at %8.3f %8.3f um" $bit [$read_net getName] \
+    [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] \
+    $loads [expr {double($load_x) / [$block getDbUnitsPerMicron]}] [expr {double($load_y) / [$block getDbUnitsPerMicron]}]]
+}
+close $report
+puts [read [open $out/revision.rpt]]
+
 # REPAIR AND LEGALIZE
 # Every input port gets a buffer of its own, also where a port register
 # sits right behind the pin, so that no input pin meets logic directly and
