@@ -51,18 +51,21 @@ RESET_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 reset-x: reset-x-rtl reset-x-synth
 
-# The RTL instantiates the clock gate and the tie cells of the kit.
+# The RTL instantiates the clock gate and the tie cells of the kit. The
+# bench expects the ID that the checked RTL's constants give.
 RTL_CELL_MODELS := $(wildcard model/cells/*.v)
+RESET_ID = $(shell tclsh scripts/id_value.tcl $(filter %/wou_regs.sv,$(RTL_FILES)))
+RESET_SIM_ARGS = +id=$(or $(RESET_ID),missing)
 
 reset-x-rtl: $(RTL_FILES) $(MACRO_MODELS) $(RTL_CELL_MODELS) $(RESET_BENCH)
 	@mkdir -p $(RESET_DIR)
 	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(RTL_CELL_MODELS) $(RESET_BENCH) > $(RESET_DIR)/rtl.f
-	$(call run_sim,$(SIM_RTL),$(RESET_DIR)/rtl.f,wou_reset_x_tb,$(RESET_DIR)/rtl.log,RESET X PASS)
+	$(call run_sim,$(SIM_RTL) $(RESET_SIM_ARGS),$(RESET_DIR)/rtl.f,wou_reset_x_tb,$(RESET_DIR)/rtl.log,RESET X PASS)
 
 reset-x-synth: $(RESET_NETLIST) $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(RESET_BENCH)
 	@mkdir -p $(RESET_DIR)
 	@{ cat $(CELL_MODELS)/cells.f; printf '%s\n' $(MACRO_MODELS) $(RESET_NETLIST) $(RESET_BENCH); } > $(RESET_DIR)/synth.f
-	$(call run_sim,$(SIM_GATES),$(RESET_DIR)/synth.f,wou_reset_x_tb,$(RESET_DIR)/synth.log,RESET X PASS)
+	$(call run_sim,$(SIM_GATES) $(RESET_SIM_ARGS),$(RESET_DIR)/synth.f,wou_reset_x_tb,$(RESET_DIR)/synth.log,RESET X PASS)
 
 # The final netlist carries the stitched chains, so scan_out is checked
 # behind their test_mode gates.
@@ -70,7 +73,7 @@ reset-x-final: $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(RESET_BENCH)
 	$(call require,$(CHECK_NETLIST))
 	@mkdir -p $(RESET_DIR)
 	@{ cat $(CELL_MODELS)/cells.f; printf '%s\n' $(MACRO_MODELS) $(CHECK_NETLIST) $(RESET_BENCH); } > $(RESET_DIR)/final.f
-	$(call run_sim,$(SIM_GATES),$(RESET_DIR)/final.f,wou_reset_x_tb,$(RESET_DIR)/final.log,RESET X PASS)
+	$(call run_sim,$(SIM_GATES) $(RESET_SIM_ARGS),$(RESET_DIR)/final.f,wou_reset_x_tb,$(RESET_DIR)/final.log,RESET X PASS)
 
 # EGRESS UNIT BENCH
 # UNIT_RTL names another RTL folder, such as a copy with a planted fault.

@@ -227,20 +227,25 @@ module wou_reset_x_tb;
 
   // ID READ
   // The revision bits come from tie cells, so the ID is read once after
-  // both resets to see that their models give known values.
-  localparam logic [31:0] ID_VALUE = 32'h574F_5520;
-
+  // both resets to see that their models give known values. The expected
+  // value comes from the RTL's constants (+id=HEX), since a metal-only
+  // change raises the metal revision.
+  logic [31:0] id_value;
   logic reg_req = 1'b0;
   bit id_read = 0;
 
   initial begin
+    if (!$value$plusargs("id=%h", id_value)) begin
+      $display("RESET X FAIL: no expected ID given (+id=HEX)");
+      $fatal(1, "no expected ID");
+    end
     wait (release_edge >= 0 && reg_rst_n === 1'b1);
     repeat (4) @(posedge reg_clk);
     reg_req <= 1'b1;
     do @(posedge reg_clk); while (reg_ack !== 1'b1);
-    if (reg_rdata !== ID_VALUE) begin
+    if (reg_rdata !== id_value) begin
       failures++;
-      $display("X FAIL ID reads %h, expected %h", reg_rdata, ID_VALUE);
+      $display("X FAIL ID reads %h, expected %h", reg_rdata, id_value);
     end
     reg_req <= 1'b0;
     id_read = 1;
