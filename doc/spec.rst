@@ -1224,7 +1224,11 @@ rebuild the release's layout, and it fails when ``eco/`` holds no patch.
 For release 1.2.1 they were these, now folded into the sources:
 
 - RTL: the ingress idle term gains ``(b_fill == 3'd0) & ~b_valid``, the
-  queued and the offered host B response.
+  queued and the offered host B response. A B is queued at the edge after
+  its write's last W handshake and goes on offer at the next edge when no
+  other B is on offer, so a queued B with ``s_axi_bvalid`` low lasts
+  exactly one cycle. A STATUS.idle that looked at ``s_axi_bvalid`` alone
+  would read 1 in that cycle.
 - Bench: the run ``+test=idle_b`` completes five writes at the fabric
   while ``s_axi_bready`` is low, checks that STATUS.idle reads 0 while any
   host B is held and 1 once the last is taken. It fails on release 1.2's
@@ -1357,12 +1361,20 @@ dont_touch. The name and the base revision fold like any other constant.
 Placement
 ---------
 
-The eight ties are placed near the register port, the two ties of a bit
-side by side and close to the read register of their bit. They are set to
-FIRM placement (FIXED in the DEF) before repair, so no later step moves,
-resizes, buffers or removes them. The floorplan check requires, for every
-bit, that the used revision net is driven by its tie and feeds the read
-register of its bit, and that the other tie lies within two sites.
+A floorplan stage of its own names each tie's net after its wrapper and
+marks cells and nets dont_touch. Placement then puts each pair beside the
+cell that reads the bit, right after global placement and before any
+repair: abutted, low tie to the west, in the row nearest that cell, slid
+along the row by whole sites off any fixed cell. The revision nets then
+stay on M1 to M3, the layers that a spare-cell patch changes anyway (run
+r17). The cells are FIRM (FIXED in the DEF), so no later step moves,
+resizes, buffers or removes them. The nets are
+``u_regs.u_revision_0.tie_low``, ``u_regs.u_revision_0.tie_high`` and so
+on. The floorplan check requires, for every bit, that both ties are fixed
+in one row at most two sites apart, that exactly one of the two nets has loads,
+that this net is driven by its tie alone and reaches the read register of
+its bit (``u_regs.read_hold``) through logic only. The planted fault
+``floorplan_revision_pairs_removed`` removes the unread ties and fails it.
 
 Flipping a bit
 --------------
