@@ -7,19 +7,19 @@ wou,bench_flag_heavy_beats_in_per_kcycle,998
 wou,bench_flag_release_max_cycles,8
 wou,bench_port_pair_min_beats_in_per_kcycle,1000
 wou,bench_same_stream_b_stall_cycles,0
-wou,cell_area_um2,10899.6
+wou,cell_area_um2,10870.1
 wou,core_area_um2,27310.6
 wou,die_area_um2,27310.6
-wou,excepted_endpoints,177
+wou,excepted_endpoints,171
 wou,exceptions,14
-wou,hold_slack_ns,0.004323
+wou,hold_slack_ns,0.005174
 wou,max_delays_ns,6
 wou,period_ns,1
-wou,power_mw,80.897
-wou,setup_slack_ns,0.018012
-wou,synth_cells,51621
-wou,timed_endpoints,73629
-wou,wire_length_um,737739
+wou,power_mw,80.7474
+wou,setup_slack_ns,0.025362
+wou,synth_cells,51818
+wou,timed_endpoints,73626
+wou,wire_length_um,736247
 wou-eco,bench_beats_in_per_kcycle,1000
 wou-eco,bench_beats_out_per_kcycle,1000
 wou-eco,bench_flag_chain_link_max_edges,1
