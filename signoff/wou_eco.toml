@@ -11,8 +11,8 @@ gds = "build/patch/flow/final/wou.gds"
 [frozen]
 start = "build/flow/final/wou.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change of release 1.4: the revision step moves a bit's loads to its other tie cell, or spare cells are connected, and only the nets whose pins changed are routed again, on the lower metal layers (new wires on M2 and M3, old wires of the revision nets removed up to M5)"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change of release 1.4: the revision step moves a bit's load to its other tie cell, or spare cells are connected, and only the nets whose pins changed are routed again (new wires on M2 and M3, old wires of the changed nets removed, up to M4)"
 
 [[mode]]
 name = "func"
