@@ -206,13 +206,17 @@ signoff: $(MACRO_POWER_LIBS)
 # patched layout, the sign-off command on the patch's configuration, and
 # the own checks and model comparison on the patched layout.
 PATCH_OWN_CHECKS = $(OWN_CHECKS) patch-base-check check-held-wiring check-mask-layers
+# --record makes the run write the patch configuration's figures to
+# runs/signoff.csv instead of comparing them, for the first patch on a
+# new release.
+PATCH_SIGNOFF_FLAGS ?=
 
 signoff-patch: $(MACRO_POWER_LIBS)
 	status=0; \
 	$(MAKE) patch || status=1; \
 	$(MAKE) $(PATCH_VARIABLES) handoff || status=1; \
 	mkdir -p $(PATCH)/signoff/$(TOP); \
-	signoff run $(PATCH_CONFIG) --out $(PATCH)/signoff/$(TOP) || status=1; \
+	signoff run $(PATCH_CONFIG) $(PATCH_SIGNOFF_FLAGS) --out $(PATCH)/signoff/$(TOP) || status=1; \
 	$(MAKE) $(PATCH_VARIABLES) OWN_CHECKS="$(PATCH_OWN_CHECKS)" own-checks || status=1; \
 	$(MAKE) $(PATCH_VARIABLES) model-compare || status=1; \
 	exit $$status
