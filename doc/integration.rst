@@ -26,10 +26,20 @@ unchanged apart from the ID register.
   tell releases 1.2, 1.2.1 and 1.3 apart by the ID. The document "Write
   ordering unit interface", section "Identification", gives the rule.
 - The block holds eight tie cells for the metal revision, two for each
-  bit, placed side by side near the register port and fixed. Four of them
+  bit, abutted beside the cell that reads the bit and fixed. Four of them
   drive a net without a load. The chip's flow must keep them all, as it
   keeps the spare cells, because a later metal-only revision flips a bit
-  by moving its load from one tie's net to the other's.
+  by moving its load from one tie's net to the other's. A flip changes M1,
+  M2 and V1 only (run r18).
+- The timing models were built again from release 1.4's layout (run r17).
+  At SS the model moved most at ``s_axi_awready`` and ``s_axi_bvalid``,
+  whose clock-to-output rose from 555.4 to 639.2 ps and from 557.5 to
+  631.6 ps. ``reg_rdata[0]`` fell from 547.9 to 494.5 ps. Input setup
+  went from -18.7 to -67.1 ps at ``s_axi_wdata[0]``, from -72.2 to
+  +0.5 ps at ``m0_axi_bvalid``, from -37.8 to -9.3 ps at
+  ``m3_axi_bvalid`` and from -131.1 to -119.8 ps at ``reg_addr[0]``. Every
+  port still meets its budget against the mean clock arrival, and the
+  model agrees with flat timing within 0.7 ps.
 
 Release 1.3
 ===========

@@ -990,7 +990,7 @@ builder runs, from the registers that it finds in the database:
 
 The picture (``make clock-picture``) shows every clock wire and clock cell
 with the macros, and the scripted trunk alone. It was drawn from the final
-layout of run r16.
+layout of run r17.
 
 Write buffer channel
 --------------------
@@ -1153,18 +1153,18 @@ and beside the macros, where fewer clusters lie within reach, the budget
 does not reach two clusters for every cell. The floorplan check requires a
 cluster within 15 um of every placed cell and two within 15 um of at least
 90% of them, and the spare stage reports the distance at which every cell
-has two. In run r16 the stage placed 99 clusters (1,238 cells, 157.5 um2)
-for 56,138 placed cells, where release 1.2 placed 96 clusters (1,200 cells)
-for 54,500. The floorplan check found two within 15 um of 93.0% of the
+has two. In run r17 the stage placed 100 clusters (1,250 cells, 158.9 um2)
+for 56,582 placed cells, where release 1.2 placed 96 clusters (1,200 cells)
+for 54,500. The floorplan check found two within 15 um of 94.0% of the
 placed cells, and the spare stage every cell's second cluster within
-23.9 um.
+23.5 um.
 
 .. image:: images/wou_spares.png
    :width: 300
    :alt: spare clusters framed over the cells and macros of the final layout
 
 The picture (``make spare-picture``) frames each cluster over the cells and
-macros of run r16's final layout.
+macros of run r17's final layout.
 
 Connections
 -----------
@@ -1183,7 +1183,7 @@ Connections
   clock net of ``clk``.
 - Hooking the spare flops to the tree costs one sink each, about 0.6% of
   the ``clk`` sinks, and their clock pin power. All spare cells together
-  draw 0.12 mW at the workload at 1 GHz (run r16), 0.37 uW of it leakage
+  draw 0.12 mW at the workload at 1 GHz (run r17), 0.37 uW of it leakage
   at TT.
 
 The spare stage sets every spare cell to FIRM placement (FIXED in the DEF),
@@ -1209,9 +1209,11 @@ Release 1.2.1 changed one status bit in the metal and via layers alone.
 STATUS.idle now also waits until no host B response is held in the unit
 (interface document, section "Registers"), so that software which waits
 for it before a core reset loses no B response. Its base layers were those
-of release 1.2. Release 1.3 has the change in its committed RTL and bench,
-and the stages below stay for a later metal-only change on release 1.3's
-layout. They have not been run on that layout yet.
+of release 1.2. Release 1.3 has the change in its committed RTL and bench.
+The stages below stay for a later metal-only change, and from release 1.4
+they also raise the metal revision of the ID (section "Identification").
+They were rehearsed on release 1.4's layout with a patch that only raises
+the metal revision (run r18).
 
 Sources
 -------
@@ -1244,7 +1246,7 @@ committed files by the stages of ``flow/stages.mk``. ``make
 patch-base-check`` compares its final netlist and DEF with the checksums in
 ``eco/base.sha256``, and the patch stops on any difference. ``make
 patch-base-record`` writes them from the release's clean sign-off build.
-They now hold release 1.3's (run r16), so the check needs no history of the
+They now hold release 1.4's (run r17), so the check needs no history of the
 repository.
 
 Cone comparison
@@ -1389,9 +1391,19 @@ sign-off proves the patched netlist, reads the new value.
 
 The cone comparison and mapping of section "Metal-only revision" would
 build the changed read register input from spare NAND2, NOR2 and INV cells
-and never use the pair. The patch stages must therefore make this move in a revision step of
-their own, and the connection stage must accept the old net with its
-driver and no load.
+and never use the pair. A revision step therefore runs ahead of the cone
+comparison (``flow/patch_cones.py``). For each bit it finds the two ties by
+the wrapper's path and their nets by the ties' output pins, sees which net
+has the loads in the base netlist and in the new synthesis, and where they
+differ moves every load to the other tie's net, in the base model that is
+compared and in the connection file. The read register then compares
+equal and no spare cell is used. The step stops on a missing tie, a pair
+with loads on both nets or on neither, and a revision tie outside the
+listed bits. The connection stage lets exactly the old revision nets keep
+their driver alone, any other such net still fails, and the routing stage
+routes the new net and leaves the old one without wires. In the rehearsal
+on release 1.4 (run r18) the move from revision 0 to 1 changed two nets,
+no cell, and the masks M1, M2 and V1.
 
 Manufacturability rules
 =======================
