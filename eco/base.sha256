@@ -1,2 +1,2 @@
-c85c314385d8c930f0f6ab03d9d313c03f46ae69c153bad9b96c8bced2263b2c  build/flow/final/wou.def
-e833c22b6bff8149ed3cf6999d90964f8654889932935d1afd405d24244084ed  build/flow/final/wou.v
+42328bb76f8f3056676f0f3cbc557494abec9d6532e00d66d18ec68d59070be7  build/flow/final/wou.def
+88eae16b9972a9006c84ad8a9015afa6bb4bf42c1432b3b805b5a4690e0e684a  build/flow/final/wou.v
