@@ -363,7 +363,9 @@ review of release 1.4.
        path, and they are placed and fixed before repair. The floorplan
        check holds each revision net driven by its tie and feeding its
        read register, with the other tie within two sites.
-     - the floorplan check, which must fail on a netlist without the pairs
+     - The floorplan check passes on run r17's layout and fails on the
+       planted fault ``floorplan_revision_pairs_removed`` (unread ties
+       removed) with ``FAIL  revision_ties`` (run r17).
    * - T2
      - The patch stages map a changed register input onto spare NAND2,
        NOR2 and INV cells, so a flipped bit is built from spare gates and
@@ -372,8 +374,9 @@ review of release 1.4.
      - high
      - A revision step in the patch stages moves the load to the other
        tie's net and lets the old net keep only its driver.
-     - a rehearsal on release 1.4's layout: no spare cell used, two
-       changed nets per flipped bit, mask layers listed
+     - Rehearsal on release 1.4's layout, revision 0 to 1 (run r18): no
+       spare cell and no cell changed, two nets changed, masks M1, M2 and
+       V1.
    * - T3
      - A rejected single-beat write queues its B one cycle before
        ``s_axi_bvalid`` rises, so a queued B with none on offer exists for
@@ -383,8 +386,9 @@ review of release 1.4.
      - medium
      - ``+test=idle_b`` sweeps the alignment of the crossing over at least
        six trials.
-     - ``+test=idle_b``, which must fail on a copy whose STATUS.idle looks
-       only at ``s_axi_bvalid``
+     - ``+test=idle_b`` with twelve trials passes (run r17) and fails on a
+       copy whose STATUS.idle looks only at ``s_axi_bvalid``, at trial 2 or
+       3 of seeds 1 to 8 (run record r17).
    * - T4
      - The four-state reset check builds the RTL with a clock-gate model
        only, so a wrapper that instantiates tie cells stops it on an
@@ -392,7 +396,10 @@ review of release 1.4.
      - low
      - Models of TIEHIx1 and TIELOx1 beside the clock-gate model, in the
        same change as the wrapper. The reset check also reads the ID once.
-     - ``make reset-x`` and its planted fault in the sign-off
+     - ``make reset-x`` passes with the ID read and its planted fault
+       ``reset_x_awvalid_without_reset`` fails it (run r17). It expects the
+       checked RTL's ID, so it also passes on the rehearsal's patched
+       netlist (run r18).
    * - T5
      - The patch sign-off's planted fault ``patch_base_not_release``
        expects a message that the patch stage no longer prints, and the
@@ -401,4 +408,5 @@ review of release 1.4.
      - medium
      - The fault expects the current wording, and release 1.4's base
        checksums are recorded from its clean sign-off before any patch.
-     - the patch sign-off of the rehearsal
+     - The patch sign-off of the rehearsal (run r18), with
+       ``patch_base_not_release`` among its planted faults.

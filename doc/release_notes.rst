@@ -14,35 +14,48 @@ interface", section "Identification".
 Release 1.4
 ===========
 
-Release 1.4 is release 1.3 with an ID register from which software can
-tell releases apart. Function, pins, pin order and outline are those of
-release 1.3, and the ID value is the only difference seen at the ports and
-registers.
+Release 1.4 is release 1.3 with an ID from which software can tell
+releases apart, on new base layers in the same footprint and at 1 GHz.
+Function, pins, pin order and outline are those of release 1.3, and the
+ID's value is the only difference seen at the ports and registers. It was
+built and signed off by run r17 from commit 3865653.
 
-What changed:
+Verdict: ``make signoff`` on a clean checkout gave SIGNOFF PASS with all 31
+checks, ``frozen`` against release 1.2.1's footprint, ``equiv`` and 14
+planted faults included. Every own check and ``make model-compare`` passed
+on the same database, and the sign-off command's release run on the same
+build gave SIGNOFF PASS, with ``signoff/pending`` empty.
+
+What changed (run record r17):
 
 - ID reads 0x574F5520. Bits [31:8] hold the name 0x574F55 ("WOU"), bits
-  [7:4] the base revision, an RTL constant that is raised by every release
-  whose base layers change (2 in release 1.4), and bits [3:0] the metal
+  [7:4] the base revision, an RTL constant raised by every release whose
+  base layers change (2 in release 1.4), and bits [3:0] the metal
   revision, 0 in a base release.
 - Each metal revision bit is driven by a tie cell in the wrapper
-  ``wou_revision_bit``, with a tie cell of the other value placed beside
-  it on a net of its own. A later metal-only change can then flip the bit
-  by moving one connection in the lower metal layers, without a spare
-  cell. Synthesis keeps both ties and both nets of each bit (document
-  "Write ordering unit design specification", section "Identification").
-- The bench checks the new ID. The locked testbench and the register unit
-  bench expect 0x574F5520, and the four-state reset check reads the ID
-  once after both resets, with models of both tie cells beside the
-  clock-gate model. The run ``+test=idle_b`` sweeps the alignment of the
-  register-port crossing, so a STATUS.idle that looks only at
-  ``s_axi_bvalid`` fails it (document "Design review of the plan",
-  section "Review of release 1.4").
-- The README covers the current release alone, and the history of
-  releases, with how each is rebuilt, is kept in these notes.
+  ``wou_revision_bit``, with a tie cell of the other value beside it on a
+  net of its own. Synthesis keeps both ties and both nets, placement fixes
+  each pair beside the cell that reads it, and the floorplan check holds
+  the pairs. The patch stages gained a revision step that flips a bit by
+  moving its load to the other tie (rehearsal, run record r18: no spare
+  cell, two nets, masks M1, M2 and V1).
+- The bench checks the new ID, and the four-state reset check reads it
+  once after both resets. A new check holds a flag-class write's AWVALID
+  until after its predecessor's AW handshake, which catches the mutant
+  that only the egress unit bench caught in release 1.3 (28 of 30 mutants,
+  27 in run r16). The run ``+test=idle_b`` sweeps a rejected write's W
+  handshake over twelve alignments of the register-port crossing, so a
+  STATUS.idle that looks only at ``s_axi_bvalid`` fails it.
+- The README covers the current release alone, and these notes keep the
+  history.
 
-Release 1.4 is built and signed off by ``make signoff`` on a clean
-checkout, as release 1.3 was.
+Figures (run r17, against release 1.3's run r16): setup at SS +25.4 ps
+(+18.0), hold at FF +5.2 ps (+4.3), skew and insertion at SS 49.0 and
+327.6 ps (60.5 and 337.7), port skew 31.4 ps (35.0), SLVT 7.1% (12.6%), IR
+drop 0.56 and 0.69% (0.59 and 0.69%), power 80.7 mW (80.9), synthesized
+cells 51,818 (51,621), placed cells 62,300 (62,103), coverage 100% and
+98.7%, model comparison 0.7 ps (0.5). Rebuild: ``make signoff`` on a
+checkout of commit 3865653.
 
 Release 1.3
 ===========

@@ -181,3 +181,13 @@ file named in the first column.
      - 0
      - 10,900
      - 62,103
+   * - r17 release 1.4
+     - 3865653
+     - clean ``make signoff`` (PASS), own checks, hand-off views, release run
+     - +25.4
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 10,870
+     - 62,300
