@@ -45,13 +45,10 @@ PATCH_VARIABLES = FLOW=$(PATCH_FLOW) CHECKS_OUT=$(PATCH)/checks SIGNOFF_OUT=$(PA
 
 .PHONY: patch patch-base-check patch-base-record patch-sources patch-synth patch-map patch-layout patch-final
 
-# The patch is built from the base's folders only. With PATCH_VARIABLES
-# the folders of flow/stages.mk are the patched design's, which no stage
-# may build, so the rules below are left out.
-ifneq ($(abspath $(FLOW)),$(abspath $(PATCH_FLOW)))
-
 # BASE
-# The base must be the current release's final netlist and DEF byte for byte.
+# The base must be the current release's final netlist and DEF byte for
+# byte. The check stands outside the patch's own rules, so that the own
+# checks of the patched design (PATCH_VARIABLES) run it too.
 patch-base-check:
 	$(call require,$(PATCH_BASE_SUMS) $(BASE_FINAL_DIR)/$(TOP).def $(BASE_FINAL_DIR)/$(TOP).v)
 	@echo "base layout against $(PATCH_BASE_SUMS):"
@@ -63,6 +60,11 @@ patch-base-record:
 	$(call require,$(BASE_FINAL_DIR)/$(TOP).def $(BASE_FINAL_DIR)/$(TOP).v)
 	sha256sum $(BASE_FINAL_DIR)/$(TOP).def $(BASE_FINAL_DIR)/$(TOP).v > $(PATCH_BASE_SUMS)
 	cat $(PATCH_BASE_SUMS)
+
+# The patch is built from the base's folders only. With PATCH_VARIABLES
+# the folders of flow/stages.mk are the patched design's, which no stage
+# may build, so the rules below are left out.
+ifneq ($(abspath $(FLOW)),$(abspath $(PATCH_FLOW)))
 
 # SOURCES
 # The stamps of the two stages that empty their folders lie beside them.
