@@ -191,3 +191,13 @@ file named in the first column.
      - 0
      - 10,870
      - 62,300
+   * - r18 metal revision rehearsal
+     - 170241a
+     - patch stages and patch sign-off (PASS) on r17's layout, not a release
+     - +25.4
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 10,870
+     - 62,300

@@ -24,20 +24,20 @@ wou-eco,bench_beats_in_per_kcycle,1000
 wou-eco,bench_beats_out_per_kcycle,1000
 wou-eco,bench_flag_chain_link_max_edges,1
 wou-eco,bench_flag_chain_same_port_link_max_edges,2
-wou-eco,bench_flag_heavy_beats_in_per_kcycle,997
+wou-eco,bench_flag_heavy_beats_in_per_kcycle,998
 wou-eco,bench_flag_release_max_cycles,8
 wou-eco,bench_port_pair_min_beats_in_per_kcycle,1000
 wou-eco,bench_same_stream_b_stall_cycles,0
-wou-eco,cell_area_um2,10699.6
+wou-eco,cell_area_um2,10870.1
 wou-eco,core_area_um2,27310.6
 wou-eco,die_area_um2,27310.6
-wou-eco,excepted_endpoints,167
+wou-eco,excepted_endpoints,171
 wou-eco,exceptions,14
-wou-eco,hold_slack_ns,0.004613
-wou-eco,max_delays_ns,6.176
-wou-eco,period_ns,1.176
-wou-eco,power_mw,76.8645
-wou-eco,setup_slack_ns,0.079139
-wou-eco,synth_cells,50276
-wou-eco,timed_endpoints,73624
-wou-eco,wire_length_um,728826
+wou-eco,hold_slack_ns,0.005174
+wou-eco,max_delays_ns,6
+wou-eco,period_ns,1
+wou-eco,power_mw,80.7474
+wou-eco,setup_slack_ns,0.025362
+wou-eco,synth_cells,51667
+wou-eco,timed_endpoints,73626
+wou-eco,wire_length_um,736247
