@@ -1484,8 +1484,9 @@ the design. The last line of a passing run is ``BENCH PASS``.
    * - ``+test=corners``
      - last B 0, 1 and 2 cycles after the close and a close behind a B
        backlog (R1), a long burst then a flag with its W held back (R2),
-       flags sent as AWSIZE 6 (A5), rejected writes and each model-check
-       counterexample
+       flags sent as AWSIZE 6 (A5), rejected writes, each model-check
+       counterexample, and a flag held behind a bulk AW while the next
+       flag-class write of its stream reaches a port with no AW waiting
    * - ``+test=flag_heavy``
      - 64-byte writes each followed by a flag (R9), printing
        ``FIGURE flag_heavy_beats_in_per_kcycle``
@@ -1501,10 +1502,14 @@ the design. The last line of a passing run is ``BENCH PASS``.
      - both resets together and overlapping, from a random start state
    * - ``+test=idle_b``
      - STATUS.idle while host B responses are held with ``s_axi_bready``
-       low, and after the last is taken (release 1.2.1), over at least six
-       alignments of the register-port crossing (T3)
+       low, and after the last is taken (release 1.2.1), and a rejected
+       write's W handshake swept over twelve alignments of the
+       register-port crossing (T3)
 
-All runs together take under 40 s. The testbench also runs on the
+Every run also checks at each flag-class AW handshake that its AWVALID
+was first sampled high after the AW handshake of the previous flag-class
+write of its stream. All runs together take under 40 s. The testbench
+also runs on the
 synthesized and routed netlists. Beyond it:
 
 - The equivalence checker proves the synthesized netlist, and the last
