@@ -1,13 +1,31 @@
 TOP := wou
 
+# PRODUCTS
+# Both products are layouts of one synthesized netlist. PRODUCT picks the
+# layout that a target builds or checks; flow/products/ holds the settings
+# in which they differ.
+PRODUCTS := wou wou_square
+PRODUCT ?= wou
+ifeq ($(filter $(PRODUCT),$(PRODUCTS)),)
+$(error PRODUCT must be one of $(PRODUCTS))
+endif
+FLOW_CONFIG := flow/config.tcl flow/products/$(PRODUCT).tcl
+# wou's pins are release 1.2.1's footprint, the square's come from a table
+PRODUCT_PINS := $(if $(filter wou,$(PRODUCT)),signoff/footprint/wou_release_1.2.1.def,flow/products/$(PRODUCT)_pins.tcl)
+
 # BUILD FOLDERS
 # build/ may be a link to a cache or a plain folder; every stage creates
-# its own folder below it.
+# its own folder below it. wou keeps the folders of its earlier releases,
+# and another product builds below a folder of its own name. wou's
+# synthesis serves both; the metal-only patch points FLOW at a copy with
+# a netlist of its own.
 BUILD := build
-FLOW := $(BUILD)/flow
-SYNTH_DIR := $(FLOW)/synth
-EQ_DIR := $(BUILD)/equivalence
-SIGNOFF_OUT := $(BUILD)/signoff
+PRODUCT_BUILD := $(if $(filter wou,$(PRODUCT)),$(BUILD),$(BUILD)/$(PRODUCT))
+FLOW := $(PRODUCT_BUILD)/flow
+SYNTH_DIR := $(if $(filter wou,$(PRODUCT)),$(FLOW),$(BUILD)/flow)/synth
+EQ_DIR := $(PRODUCT_BUILD)/equivalence
+SIGNOFF_OUT := $(PRODUCT_BUILD)/signoff
+SIGNOFF_RUN_DIR := $(SIGNOFF_OUT)/$(PRODUCT)
 
 # DESIGN
 DESIGN_JSON ?= design.json
@@ -19,7 +37,7 @@ CLOCK_PORTS := clk reg_clk
 FUNC_SDC := constraints/wou_func.sdc
 SHIFT_SDC := constraints/wou_shift.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
-SIGNOFF_CONFIG := signoff/wou.toml
+SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
 
 # PDK
 # Slow corner (SS, 0.63 V, 100 C) in LVT, RVT and SLVT. The first file sets
@@ -142,7 +160,7 @@ cell-classes: $(CLASS_NETLIST) flow/cell_classes.tcl
 # Setup at SS and hold at FF in both modes, one path an endpoint, classed
 # by interface, loop and unit, from a final DEF and the sign-off's
 # extraction. CLASS_FROM names another build folder, for an older layout.
-CLASS_FROM ?= $(BUILD)
+CLASS_FROM ?= $(PRODUCT_BUILD)
 CLASS_DIR := $(FLOW)/classes
 CLASS_RUNS := func:setup:SS func:hold:FF shift:setup:SS shift:hold:FF
 
@@ -152,7 +170,7 @@ path-classes: flow/path_classes.tcl
 		mode=$${run%%:*}; rest=$${run#*:}; check=$${rest%%:*}; corner=$${rest#*:}; \
 		CLASS_DEF=$(abspath $(CLASS_FROM))/flow/final/$(TOP).def CLASS_SDC=$(abspath constraints/wou_$$mode.sdc) \
 		CLASS_CORNER=$$corner CLASS_CHECK=$$check CLASS_REPORT=$(abspath $(CLASS_DIR))/$${mode}_$${check}_$$corner.rpt \
-		CLASS_SPEF=$(abspath $(CLASS_FROM))/signoff/$(TOP)/parasitics/$$corner.spef \
+		CLASS_SPEF=$(abspath $(CLASS_FROM))/signoff/$(PRODUCT)/parasitics/$$corner.spef \
 		$(LAYOUT_ENV) $(PNR) flow/path_classes.tcl > $(CLASS_DIR)/$${mode}_$${check}.log 2>&1 \
 			|| { tail -n 5 $(CLASS_DIR)/$${mode}_$${check}.log; exit 1; }; \
 		tail -n 1 $(CLASS_DIR)/$${mode}_$${check}.log; \
@@ -195,8 +213,8 @@ signoff: $(MACRO_POWER_LIBS)
 	status=0; \
 	$(MAKE) layout || status=1; \
 	$(MAKE) handoff || status=1; \
-	mkdir -p $(SIGNOFF_OUT)/$(TOP); \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	mkdir -p $(SIGNOFF_RUN_DIR); \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_DIR) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) model-compare || status=1; \
 	exit $$status

@@ -2,7 +2,7 @@
 # Checks of what the sign-off command does not measure. Layout inputs are
 # never rebuilt from here, because that would run the whole flow: a target
 # whose input is missing fails and names it.
-CHECKS_OUT := $(BUILD)/checks
+CHECKS_OUT := $(PRODUCT_BUILD)/checks
 CHECK_FINAL_DIR := $(FLOW)/final
 CHECK_DEF := $(CHECK_FINAL_DIR)/$(TOP).def
 CHECK_DB := $(CHECK_FINAL_DIR)/$(TOP).odb
@@ -10,7 +10,7 @@ CHECK_NETLIST := $(CHECK_FINAL_DIR)/$(TOP).v
 CHECK_CHAINS := $(CHECK_FINAL_DIR)/$(TOP)_scan.stil
 SCAN_CHAIN_COUNT := 16
 SLVT_LIMIT_PCT := 28
-CHECK_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(FLOW))
+CHECK_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(FLOW)) FLOW_PRODUCT=$(PRODUCT)
 
 .PHONY: reset-x reset-x-rtl reset-x-synth reset-x-final scan-shift check-clock-tree \
 	check-slvt check-density check-rules-count check-clock-slew own-checks unit-egress
@@ -109,13 +109,13 @@ CLOCK_CORNERS := SS FF
 CLOCK_PARASITICS ?= signoff
 CLOCK_REPORTS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode)_$(corner).txt))
 
-$(CLOCK_DIR)/%.txt: FORCE checks/clock_tree.tcl flow/config.tcl
+$(CLOCK_DIR)/%.txt: FORCE checks/clock_tree.tcl $(FLOW_CONFIG)
 	@rm -f $@ $@.part
 	$(call require,$(CHECK_DEF))
 	@mkdir -p $(CLOCK_DIR)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	case "$(CLOCK_PARASITICS)" in \
-	signoff) spef=$(SIGNOFF_OUT)/$(TOP)/parasitics/$$corner.spef; \
+	signoff) spef=$(SIGNOFF_RUN_DIR)/parasitics/$$corner.spef; \
 		[ -r $$spef ] || { echo "FAIL no sign-off parasitics $$spef: run the sign-off on this layout first" >&2; exit 1; }; \
 		[ $$spef -nt $(CHECK_DEF) ] || { echo "FAIL $$spef is older than $(CHECK_DEF)" >&2; exit 1; };; \
 	handoff) spef=$(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
@@ -191,9 +191,9 @@ own-checks:
 # RESERVED TRACKS AND PINS OF THE ABSTRACT
 # The hand-off abstract comes from make handoff, which make signoff runs
 # ahead of these checks.
-CHECK_LEF ?= $(BUILD)/handoff/$(TOP).lef
+CHECK_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
 
-check-lef: checks/lef_tracks.tcl flow/config.tcl
+check-lef: checks/lef_tracks.tcl $(FLOW_CONFIG)
 	$(call require,$(CHECK_LEF) $(CHECK_DEF))
 	@mkdir -p $(CHECKS_OUT)
 	@$(CHECK_ENV) CHECK_LEF=$(CHECK_LEF) CHECK_DEF=$(CHECK_DEF) tclsh checks/lef_tracks.tcl \
@@ -202,6 +202,13 @@ check-lef: checks/lef_tracks.tcl flow/config.tcl
 
 .PHONY: check-lef
 OWN_CHECKS += check-lef
+
+# RELEASE 1.4 BASE
+# wou's final netlist and DEF must keep release 1.4's checksums while the
+# scripts that both products share change.
+ifeq ($(PRODUCT),wou)
+OWN_CHECKS += patch-base-check
+endif
 
 # METAL-ONLY PATCH
 -include checks/patch_checks.mk

@@ -3,6 +3,7 @@
 set flow(root) [file dirname [file dirname [file normalize [info script]]]]
 set flow(build) $flow(root)/build/flow
 set flow(top) wou
+set flow(product) wou
 set flow(netlist) $flow(build)/synth/wou.v
 set flow(sdc) $flow(root)/constraints/wou_func.sdc
 
@@ -15,6 +16,9 @@ if {[info exists ::env(FLOW_SDC)]} {
 }
 if {[info exists ::env(FLOW_BUILD)]} {
   set flow(build) $::env(FLOW_BUILD)
+}
+if {[info exists ::env(FLOW_PRODUCT)]} {
+  set flow(product) $::env(FLOW_PRODUCT)
 }
 
 if {![info exists ::env(THREADS)]} {
@@ -69,16 +73,7 @@ set kit(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 set kit(hold_cells) {*/HB1xp67_ASAP7* */HB2xp67_ASAP7* */HB3xp67_ASAP7* */HB4xp67_ASAP7*}
 
 # FLOORPLAN
-set floorplan(utilization) 0.52
-set floorplan(aspect) 2.0
-# Die width in um, frozen with the RTL from the synthesized area of its
-# first full pass (8,712 um2 of cells and 5,477.5 um2 of macros at 52%)
-set floorplan(frozen_width) 116.802
-set floorplan(west_band_min) 14.0
-set floorplan(east_band) 0.30
-set floorplan(write_buffer_channel) 12.0
-set floorplan(centre_channel) 12.0
-set floorplan(tag_setback) 8.0
+# Outline, pins, macro arrangement and bands are the product's, below.
 set floorplan(halo_pin) 2.0
 set floorplan(halo_other) 0.54
 # Abutted columns keep this gap, since the macros' obstructions reach their
@@ -88,8 +83,6 @@ set floorplan(manufacturing_grid) 0.001
 set floorplan(tap_distance) 25
 set floorplan(pin_hor_layer) M4
 set floorplan(pin_ver_layer) M5
-# Signal pins of release 1.2.1, which the chip's floorplan holds
-set floorplan(pin_footprint) $flow(root)/signoff/footprint/wou_release_1.2.1.def
 # Metal revision tie pairs, found by the wrapper's path
 set floorplan(revision_wrapper) u_regs.u_revision_
 set floorplan(revision_bits) 4
@@ -271,3 +264,12 @@ set place(output_buffer) BUFx3_ASAP7_75t_SL
 # this many pins within this span (um) along the macro's pin edge.
 set place(tie_pins) 8
 set place(tie_span) 10.0
+
+# PRODUCT
+# What one product's layout does differently, sourced last so that it can
+# also replace a shared setting
+set product_settings $flow(root)/flow/products/$flow(product).tcl
+if {![file readable $product_settings]} {
+  error "no settings for product $flow(product): $product_settings"
+}
+source $product_settings

@@ -109,7 +109,7 @@ patch-map: $(PATCH_MAP)/patch.tcl
 # holds every other net as fixed metal and routes the changed nets, whose
 # wiring is spliced into the connected DEF.
 $(PATCH)/layout.stamp: $(PATCH_MAP)/patch.tcl FORCE
-	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(FINAL_DIR)/$(TOP).odb $(PATCH_MAP)/patch.tcl flow/config.tcl \
+	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(FINAL_DIR)/$(TOP).odb $(PATCH_MAP)/patch.tcl $(FLOW_CONFIG) \
 		flow/patch_config.tcl flow/patch_connect.tcl flow/patch_route.tcl flow/patch_splice.py
 
 $(PATCH_LAYOUT)/spliced.def: $(PATCH)/layout.stamp
@@ -143,13 +143,13 @@ $(PATCH_FINAL_DIR)/$(TOP).gds: $(PATCH_FINAL_DIR)/$(TOP).def flow/gds.py
 		> $(PATCH_FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(PATCH_FINAL_DIR)/gds.log; exit 1; }
 	tail -n 1 $(PATCH_FINAL_DIR)/gds.log
 
-$(PATCH_FINAL_DIR)/$(TOP)_scan.stil: $(PATCH_FINAL_DIR)/$(TOP).odb flow/scan_definitions.tcl flow/config.tcl
+$(PATCH_FINAL_DIR)/$(TOP)_scan.stil: $(PATCH_FINAL_DIR)/$(TOP).odb flow/scan_definitions.tcl $(FLOW_CONFIG)
 	rm -f $@
 	@$(PATCH_ENV) $(PNR) flow/scan_definitions.tcl > $(PATCH_FINAL_DIR)/scan_definitions.log 2>&1 \
 		|| { tail -n 30 $(PATCH_FINAL_DIR)/scan_definitions.log; exit 1; }
 	cat $(PATCH_FINAL_DIR)/scan_definitions.rpt
 
-$(PATCH_FINAL_DIR)/ir.rpt: $(PATCH_FINAL_DIR)/$(TOP).odb flow/ir.tcl flow/config.tcl flow/constraints.tcl
+$(PATCH_FINAL_DIR)/ir.rpt: $(PATCH_FINAL_DIR)/$(TOP).odb flow/ir.tcl $(FLOW_CONFIG) flow/constraints.tcl
 	rm -f $@
 	@$(PATCH_ENV) $(PNR) flow/ir.tcl > $(PATCH_FINAL_DIR)/ir.log 2>&1 || { tail -n 30 $(PATCH_FINAL_DIR)/ir.log; exit 1; }
 	cat $@

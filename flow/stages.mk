@@ -11,29 +11,29 @@ CTS_DIR := $(FLOW)/cts
 ROUTE_DIR := $(FLOW)/route
 ECO_DIR := $(FLOW)/eco
 FINAL_DIR := $(FLOW)/final
-LAYOUT_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(FLOW)) \
+LAYOUT_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(FLOW)) FLOW_PRODUCT=$(PRODUCT) \
 	FLOW_NETLIST=$(abspath $(SYNTH_DIR)/$(TOP).v) FLOW_SDC=$(abspath $(FUNC_SDC))
-LAYOUT_SETTINGS := $(THREADS) $(FLOW_HOME) $(TOOL_VERSIONS)
+LAYOUT_SETTINGS := $(PRODUCT) $(THREADS) $(FLOW_HOME) $(TOOL_VERSIONS)
 FLOORPLAN_STAGES := floorplan pdn overlay revision scan_swap
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v flow/config.tcl $(addprefix flow/,$(addsuffix .tcl,$(FLOORPLAN_STAGES))) \
-	signoff/footprint/wou_release_1.2.1.def
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FLOW_CONFIG) $(addprefix flow/,$(addsuffix .tcl,$(FLOORPLAN_STAGES))) \
+	$(PRODUCT_PINS)
 CONSTRAINT_INPUTS := $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl flow/constraints.tcl $(FLOORPLAN_DIR)/padding.tcl
-PLACE_INPUTS := $(FLOORPLAN_DIR)/4_scan.odb flow/config.tcl flow/bands.tcl flow/place.tcl \
+PLACE_INPUTS := $(FLOORPLAN_DIR)/4_scan.odb $(FLOW_CONFIG) flow/bands.tcl flow/place.tcl \
 	$(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl
-SPARES_INPUTS := $(PLACE_DIR)/wou_place.odb flow/config.tcl flow/spares.tcl $(FLOORPLAN_DIR)/padding.tcl
-SCAN_INPUTS := $(SPARES_DIR)/wou_spares.odb flow/config.tcl flow/scan_stitch.tcl $(CONSTRAINT_INPUTS)
-CTS_INPUTS := $(SCAN_DIR)/wou_scan.odb flow/config.tcl flow/clock_nets.tcl flow/slack.tcl flow/cts.tcl \
+SPARES_INPUTS := $(PLACE_DIR)/wou_place.odb $(FLOW_CONFIG) flow/spares.tcl $(FLOORPLAN_DIR)/padding.tcl
+SCAN_INPUTS := $(SPARES_DIR)/wou_spares.odb $(FLOW_CONFIG) flow/scan_stitch.tcl $(CONSTRAINT_INPUTS)
+CTS_INPUTS := $(SCAN_DIR)/wou_scan.odb $(FLOW_CONFIG) flow/clock_nets.tcl flow/slack.tcl flow/cts.tcl \
 	flow/clock_trunk.tcl flow/bands.tcl flow/scan_reorder.tcl $(CONSTRAINT_INPUTS)
-ROUTE_INPUTS := $(CTS_DIR)/wou_cts.odb flow/config.tcl flow/slack.tcl flow/clock_nets.tcl flow/wires.tcl \
+ROUTE_INPUTS := $(CTS_DIR)/wou_cts.odb $(FLOW_CONFIG) flow/slack.tcl flow/clock_nets.tcl flow/wires.tcl \
 	flow/route.tcl $(CONSTRAINT_INPUTS)
 
 # The ECO reads the sign-off's parasitics when ECO_SPEF lists them, one
 # CORNER=FILE pair a corner (SS, FF); otherwise the route stage's own.
 ECO_SPEF ?=
-ECO_INPUTS := $(ROUTE_DIR)/5_2_route.odb $(ROUTE_DIR)/5_2_route.spef flow/config.tcl flow/slack.tcl flow/clock_nets.tcl \
+ECO_INPUTS := $(ROUTE_DIR)/5_2_route.odb $(ROUTE_DIR)/5_2_route.spef $(FLOW_CONFIG) flow/slack.tcl flow/clock_nets.tcl \
 	flow/wires.tcl flow/eco.tcl \
 	$(CONSTRAINT_INPUTS) $(foreach pair,$(ECO_SPEF),$(lastword $(subst =, ,$(pair))))
-FINAL_INPUTS := $(ECO_DIR)/wou_eco.odb flow/config.tcl flow/fill.tcl
+FINAL_INPUTS := $(ECO_DIR)/wou_eco.odb $(FLOW_CONFIG) flow/fill.tcl
 
 PLACE_DEF := $(PLACE_DIR)/wou_place.def
 PLACED_DEF := $(SCAN_DIR)/wou_scan.def
@@ -189,7 +189,7 @@ final: $(FLOW_FINAL) $(FINAL_DIR)/wou_final.png
 
 # SCAN CHAIN DEFINITIONS
 # Traced from the final database, so that they and its netlist agree.
-$(FINAL_DIR)/wou_scan.stil: $(FINAL_DIR)/wou.odb flow/scan_definitions.tcl flow/config.tcl
+$(FINAL_DIR)/wou_scan.stil: $(FINAL_DIR)/wou.odb flow/scan_definitions.tcl $(FLOW_CONFIG)
 	rm -f $@
 	$(call layout_stage,scan_definitions,flow/scan_definitions.tcl,$(FINAL_DIR))
 	cat $(FINAL_DIR)/scan_definitions.rpt
@@ -205,7 +205,7 @@ check-rules: $(FINAL_DIR)/wou.odb flow/check_rules.tcl flow/clock_nets.tcl flow/
 
 # Static drop on the final database, from a current estimate scaled to the
 # workload's power. It fails above the margin that config.tcl sets.
-$(FINAL_DIR)/ir.rpt: $(FINAL_DIR)/wou.odb flow/ir.tcl flow/config.tcl flow/constraints.tcl
+$(FINAL_DIR)/ir.rpt: $(FINAL_DIR)/wou.odb flow/ir.tcl $(FLOW_CONFIG) flow/constraints.tcl
 	rm -f $@
 	$(call layout_stage,ir,flow/ir.tcl,$(FINAL_DIR))
 	cat $@
@@ -225,7 +225,7 @@ $(PLACE_DIR)/wou_place.png: $(PLACE_DEF) flow/picture.tcl
 place-picture: $(PLACE_DIR)/wou_place.png
 
 # The README's picture: the routed design without its supply grid, scaled
-LAYOUT_PICTURE := doc/images/wou_layout.png
+LAYOUT_PICTURE := doc/images/$(PRODUCT)_layout.png
 
 layout-picture: $(FINAL_DIR)/wou_final.png
 	convert $< -resize 300x $(LAYOUT_PICTURE)
@@ -240,7 +240,7 @@ check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl flow/bands.tcl
 # Every clock wire and clock cell of the final layout beside the scripted
 # trunk alone, scaled down for the documents.
 CONVERT ?= convert
-CLOCK_PICTURE := doc/images/wou_clock_tree.png
+CLOCK_PICTURE := doc/images/$(PRODUCT)_clock_tree.png
 
 $(FINAL_DIR)/wou_clock_tree.png: $(FINAL_DIR)/wou.def flow/clock_picture.tcl
 	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $<) PICTURE_TREE=$(abspath $(FINAL_DIR))/clock_tree_all.png \
@@ -258,9 +258,9 @@ clock-picture: $(FINAL_DIR)/wou_clock_tree.png
 # SPARE CELL PICTURE
 # The final layout's cells and macros without wires, dimmed, with a red
 # frame around each spare cluster, scaled down for the documents.
-SPARE_PICTURE := doc/images/wou_spares.png
+SPARE_PICTURE := doc/images/$(PRODUCT)_spares.png
 
-$(FINAL_DIR)/wou_spares.png: $(FINAL_DIR)/wou.def flow/spare_picture.tcl flow/config.tcl
+$(FINAL_DIR)/wou_spares.png: $(FINAL_DIR)/wou.def flow/spare_picture.tcl $(FLOW_CONFIG)
 	$(LAYOUT_ENV) PICTURE_DEF=$(abspath $<) PICTURE_CELLS=$(abspath $(FINAL_DIR))/spares_cells.png \
 		PICTURE_SPARES=$(abspath $(FINAL_DIR))/spares_boxes.txt QT_QPA_PLATFORM=offscreen \
 		$(PICTURE) flow/spare_picture.tcl > $(FINAL_DIR)/spare_picture.log 2>&1 \

@@ -2,7 +2,7 @@
 # Built from the final database of the layout, the one that sign-off reads,
 # which is never rebuilt from here: a view whose input is missing fails and
 # names it.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(PRODUCT_BUILD)/handoff
 HANDOFF_DB ?= $(FLOW)/final/$(TOP).odb
 HANDOFF_DEF ?= $(FLOW)/final/$(TOP).def
 HANDOFF_GDS ?= $(FLOW)/final/$(TOP).gds
@@ -64,14 +64,14 @@ $(HANDOFF_DIR)/$(TOP)_scan.stil: $(HANDOFF_DIR)/stamp
 
 # ABSTRACT AND NETLISTS
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v &: $(HANDOFF_DIR)/stamp \
-		views/abstract.tcl flow/config.tcl
+		views/abstract.tcl $(FLOW_CONFIG)
 	$(call view_session,abstract,views/abstract.tcl,VIEW_OUT=$(abspath $(HANDOFF_DIR)))
 	@grep -E "^(outline|M[67]:|pin shapes)" $(HANDOFF_DIR)/logs/abstract.log
 
 # SPARE CELLS
 # Every spare cell of the final database with its place and the nets on
 # its pins, for metal-only changes
-$(HANDOFF_DIR)/$(TOP)_spares.txt: $(HANDOFF_DIR)/stamp views/spares.tcl flow/config.tcl $(FUNC_SDC)
+$(HANDOFF_DIR)/$(TOP)_spares.txt: $(HANDOFF_DIR)/stamp views/spares.tcl $(FLOW_CONFIG) $(FUNC_SDC)
 	$(call view_session,spares,views/spares.tcl,VIEW_SDC=$(abspath $(FUNC_SDC)) VIEW_RESULT=$(abspath $@))
 	@grep -E "^(spare|  )" $(HANDOFF_DIR)/logs/spares.log
 
