@@ -76,7 +76,7 @@ export THREADS
 -include views/views.mk
 
 .PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views cell-origin cell-classes path-classes \
-	early early-synth early-place equivalence ci signoff signoff-patch patch-function docs clean FORCE
+	early early-synth early-place equivalence ci signoff signoff-product signoff-patch patch-function docs clean FORCE
 
 all: synth
 
@@ -204,12 +204,19 @@ early-place: $(PLACED_DEF) $(MACRO_POWER_LIBS)
 
 early: $(if $(PLACED_DEF),early-place,early-synth)
 
-# The whole sign-off of the current release, 1.3: the layout from
-# synthesis on, the hand-off views, the sign-off command, whose planted
-# faults read the views too, the project's own checks and the model
-# comparison. Every part runs even when an earlier one fails, and the
-# target fails if any did.
-signoff: $(MACRO_POWER_LIBS)
+# The whole sign-off of the current release, 1.5: both products, one
+# after the other, from one synthesis. For each product, the layout, the
+# hand-off views, the sign-off command, whose planted faults read the views
+# too, the project's own checks and the model comparison. Every part runs
+# even when an earlier one fails, and the target fails if any did.
+signoff: $(MACRO_POWER_LIBS) $(SYNTH_NETLIST)
+	status=0; \
+	for product in $(PRODUCTS); do \
+		$(MAKE) PRODUCT=$$product signoff-product || status=1; \
+	done; \
+	exit $$status
+
+signoff-product: $(MACRO_POWER_LIBS)
 	status=0; \
 	$(MAKE) layout || status=1; \
 	$(MAKE) handoff || status=1; \

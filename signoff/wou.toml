@@ -216,3 +216,12 @@ build = "tclsh tests/faults/lef_blocked.tcl build/handoff/wou.lef"
 command = "make check-lef THREADS=4"
 says = "FAIL M6: 914 of 914 reserved tracks blocked"
 needs = ["build/handoff/wou.lef", "build/flow/final/wou.def"]
+
+# Both products share the layout scripts, so wou's final DEF and netlist
+# are held to release 1.4's checksums.
+[[fault]]
+name = "release_base_cell_moved"
+build = "tclsh tests/faults/def_moved_cell.tcl build/flow/final/wou.def"
+command = "make patch-base-check"
+says = "FAIL the base is not the released layout"
+needs = ["build/flow/final/wou.def", "build/flow/final/wou.v"]
