@@ -1430,6 +1430,305 @@ each rule, and every count must be zero.
      - routing blockages on every fourth track of M6 and M7, and no power or
        pin shapes on those layers
 
+Square derivative
+=================
+
+A second product, ``wou_square``, places release 1.4's RTL, synthesized
+netlist, constraints and bench in a square slot, with the same function,
+clocks, port budgets and targets. Software sees the same RTL, so the ID
+stays 0x574F5520, and the chip's own ID tells the products apart. ``wou``
+keeps release 1.4's layout, which ``make signoff`` checks against the base
+checksums of release 1.4. Each layout counts its metal revision on its own,
+and the metal-only patch stages serve ``wou`` alone in this release. The
+square's outline, pins, macro placement, bands and trunk are settings of
+its own, and everything else is ``wou``'s. Figures
+marked as estimates come from arithmetic alone, and the first runs of
+``wou_square`` measure them.
+
+Outline
+-------
+
+The die is 165.240 x 165.240 um, 3,060 sites by 612 rows, or 27,304.3 um2.
+The 21 macros take 5,477.5 um2 and leave 21,826.8 um2 of free area.
+Release 1.4's netlist has 8,469.4 um2 of standard cells at synthesis
+(floorplan report of release 1.4), a starting utilization of 51.1%.
+
+Five 128x64 macros in a column (168 um) exceed the height, and two rows of
+them leave the bands too little, so the write buffer becomes one row of nine
+at about a third of the height. The kit's macros keep orientation N (pins
+west) or FN (pins east) and are never rotated.
+
+Height budget
+-------------
+
+A macro's y lies on a grid of 2.16 um, a multiple of both the row height
+and the M4 track pitch. The issue and epoch tables (33.6 um) stand on the
+south edge with the header queue, at the band's ends, and set its height.
+The row's macros stand at y = 36.72 um, the first step of the grid that
+keeps rows between the two bands' halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - y (um)
+     - height (um)
+     - free area (um2)
+     - cells (um2) and density, estimate
+   * - south band
+     - 0 to 36.18
+     - 36.18
+     - 4,923
+     - 1,790, 36%
+   * - write buffer row
+     - 36.18 to 70.86
+     - 34.68
+     - 2,463
+     - 230, 9%
+   * - north band
+     - 70.86 to 165.24
+     - 94.38
+     - 12,795
+     - 8,850, 69%
+
+The free area is what the macros and their halos leave of a band's rows.
+The cells are release 1.4's by unit (``make cell-classes``), at 0.3645 um2
+a scan flop and 0.1029 um2 any other cell (their means after the scan
+swap), grown by the 12.3% by which run r17's routed layout exceeds its scan
+netlist. The south band holds the ingress, issue tables, header queue and
+the write buffer's slot registers, the row the register port at its west
+end, and the north band the egress ports and the completion unit, 81% of
+the cells in 63% of the free area.
+
+The north band is therefore over the band limit of 65%. At the placer's
+target of 60%, about 1,170 um2 of its cells would settle in the row or the
+south band and add to the crossings below. If the first placement shows the
+north band over the limit, the issue and epoch tables move into the row's
+ends. That lowers the row by 6.48 um and brings the north band to about 64%,
+but leaves no crossing room at the ends.
+
+Area budget
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - item
+     - area (um2)
+     - basis
+   * - synthesized cells with scan
+     - 9,681.6
+     - 8,469.4 and 0.0729 more for each of 16,628 scan flops
+   * - growth from the scan netlist to routing
+     - 1,188.5
+     - run r17, 10,870.1 placed with spares, hold buffers and repair
+   * - macro halos
+     - 1,646
+     - 2 um on the pin side, 0.54 um elsewhere, backs abutted where paired
+   * - placement padding
+     - 730
+     - one site each side of about 25,000 cells, as in ``wou``
+   * - taps
+     - 190
+     - about 6,400 taps and end caps (estimate)
+   * - total
+     - 13,436
+     - 61.6% of the free area
+
+The halos are 739.2 um2 in the row, 259.5 um2 in the south band, whose
+macros lose their halo at the die edge, and 647.1 um2 in the north band,
+with the tag tables and flag store banks in back-to-back pairs. Outside the
+halos the cells take 53.9% of the rows, or 58.4% with padding and taps.
+
+Write buffer row and channels
+-----------------------------
+
+Data banks 0 to 7 form four pairs from west to east, each pair's west macro
+FN and east macro N, facing the channel between them. The strobe bank
+stands alone at the east end, FN, facing the room there, and neighbouring
+pairs meet back to back at the abutment gap of 0.108 um. Nine macros of
+8.36 um, four channels of 12 um between the pin-side halos of 2 um, four
+gaps and the outer halos make the row 142.21 um wide before snapping to
+sites, which leaves about 11.5 um at each end.
+
+A macro's pins lie on M4 along its long edge, from its south end read data
+(to 9.14 um), write data (9.60 to 18.70 um), addresses, the tied mask, and
+enables and clocks (31.39 to 31.85 um). Read data leaves a channel to the
+north and write data enters from the south, so just above the read pins a
+channel carries 2 x 64 read bits, 2 x 64 write bits and 8 write address and
+enable bits, 264 wires, and the strobe bank's room 136. The vertical tracks
+are these, with pitches from the technology LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pitch (um)
+     - tracks per um, channels and ends
+     - tracks per um, over the macros
+   * - M3
+     - 0.036
+     - 27.8
+     - blocked
+   * - M5
+     - 0.048
+     - 18.5
+     - 9.8
+   * - M7, three tracks in four open
+     - 0.064
+     - 11.3
+     - 9.8
+   * - total
+     -
+     - 57.6
+     - 19.5
+
+An M5 strap of 0.12 um with the spacing of 0.072 um blocks six tracks, one
+in nine at the core grid's pitch of 2.56 um. Over a macro its own grid puts
+a VDD and a VSS strap every 1.024 um, 0.256 um apart, which block 11.3 of
+21.3 tracks. Each strap's via stacks to M8 hold an M7 pad on an open track,
+one track in 40 in the core and two in 16 over the macros (release 1.4's
+power grid). A channel therefore needs 264 / 57.6 = 4.6 um of tracks. The
+wires alone would fit 8 um and give the ends 16 um more, but we keep 12 um
+as in ``wou``, because M3 also serves the pin access and the channels hold
+the ingress's W registers and the hold buffers at the macro inputs.
+
+Crossings of the write buffer row
+---------------------------------
+
+The table counts the signals of ``rtl/wou.sv`` between the south band and
+the north band, which also holds the write buffer's read arbiter, and those
+from the north band to the register port at the row's west end. The macros'
+own data stays in the channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - signals
+     - bits
+     - crossing
+   * - close operations (``park_*``)
+     - 222
+     - north, over the macros
+   * - headers and slot stream and epoch (``header_*``, ``lookup_*``)
+     - 57 + 17
+     - north, over the macros
+   * - ``park_ready``, ``flags_used``, ``header_request``, ``slot_free*``,
+       ``completion_init_done``
+     - 19
+     - south, over the macros
+   * - register port status (``event_*`` 44, ``tags_outstanding`` 32,
+       ``flags_used`` 7, idle terms 5)
+     - 88
+     - south, at the west end
+   * - reset and ``scan_en`` trees, scan chain links
+     - 3 nets, up to 32 links
+     - both, at the west end
+
+Over the macros, 315 bits meet 75.24 x 19.5 = about 1,470 tracks of M5 and
+M7, a fifth of them, and M6 carries only their jogs. The close operations
+take about 11 um of the macros' width near the middle and the headers about
+4 um. The west end's 11.5 x 29.8 = 343 tracks take 123 beside the clock
+trunk, and the east end's stay free. The routed run's congestion map
+measures the demand, with any cells that the placer moves across the row.
+
+North band
+----------
+
+The port slices lie along the north edge, port 0 westmost, each with
+41.31 um of edge where ``wou`` gives 58.46 um, and hold their staging
+entries, AW, W and B registers and tag table, about 57 um deep at 65%
+(estimate). The completion group (acknowledge table, flag store, merger,
+count pipeline and release scheduler) needs about 6,900 um2 at 65% with its
+five macros and lies on the band's south side, centred on x = 82.6 um
+between ports 1 and 2. Together they need about 16,400 um2 against the
+band's 15,595 um2.
+
+The tag tables stand in back-to-back pairs on the lines between slices 0
+and 1 and between slices 2 and 3, each facing its own slice. Their centres
+then lie 37.1 um (tables 1 and 2) and 45.5 um (tables 0 and 3) east or west
+of the group's centre line, where tables in the middle of their slices would
+lie 20.7 and 62.0 um from it. In ``wou`` they lie 64.5 to 126.5 um
+(Manhattan) from the middle of the centre band (floorplan report of release
+1.4).
+
+The 576-bit read bus reaches all four slices and runs along the band. With
+port 0's flag bus (266 bits), the headers and the peer signals, about 1,000
+bits cross the line between slices 0 and 1, about 31 um of the band's
+height on M4 and the open M6 tracks (estimate).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 16 16 14
+
+   * - pins
+     - edge
+     - layer
+     - pitch (um)
+     - span (um)
+   * - ``m0_axi_`` to ``m3_axi_``
+     - north, port 0 west, each centred on its slice
+     - M5, or M3 and M5 alternately
+     - at most about 0.055 on average
+     - about 20 a port
+   * - ``s_axi_``
+     - south, centred on x = 82.6 um
+     - M5
+     - 0.096
+     - 72.7
+   * - ``reg_``, ``rst_n``, ``reg_rst_n``, scan, ``test_mode`` (110 pins)
+     - west, southern half
+     - M4
+     - 0.096 or more
+     - within y = 0 to 82.6 um
+
+``clk`` stays at the southwest corner on M5 and the supply pins on M9. A
+fabric port has 367 signal pins and ``s_axi_`` 673. ``wou`` keeps release
+1.2.1's footprint (a fabric port at two M4 tracks, 35.1 um) for the
+``frozen`` check. The square's pins come from a pin step that reads a table
+of side, order, layer, pitch and the strap zones kept out.
+
+The north edge's pins are on M5, whose straps block one track in nine. Four
+ports at two tracks would need 4 x 367 x 0.096 x 9/8 = 158.5 um of the
+165.24 um edge, which leaves no room for corner clearance and gaps, and at
+one track 79.3 um. Each port therefore keeps its pins together and in
+``wou``'s bit order at an average pitch of at most about 0.055 um
+(0.048 x 9/8 = 0.054), either one M5 track a pin or M3 and M5 alternately
+at two tracks each. At one track, neighbouring V4 cuts are 0.024 um apart
+against a cut spacing of 0.034 um, so their access is staggered. The choice
+between the two is decided by the pin trial, run record (to be named).
+``s_axi_`` at two M5 tracks needs 673 x 0.096 x 9/8 = 72.7 um of the south
+edge, clear of the south band's macros. No pin lands on M6 or M7, so none
+meets a reserved track.
+
+In release 1.4's power grid the core's M5 straps are VDD only, except that
+VSS straps run from the northmost macro of a column up to the north edge.
+Above a macro of the north band the square's edge may therefore lose two
+tracks in nine, which would raise the one-track average to 0.062 um. The
+pin table takes its strap zones from the square's own grid.
+
+Clock
+-----
+
+The ``clk`` trunk rises from the southwest corner on M6 and M7 through the
+row's west end to the north band and runs east along it. The north band
+holds 13,067 of the 16,628 registers (``make cell-classes``), so its taps
+are grouped along the band where ``wou``'s are grouped by height. Their
+middle lies about 200 um of trunk from the pin, against about 130 um in
+``wou``, so one repeater at the trunk step of 200 um still serves
+(estimate). The south band's 2,688 registers and the write buffer's 552 lie
+nearer the pin, so their branch leaves the trunk near the corner and is
+delayed to balance. The farthest port register is about 330 um (Manhattan)
+from the clock pin, against about 350 um in ``wou``. The targets stay 80 ps
+of skew and 350 ps of insertion at SS, where ``wou`` reached 49.0 and
+327.6 ps in run r17, and the clock check of the first routed ``wou_square``
+run measures the square's.
+
 Sizing EGRESS_ENTRIES
 =====================
 
