@@ -64,14 +64,9 @@ source $kit(tracks)
 
 # MACRO QUERY
 # Each macro is found by its master and the path of its wrapper, so the
-# netlist's hierarchy separator does not matter.
-set roles {
-  write_buffer fakeregfile_128x64 {u_write_buffer[./\\]u_(data|strobe)_bank}   9
-  header       fakeregfile_64x64  {u_header_queue[./\\]}                        1
-  count        fakeregfile_128x64 {u_(issue_tables[./\\]u_(issue|epoch)_sram|completion[./\\]u_ack_count)} 3
-  tag          fakeregfile_64x64  {u_completion[./\\]u_tag_table}               4
-  flag         fakeregfile_64x64  {u_completion[./\\]u_flag_store[./\\]u_bank}  4
-}
+# netlist's hierarchy separator does not matter. The product names the
+# roles.
+set roles $floorplan(macro_roles)
 foreach {role master pattern count} $roles {
   set macros($role) {}
 }
@@ -103,7 +98,7 @@ foreach {role master pattern count} $roles {
 }
 
 # Order within a role by the number that follows the role's own name
-# (bank, port), so that index 0 is placed northmost.
+# (bank, port), so that index 0 is placed first.
 proc name_index {name} {
   if {[regexp {u_(data_bank|tag_table|bank)\D*?(\d+)} $name -> key index]} {
     return $index
@@ -121,17 +116,19 @@ proc by_index {a b} {
 foreach role [array names macros] {
   set macros($role) [lsort -command by_index $macros($role)]
 }
-# The count tables go north to south as issue, epoch, acknowledge.
-set macros(count) [lsort -command {apply {{a b} {
-  set rank {issue_sram 0 epoch_sram 1 ack_count 2}
-  set ra 3
-  set rb 3
-  foreach {key value} $rank {
-    if {[string match *$key* [$a getName]]} { set ra $value }
-    if {[string match *$key* [$b getName]]} { set rb $value }
+# A role with a name order of its own goes in that order
+proc by_key {keys a b} {
+  set ra [llength $keys]
+  set rb [llength $keys]
+  foreach key $keys {
+    if {[string match *$key* [$a getName]]} { set ra [lsearch -exact $keys $key] }
+    if {[string match *$key* [$b getName]]} { set rb [lsearch -exact $keys $key] }
   }
   expr {$ra - $rb}
-}}} $macros(count)]
+}
+foreach {role keys} $floorplan(macro_order) {
+  set macros($role) [lsort -command [list by_key $keys] $macros($role)]
+}
 
 # MACRO PLACEMENT
 proc snap_up {value step} {
@@ -393,7 +390,7 @@ puts $report [format "die %.3f x %.3f um, area %.1f um2, aspect %.3f" $width $he
 puts $report [format "cell area %.1f um2, macro area %.1f um2, utilization %.3f" $cell_area $macro_area [expr {($cell_area + $macro_area) / ($width * $height)}]]
 puts $report [format "west band %.2f um, east band %.2f um" $x_header $east_band]
 puts $report "macro placement:"
-foreach role {header write_buffer count flag tag} {
+foreach {role master pattern count} $roles {
   foreach inst $macros($role) {
     set box [$inst getBBox]
     puts $report [format "  %-13s %-52s %-3s %8.3f %8.3f %8.3f %8.3f" $role [$inst getName] [$inst getOrient] \

@@ -9,6 +9,18 @@ set floorplan(aspect) 2.0
 # first full pass (8,712 um2 of cells and 5,477.5 um2 of macros at 52%)
 set floorplan(frozen_width) 116.802
 
+# MACROS
+# Role, master, instance path and count of each macro group
+set floorplan(macro_roles) {
+  header       fakeregfile_64x64  {u_header_queue[./\\]}                        1
+  write_buffer fakeregfile_128x64 {u_write_buffer[./\\]u_(data|strobe)_bank}   9
+  count        fakeregfile_128x64 {u_(issue_tables[./\\]u_(issue|epoch)_sram|completion[./\\]u_ack_count)} 3
+  flag         fakeregfile_64x64  {u_completion[./\\]u_flag_store[./\\]u_bank}  4
+  tag          fakeregfile_64x64  {u_completion[./\\]u_tag_table}               4
+}
+# The count tables go north to south as issue, epoch, acknowledge.
+set floorplan(macro_order) {count {issue_sram epoch_sram ack_count}}
+
 # MACRO COLUMNS
 set floorplan(arrangement) columns
 set floorplan(west_band_min) 14.0
