@@ -185,22 +185,6 @@ proc clear_of_tracks {x orient} {
   error "no site keeps the macro pins off the $::floorplan(pin_ver_layer) tracks"
 }
 
-# Columns are worked out from the east edge inwards. The kit's macros have
-# their pins on the west edge, so R0 faces west and MY faces east.
-set east_band [expr {$floorplan(east_band) * $width}]
-set x_flag [clear_of_tracks [snap_down [expr {$width - $east_band - $macro_width}] $site_width] R0]
-set x_count [clear_of_tracks [snap_down [expr {$x_flag - $floorplan(centre_channel) - $macro_width}] $site_width] MY]
-set x_buffer_east [clear_of_tracks [snap_down [expr {$x_count - $floorplan(abut_gap) - $macro_width}] $site_width] R0]
-set x_buffer_west [clear_of_tracks [snap_down [expr {$x_buffer_east - $floorplan(write_buffer_channel) - $macro_width}] $site_width] MY]
-set x_header [clear_of_tracks [snap_down [expr {$x_buffer_west - $floorplan(abut_gap) - $macro_width}] $site_width] R0]
-set x_tag [clear_of_tracks [snap_down [expr {$width - $floorplan(tag_setback) - $macro_width}] $site_width] MY]
-if {$x_header < $floorplan(west_band_min)} {
-  error [format "west band %.2f um is under %.2f um" $x_header $floorplan(west_band_min)]
-}
-if {$x_tag - ($x_flag + $macro_width) < 2 * $floorplan(halo_other) + 10.0} {
-  error "no room for logic between the flag store and the tag tables"
-}
-
 # The macros' pins are on M4, which runs along the rows, so a macro's y
 # must be a multiple of both the row height and the M4 track pitch for its
 # pins to sit on tracks. Off-track pins leave the router no access point.
@@ -216,36 +200,171 @@ proc gcd {a b} {
 set row_dbu [$site getHeight]
 set macro_step [um [expr {$row_dbu / [gcd $row_dbu $track_step] * $track_step}]]
 
-# A column is stacked from north to south, each macro on the next free
-# step of the macro grid.
-proc place_column {insts x orient centre} {
-  global row_height macro_step
-  set total 0.0
-  foreach inst $insts {
-    set total [expr {$total + [um [[$inst getMaster] getHeight]] + $row_height}]
+if {$floorplan(arrangement) eq "columns"} {
+  # Columns are worked out from the east edge inwards. The kit's macros have
+  # their pins on the west edge, so R0 faces west and MY faces east.
+  set east_band [expr {$floorplan(east_band) * $width}]
+  set x_flag [clear_of_tracks [snap_down [expr {$width - $east_band - $macro_width}] $site_width] R0]
+  set x_count [clear_of_tracks [snap_down [expr {$x_flag - $floorplan(centre_channel) - $macro_width}] $site_width] MY]
+  set x_buffer_east [clear_of_tracks [snap_down [expr {$x_count - $floorplan(abut_gap) - $macro_width}] $site_width] R0]
+  set x_buffer_west [clear_of_tracks [snap_down [expr {$x_buffer_east - $floorplan(write_buffer_channel) - $macro_width}] $site_width] MY]
+  set x_header [clear_of_tracks [snap_down [expr {$x_buffer_west - $floorplan(abut_gap) - $macro_width}] $site_width] R0]
+  set x_tag [clear_of_tracks [snap_down [expr {$width - $floorplan(tag_setback) - $macro_width}] $site_width] MY]
+  if {$x_header < $floorplan(west_band_min)} {
+    error [format "west band %.2f um is under %.2f um" $x_header $floorplan(west_band_min)]
   }
-  set top [snap_up [expr {$centre + $total / 2.0}] $macro_step]
-  foreach inst $insts {
-    set y [snap_down [expr {$top - [um [[$inst getMaster] getHeight]]}] $macro_step]
+  if {$x_tag - ($x_flag + $macro_width) < 2 * $floorplan(halo_other) + 10.0} {
+    error "no room for logic between the flag store and the tag tables"
+  }
+
+  # A column is stacked from north to south, each macro on the next free
+  # step of the macro grid.
+  proc place_column {insts x orient centre} {
+    global row_height macro_step
+    set total 0.0
+    foreach inst $insts {
+      set total [expr {$total + [um [[$inst getMaster] getHeight]] + $row_height}]
+    }
+    set top [snap_up [expr {$centre + $total / 2.0}] $macro_step]
+    foreach inst $insts {
+      set y [snap_down [expr {$top - [um [[$inst getMaster] getHeight]]}] $macro_step]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+      set top $y
+    }
+  }
+
+  set centre [expr {$height / 2.0}]
+  set west_column [lrange $macros(write_buffer) 0 4]
+  set east_column [lrange $macros(write_buffer) 5 end]
+  place_column $west_column $x_buffer_west MY $centre
+  place_column $east_column $x_buffer_east R0 $centre
+  place_column $macros(header) $x_header R0 $centre
+  place_column $macros(count) $x_count MY $centre
+  place_column $macros(flag) $x_flag R0 $centre
+
+  # One tag table per port slice, port 0 northmost
+  set slice [expr {$height / 4.0}]
+  foreach inst $macros(tag) {
+    set port [name_index [$inst getName]]
+    place_column [list $inst] $x_tag MY [expr {$height - ($port + 0.5) * $slice}]
+  }
+
+} elseif {$floorplan(arrangement) eq "row"} {
+  # In a row, an MY macro and the R0 macro east of it face a channel, and
+  # an R0 macro and the MY macro east of it stand back to back.
+  proc row_gap {west east channel} {
+    if {$west eq "MY" && $east eq "R0"} {
+      return $channel
+    }
+    if {$west eq "R0" && $east eq "MY"} {
+      return $::floorplan(abut_gap)
+    }
+    error "a $west macro cannot stand west of an $east macro in a row"
+  }
+  proc row_width {orients channel} {
+    set total [expr {[llength $orients] * $::macro_width}]
+    foreach west [lrange $orients 0 end-1] east [lrange $orients 1 end] {
+      set total [expr {$total + [row_gap $west $east $channel]}]
+    }
+    return $total
+  }
+
+  # A row is placed from its east end westwards, since clear_of_tracks
+  # moves a macro west.
+  proc place_row {insts orients x_east y channel} {
+    global macro_width site_width
+    set east ""
+    foreach inst [lreverse $insts] orient [lreverse $orients] {
+      set gap [expr {$east eq "" ? 0.0 : [row_gap $orient $east $channel]}]
+      set x [clear_of_tracks [snap_down [expr {$x_east - $gap - $macro_width}] $site_width] $orient]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+      set x_east $x
+      set east $orient
+    }
+  }
+
+  # Pairs face a shared channel and the odd macro out stands at the named
+  # end, back to back with its neighbour and its pins facing away.
+  proc paired_row {insts single} {
+    set orients {}
+    foreach inst $insts {
+      lappend orients [expr {[llength $orients] % 2 ? "R0" : "MY"}]
+    }
+    if {[llength $insts] % 2 && $single eq "west"} {
+      set insts [concat [lrange $insts end end] [lrange $insts 0 end-1]]
+      set orients [concat R0 [lrange $orients 0 end-1]]
+    }
+    return [list $insts $orients]
+  }
+
+  proc bounds {insts} {
+    set boxes [lmap inst $insts {$inst getBBox}]
+    return [list [um [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]] \
+      [um [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]] \
+      [um [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]] \
+      [um [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]]
+  }
+
+  # SOUTH BAND
+  set centre_x [expr {$width / 2.0}]
+  set ingress_west [expr {$centre_x - $floorplan(ingress_width) / 2.0}]
+  set ingress_east [expr {$centre_x + $floorplan(ingress_width) / 2.0}]
+  lassign $macros(table) issue epoch
+  place_row [list $issue] MY $ingress_west 0.0 0.0
+  set east_group [list $epoch {*}$macros(header)]
+  set east_orients {R0 MY}
+  place_row $east_group $east_orients [expr {$ingress_east + [row_width $east_orients 0.0]}] 0.0 0.0
+
+  # WRITE BUFFER ROW
+  lassign [paired_row $macros(write_buffer) $floorplan(write_buffer_single)] buffer_insts buffer_orients
+  set buffer_y [snap_up $floorplan(south_band) $macro_step]
+  set buffer_width [row_width $buffer_orients $floorplan(write_buffer_channel)]
+  place_row $buffer_insts $buffer_orients [expr {$centre_x + $buffer_width / 2.0}] $buffer_y $floorplan(write_buffer_channel)
+  lassign [bounds $macros(write_buffer)] buffer_x0 buffer_y0 buffer_x1 buffer_y1
+
+  # COMPLETION GROUP
+  lassign [paired_row [concat $macros(flag) $macros(ack)] $floorplan(completion_single)] group_insts group_orients
+  set group_y [snap_up [expr {$buffer_y1 + $floorplan(completion_gap)}] $macro_step]
+  set group_width [row_width $group_orients $floorplan(completion_channel)]
+  place_row $group_insts $group_orients [expr {$centre_x + $group_width / 2.0}] $group_y $floorplan(completion_channel)
+  lassign [bounds $group_insts] group_x0 group_y0 group_x1 group_y1
+  set group_centre_x [expr {($group_x0 + $group_x1) / 2.0}]
+  set group_centre_y [expr {($group_y0 + $group_y1) / 2.0}]
+
+  # TAG TABLES
+  # One tag table per port slice, port 0 westmost, centred in its slice
+  # behind the port's registers, with its pins towards the middle of the die
+  set slice [expr {$width / [llength $macros(tag)]}]
+  foreach inst $macros(tag) {
+    set port [name_index [$inst getName]]
+    set slice_x [expr {($port + 0.5) * $slice}]
+    set orient [expr {$slice_x < $centre_x ? "MY" : "R0"}]
+    set x [clear_of_tracks [snap_down [expr {$slice_x - $macro_width / 2.0}] $site_width] $orient]
+    set y [snap_down [expr {$height - $floorplan(tag_setback) - [um [[$inst getMaster] getHeight]]}] $macro_step]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    set top $y
   }
+
+} else {
+  error "unknown macro arrangement $floorplan(arrangement)"
 }
 
-set centre [expr {$height / 2.0}]
-set west_column [lrange $macros(write_buffer) 0 4]
-set east_column [lrange $macros(write_buffer) 5 end]
-place_column $west_column $x_buffer_west MY $centre
-place_column $east_column $x_buffer_east R0 $centre
-place_column $macros(header) $x_header R0 $centre
-place_column $macros(count) $x_count MY $centre
-place_column $macros(flag) $x_flag R0 $centre
-
-# One tag table per port slice, port 0 northmost
-set slice [expr {$height / 4.0}]
-foreach inst $macros(tag) {
-  set port [name_index [$inst getName]]
-  place_column [list $inst] $x_tag MY [expr {$height - ($port + 0.5) * $slice}]
+# MACRO CHECKS
+# Inside the die and apart by at least the abutment gap
+set all_macros [concat {*}[lmap role [array names macros] {set macros($role)}]]
+set die_box [$block getDieArea]
+set gap_dbu [expr {round($floorplan(abut_gap) * $dbu)}]
+foreach inst $all_macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die_box xMin] || [$box yMin] < [$die_box yMin] || [$box xMax] > [$die_box xMax] || [$box yMax] > [$die_box yMax]} {
+    error "[$inst getName] lies outside the die"
+  }
+  foreach other $all_macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] + $gap_dbu && [$other_box xMin] < [$box xMax] + $gap_dbu
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "[$inst getName] and [$other getName] are closer than $floorplan(abut_gap) um"
+    }
+  }
 }
 
 set off_track 0
@@ -388,7 +507,19 @@ puts "short rows: $added_taps taps added, $removed_rows rows removed"
 set report [open $out/floorplan.rpt w]
 puts $report [format "die %.3f x %.3f um, area %.1f um2, aspect %.3f" $width $height [expr {$width * $height}] [expr {$height / $width}]]
 puts $report [format "cell area %.1f um2, macro area %.1f um2, utilization %.3f" $cell_area $macro_area [expr {($cell_area + $macro_area) / ($width * $height)}]]
-puts $report [format "west band %.2f um, east band %.2f um" $x_header $east_band]
+if {$floorplan(arrangement) eq "columns"} {
+  puts $report [format "west band %.2f um, east band %.2f um" $x_header $east_band]
+} else {
+  puts $report [format "south band %.2f um, write buffer row %.2f um, north band %.2f um" \
+    $buffer_y0 [expr {$buffer_y1 - $buffer_y0}] [expr {$height - $buffer_y1}]]
+  puts $report [format "write buffer row from %.2f to %.2f um, ends %.2f and %.2f um" \
+    $buffer_x0 $buffer_x1 $buffer_x0 [expr {$width - $buffer_x1}]]
+  puts $report [format "completion group centre %.2f %.2f um, tag tables %s um from it" $group_centre_x $group_centre_y \
+    [join [lmap inst $macros(tag) {
+      lassign [bounds [list $inst]] x0 y0 x1 y1
+      format %.1f [expr {abs(($x0 + $x1) / 2.0 - $group_centre_x) + abs(($y0 + $y1) / 2.0 - $group_centre_y)}]
+    }] {, }]]
+}
 puts $report "macro placement:"
 foreach {role master pattern count} $roles {
   foreach inst $macros($role) {

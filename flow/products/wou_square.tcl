@@ -21,5 +21,41 @@ set floorplan(macro_roles) {
 set floorplan(macro_order) {table {issue_sram epoch_sram}}
 set floorplan(arrangement) row
 
+# South band: the issue table west of the ingress logic and the epoch
+# table east of it face it, and the header queue stands back to back with
+# the epoch table, its pins towards the row's east end, where its read side
+# crosses to the ports. The tables' pin edges are this far apart, centred
+# over the s_axi_ pins (about 73 um).
+set floorplan(ingress_width) 80.0
+# The tables' 33.6 um and their halo, and a few rows along the row
+set floorplan(south_band) 36.0
+
+# Write buffer row: four pairs facing a channel (MY west, R0 east) and the
+# strobe bank alone at the east end, 124 um of macros centred on the die,
+# which leaves about 20 um at each end for the signals that pass the row
+# below M5. A channel serves two banks: 128 read bits leave it northwards
+# and 128 data bits, the two mask nets and 32 address and enable bits
+# enter it from the south, about 290 wires across it at the top of the
+# read pins. At 60.3 vertical tracks a um on M3, M5 and M7 they take 4.8
+# um; the 2 um pin halos, pin access and the beat registers make it 12 um.
+set floorplan(write_buffer_channel) 12.0
+set floorplan(write_buffer_single) east
+
+# Completion group: the flag store banks as two pairs like the write
+# buffer, with the acknowledge count table at the west end, centred on the
+# die just north of the write buffer row. The merger, count pipeline and
+# release scheduler fill its channels and the rows around it.
+set floorplan(completion_channel) 12.0
+set floorplan(completion_single) west
+set floorplan(completion_gap) 4.0
+
+# Tag tables: one centred in each port slice, pins towards the middle of
+# the die, with the port's registers between it and the north edge. The
+# outer slices' tables are then about twice as far from the completion
+# group as the inner ones, as in wou. Placed at one distance from the group,
+# the outer tables stood deep in the band, away from their ports'
+# registers, and their free lists' paths became the worst of the placement.
+set floorplan(tag_setback) 24.0
+
 # PINS
 set floorplan(pin_table) $flow(root)/flow/products/wou_square_pins.tcl
