@@ -57,5 +57,12 @@ set floorplan(completion_gap) 4.0
 # registers, and their free lists' paths became the worst of the placement.
 set floorplan(tag_setback) 24.0
 
+# BANDS
+# South band, write buffer row and north band meet at the write buffer's
+# edges. The north band is also measured by port slice, equal parts of the
+# width with port 0 west, and over the completion group's macros.
+set floorplan(port_slices) {port_0 port_1 port_2 port_3}
+set floorplan(completion_roles) {flag ack}
+
 # PINS
 set floorplan(pin_table) $flow(root)/flow/products/wou_square_pins.tcl
