@@ -87,9 +87,9 @@ foreach iterm [$port_net getITerms] {
 
 # SINKS BY BAND
 # The registers left on the port net are grouped by floorplan band, and
-# each band is cut by height into groups of about cts(tap_sinks) registers,
-# each with a tap at its centre of gravity. A group spans at most
-# cts(tap_span) um of height: with count alone, the tag tables' free lists
+# each band is cut along its long side into groups of about cts(tap_sinks)
+# registers, each with a tap at its centre of gravity. A group spans at most
+# cts(tap_span) um: with count alone, the tag tables' free lists
 # north of the write buffer hung on a tap 80 um south of them and arrived
 # 27 ps after that tap's median (run r14).
 set bands [floorplan_bands $block]
@@ -99,20 +99,22 @@ foreach iterm [$port_net getITerms] {
     continue
   }
   lassign [pin_xy $iterm] x y
-  set band east_band
-  dict for {name span} $bands {
-    if {$x < [lindex $span 1]} {
-      set band $name
-      break
-    }
-  }
-  dict lappend band_sinks $band [list $iterm $x $y]
+  dict lappend band_sinks [band_of $bands $x $y] [list $iterm $x $y]
+}
+
+# A band is cut along its long side: by height in a column, by width in a
+# row. The hub of a band sits level with the centre buffer across the
+# band's long side.
+proc band_axis {bands band} {
+  lassign [dict get $bands $band] x0 x1 y0 y1
+  return [expr {$y1 - $y0 >= $x1 - $x0 ? 2 : 1}]
 }
 set groups {}
 dict for {band sinks} $band_sinks {
   set count [llength $sinks]
-  set sinks [lsort -real -index 2 $sinks]
-  set span [expr {([lindex $sinks end 2] - [lindex $sinks 0 2]) / double([$block getDbUnitsPerMicron])}]
+  set axis [band_axis $bands $band]
+  set sinks [lsort -real -index $axis $sinks]
+  set span [expr {([lindex $sinks end $axis] - [lindex $sinks 0 $axis]) / double([$block getDbUnitsPerMicron])}]
   set slices [expr {max(1, round(double($count) / $cts(tap_sinks)), int(ceil($span / $cts(tap_span))))}]
   for {set slice 0} {$slice < $slices} {incr slice} {
     set first [expr {$slice * $count / $slices}]
@@ -147,6 +149,14 @@ set xs [lmap tap $taps {lindex $tap 1}]
 set ys [lmap tap $taps {lindex $tap 2}]
 set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
 set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+if {$cts(centre_band) ne ""} {
+  set centre_taps [lsearch -all -inline -index 5 $taps $cts(centre_band)]
+  if {[llength $centre_taps] == 0} {
+    error "no clock taps in the centre band $cts(centre_band)"
+  }
+  set ys [lmap tap $centre_taps {lindex $tap 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+}
 set hub_master [[ord::get_db] findMaster $cts(hub_buffer)]
 set centre [place_buffer $block $hub_master clkbuf_trunk_centre $centre_x $centre_y]
 set centre_net [clock_net $block clk_trunk_centre]
@@ -155,7 +165,12 @@ set trunk_insts [list $centre]
 dict for {band sinks} $band_sinks {
   set band_taps [lsearch -all -inline -index 5 $taps $band]
   lassign [centre_of [lmap tap $band_taps {lrange $tap 1 2}]] x y
-  set hub [place_buffer $block $hub_master clkbuf_hub_$band $x $centre_y]
+  if {[band_axis $bands $band] == 2} {
+    set y $centre_y
+  } else {
+    set x $centre_x
+  }
+  set hub [place_buffer $block $hub_master clkbuf_hub_$band $x $y]
   set net [clock_net $block clk_hub_$band]
   [$hub findITerm A] connect $centre_net
   [$hub findITerm Y] connect $net
@@ -187,14 +202,7 @@ if {[llength $gate_pins] > 0} {
 set gate_tap_nets {}
 set band_gates {}
 foreach pin $small_gate_pins {
-  set band east_band
-  dict for {name span} $bands {
-    if {[lindex $pin 1] < [lindex $span 1]} {
-      set band $name
-      break
-    }
-  }
-  dict lappend band_gates $band $pin
+  dict lappend band_gates [band_of $bands {*}[lrange $pin 1 2]] $pin
 }
 dict for {band pins} $band_gates {
   lassign [centre_of [lmap pin $pins {lrange $pin 1 2}]] x y

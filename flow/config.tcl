@@ -205,7 +205,10 @@ set cts(gate_ladder) {ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL I
   ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx1_ASAP7_75t_R}
 set cts(trunk_step) 200                  ;# um between trunk repeaters
 set cts(tap_sinks) 600                   ;# direct loads per tap
-set cts(tap_span) 60                     ;# um of height that one tap's registers may span
+set cts(tap_span) 60                     ;# um along its band that one tap's registers may span
+# The centre buffer sits at the middle of every tap, or level with the taps
+# of the band named here.
+set cts(centre_band) ""
 set cts(small_gate_sinks) 32             ;# registers of a gate that hangs on its band's gate tap
 set cts(balance_rounds) 12
 # With the macros at the flops' median arrival, 644 of the 1,995 register-file

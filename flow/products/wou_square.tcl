@@ -66,3 +66,11 @@ set floorplan(completion_roles) {flag ack}
 
 # PINS
 set floorplan(pin_table) $flow(root)/flow/products/wou_square_pins.tcl
+
+# CLOCK TREE
+# The trunk runs from the clock pin at the southwest corner to a centre
+# buffer level with the completion group's taps. From there one hub a
+# band feeds each port slice at the slices' centres and the south band and
+# the write buffer row below, so the south band's registers, which lie
+# beside the clock pin, reach the clock no earlier than the north band's.
+set cts(centre_band) completion
