@@ -124,62 +124,55 @@ puts "supply pins off $route(supply_pin_layer) removed: $pruned"
 
 # PINS
 # The block sits in the chip's floorplan since release 1.2.1, so every
-# signal pin keeps the layer and shape that release gave it. They are read
-# from that release's footprint DEF, after the grid, like the supply pins.
-set footprint $floorplan(pin_footprint)
-if {![file readable $footprint]} {
-  error "pin footprint missing: $footprint"
-}
-set text [read [set handle [open $footprint]]]
-close $handle
-set section [lindex [regexp -inline {PINS \d+ ;(.*?)END PINS} $text] 1]
-if {$section eq ""} {
-  error "$footprint has no PINS section"
-}
-set entries {}
-unset -nocomplain name
-foreach line [split $section \n] {
-  if {[regexp {^\s*- (\S+)} $line -> name]} {
-    dict set entries $name $line
-  } elseif {[info exists name]} {
-    dict append entries $name " $line"
-  }
-}
-set footprint_pins {}
-dict for {name entry} $entries {
-  if {[regexp {USE (POWER|GROUND)} $entry]} {
-    continue
-  }
-  if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
-      $entry -> layer x0 y0 x1 y1 x y]} {
-    error "pin $name in $footprint: no single shape in orientation N"
-  }
-  dict set footprint_pins $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-}
+# signal pin of a product with a footprint keeps the layer and shape that
+# release gave it. They are read from that release's footprint DEF, after
+# the grid, like the supply pins. Another product places its pins from a
+# table of its own, clear of the grid that was just built.
+source [file join [file dirname [info script]] pins.tcl]
+if {[info exists floorplan(pin_footprint)]} {
+  set footprint $floorplan(pin_footprint)
+  set footprint_pins [footprint_pins $footprint]
 
-set placed 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $footprint_pins $name]} {
+      error "port $name has no pin in $footprint"
+    }
+    lassign [dict get $footprint_pins $name] layer x0 y0 x1 y1
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus [expr {$name eq "clk" ? "FIRM" : "PLACED"}]
+    dict unset footprint_pins $name
+    incr placed
   }
-  if {![dict exists $footprint_pins $name]} {
-    error "port $name has no pin in $footprint"
+  if {[dict size $footprint_pins] > 0} {
+    error "pins in $footprint without a port: [dict keys $footprint_pins]"
   }
-  lassign [dict get $footprint_pins $name] layer x0 y0 x1 y1
-  foreach bpin [$bterm getBPins] {
-    odb::dbBPin_destroy $bpin
+  puts "signal pins from the footprint: $placed"
+} elseif {[info exists floorplan(pin_table)]} {
+  if {![file readable $floorplan(pin_table)]} {
+    error "pin table missing: $floorplan(pin_table)"
   }
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
-  $bpin setPlacementStatus [expr {$name eq "clk" ? "FIRM" : "PLACED"}]
-  dict unset footprint_pins $name
-  incr placed
+  source $floorplan(pin_table)
+  set pin_summary [place_pin_groups $pins(groups)]
+  check_pins
+  set report [open $out/pins.rpt w]
+  puts $report "signal pins from $floorplan(pin_table):"
+  foreach line $pin_summary {
+    puts $report "  $line"
+  }
+  close $report
+  puts [read [open $out/pins.rpt]]
+} else {
+  error "product $flow(product) sets neither floorplan(pin_footprint) nor floorplan(pin_table)"
 }
-if {[dict size $footprint_pins] > 0} {
-  error "pins in $footprint without a port: [dict keys $footprint_pins]"
-}
-puts "signal pins from the footprint: $placed"
 
 # RESERVED TRACKS
 # Where a macro's edge clips a strap crossing, the via stack moves off the
