@@ -16,7 +16,7 @@ LAYOUT_ENV := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(F
 LAYOUT_SETTINGS := $(PRODUCT) $(THREADS) $(FLOW_HOME) $(TOOL_VERSIONS)
 FLOORPLAN_STAGES := floorplan pdn overlay revision scan_swap
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FLOW_CONFIG) $(addprefix flow/,$(addsuffix .tcl,$(FLOORPLAN_STAGES))) \
-	$(PRODUCT_PINS)
+	flow/pins.tcl $(PRODUCT_PINS)
 CONSTRAINT_INPUTS := $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl flow/constraints.tcl $(FLOORPLAN_DIR)/padding.tcl
 PLACE_INPUTS := $(FLOORPLAN_DIR)/4_scan.odb $(FLOW_CONFIG) flow/bands.tcl flow/place.tcl \
 	$(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl
