@@ -272,3 +272,27 @@ spare-picture: $(FINAL_DIR)/wou_spares.png
 	cp $< $(SPARE_PICTURE)
 
 .PHONY: spare-picture
+
+# PIN TRIAL
+# One pin group's nets routed alone on the placed design, every other net
+# held, with the group in the pin style that PIN_TRIAL_STYLE names. The
+# target fails on router violations or a pin without access.
+PIN_TRIAL_GROUP ?= port_0
+PIN_TRIAL_STYLE ?=
+PIN_TRIAL_DIR := $(FLOW)/pin_trial/$(PIN_TRIAL_GROUP)/$(PIN_TRIAL_STYLE)
+
+ifeq ($(PRODUCT),wou)
+pin-trial:
+	@echo "pin-trial: $(PRODUCT) keeps the pins of its footprint and has no pin table" >&2; exit 1
+else
+pin-trial: $(PLACE_DEF) flow/pin_trial.tcl flow/pins.tcl $(FLOW_CONFIG) $(PRODUCT_PINS)
+	$(if $(PIN_TRIAL_STYLE),,$(error PIN_TRIAL_STYLE names no pin style))
+	mkdir -p $(PIN_TRIAL_DIR)
+	@echo "pin trial, $(PIN_TRIAL_GROUP) in style $(PIN_TRIAL_STYLE), log in $(PIN_TRIAL_DIR)/pin_trial.log"
+	@PIN_TRIAL_GROUP=$(PIN_TRIAL_GROUP) PIN_TRIAL_STYLE=$(PIN_TRIAL_STYLE) $(LAYOUT_ENV) $(PNR) flow/pin_trial.tcl \
+		> $(PIN_TRIAL_DIR)/pin_trial.log 2>&1; \
+		status=$$?; cat $(PIN_TRIAL_DIR)/pin_trial.rpt 2>/dev/null || tail -n 30 $(PIN_TRIAL_DIR)/pin_trial.log; \
+		exit $$status
+endif
+
+.PHONY: pin-trial
