@@ -377,8 +377,8 @@ proc place_pin_groups {groups} {
 # CHECK
 # Every signal port has one pin shape at the die edge, centred on a track of
 # its layer at the layer's width, on the manufacturing grid, with the
-# layer's area, clear of the supply zones and of the reserved layers. No
-# two pins share a track of one edge.
+# layer's area, clear of the supply zones, the reserved layers and every
+# macro with its halo. No two pins share a track of one edge.
 proc check_pins {} {
   global pins overlay
   set die [$::block getDieArea]
@@ -387,6 +387,20 @@ proc check_pins {} {
   set used {}
   set tracks {}
   set zones {}
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+      lappend macros [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lappend macros [list [$inst getName] [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+  }
   foreach bterm [$::block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -454,6 +468,12 @@ proc check_pins {} {
     }
     if {[in_zone [dict get $zones $side $layer_name $depth] $centre]} {
       lappend faults "$name in a supply zone of $layer_name"
+    }
+    foreach macro $macros {
+      lassign $macro macro_name mx0 my0 mx1 my1
+      if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
+        lappend faults "$name on $macro_name or its halo"
+      }
     }
   }
   if {[llength $faults] > 0} {
