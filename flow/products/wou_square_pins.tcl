@@ -10,10 +10,12 @@
 set pins(styles) {
   clock        {layers M5 tracks 1 depth 0.200}
   double_m4    {layers M4 tracks 2 depth 0.084}
-  double_m5    {layers M5 tracks 2 depth 0.084}
   staggered    {layers M5 tracks 1 depth 0.084 stagger 2}
   alternating  {layers {M5 M3} tracks 2 depth 0.084}
 }
+# Staggered fabric pins routed clean in the pin trial of port 0, as did
+# alternating ones, but with fewer vias and router repairs, and they bring
+# each bus to the chip on one layer.
 set pins(fabric_style) staggered
 
 # ZONES
@@ -31,11 +33,12 @@ set pins(order) $flow(root)/signoff/footprint/wou_release_1.2.1.def
 # A port belongs to the first group whose pattern matches its name. A span
 # runs along the edge (um from its west or south end), and the group is
 # centred in it or starts at its start. The fabric ports take the style
-# that pins(fabric_style) names.
+# that pins(fabric_style) names. The host port also takes one M5 track a
+# pin, because at two tracks it would reach under the south band's tables.
 #  group    side   ports                                style       span             alignment
 set pins(groups) {
   clock    south  {^clk$}                               clock       {0.096 5.0}      start
-  host     south  {^s_axi_}                             double_m5   {5.0 160.24}     centre
+  host     south  {^s_axi_}                             staggered   {5.0 160.24}     centre
   port_0   north  {^m0_axi_}                            fabric      {0.0 41.31}      centre
   port_1   north  {^m1_axi_}                            fabric      {41.31 82.62}    centre
   port_2   north  {^m2_axi_}                            fabric      {82.62 123.93}   centre
