@@ -10,8 +10,9 @@ ifeq ($(filter $(PRODUCT),$(PRODUCTS)),)
 $(error PRODUCT must be one of $(PRODUCTS))
 endif
 FLOW_CONFIG := flow/config.tcl flow/products/$(PRODUCT).tcl
-# wou's pins are release 1.2.1's footprint, the square's come from a table
-PRODUCT_PINS := $(if $(filter wou,$(PRODUCT)),signoff/footprint/wou_release_1.2.1.def,flow/products/$(PRODUCT)_pins.tcl)
+# wou's pins are release 1.2.1's footprint. The square's come from a table,
+# in the footprint's order.
+PRODUCT_PINS := signoff/footprint/wou_release_1.2.1.def $(if $(filter wou,$(PRODUCT)),,flow/products/$(PRODUCT)_pins.tcl)
 
 # BUILD FOLDERS
 # build/ may be a link to a cache or a plain folder; every stage creates
