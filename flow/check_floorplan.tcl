@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] bands.tcl]
+source [file join [file dirname [info script]] pin_rules.tcl]
 
 # The stitched DEF is the default input; CHECK_DEF names another one.
 set def $flow(build)/scan/wou_scan.def
@@ -47,6 +48,7 @@ set text [read $file]
 close $file
 if {![regexp {utilization ([0-9.]+)} $text -> start_utilization]} {
   set start_utilization -1
+  check floorplan_report 0 "no utilization in $floorplan_report"
 }
 check utilization_setting [expr {$floorplan(utilization) == 0.52}] "$floorplan(utilization)"
 if {$floorplan(frozen_width) eq ""} {
@@ -54,11 +56,36 @@ if {$floorplan(frozen_width) eq ""} {
 } else {
   check frozen_width [expr {abs([$die dx] - $floorplan(frozen_width) * $dbu) < $dbu}] "$floorplan(frozen_width) um"
 }
+lassign $checks(die_size) die_width die_height
+check die_size [expr {abs([$die dx] - $die_width * $dbu) < 1 && abs([$die dy] - $die_height * $dbu) < 1}] \
+  [format "%.3f x %.3f um, wanted %s x %s um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
+  $die_width $die_height]
+lassign $checks(die_area) area_min area_max
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+check die_area [expr {$die_area >= $area_min && $die_area <= $area_max}] [format "%.1f um2, wanted %s to %s um2" \
+  $die_area $area_min $area_max]
 
 # DENSITY
-dict for {band figures} [band_density $block] {
+# Every band of the floorplan is measured, and the product's own bands
+# must be among them.
+set band_spans [floorplan_bands $block]
+set bands [dict keys $band_spans]
+set missing {}
+foreach band $checks(bands) {
+  if {$band ni $bands} {
+    lappend missing $band
+  }
+}
+check bands [expr {[llength $missing] == 0}] "[llength $bands] bands[expr {[llength $missing] ? ", missing $missing" : ""}]"
+set densities [band_density $block]
+dict for {band figures} $densities {
   lassign $figures used free density
   check density_$band [expr {$density <= $place(band_density_limit)}] [format "%.3f" $density]
+}
+foreach band $bands {
+  if {![dict exists $densities $band]} {
+    check density_$band 0 "not measured"
+  }
 }
 
 # MACROS
@@ -70,19 +97,13 @@ foreach row [$block getRows] {
   set row_height [[$row getSite] getHeight]
   break
 }
-set expected {
-  write_buffer {u_write_buffer[./\\]u_(data|strobe)_bank} 9
-  header {u_header_queue[./\\]} 1
-  count {u_(issue_tables[./\\]u_(issue|epoch)_sram|completion[./\\]u_ack_count)} 3
-  tag {u_completion[./\\]u_tag_table} 4
-  flag {u_completion[./\\]u_flag_store[./\\]u_bank} 4
-}
-set macro_count 0
+set expected $checks(macro_roles)
+set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  incr macro_count
+  lappend macros $inst
   set name [$inst getName]
   set box [$inst getBBox]
   set role ""
@@ -100,7 +121,11 @@ foreach inst [$block getInsts] {
   set halo [$inst getHalo]
   check macro_halo [expr {$halo ne "NULL"}] $name
 }
-check macro_count [expr {$macro_count == 21}] $macro_count
+set expected_count 0
+foreach {role pattern count} $expected {
+  incr expected_count $count
+}
+check macro_count [expr {[llength $macros] == $expected_count}] [llength $macros]
 foreach {role pattern count} $expected {
   if {![info exists roles($role)]} {
     set roles($role) {}
@@ -109,38 +134,192 @@ foreach {role pattern count} $expected {
 }
 check macros_unknown [expr {![info exists roles()]}] "macros matching no role"
 
-# The kit's macros have their pins on the west edge in R0.
+# ORIENTATION
+# The kit's macros have their pins on the west edge in R0 and MX, and on
+# the east edge in MY and R180.
 proc centre_x {inst} {
   set box [$inst getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set write_buffer_x [lsort -integer -unique [lmap inst $roles(write_buffer) {[$inst getBBox] xMin}]]
-foreach inst $roles(write_buffer) {
-  set west [expr {[[$inst getBBox] xMin] == [lindex $write_buffer_x 0]}]
-  set want [expr {$west ? "MY" : "R0"}]
-  check orient_write_buffer [expr {[$inst getOrient] eq $want && [[$inst getBBox] xMax] <= $middle}] "[$inst getName] [$inst getOrient]"
+proc centre_y {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-foreach {role want} {header R0 count MY flag R0 tag MY} {
-  foreach inst $roles($role) {
-    check orient_$role [expr {[$inst getOrient] eq $want}] "[$inst getName] [$inst getOrient]"
+proc pin_side {inst} {
+  switch [$inst getOrient] {
+    R0 - MX { return west }
+    MY - R180 { return east }
+  }
+  return none
+}
+foreach {role pattern count} $expected {
+  if {![dict exists $checks(macro_orientations) $role]} {
+    check orient_$role 0 "no orientation rule"
   }
 }
-foreach inst [concat $roles(count) $roles(flag)] {
-  set centre_y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2 - [$die yMin]}]
-  check mid_height [expr {abs($centre_y - [$die dy] / 2) < [$die dy] / 4}] [$inst getName]
-}
-set previous ""
-foreach inst [lsort -command {apply {{a b} {
-  regexp {u_tag_table\D*?(\d+)} [$a getName] -> ia
-  regexp {u_tag_table\D*?(\d+)} [$b getName] -> ib
-  expr {$ia - $ib}
-}}} $roles(tag)] {
-  check tag_east [expr {[centre_x $inst] > [centre_x [lindex $roles(flag) 0]]}] [$inst getName]
-  if {$previous ne ""} {
-    check tag_order [expr {[[$inst getBBox] yMax] <= [[$previous getBBox] yMin]}] "[$inst getName] south of [$previous getName]"
+foreach {role rule} $checks(macro_orientations) {
+  if {![info exists roles($role)]} {
+    error "orientation rule for a role that checks(macro_roles) does not name: $role"
   }
-  set previous $inst
+  switch -- $rule {
+    columns {
+      set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+      set column_x [lsort -integer -unique [lmap inst $roles($role) {[$inst getBBox] xMin}]]
+      foreach inst $roles($role) {
+        set west [expr {[[$inst getBBox] xMin] == [lindex $column_x 0]}]
+        set want [expr {$west ? "MY" : "R0"}]
+        check orient_$role [expr {[$inst getOrient] eq $want && [[$inst getBBox] xMax] <= $middle}] "[$inst getName] [$inst getOrient]"
+      }
+    }
+    channel {
+      # A macro's pins face the gap to the nearest macro or die edge on its
+      # pin side. Two macros whose pins face one gap share it as their
+      # channel. Of an odd count, one macro may face a channel of its own.
+      set faces {}
+      foreach inst $roles($role) {
+        set box [$inst getBBox]
+        set side [pin_side $inst]
+        set gap [expr {$side eq "west" ? [$box xMin] - [$die xMin] : [$die xMax] - [$box xMax]}]
+        set neighbour ""
+        foreach other $macros {
+          set other_box [$other getBBox]
+          if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+            continue
+          }
+          set distance [expr {$side eq "west" ? [$box xMin] - [$other_box xMax] : [$other_box xMin] - [$box xMax]}]
+          if {$distance >= 0 && $distance < $gap} {
+            set gap $distance
+            set neighbour $other
+          }
+        }
+        dict set faces $inst [list $side $gap $neighbour]
+      }
+      set singles {}
+      foreach inst $roles($role) {
+        lassign [dict get $faces $inst] side gap neighbour
+        set partner [expr {$neighbour ne "" && [dict exists $faces $neighbour] && [lindex [dict get $faces $neighbour] 2] eq $inst}]
+        dict set faces $inst [list $side $gap $neighbour $partner]
+        if {!$partner} {
+          lappend singles $inst
+        }
+      }
+      set wide [expr {round($checks(channel_min) * $dbu)}]
+      foreach inst $roles($role) {
+        lassign [dict get $faces $inst] side gap neighbour partner
+        set detail [format "%s %s, pins face %.3f um" [$inst getName] [$inst getOrient] [expr {double($gap) / $dbu}]]
+        if {[$inst getOrient] ni {R0 MY}} {
+          check orient_$role 0 "$detail, turned or flipped in y"
+        } elseif {$partner} {
+          check orient_$role [expr {$gap >= $wide}] "$detail shared with [$neighbour getName]"
+        } else {
+          set against [expr {$neighbour eq "" ? "the die edge" : [$neighbour getName]}]
+          check orient_$role [expr {$gap >= $wide && [llength $singles] <= [llength $roles($role)] % 2}] \
+            "$detail of its own up to $against, [llength $singles] such macros"
+        }
+      }
+    }
+    default {
+      foreach inst $roles($role) {
+        check orient_$role [expr {[$inst getOrient] in $rule}] "[$inst getName] [$inst getOrient]"
+      }
+    }
+  }
+}
+
+# ORDER
+# Port tables are numbered by the first number after their role's path.
+proc role_index {role inst} {
+  foreach {candidate pattern count} $::checks(macro_roles) {
+    if {$candidate eq $role} {
+      break
+    }
+  }
+  if {![regexp "$pattern\\D*?(\\d+)" [$inst getName] -> index]} {
+    error "no number in [$inst getName]"
+  }
+  return $index
+}
+proc by_index {role insts} {
+  return [lsort -command [list apply {{role a b} {expr {[role_index $role $a] - [role_index $role $b]}}} $role] $insts]
+}
+proc band_box {band} {
+  global die
+  set span [dict get $::band_spans $band]
+  switch [llength $span] {
+    2 { return [list [lindex $span 0] [$die yMin] [lindex $span 1] [$die yMax]] }
+    4 { return $span }
+  }
+  error "band $band is neither an x range nor a rectangle: $span"
+}
+proc inside_band {inst band} {
+  lassign [band_box $band] x0 y0 x1 y1
+  set x [centre_x $inst]
+  set y [centre_y $inst]
+  return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+}
+foreach {rule arguments} $checks(macro_order) {
+  switch -- $rule {
+    mid_height {
+      foreach role $arguments {
+        foreach inst $roles($role) {
+          set centre_y [expr {[centre_y $inst] - [$die yMin]}]
+          check mid_height [expr {abs($centre_y - [$die dy] / 2) < [$die dy] / 4}] [$inst getName]
+        }
+      }
+    }
+    tag_column {
+      lassign $arguments tag flag
+      set previous ""
+      foreach inst [by_index $tag $roles($tag)] {
+        check tag_east [expr {[centre_x $inst] > [centre_x [lindex $roles($flag) 0]]}] [$inst getName]
+        if {$previous ne ""} {
+          check tag_order [expr {[[$inst getBBox] yMax] <= [[$previous getBBox] yMin]}] "[$inst getName] south of [$previous getName]"
+        }
+        set previous $inst
+      }
+    }
+    tag_slices {
+      lassign $arguments tag slice
+      set previous ""
+      foreach inst [by_index $tag $roles($tag)] {
+        set band $slice[role_index $tag $inst]
+        check tag_slice [expr {[dict exists $band_spans $band] && [inside_band $inst $band]}] "[$inst getName] in $band"
+        if {$previous ne ""} {
+          check tag_order [expr {[[$inst getBBox] xMin] >= [[$previous getBBox] xMax]}] "[$inst getName] east of [$previous getName]"
+        }
+        set previous $inst
+      }
+    }
+    in_band {
+      set band [lindex $arguments 0]
+      foreach role [lrange $arguments 1 end] {
+        foreach inst $roles($role) {
+          check macro_band [expr {[dict exists $band_spans $band] && [inside_band $inst $band]}] "[$inst getName] in $band"
+        }
+      }
+    }
+    one_row {
+      lassign $arguments role low high
+      set bottoms [lsort -unique [lmap inst $roles($role) {[$inst getBBox] yMin}]]
+      set centre [expr {double([centre_y [lindex $roles($role) 0]] - [$die yMin]) / [$die dy]}]
+      check row_$role [expr {[llength $bottoms] == 1 && $centre >= $low && $centre <= $high}] \
+        [format "%d rows, centre at %.3f of the height" [llength $bottoms] $centre]
+    }
+    completion_between {
+      # The group's centre lies between the two ports' tag tables.
+      lassign $arguments tag first second
+      set group [concat {*}[lmap role [lrange $arguments 3 end] {set roles($role)}]]
+      set ports [by_index $tag $roles($tag)]
+      set west [centre_x [lindex $ports $first]]
+      set east [centre_x [lindex $ports $second]]
+      set centre [expr {[tcl::mathop::+ {*}[lmap inst $group {centre_x $inst}]] / double([llength $group])}]
+      check completion_between [expr {$centre > $west && $centre < $east}] [format "%d macros centred at %.3f um, tag tables %d and %d at %.3f and %.3f um" \
+        [llength $group] [expr {$centre / $dbu}] $first $second [expr {double($west) / $dbu}] [expr {double($east) / $dbu}]]
+    }
+    default {
+      error "macro order rule not understood: $rule"
+    }
+  }
 }
 
 # Rows keep out of every macro halo.
@@ -155,7 +334,7 @@ foreach inst [$block getInsts] {
   set y0 [expr {[$box yMin] - [$halo yMin]}]
   set x1 [expr {[$box xMax] + [$halo xMax]}]
   set y1 [expr {[$box yMax] + [$halo yMax]}]
-  set pin_side [expr {[$inst getOrient] eq "MY" ? [$halo xMax] : [$halo xMin]}]
+  set pin_side [expr {[pin_side $inst] eq "east" ? [$halo xMax] : [$halo xMin]}]
   check halo_pin_side [expr {abs($pin_side - $floorplan(halo_pin) * $dbu) < 1}] "[$inst getName] [expr {double($pin_side) / $dbu}] um"
   foreach row [$block getRows] {
     set r [$row getBBox]
@@ -167,58 +346,56 @@ foreach inst [$block getInsts] {
 check halo_rows [expr {$intruding == 0}] "$intruding rows inside macro halos"
 
 # PINS
-proc pin_box {bterm} {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return {}
-}
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set wrong {}
-set port_low {}
-set port_high {}
+set wrong_layers {}
+set reserved_pins {}
+set extents {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set box [pin_box $bterm]
-  if {$box eq ""} {
-    lappend wrong "$name unplaced"
-    continue
-  }
-  lassign $box x0 y0 x1 y1
-  set edge other
-  if {$x0 <= [$die xMin]} { set edge west }
-  if {$x1 >= [$die xMax]} { set edge east }
-  if {$y0 <= [$die yMin]} { set edge south }
-  if {$y1 >= [$die yMax]} { set edge north }
-  if {[regexp {^s_axi_} $name]} {
-    set want west
-  } elseif {[regexp {^m([0-3])_axi_} $name -> port]} {
-    set want east
-    dict lappend port_low $port $y0
-    dict lappend port_high $port $y1
-  } elseif {$name eq "clk"} {
-    set want south
-    if {$x0 - [$die xMin] > 5 * $dbu} {
-      lappend wrong "clk not at the southwest corner"
+  set shapes 0
+  set side_fault ""
+  set layer_fault ""
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr shapes
+      set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set layer [[$box getTechLayer] getName]
+      if {$side_fault eq ""} {
+        set side_fault [pin_side_fault $name $coordinates $die_box $dbu]
+      }
+      if {$layer_fault eq ""} {
+        set layer_fault [pin_layer_fault $name $layer]
+      }
+      if {$layer in $overlay(reserved_layers)} {
+        lappend reserved_pins "$name on $layer"
+      }
+      set port [fabric_port $name]
+      if {$port >= 0} {
+        dict lappend extents $port [fabric_extent $coordinates]
+      }
     }
-  } else {
-    set want south
   }
-  if {$edge ne $want} {
-    lappend wrong "$name on $edge, not $want"
+  if {$shapes == 0} {
+    lappend wrong "$name unplaced"
+  }
+  if {$side_fault ne ""} {
+    lappend wrong $side_fault
+  }
+  if {$layer_fault ne ""} {
+    lappend wrong_layers $layer_fault
   }
 }
 check pin_sides [expr {[llength $wrong] == 0}] [expr {[llength $wrong] ? [lrange $wrong 0 4] : "all ports on their edges"}]
-foreach {north south} {0 1 1 2 2 3} {
-  set ok [expr {[dict exists $port_low $north] && [dict exists $port_high $south]}]
-  if {$ok} {
-    set ok [expr {[tcl::mathfunc::min {*}[dict get $port_low $north]] >= [tcl::mathfunc::max {*}[dict get $port_high $south]]}]
-  }
-  check port_order $ok "m${north}_axi_ north of m${south}_axi_"
+check pin_layers [expr {[llength $wrong_layers] == 0}] \
+  [expr {[llength $wrong_layers] ? "[llength $wrong_layers] pins, first [lrange $wrong_layers 0 4]" : "every signal pin on its layer"}]
+check pin_reserved_layers [expr {[llength $reserved_pins] == 0}] \
+  "[llength $reserved_pins] signal pins on $overlay(reserved_layers)[expr {[llength $reserved_pins] ? ", first [lrange $reserved_pins 0 4]" : ""}]"
+foreach result [fabric_port_results $extents] {
+  check {*}$result
 }
 
 # LAYERS
