@@ -219,65 +219,43 @@ foreach layer $overlay(reserved_layers) {
 }
 
 # PINS
-# Edge and layer of each pin group, as the integration notes give them.
-# The fabric ports follow each other from north to south.
-set pin_rules {
-  {s_axi_*   west  M4}
-  {m*_axi_*  east  M4}
-  {reg_*     south M5}
-  {scan_*    south M5}
-  {test_mode south M5}
-  {rst_n     south M5}
-  {clk       south M5}
-  {VDD       any   M9}
-  {VSS       any   M9}
-}
+# Edge, layer and fabric port order of each pin, as the product's checks
+# give them
+source [file join $flow(root) flow pin_rules.tcl]
+set die_box [list 0 0 $die_width $die_height]
 set tolerance 1e-6
-set corner_reach 1.0 ;# um from the west edge
-set port_range {}
+set extents {}
 dict for {pin list} $pins {
-  set name [regsub {\[\d+\]$} $pin ""]
-  set rule ""
-  foreach candidate $pin_rules {
-    if {[string match [lindex $candidate 0] $name]} {
-      set rule $candidate
-      break
-    }
-  }
-  if {$rule eq ""} {
-    fail "pin $pin has no rule"
-    continue
-  }
-  lassign $rule pattern edge expected
   foreach shape $list {
     lassign $shape layer x0 y0 x1 y1
-    if {$layer ne $expected} {
-      fail "pin $pin on $layer, not $expected"
-    }
     if {$x0 < -$tolerance || $y0 < -$tolerance || $x1 > $die_width + $tolerance || $y1 > $die_height + $tolerance} {
       fail "pin $pin reaches outside the outline: $x0 $y0 $x1 $y1"
     }
-    set touches [dict create west [expr {$x0 <= $tolerance}] east [expr {$x1 >= $die_width - $tolerance}] \
-      south [expr {$y0 <= $tolerance}] north [expr {$y1 >= $die_height - $tolerance}]]
-    if {$edge ne "any" && ![dict get $touches $edge]} {
-      fail "pin $pin not on the $edge edge: $x0 $y0 $x1 $y1"
+    if {$pin in {VDD VSS}} {
+      if {$layer ne $route(supply_pin_layer)} {
+        fail "pin $pin on $layer, not $route(supply_pin_layer)"
+      }
+      continue
     }
-    if {$pin eq "clk" && $x1 > $corner_reach} {
-      fail "clk at x $x0 um, not in the southwest corner"
+    set box [list $x0 $y0 $x1 $y1]
+    foreach fault [list [pin_side_fault $pin $box $die_box 1.0] [pin_layer_fault $pin $layer]] {
+      if {$fault ne ""} {
+        fail "pin $fault: $x0 $y0 $x1 $y1"
+      }
     }
-    if {[regexp {^m(\d)_axi_} $pin -> port]} {
-      dict lappend port_range $port $y0 $y1
+    if {$layer in $overlay(reserved_layers)} {
+      fail "pin $pin on the reserved layer $layer"
+    }
+    set port [fabric_port $pin]
+    if {$port >= 0} {
+      dict lappend extents $port [fabric_extent $box]
     }
   }
 }
-foreach port {0 1 2} {
-  set next [expr {$port + 1}]
-  if {![dict exists $port_range $port] || ![dict exists $port_range $next]} {
-    fail "fabric port $port or $next has no pins"
-    continue
-  }
-  if {[tcl::mathfunc::min {*}[dict get $port_range $port]] <= [tcl::mathfunc::max {*}[dict get $port_range $next]]} {
-    fail "fabric port $port pins are not all north of port $next"
+foreach result [fabric_port_results $extents] {
+  lassign $result name ok detail
+  if {!$ok} {
+    fail "$name: $detail"
   }
 }
 puts "pins: [dict size $pins] checked against their edge and layer"
