@@ -5,14 +5,32 @@ set final $flow(build)/final
 read_db $final/wou.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
 
-# EAST BAND CELLS INTO THE WEST BAND
-# Cells of a quarter of the west band's free area move there, which lifts
+# CELLS MOVED INTO ONE BAND
+# Cells of a quarter of the target band's free area move there, which lifts
 # its density by 25 points. Fill cells count as used area in this session.
+# The cells come from the east band into the west band, or from the two
+# bands that DENSITY_BANDS names.
+set source_band east_band
+set target_band west_band
+if {[info exists ::env(DENSITY_BANDS)]} {
+  lassign $::env(DENSITY_BANDS) source_band target_band
+}
 set bands [floorplan_bands $block]
-lassign [dict get $bands west_band] west_x0 west_x1
-lassign [dict get $bands east_band] east_x0 east_x1
-set free [lindex [dict get [band_density $block] west_band] 1]
+foreach band [list $source_band $target_band] {
+  if {![dict exists $bands $band]} {
+    error "no band $band among [dict keys $bands]"
+  }
+  set span [dict get $bands $band]
+  if {[llength $span] == 2} {
+    set span [list [lindex $span 0] [$die yMin] [lindex $span 1] [$die yMax]]
+  }
+  set band_box($band) $span
+}
+lassign $band_box($source_band) source_x0 source_y0 source_x1 source_y1
+lassign $band_box($target_band) target_x0 target_y0 target_x1 target_y1
+set free [lindex [dict get [band_density $block] $target_band] 1]
 set wanted [expr {0.25 * $free * $dbu * $dbu}]
 set moved_area 0.0
 set moved 0
@@ -24,18 +42,23 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {$centre < $east_x0 || $centre >= $east_x1} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x < $source_x0 || $x >= $source_x1 || $y < $source_y0 || $y >= $source_y1} {
     continue
   }
-  $inst setLocation [expr {($west_x0 + $west_x1 - [$box dx]) / 2}] [$box yMin]
+  set new_y [$box yMin]
+  if {$y < $target_y0 || $y >= $target_y1} {
+    set new_y [expr {($target_y0 + $target_y1 - [$box dy]) / 2}]
+  }
+  $inst setLocation [expr {($target_x0 + $target_x1 - [$box dx]) / 2}] $new_y
   set moved_area [expr {$moved_area + double([$box dx]) * [$box dy]}]
   incr moved
 }
 if {$moved_area < $wanted} {
-  error "only [expr {$moved_area / $dbu / $dbu}] um2 found in the east band"
+  error "only [expr {$moved_area / $dbu / $dbu}] um2 found in $source_band"
 }
-puts [format "fault: %d cells (%.1f um2) moved from the east band into the west band" $moved [expr {$moved_area / $dbu / $dbu}]]
+puts [format "fault: %d cells (%.1f um2) moved from %s into %s" $moved [expr {$moved_area / $dbu / $dbu}] $source_band $target_band]
 
 write_db $final/wou.odb
 write_def $final/wou.def
