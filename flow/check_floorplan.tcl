@@ -97,7 +97,8 @@ foreach row [$block getRows] {
   set row_height [[$row getSite] getHeight]
   break
 }
-set expected $checks(macro_roles)
+# Roles by master and instance path, as the floorplan finds them
+set expected $floorplan(macro_roles)
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -107,8 +108,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set box [$inst getBBox]
   set role ""
-  foreach {candidate pattern count} $expected {
-    if {[regexp $pattern $name]} {
+  foreach {candidate master pattern count} $expected {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern $name]} {
       set role $candidate
     }
   }
@@ -122,11 +123,11 @@ foreach inst [$block getInsts] {
   check macro_halo [expr {$halo ne "NULL"}] $name
 }
 set expected_count 0
-foreach {role pattern count} $expected {
+foreach {role master pattern count} $expected {
   incr expected_count $count
 }
 check macro_count [expr {[llength $macros] == $expected_count}] [llength $macros]
-foreach {role pattern count} $expected {
+foreach {role master pattern count} $expected {
   if {![info exists roles($role)]} {
     set roles($role) {}
   }
@@ -152,14 +153,14 @@ proc pin_side {inst} {
   }
   return none
 }
-foreach {role pattern count} $expected {
+foreach {role master pattern count} $expected {
   if {![dict exists $checks(macro_orientations) $role]} {
     check orient_$role 0 "no orientation rule"
   }
 }
 foreach {role rule} $checks(macro_orientations) {
   if {![info exists roles($role)]} {
-    error "orientation rule for a role that checks(macro_roles) does not name: $role"
+    error "orientation rule for a role that floorplan(macro_roles) does not name: $role"
   }
   switch -- $rule {
     columns {
@@ -214,7 +215,7 @@ foreach {role rule} $checks(macro_orientations) {
         } else {
           set against [expr {$neighbour eq "" ? "the die edge" : [$neighbour getName]}]
           check orient_$role [expr {$gap >= $wide && [llength $singles] <= [llength $roles($role)] % 2}] \
-            "$detail of its own up to $against, [llength $singles] such macros"
+            "$detail of its own up to $against, unpaired macros: [llength $singles]"
         }
       }
     }
@@ -229,7 +230,7 @@ foreach {role rule} $checks(macro_orientations) {
 # ORDER
 # Port tables are numbered by the first number after their role's path.
 proc role_index {role inst} {
-  foreach {candidate pattern count} $::checks(macro_roles) {
+  foreach {candidate master pattern count} $::floorplan(macro_roles) {
     if {$candidate eq $role} {
       break
     }
@@ -242,17 +243,8 @@ proc role_index {role inst} {
 proc by_index {role insts} {
   return [lsort -command [list apply {{role a b} {expr {[role_index $role $a] - [role_index $role $b]}}} $role] $insts]
 }
-proc band_box {band} {
-  global die
-  set span [dict get $::band_spans $band]
-  switch [llength $span] {
-    2 { return [list [lindex $span 0] [$die yMin] [lindex $span 1] [$die yMax]] }
-    4 { return $span }
-  }
-  error "band $band is neither an x range nor a rectangle: $span"
-}
 proc inside_band {inst band} {
-  lassign [band_box $band] x0 y0 x1 y1
+  lassign [dict get $::band_spans $band] x0 x1 y0 y1
   set x [centre_x $inst]
   set y [centre_y $inst]
   return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]

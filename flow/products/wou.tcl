@@ -54,14 +54,6 @@ set checks(pin_corner) {clk southwest 5.0}
 # Port k's name with %s for k, port count, and where port k+1 lies
 set checks(fabric_ports) {m%s_axi_ 4 south}
 
-# Macro roles by instance path, with their counts
-set checks(macro_roles) {
-  write_buffer {u_write_buffer[./\\]u_(data|strobe)_bank} 9
-  header {u_header_queue[./\\]} 1
-  count {u_(issue_tables[./\\]u_(issue|epoch)_sram|completion[./\\]u_ack_count)} 3
-  tag {u_completion[./\\]u_tag_table} 4
-  flag {u_completion[./\\]u_flag_store[./\\]u_bank} 4
-}
 # The write buffer's west column faces east and its east column west
 set checks(macro_orientations) {write_buffer columns header R0 count MY flag R0 tag MY}
 # Count tables and flag store at mid height, tag tables east of the flag

@@ -5,7 +5,6 @@ set final $flow(build)/final
 read_db $final/wou.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 
 # CELLS MOVED INTO ONE BAND
 # Cells of a quarter of the target band's free area move there, which lifts
@@ -22,14 +21,9 @@ foreach band [list $source_band $target_band] {
   if {![dict exists $bands $band]} {
     error "no band $band among [dict keys $bands]"
   }
-  set span [dict get $bands $band]
-  if {[llength $span] == 2} {
-    set span [list [lindex $span 0] [$die yMin] [lindex $span 1] [$die yMax]]
-  }
-  set band_box($band) $span
 }
-lassign $band_box($source_band) source_x0 source_y0 source_x1 source_y1
-lassign $band_box($target_band) target_x0 target_y0 target_x1 target_y1
+lassign [dict get $bands $source_band] source_x0 source_x1 source_y0 source_y1
+lassign [dict get $bands $target_band] target_x0 target_x1 target_y0 target_y1
 set free [lindex [dict get [band_density $block] $target_band] 1]
 set wanted [expr {0.25 * $free * $dbu * $dbu}]
 set moved_area 0.0
