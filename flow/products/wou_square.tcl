@@ -74,3 +74,55 @@ set floorplan(pin_table) $flow(root)/flow/products/wou_square_pins.tcl
 # the write buffer row below, so the south band's registers, which lie
 # beside the clock pin, reach the clock no earlier than the north band's.
 set cts(centre_band) completion
+
+# CHECKS
+# The slot and the specification's area limit
+set checks(die_size) {165.240 165.240}
+set checks(die_area) {27304 27305}
+
+# The fabric ports' layers are those of the pin table's fabric style. The
+# table is read in an interpreter of its own, because its pins() array
+# would clash with variables of the stage scripts.
+set pin_reader [interp create]
+$pin_reader eval [list array set flow [array get flow]]
+$pin_reader eval [list source $floorplan(pin_table)]
+set fabric_layers [$pin_reader eval {dict get $pins(styles) $pins(fabric_style) layers}]
+interp delete $pin_reader
+
+# Signal pins by port name: edge, layers and, where given, the part of the
+# edge from its south or west end. The first matching row counts.
+set checks(pin_rules) [list \
+  {s_axi_*   south M5} \
+  [list m*_axi_* north $fabric_layers] \
+  {reg_*     west  M4 {0.0 0.5}} \
+  {rst_n     west  M4 {0.0 0.5}} \
+  {scan_*    west  M4 {0.0 0.5}} \
+  {test_mode west  M4 {0.0 0.5}} \
+  {clk       south M5}]
+# um from the corner
+set checks(pin_corner) {clk southwest 5.0}
+# Port k's name with %s for k, port count, and where port k+1 lies
+set checks(fabric_ports) {m%s_axi_ 4 east}
+
+# N and FN only, never turned or flipped in y. The write buffer's pins face
+# channels that two macros share, but for one single.
+set checks(macro_orientations) {
+  write_buffer channel
+  header       {R0 MY}
+  table        {R0 MY}
+  flag         {R0 MY}
+  ack          {R0 MY}
+  tag          {R0 MY}
+}
+# A channel holds both macros' pin halos at least
+set checks(channel_min) [expr {2 * $floorplan(halo_pin)}]
+# Write buffer in one row at about a third of the height, the tables and
+# header queue in the south band, tag table k in port slice k, and the
+# completion group between ports 1 and 2
+set checks(macro_order) {
+  one_row            {write_buffer 0.25 0.42}
+  in_band            {south_band table header}
+  tag_slices         {tag port_}
+  completion_between {tag 1 2 ack flag}
+}
+set checks(bands) {south_band write_buffer_row completion port_0 port_1 port_2 port_3 north_band}
