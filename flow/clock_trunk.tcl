@@ -54,6 +54,7 @@ set tap_master [[ord::get_db] findMaster [lindex $cts(tap_ladder) 0]]
 set gate_master [[ord::get_db] findMaster [lindex $cts(gate_ladder) 0]]
 set gate_pins {}
 set small_gate_pins {}
+set deep_gate_pins {}
 foreach iterm [$port_net getITerms] {
   set gate [$iterm getInst]
   if {[$iterm getIoType] ne "INPUT" || ![is_clock_gate $gate]} {
@@ -80,6 +81,8 @@ foreach iterm [$port_net getITerms] {
   }
   if {[llength $points] <= $cts(small_gate_sinks)} {
     lappend small_gate_pins [list $iterm $x $y]
+  } elseif {[llength $points] <= $cts(deep_gate_sinks)} {
+    lappend deep_gate_pins [list $iterm $x $y]
   } else {
     lappend gate_pins [list $iterm $x $y]
   }
@@ -92,7 +95,11 @@ foreach iterm [$port_net getITerms] {
 # cts(tap_span) um: with count alone, the tag tables' free lists
 # north of the write buffer hung on a tap 80 um south of them and arrived
 # 27 ps after that tap's median (run r14).
-set bands [floorplan_bands $block]
+set all_bands [floorplan_bands $block]
+set bands $all_bands
+if {$cts(bands) ne ""} {
+  set bands [dict filter $all_bands script {name box} {expr {$name in $cts(bands)}}]
+}
 set band_sinks {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm getIoType] ne "INPUT" || [is_clock_gate [$iterm getInst]]} {
@@ -194,6 +201,23 @@ if {[llength $gate_pins] > 0} {
   lappend trunk_insts $gate_hub
 }
 
+# Gates of up to cts(deep_gate_sinks) registers have a hub of their own one
+# level lower, fed by the centre buffer level with the band hubs, because
+# their trees are shallower than the large gates'.
+if {[llength $deep_gate_pins] > 0} {
+  lassign [centre_of [lmap pin $deep_gate_pins {lrange $pin 1 2}]] x y
+  set deep_hub [place_buffer $block $hub_master clkbuf_hub_gates_deep $x $y]
+  set net [clock_net $block clk_hub_gates_deep]
+  [$deep_hub findITerm A] connect $centre_net
+  [$deep_hub findITerm Y] connect $net
+  foreach pin $deep_gate_pins {
+    set iterm [lindex $pin 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend trunk_insts $deep_hub
+}
+
 # Gates of a few registers each, such as those of the flag counters' keys,
 # have shallow trees behind them. Those of a band hang on a tap of their
 # own, fed by the centre buffer level with the band hubs, so that they
@@ -202,7 +226,7 @@ if {[llength $gate_pins] > 0} {
 set gate_tap_nets {}
 set band_gates {}
 foreach pin $small_gate_pins {
-  dict lappend band_gates [band_of $bands {*}[lrange $pin 1 2]] $pin
+  dict lappend band_gates [band_of $all_bands {*}[lrange $pin 1 2]] $pin
 }
 dict for {band pins} $band_gates {
   lassign [centre_of [lmap pin $pins {lrange $pin 1 2}]] x y
@@ -252,7 +276,7 @@ foreach tap $taps {
 set tree_nets [lmap tap $taps {lindex $tap 3}]
 set branch_roots [lmap net $tree_nets {$net getName}]
 lappend tree_nets {*}$gate_tap_nets
-foreach pair [concat $gate_pins $small_gate_pins] {
+foreach pair [concat $gate_pins $deep_gate_pins $small_gate_pins] {
   foreach output [[[lindex $pair 0] getInst] getITerms] {
     if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
       lappend tree_nets [$output getNet]
@@ -274,7 +298,7 @@ foreach tap $taps {
 }
 puts [format "clock trunk: %d repeaters over %.1f um to the centre at %.1f %.1f um, %d taps, %d gates moved" \
   $stages [expr {$length / double($dbu)}] [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] \
-  [llength $taps] [expr {[llength $gate_pins] + [llength $small_gate_pins]}]]
+  [llength $taps] [expr {[llength $gate_pins] + [llength $deep_gate_pins] + [llength $small_gate_pins]}]]
 
 # BRANCH BALANCE
 # The tree builder balances each listed net on its own, so a tap's
@@ -282,8 +306,8 @@ puts [format "clock trunk: %d repeaters over %.1f um to the centre at %.1f %.1f 
 # stand, every branch whose median register arrival is early takes the next
 # slower cell of its ladder at its root (the tap buffer or the clock gate),
 # and one that overshoots steps back, until every branch comes within
-# cts(branch_tolerance) of the branch that was latest at the start, or of
-# a given target. No net is added, so the trunk keeps its wires on the
+# cts(branch_tolerance) of the branch that was latest at the start (or the
+# median branch, as cts(balance_reference) says), or of a given target. No net is added, so the trunk keeps its wires on the
 # clock layers.
 proc branch_sinks {net} {
   set pins {}
@@ -348,7 +372,10 @@ proc balance_branches {block roots {target ""}} {
     dict for {name branch} $branches {
       dict set medians $name [median_of [lindex $branch 1]]
     }
-    if {$latest eq ""} {
+    if {$latest eq "" && $cts(balance_reference) eq "median"} {
+      set sorted [lsort -real [dict values $medians]]
+      set latest [lindex $sorted [expr {[llength $sorted] / 2}]]
+    } elseif {$latest eq ""} {
       set latest [tcl::mathfunc::max {*}[dict values $medians]]
     }
     set changed 0
@@ -378,5 +405,5 @@ proc balance_branches {block roots {target ""}} {
     lassign $branch root pins ladder step
     puts [format "branch %-40s %-24s %5d sinks  median %6.1f ps" $name [lindex $ladder $step] [llength $pins] $median]
   }
-  return [list $swaps [tcl::mathfunc::min {*}$medians] [tcl::mathfunc::max {*}$medians]]
+  return [list $swaps [tcl::mathfunc::min {*}$medians] [tcl::mathfunc::max {*}$medians] $latest]
 }

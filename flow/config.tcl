@@ -207,10 +207,17 @@ set cts(trunk_step) 200                  ;# um between trunk repeaters
 set cts(tap_sinks) 600                   ;# direct loads per tap
 set cts(tap_span) 60                     ;# um along its band that one tap's registers may span
 # The centre buffer sits at the middle of every tap, or level with the taps
-# of the band named here.
+# of the band named here. Registers are grouped by the bands listed in
+# cts(bands), or by every band of the floorplan. Small gates are always
+# grouped by every band.
 set cts(centre_band) ""
+set cts(bands) {}
+# Gates of more than cts(small_gate_sinks) and at most this many registers
+# hang on a hub of their own below the centre buffer (0: none).
+set cts(deep_gate_sinks) 0
 set cts(small_gate_sinks) 32             ;# registers of a gate that hangs on its band's gate tap
 set cts(balance_rounds) 12
+set cts(balance_reference) latest
 # With the macros at the flops' median arrival, 644 of the 1,995 register-file
 # inputs missed hold at FF before repair (worst -27.0 ps), while setup into
 # the macros kept +146 ps at SS (run r09). Clocking them 40 ps early at SS

@@ -63,9 +63,9 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts(root_buffer) -buf_list 
   -sink_clustering_max_diameter $cts(cluster_diameter) -balance_levels -apply_ndr none
 
 # BRANCH BALANCE
-lassign [balance_branches $block $branch_roots] swaps earliest latest
+lassign [balance_branches $block $branch_roots] swaps earliest latest reference
 set trunk_report [format "clk trunk: %d taps, %d gates, %d cells swapped, branch medians %.1f to %.1f ps" \
-  [llength $taps] [expr {[llength $gate_pins] + [llength $small_gate_pins]}] $swaps $earliest $latest]
+  [llength $taps] [expr {[llength $gate_pins] + [llength $deep_gate_pins] + [llength $small_gate_pins]}] $swaps $earliest $latest]
 puts $trunk_report
 
 # MACRO CLOCK FEED
@@ -186,8 +186,10 @@ foreach entry $buffers {
 
 # The macro buffers load the nets they feed from, some of them right
 # behind a branch root that balance made slow, which delays that branch.
-# Balance runs again towards the latest median of the first pass.
-lassign [balance_branches $block $branch_roots $latest] swaps earliest latest
+# Balance runs again towards the latest median of the first pass, or
+# towards the first pass's own target where that was the median branch.
+set second_target [expr {$cts(balance_reference) eq "median" ? $reference : $latest}]
+lassign [balance_branches $block $branch_roots $second_target] swaps earliest latest
 puts [format "branch balance with the macro clocks: %d cells swapped, branch medians %.1f to %.1f ps" $swaps $earliest $latest]
 
 # The trunk, its taps and the gates keep the cells chosen by balance
@@ -195,7 +197,7 @@ puts [format "branch balance with the macro clocks: %d cells swapped, branch med
 foreach inst $trunk_insts {
   set_dont_touch [get_cells [$inst getName]]
 }
-foreach pair [concat $gate_pins $small_gate_pins] {
+foreach pair [concat $gate_pins $deep_gate_pins $small_gate_pins] {
   set_dont_touch [get_cells [[[lindex $pair 0] getInst] getName]]
 }
 

@@ -69,11 +69,29 @@ set floorplan(pin_table) $flow(root)/flow/products/wou_square_pins.tcl
 
 # CLOCK TREE
 # The trunk runs from the clock pin at the southwest corner to a centre
-# buffer level with the completion group's taps. From there one hub a
-# band feeds each port slice at the slices' centres and the south band and
-# the write buffer row below, so the south band's registers, which lie
-# beside the clock pin, reach the clock no earlier than the north band's.
-set cts(centre_band) completion
+# buffer level with port 1's taps, beside the completion group. From there
+# one hub a band feeds each port slice at the slices' centres and the south
+# band and the write buffer row below, so the south band's registers, which
+# lie beside the clock pin, reach the clock no earlier than the north
+# band's.
+set cts(centre_band) port_1
+# The completion group's registers join the port slices around it, while
+# its small gates keep a gate tap of their own. As a band of its own it
+# got two taps of about 150 registers each beside the centre buffer, whose
+# shallow trees arrived 40 ps before the slices' taps even on the slowest
+# tap cell. With its small gates on the slices' gate taps, those trees
+# spread over the slices and the gates' registers came 30 ps late.
+set cts(bands) {south_band write_buffer_row port_0 port_1 port_2 port_3}
+# The gates of 64 registers hang on a hub below the centre buffer, and
+# branches balance towards the median branch. On the gate hub beside the
+# centre they arrived at 245 to 253 ps on the slowest gate cell, and
+# balanced towards the latest branch (325 ps) the skew stayed at 90 ps.
+# Hung on their band's gate taps, they deepened those taps' trees, and the
+# small gates behind them came at 335 ps on the fastest gate cell. With
+# every large gate below the centre, the gates of 576 registers came at
+# 331 ps on the fastest gate cell.
+set cts(deep_gate_sinks) 64
+set cts(balance_reference) median
 
 # CHECKS
 # The slot and the specification's area limit
