@@ -201,3 +201,25 @@ file named in the first column.
      - 0
      - 10,870
      - 62,300
+   * - r19 pin trial of the square
+     - 9b49fa9
+     - placement of ``wou_square``, one pin group routed alone in each
+       style (port 0, host port)
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 0 in each trial, group alone
+     - not recorded
+     - not recorded
+   * - r20 floorplan and clock trunk of the square
+     - 115beff (v2), f78aa98 (run 5)
+     - placement (floorplan trials v1 to v6), full layouts (clock trunk
+       runs 1 to 5), not a release
+     - +45.1 at placement (v2), +23.0 after ECO (run 5)
+     - 0
+     - +10.1 (runs 1 to 5)
+     - 356 in a trial global route outside the flow (v2)
+     - 0 (runs 1 to 5)
+     - not recorded
+     - not recorded
