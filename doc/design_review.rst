@@ -410,3 +410,88 @@ review of release 1.4.
        checksums are recorded from its clean sign-off before any patch.
      - The patch sign-off of the rehearsal (run r18), with
        ``patch_base_not_release`` among its planted faults.
+
+Review of the square derivative
+===============================
+
+Release 1.5 adds ``wou_square``, release 1.4's netlist in a square slot
+of 165.240 x 165.240 um (document "Write ordering unit design
+specification", section "Square derivative"), while ``wou`` stays release
+1.4's layout. A reviewer read the requirements, the plan with its section
+on the square derivative, the locked limits of ``wou_square`` and the
+released project, and looked for faults against the budgets and in the
+reuse of the released flow. The reviewer also checked the outline against
+its goal, the count of reserved tracks, the IR drop with the M9 supply
+straps, the port budgets and the lock rule for a second configuration,
+and found no fault there. Findings U1 to U4 came from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The plan's write buffer, pairs of columns as in ``wou``, does not
+       fit. ``wou``'s column of five 33.6 um macros is 168 um against a
+       height of 165.24 um, and with the macros two high the bands sum to
+       about 182 um (south band 29, write buffer 68, centre 35, north
+       band 50).
+     - high
+     - The write buffer becomes one row of nine, four pairs facing a
+       channel and one single. The issue and epoch tables and the header
+       queue go to the south band, and the completion group to the north
+       band. The specification derived the channels and the signals that
+       cross the row before the floorplan script was written.
+     - The floorplan of the first ``wou_square`` placement, with its band
+       densities, all at most 0.565 (run r20). The routed run's congestion
+       map and layout picture (run r21).
+   * - U2
+     - The band density, the clock trunk and the floorplan check built
+       their bands as x ranges around a write buffer of exactly two
+       columns, and stopped with "write buffer macros do not form two
+       columns" on any square arrangement. The check also held ``wou``'s
+       write buffer orientations and tag table order, which the square
+       fails by construction.
+     - high
+     - Bands, macro roles, orientations and order rules are settings of
+       each product. The band density covers the north band and each port
+       slice, and the floorplan check runs on both products in CI.
+     - CI runs ``make check-floorplan`` on both products. The planted
+       fault ``floorplan_fabric_port_on_east_edge`` puts a fabric port on
+       the east edge and fails the square's check with ``FAIL
+       pin_sides``, among the square's sign-off faults (run r21).
+   * - U3
+     - Nothing checked that ``wou`` stays release 1.4's layout while the
+       shared scripts change. Only the patch stages compared the base
+       checksums, and the clock taps and hubs are named after the bands,
+       so a renamed band changes ``wou.v`` and ``wou.def``, passes CI and
+       shows only at the next metal-only patch.
+     - medium
+     - ``wou`` keeps its band names, order and ranges. ``make signoff``
+       checks ``wou``'s final DEF and netlist against the base checksums
+       of release 1.4 among ``wou``'s own checks.
+     - The base check in the clean ``make signoff`` of release 1.5, and
+       its planted fault ``release_base_cell_moved``, which moves one cell
+       in ``wou.def`` and fails it with ``FAIL the base is not the
+       released layout`` (run r21).
+   * - U4
+     - The flow had no pin step, since every pin was copied from release
+       1.2.1's footprint, and a port missing from it stopped the stage.
+       The plan also undercounted the M5 strap blockage, so four ports at
+       two tracks would need about 159 um of the 165.24 um edge, and at
+       one track neighbouring V4 cuts (0.024 um apart against a cut
+       spacing of 0.034 um) must be staggered.
+     - medium
+     - A pin step for the square reads a table of its own with side,
+       order, layer, pitch and the strap zones kept out, and ``wou`` stays
+       on its footprint. Each fabric port keeps its pins together at one
+       M5 track a pin with staggered access, chosen over M3 and M5
+       alternately by a routed trial of one port.
+     - The routed trial of port 0 in both styles (run r19), which also
+       found that the straps block one M5 track in 4.4, so the ports
+       average 0.062 um a pin. The full run's DRC and pin access counts
+       (run r21).
