@@ -1441,9 +1441,11 @@ keeps release 1.4's layout, which ``make signoff`` checks against the base
 checksums of release 1.4. Each layout counts its metal revision on its own,
 and the metal-only patch stages serve ``wou`` alone in this release. The
 square's outline, pins, macro placement, bands and trunk are settings of
-its own, and everything else is ``wou``'s. Figures
-marked as estimates come from arithmetic alone, and the first runs of
-``wou_square`` measure them.
+its own (``flow/products/wou_square.tcl`` and
+``flow/products/wou_square_pins.tcl``), and everything else is ``wou``'s.
+Figures marked as estimates come from arithmetic alone. The others name
+the run that measured them: the pin trial (run r19), the floorplan trials
+and clock trunk runs (run r20) and the release run (run r21).
 
 Outline
 -------
@@ -1456,16 +1458,83 @@ Release 1.4's netlist has 8,469.4 um2 of standard cells at synthesis
 Five 128x64 macros in a column (168 um) exceed the height, and two rows of
 them leave the bands too little, so the write buffer becomes one row of nine
 at about a third of the height. The kit's macros keep orientation N (pins
-west) or FN (pins east) and are never rotated.
+west) or FN (pins east), which the DEF writes R0 and MY, and are never
+rotated.
+
+Macro placement
+---------------
+
+The floorplan stage places the macros from the product's settings. This is
+the placement of the committed floorplan (``floorplan/floorplan.rpt``,
+trial v2 of run r20), with x and y of each macro's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 44 20
+
+   * - macros
+     - orientation
+     - x (um)
+     - y (um)
+   * - issue table
+     - FN
+     - 34.074
+     - 0
+   * - epoch table
+     - N
+     - 122.094
+     - 0
+   * - header queue
+     - FN
+     - 130.842
+     - 0
+   * - write buffer data banks 0, 2, 4, 6
+     - FN
+     - 18.522, 47.898, 77.274, 106.650
+     - 36.720
+   * - write buffer data banks 1, 3, 5, 7
+     - N
+     - 39.150, 68.526, 97.902, 127.278
+     - 36.720
+   * - write buffer strobe bank
+     - FN
+     - 136.026
+     - 36.720
+   * - acknowledge table
+     - N
+     - 48.222
+     - 75.600
+   * - flag store banks 0 and 2
+     - FN
+     - 56.970, 86.346
+     - 75.600
+   * - flag store banks 1 and 3
+     - N
+     - 77.598, 106.974
+     - 75.600
+   * - tag tables 0 and 1
+     - FN
+     - 16.362, 57.780
+     - 112.320
+   * - tag tables 2 and 3
+     - N
+     - 99.090, 140.238
+     - 112.320
+
+The issue and epoch tables face each other with their pin edges 80 um
+apart around the ``s_axi_`` pins (``floorplan(ingress_width)``), and the
+header queue stands back to back with the epoch table with its pins
+towards the row's east end, where its read side crosses to the ports.
 
 Height budget
 -------------
 
 A macro's y lies on a grid of 2.16 um, a multiple of both the row height
 and the M4 track pitch. The issue and epoch tables (33.6 um) stand on the
-south edge with the header queue, at the band's ends, and set its height.
-The row's macros stand at y = 36.72 um, the first step of the grid that
-keeps rows between the two bands' halos.
+south edge with the header queue and set the south band's height. The
+row's macros stand at y = 36.72 um, the first step of the grid that keeps
+rows between the two bands' halos. The bands meet at the write buffer's
+edges.
 
 .. list-table::
    :header-rows: 1
@@ -1473,39 +1542,77 @@ keeps rows between the two bands' halos.
    * - band
      - y (um)
      - height (um)
-     - free area (um2)
-     - cells (um2) and density, estimate
+     - density, estimate
+     - density at placement, v2
+     - density at placement, run 5
    * - south band
-     - 0 to 36.18
-     - 36.18
-     - 4,923
-     - 1,790, 36%
+     - 0 to 36.72
+     - 36.72
+     - 36%
+     - 0.506
+     - 0.497
    * - write buffer row
-     - 36.18 to 70.86
-     - 34.68
-     - 2,463
-     - 230, 9%
+     - 36.72 to 70.32
+     - 33.60
+     - 9%
+     - 0.494
+     - 0.509
    * - north band
-     - 70.86 to 165.24
-     - 94.38
-     - 12,795
-     - 8,850, 69%
+     - 70.32 to 165.24
+     - 94.92
+     - 69%
+     - 0.533
+     - 0.531
+   * - of it, the completion group
+     - 70.32 to 109.20
+     -
+     -
+     - 0.536
+     - 0.531
+   * - of it, port slice 0
+     - 70.32 to 165.24
+     -
+     -
+     - 0.497
+     - 0.492
+   * - of it, port slice 1
+     - 70.32 to 165.24
+     -
+     -
+     - 0.551
+     - 0.549
+   * - of it, port slice 2
+     - 70.32 to 165.24
+     -
+     -
+     - 0.565
+     - 0.564
+   * - of it, port slice 3
+     - 70.32 to 165.24
+     -
+     -
+     - 0.530
+     - 0.532
 
-The free area is what the macros and their halos leave of a band's rows.
-The cells are release 1.4's by unit (``make cell-classes``), at 0.3645 um2
-a scan flop and 0.1029 um2 any other cell (their means after the scan
-swap), grown by the 12.3% by which run r17's routed layout exceeds its scan
-netlist. The south band holds the ingress, issue tables, header queue and
-the write buffer's slot registers, the row the register port at its west
-end, and the north band the egress ports and the completion unit, 81% of
-the cells in 63% of the free area.
+The densities at placement are the free-area cell densities of
+``place/place.rpt``, for v2 with the floorplan trials' pin table and for
+clock trunk run 5 with the pin step's table (both run r20). The port slices are
+equal quarters of the width, and each leaves out the completion group,
+which claims its own area first.
 
-The north band is therefore over the band limit of 65%. At the placer's
-target of 60%, about 1,170 um2 of its cells would settle in the row or the
-south band and add to the crossings below. If the first placement shows the
-north band over the limit, the issue and epoch tables move into the row's
-ends. That lowers the row by 6.48 um and brings the north band to about 64%,
-but leaves no crossing room at the ends.
+The estimate took release 1.4's cells by unit (``make cell-classes``), at
+0.3645 um2 a scan flop and 0.1029 um2 any other cell (their means after the
+scan swap), grown by the 12.3% by which run r17's routed layout exceeds its
+scan netlist. It put the ingress, issue tables, header queue and the write
+buffer's slot registers in the south band (1,790 um2 of cells), the
+register port in the row (230 um2), and the egress ports and the
+completion unit in the north band (8,850 um2, 69%, above the band limit
+of 65%). The placer does not keep the units in their bands. At
+placement the north band holds 6,643.8 um2 of cells in 12,501.8 um2 of free
+area, and the south band and the row take the rest (run r20, run 5). Every
+band stays under the limit at placement, so the issue and epoch tables
+stay in the south band. The density check on the routed layout measures
+each band and port slice against the limit (run r21).
 
 Area budget
 -----------
@@ -1538,19 +1645,19 @@ Area budget
 
 The halos are 739.2 um2 in the row, 259.5 um2 in the south band, whose
 macros lose their halo at the die edge, and 647.1 um2 in the north band,
-with the tag tables and flag store banks in back-to-back pairs. Outside the
-halos the cells take 53.9% of the rows, or 58.4% with padding and taps.
+where the estimate took the tag tables in back-to-back pairs. In the
+committed floorplan each tag table stands alone. Outside the halos the
+cells take 53.9% of the rows, or 58.4% with padding and taps (estimate).
 
 Write buffer row and channels
 -----------------------------
 
 Data banks 0 to 7 form four pairs from west to east, each pair's west macro
-FN and east macro N, facing the channel between them. The strobe bank
-stands alone at the east end, FN, facing the room there, and neighbouring
-pairs meet back to back at the abutment gap of 0.108 um. Nine macros of
-8.36 um, four channels of 12 um between the pin-side halos of 2 um, four
-gaps and the outer halos make the row 142.21 um wide before snapping to
-sites, which leaves about 11.5 um at each end.
+FN and east macro N, facing a channel of 12 um between their macro edges
+(12.27 um once snapped to sites). The strobe bank stands alone at the east
+end, FN, facing the room there, and neighbouring pairs meet back to back.
+The row runs from x = 18.52 to 144.39 um, which leaves 18.52 um at the west
+end and 20.85 um at the east end (``floorplan/floorplan.rpt``, run r20).
 
 A macro's pins lie on M4 along its long edge, from its south end read data
 (to 9.14 um), write data (9.60 to 18.70 um), addresses, the tied mask, and
@@ -1573,26 +1680,28 @@ are these, with pitches from the technology LEF:
      - blocked
    * - M5
      - 0.048
-     - 18.5
+     - 16.1
      - 9.8
    * - M7, three tracks in four open
      - 0.064
-     - 11.3
+     - 10.9
      - 9.8
    * - total
      -
-     - 57.6
+     - 54.8
      - 19.5
 
-An M5 strap of 0.12 um with the spacing of 0.072 um blocks six tracks, one
-in nine at the core grid's pitch of 2.56 um. Over a macro its own grid puts
-a VDD and a VSS strap every 1.024 um, 0.256 um apart, which block 11.3 of
-21.3 tracks. Each strap's via stacks to M8 hold an M7 pad on an open track,
-one track in 40 in the core and two in 16 over the macros (release 1.4's
-power grid). A channel therefore needs 264 / 57.6 = 4.6 um of tracks. The
-wires alone would fit 8 um and give the ends 16 um more, but we keep 12 um
-as in ``wou``, because M3 also serves the pin access and the channels hold
-the ingress's W registers and the hold buffers at the macro inputs.
+The core grid puts a VDD and a VSS strap on M5 every 2.56 um, 0.768 um
+apart. A strap of 0.12 um with the spacing of 0.072 um blocks six tracks,
+so 12 of the 53.3 tracks of a pitch are lost, one track in 4.4 (run r19).
+Over a macro its own grid puts a VDD and a VSS strap every 1.024 um,
+0.256 um apart, which block 11.3 of 21.3 tracks. Each strap's via stacks
+to M8 hold an M7 pad on an open track, two tracks in 40 in the core and
+two in 16 over the macros (release 1.4's power grid). A channel therefore
+needs 264 / 54.8 = 4.8 um of tracks, and the 8 um between the pin-side
+halos hold them. The channels keep 12 um between the macro edges as in
+``wou``, because M3 also serves the pin access and the channels hold the
+ingress's W registers and the hold buffers at the macro inputs.
 
 Crossings of the write buffer row
 ---------------------------------
@@ -1630,9 +1739,12 @@ own data stays in the channels.
 Over the macros, 315 bits meet 75.24 x 19.5 = about 1,470 tracks of M5 and
 M7, a fifth of them, and M6 carries only their jogs. The close operations
 take about 11 um of the macros' width near the middle and the headers about
-4 um. The west end's 11.5 x 29.8 = 343 tracks take 123 beside the clock
-trunk, and the east end's stay free. The routed run's congestion map
-measures the demand, with any cells that the placer moves across the row.
+4 um. The west end's 18.52 x 27.0 = 500 tracks of M5 and M7 take 123
+beside the clock trunk, and the east end's stay free (estimate). The trial
+global route of the floorplan trials put one hot spot in the lower part of
+the write buffer's second channel, at x = 60 to 70 um and y = 40 to 50 um
+(run r20). The routed run's congestion map measures the demand, with the
+cells that the placer moves across the row (run r21).
 
 North band
 ----------
@@ -1642,92 +1754,148 @@ The port slices lie along the north edge, port 0 westmost, each with
 entries, AW, W and B registers and tag table, about 57 um deep at 65%
 (estimate). The completion group (acknowledge table, flag store, merger,
 count pipeline and release scheduler) needs about 6,900 um2 at 65% with its
-five macros and lies on the band's south side, centred on x = 82.6 um
-between ports 1 and 2. Together they need about 16,400 um2 against the
-band's 15,595 um2.
+five macros (estimate). It stands 4 um north of the write buffer row at
+y = 75.60 um, centred on the die with its centre at x = 81.78 um and
+y = 92.40 um. The acknowledge table stands at its west end and the flag
+store banks follow in two pairs facing 12 um channels. The merger, count
+pipeline and release scheduler fill the channels and the rows around it.
 
-The tag tables stand in back-to-back pairs on the lines between slices 0
-and 1 and between slices 2 and 3, each facing its own slice. Their centres
-then lie 37.1 um (tables 1 and 2) and 45.5 um (tables 0 and 3) east or west
-of the group's centre line, where tables in the middle of their slices would
-lie 20.7 and 62.0 um from it. In ``wou`` they lie 64.5 to 126.5 um
-(Manhattan) from the middle of the centre band (floorplan report of release
-1.4).
+Each tag table stands in the middle of its slice, its top 24 um below the
+north edge (y = 112.32 to 140.32 um) and its pins towards the middle of
+the die, with the port's registers between it and the edge. The group's
+centre is 95.2, 53.7, 55.4 and 96.6 um (Manhattan) from the centres of tag
+tables 0 to 3, so the outer tables are about twice as far as the inner
+ones. In ``wou`` they lie 64.5 to 126.5 um (Manhattan) from the middle of
+the centre band (floorplan report of release 1.4), a similar ratio. With
+the four tables at one distance of about 50 um from the group (trial v1 of
+run r20), tables 0 and 3 stood deep in the band, away from their ports'
+registers, and their free lists' paths became the worst of the placement.
+The committed floorplan's worst setup slack at placement was +45.1 ps with
+the trials' pin table and +34.9 ps with the pin step's table (run r20).
 
 The 576-bit read bus reaches all four slices and runs along the band. With
 port 0's flag bus (266 bits), the headers and the peer signals, about 1,000
 bits cross the line between slices 0 and 1, about 31 um of the band's
-height on M4 and the open M6 tracks (estimate).
+height on M4 and the open M6 tracks (estimate). The trial global route of
+the floorplan trials had its hot spots in horizontal congestion just north
+of tag tables 1 and 2 (run r20).
 
 Pins
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 28 16 16 14
+   :widths: 26 20 14 20 20
 
    * - pins
      - edge
      - layer
-     - pitch (um)
+     - pitch
      - span (um)
-   * - ``m0_axi_`` to ``m3_axi_``
+   * - ``m0_axi_`` to ``m3_axi_`` (367 each)
      - north, port 0 west, each centred on its slice
-     - M5, or M3 and M5 alternately
-     - at most about 0.055 on average
-     - about 20 a port
-   * - ``s_axi_``
+     - M5, staggered
+     - one track, 0.061 to 0.062 um a pin
+     - 22.46 to 22.75 a port
+   * - ``s_axi_`` (673)
      - south, centred on x = 82.6 um
-     - M5
-     - 0.096
-     - 72.7
-   * - ``reg_``, ``rst_n``, ``reg_rst_n``, scan, ``test_mode`` (110 pins)
+     - M5, staggered
+     - one track, 0.062 um a pin
+     - x 61.74 to 103.50, 41.76
+   * - ``reg_``, ``rst_n``, ``reg_rst_n``, scan, ``test_mode`` (110)
      - west, southern half
      - M4
-     - 0.096 or more
-     - within y = 0 to 82.6 um
+     - two tracks, 0.108 um a pin
+     - y 37.93 to 49.74, 11.81
+   * - ``clk``
+     - south, at the southwest corner
+     - M5
+     -
+     - x 0.108
 
-``clk`` stays at the southwest corner on M5 and the supply pins on M9. A
-fabric port has 367 signal pins and ``s_axi_`` 673. ``wou`` keeps release
-1.2.1's footprint (a fabric port at two M4 tracks, 35.1 um) for the
-``frozen`` check. The square's pins come from a pin step that reads a table
-of side, order, layer, pitch and the strap zones kept out.
+The spans are those of the pin step's report (``floorplan/pins.rpt``, run
+r19). The supply pins stay on M9. ``wou`` keeps release 1.2.1's footprint
+(a fabric port at two M4 tracks, 35.1 um) for the ``frozen`` check. The
+square's pins come from a pin step that reads a table of side, order,
+style, layer and span for each group, keeps the pins off the tracks that
+supply straps block within 1.0 um of the edge, and stops the floorplan
+stage on any pin over a macro or its halo. Each group keeps the clockwise
+order of its pins in release 1.2.1's footprint, so each port keeps
+``wou``'s bit order. No pin is on M6 or M7, so none meets a reserved track.
 
-The north edge's pins are on M5, whose straps block one track in nine. Four
-ports at two tracks would need 4 x 367 x 0.096 x 9/8 = 158.5 um of the
-165.24 um edge, which leaves no room for corner clearance and gaps, and at
-one track 79.3 um. Each port therefore keeps its pins together and in
-``wou``'s bit order at an average pitch of at most about 0.055 um
-(0.048 x 9/8 = 0.054), either one M5 track a pin or M3 and M5 alternately
-at two tracks each. At one track, neighbouring V4 cuts are 0.024 um apart
-against a cut spacing of 0.034 um, so their access is staggered. The choice
-between the two is decided by the pin trial, run record (to be named).
-``s_axi_`` at two M5 tracks needs 673 x 0.096 x 9/8 = 72.7 um of the south
-edge, clear of the south band's macros. No pin lands on M6 or M7, so none
-meets a reserved track.
+The core grid has a VDD and a VSS strap on M5 in every 2.56 um, so the
+straps block one M5 track in 4.4 and leave 2,669 of the 3,443 tracks of
+the north and south edges free, 0.0619 um a free track (run r19). The
+first budget counted one track in nine and an average pitch of at most about 0.055 um,
+from 0.048 x 9/8 = 0.054 um. At one track a pin the fabric ports average
+0.061 to 0.062 um instead, and together they take 90.4 um of the 165.24 um
+edge, with 9.5 and 9.3 um to the corners and at least 18.5 um between
+ports. At two tracks they would not fit. In the staggered style every
+second pin reaches two M4 tracks deeper (0.180 against 0.084 um), because
+neighbouring V4 cuts at one track are 0.024 um apart against a cut spacing
+of 0.034 um.
 
-In release 1.4's power grid the core's M5 straps are VDD only, except that
-VSS straps run from the northmost macro of a column up to the north edge.
-Above a macro of the north band the square's edge may therefore lose two
-tracks in nine, which would raise the one-track average to 0.062 um. The
-pin table takes its strap zones from the square's own grid.
+The pin trial of run r19 routed port 0 alone in the staggered style and in
+M3 and M5 alternately at two tracks each. Both routed with no violation and
+no pin without access. The staggered style needed 9.63 vias a net against
+10.27 and fewer repairs, so the fabric ports take it
+(``pins(fabric_style)``). It also brings each bus to the chip on one layer.
+The full run's DRC and pin access counts, with every net in place, are run
+r21's.
+
+At two M5 tracks ``s_axi_`` would need 81.9 um of the south edge, which
+reaches under the issue and epoch tables. Their halos leave 75.7 um
+between them, and the pin step stopped on 54 pins over the tables or their
+halos (run r19). The host port therefore takes the staggered style at one
+track as well.
 
 Clock
 -----
 
-The ``clk`` trunk rises from the southwest corner on M6 and M7 through the
-row's west end to the north band and runs east along it. The north band
-holds 13,067 of the 16,628 registers (``make cell-classes``), so its taps
-are grouped along the band where ``wou``'s are grouped by height. Their
-middle lies about 200 um of trunk from the pin, against about 130 um in
-``wou``, so one repeater at the trunk step of 200 um still serves
-(estimate). The south band's 2,688 registers and the write buffer's 552 lie
-nearer the pin, so their branch leaves the trunk near the corner and is
-delayed to balance. The farthest port register is about 330 um (Manhattan)
-from the clock pin, against about 350 um in ``wou``. The targets stay 80 ps
+The ``clk`` trunk is built by ``flow/clock_trunk.tcl`` as in ``wou``, with
+these settings of the square's own:
+
+- The registers are grouped by the south band, the write buffer row and
+  the four port slices (``cts(bands)``). The completion group's registers
+  join the slices around it. As a band of its own the group got two taps
+  of about 150 registers beside the centre buffer, whose shallow trees
+  arrived 40 ps before the slices' taps even on the slowest tap cell (run
+  r20, run 1). Each band is cut along its long side into taps of about 600
+  registers that span at most 60 um, as in ``wou``.
+- The centre buffer stands level with port 1's taps, beside the completion
+  group (``cts(centre_band)``). It drives one hub a band, for each port
+  slice at the slices' centres and for the south band and the write buffer
+  row below, so that the south band's registers, which lie beside the
+  clock pin, reach the clock no earlier than the north band's.
+- Gates of more than 64 registers move to the centre of their registers and
+  hang on the trunk's gate hub, which the trunk feeds beside the centre
+  buffer, as in ``wou``. Gates of 33 to 64 registers hang on a hub of their
+  own below the centre buffer (``cts(deep_gate_sinks)``). On the gate hub
+  they arrived at 245 to 253 ps on the slowest gate cell, and on their
+  band's gate tap they deepened its tree, so that the small gates behind
+  it came late (run r20, runs 1 and 2).
+- Gates of up to 32 registers hang on a gate tap of their band, grouped by
+  every band, so the completion group keeps a gate tap of its own. Each
+  gate tap serves at most 60 um of its band (``cts(gate_tap_span)``),
+  because the write buffer's slot gates of 24 registers spread over the
+  whole south band and on one gate tap arrived at 322 to 332 ps on the
+  fastest gate cell (run r20, run 5).
+- Branch balance steps each branch towards the median branch
+  (``cts(balance_reference)``). Towards the latest branch, the early
+  branches already on their slowest cells kept the spread at 90.5 ps (run
+  r20, run 1).
+
+The north band holds 13,067 of the 16,628 registers (``make
+cell-classes``). The centre lies about 200 um of trunk from the pin, where
+``wou``'s lies about 130 um, so one repeater at the trunk step of 200 um
+still serves (estimate). The farthest port register is about 330 um
+(Manhattan) from the clock pin, against about 350 um in ``wou``
+(estimate). In the development runs the spread over the registers came
+down from 90.5 ps to 76.4 ps, with insertion up to 332.0 ps at SS on the
+clock tree stage's estimated parasitics (run r20). The targets stay 80 ps
 of skew and 350 ps of insertion at SS, where ``wou`` reached 49.0 and
-327.6 ps in run r17, and the clock check of the first routed ``wou_square``
-run measures the square's.
+327.6 ps in run r17, and the clock check of the release run measures the
+square's (run r21).
 
 Sizing EGRESS_ENTRIES
 =====================
