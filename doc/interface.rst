@@ -863,3 +863,49 @@ register port should be reset with ``reg_rst_n`` in the same way.
 
 With ``test_mode`` high both resets act straight from their pins, without
 synchronization, for scan test only.
+
+Square derivative
+=================
+
+From release 1.5 the unit also comes as ``wou_square``, a second layout of
+the same synthesized netlist for a square slot. Everything else in this
+document holds for both products: the function, the ports and their
+widths, the registers, the ID (0x574F5520 in release 1.5), the clocks, the
+port budgets and the resets. The square's base layers are new, but its ID
+keeps release 1.4's base revision, because its RTL and netlist are release
+1.4's. Software cannot tell the products apart from the unit's registers,
+and the chip's own ID does that. Each layout counts
+its metal revision on its own, so a metal-only revision of one product
+changes ID[3:0] of that product alone.
+
+The products differ in their outline, in the edges and places of their
+pins, and in the timing model of the hand-off, which each product builds
+from its own layout. ``wou`` is 116.802 x 233.820 um and ``wou_square``
+165.240 x 165.240 um. Within each interface the pins keep ``wou``'s order
+around the block, so the fabric ports, which run north to south on
+``wou``'s east edge, run west to east on ``wou_square``'s north edge. The
+document "Integration notes" gives the pin spans and layers of both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - ``wou``
+     - ``wou_square``
+   * - ``s_axi_``
+     - west
+     - south
+   * - ``m0_axi_`` to ``m3_axi_``
+     - east, port 0 north
+     - north, port 0 west, then ports 1, 2 and 3 eastwards
+   * - ``reg_``, ``reg_clk``, ``reg_rst_n``, ``rst_n``, ``scan_in``,
+       ``scan_out``, ``scan_en``, ``test_mode``
+     - south
+     - west, southern half
+   * - ``clk``
+     - south, at the southwest corner
+     - south, at the southwest corner
+   * - ``VDD``, ``VSS``
+     - M9, over the block
+     - M9, over the block
