@@ -12,6 +12,145 @@ The figures come from run r16, which signs off release 1.3, built by the
 flow at commit 8a873e6. The hand-off views were built from that layout, and
 the checks named below were run on it.
 
+Release 1.5
+===========
+
+Release 1.5 has two products, both layouts of release 1.4's synthesized
+netlist. ``make signoff`` builds, signs off and hands off each of them in
+turn from one synthesis.
+
+- ``wou`` is release 1.4's layout, unchanged. Its final DEF and netlist
+  keep release 1.4's checksums (``eco/base.sha256``), which ``make
+  signoff`` checks among ``wou``'s own checks, so the sections below and
+  section "Release 1.4" still hold for it. Its hand-off views are built
+  again from the same database, under ``build/handoff``.
+- ``wou_square`` is the same netlist in a square slot, with ``wou``'s
+  function, registers, ID, clocks, port budgets and resets (document
+  "Write ordering unit interface", section "Square derivative"). Its
+  hand-off views come from its own layout, under
+  ``build/wou_square/handoff`` after ``make signoff``, with the same files
+  and manifest as ``wou``'s (section "Hand-off views"). The files keep the
+  names ``wou.*``, because the module is ``wou`` in both products.
+
+The rest of this section is about ``wou_square``.
+
+Outline and placement of wou_square
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 165.240 x 165.240 um, 27,304.3 um2, origin at the southwest corner
+   * - site
+     - ``asap7sc7p5t`` (0.054 x 0.270 um), 3,060 by 612 sites
+   * - orientation
+     - R0 only, because the pin edges are fixed
+   * - routing layers used inside
+     - M1 to M7 for signals, M8 and M9 for the power mesh
+   * - layers open to the chip over the block
+     - the reserved M6 and M7 tracks for signals, M9 for the supply
+
+The host port faces south and the fabric ports north, so the PCIe
+controller lies to the block's south and the fabric to its north. ``clk``
+enters at the southwest corner, as in ``wou``, so that corner goes towards
+the host-interface PLL, which stays beside the PCIe controller.
+
+Pins of wou_square
+------------------
+
+Every signal pin sits on the outline and inside it. Spans are along the
+edge from the southwest corner, as the pin step placed them
+(``floorplan/pins.rpt``, run r19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - span (um)
+   * - ``s_axi_``
+     - south
+     - M5
+     - x 61.74 to 103.50
+   * - ``m0_axi_``
+     - north
+     - M5
+     - x 9.52 to 31.98
+   * - ``m1_axi_``
+     - north
+     - M5
+     - x 50.75 to 73.21
+   * - ``m2_axi_``
+     - north
+     - M5
+     - x 91.93 to 114.68
+   * - ``m3_axi_``
+     - north
+     - M5
+     - x 133.21 to 155.96
+   * - ``reg_``, ``reg_clk``, ``reg_rst_n``, ``rst_n``, ``scan_in``,
+       ``scan_out``, ``scan_en``, ``test_mode``
+     - west
+     - M4
+     - y 37.93 to 49.74
+   * - ``clk``
+     - south, at the southwest corner
+     - M5
+     - x 0.108, y 0 to 0.2
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M9
+     - see below
+
+The host and fabric pins take one M5 track a pin, 0.061 to 0.062 um on
+average, and leave free the tracks that the M5 supply straps block. Each
+pin is 0.084 um deep, every second one of them 0.180 um, so that the V4
+cuts of neighbouring pins do not stand side by side.
+The register port's pins take every second M4 track and ``clk`` is
+0.200 um deep. Within each interface the pins keep ``wou``'s order, so
+each fabric port's pins run west to east in the order in which ``wou``'s
+run north to south. No signal pin is on M6 or M7. The release run's LEF
+abstract holds every pin shape (run r21).
+
+Reserved tracks and supply of wou_square
+----------------------------------------
+
+One track in four on M6 and M7 is kept free of the block's own shapes over
+the whole outline. They lie on the same grid as in ``wou``, the M6 tracks
+at y = 0.016 + 0.256 k um and the M7 tracks at x = 0.016 + 0.256 k um,
+646 on each layer (floorplan stage's overlay report, run r20). ``make check-lef`` counts the
+tracks open in the abstract (run r21).
+
+``VDD`` and ``VSS`` are pins on M9 straps of 1.6 um over the full height
+of the block, each net every 10.24 um, as in ``wou``. The release run's
+abstract gives their places, and its sign-off gives the power and the IR
+drop of the square (run r21).
+
+Timing model of wou_square
+--------------------------
+
+The square's Liberty models are its own, built from its final layout. The
+port budgets and constraints are ``wou``'s, but the pins, the placement
+and the clock trunk moved, so the figures at each port differ from
+``wou``'s models. The host port's registers stand in the south band near
+the clock pin and the fabric ports' registers along the north edge. Run
+r21 measures the square's models and compares them with ``wou``'s port by
+port.
+
+Metal revisions
+---------------
+
+Each product counts its metal revision on its own (ID[3:0]). The square
+holds spare cells and the eight revision tie cells by ``wou``'s rules, and
+the chip's flow keeps them as it does for ``wou``. The metal-only patch
+stages (``make signoff-patch``) serve ``wou`` alone in this release. Their
+base checksums and patch configuration are ``wou``'s, so release 1.5 has
+no metal-only path for ``wou_square``.
+
 Release 1.4
 ===========
 
