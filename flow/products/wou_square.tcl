@@ -82,19 +82,19 @@ set cts(centre_band) port_1
 # tap cell. With its small gates on the slices' gate taps, those trees
 # spread over the slices and the gates' registers came 30 ps late.
 set cts(bands) {south_band write_buffer_row port_0 port_1 port_2 port_3}
-# The gates of 64 and 76 registers hang on a hub below the centre buffer,
-# and branches balance towards the median branch. On the gate hub beside
-# the centre they arrived at 245 to 258 ps on the slowest gate cell, and
+# The gates of 64 registers hang on a hub below the centre buffer, and
+# branches balance towards the median branch. On the gate hub beside the
+# centre they arrived at 245 to 253 ps on the slowest gate cell, and
 # balanced towards the latest branch (325 ps) the skew stayed at 90 ps.
 # Hung on their band's gate taps, they deepened those taps' trees, and the
 # small gates behind them came at 335 ps on the fastest gate cell. With
 # every large gate below the centre, the gates of 576 registers came at
 # 331 ps on the fastest gate cell.
-set cts(deep_gate_sinks) 76
+set cts(deep_gate_sinks) 64
 set cts(balance_reference) median
 # Macro clocks come 15 ps before the registers' median. With 40 ps they
 # arrived from 216 ps, and the skew over registers and macros was 98.7 ps
-# (run 5, the hand-off's extraction).
+# after routing, with the registers at 76.6 ps.
 set cts(macro_offset) 15
 
 # CHECKS
