@@ -213,13 +213,13 @@ file named in the first column.
      - not recorded
      - not recorded
    * - r20 floorplan and clock trunk of the square
-     - 115beff (v2), f78aa98 (run 5)
+     - 115beff (v2), f78aa98 (run 5), be1c50b (run 9)
      - placement (floorplan trials v1 to v6), full layouts (clock trunk
-       runs 1 to 5), not a release
-     - +45.1 at placement (v2), +23.0 after ECO (run 5)
+       runs 1 to 9), not a release
+     - +45.1 at placement (v2), +30.5 after ECO (run 9)
      - 0
-     - +10.1 (runs 1 to 5)
+     - +10.3 (run 9)
      - 356 in a trial global route outside the flow (v2)
-     - 0 (runs 1 to 5)
+     - 0 (runs 1 to 7 and 9), rule 1: 11 shapes (run 8)
      - not recorded
      - not recorded

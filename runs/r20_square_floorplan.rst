@@ -3,7 +3,7 @@ Floorplan and clock trunk of the square derivative
 
 Run r20 gathers the development runs of ``wou_square``'s layout: six
 floorplan trials, v1 to v6, which placed the tag tables and the completion
-group, and five full layouts, runs 1 to 5, which built the ``clk`` trunk
+group, and nine full layouts, runs 1 to 9, which built the ``clk`` trunk
 for the square's bands. None of them is a release. The floorplan and its
 band densities at placement answer the first part of review finding U1.
 The routed run's congestion map and layout picture, its second part, are
@@ -253,21 +253,21 @@ difference.
 Clock trunk runs
 ----------------
 
-Runs 1 to 5 are full layouts of the square through the final stage, on the
-committed floorplan. Run 1 used the trunk of commit ae701f1 and run 5 that
-of commit f78aa98, and runs 2 to 4 are the steps between them, each with
-the changes listed. Runs 1 to 3 had the pin step's first table, with the
-host port at two M5 tracks over the south band's tables, which the pin
-step's macro check now refuses (run r19). Run 4 took the table with the
-host port at one track.
+Runs 1 to 9 are full layouts of the square through the final stage, on the
+committed floorplan. Run 1 used the trunk of commit ae701f1, run 5 that of
+commit f78aa98 and run 9 that of commit be1c50b, which release 1.5 keeps.
+The others are the steps between them, each with the changes listed. Runs
+1 to 3 had the pin step's first table, with the host port at two M5 tracks
+over the south band's tables, which the pin step's macro check now refuses
+(run r19). Run 4 took the table with the host port at one track.
 
 The register figures are the insertion delay over the registers at SS,
 with the clock tree stage's estimated parasitics, and its spread
-(``cts/cts.rpt``), against the targets of 80 ps skew and 350 ps insertion. Setup
-at SS and hold at FF are the flow's own figures after the ECO stage, on
-the route stage's extraction (``eco/eco.rpt``). Every run routed with no
+(``cts/cts.rpt``), against the targets of 80 ps skew and 350 ps insertion.
+Setup at SS and hold at FF are the flow's own figures after the ECO stage,
+on the route stage's extraction (``eco/eco.rpt``). Every run routed with no
 router violation, and its rule counts were 0, 0 and 0
-(``final/wou_rules.rpt``).
+(``final/wou_rules.rpt``), except run 8.
 
 .. list-table::
    :header-rows: 1
@@ -319,13 +319,32 @@ router violation, and its rule counts were 0, 0 and 0
      - 256.0 to 331.9
      - +23.0 / +10.1
    * - 6
-     - gate taps cut along their band to 60 um (``gate_tap_span`` 60)
-     - run record r21
-     - run record r21
-     - run record r21
-     - run record r21
-
-The configuration and figures of release 1.5 are run r21's.
+     - run 5 with each gate tap cut to serve at most 60 um of its band
+     - 255.4 to 360.9
+     - 105.5
+     - 255.8 to 342.5
+     - not kept
+   * - 7
+     - run 5 with the gate taps fed by the trunk beside the centre buffer,
+       and the register files 25 ps before the registers' median
+     - 225.1 to 328.2
+     - 103.1
+     - 225.5 to 325.7
+     - not kept
+   * - 8
+     - run 5 with gates of up to 76 registers below the centre, and the
+       register files 15 ps before the registers' median
+     - 257.1 to 329.5
+     - 72.5
+     - 260.2 to 329.4
+     - +25.5 / +10.3, rule 1: 11
+   * - 9
+     - run 5 with the register files 15 ps before the registers' median
+       (kept)
+     - 255.6 to 328.2
+     - 72.6
+     - 256.0 to 328.3
+     - +30.5 / +10.3
 
 Each run's earliest and latest branches, and what the next run changed:
 
@@ -374,34 +393,65 @@ Each run's earliest and latest branches, and what the next run changed:
        hub below the centre.
    * - 5
      - gates of 76 registers at 256 to 258 ps on the slowest gate cell
-     - the write buffer's slot gates of 24 registers, on one gate tap for
-       the whole south band, at 322 to 332 ps on the fastest gate cell
-     - The slot gates spread over the whole south band. Each gate tap is
-       cut to serve at most 60 um of its band.
+     - the flag counters' key gates of 24 registers at 322 to 332 ps on
+       the fastest gate cell
+     - The late gates were first taken for the write buffer's slot gates,
+       and each gate tap was cut to serve at most 60 um of its band.
+   * - 6
+     - unchanged
+     - the key gates at 345 to 361 ps on the fastest gate cell
+     - Cutting the gate taps made the key gates later, so their lateness
+       lies below the gates. A query of the tree showed why: each key's 24
+       registers lie at the write buffer row's west end, where the closes
+       from the south band meet the matches in the north band, over up to
+       80 um of height, and the trees behind those gates are deep. The
+       change was dropped, and the gate taps were fed one level higher.
+   * - 7
+     - the key gates whose registers lie close together, at 225 to 238 ps
+       on the slowest gate cell
+     - large gates and the south band's taps at 315 to 326 ps on the
+       fastest cells
+     - The key gates differ among themselves by more than the gate ladder
+       spans. The change was dropped.
+   * - 8
+     - gates of 197 registers and taps near the centre, about 260 ps
+     - the key gates, about 329 ps
+     - The registers came within 72.5 ps and the register files within
+       the same range, but one branch net of a large gate's tree
+       (``clknet_2_2__f__016855_``) jogged down to M4 and M5 at tag table
+       2's southeast corner, 11 shapes that rule 1 counts. The ECO's clock
+       reroute left them. A reroute repeated up to three times in the
+       route stage made the router's shorts on M6 and M7 grow to 2,158
+       over its iterations and was stopped. The gates of 76 went back to
+       the trunk's gate hub.
+   * - 9
+     - gates of 64 and 76 registers and taps near the centre, about 256 ps
+     - the key gates, about 328 ps
+     - Kept. The hand-off's extraction gives 77.0 ps of skew and 333.6 ps
+       of insertion over the registers at SS, and the register files lie
+       within that range (``make check-clock-tree
+       CLOCK_PARASITICS=handoff``), so the own clock check passes.
+
+In run 5 the register files, clocked 40 ps before the registers' median,
+arrived from 216.2 ps, so that the skew over registers and register files
+was 98.7 ps after routing with the registers at 76.6 ps, and the own clock
+check failed ``clk all``. Runs 8 and 9 clock them 15 ps before the
+median (``cts(macro_offset)``), which adds hold repair at their inputs.
 
 Setup after the ECO stage rose from about +10 ps to +24.4 ps in run 4,
 which changed both the trunk and the pin table. The runs do not tell the
-two changes apart. Hold at FF was +10.1 ps in every run.
+two changes apart. Hold at FF was +10.1 to +10.3 ps in every run.
 
-Run 5's register spread of 76.4 ps is the first under the 80 ps target.
-The clock tree stage's own target line in the same report also counts the
-register files, which are clocked 40 ps before the registers' median, and
-marks the target missed over all sinks::
-
-  clk      registers sinks  16672  insertion  255.6 to  332.0 ps  spread  76.4 ps
-  clk      macros    sinks     21  insertion  225.7 to  262.0 ps  spread  36.3 ps
-  clk      all       sinks  16693  insertion  225.7 to  332.0 ps  spread 106.3 ps
-  clk      skew target 80 ps MISSED, insertion target 350 ps met
-
-The sign-off clock check of the release run measures the square's skew
-over the registers (run r21).
+The skew of run 9 leaves 3.0 ps to the target. The key gates set the late
+end and the slowest gate cell the early end, and neither the trunk's
+settings nor the tap cut moved them apart, so a wider margin would need
+the keys' registers placed closer together, which no run tried.
 
 Not run or not checked
 ----------------------
 
 - The routed run's congestion map and layout picture, the full run's pin
-  access and DRC counts, and the sign-off clock check of the square (run
-  r21).
+  access and DRC counts, and the sign-off of the square (run r21).
 - The trial global route of the floorplan trials is not part of the flow,
   and no routed run measured the trials' hot spots again.
 - The floorplan trials did not route, build a clock tree or time hold.
