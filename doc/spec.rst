@@ -1874,28 +1874,40 @@ these settings of the square's own:
   they arrived at 245 to 253 ps on the slowest gate cell, and on their
   band's gate tap they deepened its tree, so that the small gates behind
   it came late (run r20, runs 1 and 2).
-- Gates of up to 32 registers hang on a gate tap of their band, grouped by
-  every band, so the completion group keeps a gate tap of its own. Each
-  gate tap serves at most 60 um of its band (``cts(gate_tap_span)``),
-  because the write buffer's slot gates of 24 registers spread over the
-  whole south band and on one gate tap arrived at 322 to 332 ps on the
-  fastest gate cell (run r20, run 5).
+- Gates of up to 32 registers hang on a gate tap of their band, fed by the
+  centre buffer, grouped by every band, so the completion group keeps a
+  gate tap of its own. The flag counters' key gates (24 registers each)
+  set the late end: each key's registers lie at the write buffer row's west
+  end, where the closes from the south band meet the matches in the north
+  band, over up to 80 um of height, and the trees behind those gates are
+  deep. Cutting the gate taps shorter or feeding them one level higher made
+  the spread worse (run r20, runs 6 and 7).
 - Branch balance steps each branch towards the median branch
   (``cts(balance_reference)``). Towards the latest branch, the early
   branches already on their slowest cells kept the spread at 90.5 ps (run
   r20, run 1).
+- The register files are clocked 15 ps before the registers' median
+  (``cts(macro_offset)``), where ``wou`` takes 40 ps. At 40 ps they arrived
+  from 216.2 ps and the skew over registers and register files was 98.7 ps
+  (run r20, run 5). The smaller offset costs hold repair at their inputs.
 
 The north band holds 13,067 of the 16,628 registers (``make
 cell-classes``). The centre lies about 200 um of trunk from the pin, where
 ``wou``'s lies about 130 um, so one repeater at the trunk step of 200 um
 still serves (estimate). The farthest port register is about 330 um
 (Manhattan) from the clock pin, against about 350 um in ``wou``
-(estimate). In the development runs the spread over the registers came
-down from 90.5 ps to 76.4 ps, with insertion up to 332.0 ps at SS on the
-clock tree stage's estimated parasitics (run r20). The targets stay 80 ps
-of skew and 350 ps of insertion at SS, where ``wou`` reached 49.0 and
-327.6 ps in run r17, and the clock check of the release run measures the
-square's (run r21).
+(estimate). The kept configuration (run r20, run 9) gives 77.0 ps of skew
+and 333.6 ps of insertion over the registers at SS on the hand-off's
+extraction, against the targets of 80 and 350 ps, where ``wou`` reached
+49.0 and 327.6 ps in run r17. The figures of the release are run r21's.
+
+.. image:: images/wou_square_clock_tree.png
+   :width: 400
+   :alt: clock tree of the square's routed layout, whole tree and trunk alone
+
+The picture (``make PRODUCT=wou_square clock-picture``) shows every clock
+wire and clock cell with the macros, and the scripted trunk alone, from
+the final layout of run r20's run 9.
 
 Sizing EGRESS_ENTRIES
 =====================
