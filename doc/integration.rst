@@ -2,11 +2,15 @@
 Integration notes
 =================
 
-The write ordering unit is one flat hard block, ``wou``, placed between the
-PCIe controller to its west and the coherent fabric to its east. Its ports
-and their behaviour are in the document "Write ordering unit interface", and
-its design in the document "Write ordering unit design specification". These
-notes give what the chip needs to place, connect, power, clock and time it.
+The write ordering unit is a flat hard block in two products of one
+netlist. ``wou`` is placed between the PCIe controller to its west and the
+coherent fabric to its east. ``wou_square`` (section "Release 1.5") fits a
+square slot with the PCIe controller to its south and the fabric to its
+north. Their ports and behaviour are in the document "Write ordering unit
+interface", and the design in the document "Write ordering unit design
+specification". These notes give what the chip needs to place, connect,
+power, clock and time each of them. The sections after "Release 1.5" are
+about ``wou``.
 
 The figures come from run r16, which signs off release 1.3, built by the
 flow at commit 8a873e6. The hand-off views were built from that layout, and
