@@ -77,7 +77,7 @@ export THREADS
 -include views/views.mk
 
 .PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views cell-origin cell-classes path-classes \
-	early early-synth early-place equivalence ci signoff signoff-product signoff-patch patch-function docs clean FORCE
+	early early-synth early-place equivalence ci signoff signoff-product $(SIGNOFF_PRODUCTS) signoff-patch patch-function docs clean FORCE
 
 all: synth
 
@@ -205,15 +205,24 @@ early-place: $(PLACED_DEF) $(MACRO_POWER_LIBS)
 
 early: $(if $(PLACED_DEF),early-place,early-synth)
 
-# The whole sign-off of the current release, 1.5: both products, one
-# after the other, from one synthesis. For each product, the layout, the
+# The whole sign-off of the current release, 1.5: both products from one
+# synthesis. For each product, the layout, the
 # hand-off views, the sign-off command, whose planted faults read the views
 # too, the project's own checks and the model comparison. Every part runs
 # even when an earlier one fails, and the target fails if any did.
-signoff: $(MACRO_POWER_LIBS) $(SYNTH_NETLIST)
-	status=0; \
+# make -j2 signoff runs the two products side by side.
+SIGNOFF_PRODUCTS := $(addprefix signoff-,$(PRODUCTS))
+
+$(SIGNOFF_PRODUCTS): signoff-%: $(MACRO_POWER_LIBS) $(SYNTH_NETLIST)
+	@rm -f $(BUILD)/$@.status
+	$(MAKE) PRODUCT=$* signoff-product; echo $$? > $(BUILD)/$@.status
+
+signoff: $(SIGNOFF_PRODUCTS)
+	@status=0; \
 	for product in $(PRODUCTS); do \
-		$(MAKE) PRODUCT=$$product signoff-product || status=1; \
+		result=$$(cat $(BUILD)/signoff-$$product.status 2>/dev/null || echo missing); \
+		echo "make signoff of $$product: $$([ "$$result" = 0 ] && echo pass || echo "FAIL ($$result)")"; \
+		[ "$$result" = 0 ] || status=1; \
 	done; \
 	exit $$status
 

@@ -80,7 +80,7 @@ reset-x-final: $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(RESET_BENCH)
 UNIT_RTL ?= rtl
 
 unit-egress: tests/unit/run_egress.sh tests/unit/wou_egress_tb.sv
-	@SIM_RTL="$(SIM_RTL)" tests/unit/run_egress.sh $(UNIT_RTL)
+	@SIM_RTL="$(SIM_RTL)" UNIT_BUILD=$(CHECKS_OUT)/unit tests/unit/run_egress.sh $(UNIT_RTL)
 
 # SCAN SHIFT
 # The chains come from the hand-off definitions, and every cell they name

@@ -2,7 +2,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 rtl=${1:-rtl}
-build=build/unit/wou_egress
+build=${UNIT_BUILD:-build/unit}/wou_egress
 log=$build/sim.log
 mkdir -p "$build"
 
