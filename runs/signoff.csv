@@ -41,3 +41,24 @@ wou-eco,setup_slack_ns,0.025362
 wou-eco,synth_cells,51667
 wou-eco,timed_endpoints,73626
 wou-eco,wire_length_um,736247
+wou_square,bench_beats_in_per_kcycle,1000
+wou_square,bench_beats_out_per_kcycle,1000
+wou_square,bench_flag_chain_link_max_edges,1
+wou_square,bench_flag_chain_same_port_link_max_edges,2
+wou_square,bench_flag_heavy_beats_in_per_kcycle,998
+wou_square,bench_flag_release_max_cycles,8
+wou_square,bench_port_pair_min_beats_in_per_kcycle,1000
+wou_square,bench_same_stream_b_stall_cycles,0
+wou_square,cell_area_um2,10846.5
+wou_square,core_area_um2,27304.3
+wou_square,die_area_um2,27304.3
+wou_square,excepted_endpoints,171
+wou_square,exceptions,14
+wou_square,hold_slack_ns,0.006495
+wou_square,max_delays_ns,6
+wou_square,period_ns,1
+wou_square,power_mw,80.5405
+wou_square,setup_slack_ns,0.039358
+wou_square,synth_cells,51818
+wou_square,timed_endpoints,73626
+wou_square,wire_length_um,731267
