@@ -296,3 +296,22 @@ pin-trial: $(PLACE_DEF) flow/pin_trial.tcl flow/pins.tcl $(FLOW_CONFIG) $(PRODUC
 endif
 
 .PHONY: pin-trial
+
+# CONGESTION PICTURE
+# The global routing cells still over capacity after the router's own
+# congestion repair, over the macros: yellow 1 to 2 tracks over, orange 3
+# to 4, red 5 or more.
+CONGESTION_PICTURE := doc/images/$(PRODUCT)_congestion.png
+CONGESTION_PIXELS := 600
+
+$(ROUTE_DIR)/congestion.png: $(ROUTE_DIR)/5_2_route.odb flow/congestion_picture.py
+	$(CONVERT) -size $(CONGESTION_PIXELS)x$(CONGESTION_PIXELS) xc:white \
+		-draw "$$(python3 flow/congestion_picture.py --report $(ROUTE_DIR)/congestion_repaired.rpt \
+			--floorplan $(FLOORPLAN_DIR)/floorplan.rpt --pixels $(CONGESTION_PIXELS))" \
+		-fill none -stroke black -draw "rectangle 0,0 $$(( $(CONGESTION_PIXELS) - 1 )),$$(( $(CONGESTION_PIXELS) - 1 ))" \
+		-resize 300x $@
+
+congestion-picture: $(ROUTE_DIR)/congestion.png
+	cp $< $(CONGESTION_PICTURE)
+
+.PHONY: congestion-picture
