@@ -141,9 +141,41 @@ The square's Liberty models are its own, built from its final layout. The
 port budgets and constraints are ``wou``'s, but the pins, the placement
 and the clock trunk moved, so the figures at each port differ from
 ``wou``'s models. The host port's registers stand in the south band near
-the clock pin and the fabric ports' registers along the north edge. Run
-r21 measures the square's models and compares them with ``wou``'s port by
-port.
+the clock pin and the fabric ports' registers along the north edge. On
+the ports that ``make model-compare`` samples, the square's models differ
+from release 1.4's as follows (run r21 against run r17, SS, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - ``wou``
+     - ``wou_square``
+   * - ``m0_axi_`` to ``m3_axi_`` W data
+     - clock to output, max
+     - 504.5 to 570.6
+     - 433.5 to 447.7
+   * - ``m0_axi_`` to ``m3_axi_`` B valid
+     - input setup
+     - -56.3 to +0.5
+     - -21.4 to -4.8
+   * - ``s_axi_`` W data
+     - input setup
+     - -67.1
+     - -26.5
+   * - ``reg_addr``
+     - input setup
+     - -119.8
+     - +78.7
+   * - ``reg_rdata``
+     - clock to output, max
+     - 494.5
+     - 567.2
+
+The register port's pins moved to the west edge, about 40 um from its
+registers, so its figures grew most. Each stays within its port budget,
+which the sign-off checks at every corner.
 
 Metal revisions
 ---------------

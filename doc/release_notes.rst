@@ -11,6 +11,54 @@ run records give the reasons and full reports behind each change. The
 ID that each release reads is listed in the document "Write ordering unit
 interface", section "Identification".
 
+Release 1.5
+===========
+
+Release 1.5 adds a second product, ``wou_square``: release 1.4's RTL,
+synthesized netlist, constraints and bench in a 165.240 x 165.240 um
+square slot, with the host port on the south edge and the fabric ports on
+the north edge. Function, registers, ID (0x574F5520), clocks and port
+budgets are release 1.4's. ``wou`` stays release 1.4's layout byte for
+byte. Both were built and signed off by run r21 from commit 0862b6b.
+
+Verdict: ``make -j2 signoff`` on a clean checkout gave SIGNOFF PASS on
+``signoff/wou.toml`` (31 checks, 15 planted faults) and on
+``signoff/wou_square.toml`` (30 checks, 15 planted faults), every own
+check and ``make model-compare`` passed on both, and ``wou``'s final DEF
+and netlist equal release 1.4's checksums. The sign-off command's release
+run passed on each product's build, with ``signoff/pending`` empty.
+
+What changed (run records r19, r20 and r21):
+
+- The flow reads one settings file per product (``flow/products/``) for
+  what differs: outline, pins, macro arrangement, bands, clock trunk and
+  checks. Synthesis runs once, and each product builds in its own folder.
+  ``wou``'s settings, band names and footprint pins are release 1.4's.
+- A pin step places the square's pins from a table of its own, clear of
+  the M5 straps. The fabric ports take one M5 track a pin with staggered
+  access, chosen by a routed trial of one port (run r19).
+- The square's write buffer is one row of nine macros at a third of the
+  height, with the count tables and header queue south of it and the four
+  port slices and the completion group north of it (run r20).
+- The clock trunk groups registers by band along each band's long side;
+  the square's settings join the completion group's registers to the
+  port slices, hang the gates of 33 to 64 registers one level lower,
+  balance towards the median branch and clock the register files 15 ps
+  early (run r20).
+- The floorplan check and the abstract's pin check hold each product's
+  outline, pin edges, port order, macro orientations and bands, and fail
+  on the square with a fabric port on the wrong edge. ``make signoff``
+  checks ``wou``'s final DEF and netlist against release 1.4's checksums,
+  and fails on a planted change of one cell. CI places, checks and
+  early-signs-off both products.
+
+Figures of ``wou_square`` (run r21, against ``wou``'s run r17): setup at
+SS +39.4 ps (+25.4), hold at FF +7.8 ps func and +6.5 ps shift (+5.2),
+skew and insertion at SS 74.7 and 334.5 ps (49.0 and 327.6), port skew
+35.7 ps (31.4), SLVT 7.8% (7.1%), IR drop 0.87 and 0.53% (0.56 and 0.69%),
+power 80.5 mW (80.7), placed cells 62,018 (62,300), model comparison 0.6
+ps (0.7). Rebuild: ``make -j2 signoff`` on a checkout of commit 0862b6b.
+
 Release 1.4
 ===========
 

@@ -223,3 +223,15 @@ file named in the first column.
      - 0 (runs 1 to 7 and 9), rule 1: 11 shapes (run 8)
      - not recorded
      - not recorded
+   * - r21 release 1.5
+     - 0862b6b
+     - clean ``make -j2 signoff`` of both products (PASS, PASS), own
+       checks, hand-off views, release runs
+     - ``wou`` +25.4, ``wou_square`` +39.4
+     - 0
+     - ``wou`` +5.2, ``wou_square`` +6.5
+     - 0 (``wou_square``: 670 edges over the adjusted capacity, all with
+       free tracks)
+     - 0
+     - ``wou`` 10,870, ``wou_square`` 10,846
+     - ``wou`` 62,300, ``wou_square`` 62,018
