@@ -633,13 +633,15 @@ by the core reset only. Bits not listed read 0 and ignore writes.
    * - 0x00
      - ID
      - RO
-     - 0x574F5520
+     - by release
      - [31:8] name 0x574F55, [7:4] base revision, [3:0] metal revision
    * - 0x01
      - CTRL
      - RW
      - 0x00000001
-     - [0] ingress_enable, 0 holds ``s_axi_awready`` low
+     - [0] ingress_enable, 0 holds ``s_axi_awready`` low; [1] flag_hold,
+       1 dispatches no flag-class write (from release 1.5.1, reads 0 and
+       ignores writes before)
    * - 0x02
      - STATUS
      - RO
@@ -736,6 +738,95 @@ logged when their W beat is accepted.
        write completes, only new AWs are held
    * - CTRL.ingress_enable cleared
      - no AW handshake occurs after the write's ``reg_ack`` rises
+   * - CTRL.flag_hold set or cleared
+     - section "Flag release hold"
+
+Flag release hold
+-----------------
+
+CTRL.flag_hold, from release 1.5.1, stops flag-class writes from leaving
+while bulk writes go on, so that a driver can quiesce the consumers of its
+notifications without stopping data. It lives in the core domain like
+CTRL.ingress_enable, is reset to 0 by the core reset alone and reads back
+as written.
+
+In the cases below, edge 0 is the ``clk`` edge at which a CTRL write takes
+effect in the core. ``reg_ack`` of that write rises at least 10 ns later,
+because the acknowledge passes two synchronizer flops and the ``reg_ack``
+register on ``reg_clk``. That is at least 10 ``clk`` cycles at 1 GHz and
+8 at 850 MHz.
+
+While CTRL.flag_hold is 1 no flag-class write is dispatched to a port.
+Dispatch is the step that takes a complete flag out of the parked set and
+hands it to its port's egress, so a held flag stays parked with its place
+in its stream's order, and a flag whose count is already complete when it
+arrives is held too. A flag dispatched before the hold took effect is
+already in its port's egress. It leaves in that port's AW order, and its
+``AWVALID`` stays high until its handshake as always. A port holds at most
+two such flags.
+
+We say a port takes AWs without back-pressure when it holds ``awready``
+and ``wready`` high from edge 0 on, has a free tag, and has at most two
+bulk writes whose W beats are still to be sent at edge 0. The egress then
+raises the ``AWVALID`` of every flag dispatched before the hold no later
+than edge 4, and so before ``reg_ack`` of the setting write rises. The
+bound comes from the egress. A flag dispatched at edge 0 is in the AW
+register at edge 1 and sampled at edge 2. A bulk AW already on offer takes
+its handshake first and delays it by one edge, and the port's second flag
+follows the first one's handshake by one more edge. Bulk writes loaded
+after edge 0 wait behind held flags. A flag that waits for its stream's
+previous flag-class write on another port also needs that port to take
+its AW.
+
+A port that holds ``awready`` low, has no free tag or holds back three
+earlier bulk writes on ``wready`` can raise the ``AWVALID`` of one of its
+dispatched flags after ``reg_ack``. At most two flags of a port can do so,
+and only flags that were dispatched before edge 0. No flag-class
+``AWVALID`` is raised for the first time after edge 4 for any other
+reason.
+
+Everything else goes on under the hold. Bulk writes are accepted, sent
+and completed, B responses are counted, and flag-class writes keep
+arriving, closing their epochs and parking. When 61 of the flag store's 64
+entries are in use, the host is held by ``s_axi_awready`` or
+``s_axi_wready`` low as in section "Ordering", bulk writes included, until
+the hold is cleared and flags leave. STATUS.idle stays 0 while a flag is
+parked. ERROR, LAST_ERROR, the counters and OCCUPANCY behave as without
+the hold. FLAGS_RELEASED counts only the AW handshakes that do occur.
+
+When CTRL.flag_hold returns to 0 at edge 0, dispatch resumes at edge 1.
+Each port takes its parked complete flags in the usual order, round robin
+over the flag store's entries, and the flag-class writes of one stream
+leave in arrival order. One flag is dispatched a cycle over all ports. A
+lone complete flag without contention has its ``AWVALID`` sampled high at
+edge 3, before ``reg_ack`` of the clearing write rises, so the release
+bound of section "Flag release bound" holds counted from that ``reg_ack``.
+A backlog of complete flags has no such bound. It drains at the dispatch
+rate, under the throughput goal of section "Throughput" (480 flags per
+1,000 cycles when they all go to one port).
+
+.. list-table:: Accesses that meet the hold
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - hold set while a flag's count completes in the same cycle
+     - the flag is dispatched at edge 0 at the latest or stays parked,
+       never both
+   * - hold set and cleared with no flag parked
+     - no effect on any port
+   * - hold set, then a flag of a stream whose bulk writes are all
+       complete
+     - the flag parks and leaves after the clear
+   * - a core reset with the hold set
+     - the hold reads 0 after the reset and parked flags are dropped with
+       the rest of the unit's state, as in section "Resets"
+   * - a register-port reset with the hold set
+     - the hold stays set
+   * - CTRL written with bit 0 cleared and bit 1 set
+     - AWs are held at the host and flag-class writes at the ports, each
+       as described alone
 
 Identification
 --------------
@@ -772,8 +863,10 @@ fields.
      - ID
    * - 1.0, 1.1, 1.2, 1.2.1, 1.3
      - 0x574F5501
-   * - 1.4
+   * - 1.4, 1.5 (both products)
      - 0x574F5520
+   * - 1.5.1 (both products)
+     - 0x574F5521
 
 Software tells releases apart by the base revision. ID[7:4] of 2 or more
 means release 1.4 or a later one. An ID of 0x574F5501 means one of
@@ -870,7 +963,7 @@ Square derivative
 From release 1.5 the unit also comes as ``wou_square``, a second layout of
 the same synthesized netlist for a square slot. Everything else in this
 document holds for both products: the function, the ports and their
-widths, the registers, the ID (0x574F5520 in release 1.5), the clocks, the
+widths, the registers, the ID (0x574F5520 in release 1.5 and 0x574F5521 in release 1.5.1), the clocks, the
 port budgets and the resets. The square's base layers are new, but its ID
 keeps release 1.4's base revision, because its RTL and netlist are release
 1.4's. Software cannot tell the products apart from the unit's registers,
