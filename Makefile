@@ -77,7 +77,7 @@ export THREADS
 -include views/views.mk
 
 .PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views cell-origin cell-classes path-classes \
-	early early-synth early-place equivalence ci signoff signoff-product $(SIGNOFF_PRODUCTS) signoff-patch patch-function docs clean FORCE
+	early early-synth early-place equivalence ci signoff signoff-product $(SIGNOFF_PRODUCTS) signoff-patch signoff-patch-product $(SIGNOFF_PATCH_PRODUCTS) patch-function docs clean FORCE
 
 all: synth
 
@@ -236,22 +236,39 @@ signoff-product: $(MACRO_POWER_LIBS)
 	$(MAKE) model-compare || status=1; \
 	exit $$status
 
-# A metal-only change on the current release, from patches in eco/: the
-# base layout, the patch with its checks, the hand-off views of the
-# patched layout, the sign-off command on the patch's configuration, and
-# the own checks and model comparison on the patched layout.
-PATCH_OWN_CHECKS = $(OWN_CHECKS) patch-base-check check-held-wiring check-mask-layers
+# A metal-only change on the current release, from patches in eco/, on
+# both products: for each, the base layout, the patch with its checks, the
+# hand-off views of the patched layout, the sign-off command on the
+# product's patch configuration, and the own checks and model comparison
+# on the patched layout. The patched sources and their synthesis are
+# shared and built first. make -j2 signoff-patch runs the products side by
+# side.
+PATCH_OWN_CHECKS = $(OWN_CHECKS) check-held-wiring check-mask-layers
 # --record makes the run write the patch configuration's figures to
 # runs/signoff.csv instead of comparing them, for the first patch on a
 # new release.
 PATCH_SIGNOFF_FLAGS ?=
+SIGNOFF_PATCH_PRODUCTS := $(addprefix signoff-patch-,$(PRODUCTS))
 
-signoff-patch: $(MACRO_POWER_LIBS)
+$(SIGNOFF_PATCH_PRODUCTS): signoff-patch-%: $(MACRO_POWER_LIBS) $(SYNTH_NETLIST) patch-synth
+	@rm -f $(BUILD)/$@.status
+	$(MAKE) PRODUCT=$* signoff-patch-product; echo $$? > $(BUILD)/$@.status
+
+signoff-patch: $(SIGNOFF_PATCH_PRODUCTS)
+	@status=0; \
+	for product in $(PRODUCTS); do \
+		result=$$(cat $(BUILD)/signoff-patch-$$product.status 2>/dev/null || echo missing); \
+		echo "make signoff-patch of $$product: $$([ "$$result" = 0 ] && echo pass || echo "FAIL ($$result)")"; \
+		[ "$$result" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+signoff-patch-product: $(MACRO_POWER_LIBS)
 	status=0; \
 	$(MAKE) patch || status=1; \
 	$(MAKE) $(PATCH_VARIABLES) handoff || status=1; \
-	mkdir -p $(PATCH)/signoff/$(TOP); \
-	signoff run $(PATCH_CONFIG) $(PATCH_SIGNOFF_FLAGS) --out $(PATCH)/signoff/$(TOP) || status=1; \
+	mkdir -p $(PATCH)/signoff/$(PRODUCT); \
+	signoff run $(PATCH_CONFIG) $(PATCH_SIGNOFF_FLAGS) --out $(PATCH)/signoff/$(PRODUCT) || status=1; \
 	$(MAKE) $(PATCH_VARIABLES) OWN_CHECKS="$(PATCH_OWN_CHECKS)" own-checks || status=1; \
 	$(MAKE) $(PATCH_VARIABLES) model-compare || status=1; \
 	exit $$status
@@ -274,4 +291,4 @@ docs:
 	done
 
 clean:
-	rm -rf $(FLOW) $(EQ_DIR) $(SIGNOFF_OUT) $(BUILD)/docs $(BUILD)/patch
+	rm -rf $(FLOW) $(EQ_DIR) $(SIGNOFF_OUT) $(BUILD)/docs $(PATCH) $(PATCH_SHARED)

@@ -203,12 +203,12 @@ check-lef: checks/lef_tracks.tcl $(FLOW_CONFIG)
 .PHONY: check-lef
 OWN_CHECKS += check-lef
 
-# RELEASE 1.4 BASE
-# wou's final netlist and DEF must keep release 1.4's checksums while the
-# scripts that both products share change.
-ifeq ($(PRODUCT),wou)
+# RELEASE BASES
+# Each product's final netlist and DEF must keep the checksums of its
+# base release (wou release 1.4's, wou_square release 1.5's) while the
+# scripts that both products share change, because the metal-only
+# revisions start from them.
 OWN_CHECKS += patch-base-check
-endif
 
 # METAL-ONLY PATCH
 -include checks/patch_checks.mk

@@ -7,16 +7,21 @@
 # spare cells of the base and route only the nets whose pins changed. Every
 # later target of the release (views, sign-off, own checks) then runs with
 # PATCH_VARIABLES, which point the build folders at the patched design.
-PATCH := $(BUILD)/patch
-PATCH_SRC := $(PATCH)/src
+# Both products take the same change: the patched sources and their
+# synthesis are shared, in wou's patch folder, and each product patches
+# its own base layout in a folder of its own.
+PATCH := $(PRODUCT_BUILD)/patch
+PATCH_SHARED := $(BUILD)/patch
+PATCH_SRC := $(PATCH_SHARED)/src
 PATCH_FLOW := $(PATCH)/flow
-PATCH_SYNTH := $(PATCH_FLOW)/synth/$(TOP).v
+PATCH_SYNTH_DIR := $(PATCH_SHARED)/flow/synth
+PATCH_SYNTH := $(PATCH_SYNTH_DIR)/$(TOP).v
 PATCH_MAP := $(PATCH)/map
 PATCH_LAYOUT := $(PATCH)/layout
 PATCH_FINAL_DIR := $(PATCH_FLOW)/final
-BASE_FINAL_DIR := $(BUILD)/flow/final
+BASE_FINAL_DIR := $(PRODUCT_BUILD)/flow/final
 PATCH_FILES := $(wildcard eco/rtl.patch eco/bench.patch)
-PATCH_CONFIG := signoff/wou_eco.toml
+PATCH_CONFIG := signoff/$(PRODUCT)_eco.toml
 PATCH_BASE_SUMS := eco/base.sha256
 
 # Spare kinds that the mapping may use, with their cells, and the prefix
@@ -39,26 +44,33 @@ PATCH_SOLVER_RLIMIT := 12000000
 # The step count of a query depends on the solver's build
 SOLVER_VERSION = $(shell z3 --version)
 
-PATCH_VARIABLES = FLOW=$(PATCH_FLOW) CHECKS_OUT=$(PATCH)/checks SIGNOFF_OUT=$(PATCH)/signoff \
+PATCH_VARIABLES = FLOW=$(PATCH_FLOW) SYNTH_DIR=$(PATCH_SYNTH_DIR) CHECKS_OUT=$(PATCH)/checks SIGNOFF_OUT=$(PATCH)/signoff \
 	HANDOFF_DIR=$(PATCH)/handoff CHECK_LEF=$(PATCH)/handoff/$(TOP).lef SIGNOFF_CONFIG=$(PATCH_CONFIG) \
 	DESIGN_JSON=$(PATCH_SRC)/design.json HANDOFF_MASKS=$(PATCH)/checks/mask-layers/masks.txt
 
 .PHONY: patch patch-base-check patch-base-record patch-sources patch-synth patch-map patch-layout patch-final
 
 # BASE
-# The base must be the current release's final netlist and DEF byte for
-# byte. The check stands outside the patch's own rules, so that the own
-# checks of the patched design (PATCH_VARIABLES) run it too.
+# The base must be the current release's final netlist and DEF of the
+# product byte for byte. The check stands outside the patch's own rules, so
+# that the own checks of the patched design (PATCH_VARIABLES) run it too.
+# Each product has its own two lines in the checksum file.
 patch-base-check:
 	$(call require,$(PATCH_BASE_SUMS) $(BASE_FINAL_DIR)/$(TOP).def $(BASE_FINAL_DIR)/$(TOP).v)
-	@echo "base layout against $(PATCH_BASE_SUMS):"
-	@sha256sum --check --strict $(PATCH_BASE_SUMS) || { echo "FAIL the base is not the released layout" >&2; exit 1; }
+	@echo "base layout of $(PRODUCT) against $(PATCH_BASE_SUMS):"
+	@grep -E "  $(BASE_FINAL_DIR)/$(TOP)\.(def|v)$$" $(PATCH_BASE_SUMS) > $(BUILD)/base-$(PRODUCT).sha256 || true
+	@[ "$$(wc -l < $(BUILD)/base-$(PRODUCT).sha256)" -eq 2 ] \
+		|| { echo "FAIL $(PATCH_BASE_SUMS) holds no checksums of $(BASE_FINAL_DIR)" >&2; exit 1; }
+	@sha256sum --check --strict $(BUILD)/base-$(PRODUCT).sha256 || { echo "FAIL the base is not the released layout" >&2; exit 1; }
 
-# A new release's clean sign-off build records its checksums for the
-# next metal-only change.
+# A new release's clean sign-off build records the product's checksums for
+# the next metal-only change, keeping the other product's.
 patch-base-record:
 	$(call require,$(BASE_FINAL_DIR)/$(TOP).def $(BASE_FINAL_DIR)/$(TOP).v)
-	sha256sum $(BASE_FINAL_DIR)/$(TOP).def $(BASE_FINAL_DIR)/$(TOP).v > $(PATCH_BASE_SUMS)
+	touch $(PATCH_BASE_SUMS)
+	grep -v -E "  $(BASE_FINAL_DIR)/$(TOP)\.(def|v)$$" $(PATCH_BASE_SUMS) > $(PATCH_BASE_SUMS).part || true
+	sha256sum $(BASE_FINAL_DIR)/$(TOP).def $(BASE_FINAL_DIR)/$(TOP).v >> $(PATCH_BASE_SUMS).part
+	mv $(PATCH_BASE_SUMS).part $(PATCH_BASE_SUMS)
 	cat $(PATCH_BASE_SUMS)
 
 # The patch is built from the base's folders only. With PATCH_VARIABLES
@@ -68,11 +80,11 @@ ifneq ($(abspath $(FLOW)),$(abspath $(PATCH_FLOW)))
 
 # SOURCES
 # The stamps of the two stages that empty their folders lie beside them.
-$(PATCH)/src.stamp: FORCE
+$(PATCH_SHARED)/src.stamp: FORCE
 	@scripts/stamp.sh $@ '' $(PATCH_FILES) scripts/patch_sources.sh design.json \
 		$(RTL_FILES) $(sort $(wildcard tb/* model/*.sv model/sram/*.v))
 
-$(PATCH_SRC)/design.json: $(PATCH)/src.stamp
+$(PATCH_SRC)/design.json: $(PATCH_SHARED)/src.stamp
 	@[ -n "$(PATCH_FILES)" ] || { echo "FAIL eco/ holds no rtl.patch or bench.patch, so there is no change to apply" >&2; exit 1; }
 	scripts/patch_sources.sh $(PATCH_SRC) $(PATCH_FILES)
 
@@ -81,7 +93,7 @@ patch-sources: $(PATCH_SRC)/design.json
 # SYNTHESIS
 # The patched copy goes through the same synthesis as the base.
 patch-synth: patch-sources
-	@$(MAKE) --no-print-directory synth FLOW=$(PATCH_FLOW) DESIGN_JSON=$(PATCH_SRC)/design.json
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(PATCH_SYNTH_DIR) DESIGN_JSON=$(PATCH_SRC)/design.json
 
 # CONE COMPARISON AND MAPPING
 $(PATCH_MAP)/inputs.stamp: FORCE

@@ -1,0 +1,204 @@
+include = "signoff/wou_square.limits.toml"
+name = "wou_square-eco"
+design = "build/patch/src/design.json"
+patience = 3
+
+[files]
+synth = "build/patch/flow/synth/wou.v"
+def = "build/wou_square/patch/flow/final/wou.def"
+gds = "build/wou_square/patch/flow/final/wou.gds"
+
+[frozen]
+start = "build/wou_square/flow/final/wou.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change of the product's release 1.5 layout: spare cells are connected, loads of base nets move to spare gates, the revision step moves a bit's load to its other tie cell, and only the nets whose pins changed are routed again (new wires on M2 to M4, old wires of the changed nets removed, up to M4)"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wou_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wou_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/sram/fakeregfile_128x64.v"]
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/sram/fakeregfile_64x64.v"]
+lib = { typical = "build/macros/fakeregfile_64x64.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each synchronized on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.core_ack"]
+modes = ["func"]
+reason = "four-phase request and acknowledge of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_*", "u_regs.read_hold"]
+modes = ["func"]
+reason = "address, write data and read data held stable while the synchronized request or acknowledge is high"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from clk flops to reg_clk flops"
+
+[[allow]]
+what = "constant_output"
+names = [
+    "m*_axi_awaddr[0]", "m*_axi_awaddr[1]", "m*_axi_awaddr[2]", "m*_axi_awaddr[3]",
+    "m*_axi_awaddr[4]", "m*_axi_awaddr[8]", "m*_axi_awaddr[9]", "m*_axi_awlen[3]",
+    "m*_axi_awlen[4]", "m*_axi_awlen[5]", "m*_axi_awlen[6]", "m*_axi_awlen[7]"
+]
+reason = "a fabric write starts on a 32-byte boundary, its port is given by address bits 9:8, and it has at most 8 beats"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]",
+    "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]",
+    "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+    "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+    "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]",
+    "reg_wdata[30]", "reg_wdata[31]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+    "s_axi_awaddr[2]", "s_axi_awaddr[3]", "s_axi_wlast"
+]
+reason = "no register has writable bits above bit 9, the strobes give the bytes within a 16-byte block, and beats are counted from AWLEN"
+
+[[fault]]
+name = "floorplan_fabric_port_on_east_edge"
+build = "make -f tests/faults/faults.mk plant-port_wrong_edge PRODUCT=wou_square THREADS=4"
+command = "make PRODUCT=wou_square check-floorplan THREADS=4"
+says = "FAIL  pin_sides"
+needs = [
+    "build/wou_square/flow/scan/wou_scan.odb",
+    "build/wou_square/flow/scan/wou_scan.def",
+    "build/wou_square/flow/scan/wou_scan_chains.txt",
+    "build/wou_square/flow/spares/wou_spares.odb",
+    "build/wou_square/flow/spares/wou_spares.def",
+    "build/wou_square/flow/place/wou_place.odb",
+    "build/wou_square/flow/place/wou_place.def",
+    "build/wou_square/flow/floorplan/4_scan.odb",
+    "build/flow/synth/wou.v"
+]
+
+[[fault]]
+name = "rules_clock_trunk_on_m2"
+build = "make -f tests/faults/faults.mk plant-rule_clock_layer THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+command = "make check-rules-count THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+says = "rule 1: 1"
+needs = ["build/wou_square/patch/flow/final/wou.odb"]
+
+[[fault]]
+name = "rules_flop_without_padding"
+build = "make -f tests/faults/faults.mk plant-rule_padding THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+command = "make check-rules-count THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+says = "rule 2: 1"
+needs = ["build/wou_square/patch/flow/final/wou.odb"]
+
+[[fault]]
+name = "rules_wire_on_reserved_track"
+build = "make -f tests/faults/faults.mk plant-rule_reserved_track THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+command = "make check-rules-count THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+says = "rule 3: 1"
+needs = ["build/wou_square/patch/flow/final/wou.odb"]
+
+[[fault]]
+name = "clock_tree_slow_leaf"
+build = "make -f tests/faults/faults.mk plant-clock_leaf_delay THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+command = "make check-clock-tree THREADS=4 CLOCK_PARASITICS=handoff PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+says = "FAIL func SS clk registers: skew"
+needs = ["build/wou_square/patch/flow/final/wou.odb", "build/wou_square/patch/flow/final/wou.def"]
+
+[[fault]]
+name = "slvt_swapped_en_masse"
+build = "make -f tests/faults/faults.mk plant-slvt_swap THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+command = "make check-slvt THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+says = "FAIL SLVT share"
+needs = ["build/wou_square/patch/flow/final/wou.odb", "build/wou_square/patch/flow/final/wou.def"]
+
+[[fault]]
+name = "density_port_slice_crowded"
+build = "make -f tests/faults/faults.mk plant-density_shift DENSITY_BANDS='south_band port_1' THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+command = "make check-density THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+says = "FAIL density over 65.0% in port_1"
+needs = ["build/wou_square/patch/flow/final/wou.odb", "build/wou_square/patch/flow/final/wou.def"]
+
+[[fault]]
+name = "clock_path_slew_unmeasured"
+patch = "tests/faults/clock_path_slew.patch"
+command = "make check-clock-slew THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+says = "FAIL a clock-path slew limit is set"
+
+[[fault]]
+name = "reset_x_awvalid_without_reset"
+patch = "tests/faults/awvalid_reset.patch"
+command = "make patch-sources && make reset-x THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+says = "X FAIL m0_axi_awvalid unknown"
+needs = ["build/patch/flow/synth/wou.v"]
+
+[[fault]]
+name = "scan_shift_inputs_swapped"
+build = "tclsh tests/faults/scan_swap.tcl build/wou_square/patch/flow/final/wou.v"
+command = "make scan-shift THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+says = "chains failed"
+needs = ["build/wou_square/patch/flow/final/wou.v", "build/wou_square/patch/flow/final/wou_scan.stil"]
+
+[[fault]]
+name = "reset_x_final_scan_out_ungated"
+build = "tclsh tests/faults/scan_out_ungated.tcl build/wou_square/patch/flow/final/wou.v"
+command = "make reset-x-final THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+says = "X FAIL scan_out unknown"
+needs = ["build/wou_square/patch/flow/final/wou.v"]
+
+[[fault]]
+name = "abstract_reserved_tracks_blocked"
+build = "tclsh tests/faults/lef_blocked.tcl build/wou_square/patch/handoff/wou.lef"
+command = "make check-lef THREADS=4 PRODUCT=wou_square FLOW=build/wou_square/patch/flow SYNTH_DIR=build/patch/flow/synth CHECKS_OUT=build/wou_square/patch/checks SIGNOFF_OUT=build/wou_square/patch/signoff HANDOFF_DIR=build/wou_square/patch/handoff CHECK_LEF=build/wou_square/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+says = "FAIL M6: 646 of 646 reserved tracks blocked"
+needs = ["build/wou_square/patch/handoff/wou.lef", "build/wou_square/patch/flow/final/wou.def"]
+
+[[fault]]
+name = "patch_base_not_release"
+build = "sh -c 'echo \"// planted\" >> build/wou_square/flow/final/wou.v'"
+command = "make PRODUCT=wou_square patch-base-check THREADS=4"
+says = "FAIL the base is not the released layout"
+needs = ["build/wou_square/flow/final/wou.v", "build/wou_square/flow/final/wou.def"]
+
+[[fault]]
+name = "patch_gate_layer_changed"
+build = "make PRODUCT=wou_square plant-gds_base_layer THREADS=4"
+command = "make PRODUCT=wou_square check-mask-layers THREADS=4 CHECKS_OUT=build/wou_square/patch/checks"
+says = "FAIL layers below M1 differ: Gate drawing 7/0"
+needs = ["build/wou_square/flow/final/wou.gds", "build/wou_square/patch/flow/final/wou.gds"]
+
+[[fault]]
+name = "patch_held_net_moved"
+build = "make PRODUCT=wou_square plant-held_net_moved THREADS=4"
+command = "make PRODUCT=wou_square check-held-wiring THREADS=4 CHECKS_OUT=build/wou_square/patch/checks"
+says = "FAIL held nets with changed wiring: 1"
+needs = ["build/wou_square/flow/final/wou.def", "build/wou_square/patch/flow/final/wou.def"]
