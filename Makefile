@@ -77,7 +77,7 @@ export THREADS
 -include views/views.mk
 
 .PHONY: all synth floorplan place place-global check-floorplan model bench function macro-views cell-origin cell-classes path-classes \
-	early early-synth early-place equivalence ci signoff signoff-product $(SIGNOFF_PRODUCTS) signoff-patch signoff-patch-product $(SIGNOFF_PATCH_PRODUCTS) patch-function docs clean FORCE
+	early early-synth early-place equivalence ci signoff signoff-product $(SIGNOFF_PRODUCTS) signoff-patch signoff-patch-product $(SIGNOFF_PATCH_PRODUCTS) patch-function patch-bench docs clean FORCE
 
 all: synth
 
@@ -273,9 +273,14 @@ signoff-patch-product: $(MACRO_POWER_LIBS)
 	$(MAKE) $(PATCH_VARIABLES) model-compare || status=1; \
 	exit $$status
 
-# The bench, mutants and coverage of the patched design
+# The bench, mutants and coverage of the patched design, and its bench
+# alone, which the landing checks run
 patch-function: patch-sources
 	@$(MAKE) --no-print-directory $(PATCH_VARIABLES) function
+
+patch-bench: patch-sources $(MACRO_POWER_LIBS)
+	mkdir -p $(PATCH_SHARED)/bench
+	signoff run $(PATCH_CONFIG) --only lock,design,bench --out $(PATCH_SHARED)/bench
 
 # CONTINUOUS INTEGRATION
 ci: function place-global equivalence early check-floorplan

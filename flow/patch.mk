@@ -23,6 +23,29 @@ BASE_FINAL_DIR := $(PRODUCT_BUILD)/flow/final
 PATCH_FILES := $(wildcard eco/rtl.patch eco/bench.patch)
 PATCH_CONFIG := signoff/$(PRODUCT)_eco.toml
 PATCH_BASE_SUMS := eco/base.sha256
+PATCH_BASE_TARGET := final
+
+# SECOND SPIN
+# SPIN=2 takes the first patch's layout as its base, held to checksums of
+# its own in the same file, and adds a change that only raises the metal
+# revision once more. It shows that a patched layout can be patched again,
+# and is not released. Its sign-off runs the patch configuration with
+# patch=patch2 and base=patch/flow.
+SPIN ?= 1
+ifeq ($(SPIN),2)
+PATCH := $(PRODUCT_BUILD)/patch2
+PATCH_SHARED := $(BUILD)/patch2
+PATCH_SRC := $(PATCH_SHARED)/src
+PATCH_FLOW := $(PATCH)/flow
+PATCH_SYNTH_DIR := $(PATCH_SHARED)/flow/synth
+PATCH_SYNTH := $(PATCH_SYNTH_DIR)/$(TOP).v
+PATCH_MAP := $(PATCH)/map
+PATCH_LAYOUT := $(PATCH)/layout
+PATCH_FINAL_DIR := $(PATCH_FLOW)/final
+BASE_FINAL_DIR := $(PRODUCT_BUILD)/patch/flow/final
+PATCH_FILES += tests/cases/metal_revision_2.patch tests/cases/metal_revision_2_bench.patch
+PATCH_BASE_TARGET := SPIN=1 patch-final
+endif
 
 # Spare kinds that the mapping may use, with their cells, and the prefix
 # of the patch's new nets
@@ -170,7 +193,7 @@ patch-final: $(PATCH_FINAL_DIR)/$(TOP).gds $(PATCH_FINAL_DIR)/$(TOP)_scan.stil $
 
 # The whole patch from the base layout on, with its own checks
 patch: patch-synth
-	@$(MAKE) --no-print-directory final
+	@$(MAKE) --no-print-directory $(PATCH_BASE_TARGET)
 	@$(MAKE) --no-print-directory patch-base-check
 	@$(MAKE) --no-print-directory patch-final
 	@$(MAKE) --no-print-directory $(PATCH_VARIABLES) check-held-wiring check-mask-layers

@@ -1,15 +1,21 @@
 include = "signoff/wou.limits.toml"
 name = "wou-eco"
-design = "build/patch/src/design.json"
+design = "build/$patch/src/design.json"
 patience = 3
 
+# The second spin, which is not released, sets patch = "patch2" and
+# base = "patch/flow": the first patch's layout is then the base.
+[vars]
+patch = "patch"
+base = "flow"
+
 [files]
-synth = "build/patch/flow/synth/wou.v"
-def = "build/patch/flow/final/wou.def"
-gds = "build/patch/flow/final/wou.gds"
+synth = "build/$patch/flow/synth/wou.v"
+def = "build/$patch/flow/final/wou.def"
+gds = "build/$patch/flow/final/wou.gds"
 
 [frozen]
-start = "build/flow/final/wou.def"
+start = "build/$base/final/wou.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change of the product's release 1.5 layout: spare cells are connected, loads of base nets move to spare gates, the revision step moves a bit's load to its other tie cell, and only the nets whose pins changed are routed again (new wires on M2 to M4, old wires of the changed nets removed, up to M4)"
