@@ -1,3 +1,21 @@
+--- a/design.json
++++ b/design.json
+@@ -27,7 +27,14 @@
+       "+test=reset_reg",
+       "+test=reset_both",
+       "+test=idle_b",
+-      "+test=registers +period_ns=1.176"
++      "+test=registers +period_ns=1.176",
++      "+test=hold_idle",
++      "+test=hold_stalled",
++      "+test=hold_lone",
++      "+test=hold_store",
++      "+test=hold_limit",
++      "+test=hold_reset",
++      "+test=hold_ctrl"
+     ]
+   },
+   "spec": "doc/spec.rst",
 --- a/tb/wou_tb_regs.svh
 +++ b/tb/wou_tb_regs.svh
 @@ -10,7 +10,7 @@
@@ -9,3 +27,550 @@
  
    // REGISTER MASTER STATE
    bit           reg_command;                            // a transfer is asked for
+--- a/tb/wou_tb_tests.svh
++++ b/tb/wou_tb_tests.svh
+@@ -1593,9 +1593,10 @@
+     for (int a = 4; a < 64; a++)
+       reg_expect(6'(a), 32'h0, $sformatf("word 0x%02h after a write", a));
+     reg_write(REG_CTRL, 32'hFFFF_FFFE);
+-    reg_expect(REG_CTRL, 32'h0, "CTRL after writing 0xFFFFFFFE");
++    reg_expect(REG_CTRL, 32'h2, "CTRL after writing 0xFFFFFFFE");
+     reg_write(REG_CTRL, 32'hFFFF_FFFF);
+-    reg_expect(REG_CTRL, 32'h1, "CTRL after writing all ones");
++    reg_expect(REG_CTRL, 32'h3, "CTRL after writing all ones");
++    reg_write(REG_CTRL, 32'h1);
+ 
+     // counters, OUTSTANDING and OCCUPANCY with answers held
+     for (int i = 0; i < 12; i++) begin
+@@ -2067,6 +2068,517 @@
+     end
+   endtask
+ 
++  // FLAG RELEASE HOLD
++  // A CTRL write records the edge at which its reg_req was first seen high and the edge count
++  // when its reg_ack rose. A flag-class AWVALID first sampled at edge n rose after edge n - 1.
++  longint       ctrl_request_edge;
++  longint       ctrl_ack_edge;
++  longint       hold_set_ack [$];                       // one entry per hold, in order
++  longint       hold_clear_request [$];
++  bit [3:0]     hold_stalled [$];                       // ports that may still raise flags dispatched before
++
++  task automatic ctrl_write(logic [31:0] value);
++    fork
++      reg_write(REG_CTRL, value);
++      begin
++        while (reg_phase != 1)
++          @(negedge clk);
++        ctrl_request_edge = edge_count;
++        @(posedge reg_ack);
++        ctrl_ack_edge = edge_count;
++      end
++    join
++  endtask
++
++  task automatic hold_set(bit [3:0] stalled);
++    ctrl_write(32'h3);
++    hold_set_ack.push_back(ctrl_ack_edge);
++    hold_stalled.push_back(stalled);
++  endtask
++
++  task automatic hold_clear();
++    ctrl_write(32'h1);
++    hold_clear_request.push_back(ctrl_request_edge);
++  endtask
++
++  // No flag-class AWVALID may first rise after the setting write's reg_ack and before the
++  // clearing write's reg_req. A stalled port may still raise two flags dispatched before.
++  function automatic void check_hold_windows(host_write flags [$], string what);
++    foreach (hold_clear_request[h]) begin
++      int late [4];
++      late = '{0, 0, 0, 0};
++      foreach (flags[i]) begin
++        fabric_write f;
++        if (flags[i].fabric.size() == 0)
++          continue;
++        f = flags[i].fabric[0];
++        if (f.first_valid_edge > hold_set_ack[h] + 1 && f.first_valid_edge <= hold_clear_request[h]) begin
++          late[f.port]++;
++          if (!hold_stalled[h][f.port])
++            fail($sformatf("%s: %s AWVALID from edge %0d, reg_ack of the hold rose at edge %0d and its clear came at edge %0d",
++                           what, f.describe(), f.first_valid_edge, hold_set_ack[h], hold_clear_request[h]));
++        end
++      end
++      foreach (late[p])
++        if (late[p] > 2)
++          fail($sformatf("%s: %0d flag-class AWVALIDs rose on stalled port %0d under the hold from edge %0d, allowed 2",
++                         what, late[p], p, hold_set_ack[h]));
++    end
++  endfunction
++
++  function automatic int left_count(host_write flags [$]);
++    int count;
++    count = 0;
++    foreach (flags[i])
++      if (flags[i].fabric.size() != 0 && flags[i].fabric[0].aw_edge >= 0)
++        count++;
++    return count;
++  endfunction
++
++  task automatic wait_left(host_write flags [$], int limit, string what);
++    longint started;
++    started = edge_count;
++    while (left_count(flags) != flags.size()) begin
++      wait_edges(1);
++      if (edge_count - started > limit) begin
++        fail($sformatf("%s: %0d of %0d flags still parked %0d cycles after the clear", what, flags.size() - left_count(flags), flags.size(), limit));
++        dump_pending();
++        finish_run();
++      end
++    end
++  endtask
++
++  // Every fabric write of the list answered by its B, and the host B taken
++  task automatic wait_answered(host_write writes [$], int limit, string what);
++    longint started;
++    bit answered;
++    started = edge_count;
++    answered = 1'b0;
++    while (!answered) begin
++      wait_edges(1);
++      answered = 1'b1;
++      foreach (writes[i]) begin
++        if (!writes[i].b_done)
++          answered = 1'b0;
++        foreach (writes[i].fabric[j])
++          if (writes[i].fabric[j].b_done_edge < 0)
++            answered = 1'b0;
++      end
++      if (edge_count - started > limit) begin
++        fail($sformatf("%s: bulk writes not answered within %0d cycles", what, limit));
++        dump_pending();
++        finish_run();
++      end
++    end
++  endtask
++
++  // Every port free. A flag's count completes from before the setting write to after it, so
++  // the flag either leaves before reg_ack or stays parked until the clear. A flag of a
++  // complete stream that arrives under the hold parks too, while bulk writes go on.
++  task automatic run_hold_idle();
++    host_write flags [$];
++    int parked;
++    power_up();
++    b_latency_min = 5;
++    b_latency_max = 40;
++    parked = 0;
++    for (int trial = 0; trial < 24; trial++) begin
++      int stream;
++      host_write bulk;
++      host_write flag;
++      host_write late;
++      host_write pair [$];
++      host_write others [$];
++      stream = int'(below(512));
++      bulk = held_bulk(stream, int'(below(4)));
++      flag = flag_write(stream, int'(below(4)), 1 + trial % 2);
++      send(bulk);
++      send(flag);
++      wait_until_sent(flag, 1000);
++      wait_on_fabric(bulk, 1000);
++      wait_edges(10);
++      fork
++        hold_set(4'h0);
++        begin
++          wait_edges(trial);
++          release_all(bulk, edge_count + 1);
++        end
++      join
++
++      // under the hold
++      late = flag_write((stream + 1) % 512, int'(below(4)), 2 - trial % 2);
++      send(late);
++      others.push_back(bulk);
++      for (int i = 0; i < 4; i++) begin
++        others.push_back(bulk_write(int'(below(512)), port_address(i), 1 + int'(below(4))));
++        send(others[$]);
++      end
++      wait_until_sent(late, 1000);
++      wait_answered(others, 1000, "hold with every port free");
++      wait_edges(40);
++      if (late.fabric[0].aw_edge >= 0)
++        fail($sformatf("hold with every port free: %s arrived under the hold and left at edge %0d", late.fabric[0].describe(), late.fabric[0].aw_edge));
++      if (flag.fabric[0].aw_edge < 0)
++        parked++;
++      reg_expect(REG_STATUS, 32'h1, "STATUS with flags parked under the hold");
++      reg_expect(REG_FLAGS_RELEASED, 32'(count_flags_released), "FLAGS_RELEASED under the hold");
++      hold_clear();
++      pair.push_back(flag);
++      pair.push_back(late);
++      wait_left(pair, 200, "hold with every port free");
++      flags.push_back(flag);
++      flags.push_back(late);
++      drain(2000);
++    end
++    note($sformatf("hold with every port free: %0d of 24 flags completed around the setting write stayed parked", parked));
++    check_hold_windows(flags, "hold with every port free");
++    finish_test();
++  endtask
++
++  // One port holds awready low with two of its flags dispatched and more parked. Under the
++  // hold it opens, and at most those two leave, and nothing of the other ports, until the clear.
++  task automatic run_hold_stalled();
++    host_write flags [$];
++    int next;
++    power_up();
++    b_latency_min = 5;
++    b_latency_max = 40;
++    next = int'(below(512));
++    for (int trial = 0; trial < 8; trial++) begin
++      int port;
++      host_write mine [$];
++      host_write rest [$];
++      port = trial % 4;
++      aw_ready_hold[port] = 1'b1;
++      if (trial >= 4)
++        send(bulk_write(int'(below(512)), port_address(port), 1));
++      for (int i = 0; i < 6; i++) begin
++        mine.push_back(flag_write(next++ % 512, port, 1 + i % 2));
++        send(mine[$]);
++      end
++      foreach (mine[i])
++        wait_until_sent(mine[i], 1000);
++      wait_edges(20);
++      hold_set(4'(1 << port));
++
++      // flags of every port under the hold, then the port opens
++      for (int i = 0; i < 8; i++) begin
++        host_write f;
++        f = flag_write(next++ % 512, i % 4, 2 - i % 2);
++        if (i % 4 == port)
++          mine.push_back(f);
++        else
++          rest.push_back(f);
++        send(f);
++      end
++      foreach (rest[i])
++        wait_until_sent(rest[i], 1000);
++      foreach (mine[i])
++        wait_until_sent(mine[i], 1000);
++      wait_edges(20);
++      aw_ready_hold[port] = 1'b0;
++      wait_edges(60);
++      if (left_count(rest) != 0)
++        fail($sformatf("hold with port %0d stalled: %0d flags of the other ports left under the hold", port, left_count(rest)));
++      if (left_count(mine) > 2) begin
++        fail($sformatf("hold with port %0d stalled: %0d of its flags left under the hold, allowed the two dispatched before it",
++                       port, left_count(mine)));
++        foreach (mine[i])
++          if (mine[i].fabric[0].aw_edge >= 0)
++            note($sformatf("%s: AWVALID from edge %0d, handshake at edge %0d, reg_ack of the hold at edge %0d",
++                           mine[i].fabric[0].describe(), mine[i].fabric[0].first_valid_edge, mine[i].fabric[0].aw_edge, hold_set_ack[$]));
++      end
++      hold_clear();
++      wait_left(mine, 400, "hold with a stalled port");
++      wait_left(rest, 400, "hold with a stalled port");
++      drain(2000);
++      foreach (mine[i])
++        flags.push_back(mine[i]);
++      foreach (rest[i])
++        flags.push_back(rest[i]);
++    end
++    check_hold_windows(flags, "hold with a stalled port");
++    finish_test();
++  endtask
++
++  // A lone flag completed under the hold leaves after the clear within the release bound,
++  // edge 10 counted from the first edge that samples reg_ack of the clearing write.
++  task automatic run_hold_lone();
++    host_write flags [$];
++    int worst;
++    power_up();
++    worst = -1000;
++    for (int trial = 0; trial < 16; trial++) begin
++      host_write bulk;
++      host_write flag;
++      host_write one [$];
++      int latency;
++      bulk = held_bulk(int'(below(512)), int'(below(4)));
++      flag = flag_write(int'(bulk.stream), trial % 4, 1 + trial % 2);
++      send(bulk);
++      send(flag);
++      wait_until_sent(flag, 1000);
++      wait_on_fabric(bulk, 1000);
++      wait_edges(20);
++      hold_set(4'h0);
++      release_all(bulk, edge_count + 2);
++      one.push_back(bulk);
++      wait_answered(one, 1000, "hold with a lone flag");
++      wait_edges(between(20, 60));
++      if (!flag.fabric[0].complete_by_b)
++        fail($sformatf("lone flag under the hold: %s not completed by its B", flag.fabric[0].describe()));
++      if (flag.fabric[0].aw_edge >= 0)
++        fail($sformatf("lone flag under the hold: %s left at edge %0d, before the clear", flag.fabric[0].describe(), flag.fabric[0].aw_edge));
++      hold_clear();
++      one.delete();
++      one.push_back(flag);
++      wait_left(one, 400, "hold with a lone flag");
++      latency = int'(flag.fabric[0].first_valid_edge - (ctrl_ack_edge + 1));
++      if (latency > 10)
++        fail($sformatf("lone flag under the hold: %s AWVALID at edge %0d after reg_ack of the clearing write, the bound is edge 10",
++                       flag.fabric[0].describe(), latency));
++      if (latency > worst)
++        worst = latency;
++      flags.push_back(flag);
++      drain(2000);
++    end
++    note($sformatf("lone flags after the clear: AWVALID at edge %0d from reg_ack at the latest", worst));
++    check_hold_windows(flags, "hold with a lone flag");
++    finish_test();
++  endtask
++
++  // Under the hold, flags of 16 streams fill the store to the host's limit, those of half the
++  // streams completed by B responses under the hold. The clear releases them all, each
++  // stream's flags in arrival order as the model checks. The second round sends every flag to
++  // one port.
++  task automatic run_hold_store();
++    host_write flags [$];
++    power_up();
++    b_latency_min = 5;
++    b_latency_max = 40;
++    for (int round = 0; round < 2; round++) begin
++      int base;
++      int port;
++      longint last;
++      host_write bulk [$];
++      host_write stored [$];
++      base = int'(below(512));
++      port = int'(below(4));
++      hold_set(4'h0);
++      for (int s = 0; s < 8; s++) begin
++        bulk.push_back(held_bulk((base + 2 * s) % 512, int'(below(4))));
++        send(bulk[$]);
++      end
++      foreach (bulk[i])
++        wait_on_fabric(bulk[i], 1000);
++      for (int i = 0; i < 61; i++) begin
++        stored.push_back(flag_write((base + int'(below(16))) % 512, round == 0 ? int'(below(4)) : port, 1 + int'(below(2))));
++        send(stored[$]);
++      end
++      foreach (stored[i])
++        wait_until_sent(stored[i], 2000);
++      foreach (bulk[i])
++        release_all(bulk[i], edge_count + 2 + i);
++      wait_answered(bulk, 1000, "full store under the hold");
++      wait_edges(40);
++      if (left_count(stored) != 0)
++        fail($sformatf("full store under the hold: %0d flags left before the clear", left_count(stored)));
++      reg_expect(REG_OCCUPANCY, {17'h0, 7'd61, 8'h0}, "OCCUPANCY with 61 flags parked under the hold");
++      reg_expect(REG_STATUS, 32'h1, "STATUS with a full store under the hold");
++      reg_expect(REG_FLAGS_RELEASED, 32'(count_flags_released), "FLAGS_RELEASED with a full store under the hold");
++      hold_clear();
++      wait_left(stored, 2000, "full store under the hold");
++      last = 0;
++      foreach (stored[i])
++        if (stored[i].fabric[0].aw_edge > last)
++          last = stored[i].fabric[0].aw_edge;
++      note($sformatf("full store under the hold, %s: 61 flags left by edge %0d after reg_ack of the clear",
++                     round == 0 ? "all ports" : $sformatf("port %0d", port), last - ctrl_ack_edge));
++      foreach (stored[i])
++        flags.push_back(stored[i]);
++      drain(2000);
++    end
++    check_hold_windows(flags, "full store under the hold");
++    finish_test();
++  endtask
++
++  // Under the hold bulk writes go on, then flags arrive up to the store's limit, in the
++  // first round past it, with bulk writes behind them. The host is held, bulk writes
++  // included, until the clear, and then everything completes. At most 66 flags are taken,
++  // 64 into the store and two into the W input buffer.
++  task automatic run_hold_limit();
++    host_write flags [$];
++    power_up();
++    b_latency_min = 5;
++    b_latency_max = 40;
++    for (int round = 0; round < 2; round++) begin
++      int base;
++      int taken;
++      longint started;
++      logic [31:0] value;
++      host_write earlier [$];
++      host_write behind [$];
++      host_write offered [$];
++      base = int'(below(512));
++      hold_set(4'h0);
++      for (int i = 0; i < 16; i++) begin
++        earlier.push_back(bulk_write(int'(below(512)), port_address(i % 4), 1 + int'(below(4))));
++        send(earlier[$]);
++      end
++      wait_answered(earlier, 2000, "bulk writes under the hold");
++
++      for (int i = 0; i < (round == 0 ? 72 : 61); i++) begin
++        offered.push_back(flag_write((base + i % 24) % 512, int'(below(4)), 1 + i % 2));
++        send(offered[$]);
++      end
++      for (int i = 0; i < 8; i++) begin
++        behind.push_back(bulk_write(int'(below(512)), port_address(i % 4), 1 + int'(below(4))));
++        send(behind[$]);
++      end
++      started = edge_count;
++      while (edge_count - last_progress_edge < 200 && edge_count - started < 4000)
++        wait_edges(1);
++
++      taken = 0;
++      foreach (offered[i])
++        if (offered[i].w_done)
++          taken++;
++      if (taken < 61 || taken > 66)
++        fail($sformatf("store at its limit under the hold: %0d of %0d flags taken, the host is held from 61 entries", taken, offered.size()));
++      if (left_count(offered) != 0)
++        fail($sformatf("store at its limit under the hold: %0d flags left before the clear", left_count(offered)));
++      foreach (behind[i])
++        if (behind[i].w_done)
++          fail($sformatf("store at its limit under the hold: %s taken, the host must be held", behind[i].describe()));
++      reg_read(REG_OCCUPANCY, value);
++      if (value[14:8] < 61 || value[14:8] > 64 || value[5:0] != 0)
++        fail($sformatf("OCCUPANCY 0x%08h with the store at its limit under the hold", value));
++      note($sformatf("store at its limit under the hold, round %0d: %0d of %0d flags taken, %0d entries in use",
++                     round, taken, offered.size(), value[14:8]));
++      reg_expect(REG_STATUS, 32'h1, "STATUS with the store at its limit under the hold");
++      hold_clear();
++      drain(3000);
++      foreach (offered[i])
++        flags.push_back(offered[i]);
++    end
++    check_hold_windows(flags, "store at its limit under the hold");
++    finish_test();
++  endtask
++
++  // A core reset with the hold set and flags parked. A register-port reset before it keeps
++  // the hold. After the core reset the hold reads 0 and flags flow again.
++  task automatic run_hold_reset();
++    power_up();
++    b_latency_min = 5;
++    b_latency_max = 40;
++    for (int round = 0; round < 3; round++) begin
++      int stream;
++      int latency;
++      host_write bulk;
++      host_write parked [$];
++      host_write one [$];
++      stream = int'(below(512));
++      hold_set(4'h0);
++      bulk = held_bulk(stream, int'(below(4)));
++      send(bulk);
++      parked.push_back(flag_write(stream, int'(below(4)), 1));
++      send(parked[$]);
++      for (int i = 0; i < 4; i++) begin
++        parked.push_back(flag_write((stream + 1 + i) % 512, i, 2));
++        send(parked[$]);
++      end
++      foreach (parked[i])
++        wait_until_sent(parked[i], 1000);
++      wait_on_fabric(bulk, 1000);
++      release_all(bulk, edge_count + 2);
++      one.push_back(bulk);
++      wait_answered(one, 1000, "core reset with the hold set");
++      wait_edges(30);
++      reg_expect(REG_CTRL, 32'h3, "CTRL with the hold set");
++      if (left_count(parked) != 0)
++        fail($sformatf("core reset with the hold set: %0d flags left under the hold", left_count(parked)));
++
++      reg_reset_pulse(8 + int'(below(4)));
++      reg_expect(REG_CTRL, 32'h3, "CTRL after a register-port reset with the hold set");
++      wait_edges(20);
++      if (left_count(parked) != 0)
++        fail($sformatf("core reset with the hold set: %0d flags left after a register-port reset", left_count(parked)));
++
++      core_reset_pulse(32 + int'(below(8)));
++      wait_init(300);
++      reg_expect(REG_CTRL, 32'h1, "CTRL after a core reset with the hold set");
++      reg_expect(REG_OCCUPANCY, 32'h0, "OCCUPANCY after a core reset with the hold set");
++
++      // a lone flag completed by its B meets the release bound again
++      bulk = held_bulk(stream, int'(below(4)));
++      one.delete();
++      one.push_back(flag_write(stream, int'(below(4)), 1 + round % 2));
++      send(bulk);
++      send(one[0]);
++      wait_until_sent(one[0], 1000);
++      wait_on_fabric(bulk, 1000);
++      wait_edges(20);
++      release_all(bulk, edge_count + 2);
++      wait_left(one, 400, "flags after a core reset with the hold set");
++      latency = int'(one[0].fabric[0].first_valid_edge - one[0].fabric[0].complete_edge);
++      if (latency > 10)
++        fail($sformatf("after a core reset with the hold set: %s AWVALID at edge %0d after its completing B, the bound is edge 10",
++                       one[0].fabric[0].describe(), latency));
++      for (int i = 0; i < 24; i++)
++        send(legal_write(int'(below(8))));
++      drain(2000);
++      check_final_registers();
++    end
++    finish_test();
++  endtask
++
++  // CTRL reads back both bits as written, and each acts as described alone.
++  task automatic run_hold_ctrl();
++    logic [31:0] values [$];
++    host_write bulk;
++    host_write flag;
++    host_write one [$];
++    int stream;
++    power_up();
++    reg_expect(REG_CTRL, 32'h1, "CTRL after the reset");
++    values = {32'h2, 32'h3, 32'h0, 32'h1, 32'h2, 32'h0, 32'h3, 32'h1,
++              32'hFFFF_FFFE, 32'hFFFF_FFFD, 32'hFFFF_FFFC, 32'hFFFF_FFFF};
++    for (int i = 0; i < 8; i++)
++      values.push_back(random32());
++    foreach (values[i]) begin
++      reg_write(REG_CTRL, values[i]);
++      reg_expect(REG_CTRL, values[i] & 32'h3, $sformatf("CTRL after writing 0x%08h", values[i]));
++    end
++
++    // bit 0 cleared and bit 1 set: AWs held at the host, flags at the ports
++    stream = int'(below(512));
++    reg_write(REG_CTRL, 32'h2);
++    bulk = bulk_write(stream, port_address(int'(below(4))), 2);
++    flag = flag_write(stream, int'(below(4)), 1);
++    send(bulk);
++    send(flag);
++    wait_edges(100);
++    if (bulk.aw_done || flag.aw_done)
++      fail("an AW was accepted with CTRL 0x2");
++    reg_write(REG_CTRL, 32'h3);
++    wait_until_sent(flag, 1000);
++    one.push_back(bulk);
++    wait_answered(one, 1000, "CTRL 0x3");
++    wait_edges(40);
++    if (flag.fabric[0].aw_edge >= 0)
++      fail($sformatf("%s left with CTRL 0x3", flag.fabric[0].describe()));
++    reg_write(REG_CTRL, 32'h1);
++    drain(1000);
++
++    // set and cleared with no flag parked
++    reg_write(REG_CTRL, 32'h3);
++    reg_write(REG_CTRL, 32'h1);
++    for (int i = 0; i < 40; i++)
++      send(legal_write(int'(below(8))));
++    drain(2000);
++    finish_test();
++  endtask
++
+   // RUN SELECTION
+   initial begin
+     #(0.01);
+@@ -2082,6 +2594,13 @@
+       "reset_reg":    begin watchdog_edges = 60000;  run_reset_reg();    end
+       "reset_both":   begin watchdog_edges = 40000;  run_reset_both();   end
+       "idle_b":       begin watchdog_edges = 10000;  run_idle_b();       end
++      "hold_idle":    begin watchdog_edges = 30000;  run_hold_idle();    end
++      "hold_stalled": begin watchdog_edges = 10000;  run_hold_stalled(); end
++      "hold_lone":    begin watchdog_edges = 12000;  run_hold_lone();    end
++      "hold_store":   begin watchdog_edges = 10000;  run_hold_store();   end
++      "hold_limit":   begin watchdog_edges = 10000;  run_hold_limit();   end
++      "hold_reset":   begin watchdog_edges = 15000;  run_hold_reset();   end
++      "hold_ctrl":    begin watchdog_edges = 12000;  run_hold_ctrl();    end
+       default: begin
+         fail($sformatf("unknown test %s", test_name));
+         finish_run();
