@@ -42,7 +42,7 @@
  
      // counters, OUTSTANDING and OCCUPANCY with answers held
      for (int i = 0; i < 12; i++) begin
-@@ -2067,6 +2068,517 @@
+@@ -2067,6 +2068,518 @@
      end
    endtask
  
@@ -254,6 +254,7 @@
 +      foreach (mine[i])
 +        wait_until_sent(mine[i], 1000);
 +      wait_edges(20);
++      note($sformatf("hold with port %0d stalled: %0d W bursts taken ahead of their AW", port, port_bursts[port].size()));
 +      aw_ready_hold[port] = 1'b0;
 +      wait_edges(60);
 +      if (left_count(rest) != 0)
@@ -560,7 +561,7 @@
    // RUN SELECTION
    initial begin
      #(0.01);
-@@ -2082,6 +2594,13 @@
+@@ -2082,6 +2595,13 @@
        "reset_reg":    begin watchdog_edges = 60000;  run_reset_reg();    end
        "reset_both":   begin watchdog_edges = 40000;  run_reset_both();   end
        "idle_b":       begin watchdog_edges = 10000;  run_idle_b();       end
