@@ -42,7 +42,7 @@
  
      // counters, OUTSTANDING and OCCUPANCY with answers held
      for (int i = 0; i < 12; i++) begin
-@@ -2067,6 +2068,518 @@
+@@ -2067,6 +2068,557 @@
      end
    endtask
  
@@ -119,7 +119,7 @@
 +    while (left_count(flags) != flags.size()) begin
 +      wait_edges(1);
 +      if (edge_count - started > limit) begin
-+        fail($sformatf("%s: %0d of %0d flags still parked %0d cycles after the clear", what, flags.size() - left_count(flags), flags.size(), limit));
++        fail($sformatf("%s: %0d of %0d flags still parked after %0d cycles", what, flags.size() - left_count(flags), flags.size(), limit));
 +        dump_pending();
 +        finish_run();
 +      end
@@ -281,7 +281,9 @@
 +  endtask
 +
 +  // A lone flag completed under the hold leaves after the clear within the release bound,
-+  // edge 10 counted from the first edge that samples reg_ack of the clearing write.
++  // edge 10 counted from the first edge that samples reg_ack of the clearing write. From the
++  // ninth trial on, two chains of two flags wait on one port behind held bulk writes. They
++  // stay parked through the clear and leave in order once answered.
 +  task automatic run_hold_lone();
 +    host_write flags [$];
 +    int worst;
@@ -292,8 +294,24 @@
 +      host_write flag;
 +      host_write one [$];
 +      int latency;
++      host_write chain_bulk [$];
++      host_write chains [$];
 +      bulk = held_bulk(int'(below(512)), int'(below(4)));
 +      flag = flag_write(int'(bulk.stream), trial % 4, 1 + trial % 2);
++      if (trial >= 8) begin
++        for (int c = 0; c < 2; c++) begin
++          chain_bulk.push_back(held_bulk((int'(bulk.stream) + 1 + c) % 512, int'(below(4))));
++          send(chain_bulk[$]);
++          for (int k = 0; k < 2; k++) begin
++            chains.push_back(flag_write((int'(bulk.stream) + 1 + c) % 512, (trial + 1) % 4, 1 + k));
++            send(chains[$]);
++          end
++        end
++        foreach (chains[i])
++          wait_until_sent(chains[i], 1000);
++        foreach (chain_bulk[i])
++          wait_on_fabric(chain_bulk[i], 1000);
++      end
 +      send(bulk);
 +      send(flag);
 +      wait_until_sent(flag, 1000);
@@ -319,6 +337,16 @@
 +      if (latency > worst)
 +        worst = latency;
 +      flags.push_back(flag);
++      if (trial >= 8) begin
++        wait_edges(40);
++        if (left_count(chains) != 0)
++          fail($sformatf("lone flag under the hold: %0d flags of unanswered chains left", left_count(chains)));
++        foreach (chain_bulk[i])
++          release_all(chain_bulk[i], edge_count + 2 + 20 * i);
++        wait_left(chains, 400, "chains behind the lone flag");
++        foreach (chains[i])
++          flags.push_back(chains[i]);
++      end
 +      drain(2000);
 +    end
 +    note($sformatf("lone flags after the clear: AWVALID at edge %0d from reg_ack at the latest", worst));
@@ -529,6 +557,17 @@
 +      reg_expect(REG_CTRL, values[i] & 32'h3, $sformatf("CTRL after writing 0x%08h", values[i]));
 +    end
 +
++    // writes to other words leave CTRL alone
++    for (int value = 0; value < 4; value += 3) begin
++      logic [5:0] words [$];
++      words = {REG_ID, REG_STATUS, REG_ERROR, REG_LAST_ERROR, REG_FLAGS_RELEASED, REG_OUTSTANDING, 6'h3F};
++      reg_write(REG_CTRL, 32'(value));
++      foreach (words[i])
++        reg_write(words[i], (random32() & 32'hFFFF_FFFC) | 32'(2'(~value)));
++      reg_expect(REG_CTRL, 32'(value), $sformatf("CTRL 0x%01h after writes to other words", value));
++    end
++    reg_write(REG_CTRL, 32'h1);
++
 +    // bit 0 cleared and bit 1 set: AWs held at the host, flags at the ports
 +    stream = int'(below(512));
 +    reg_write(REG_CTRL, 32'h2);
@@ -561,7 +600,7 @@
    // RUN SELECTION
    initial begin
      #(0.01);
-@@ -2082,6 +2595,13 @@
+@@ -2082,6 +2634,13 @@
        "reset_reg":    begin watchdog_edges = 60000;  run_reset_reg();    end
        "reset_both":   begin watchdog_edges = 40000;  run_reset_both();   end
        "idle_b":       begin watchdog_edges = 10000;  run_idle_b();       end
