@@ -379,11 +379,15 @@ such as bulk writes on other ports, never let it rise earlier.
      - order free
    * - a host write while an earlier one to the same bytes is still buffered
      - both are sent, nothing is merged or forwarded
-   * - write buffer (32 slots of 256 bytes) full, or 61 of the flag
-       store's 64 entries in use or on their way
+   * - write buffer (32 slots of 256 bytes) full
      - the host is held by ``s_axi_awready`` or ``s_axi_wready`` low, and
-       nothing is dropped (the last three entries fill only when flags
-       arrive back to back)
+       nothing is dropped
+   * - a flag-class write arrives while 61 of the flag store's 64 entries
+       are in use or on their way
+     - the flag waits at the head of the host interface until an entry
+       frees, the host is held by ``s_axi_awready`` or ``s_axi_wready``
+       low, and every write behind the flag waits with it (the last three
+       entries fill only when flags arrive back to back)
    * - all 128 tags of a port outstanding
      - that port's writes wait, the other ports go on
 
@@ -762,8 +766,10 @@ hands it to its port's egress, so a held flag stays parked with its place
 in its stream's order, and a flag whose count is already complete when it
 arrives is held too. A flag dispatched before the hold took effect is
 already in its port's egress. It leaves in that port's AW order, and its
-``AWVALID`` stays high until its handshake as always. A port holds at most
-two such flags.
+``AWVALID`` stays high until its handshake as always. At most three such
+flags of a port can still wait for their AW handshake: two in the port's
+flag slots, and one whose W beat has already left ahead of its AW and so
+freed its slot. That one's ``AWVALID`` is already high.
 
 We say a port takes AWs without back-pressure when it holds ``awready``
 and ``wready`` high from edge 0 on, has a free tag, and has at most two
@@ -781,16 +787,20 @@ its AW.
 A port that holds ``awready`` low, has no free tag or holds back three
 earlier bulk writes on ``wready`` can raise the ``AWVALID`` of one of its
 dispatched flags after ``reg_ack``. At most two flags of a port can do so,
-and only flags that were dispatched before edge 0. No flag-class
-``AWVALID`` is raised for the first time after edge 4 for any other
-reason.
+and only flags that were dispatched before edge 0. A third flag of that
+port, on offer since before ``reg_ack``, can also take its handshake after
+it. No flag-class ``AWVALID`` is raised for the first time after edge 4
+for any other reason.
 
 Everything else goes on under the hold. Bulk writes are accepted, sent
 and completed, B responses are counted, and flag-class writes keep
-arriving, closing their epochs and parking. When 61 of the flag store's 64
-entries are in use, the host is held by ``s_axi_awready`` or
-``s_axi_wready`` low as in section "Ordering", bulk writes included, until
-the hold is cleared and flags leave. STATUS.idle stays 0 while a flag is
+arriving, closing their epochs and parking. A flag-class write that
+arrives while 61 of the flag store's 64 entries are in use or on their way
+waits at the head of the host interface, as in section "Ordering". The
+host is then held by ``s_axi_awready`` or ``s_axi_wready`` low, and every
+write behind that flag waits with it, bulk writes included, until the
+hold is cleared and flags leave. Bulk writes that arrive while no flag
+waits there go on. STATUS.idle stays 0 while a flag is
 parked. ERROR, LAST_ERROR, the counters and OCCUPANCY behave as without
 the hold. FLAGS_RELEASED counts only the AW handshakes that do occur.
 
