@@ -49,8 +49,27 @@ endif
 
 # Spare kinds that the mapping may use, with their cells, and the prefix
 # of the patch's new nets
-PATCH_KINDS := INV=INVx2_ASAP7_75t_R NAND2=NAND2x1_ASAP7_75t_R NOR2=NOR2x1_ASAP7_75t_R XOR2=XOR2x1_ASAP7_75t_R
+PATCH_KINDS := INV=INVx2_ASAP7_75t_R NAND2=NAND2x1_ASAP7_75t_R NOR2=NOR2x1_ASAP7_75t_R XOR2=XOR2x1_ASAP7_75t_R \
+	BUF=BUFx2_ASAP7_75t_R SDFH=SDFHx1_ASAP7_75t_R
 PATCH_NET_PREFIX := patch_n
+
+# New registers of the change and the spare flops that take them
+PATCH_BINDING := eco/binding_$(PRODUCT).txt
+# A new net gets spare buffers beyond 40 um from driver to load, because
+# the x1 and x2 spares give slow edges on longer wires of M2 and M3 alone.
+PATCH_REPEAT_UM := 40
+# Lowest layer that a base net losing a pin may not use, since such a net
+# is routed again whole
+PATCH_HELD_FROM := V4
+# Units in which no point may stay undecided, with their higher step limit
+PATCH_STRICT_UNITS := u_completion.u_release u_regs
+PATCH_STRICT_RLIMIT := 120000000
+# Points that may still differ after the insertion, each mapped on its own
+PATCH_MAX_CHANGED := 16
+# Setup slack of the base for the choice of the insertion points
+PATCH_SLACK_SPEF := $(FLOW)/route/5_2_route.spef
+PATCH_MAP_SETTINGS = $(PATCH_REPEAT_UM) $(PATCH_HELD_FROM) $(PATCH_STRICT_UNITS) $(PATCH_STRICT_RLIMIT) $(PATCH_MAX_CHANGED) \
+	$(TOOL_VERSIONS)
 
 # Metal revision bits, each a pair of tie cells of which one drives the ID
 # register's read path. A new revision moves a bit's loads to the other tie.
@@ -120,8 +139,9 @@ patch-synth: patch-sources
 
 # CONE COMPARISON AND MAPPING
 $(PATCH_MAP)/inputs.stamp: FORCE
-	@scripts/stamp.sh $@ '$(PATCH_KINDS) $(PATCH_NET_PREFIX) $(PATCH_REVISION_BITS) $(PATCH_SOLVER_RLIMIT) $(SOLVER_VERSION)' $(FINAL_DIR)/$(TOP).v \
-		$(FINAL_DIR)/$(TOP).def $(PATCH_SYNTH) flow/patch_cones.py $(SLOW_LIBS) $(MACRO_LIBS)
+	@scripts/stamp.sh $@ '$(PATCH_KINDS) $(PATCH_NET_PREFIX) $(PATCH_REVISION_BITS) $(PATCH_SOLVER_RLIMIT) $(SOLVER_VERSION) $(PATCH_MAP_SETTINGS)' \
+		$(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(PATCH_SYNTH) flow/patch_cones.py flow/patch_slack.tcl \
+		$(wildcard $(PATCH_BINDING)) $(PATCH_SLACK_SPEF) $(FUNC_SDC) $(SLOW_LIBS) $(MACRO_LIBS)
 
 $(PATCH_MAP)/patch.tcl: $(PATCH_MAP)/inputs.stamp
 	rm -rf $(PATCH_MAP)/*.smt2 $(PATCH_MAP)/patch.rpt $@
@@ -130,6 +150,10 @@ $(PATCH_MAP)/patch.tcl: $(PATCH_MAP)/inputs.stamp
 		$(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --lef ,$(GDS_LEFS)) \
 		--hold test_mode=0 --hold scan_en=0 --spare-prefix spare_ $(addprefix --spare-cell ,$(PATCH_KINDS)) \
 		--net-prefix $(PATCH_NET_PREFIX) $(addprefix --revision ,$(PATCH_REVISION_BITS)) \
+		--binding $(PATCH_BINDING) --held-from $(PATCH_HELD_FROM) --repeat-um $(PATCH_REPEAT_UM) \
+		--max-changed $(PATCH_MAX_CHANGED) $(addprefix --strict-unit ,$(PATCH_STRICT_UNITS)) \
+		--strict-rlimit $(PATCH_STRICT_RLIMIT) --slack-spef $(PATCH_SLACK_SPEF) --slack-sdc $(FUNC_SDC) \
+		--slack-command '$(PATCH_ENV) $(PNR) flow/patch_slack.tcl' \
 		--jobs $(PATCH_SOLVER_JOBS) --solver-rlimit $(PATCH_SOLVER_RLIMIT) \
 		--workdir $(PATCH_MAP) --tcl $@.part --report $(PATCH_MAP)/patch.rpt > $(PATCH_MAP)/patch.log 2>&1 \
 		|| { tail -n 20 $(PATCH_MAP)/patch.log; exit 1; }

@@ -1,6 +1,9 @@
 import argparse
+import fnmatch
 import gzip
 import hashlib
+import itertools
+import math
 import os
 import re
 import subprocess
@@ -103,13 +106,13 @@ def read_liberty(paths):
                 stripped = line.strip()
                 match = re.match(r"cell\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", stripped)
                 if match and cell is None:
-                    cell = {"outputs": {}, "inputs": set(), "kind": "comb", "functions": {}}
+                    cell = {"outputs": {}, "inputs": set(), "clocks": set(), "kind": "comb", "functions": {}}
                     cells[match.group(1)] = cell
                     cell_depth = depth
                 elif cell is not None:
                     match = re.match(r"(pin|bus)\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", stripped)
                     if match and pin is None:
-                        pin = {"name": match.group(2), "direction": None, "function": None}
+                        pin = {"name": match.group(2), "direction": None, "function": None, "clock": False}
                         pin_depth = depth
                     elif re.match(r"(ff|ff_bank)\s*\(", stripped):
                         cell["kind"] = "flop"
@@ -124,12 +127,16 @@ def read_liberty(paths):
                         match = re.match(r"function\s*:\s*\"([^\"]*)\"", stripped)
                         if match:
                             pin["function"] = match.group(1)
+                        if re.match(r"clock\s*:\s*true", stripped):
+                            pin["clock"] = True
                 depth += line.count("{") - line.count("}")
                 if pin is not None and depth <= pin_depth:
                     if pin["direction"] == "output":
                         cell["outputs"][pin["name"]] = pin["function"]
                     elif pin["direction"] == "input":
                         cell["inputs"].add(pin["name"])
+                        if pin["clock"]:
+                            cell["clocks"].add(pin["name"])
                     pin = None
                 if cell is not None and depth <= cell_depth:
                     cell = None
@@ -407,12 +414,15 @@ def smt_expr(expr, names):
     return f"({expr.op} {args})"
 
 
-def solve(queries, definitions, variables, workdir, label, sessions, jobs, rlimit, guard_s):
+def solve(queries, definitions, variables, workdir, label, sessions, jobs, rlimit, guard_s, alone=False):
     """Runs the assertions in solver sessions, at most jobs of them side by
-    side, and returns for each sat, unsat or unknown."""
+    side, and returns for each sat, unsat or unknown. With alone, every
+    query gets a session of its own."""
     # The split into sessions must not follow jobs: a session carries its
     # solver state from one query to the next, so another split can change
     # which queries the step limit leaves undecided.
+    if alone:
+        sessions = len(queries)
     chunks = [list(range(index, len(queries), sessions)) for index in range(sessions)]
     chunks = [chunk for chunk in chunks if chunk]
     shared = os.path.abspath(f"{workdir}/{label}_definitions.smt2")
@@ -426,8 +436,14 @@ def solve(queries, definitions, variables, workdir, label, sessions, jobs, rlimi
         with open(path, "w") as handle:
             handle.write(f"(set-option :rlimit {rlimit})\n")
             handle.write(f"(include \"{shared}\")\n")
-            for index in chunk:
-                handle.write(f"(push 1)\n(assert {queries[index]})\n(check-sat)\n(pop 1)\n")
+            # A query alone is solved without push and pop, so that the
+            # solver simplifies the whole cone first, which settles most of
+            # the points that a shared session leaves undecided.
+            if alone:
+                handle.write(f"(assert {queries[chunk[0]]})\n(check-sat)\n")
+            else:
+                for index in chunk:
+                    handle.write(f"(push 1)\n(assert {queries[index]})\n(check-sat)\n(pop 1)\n")
         paths.append(path)
 
     # Session pool
@@ -697,6 +713,433 @@ def binarize(expr):
     return Expr(expr.op, [binarize(arg) for arg in expr.args], expr.name)
 
 
+# NETLIST EDITS
+# The patch is entered into the base model as it will stand in the layout,
+# so that every later comparison sees the spare cells' real connections.
+
+def connect_pin(netlist, instance, pin, net, library):
+    cell, connections = netlist.instances[instance]
+    old = connections.get(pin)
+    output = pin in library[cell]["outputs"]
+    if old is not None:
+        if output:
+            netlist.driver.pop(old, None)
+        else:
+            netlist.loads[old] = [item for item in netlist.loads.get(old, []) if item != (instance, pin)]
+    connections[pin] = net
+    if output:
+        if net in netlist.driver:
+            fail(f"net {net} would get a second driver at {instance}/{pin}")
+        netlist.driver[net] = (instance, pin)
+    else:
+        netlist.loads.setdefault(net, []).append((instance, pin))
+
+
+def rename_instance(netlist, old, new_name):
+    netlist.instances[new_name] = netlist.instances.pop(old)
+    for net, (instance, pin) in list(netlist.driver.items()):
+        if instance == old:
+            netlist.driver[net] = (new_name, pin)
+    for net in netlist.instances[new_name][1].values():
+        if net in netlist.loads:
+            netlist.loads[net] = [(new_name if instance == old else instance, pin)
+                                  for instance, pin in netlist.loads[net]]
+
+
+def clock_root(netlist, library, net):
+    """The port that a clock net comes from, through buffers, inverters
+    and clock gates."""
+    for _ in range(64):
+        if net in netlist.inputs:
+            return net
+        if net not in netlist.driver:
+            return None
+        instance, _ = netlist.driver[net]
+        cell, connections = netlist.instances[instance]
+        info = library.get(cell)
+        if info is None:
+            return None
+        if info["kind"] == "clock_gate":
+            net = connections.get(sorted(info["clocks"])[0]) if info["clocks"] else None
+        elif info["kind"] == "comb" and len(info["inputs"]) == 1:
+            net = connections.get(next(iter(info["inputs"])))
+        else:
+            return None
+    return None
+
+
+# SPARE CELLS
+
+def spare_cluster(name, prefix):
+    match = re.match(re.escape(prefix) + r"(c\d+)_", name)
+    return f"{prefix}{match.group(1)}" if match else None
+
+
+def free_spares(netlist, library, prefix):
+    """Spare cells whose every input but the clock is on their own cluster's
+    tie net and whose outputs have no load, and the others counted by cell."""
+    free = set()
+    left_out = {}
+    for instance, (cell, connections) in netlist.instances.items():
+        if not instance.startswith(prefix):
+            continue
+        info = library.get(cell)
+        if info is None:
+            fail(f"spare cell {instance} ({cell}) is in no Liberty file")
+        functions = list(info["functions"].values())
+        if info["kind"] == "comb" and functions and all(f is not None and f.op == "const" for f in functions):
+            continue
+        cluster = spare_cluster(instance, prefix)
+        tie = f"{cluster}_low" if cluster else None
+        inputs_tied = all(connections.get(pin) == tie for pin in info["inputs"] - info["clocks"])
+        outputs_open = all(connections.get(pin) is None
+                           or (not netlist.loads.get(connections[pin])
+                               and connections[pin] not in netlist.outputs
+                               and connections[pin] not in netlist.assigns.values())
+                           for pin in info["outputs"])
+        if inputs_tied and outputs_open:
+            free.add(instance)
+        else:
+            left_out[cell] = left_out.get(cell, 0) + 1
+    return free, left_out
+
+
+def read_binding(path):
+    """(pattern, spare flop, line) of each binding line."""
+    bindings = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            words = text.split()
+            if len(words) != 2:
+                fail(f"{path}:{number}: a binding is NEW_REGISTER SPARE_FLOP, found: {text}")
+            bindings.append((words[0], words[1], number))
+    return bindings
+
+
+def bind_registers(base, new, library, binding_path, free, spare_flop_cell, prefix):
+    """Gives each new register of the new netlist the name of its bound
+    spare flop, so that both share one state variable, and returns
+    (register, spare, output pin, new-netlist output net)."""
+    base_names = set(base.instances)
+    new_registers = sorted(instance for instance, (cell, _) in new.instances.items()
+                           if library.get(cell, {}).get("kind") in ("flop", "latch", "clock_gate")
+                           and instance not in base_names)
+    if not new_registers:
+        return []
+    if not binding_path or not os.path.exists(binding_path):
+        fail(f"new registers {new_registers[:5]} need a spare flop each, and the binding file "
+             f"{binding_path or '(none)'} does not exist")
+    bindings = read_binding(binding_path)
+    chosen = {}
+    for pattern, spare, number in bindings:
+        matches = [name for name in new_registers if name == pattern or fnmatch.fnmatchcase(name, pattern)]
+        if len(matches) != 1:
+            fail(f"{binding_path}:{number}: {pattern} matches {len(matches)} new registers, "
+                 f"it must match exactly one (new registers: {new_registers[:5]})")
+        if matches[0] in chosen:
+            fail(f"{binding_path}:{number}: {matches[0]} is bound twice")
+        chosen[matches[0]] = (spare, number)
+    unbound = [name for name in new_registers if name not in chosen]
+    if unbound:
+        fail(f"new registers without a binding in {binding_path}: {unbound}")
+    spares = [spare for spare, _ in chosen.values()]
+    if len(set(spares)) != len(spares):
+        fail(f"{binding_path} binds one spare flop to two registers")
+
+    bound = []
+    for register in new_registers:
+        spare, number = chosen[register]
+        cell, connections = new.instances[register]
+        if library[cell]["kind"] != "flop":
+            fail(f"new {library[cell]['kind']} {register} ({cell}): only registers can be bound to spare flops")
+        if spare not in base.instances:
+            fail(f"{binding_path}:{number}: spare flop {spare} is not in the base netlist")
+        spare_cell, spare_connections = base.instances[spare]
+        if spare_cell != spare_flop_cell:
+            fail(f"{binding_path}:{number}: {spare} is a {spare_cell}, not a spare {spare_flop_cell}")
+        if spare not in free:
+            fail(f"{binding_path}:{number}: spare flop {spare} is not free (an input is off its "
+                 f"cluster's tie net or its output has a load)")
+        spare_info = library[spare_cell]
+        new_info = library[cell]
+        for pin in new_info["inputs"] - new_info["clocks"]:
+            if pin not in spare_info["inputs"]:
+                fail(f"{register} ({cell}) uses pin {pin}, which {spare} ({spare_cell}) lacks")
+        outputs = [pin for pin in new_info["outputs"] if connections.get(pin)]
+        if len(outputs) != 1 or outputs[0] not in spare_info["outputs"]:
+            fail(f"{register} ({cell}) drives {outputs}, which {spare} ({spare_cell}) cannot take in place")
+        new_clock = clock_root(new, library, connections.get(sorted(new_info["clocks"])[0]))
+        base_clock = clock_root(base, library, spare_connections.get(sorted(spare_info["clocks"])[0]))
+        if new_clock is None or new_clock != base_clock:
+            fail(f"{spare} is clocked from {base_clock}, the new register {register} from {new_clock}")
+        rename_instance(new, register, spare)
+        bound.append((register, spare, outputs[0], connections[outputs[0]], number))
+    return bound
+
+
+# INSERTION
+# A change that reaches many points through one new register input is
+# entered where that input joins the base logic: a base net B whose loads
+# move to a spare gate of B and the register, so that the points behind B
+# compare equal without a patch of their own.
+
+def cofactor_constant(function, pins, value):
+    """The constant that the function takes with every pin in pins at
+    value, or None."""
+    others = sorted(input_names(function) - set(pins))
+    results = set()
+    for bits in itertools.product((0, MASK), repeat=len(others)):
+        values = dict(zip(others, bits))
+        values.update({pin: MASK if value else 0 for pin in pins})
+        results.add(evaluate(function, values))
+        if len(results) > 1:
+            return None
+    return int(results.pop() != 0)
+
+
+class InsertionNode:
+    """Net to be forced to a value while the hold literal is true, with the
+    alternatives that force it through the inputs of its driver or through
+    its loads."""
+
+    def __init__(self, net, value, how):
+        self.net = net
+        self.value = value
+        self.how = how
+        self.inputs = []
+        self.loads = None
+
+
+def insertion_tree(base, library, net, value, how, depth, nets, blocked, prefix):
+    node = InsertionNode(net, value, how)
+    nets.add(net)
+    if depth >= 4:
+        return node
+    # Driver's inputs: an input of no other load that alone forces the net
+    if net in base.driver:
+        instance, pin = base.driver[net]
+        cell, connections = base.instances[instance]
+        info = library.get(cell)
+        if info and info["kind"] == "comb" and not instance.startswith(prefix):
+            function = info["functions"][pin]
+            for input_pin in sorted(input_names(function)):
+                source = connections.get(input_pin)
+                if source is None or source in blocked or len(base.loads.get(source, [])) != 1:
+                    continue
+                for input_value in (0, 1):
+                    if cofactor_constant(function, [input_pin], input_value) == value:
+                        node.inputs.append(insertion_tree(base, library, source, input_value,
+                                                          f"input {input_pin} of {instance}", depth + 1,
+                                                          nets, blocked, prefix))
+    # Loads: every load a gate that the forced net alone forces
+    loads = base.loads.get(net, [])
+    forward = []
+    by_instance = {}
+    for instance, pin in loads:
+        by_instance.setdefault(instance, []).append(pin)
+    for instance, pins in sorted(by_instance.items()):
+        cell, connections = base.instances[instance]
+        info = library.get(cell)
+        if not info or info["kind"] != "comb" or len(info["outputs"]) != 1 or instance.startswith(prefix):
+            forward = None
+            break
+        output_pin = next(iter(info["outputs"]))
+        output = connections.get(output_pin)
+        forced = cofactor_constant(info["functions"][output_pin], pins, value)
+        if forced is None or output is None or output in blocked:
+            forward = None
+            break
+        forward.append(insertion_tree(base, library, output, forced, f"output of {instance}", depth + 1,
+                                      nets, blocked, prefix))
+    if forward:
+        node.loads = forward
+    return node
+
+
+def best_plan(node, admissible, slack):
+    """The plan ((net, value, how), ...) of most slack, then fewest gates,
+    under a node, or None."""
+    options = []
+    if admissible(node.net):
+        options.append(((node.net, node.value, node.how),))
+    for child in node.inputs:
+        plan = best_plan(child, admissible, slack)
+        if plan:
+            options.append(plan)
+    if node.loads:
+        parts = [best_plan(child, admissible, slack) for child in node.loads]
+        if all(parts):
+            options.append(tuple(item for part in parts for item in part))
+    if not options:
+        return None
+    return max(options, key=lambda plan: (min(slack.get(net, -1e9) for net, _, _ in plan), -len(plan)))
+
+
+def read_net_layers(path, lef_vias):
+    """Layers of the wiring of every net in a DEF, each via by the layers of
+    its definition in the DEF or the tech LEF."""
+    found = {}
+    via_layers = dict(lef_vias)
+    current = None
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("VIAS "):
+                section = "vias"
+                continue
+            if line.startswith("NETS "):
+                section = "nets"
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            words = line.split()
+            if not words:
+                continue
+            if section == "vias" and words[0] == "-" and "LAYERS" in words:
+                at = words.index("LAYERS")
+                via_layers[words[1]] = set(words[at + 1:at + 4])
+                continue
+            if section != "nets":
+                continue
+            if words[0] == "-":
+                name = clean(words[1]).replace("\\", "")
+                current = name
+                found[current] = set()
+            if current is not None:
+                for index, word in enumerate(words[1:], 1):
+                    previous = words[index - 1]
+                    if previous in ("ROUTED", "NEW", "FIXED", "COVER"):
+                        found[current].add(word)
+                    elif previous == ")" and word not in ("(", "RECT", "NEW", ";", "MASK", "+") \
+                            and not re.match(r"-?\d", word):
+                        if word not in via_layers:
+                            fail(f"{path}: via {word} of net {current} is defined neither in the DEF nor in the LEF")
+                        found[current] |= via_layers[word]
+            if line.rstrip().endswith(";"):
+                current = None
+    return found
+
+
+def read_lef_layers(paths):
+    """Routing and cut layers in the order of the tech LEF, and the layers
+    of each via that it defines."""
+    order = []
+    vias = {}
+    for path in paths:
+        via = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "LAYER" and len(words) == 2 and via is None:
+                    if words[1] not in order:
+                        order.append(words[1])
+                elif words[0] == "VIA" and len(words) >= 2:
+                    via = words[1]
+                    vias[via] = set()
+                elif words[0] == "END" and via is not None and len(words) > 1 and words[1] == via:
+                    via = None
+                elif via is not None and words[0] == "LAYER" and len(words) >= 2:
+                    vias[via].add(words[1].rstrip(";"))
+    return order, vias
+
+
+def run_slack_step(command, def_file, spef, sdc, nets, workdir):
+    """Worst setup slack through each net's driver in the base, from the
+    router's timing session, or fails."""
+    nets_file = os.path.abspath(f"{workdir}/slack_nets.txt")
+    out_file = os.path.abspath(f"{workdir}/slack.txt")
+    log_file = os.path.abspath(f"{workdir}/slack.log")
+    with open(nets_file, "w") as handle:
+        handle.write("\n".join(sorted(nets)) + "\n")
+    if os.path.exists(out_file):
+        os.remove(out_file)
+    environment = dict(os.environ, PATCH_SLACK_DEF=os.path.abspath(def_file), PATCH_SLACK_SPEF=os.path.abspath(spef),
+                       PATCH_SLACK_SDC=os.path.abspath(sdc), PATCH_SLACK_NETS=nets_file, PATCH_SLACK_OUT=out_file)
+    with open(log_file, "w") as log:
+        status = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT, env=environment).returncode
+    if status != 0 or not os.path.exists(out_file):
+        fail(f"the slack step exited with {status} and wrote no {out_file}; see {log_file}")
+    slack = {}
+    with open(out_file) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 2:
+                fail(f"{out_file}: unparsed line: {line.strip()}")
+            value = words[1].lower()
+            slack[words[0]] = 1e9 if value in ("inf", "1e+30", "infinity") else float(value)
+    missing = sorted(set(nets) - set(slack))
+    if missing:
+        fail(f"the slack step gave no slack for {len(missing)} nets, first {missing[:5]}")
+    return slack
+
+
+# COMPARISON
+
+UNIT_ALIASES = {}
+
+
+def unit_of(key):
+    """Unit of a point: the first two levels of its instance's hierarchy,
+    a bound spare flop counted as its register."""
+    kind, path = key.split(" ", 1)
+    if kind == "output":
+        return "ports"
+    instance = path.rsplit("/", 1)[0]
+    instance = UNIT_ALIASES.get(instance, instance)
+    levels = instance.split(".")[:-1][:2]
+    return ".".join(levels) if levels else "top"
+
+
+def compare(base_sim, new_sim, base_points, new_points, keys, options, label, strict_units):
+    """Changed and undecided points among keys. Undecided points of the
+    strict units get a second run with the higher step limit."""
+    changed = []
+    alike = []
+    for key in keys:
+        if base_sim.signature(base_points[key]) != new_sim.signature(new_points[key]):
+            changed.append(key)
+        else:
+            alike.append(key)
+
+    def run(items, tag, rlimit, alone=False):
+        definitions = []
+        emitted = set()
+        variables = set()
+        queries = []
+        for key in items:
+            left = base_sim.smt(base_points[key], "b", definitions, emitted, variables)
+            right = new_sim.smt(new_points[key], "n", definitions, emitted, variables)
+            queries.append(f"(xor {left} {right})")
+        if not queries:
+            return {}
+        answers = solve(queries, definitions, variables, options.workdir, tag, SOLVER_SESSIONS, options.jobs,
+                        rlimit, options.guard_s, alone)
+        return dict(zip(items, answers))
+
+    answers = run(alike, label, options.solver_rlimit)
+    retried = [key for key in alike if answers[key] == "unknown"
+               and any(unit_of(key) == unit or unit_of(key).startswith(unit + ".") for unit in strict_units)]
+    if retried:
+        answers.update(run(retried, f"{label}_retry", options.strict_rlimit, alone=True))
+    changed += [key for key in alike if answers[key] == "sat"]
+    proved = [key for key in alike if answers[key] == "unsat"]
+    undecided = [key for key in alike if answers[key] == "unknown"]
+    return sorted(changed), proved, undecided, len(keys) - len(alike), retried
+
+
+def by_unit(keys):
+    units = {}
+    for key in keys:
+        units[unit_of(key)] = units.get(unit_of(key), 0) + 1
+    return ", ".join(f"{unit} {count}" for unit, count in sorted(units.items())) or "none"
+
+
 # MAIN
 
 def main():
@@ -712,6 +1155,18 @@ def main():
     parser.add_argument("--net-prefix", required=True)
     parser.add_argument("--revision", action="append", default=[],
                         help="instance of a metal revision bit, holding the ties u_tie_high and u_tie_low")
+    parser.add_argument("--binding", help="NEW_REGISTER SPARE_FLOP lines")
+    parser.add_argument("--held-from", default="V4", help="lowest layer that the patch may not change")
+    parser.add_argument("--slack-command", help="router command of the slack step")
+    parser.add_argument("--slack-spef", help="parasitics of the base for the slack step")
+    parser.add_argument("--slack-sdc", help="constraints of the base for the slack step")
+    parser.add_argument("--repeat-um", type=float, required=True,
+                        help="driver to load distance above which a new net gets repeaters")
+    parser.add_argument("--max-changed", type=int, required=True,
+                        help="changed points that may remain for the mapping after the insertion")
+    parser.add_argument("--strict-unit", action="append", default=[],
+                        help="unit in which no point may stay undecided")
+    parser.add_argument("--strict-rlimit", type=int, required=True, help="solver steps a point of a strict unit")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--workdir", required=True, help="folder for the solver's files")
@@ -720,6 +1175,7 @@ def main():
     parser.add_argument("--guard-s", type=int, default=7200, help="wall time a solver session may take")
     options = parser.parse_args()
 
+    spare_prefix = options.spare_prefix
     library = read_liberty(options.lib)
     held = {}
     for item in options.hold:
@@ -729,63 +1185,63 @@ def main():
     new = Netlist(options.new)
     base.connect(library)
     new.connect(library)
+    spare_cells = dict(item.split("=") for item in options.spare_cell)
+    kind_of_cell = {cell: kind for kind, cell in spare_cells.items()}
+    for kind in ("INV", "NAND2", "NOR2", "BUF", "SDFH"):
+        if kind not in spare_cells:
+            fail(f"spare kind {kind} is not given (--spare-cell {kind}=CELL)")
+    report = []
+
+    def note(line):
+        report.append(line)
+        print(line, flush=True)
+    tcl_lines = ["# Connections of the functional patch, written by flow/patch_cones.py"]
+    net_count = 0
+
+    def new_net():
+        nonlocal net_count
+        net_count += 1
+        return f"{options.net_prefix}{net_count - 1}"
 
     # Revision bits
     # A bit whose loads sit on the other tie in the new netlist has them
     # moved in the base first, so that its read register compares equal and
     # needs no spare cell.
     moves, revision_tie_nets = revision_moves(base, new, library, options.revision)
+
+    # Free spare cells
+    free, left_out = free_spares(base, library, spare_prefix)
+    free_by_kind = {kind: sorted(name for name in free if base.instances[name][0] == cell)
+                    for kind, cell in spare_cells.items()}
+    note(f"spare cells free {len(free)}; left out, with an input off the cluster's tie or an output in use: "
+         + (", ".join(f"{cell} {count}" for cell, count in sorted(left_out.items())) or "none"))
+
+    # Bound registers
+    bound = bind_registers(base, new, library, options.binding, free, spare_cells["SDFH"], spare_prefix)
+    bound_nets = {}
+    for register, spare, pin, new_output, number in bound:
+        output = new_net()
+        connect_pin(base, spare, pin, output, library)
+        free.discard(spare)
+        free_by_kind["SDFH"].remove(spare)
+        bound_nets[spare] = (pin, output, new_output)
+        UNIT_ALIASES[spare] = register
     base_sim = Simulator(base, library, held)
     new_sim = Simulator(new, library, held)
 
-    # Changed points
+    # Compare points
     base_points = compare_points(base, library)
     new_points = compare_points(new, library)
     missing = sorted(set(new_points) - set(base_points))
     missing = [key for key in missing if not key.startswith("output scan_out")]
     if missing:
         fail(f"{len(missing)} points of the new netlist have no base counterpart, first {missing[:5]}")
-    # Points that simulate alike are proved alike, or found to differ, by
-    # the solver; simulation alone misses a change under a rare condition
-    changed = []
-    alike = []
-    for key, net in sorted(new_points.items()):
-        if base_sim.signature(base_points[key]) != new_sim.signature(net):
-            changed.append(key)
-        else:
-            alike.append(key)
-    definitions = []
-    emitted = set()
-    variables = set()
-    queries = []
-    for key in alike:
-        left = base_sim.smt(base_points[key], "b", definitions, emitted, variables)
-        right = new_sim.smt(new_points[key], "n", definitions, emitted, variables)
-        queries.append(f"(xor {left} {right})")
-    answers = solve(queries, definitions, variables, options.workdir, "points", SOLVER_SESSIONS, options.jobs,
-                    options.solver_rlimit, options.guard_s)
-    changed += [key for key, answer in zip(alike, answers) if answer == "sat"]
-    changed.sort()
-    undecided = [key for key, answer in zip(alike, answers) if answer == "unknown"]
-    for simulator, name in ((base_sim, "base"), (new_sim, "new")):
-        undriven = sorted(simulator.undriven - set(held))
-        if undriven:
-            fail(f"{name} netlist reads undriven nets, first {undriven[:5]}")
-    moved = [move for move in moves if move[5]]
-    if not changed and not moved:
-        fail("no point of the new netlist differs from the base netlist and no revision bit changed")
+    keys = sorted(new_points)
+    before = [key for key in keys if base_sim.signature(base_points[key]) != new_sim.signature(new_points[key])]
+    note(f"points compared {len(keys)}")
+    note(f"  with the binding alone, {len(before)} simulate apart, by unit: {by_unit(before)}")
 
-    # Signatures of every base net that a patch may read
-    spare_prefix = options.spare_prefix
-    by_signature = {}
-    for net in list(base.driver) + base.inputs:
-        instance = base.driver.get(net, (None,))[0]
-        if instance is not None and instance.startswith(spare_prefix):
-            continue
-        if net in held or net in revision_tie_nets:
-            continue
-        by_signature.setdefault(base_sim.signature(net), []).append(net)
-
+    # Base nets that a patch may read
     places = read_placement(options.def_file)
     sizes = read_lef_sizes(options.lef)
 
@@ -799,48 +1255,275 @@ def main():
             return centre(base.driver[net][0])
         return None
 
-    spare_cells = dict(item.split("=") for item in options.spare_cell)
-    free = {kind: [] for kind in spare_cells}
-    for instance, (cell, connections) in base.instances.items():
-        if not instance.startswith(spare_prefix):
-            continue
-        for kind, spare_cell in spare_cells.items():
-            if cell == spare_cell:
-                free[kind].append(instance)
-    for kind in free:
-        free[kind].sort()
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
-    tcl_lines = ["# Connections of the functional patch, written by flow/patch_cones.py"]
-    report = []
-    report.append(f"points compared {len(new_points)}: {len(new_points) - len(alike)} simulate apart, "
-                  f"{len(alike)} alike, of which the solver proved {answers.count('unsat')} equal, "
-                  f"found {answers.count('sat')} different and left {len(undecided)} undecided")
+    clock_nets = set()
+    for instance, (cell, connections) in base.instances.items():
+        for pin in library.get(cell, {}).get("clocks", ()):
+            if connections.get(pin):
+                clock_nets.add(connections[pin])
+    blocked = set(held) | revision_tie_nets | clock_nets | set(base.outputs) | set(base.assigns) \
+        | set(base.assigns.values())
+
+    def readable(net):
+        instance = base.driver.get(net, (None,))[0]
+        if instance is not None and instance.startswith(spare_prefix) and instance not in bound_nets:
+            return False
+        return net not in blocked
+
+    # A base net that loses a pin loses its wiring and is routed again
+    # below the held layers, so no such net may use them now.
+    lef_order, lef_vias = read_lef_layers(options.lef[:1])
+    if options.held_from not in lef_order:
+        fail(f"held layer {options.held_from} is not a layer of {options.lef[0]}")
+    held_layers = set(lef_order[lef_order.index(options.held_from):])
+    layers = read_net_layers(options.def_file, lef_vias)
+
+    def on_held_layers(net):
+        return bool(layers.get(net, set()) & held_layers)
+
+    # INSERTION
+    cells = []          # (spare, kind, [(pin, net)], output pin, output net, role)
+    reconnects = []     # (instance, pin, net)
+    insertions = []
+    used = set()
+
+    def take_spare(kind, target):
+        if not free_by_kind.get(kind):
+            fail(f"no free spare cell of kind {kind}")
+        spare = min(free_by_kind[kind], key=lambda name: (distance(centre(name), target), name))
+        free_by_kind[kind].remove(spare)
+        used.add(spare)
+        return spare
+
+    def place_cells(mapped, names, target_of, role):
+        """Spare cells for mapped gates, each nearest to its target."""
+        chosen = {}
+        for kind, inputs, net in mapped:
+            chosen[net] = take_spare(kind, target_of(kind, inputs, net, chosen))
+        for kind, inputs, net in mapped:
+            spare = chosen[net]
+            cell = base.instances[spare][0]
+            input_pins = sorted(library[cell]["inputs"] - library[cell]["clocks"])
+            if len(input_pins) != len(inputs):
+                fail(f"{cell} has {len(input_pins)} inputs, the gate needs {len(inputs)}")
+            output_pin = sorted(library[cell]["outputs"])[0]
+            cells.append([spare, kind, [[pin, names.get(source, source)] for pin, source in zip(input_pins, inputs)],
+                          output_pin, names[net], role])
+        return chosen
+
+    # New nets behind each bound register that equal a base net held at a
+    # constant while the register's state is 1 (B & ~H, B | H and their
+    # complements). The search stops at each such net.
+    groups = []
+    base_signature = {}
+    if bound_nets:
+        for net in list(base.driver) + base.inputs:
+            if readable(net) and base.driver.get(net, (None,))[0] not in bound_nets:
+                base_signature[net] = base_sim.signature(net)
+    for spare, (_, base_output, new_output) in sorted(bound_nets.items()):
+        register_value = new_sim.signature(new_output)
+        if new_sim.cut_key(spare, new.driver[new_output][1])[1]:
+            register_value = ~register_value & MASK
+        open_mask = ~register_value & MASK
+        masked = {}
+        for net, value in base_signature.items():
+            masked.setdefault(value & open_mask, []).append((net, True))
+            masked.setdefault(~value & open_mask, []).append((net, False))
+        seen = {new_output}
+        queue = [new_output]
+        while queue:
+            net = queue.pop(0)
+            for instance, pin in sorted(new.loads.get(net, [])):
+                cell, connections = new.instances[instance]
+                info = library[cell]
+                if info["kind"] != "comb":
+                    continue
+                for output_pin in sorted(info["outputs"]):
+                    output = connections.get(output_pin)
+                    if output is None or output in seen:
+                        continue
+                    seen.add(output)
+                    value = new_sim.signature(output)
+                    open_part = value & open_mask
+                    matches = []
+                    if value & register_value in (0, register_value) and open_part not in (0, open_mask):
+                        matches = masked.get(open_part, [])
+                    if not matches:
+                        queue.append(output)
+                        continue
+                    forced = 0 if value & register_value == 0 else 1
+                    groups.append((output, spare, forced, matches))
+
+    # Alternatives of each group, then the slack and wiring of every net in them
+    trees = []
+    tree_nets = set()
+    for output, spare, forced, matches in groups:
+        roots = []
+        for net, positive in sorted(matches):
+            value = forced if positive else 1 - forced
+            roots.append(insertion_tree(base, library, net, value, "matched", 0, tree_nets, blocked, spare_prefix))
+        trees.append(roots)
+    slack = {}
+    if tree_nets:
+        if not options.slack_command or not options.slack_spef or not options.slack_sdc:
+            fail("the insertion needs --slack-command, --slack-spef and --slack-sdc")
+        slack = run_slack_step(options.slack_command, options.def_file, options.slack_spef, options.slack_sdc,
+                               tree_nets, options.workdir)
+
+    def admissible(net):
+        return readable(net) and not on_held_layers(net)
+
+    chosen_plans = {}
+    note(f"insertion: {len(groups)} new nets of the bound registers match base nets gated by them, "
+         f"{len(tree_nets)} base nets among their alternatives")
+    for (output, spare, forced, matches), roots in zip(groups, trees):
+        plans = [plan for plan in (best_plan(root, admissible, slack) for root in roots) if plan]
+        excluded = sorted(net for net in tree_nets & {root.net for root in roots} if not admissible(net))
+        note(f"  group {output}: {len(roots)} matched base nets, {len(excluded)} of them on held layers "
+             f"or not readable ({', '.join(excluded) or 'none'})")
+        if not plans:
+            fail(f"insertion group {output}: every candidate lies on the held layers ({options.held_from} and "
+                 f"above) or cannot be moved, so the points behind it would each need a patch")
+        plan = max(plans, key=lambda item: (min(slack[net] for net, _, _ in item), -len(item)))
+        for net, value, how in plan:
+            key = (net, spare)
+            if key in chosen_plans and chosen_plans[key][0] != value:
+                fail(f"insertion on {net}: two groups force it to different values")
+            chosen_plans[key] = (value, how, output)
+
+    # The gates of the least slack take the nearest spare cells
+    for (net, spare), (value, how, output) in sorted(chosen_plans.items(),
+                                                     key=lambda item: (slack[item[0][0]], item[0])):
+        pin, base_output, _ = bound_nets[spare]
+        loads = sorted(base.loads.get(net, []))
+        anchor = (sum(centre(instance)[0] for instance, _ in loads) / len(loads),
+                  sum(centre(instance)[1] for instance, _ in loads) / len(loads))
+        # The gate takes the base net on one input and the register on the
+        # other, in the polarity that needs fewest spare cells
+        old = Expr("leaf", name={True: net, False: None})
+        register = Expr("leaf", name={True: base_output, False: None})
+        base_inverted = base_sim.cut_key(spare, pin)[1]
+        hold = Expr("not", [register]) if base_inverted else register
+        expression = Expr("and", [old, Expr("not", [hold])]) if value == 0 else Expr("or", [old, hold])
+        mapped = []
+        output_net = Mapper(None).build(expression, True, mapped)
+        names = {local: new_net() for _, _, local in mapped}
+
+        # Each gate goes between its base sources and the moved loads; the
+        # register's net is left out, since it gets repeaters of its own.
+        def insertion_target(kind, inputs, local, chosen):
+            points = [anchor]
+            for source in inputs:
+                if source in chosen:
+                    points.append(centre(chosen[source]))
+                elif source != base_output and net_position(source) is not None:
+                    points.append(net_position(source))
+            return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+        place_cells(mapped, names, insertion_target, "insertion")
+        for instance, load_pin in loads:
+            reconnects.append([instance, load_pin, names[output_net]])
+        gates = [cell for cell in cells if cell[4] in names.values()]
+        insertions.append((net, value, how, output, names[output_net], loads, gates, slack.get(net), anchor))
+
+    # Insertion into the base model
+    losing_nets = set()
+
+    def move(instance, pin, net):
+        losing_nets.add(base.instances[instance][1].get(pin))
+        connect_pin(base, instance, pin, net, library)
+
+    def apply(cell_entries, reconnect_entries):
+        for spare, kind, inputs, output_pin, output, role in cell_entries:
+            for input_pin, source in inputs:
+                move(spare, input_pin, source)
+            move(spare, output_pin, output)
+        for instance, pin, net in reconnect_entries:
+            move(instance, pin, net)
+
+    apply(cells, reconnects)
+    applied_cells = len(cells)
+    applied_reconnects = len(reconnects)
+    base_sim = Simulator(base, library, held)
+
+    # Comparison with the binding and the insertion
+    changed, proved, undecided, apart, retried = compare(base_sim, new_sim, base_points, new_points, keys, options,
+                                                         "points", options.strict_unit)
+    for simulator, name in ((base_sim, "base"), (new_sim, "new")):
+        undriven = sorted(simulator.undriven - set(held))
+        if undriven:
+            fail(f"{name} netlist reads undriven nets, first {undriven[:5]}")
+    note(f"  after the insertion: {apart} simulate apart, {len(keys) - apart} alike, of which the solver "
+         f"proved {len(proved)} equal, found {len(changed) - apart} different and left "
+         f"{len(undecided)} undecided")
+    note(f"  changed {len(changed)}, by unit: {by_unit(changed)}")
     for key in changed:
-        report.append(f"  changed {key}")
+        note(f"    changed {key}")
+    note(f"  proved equal by unit: {by_unit(proved)}")
+    note(f"  undecided by unit: {by_unit(undecided)}")
+    if retried:
+        note(f"  {len(retried)} points of {', '.join(options.strict_unit)} undecided within "
+             f"{options.solver_rlimit} steps were run again with {options.strict_rlimit}")
+    strict_left = [key for key in undecided
+                   if any(unit_of(key) == unit or unit_of(key).startswith(unit + ".") for unit in options.strict_unit)]
+    if strict_left:
+        fail(f"{len(strict_left)} points of {', '.join(options.strict_unit)} stay undecided within "
+             f"{options.strict_rlimit} solver steps: " + ", ".join(strict_left[:20]))
     if undecided:
-        report.append(f"  undecided within {options.solver_rlimit} solver steps, taken as unchanged on 256 random "
-                      f"patterns and left to the sign-off's equivalence proof: {len(undecided)}")
-        units = {}
-        for key in undecided:
-            unit = ".".join(key.split(" ", 1)[1].split("/")[0].split(".")[:2])
-            units[unit] = units.get(unit, 0) + 1
-        report.append("    by unit: " + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items())))
+        note(f"  undecided within {options.solver_rlimit} solver steps, taken as unchanged on 256 random "
+             f"patterns and left to the sign-off's equivalence proof: {len(undecided)}")
         for key in undecided[:10]:
-            report.append(f"    {key}")
-    report.append(f"revision bits {len(moves)}: {len(moved)} moved to the other tie, "
-                  f"{len(moves) - len(moved)} unchanged")
-    for bit, base_tie, new_tie, old_net, new_net, loads in moves:
+            note(f"    {key}")
+    if len(changed) > options.max_changed:
+        fail(f"{len(changed)} points still differ after the insertion, more than the {options.max_changed} that "
+             f"the mapping may patch one by one; by unit: {by_unit(changed)}")
+    moved = [move for move in moves if move[5]]
+    if not changed and not moved and not insertions:
+        fail("no point of the new netlist differs from the base netlist and no revision bit changed")
+
+    # Bound registers and insertions in the report
+    note(f"bound registers {len(bound)}")
+    for register, spare, pin, new_output, number in bound:
+        x, y = centre(spare)
+        note(f"  {register} on {spare} at ({x:.2f}, {y:.2f}), {pin} on {bound_nets[spare][1]} "
+             f"(line {number} of {options.binding})")
+    note(f"inserted gates {len(insertions)}")
+    for net, value, how, output, gate_output, loads, gates, net_slack, anchor in insertions:
+        note(f"  base net {net} ({how}) held at {value} by the register, for new net {output}: "
+             f"{len(loads)} load{'s' if len(loads) != 1 else ''} moved to {gate_output}, "
+             f"base setup slack {net_slack:.1f} ps")
+        for instance, pin in loads:
+            note(f"    load {instance}/{pin}")
+        for spare, kind, inputs, output_pin, output, role in gates:
+            note(f"    {spare} ({kind}): {output} = {kind}({', '.join(source for _, source in inputs)})")
+
+    # Revision bits
+    note(f"revision bits {len(moves)}: {len(moved)} moved to the other tie, "
+         f"{len(moves) - len(moved)} unchanged")
+    for bit, base_tie, new_tie, old_net, new_net_name, loads in moves:
         if not loads:
-            report.append(f"  {bit}: {base_tie} in both netlists")
+            note(f"  {bit}: {base_tie} in both netlists")
             continue
-        report.append(f"  {bit}: {base_tie} in the base, {new_tie} in the new netlist, "
-                      f"{len(loads)} load{'s' if len(loads) > 1 else ''} moved from {old_net} to {new_net}")
+        note(f"  {bit}: {base_tie} in the base, {new_tie} in the new netlist, "
+             f"{len(loads)} load{'s' if len(loads) > 1 else ''} moved from {old_net} to {new_net_name}")
         for instance, pin in sorted(loads):
-            report.append(f"    {instance}/{pin}")
-            tcl_lines.append(f"lappend patch(reconnect) [list {{{instance}}} {pin} {{{new_net}}}]")
+            note(f"    {instance}/{pin}")
+            tcl_lines.append(f"lappend patch(reconnect) [list {{{instance}}} {pin} {{{new_net_name}}}]")
         tcl_lines.append(f"lappend patch(revision) [list {{{bit}.{base_tie}}} {{{bit}.{new_tie}}}]")
-    used = []
-    net_count = 0
+
+    # MAPPING OF THE CHANGED POINTS
+    by_signature = {}
+    for net in list(base.driver) + base.inputs:
+        instance = base.driver.get(net, (None,))[0]
+        if instance is not None and instance.startswith(spare_prefix) and instance not in bound_nets:
+            continue
+        if net in held or net in revision_tie_nets:
+            continue
+        by_signature.setdefault(base_sim.signature(net), []).append(net)
+    mapped_cells_start = len(cells)
+    note(f"mapped points {len(changed)}")
     for key in changed:
         kind_of_point, pin_path = key.split(" ", 1)
         if kind_of_point == "output":
@@ -849,16 +1532,11 @@ def main():
         anchor = centre(instance)
 
         def pick(nets):
-            def distance(net):
-                position = net_position(net)
-                if position is None:
-                    return 0.0
-                return abs(position[0] - anchor[0]) + abs(position[1] - anchor[1])
-            return min(nets, key=lambda net: (distance(net), net))
+            return min(nets, key=lambda net: (distance_to_anchor(net), net))
 
         covered = {}
 
-        def proved(net, candidates, inverted):
+        def proved_matches(net, candidates, inverted):
             """The nearest few base nets that simulate like the new net,
             kept where the solver proves them equal (or complementary)."""
             candidates = sorted(candidates, key=lambda item: (distance_to_anchor(item), item))[:4]
@@ -880,14 +1558,14 @@ def main():
             position = net_position(net)
             if position is None:
                 return 0.0
-            return abs(position[0] - anchor[0]) + abs(position[1] - anchor[1])
+            return distance(position, anchor)
 
         def cover(net, depth=0):
             if net in covered:
                 return covered[net]
             signature = new_sim.signature(net)
-            positive = proved(net, by_signature.get(signature, []), False)
-            negative = proved(net, by_signature.get(~signature & MASK, []), True)
+            positive = proved_matches(net, by_signature.get(signature, []), False)
+            negative = proved_matches(net, by_signature.get(~signature & MASK, []), True)
             if positive or negative:
                 covered[net] = Expr("leaf", name={True: pick(positive) if positive else None,
                                                   False: pick(negative) if negative else None})
@@ -908,155 +1586,282 @@ def main():
             covered[net] = substitute(function)
             return covered[net]
 
-        def conjunction(expr, positive):
-            """Literals (pin, polarity) whose AND is the expression, or None."""
-            if expr.op == "var":
-                return [(expr.name, positive)]
-            if expr.op == "not":
-                return conjunction(expr.args[0], not positive)
-            if (expr.op == "and" and positive) or (expr.op == "or" and not positive):
-                literals = []
-                for arg in expr.args:
-                    part = conjunction(arg, positive)
-                    if part is None:
-                        return None
-                    literals += part
-                return literals
-            return None
-
-        def terms(net, positive, depth=0):
-            """Literals (net, polarity) of the new netlist whose AND is the
-            net in that polarity, opened through AND-like gates down to nets
-            that the base netlist already has."""
+        def sum_of_products(net, positive, depth=0):
+            """Products of literals (net, polarity) of the new netlist whose
+            OR is the net in that polarity, opened through the gates' own
+            functions down to nets that the base netlist already has."""
+            stop = [[(net, positive)]]
             signature = new_sim.signature(net)
             if depth > 0 and (by_signature.get(signature) or by_signature.get(~signature & MASK)):
-                return [(net, positive)]
-            if net not in new.driver:
-                return [(net, positive)]
+                return stop
+            if depth >= 8 or net not in new.driver:
+                return stop
             driver, driver_pin = new.driver[net]
             cell, connections = new.instances[driver]
             info = library[cell]
             if info["kind"] != "comb":
-                return [(net, positive)]
-            literals = conjunction(info["functions"][driver_pin], positive)
-            if literals is None:
-                return [(net, positive)]
-            result = []
-            for pin_name, polarity in literals:
-                result += terms(connections[pin_name], polarity, depth + 1)
-            return result
+                return stop
+
+            def expand(expr, polarity):
+                if expr.op == "var":
+                    return sum_of_products(connections[expr.name], polarity, depth + 1)
+                if expr.op == "const":
+                    return [[]] if bool(expr.name) == polarity else []
+                if expr.op == "not":
+                    return expand(expr.args[0], not polarity)
+                if expr.op == "xor":
+                    return None
+                if (expr.op == "and") == polarity:
+                    result = [[]]
+                    seen_args = set()
+                    for arg in expr.args:
+                        identity = connections[arg.name] if arg.op == "var" else id(arg)
+                        if identity in seen_args:
+                            continue
+                        seen_args.add(identity)
+                        part = expand(arg, polarity)
+                        if part is None:
+                            return None
+                        result = [sorted(set(left + right)) for left in result for right in part]
+                        if len(result) > 64:
+                            return None
+                    return result
+                result = []
+                for arg in expr.args:
+                    part = expand(arg, polarity)
+                    if part is None:
+                        return None
+                    result += part
+                return result if len(result) <= 64 else None
+
+            result = expand(info["functions"][driver_pin], positive)
+            return stop if result is None else result
 
         def decompose(net, base_net):
-            """The new function as the old one ANDed (or ORed) with the terms
-            that the old one does not already imply, where that holds."""
-            for positive in (True, False):
-                literals = terms(net, positive)
+            """The new function as the old one ORed with the products that
+            the old one does not already imply, or ANDed with the
+            complements of such products, where that holds."""
+            for or_form in (True, False):
+                products = sum_of_products(net, or_form)
                 definitions = []
                 emitted = set()
                 variables = set()
                 old = base_sim.smt(base_net, "b", definitions, emitted, variables)
                 new_value = new_sim.smt(net, "n", definitions, emitted, variables)
-                if not positive:
+                if not or_form:
                     old = f"(not {old})"
                     new_value = f"(not {new_value})"
-                literal_text = []
-                for literal, polarity in literals:
-                    text = new_sim.smt(literal, "n", definitions, emitted, variables)
-                    literal_text.append(text if polarity else f"(not {text})")
-                queries = [f"(and {new_value} (not {old}))"]
-                queries += [f"(and {old} (not {text}))" for text in literal_text]
+                product_text = []
+                for product in products:
+                    texts = []
+                    for literal, polarity in product:
+                        text = new_sim.smt(literal, "n", definitions, emitted, variables)
+                        texts.append(text if polarity else f"(not {text})")
+                    product_text.append("true" if not texts else texts[0] if len(texts) == 1
+                                        else f"(and {' '.join(texts)})")
+                queries = [f"(and {old} (not {new_value}))"]
+                queries += [f"(and {text} (not {old}))" for text in product_text]
                 answers = solve(queries, definitions, variables, options.workdir, "decompose", 1, 1,
                                 5 * options.solver_rlimit, options.guard_s)
                 if "unknown" in answers or answers[0] != "unsat":
                     continue
-                extra = [literal for literal, answer in zip(literals, answers[1:]) if answer == "sat"]
+                extra = [product for product, answer in zip(products, answers[1:]) if answer == "sat"]
+                if any(product == [(net, or_form)] for product in extra):
+                    continue
+                parts = []
+                for product in extra:
+                    factors = [cover(literal) if polarity else Expr("not", [cover(literal)])
+                               for literal, polarity in product]
+                    parts.append(factors[0] if len(factors) == 1 else Expr("and", factors))
                 old_leaf = Expr("leaf", name={True: base_net, False: None})
-                parts = [old_leaf]
-                for literal, polarity in extra:
-                    part = cover(literal)
-                    parts.append(part if polarity == positive else Expr("not", [part]))
-                node = Expr("and", parts) if positive else Expr("or", parts)
-                report.append(f"  {'AND' if positive else 'OR'} of the base function ({base_net}) and "
-                              f"{len(extra)} of {len(literals)} terms that it does not imply")
+                if or_form:
+                    node = Expr("or", [old_leaf] + parts)
+                else:
+                    node = Expr("and", [old_leaf] + [Expr("not", [part]) for part in parts])
+                note(f"  {'OR' if or_form else 'AND'} of the base function ({base_net}) and "
+                     f"{len(extra)} of {len(products)} products that it does not imply")
                 return node
             return None
 
-        base_net = base_points[key]
-        expression = decompose(new_points[key], base_net)
+        # A bound register's base input is its spare's tie, which no
+        # decomposition may keep.
+        expression = None
+        if instance not in bound_nets:
+            if on_held_layers(base_points[key]):
+                fail(f"{key}: its base net {base_points[key]} uses {options.held_from} or a layer above")
+            expression = decompose(new_points[key], base_points[key])
         if expression is None:
-            report.append("  no decomposition against the base function: the whole cone is covered")
+            note(f"  {key}: the whole cone is covered")
             expression = cover(new_points[key])
         expression = binarize(expression)
-        mapper = Mapper(None)
-        cells = []
-        output = mapper.build(expression, True, cells)
-        report.append(f"{key}: {len(cells)} gates, each on the free spare cell of its kind nearest to the "
-                      f"mean place of its sources and the changed register")
-        if not cells:
-            report.append(f"  reconnect to base net {output}")
-            tcl_lines.append(f"lappend patch(reconnect) [list {{{instance}}} {pin} {{{output}}}]")
-            continue
+        mapped = []
+        output = Mapper(None).build(expression, True, mapped)
+        note(f"  {key}: {len(mapped)} gates, each on the free spare cell of its kind nearest to the "
+             f"mean place of its sources and the changed input")
+        names = {local: new_net() for _, _, local in mapped}
 
-        # Spare cells, nearest first to the sources and the sink of each gate
-        names = {}
-        for index, (kind, inputs, net) in enumerate(cells):
-            names[net] = f"{options.net_prefix}{net_count}"
-            net_count += 1
-        positions = {}
-        chosen = {}
-        for index, (kind, inputs, net) in enumerate(cells):
+        def target(kind, inputs, local, chosen):
             points = []
             for source in inputs:
-                if source in positions:
-                    points.append(positions[source])
+                if source in chosen:
+                    points.append(centre(chosen[source]))
                 elif net_position(source) is not None:
                     points.append(net_position(source))
             points.append(anchor)
-            target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-            if not free.get(kind):
-                fail(f"no free spare cell of kind {kind}")
-            spare = min(free[kind], key=lambda name: (abs(centre(name)[0] - target[0]) + abs(centre(name)[1] - target[1]), name))
-            free[kind].remove(spare)
-            chosen[net] = spare
-            positions[net] = centre(spare)
-        for index, (kind, inputs, net) in enumerate(cells):
-            spare = chosen[net]
-            cell = base.instances[spare][0]
-            input_pins = [pin_name for pin_name in sorted(library[cell]["inputs"])]
-            if len(input_pins) != len(inputs):
-                fail(f"{cell} has {len(input_pins)} inputs, the gate needs {len(inputs)}")
-            output_pin = sorted(library[cell]["outputs"])[0]
-            sources = [names.get(source, source) for source in inputs]
-            connections = " ".join(f"{pin_name} {{{source}}}" for pin_name, source in zip(input_pins, sources))
-            tcl_lines.append(f"lappend patch(cells) [list {{{spare}}} {{{connections}}} {output_pin} {{{names[net]}}}]")
-            x, y = centre(spare)
-            distances = []
-            for source in inputs:
-                if source in chosen:
-                    sx, sy = centre(chosen[source])
-                    label = names[source]
-                else:
-                    sx, sy = net_position(source) or (x, y)
-                    label = source
-                distances.append(f"{label} {abs(sx - x) + abs(sy - y):.1f} um")
-            sink_names = [chosen[n] for (k, ins, n) in cells if net in ins]
-            sinks = [centre(name) for name in sink_names] or [anchor]
-            sink_distance = min(abs(sx - x) + abs(sy - y) for sx, sy in sinks)
-            used.append(spare)
-            report.append(f"  {spare} ({kind}) at ({x:.2f}, {y:.2f}): {names[net]} = {kind}("
-                          + ", ".join(sources) + f"); inputs from " + ", ".join(distances)
-                          + f"; output {sink_distance:.1f} um from its load")
-        tcl_lines.append(f"lappend patch(reconnect) [list {{{instance}}} {pin} {{{names[output]}}}]")
-        report.append(f"  {instance}/{pin} at ({anchor[0]:.2f}, {anchor[1]:.2f}) reconnected to {names[output]}")
+            return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    report.append(f"spare cells used {len(used)}")
-    for kind in sorted(free):
-        report.append(f"  {kind} free {len(free[kind])}")
+        place_cells(mapped, names, target, "mapped")
+        source = names.get(output, output)
+        if instance in bound_nets:
+            output_pin, base_output, _ = bound_nets[instance]
+            cells.append([instance, "SDFH", [[pin, source]], output_pin, base_output, "bound"])
+        else:
+            reconnects.append([instance, pin, source])
+        note(f"    {instance}/{pin} at ({anchor[0]:.2f}, {anchor[1]:.2f}) on {source}")
+
+    # REPEATERS
+    # A new net whose load lies farther than the repeat length from its
+    # driver gets spare buffers at evenly spaced points towards its loads.
+    def loads_of(net):
+        items = []
+        for index, (spare, kind, inputs, output_pin, output, role) in enumerate(cells):
+            for slot, (pin, source) in enumerate(inputs):
+                if source == net:
+                    items.append(("cell", index, slot, centre(spare), f"{spare}/{pin}"))
+        for index, (instance, pin, source) in enumerate(reconnects):
+            if source == net:
+                items.append(("reconnect", index, None, centre(instance), f"{instance}/{pin}"))
+        return items
+
+    def move_load(item, net):
+        if item[0] == "cell":
+            cells[item[1]][2][item[2]][1] = net
+        else:
+            reconnects[item[1]][2] = net
+
+    repeaters = []
+    new_nets = [(cell[4], centre(cell[0])) for cell in cells]
+    for net, driver_position in new_nets:
+        loads = loads_of(net)
+        nodes = [(driver_position, net)]
+        far = [item for item in loads if distance(driver_position, item[3]) > options.repeat_um]
+        while far:
+            far.sort(key=lambda item: -min(distance(position, item[3]) for position, _ in nodes))
+            farthest = far[0]
+            start, start_net = min(nodes, key=lambda node: distance(node[0], farthest[3]))
+            if distance(start, farthest[3]) <= options.repeat_um:
+                move_load(farthest, start_net)
+                far.pop(0)
+                continue
+            group = [item for item in far if distance(item[3], farthest[3]) <= options.repeat_um / 2]
+            goal = (sum(item[3][0] for item in group) / len(group), sum(item[3][1] for item in group) / len(group))
+            spread = max(distance(item[3], goal) for item in group)
+            segments = max(2, math.ceil((distance(start, goal) + spread) / options.repeat_um))
+            source = start_net
+            previous = start
+            for step in range(1, segments):
+                point = (start[0] + (goal[0] - start[0]) * step / segments,
+                         start[1] + (goal[1] - start[1]) * step / segments)
+                spare = take_spare("BUF", point)
+                cell = base.instances[spare][0]
+                output = new_net()
+                cells.append([spare, "BUF", [[sorted(library[cell]["inputs"])[0], source]],
+                              sorted(library[cell]["outputs"])[0], output, "repeater"])
+                repeaters.append((spare, source, output, point, distance(previous, centre(spare))))
+                source = output
+                previous = centre(spare)
+                nodes.append((previous, output))
+            for item in group:
+                move_load(item, source)
+                far.remove(item)
+
+    # CLOCK AND SPARE GUARDS
+    for spare, kind, inputs, output_pin, output, role in cells:
+        cell = base.instances[spare][0]
+        for pin, source in inputs:
+            if pin in library[cell]["clocks"] or source in clock_nets:
+                fail(f"{spare}/{pin} would move onto or off a clock net ({source})")
+    for instance, pin, net in reconnects:
+        cell = base.instances[instance][0]
+        if pin in library[cell]["clocks"] or net in clock_nets:
+            fail(f"{instance}/{pin} would move onto or off a clock net ({net})")
+
+    # FINAL PROOF
+    # The mapped cells and repeaters go into the base model as well, and
+    # every changed point must now be proved equal.
+    apply(cells[applied_cells:], reconnects[applied_reconnects:])
+    for index in range(applied_cells):
+        spare, kind, inputs, output_pin, output, role = cells[index]
+        for input_pin, source in inputs:
+            if base.instances[spare][1].get(input_pin) != source:
+                move(spare, input_pin, source)
+    for index in range(applied_reconnects):
+        instance, pin, net = reconnects[index]
+        if base.instances[instance][1].get(pin) != net:
+            move(instance, pin, net)
+    # A base net that only gains loads keeps its wiring and gets a branch;
+    # one that loses a pin is routed again whole.
+    for bit, base_tie, new_tie, old_net, new_net_name, loads in moves:
+        if loads:
+            losing_nets.add(old_net)
+    held_changes = sorted(net for net in losing_nets if net and on_held_layers(net))
+    if held_changes:
+        fail(f"base nets that lose a pin use {options.held_from} or a layer above, which their new "
+             f"wiring may not change: {held_changes[:10]}")
+    base_sim = Simulator(base, library, held)
+    patched_points = compare_points(base, library)
+    final_keys = sorted(set(changed) | {key for key in keys if unit_of(key).startswith("u_regs")})
+    left, final_proved, final_undecided, _, _ = compare(base_sim, new_sim, patched_points, new_points, final_keys,
+                                                        options, "final", options.strict_unit)
+    if left or final_undecided:
+        fail(f"the patched base model still differs at {left[:10]} and leaves {final_undecided[:10]} undecided")
+    note(f"  patched base model: {len(final_proved)} points of the changed ones and of u_regs proved equal")
+
+    # REPORT OF THE SPARE CELLS
+    kinds = {}
+    for cell in cells:
+        kinds[cell[1]] = kinds.get(cell[1], 0) + 1
+    note(f"mapped cells by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    note(f"repeaters {len(repeaters)} (new nets longer than {options.repeat_um:g} um from driver to load)")
+    for spare, source, output, point, step in repeaters:
+        x, y = centre(spare)
+        note(f"  {spare} at ({x:.2f}, {y:.2f}), {step:.1f} um from the previous stage, "
+             f"nearest to ({point[0]:.1f}, {point[1]:.1f}): {output} = BUF({source})")
+    driver_of = {cell[4]: cell[0] for cell in cells}
+    note(f"spare cells and their distances from the nets they join")
+    for spare, kind, inputs, output_pin, output, role in cells:
+        x, y = centre(spare)
+        parts = []
+        for pin, source in inputs:
+            origin = centre(driver_of[source]) if source in driver_of else net_position(source)
+            parts.append(f"{pin} {source} {distance(origin, (x, y)):.1f} um" if origin else f"{pin} {source}")
+        sinks = [item[3] for item in loads_of(output)]
+        reach = max((distance(position, (x, y)) for position in sinks), default=0.0)
+        note(f"  {spare} ({kind}, {role}) at ({x:.2f}, {y:.2f}): " + ", ".join(parts)
+                      + f"; {output_pin} {output} to its farthest load {reach:.1f} um")
+    spare_count = len({cell[0] for cell in cells})
+    by_type = {}
+    for cell in cells:
+        by_type[base.instances[cell[0]][0]] = by_type.get(base.instances[cell[0]][0], 0) + 1
+    note(f"spare cells used {spare_count}, by type: "
+         + ", ".join(f"{name} {count}" for name, count in sorted(by_type.items())))
+    for kind in sorted(free_by_kind):
+        note(f"  {kind} free {len(free_by_kind[kind])}")
+    note(f"spare cells left out of the free list before the patch (an input off the cluster's tie or an "
+         f"output in use): " + (", ".join(f"{cell} {count}" for cell, count in sorted(left_out.items())) or "none"))
+
+    # CONNECTIONS
+    for spare, kind, inputs, output_pin, output, role in cells:
+        connections = " ".join(f"{pin} {{{source}}}" for pin, source in inputs)
+        tcl_lines.append(f"lappend patch(cells) [list {{{spare}}} {{{connections}}} {output_pin} {{{output}}}]")
+    for instance, pin, net in reconnects:
+        tcl_lines.append(f"lappend patch(reconnect) [list {{{instance}}} {pin} {{{net}}}]")
+    for net, value, how, output, gate_output, loads, gates, net_slack, anchor in insertions:
+        tcl_lines.append(f"lappend patch(inserted) [list {{{net}}} {{{gate_output}}} {len(loads)}]")
     with open(options.tcl, "w") as handle:
         handle.write("\n".join(tcl_lines) + "\n")
     with open(options.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
-    print("\n".join(report))
 
 
 if __name__ == "__main__":
