@@ -10,12 +10,15 @@ set block [ord::get_db_block]
 set patch(cells) {}
 set patch(reconnect) {}
 set patch(revision) {}
+set patch(inserted) {}
 source $::env(PATCH_CONNECTIONS)
 if {[llength $patch(cells)] == 0 && [llength $patch(reconnect)] == 0} {
   error "the patch connects nothing"
 }
 
 set changed [dict create]
+set losing [dict create]
+set gained [dict create]
 proc find_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
@@ -41,12 +44,14 @@ proc connect_pin {inst pin net_name} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set ::changed [$old getName] 1
+    dict set ::losing [$old getName] 1
     set kept [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
     $old setDoNotTouch $kept
   }
   set net [find_net $net_name]
+  dict lappend ::gained [$net getName] "[$inst getName]/$pin"
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   $iterm connect $net
@@ -94,6 +99,10 @@ foreach entry $patch(cells) {
   set status [$inst getPlacementStatus]
   set master [[$inst getMaster] getName]
   set origin [$inst getOrigin]
+  set tie [$block findNet [regsub {_[a-z0-9]+_[0-9]+$} $name ""]_low]
+  if {$tie eq "NULL"} {
+    error "spare cell $name has no cluster tie net"
+  }
   $inst setDoNotTouch 0
   foreach {pin net} $inputs {
     connect_pin $inst $pin $net
@@ -102,6 +111,22 @@ foreach entry $patch(cells) {
   $inst setDoNotTouch 1
   if {[$inst getPlacementStatus] ne $status || [[$inst getMaster] getName] ne $master || [$inst getOrigin] ne $origin} {
     error "$name moved or changed master"
+  }
+  # Inputs that the patch does not name stay on the cluster's tie, such as
+  # the scan pins of a spare flop, and the clock stays on the tree.
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" || [dict exists $inputs $pin]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {$net eq "NULL" || [dict exists $changed [$net getName]]} {
+        error "clock pin $name/$pin lost its clock net"
+      }
+    } elseif {$net eq "NULL" || [$net getName] ne [$tie getName]} {
+      error "unlisted input $name/$pin left the tie net [$tie getName]"
+    }
   }
   puts $report "spare $name ($master) inputs {$inputs} output $output_net"
   incr spare_count
@@ -116,6 +141,34 @@ foreach entry $patch(reconnect) {
   }
   connect_pin $inst $pin $net
   puts $report "input $name/$pin now on $net"
+}
+
+# INSERTED GATES
+# A base net whose loads moved to an inserted gate keeps its driver and
+# feeds only spare inputs, and the gate's output carries the moved loads.
+foreach entry $patch(inserted) {
+  lassign $entry base_name gate_net moved
+  set base_net [$block findNet $base_name]
+  set gate [$block findNet $gate_net]
+  if {$base_net eq "NULL" || $gate eq "NULL"} {
+    error "inserted gate on $base_name: net $base_name or $gate_net not found"
+  }
+  lassign [pin_counts $base_net] drivers -
+  foreach iterm [$base_net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match "$spares(prefix)*" [[$iterm getInst] getName]]} {
+      error "base net $base_name keeps the load [[$iterm getInst] getName] after its insertion"
+    }
+  }
+  set gate_loads 0
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isOutputSignal] && ![string match "$spares(prefix)*" [[$iterm getInst] getName]]} {
+      incr gate_loads
+    }
+  }
+  if {$drivers != 1 || $gate_loads != $moved} {
+    error "base net $base_name has $drivers drivers and its gate $gate_net $gate_loads of $moved moved loads"
+  }
+  puts $report "inserted gate on $base_name: $moved loads on $gate_net"
 }
 
 # REVISION BITS
@@ -142,6 +195,18 @@ foreach entry $patch(revision) {
 set changed_nets [lsort [dict keys $changed]]
 foreach name $changed_nets {
   set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK"} {
+    error "clock net $name would change"
+  }
+  # Spare clock gates hold their clock pin on the cluster's tie
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match "$spares(prefix)*" [[$iterm getInst] getName]]} {
+      error "net $name of clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] would change"
+    }
+  }
+}
+foreach name $changed_nets {
+  set net [$block findNet $name]
   lassign [pin_counts $net] drivers loads
   if {$drivers == 1 && $loads == 0 && [dict exists $driver_only $name]} {
     continue
@@ -151,14 +216,21 @@ foreach name $changed_nets {
   }
 }
 
-# Every changed net loses its wires; all others keep theirs.
+# A changed net that lost a pin loses its wires. One that only gained
+# loads keeps them, and the routing stage adds a branch to each new load,
+# so that its wires on the held layers stay as they are.
 set unrouted 0
+set kept {}
 set removed_layers [dict create]
 set iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach name $changed_nets {
   set net [$block findNet $name]
   set wire [$net getWire]
+  if {$wire ne "NULL" && ![dict exists $losing $name]} {
+    lappend kept [concat [list $name] [dict get $gained $name]]
+    continue
+  }
   if {$wire ne "NULL"} {
     $iterator begin $wire
     while {[$iterator next $shape]} {
@@ -173,7 +245,7 @@ foreach name $changed_nets {
 puts $report "spare cells used: $spare_count"
 puts $report "revision bits moved: [llength $patch(revision)]"
 puts $report "metal of the removed wiring: [lsort [dict keys $removed_layers]]"
-puts $report "nets whose pins changed: [llength $changed_nets] ($unrouted lost their wires)"
+puts $report "nets whose pins changed: [llength $changed_nets] ($unrouted lost their wires, [llength $kept] only gained loads and keep theirs)"
 foreach name $changed_nets {
   puts $report "  $name"
 }
@@ -182,6 +254,9 @@ puts [read [open $out/connect.rpt]]
 
 set list [open $out/changed_nets.txt w]
 puts $list [join $changed_nets "\n"]
+close $list
+set list [open $out/kept_nets.txt w]
+puts $list [join $kept "\n"]
 close $list
 
 # CHECKPOINT

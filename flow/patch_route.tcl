@@ -20,22 +20,75 @@ foreach name [split [string trim [read $list]] "\n"] {
   dict set changed $name 1
 }
 close $list
+set kept [dict create]
+set list [open $out/kept_nets.txt]
+foreach line [split [string trim [read $list]] "\n"] {
+  if {$line ne ""} {
+    dict set kept [lindex $line 0] [lrange $line 1 end]
+  }
+}
+close $list
 
 # HELD NETS
 # Every net whose pins did not change becomes a special net with its wires
 # as special shapes, so that the router treats them as fixed metal and
 # never moves them. The router otherwise rips up neighbours of new wires.
+# A net that only gained loads leaves its old pins and wires on a held net
+# of its own, but for one old wire on the routed layers near its new loads,
+# which becomes a pin that the router reaches with the branch. The splice
+# joins the branch to the old wiring.
 set held 0
 set shapes 0
+set taps [dict create]
+set tap_margin 80                        ;# dbu kept clear of the vias at a tapped wire's ends
 set iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach net [$block getNets] {
-  if {[dict exists $changed [$net getName]] || [$net isSpecial]} {
+  set name [$net getName]
+  if {([dict exists $changed $name] && ![dict exists $kept $name]) || [$net isSpecial]} {
     continue
   }
+  set holder $net
   set wire [$net getWire]
+  set tap {}
+  if {[dict exists $kept $name]} {
+    set holder [odb::dbNet_create $block ${name}_patch_old]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[lsearch -exact [dict get $kept $name] $pin] < 0} {
+        $iterm disconnect
+        $iterm connect $holder
+      } else {
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    set count [llength [dict get $kept $name]]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set best 0
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni [list $patch(bottom_layer) $patch(top_layer)]
+          || max([$shape getDX], [$shape getDY]) < 4 * $tap_margin} {
+        continue
+      }
+      set distance [expr {abs(([$shape xMin] + [$shape xMax]) / 2 - $x) + abs(([$shape yMin] + [$shape yMax]) / 2 - $y)}]
+      if {$tap eq "" || $distance < $best} {
+        set tap [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set best $distance
+      }
+    }
+    if {$tap eq ""} {
+      error "net $name has no old wire on $patch(bottom_layer) or $patch(top_layer) long enough to branch from"
+    }
+    dict set taps $name $tap
+  }
   if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
+    set swire [odb::dbSWire_create $holder ROUTED]
     $iterator begin $wire
     while {[$iterator next $shape]} {
       if {[$shape isVia]} {
@@ -45,6 +98,8 @@ foreach net [$block getNets] {
           set via [$shape getVia]
         }
         odb::dbSBox_create $swire $via $x $y NONE
+      } elseif {$tap ne "" && [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq $tap} {
+        continue
       } else {
         odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
@@ -52,10 +107,28 @@ foreach net [$block getNets] {
     }
     odb::dbWire_destroy $wire
   }
-  $net setSpecial
+  $holder setSpecial
   incr held
 }
 puts "held nets: $held with $shapes shapes"
+
+# BRANCH PINS
+dict for {name tap} $taps {
+  lassign $tap layer x_min y_min x_max y_max
+  if {$x_max - $x_min > $y_max - $y_min} {
+    set x_min [expr {$x_min + $tap_margin}]
+    set x_max [expr {$x_max - $tap_margin}]
+  } else {
+    set y_min [expr {$y_min + $tap_margin}]
+    set y_max [expr {$y_max - $tap_margin}]
+  }
+  set bterm [odb::dbBTerm_create [$block findNet $name] ${name}_patch_tap]
+  $bterm setIoType INPUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x_min $y_min $x_max $y_max
+  $bpin setPlacementStatus FIRM
+}
+puts "nets with a branch to their old wiring: [dict size $taps]"
 
 # ROUTE
 # The changed nets go on the layers that the patch may change, so that the
@@ -70,12 +143,25 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 # Nets left open or with router violations stop the stage. A changed net
 # with one pin is a revision tie left with its driver, which the connect
 # stage allowed, and has nothing to route.
+# Violations among the held old wires alone come from the tapped wire
+# missing in this session, where its via pads stand apart, and are left
+# to the rule checks of the spliced layout.
 set violations 0
+set tap_gaps 0
 if {[file exists $out/route_drc.rpt]} {
   set drc [open $out/route_drc.rpt]
+  set kind ""
   foreach line [split [read $drc] "\n"] {
     if {[string match "violation type:*" $line]} {
-      incr violations
+      set kind $line
+    } elseif {$kind ne "" && [string match "*srcs:*" $line]} {
+      set sources [lrange [string trim $line] 1 end]
+      if {[llength $sources] > 0 && [llength [lsearch -all -inline -not -glob $sources "net:*_patch_old"]] == 0} {
+        incr tap_gaps
+      } else {
+        incr violations
+      }
+      set kind ""
     }
   }
   close $drc
@@ -95,6 +181,8 @@ puts $report "held nets: $held with $shapes shapes, kept as fixed metal"
 puts $report "routed nets: [expr {[dict size $changed] - [llength $single]}] on $bottom to $top"
 puts $report "nets left with their driver alone: [llength $single] $single"
 puts $report "router violations: $violations"
+puts $report "violations among old wires beside the branch taps: $tap_gaps"
+puts $report "nets with a branch to their old wiring: [dict size $taps]"
 puts $report "nets without wires: [llength $unrouted] $unrouted"
 close $report
 puts [read [open $out/route.rpt]]

@@ -1,3 +1,5 @@
+import os
+import re
 import sys
 
 
@@ -42,10 +44,29 @@ def pin_count(statement):
     return count
 
 
+def branch(old, routed, name):
+    """The old statement, wiring included, with the new routing appended
+    as further segments."""
+    text = "".join(routed)
+    at = text.find("+ ROUTED")
+    if at < 0:
+        fail(f"net {name} has no new routing to add to its old wiring")
+    old_text = "".join(old).rstrip()
+    if not old_text.endswith(";") or "+ ROUTED" not in old_text:
+        fail(f"net {name} has no old wiring to keep")
+    wiring = text[at + len("+ ROUTED"):].rstrip()
+    if re.search(r"\+ (?!MASK|RECT|VIRTUAL)", wiring):
+        fail(f"net {name}: unexpected property after the routing: {wiring[:80]}")
+    return [old_text[:-1].rstrip() + "\n      NEW" + wiring + "\n"]
+
+
 def main():
     if len(sys.argv) != 5:
         fail("usage: patch_splice.py CONNECTED.def ROUTED.def CHANGED_NETS.txt OUT.def")
     connected_path, routed_path, changed_path, out_path = sys.argv[1:]
+    # The connection stage lists the nets that keep their old wiring beside
+    # the changed ones
+    kept_path = os.path.join(os.path.dirname(changed_path), "kept_nets.txt")
     with open(connected_path) as handle:
         connected = handle.readlines()
     with open(routed_path) as handle:
@@ -59,6 +80,10 @@ def main():
         return name.replace("\\", "")
 
     changed = {key(name) for name in changed}
+    with open(kept_path) as handle:
+        kept = {key(line.split()[0]) for line in handle if line.strip()}
+    if kept - changed:
+        fail(f"{kept_path} names nets that did not change: {sorted(kept - changed)[:5]}")
     routed_text = {}
     for start, end, name in net_statements(routed, routed_path):
         if key(name) in changed:
@@ -74,10 +99,15 @@ def main():
     output = []
     previous = 0
     replaced = 0
+    branched = 0
     for start, end, name in net_statements(connected, connected_path):
         if key(name) in changed:
             output += connected[previous:start]
-            output += routed_text[key(name)]
+            if key(name) in kept:
+                output += branch(connected[start:end], routed_text[key(name)], name)
+                branched += 1
+            else:
+                output += routed_text[key(name)]
             previous = end
             replaced += 1
     output += connected[previous:]
@@ -85,7 +115,7 @@ def main():
         fail(f"replaced {replaced} of {len(changed)} changed nets")
     with open(out_path, "w") as handle:
         handle.writelines(output)
-    print(f"spliced {replaced} routed nets into {out_path}")
+    print(f"spliced {replaced} routed nets into {out_path}, {branched} of them as branches to their old wiring")
 
 
 if __name__ == "__main__":
