@@ -1393,40 +1393,89 @@ def main():
                 fail(f"insertion on {net}: two groups force it to different values")
             chosen_plans[key] = (value, how, output)
 
+    # Each insertion is two spare cells of one cluster near the base net's
+    # driver and loads, since they lie on the base net's paths: NAND2 and
+    # INV with the register's inverted state, or INV and NOR2 with its true
+    # state. A cluster holds one of each gate and two INV, so the two forms
+    # let it take two insertions. The missing polarity of the state comes
+    # from one spare INV.
+    cluster_members = {}
+    for name in base.instances:
+        if name.startswith(spare_prefix) and name in places:
+            cluster_members.setdefault(spare_cluster(name, spare_prefix), []).append(centre(name))
+    cluster_centre = {cluster: (sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members))
+                      for cluster, members in cluster_members.items()}
+
+    def best_cluster(needed, points):
+        clusters = {}
+        for kind in needed:
+            for name in free_by_kind.get(kind, []):
+                clusters.setdefault(spare_cluster(name, spare_prefix), {}).setdefault(kind, []).append(name)
+        best = None
+        for cluster, kinds in sorted(clusters.items()):
+            if any(len(kinds.get(kind, [])) < count for kind, count in needed.items()):
+                continue
+            cost = sum(distance(cluster_centre[cluster], point) for point in points)
+            if best is None or cost < best[0]:
+                best = (cost, cluster, kinds)
+        return best
+
+    state_nets = {}
+    for spare, (pin, base_output, _) in bound_nets.items():
+        state_nets[spare] = {not base_sim.cut_key(spare, pin)[1]: base_output}
+
     # The gates of the least slack take the nearest spare cells
     for (net, spare), (value, how, output) in sorted(chosen_plans.items(),
                                                      key=lambda item: (slack[item[0][0]], item[0])):
-        pin, base_output, _ = bound_nets[spare]
         loads = sorted(base.loads.get(net, []))
         anchor = (sum(centre(instance)[0] for instance, _ in loads) / len(loads),
                   sum(centre(instance)[1] for instance, _ in loads) / len(loads))
-        # The gate takes the base net on one input and the register on the
-        # other, in the polarity that needs fewest spare cells
-        old = Expr("leaf", name={True: net, False: None})
-        register = Expr("leaf", name={True: base_output, False: None})
-        base_inverted = base_sim.cut_key(spare, pin)[1]
-        hold = Expr("not", [register]) if base_inverted else register
-        expression = Expr("and", [old, Expr("not", [hold])]) if value == 0 else Expr("or", [old, hold])
-        mapped = []
-        output_net = Mapper(None).build(expression, True, mapped)
-        names = {local: new_net() for _, _, local in mapped}
-
-        # Each gate goes between its base sources and the moved loads; the
-        # register's net is left out, since it gets repeaters of its own.
-        def insertion_target(kind, inputs, local, chosen):
-            points = [anchor]
-            for source in inputs:
-                if source in chosen:
-                    points.append(centre(chosen[source]))
-                elif source != base_output and net_position(source) is not None:
-                    points.append(net_position(source))
-            return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-
-        place_cells(mapped, names, insertion_target, "insertion")
+        points = [anchor] + ([net_position(net)] if net_position(net) else [])
+        # (cells as (kind, inputs, local net), state polarity used); held at
+        # 0 the net becomes B & ~H, held at 1 it becomes B | H
+        if value == 0:
+            forms = [([("NAND2", [net, "inverted"], "gate"), ("INV", ["gate"], "out")], False),
+                     ([("INV", [net], "gate"), ("NOR2", ["gate", "state"], "out")], True)]
+        else:
+            forms = [([("INV", [net], "gate"), ("NAND2", ["gate", "inverted"], "out")], False),
+                     ([("NOR2", [net, "state"], "gate"), ("INV", ["gate"], "out")], True)]
+        choices = []
+        for form, polarity in forms:
+            needed = {}
+            for kind, _, _ in form:
+                needed[kind] = needed.get(kind, 0) + 1
+            found = best_cluster(needed, points)
+            if found:
+                extra = 0 if polarity in state_nets[spare] else 1
+                choices.append((found[0], extra, form, polarity, found))
+        if not choices:
+            fail(f"no spare cluster holds the cells of an insertion on {net}")
+        _, _, form, polarity, (_, cluster, kinds) = min(choices, key=lambda item: (item[0], item[1]))
+        names = {"gate": new_net(), "out": new_net()}
+        chosen = {}
+        for kind, inputs, local in form:
+            chosen[local] = sorted(kinds[kind])[0]
+            kinds[kind].remove(chosen[local])
+            free_by_kind[kind].remove(chosen[local])
+            used.add(chosen[local])
+        if polarity not in state_nets[spare]:
+            inverter = take_spare("INV", centre(chosen["out"]))
+            state_nets[spare][polarity] = new_net()
+            cell = base.instances[inverter][0]
+            cells.append([inverter, "INV", [[sorted(library[cell]["inputs"])[0], state_nets[spare][not polarity]]],
+                          sorted(library[cell]["outputs"])[0], state_nets[spare][polarity], "state"])
+        names["state"] = state_nets[spare].get(True)
+        names["inverted"] = state_nets[spare].get(False)
+        first = len(cells)
+        for kind, inputs, local in form:
+            cell = base.instances[chosen[local]][0]
+            input_pins = sorted(library[cell]["inputs"] - library[cell]["clocks"])
+            cells.append([chosen[local], kind, [[pin_name, names.get(source, source)]
+                                                for pin_name, source in zip(input_pins, inputs)],
+                          sorted(library[cell]["outputs"])[0], names[local], "insertion"])
         for instance, load_pin in loads:
-            reconnects.append([instance, load_pin, names[output_net]])
-        gates = [cell for cell in cells if cell[4] in names.values()]
-        insertions.append((net, value, how, output, names[output_net], loads, gates, slack.get(net), anchor))
+            reconnects.append([instance, load_pin, names["out"]])
+        insertions.append((net, value, how, output, names["out"], loads, cells[first:], slack.get(net), anchor))
 
     # Insertion into the base model
     losing_nets = set()
