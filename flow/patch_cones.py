@@ -1431,14 +1431,15 @@ def main():
         anchor = (sum(centre(instance)[0] for instance, _ in loads) / len(loads),
                   sum(centre(instance)[1] for instance, _ in loads) / len(loads))
         points = [anchor] + ([net_position(net)] if net_position(net) else [])
-        # (cells as (kind, inputs, local net), state polarity used); held at
-        # 0 the net becomes B & ~H, held at 1 it becomes B | H
+        # Forms as cells (kind, inputs, local net) and the state polarity
+        # they read. Held at 0 the net becomes B & ~H, held at 1 B | H. The
+        # base net takes the second input pin, the faster one of the spares.
         if value == 0:
-            forms = [([("NAND2", [net, "inverted"], "gate"), ("INV", ["gate"], "out")], False),
-                     ([("INV", [net], "gate"), ("NOR2", ["gate", "state"], "out")], True)]
+            forms = [([("NAND2", ["inverted", net], "gate"), ("INV", ["gate"], "out")], False),
+                     ([("INV", [net], "gate"), ("NOR2", ["state", "gate"], "out")], True)]
         else:
-            forms = [([("INV", [net], "gate"), ("NAND2", ["gate", "inverted"], "out")], False),
-                     ([("NOR2", [net, "state"], "gate"), ("INV", ["gate"], "out")], True)]
+            forms = [([("INV", [net], "gate"), ("NAND2", ["inverted", "gate"], "out")], False),
+                     ([("NOR2", ["state", net], "gate"), ("INV", ["gate"], "out")], True)]
         choices = []
         for form, polarity in forms:
             needed = {}
@@ -1794,7 +1795,11 @@ def main():
         loads = loads_of(net)
         nodes = [(driver_position, net)]
         far = [item for item in loads if distance(driver_position, item[3]) > options.repeat_um]
+        rounds = 0
         while far:
+            rounds += 1
+            if rounds > 4 * len(loads) + 8:
+                fail(f"new net {net}: no free spare buffers bring {len(far)} loads within {options.repeat_um:g} um")
             far.sort(key=lambda item: -min(distance(position, item[3]) for position, _ in nodes))
             farthest = far[0]
             start, start_net = min(nodes, key=lambda node: distance(node[0], farthest[3]))
@@ -1820,9 +1825,12 @@ def main():
                 source = output
                 previous = centre(spare)
                 nodes.append((previous, output))
+            # A load still beyond the length from the last buffer, which
+            # may lie off its point, starts another chain from there
             for item in group:
-                move_load(item, source)
-                far.remove(item)
+                if distance(previous, item[3]) <= options.repeat_um:
+                    move_load(item, source)
+                    far.remove(item)
 
     # CLOCK AND SPARE GUARDS
     for spare, kind, inputs, output_pin, output, role in cells:
