@@ -1186,7 +1186,6 @@ def main():
     base.connect(library)
     new.connect(library)
     spare_cells = dict(item.split("=") for item in options.spare_cell)
-    kind_of_cell = {cell: kind for kind, cell in spare_cells.items()}
     for kind in ("INV", "NAND2", "NOR2", "BUF", "SDFH"):
         if kind not in spare_cells:
             fail(f"spare kind {kind} is not given (--spare-cell {kind}=CELL)")
@@ -1572,7 +1571,6 @@ def main():
         if net in held or net in revision_tie_nets:
             continue
         by_signature.setdefault(base_sim.signature(net), []).append(net)
-    mapped_cells_start = len(cells)
     note(f"mapped points {len(changed)}")
     for key in changed:
         kind_of_point, pin_path = key.split(" ", 1)
