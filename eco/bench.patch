@@ -1,21 +1,14 @@
 --- a/design.json
 +++ b/design.json
-@@ -27,7 +27,14 @@
+@@ -22,7 +22,7 @@
+       "+test=ordering",
+       "+test=corners",
+       "+test=flag_heavy",
+-      "+test=registers",
++      "+test=registers +then=hold",
+       "+test=reset_core",
        "+test=reset_reg",
        "+test=reset_both",
-       "+test=idle_b",
--      "+test=registers +period_ns=1.176"
-+      "+test=registers +period_ns=1.176",
-+      "+test=hold_idle",
-+      "+test=hold_stalled",
-+      "+test=hold_lone",
-+      "+test=hold_store",
-+      "+test=hold_limit",
-+      "+test=hold_reset",
-+      "+test=hold_ctrl"
-     ]
-   },
-   "spec": "doc/spec.rst",
 --- a/tb/wou_tb_regs.svh
 +++ b/tb/wou_tb_regs.svh
 @@ -10,7 +10,7 @@
@@ -42,7 +35,16 @@
  
      // counters, OUTSTANDING and OCCUPANCY with answers held
      for (int i = 0; i < 12; i++) begin
-@@ -2067,6 +2068,557 @@
+@@ -1713,7 +1714,7 @@
+     reg_write(REG_CTRL, 32'h1);
+     drain(2000);
+     check_final_registers();
+-    finish_run();
++    run_then();
+   endtask
+ 
+   // CORE RESET ALONE
+@@ -2067,6 +2068,672 @@
      end
    endtask
  
@@ -53,7 +55,26 @@
 +  longint       ctrl_ack_edge;
 +  longint       hold_set_ack [$];                       // one entry per hold, in order
 +  longint       hold_clear_request [$];
-+  bit [3:0]     hold_stalled [$];                       // ports that may still raise flags dispatched before
++  bit [3:0]     hold_stalled_ports [$];                 // ports that may still raise flags dispatched before
++
++  // Each case starts from power-up with its own watchdog, so that the cases can follow one
++  // another in one run.
++  task automatic hold_start(string name, longint edges);
++    note($sformatf("hold case %s", name));
++    watchdog_edges = edge_count + edges;
++    aw_ready_hold = '0;
++    b_latency_min = 10;
++    b_latency_max = 60;
++    hold_set_ack.delete();
++    hold_clear_request.delete();
++    hold_stalled_ports.delete();
++    power_up();
++  endtask
++
++  task automatic hold_finish();
++    drain(3000);
++    check_final_registers();
++  endtask
 +
 +  task automatic ctrl_write(logic [31:0] value);
 +    fork
@@ -71,7 +92,7 @@
 +  task automatic hold_set(bit [3:0] stalled);
 +    ctrl_write(32'h3);
 +    hold_set_ack.push_back(ctrl_ack_edge);
-+    hold_stalled.push_back(stalled);
++    hold_stalled_ports.push_back(stalled);
 +  endtask
 +
 +  task automatic hold_clear();
@@ -80,27 +101,36 @@
 +  endtask
 +
 +  // No flag-class AWVALID may first rise after the setting write's reg_ack and before the
-+  // clearing write's reg_req. A stalled port may still raise two flags dispatched before.
++  // clearing write's reg_req. A stalled port may still raise two flags dispatched before, and
++  // take the AW of a third that was on offer before reg_ack.
 +  function automatic void check_hold_windows(host_write flags [$], string what);
 +    foreach (hold_clear_request[h]) begin
-+      int late [4];
-+      late = '{0, 0, 0, 0};
++      int raised [4];
++      int taken [4];
++      raised = '{0, 0, 0, 0};
++      taken = '{0, 0, 0, 0};
 +      foreach (flags[i]) begin
 +        fabric_write f;
 +        if (flags[i].fabric.size() == 0)
 +          continue;
 +        f = flags[i].fabric[0];
++        if (f.aw_edge > hold_set_ack[h] && f.aw_edge <= hold_clear_request[h])
++          taken[f.port]++;
 +        if (f.first_valid_edge > hold_set_ack[h] + 1 && f.first_valid_edge <= hold_clear_request[h]) begin
-+          late[f.port]++;
-+          if (!hold_stalled[h][f.port])
++          raised[f.port]++;
++          if (!hold_stalled_ports[h][f.port])
 +            fail($sformatf("%s: %s AWVALID from edge %0d, reg_ack of the hold rose at edge %0d and its clear came at edge %0d",
 +                           what, f.describe(), f.first_valid_edge, hold_set_ack[h], hold_clear_request[h]));
 +        end
 +      end
-+      foreach (late[p])
-+        if (late[p] > 2)
++      foreach (raised[p]) begin
++        if (raised[p] > 2)
 +          fail($sformatf("%s: %0d flag-class AWVALIDs rose on stalled port %0d under the hold from edge %0d, allowed 2",
-+                         what, late[p], p, hold_set_ack[h]));
++                         what, raised[p], p, hold_set_ack[h]));
++        if (hold_stalled_ports[h][p] && taken[p] > 3)
++          fail($sformatf("%s: %0d flag-class AW handshakes on stalled port %0d under the hold from edge %0d, allowed 3",
++                         what, taken[p], p, hold_set_ack[h]));
++      end
 +    end
 +  endfunction
 +
@@ -153,10 +183,10 @@
 +  // Every port free. A flag's count completes from before the setting write to after it, so
 +  // the flag either leaves before reg_ack or stays parked until the clear. A flag of a
 +  // complete stream that arrives under the hold parks too, while bulk writes go on.
-+  task automatic run_hold_idle();
++  task automatic hold_idle();
 +    host_write flags [$];
 +    int parked;
-+    power_up();
++    hold_start("idle", 20000);
 +    b_latency_min = 5;
 +    b_latency_max = 40;
 +    parked = 0;
@@ -210,84 +240,91 @@
 +    end
 +    note($sformatf("hold with every port free: %0d of 24 flags completed around the setting write stayed parked", parked));
 +    check_hold_windows(flags, "hold with every port free");
-+    finish_test();
++    hold_finish();
 +  endtask
 +
-+  // One port holds awready low with two of its flags dispatched and more parked. Under the
-+  // hold it opens, and at most those two leave, and nothing of the other ports, until the clear.
-+  task automatic run_hold_stalled();
++  // One port holds awready low with flags dispatched to it and more parked. Under the hold it
++  // opens. Of the flags sent before the setting write, at most three take their AW handshakes
++  // until the clear, at most two of them with AWVALID raised after reg_ack. Flags sent under
++  // the hold leave only after the clear, on every port.
++  task automatic hold_stalled();
 +    host_write flags [$];
 +    int next;
-+    power_up();
++    hold_start("stalled", 8000);
 +    b_latency_min = 5;
 +    b_latency_max = 40;
 +    next = int'(below(512));
 +    for (int trial = 0; trial < 8; trial++) begin
 +      int port;
-+      host_write mine [$];
-+      host_write rest [$];
++      int early;
++      int raised;
++      host_write earlier [$];
++      host_write later [$];
 +      port = trial % 4;
 +      aw_ready_hold[port] = 1'b1;
 +      if (trial >= 4)
 +        send(bulk_write(int'(below(512)), port_address(port), 1));
 +      for (int i = 0; i < 6; i++) begin
-+        mine.push_back(flag_write(next++ % 512, port, 1 + i % 2));
-+        send(mine[$]);
++        earlier.push_back(flag_write(next++ % 512, port, 1 + i % 2));
++        send(earlier[$]);
 +      end
-+      foreach (mine[i])
-+        wait_until_sent(mine[i], 1000);
++      foreach (earlier[i])
++        wait_until_sent(earlier[i], 1000);
 +      wait_edges(20);
 +      hold_set(4'(1 << port));
 +
 +      // flags of every port under the hold, then the port opens
 +      for (int i = 0; i < 8; i++) begin
-+        host_write f;
-+        f = flag_write(next++ % 512, i % 4, 2 - i % 2);
-+        if (i % 4 == port)
-+          mine.push_back(f);
-+        else
-+          rest.push_back(f);
-+        send(f);
++        later.push_back(flag_write(next++ % 512, i % 4, 2 - i % 2));
++        send(later[$]);
 +      end
-+      foreach (rest[i])
-+        wait_until_sent(rest[i], 1000);
-+      foreach (mine[i])
-+        wait_until_sent(mine[i], 1000);
++      foreach (later[i])
++        wait_until_sent(later[i], 1000);
 +      wait_edges(20);
 +      note($sformatf("hold with port %0d stalled: %0d W bursts taken ahead of their AW", port, port_bursts[port].size()));
 +      aw_ready_hold[port] = 1'b0;
 +      wait_edges(60);
-+      if (left_count(rest) != 0)
-+        fail($sformatf("hold with port %0d stalled: %0d flags of the other ports left under the hold", port, left_count(rest)));
-+      if (left_count(mine) > 2) begin
-+        fail($sformatf("hold with port %0d stalled: %0d of its flags left under the hold, allowed the two dispatched before it",
-+                       port, left_count(mine)));
-+        foreach (mine[i])
-+          if (mine[i].fabric[0].aw_edge >= 0)
-+            note($sformatf("%s: AWVALID from edge %0d, handshake at edge %0d, reg_ack of the hold at edge %0d",
-+                           mine[i].fabric[0].describe(), mine[i].fabric[0].first_valid_edge, mine[i].fabric[0].aw_edge, hold_set_ack[$]));
++
++      early = 0;
++      raised = 0;
++      foreach (earlier[i]) begin
++        fabric_write f;
++        f = earlier[i].fabric[0];
++        if (f.aw_edge < 0)
++          continue;
++        early++;
++        if (f.first_valid_edge > hold_set_ack[$] + 1)
++          raised++;
++        note($sformatf("hold with port %0d stalled: %s AWVALID from edge %0d, handshake at edge %0d, reg_ack of the hold at edge %0d",
++                       port, f.describe(), f.first_valid_edge, f.aw_edge, hold_set_ack[$]));
 +      end
++      if (early > 3)
++        fail($sformatf("hold with port %0d stalled: %0d of its flags sent before the hold left under it, allowed 3", port, early));
++      if (raised > 2)
++        fail($sformatf("hold with port %0d stalled: %0d of its flags raised AWVALID after reg_ack of the hold, allowed 2", port, raised));
++      if (left_count(later) != 0)
++        fail($sformatf("hold with port %0d stalled: %0d flags sent under the hold left before the clear", port, left_count(later)));
 +      hold_clear();
-+      wait_left(mine, 400, "hold with a stalled port");
-+      wait_left(rest, 400, "hold with a stalled port");
++      wait_left(earlier, 400, "hold with a stalled port");
++      wait_left(later, 400, "hold with a stalled port");
 +      drain(2000);
-+      foreach (mine[i])
-+        flags.push_back(mine[i]);
-+      foreach (rest[i])
-+        flags.push_back(rest[i]);
++      foreach (earlier[i])
++        flags.push_back(earlier[i]);
++      foreach (later[i])
++        flags.push_back(later[i]);
 +    end
 +    check_hold_windows(flags, "hold with a stalled port");
-+    finish_test();
++    hold_finish();
 +  endtask
 +
 +  // A lone flag completed under the hold leaves after the clear within the release bound,
 +  // edge 10 counted from the first edge that samples reg_ack of the clearing write. From the
 +  // ninth trial on, two chains of two flags wait on one port behind held bulk writes. They
 +  // stay parked through the clear and leave in order once answered.
-+  task automatic run_hold_lone();
++  task automatic hold_lone();
 +    host_write flags [$];
 +    int worst;
-+    power_up();
++    hold_start("lone", 10000);
 +    worst = -1000;
 +    for (int trial = 0; trial < 16; trial++) begin
 +      host_write bulk;
@@ -351,16 +388,16 @@
 +    end
 +    note($sformatf("lone flags after the clear: AWVALID at edge %0d from reg_ack at the latest", worst));
 +    check_hold_windows(flags, "hold with a lone flag");
-+    finish_test();
++    hold_finish();
 +  endtask
 +
 +  // Under the hold, flags of 16 streams fill the store to the host's limit, those of half the
 +  // streams completed by B responses under the hold. The clear releases them all, each
 +  // stream's flags in arrival order as the model checks. The second round sends every flag to
 +  // one port.
-+  task automatic run_hold_store();
++  task automatic hold_store();
 +    host_write flags [$];
-+    power_up();
++    hold_start("store", 8000);
 +    b_latency_min = 5;
 +    b_latency_max = 40;
 +    for (int round = 0; round < 2; round++) begin
@@ -406,76 +443,114 @@
 +      drain(2000);
 +    end
 +    check_hold_windows(flags, "full store under the hold");
-+    finish_test();
++    hold_finish();
 +  endtask
 +
-+  // Under the hold bulk writes go on, then flags arrive up to the store's limit, in the
-+  // first round past it, with bulk writes behind them. The host is held, bulk writes
-+  // included, until the clear, and then everything completes. At most 66 flags are taken,
-+  // 64 into the store and two into the W input buffer.
-+  task automatic run_hold_limit();
++  // Under the hold the flag store fills to 61 entries and bulk writes with no flag ahead of them
++  // still go on. A further flag then waits at the head of the host interface and holds the
++  // writes behind it, bulk writes included, until the clear. The W input buffer may take two
++  // beats there, but nothing behind the waiting flag is answered or reaches the fabric. In the
++  // second round the flags come back to back past the limit, which can fill the last three
++  // entries. After the clear everything completes, the flags in stream order as the model checks.
++  task automatic hold_limit();
 +    host_write flags [$];
-+    power_up();
++    hold_start("limit", 8000);
 +    b_latency_min = 5;
 +    b_latency_max = 40;
 +    for (int round = 0; round < 2; round++) begin
 +      int base;
-+      int taken;
++      int answered;
++      int beats;
 +      longint started;
 +      logic [31:0] value;
-+      host_write earlier [$];
-+      host_write behind [$];
 +      host_write offered [$];
++      host_write free [$];
++      host_write behind [$];
 +      base = int'(below(512));
 +      hold_set(4'h0);
-+      for (int i = 0; i < 16; i++) begin
-+        earlier.push_back(bulk_write(int'(below(512)), port_address(i % 4), 1 + int'(below(4))));
-+        send(earlier[$]);
-+      end
-+      wait_answered(earlier, 2000, "bulk writes under the hold");
 +
-+      for (int i = 0; i < (round == 0 ? 72 : 61); i++) begin
-+        offered.push_back(flag_write((base + i % 24) % 512, int'(below(4)), 1 + i % 2));
++      // up to the limit, then bulk writes with no flag waiting
++      if (round == 0) begin
++        for (int i = 0; i < 61; i++) begin
++          offered.push_back(flag_write((base + i % 16) % 512, int'(below(4)), 1 + i % 2));
++          send(offered[$]);
++        end
++        foreach (offered[i])
++          wait_until_sent(offered[i], 2000);
++        reg_expect(REG_OCCUPANCY, {17'h0, 7'd61, 8'h0}, "OCCUPANCY with 61 flags parked under the hold");
++        for (int i = 0; i < 8; i++) begin
++          free.push_back(bulk_write((base + i) % 512, port_address(i % 4), 1 + int'(below(4))));
++          send(free[$]);
++        end
++        wait_answered(free, 2000, "bulk writes with the store at its limit");
++        offered.push_back(flag_write(base, int'(below(4)), 1));
 +        send(offered[$]);
++      end else begin
++        for (int i = 0; i < 70; i++) begin
++          offered.push_back(flag_write((base + i % 24) % 512, int'(below(4)), 1 + i % 2));
++          send(offered[$]);
++        end
 +      end
++
++      // writes behind the waiting flag, the last a flag behind bulk writes of its stream
 +      for (int i = 0; i < 8; i++) begin
-+        behind.push_back(bulk_write(int'(below(512)), port_address(i % 4), 1 + int'(below(4))));
++        behind.push_back(bulk_write((base + 100 + i % 2) % 512, port_address(i % 4), 1 + int'(below(4))));
 +        send(behind[$]);
 +      end
++      behind.push_back(flag_write((base + 100) % 512, int'(below(4)), 2));
++      send(behind[$]);
 +      started = edge_count;
 +      while (edge_count - last_progress_edge < 200 && edge_count - started < 4000)
 +        wait_edges(1);
 +
-+      taken = 0;
-+      foreach (offered[i])
-+        if (offered[i].w_done)
-+          taken++;
-+      if (taken < 61 || taken > 66)
-+        fail($sformatf("store at its limit under the hold: %0d of %0d flags taken, the host is held from 61 entries", taken, offered.size()));
++      answered = 0;
++      beats = 0;
++      foreach (offered[i]) begin
++        if (offered[i].b_done)
++          answered++;
++        else if (offered[i].w_done)
++          beats++;
++      end
++      foreach (behind[i]) begin
++        if (behind[i].w_done)
++          beats += int'(behind[i].length) + 1;
++        else if (w_queue.size() != 0 && w_queue[0] == behind[i])
++          beats += w_beat;
++        if (behind[i].b_done)
++          fail($sformatf("store at its limit under the hold: %s answered behind a waiting flag", behind[i].describe()));
++        foreach (behind[i].fabric[j])
++          if (behind[i].fabric[j].tag >= 0)
++            fail($sformatf("store at its limit under the hold: %s reached the fabric behind a waiting flag", behind[i].fabric[j].describe()));
++      end
++      reg_read(REG_OCCUPANCY, value);
++      note($sformatf("store at its limit under the hold, round %0d: %0d of %0d flags answered, %0d entries in use, %0d beats taken behind them",
++                     round, answered, offered.size(), value[14:8], beats));
++      if (answered < 61 || answered > (round == 0 ? 61 : 64))
++        fail($sformatf("store at its limit under the hold: %0d of %0d flags answered, a flag must wait from 61 entries on", answered, offered.size()));
++      if (value[14:8] < 61 || value[14:8] > (round == 0 ? 61 : 64) || value[5:0] != 0)
++        fail($sformatf("OCCUPANCY 0x%08h with the store at its limit under the hold", value));
++      if (answered > value[14:8])
++        fail($sformatf("store at its limit under the hold: %0d flags answered with %0d entries in use", answered, value[14:8]));
++      if (beats > 2)
++        fail($sformatf("store at its limit under the hold: %0d beats taken behind the answered flags, the W input buffer holds 2", beats));
 +      if (left_count(offered) != 0)
 +        fail($sformatf("store at its limit under the hold: %0d flags left before the clear", left_count(offered)));
-+      foreach (behind[i])
-+        if (behind[i].w_done)
-+          fail($sformatf("store at its limit under the hold: %s taken, the host must be held", behind[i].describe()));
-+      reg_read(REG_OCCUPANCY, value);
-+      if (value[14:8] < 61 || value[14:8] > 64 || value[5:0] != 0)
-+        fail($sformatf("OCCUPANCY 0x%08h with the store at its limit under the hold", value));
-+      note($sformatf("store at its limit under the hold, round %0d: %0d of %0d flags taken, %0d entries in use",
-+                     round, taken, offered.size(), value[14:8]));
 +      reg_expect(REG_STATUS, 32'h1, "STATUS with the store at its limit under the hold");
++
 +      hold_clear();
 +      drain(3000);
 +      foreach (offered[i])
 +        flags.push_back(offered[i]);
++      flags.push_back(behind[$]);
 +    end
 +    check_hold_windows(flags, "store at its limit under the hold");
-+    finish_test();
++    hold_finish();
 +  endtask
 +
 +  // A core reset with the hold set and flags parked. A register-port reset before it keeps
 +  // the hold. After the core reset the hold reads 0 and flags flow again.
-+  task automatic run_hold_reset();
-+    power_up();
++  task automatic hold_reset();
++    hold_start("reset", 12000);
 +    b_latency_min = 5;
 +    b_latency_max = 40;
 +    for (int round = 0; round < 3; round++) begin
@@ -536,17 +611,17 @@
 +      drain(2000);
 +      check_final_registers();
 +    end
-+    finish_test();
++    hold_finish();
 +  endtask
 +
 +  // CTRL reads back both bits as written, and each acts as described alone.
-+  task automatic run_hold_ctrl();
++  task automatic hold_ctrl();
 +    logic [31:0] values [$];
 +    host_write bulk;
 +    host_write flag;
 +    host_write one [$];
 +    int stream;
-+    power_up();
++    hold_start("ctrl", 10000);
 +    reg_expect(REG_CTRL, 32'h1, "CTRL after the reset");
 +    values = {32'h2, 32'h3, 32'h0, 32'h1, 32'h2, 32'h0, 32'h3, 32'h1,
 +              32'hFFFF_FFFE, 32'hFFFF_FFFD, 32'hFFFF_FFFC, 32'hFFFF_FFFF};
@@ -594,23 +669,59 @@
 +    for (int i = 0; i < 40; i++)
 +      send(legal_write(int'(below(8))));
 +    drain(2000);
-+    finish_test();
++    hold_finish();
++  endtask
++
++  // HOLD CASES IN SEQUENCE
++  // +case=NAME runs one case alone, otherwise all seven run one after another.
++  task automatic run_hold_cases();
++    string only;
++    string names [$];
++    bit found;
++    if (!$value$plusargs("case=%s", only))
++      only = "";
++    names = {"idle", "stalled", "lone", "store", "limit", "reset", "ctrl"};
++    found = 1'b0;
++    foreach (names[i]) begin
++      if (only != "" && only != names[i])
++        continue;
++      found = 1'b1;
++      case (names[i])
++        "idle":    hold_idle();
++        "stalled": hold_stalled();
++        "lone":    hold_lone();
++        "store":   hold_store();
++        "limit":   hold_limit();
++        "reset":   hold_reset();
++        "ctrl":    hold_ctrl();
++      endcase
++    end
++    if (!found)
++      fail($sformatf("unknown hold case %s", only));
++    finish_run();
++  endtask
++
++  // +then=hold runs the hold cases after a test's own checks
++  task automatic run_then();
++    string then;
++    if (!$value$plusargs("then=%s", then))
++      finish_run();
++    else if (then == "hold")
++      run_hold_cases();
++    else begin
++      fail($sformatf("unknown follow-on %s", then));
++      finish_run();
++    end
 +  endtask
 +
    // RUN SELECTION
    initial begin
      #(0.01);
-@@ -2082,6 +2634,13 @@
+@@ -2082,6 +2749,7 @@
        "reset_reg":    begin watchdog_edges = 60000;  run_reset_reg();    end
        "reset_both":   begin watchdog_edges = 40000;  run_reset_both();   end
        "idle_b":       begin watchdog_edges = 10000;  run_idle_b();       end
-+      "hold_idle":    begin watchdog_edges = 30000;  run_hold_idle();    end
-+      "hold_stalled": begin watchdog_edges = 10000;  run_hold_stalled(); end
-+      "hold_lone":    begin watchdog_edges = 12000;  run_hold_lone();    end
-+      "hold_store":   begin watchdog_edges = 10000;  run_hold_store();   end
-+      "hold_limit":   begin watchdog_edges = 10000;  run_hold_limit();   end
-+      "hold_reset":   begin watchdog_edges = 15000;  run_hold_reset();   end
-+      "hold_ctrl":    begin watchdog_edges = 12000;  run_hold_ctrl();    end
++      "hold":         begin watchdog_edges = 1000;   run_hold_cases();   end
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
