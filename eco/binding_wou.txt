@@ -1,4 +1,6 @@
-# CTRL.flag_hold takes the spare flop nearest to the register port's core
-# side: c075 lies 8 um from ctrl_ingress_enable, whose write and reset
-# terms the new register shares, and 15 um from core_wdata[1].
-u_regs.ctrl_flag_hold$* spare_c075_sdfh_0
+# CTRL.flag_hold takes the spare flop nearest to the release scheduler's
+# insertion gates (c057, within about 50 um of all of them), because the
+# hold must reach the eligibility inside the selection's cycle, while the
+# flop's own inputs and the readback in the register port run from
+# registers to registers with a whole cycle for their long wires.
+u_regs.ctrl_flag_hold$* spare_c057_sdfh_0

@@ -59,8 +59,11 @@ PATCH_BINDING := eco/binding_$(PRODUCT).txt
 # the x1 and x2 spares give slow edges on longer wires of M2 and M3 alone.
 PATCH_REPEAT_UM := 40
 # Lowest layer that a base net losing a pin may not use, since such a net
-# is routed again whole
-PATCH_HELD_FROM := V4
+# is routed again whole. The early nets of the release scheduler's
+# eligibility, where the hold goes in without a cost in slack, run on M5
+# and M6, so the patch holds V6 and the layers above; M7 keeps the clock
+# trunks and reserved tracks, M8 and M9 the supply.
+PATCH_HELD_FROM := V6
 # Units in which no point may stay undecided, with their higher step limit
 PATCH_STRICT_UNITS := u_completion.u_release u_regs
 PATCH_STRICT_RLIMIT := 120000000
@@ -195,9 +198,9 @@ $(PATCH_FINAL_DIR)/$(TOP).odb: $(PATCH_LAYOUT)/spliced.def flow/patch_final.tcl
 
 $(PATCH_FINAL_DIR)/$(TOP).def $(PATCH_FINAL_DIR)/$(TOP).v: $(PATCH_FINAL_DIR)/$(TOP).odb
 
-$(PATCH_FINAL_DIR)/$(TOP).gds: $(PATCH_FINAL_DIR)/$(TOP).def flow/gds.py
+$(PATCH_FINAL_DIR)/$(TOP).gds: $(PATCH_FINAL_DIR)/$(TOP).odb $(PATCH_FINAL_DIR)/$(TOP).def flow/gds.py
 	rm -f $@
-	$(GDS_PYTHON) flow/gds.py --def $< --out $@ --lyt $(GDS_LAYERS) \
+	$(GDS_PYTHON) flow/gds.py --def $(PATCH_FINAL_DIR)/$(TOP).def --out $@ --lyt $(GDS_LAYERS) \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake.*' \
 		> $(PATCH_FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(PATCH_FINAL_DIR)/gds.log; exit 1; }
 	tail -n 1 $(PATCH_FINAL_DIR)/gds.log

@@ -819,6 +819,10 @@ def read_binding(path):
     return bindings
 
 
+CARRIED = []
+CARRIED_SPARES = set()
+
+
 def bind_registers(base, new, library, binding_path, free, spare_flop_cell, prefix):
     """Gives each new register of the new netlist the name of its bound
     spare flop, so that both share one state variable, and returns
@@ -860,10 +864,19 @@ def bind_registers(base, new, library, binding_path, free, spare_flop_cell, pref
         spare_cell, spare_connections = base.instances[spare]
         if spare_cell != spare_flop_cell:
             fail(f"{binding_path}:{number}: {spare} is a {spare_cell}, not a spare {spare_flop_cell}")
-        if spare not in free:
+        spare_info = library[spare_cell]
+        # A patch on a patched layout finds the flop already carrying the
+        # register from the earlier patch: its D off the tie and its output
+        # in use. The binding then stands as it is.
+        cluster = spare_cluster(spare, prefix)
+        carried = spare_connections.get("D") not in (None, f"{cluster}_low") and any(
+            base.loads.get(spare_connections.get(pin)) for pin in spare_info["outputs"])
+        if spare not in free and not carried:
             fail(f"{binding_path}:{number}: spare flop {spare} is not free (an input is off its "
                  f"cluster's tie net or its output has a load)")
-        spare_info = library[spare_cell]
+        if carried:
+            CARRIED.append(f"{spare} carries {register} from an earlier patch (line {number} of {binding_path})")
+            CARRIED_SPARES.add(spare)
         new_info = library[cell]
         for pin in new_info["inputs"] - new_info["clocks"]:
             if pin not in spare_info["inputs"]:
@@ -1197,10 +1210,15 @@ def main():
     tcl_lines = ["# Connections of the functional patch, written by flow/patch_cones.py"]
     net_count = 0
 
+    # A patched base already holds nets of this prefix from the earlier
+    # patch, which a new net must not join.
     def new_net():
         nonlocal net_count
-        net_count += 1
-        return f"{options.net_prefix}{net_count - 1}"
+        while True:
+            net_count += 1
+            name = f"{options.net_prefix}{net_count - 1}"
+            if name not in base.driver and name not in base.loads:
+                return name
 
     # Revision bits
     # A bit whose loads sit on the other tie in the new netlist has them
@@ -1217,12 +1235,17 @@ def main():
 
     # Bound registers
     bound = bind_registers(base, new, library, options.binding, free, spare_cells["SDFH"], spare_prefix)
+    for line in CARRIED:
+        note(f"  {line}")
     bound_nets = {}
     for register, spare, pin, new_output, number in bound:
-        output = new_net()
-        connect_pin(base, spare, pin, output, library)
-        free.discard(spare)
-        free_by_kind["SDFH"].remove(spare)
+        if spare in CARRIED_SPARES:
+            output = base.instances[spare][1][pin]
+        else:
+            output = new_net()
+            connect_pin(base, spare, pin, output, library)
+            free.discard(spare)
+            free_by_kind["SDFH"].remove(spare)
         bound_nets[spare] = (pin, output, new_output)
         UNIT_ALIASES[spare] = register
     base_sim = Simulator(base, library, held)
@@ -1317,7 +1340,9 @@ def main():
     # complements). The search stops at each such net.
     groups = []
     base_signature = {}
-    if bound_nets:
+    # With nothing apart, as when the bound register already carries its
+    # function from an earlier patch, there is nothing to insert.
+    if bound_nets and before:
         for net in list(base.driver) + base.inputs:
             if readable(net) and base.driver.get(net, (None,))[0] not in bound_nets:
                 base_signature[net] = base_sim.signature(net)
@@ -1768,7 +1793,7 @@ def main():
         note(f"    {instance}/{pin} at ({anchor[0]:.2f}, {anchor[1]:.2f}) on {source}")
 
     # REPEATERS
-    # A new net whose load lies farther than the repeat length from its
+    # A net whose new load lies farther than the repeat length from its
     # driver gets spare buffers at evenly spaced points towards its loads.
     def loads_of(net):
         items = []
@@ -1789,6 +1814,16 @@ def main():
 
     repeaters = []
     new_nets = [(cell[4], centre(cell[0])) for cell in cells]
+    # A base net that gains a far load is treated alike from its driver,
+    # since its first buffer keeps the new branch off the base driver's
+    # load and slew.
+    read_base = set()
+    for cell in cells:
+        read_base |= {source for _, source in cell[2] if not source.startswith(options.net_prefix)}
+    read_base |= {source for _, _, source in reconnects if not source.startswith(options.net_prefix)}
+    for net in sorted(read_base):
+        if net_position(net) is not None and net not in clock_nets:
+            new_nets.append((net, net_position(net)))
     for net, driver_position in new_nets:
         loads = loads_of(net)
         nodes = [(driver_position, net)]
@@ -1797,7 +1832,7 @@ def main():
         while far:
             rounds += 1
             if rounds > 4 * len(loads) + 8:
-                fail(f"new net {net}: no free spare buffers bring {len(far)} loads within {options.repeat_um:g} um")
+                fail(f"net {net}: no free spare buffers bring {len(far)} loads within {options.repeat_um:g} um")
             far.sort(key=lambda item: -min(distance(position, item[3]) for position, _ in nodes))
             farthest = far[0]
             start, start_net = min(nodes, key=lambda node: distance(node[0], farthest[3]))

@@ -17,8 +17,8 @@ gds = "build/wou_square/$patch/flow/final/wou.gds"
 [frozen]
 start = "build/wou_square/$base/final/wou.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change of the product's release 1.5 layout: spare cells are connected, loads of base nets move to spare gates, the revision step moves a bit's load to its other tie cell, and only the nets whose pins changed are routed again (new wires on M2 to M4, old wires of the changed nets removed, up to M4)"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change of the product's release 1.5 layout: spare cells are connected, loads of base nets move to spare gates, the revision step moves a bit's load to its other tie cell, and only the nets whose pins changed are routed again; new wires use M2 and M3, a base net that loses a pin loses its old wiring up to M6, and one that only gains a load keeps it, so V6 and the layers above stay as they are"
 
 [[mode]]
 name = "func"
