@@ -495,3 +495,91 @@ and found no fault there. Findings U1 to U4 came from that review.
        found that the straps block one M5 track in 4.4, so the ports
        average 0.062 um a pin. The full run's DRC and pin access counts
        (run r21).
+
+Review of the flag release hold
+===============================
+
+Release 1.5.1 adds CTRL.flag_hold to both products as one metal-only
+change (document "Write ordering unit design specification", section
+"Metal-only revision"). A reviewer read the requirements, the plan with
+its section on the flag release hold, and the released project (interface
+document, spare cells and metal-only revision in the specification, the
+release scheduler, register port and egress RTL, the patch stages and run
+records r15 and r18), and looked for faults at limits, errors and mode
+changes. The reviewer also checked the acknowledge timing of the register
+port, that every dispatch passes the ports' eligibility, the hold with the
+flag store at its limit, both resets with the hold set or its write in
+flight, scan and the spare flops' clock pins, and the revision step from 0
+to 1 and 1 to 2, and found no fault there. Findings V1 to V5 came from
+that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The patch stages cannot add a state bit. The new register has no
+       counterpart in the base netlist, so the cone comparison stops, and
+       the mapping takes only INV, NAND2, NOR2 and XOR2, so neither a
+       spare flop nor a buffer can be used and a net of 100 to 120 um goes
+       unbuffered.
+     - high
+     - Each new register is bound to a named spare flop by a file in
+       ``eco/``, entered into the base model before the comparison. SDFH
+       and BUF are spare kinds, and a net whose load lies more than 40 um
+       from its driver gets spare buffers.
+     - The patch stage's report of bound, mapped and buffered cells on
+       both products, and ``equiv`` of each patched netlist against the
+       patched RTL's synthesis (run r22).
+   * - V2
+     - The selection feeds about 340 register and macro input points,
+       each of which would be patched on its own, which no cluster near
+       the scheduler can hold, and points left undecided by random
+       patterns were taken as unchanged. The readback was left out of the
+       estimate.
+     - high
+     - An insertion step moves the loads of a base net on each port's
+       eligibility to a spare gate that also takes the hold, chosen by the
+       base's slack, so every point downstream compares equal. No point of
+       the release scheduler or the register port may stay undecided.
+     - The stage's list of inserted gates and changed points, with none
+       undecided in those two units, and ``equiv`` (run r22).
+   * - V3
+     - "No flag-class AWVALID is first raised after ``reg_ack``" fails
+       when a port stalls, since a flag dispatched in the cycle of the
+       write waits in its egress.
+     - high
+     - The interface states that no flag is dispatched after the hold
+       takes effect, and bounds the flags already dispatched: their
+       AWVALID by edge 4 for a port without back-pressure, and otherwise
+       at most two a port raised after ``reg_ack``. The bench found a
+       third flag that can still take its handshake after ``reg_ack``,
+       and the interface says so.
+     - The hold cases with every port free and with one port's
+       ``awready`` low, in the run ``+test=registers +then=hold`` (run
+       r22).
+   * - V4
+     - After the clear, "oldest first" is wrong, because dispatch is round
+       robin per port, and a backlog of 61 complete flags drains at the
+       dispatch rate and misses the bound counted from ``reg_ack``.
+     - medium
+     - Round robin per port with each stream's order, the bound for a
+       lone complete flag only, a backlog under the throughput goal.
+     - The hold cases of a lone flag completed under the hold and of a
+       full store released by the clear, against the model's order (run
+       r22).
+   * - V5
+     - A second spin cannot show that the first patch's cells are not
+       reused, since the free list took every spare of a kind, and the
+       binding would fail again on a patched layout.
+     - medium
+     - The binding lives in ``eco/`` and is reused, a bound flop that
+       already carries its register is accepted, the free list leaves out
+       every spare whose inputs have left its tie net, and the second
+       spin's base is 1.5.1's patched layout by its own checksums.
+     - The second spin's record (run r23).

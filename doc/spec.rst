@@ -1205,15 +1205,52 @@ cell-origin`` and ``make cell-classes`` count them as a class of their own.
 Metal-only revision
 ===================
 
-Release 1.2.1 changed one status bit in the metal and via layers alone.
-STATUS.idle now also waits until no host B response is held in the unit
-(interface document, section "Registers"), so that software which waits
-for it before a core reset loses no B response. Its base layers were those
-of release 1.2. Release 1.3 has the change in its committed RTL and bench.
-The stages below stay for a later metal-only change, and from release 1.4
-they also raise the metal revision of the ID (section "Identification").
-They were rehearsed on release 1.4's layout with a patch that only raises
-the metal revision (run r18).
+A metal-only revision changes the function in the metal and via layers
+alone, with spare cells that the base layout already holds. Release 1.2.1
+was the first: STATUS.idle also waits until no host B response is held in
+the unit, on release 1.2's base layers, and release 1.3 has that change in
+its committed RTL and bench. From release 1.4 the stages also raise the
+metal revision of the ID (section "Identification"), which was rehearsed on
+release 1.4's layout (run r18). Release 1.5.1 adds the flag release hold
+to both products, each on its own release 1.5 base layers, from one pair of
+patches.
+
+Flag release hold
+-----------------
+
+CTRL.flag_hold (bit 1) stops the release scheduler from dispatching flags
+while everything else goes on. The interface document, section "Flag
+release hold", gives what is seen at the ports. In the design it is a
+register in the register port's core side, beside CTRL.ingress_enable,
+loaded by a CTRL write and cleared by the core reset. Its inverse gates
+each port's eligibility in the release scheduler (``port_eligible``,
+section "Release selection"). Every dispatch passes that term, a flag
+whose count is complete at its close included, and it comes before the
+selection reaches the flag store's read port, the dispatched bits, the
+round-robin masks and the stream links, so a held flag leaves no trace in
+the scheduler's state. The readback adds the register to bit 1 of the
+read multiplexer.
+
+The write takes effect at the edge that ends the core's access cycle, the
+same edge at which the core raises its acknowledge. ``reg_ack`` follows
+after two synchronizer flops and the ``reg_ack`` register on ``reg_clk``,
+so at least 10 ns later. A flag selected in the cycle before that edge is
+still dispatched and reaches its port's egress, which keeps it in one of
+its two flag slots until its W beat has left. The egress loads a flag into
+its AW register one cycle after dispatch and raises ``AWVALID`` the cycle
+after. A bulk AW already on offer takes its handshake first, flags go
+ahead of bulk writes that are not yet loaded, and a second flag of the
+port follows the first one's handshake. Bulk AWs load only while the W
+order queue has two free places of its four, so a flag finds a place
+unless three bulk writes are waiting for their W beats. That gives the
+interface document's bound of edge 4 for a port without back-pressure,
+well before ``reg_ack``. After the clear, dispatch resumes at the next
+edge and a lone complete flag has its ``AWVALID`` sampled at edge 3.
+
+The base netlist has no such register, so the change needs a spare flop,
+the gate on the eligibility, the readback term and a net of about 100 um
+in ``wou`` and 120 um in ``wou_square`` between the register port and the
+scheduler. The stages below gained what that takes.
 
 Sources
 -------
@@ -1223,7 +1260,14 @@ A change stands in ``eco/`` as two patches, ``rtl.patch`` to the RTL and
 patch-sources`` applies them to a copy of ``rtl/``, ``tb/``, ``model/`` and
 ``design.json`` in ``build/patch/src``, so the committed sources still
 rebuild the release's layout, and it fails when ``eco/`` holds no patch.
-For release 1.2.1 they were these, now folded into the sources:
+Both products take the same patched sources and the same patched
+synthesis, in ``build/patch``. For release 1.5.1 the RTL patch adds the
+hold register, the eligibility gate, the readback and metal revision 1.
+The bench patch adds the runs of the hold, and changes the run
+``+test=registers`` where bit 1 is no longer unused: it expected CTRL to
+read 0 and 1 after writes of 0xFFFFFFFE and 0xFFFFFFFF, which now read 2
+and 3 and set the hold. For release 1.2.1 they were these, now folded into
+the sources:
 
 - RTL: the ingress idle term gains ``(b_fill == 3'd0) & ~b_valid``, the
   queued and the offered host B response. A B is queued at the edge after
@@ -1241,13 +1285,18 @@ The reference model holds no register, so it needed no change.
 Base
 ----
 
-The patch starts from the release's final database, rebuilt from the
+The patch starts from the product's final database, rebuilt from the
 committed files by the stages of ``flow/stages.mk``. ``make
-patch-base-check`` compares its final netlist and DEF with the checksums in
-``eco/base.sha256``, and the patch stops on any difference. ``make
+patch-base-check`` compares its final netlist and DEF with the product's
+two checksums in ``eco/base.sha256``, and the patch stops on any
+difference or when the file holds none for the product. ``make
 patch-base-record`` writes them from the release's clean sign-off build.
-They now hold release 1.4's (run r17), so the check needs no history of the
-repository.
+They hold release 1.4's for ``wou`` (run r17) and release 1.5's for
+``wou_square`` (run r21), so the check needs no history of the
+repository. ``make signoff`` runs the check on both products among the own
+checks, so a change of the shared scripts that moves either base shows at
+once. ``PRODUCT=wou_square`` patches the square in
+``build/wou_square/patch``.
 
 Cone comparison
 ---------------
@@ -1275,35 +1324,78 @@ load (509 in run r15). We take the undecided points as unchanged, which the
 sign-off's equivalence proof of the patched netlist against the new
 synthesis then confirms or refutes.
 
-For each changed point the stage writes the new function as the base
-function ANDed (or ORed) with the terms that the base function does not
-imply, each step proved by the solver. Where no such form holds, it covers
-the new cone with the nearest base nets that the solver proves equal to
-parts of it. The logic that remains is mapped onto two-input NAND, NOR and
-XOR gates and inverters, in the polarity that needs fewer cells at each
-node, and each gate takes the free spare cell of its kind nearest to the
-mean place of its sources and the changed register.
+Binding, insertion and mapping
+------------------------------
 
-For STATUS.idle the changed point is ``u_ingress.idle``. Its new function
-is the base function ANDed with four of twenty terms (the three
-``b_fill`` bits and ``b_valid``), which takes five spare cells in clusters
-c052 and c053, all within 17 um of the nets they join.
+A register that the base netlist lacks has no point to compare with, so
+the stage first binds it to a spare flop named in ``eco/`` (one file a
+product, ``eco/binding_wou.txt`` and ``eco/binding_wou_square.txt``, a
+line of the new register's name and the spare's). The spare's state
+becomes the new register's in both models, its QN output gets a new net,
+and its D input is then a changed point like any other. A bound spare must
+be a free spare SDFH on the same clock, and a new register without a
+binding stops the stage. The hold register takes the spare flop nearest
+to the release scheduler's insertion gates, because the hold must reach
+the eligibility within the selection's cycle, while the flop's own inputs
+and the readback run from register to register with a whole cycle for
+their long wires. SE and SI stay on the cluster's tie net, so the flop
+is not on a scan chain.
+
+With the binding alone about 330 points differ, nearly all in the release
+scheduler: the dispatched bits, the round-robin masks, the dispatch
+registers and the flag store's read pins all follow the selection. Each
+would need a patch of its own, which no cluster near the scheduler can
+hold. The insertion step instead looks for the nets of the new netlist
+that the hold forces (a net equal to a base net ANDed with the inverse
+of the hold, or ORed with it, in either polarity). For each such net it
+considers the matching base net, and the inputs of its driver and the
+outputs of its loads that force it alone, and takes the one with the most
+setup slack in the base at SS (``flow/patch_slack.tcl``, on the routed
+database with its parasitics). The chosen net's loads move to a spare
+NAND2 and inverter (or inverter and NOR2) in one cluster beside it, which
+also take the hold. After the insertion every point of the release
+scheduler and the register port must be proved equal, with ten times the
+solver's steps where needed, or the stage stops. A base net that loses a
+pin loses its wiring and is routed again, so a net that uses a held layer
+cannot take part.
+
+The points left, the flop's input and the readback, are written as the
+base function ANDed (or ORed) with the terms that it does not imply, each
+step proved by the solver. Where no such form holds, the stage covers the
+new cone with the nearest base nets that the solver proves equal to parts
+of it. The logic is mapped onto the spare kinds INV, NAND2, NOR2 and XOR2,
+in the polarity that needs fewer cells at each node, and each gate takes
+the free spare of its kind nearest to the mean place of its sources and
+its load. A new net whose load lies more than 40 um from its driver gets
+spare buffers (BUFx2) from clusters along the way, because the x1 and x2
+spares give slow edges on longer wires of M2 and M3 alone.
+
+A spare is free only while every input but its clock is on its cluster's
+tie net and its output has no load. Every other spare is left out of the
+free list, so a later patch on a patched layout cannot take a cell that an
+earlier one used.
+
+For STATUS.idle in release 1.2.1 the changed point was ``u_ingress.idle``,
+the base function ANDed with four of twenty terms, in five spare cells.
 
 Connection and routing
 ----------------------
 
 - ``flow/patch_connect.tcl`` moves the used spare inputs from their
   cluster's tie net to the patch's nets, joins their outputs and moves the
-  changed register's input. No cell is added, removed, moved or resized,
-  and the spare cells keep FIRM placement and dont_touch. Every net whose
-  pins changed loses its wires.
+  changed inputs and the inserted loads. No cell is added, removed, moved
+  or resized, the spare cells keep FIRM placement and dont_touch, and no
+  clock net changes. A net that loses a pin loses its wires. A net that
+  only gains loads keeps its wiring and gets a branch to it, because many
+  nets that a patch reads (``core_wdata[1]``, the core reset) use M5 and
+  above.
 - ``flow/patch_route.tcl`` reads that DEF in a scratch session, turns every
   other net into a special net with its wires as fixed special shapes, and
   routes the changed nets on M2 and M3 alone. The router would otherwise
   rip up and move neighbouring wires, and fixed wire types or dont_touch do
   not stop it.
 - ``flow/patch_splice.py`` puts the changed nets' new wiring into the
-  connected DEF, so that every other net keeps release 1.2's wiring to the
+  connected DEF, so that every other net keeps its base wiring to the
   byte.
 - ``flow/patch_final.tcl`` writes the patched database, DEF and netlist.
   The GDS, scan chain definitions and drop estimate are made as for the
@@ -1319,17 +1411,24 @@ Checks
   that differ as the revision's masks, and fails when a layer below M1
   differs.
 - The sign-off's ``frozen`` check compares the patched layout with the
-  rebuilt base. It keeps the base layers, ports, pins, pin order, outline
-  and clock tree, and the wires and vias of V4 to M9. Its ``equiv`` check
-  proves the patched netlist equal to the new synthesis.
+  product's rebuilt base. It keeps the base layers, ports, pins, pin order,
+  outline and clock tree, and the wires and vias of the held layers. Its
+  ``equiv`` check proves the patched netlist equal to the new synthesis.
 
-Each of our checks has a planted fault that makes it fail. The twelve nets
-whose pins changed are the five new ones, the two tie nets and the five
-base nets that gained or lost a load. Their old wiring reached M4 (both
-tie nets and three of the others), so M4 and V3 change as well, although
-the new wires use M2 and M3 alone. Seven of 42 layers differ: M1 to M4 and
-V1 to V3. Keeping part of a changed net's old wiring, which could hold M4,
-was not tried.
+Each of our checks has a planted fault that makes it fail.
+
+Second spin
+-----------
+
+Real parts take more than one metal revision. ``make patch SPIN=2`` takes
+the first patch's layout of the product as its base, held to checksums of
+its own in ``eco/base.sha256``, and applies on top of ``eco/`` a change
+that only raises the metal revision to 2
+(``tests/cases/metal_revision_2*.patch``). The binding is read again from
+``eco/`` and finds its spare already carrying the register, the first
+patch's cells are not free, and the revision step moves bit 0 back and bit
+1 over. Its sign-off runs the product's patch configuration with
+``patch=patch2`` and ``base=patch/flow``. It is not released.
 
 Identification
 ==============
