@@ -14,6 +14,7 @@ import time
 WIDTH = 256
 MASK = (1 << WIDTH) - 1
 SOLVER_SESSIONS = 24
+IMPLIED_MIN_ONES = 8
 
 
 def fail(message):
@@ -637,6 +638,8 @@ class Mapper:
     def __init__(self, leaf_nets):
         self.leaf_nets = leaf_nets
         self.memo = {}
+        self.gates = {}
+        self.inverse = {}
 
     def cost(self, node, positive):
         key = (id(node), positive)
@@ -687,9 +690,7 @@ class Mapper:
         elif choice[0] == "pass":
             net = self.build(choice[1], choice[2], cells)
         elif choice[0] == "inv":
-            source = self.build(choice[1], choice[2], cells)
-            net = f"n{len(cells)}"
-            cells.append(("INV", [source], net))
+            net = self.gate("INV", [self.build(choice[1], choice[2], cells)], cells)
         else:
             kind, a, b, polarity = choice[1], choice[2], choice[3], choice[4]
             if kind == "XOR2":
@@ -698,10 +699,23 @@ class Mapper:
             else:
                 first = self.build(a, polarity, cells)
                 second = self.build(b, polarity, cells)
-            net = f"n{len(cells)}"
-            cells.append((kind, [first, second], net))
+            net = self.gate(kind, [first, second], cells)
         self.memo[key] = net
         return net
+
+    def gate(self, kind, inputs, cells):
+        """One cell for each kind and set of inputs, so that a function
+        that the cover reaches along several paths is built once."""
+        key = (kind, tuple(sorted(inputs)))
+        if key not in self.gates:
+            if kind == "INV" and inputs[0] in self.inverse:
+                return self.inverse[inputs[0]]
+            net = f"n{len(cells)}"
+            cells.append((kind, list(inputs), net))
+            self.gates[key] = net
+            if kind == "INV":
+                self.inverse[net] = inputs[0]
+        return self.gates[key]
 
 
 def binarize(expr):
@@ -1588,10 +1602,15 @@ def main():
         tcl_lines.append(f"lappend patch(revision) [list {{{bit}.{base_tie}}} {{{bit}.{new_tie}}}]")
 
     # MAPPING OF THE CHANGED POINTS
+    # The inverter of a bound register's state, placed for the insertion,
+    # serves the mapping as well
+    state_outputs = {cell[4] for cell in cells if cell[5] == "state"}
     by_signature = {}
+    cover_counts = {}
     for net in list(base.driver) + base.inputs:
         instance = base.driver.get(net, (None,))[0]
-        if instance is not None and instance.startswith(spare_prefix) and instance not in bound_nets:
+        if instance is not None and instance.startswith(spare_prefix) and instance not in bound_nets \
+                and net not in state_outputs:
             continue
         if net in held or net in revision_tie_nets:
             continue
@@ -1608,11 +1627,22 @@ def main():
             return min(nets, key=lambda net: (distance_to_anchor(net), net))
 
         covered = {}
+        matches = {}
+
+        def matched(net):
+            """Base nets proved equal to the new net, and those proved
+            complementary."""
+            if net not in matches:
+                signature = new_sim.signature(net)
+                matches[net] = (proved_matches(net, by_signature.get(signature, []), False),
+                                proved_matches(net, by_signature.get(~signature & MASK, []), True))
+            return matches[net]
 
         def proved_matches(net, candidates, inverted):
             """The nearest few base nets that simulate like the new net,
             kept where the solver proves them equal (or complementary)."""
-            candidates = sorted(candidates, key=lambda item: (distance_to_anchor(item), item))[:4]
+            candidates = sorted((item for item in candidates if near_enough(item)),
+                                key=lambda item: (distance_to_anchor(item), item))[:4]
             if not candidates:
                 return []
             definitions = []
@@ -1627,6 +1657,11 @@ def main():
                             5 * options.solver_rlimit, options.guard_s)
             return [candidate for candidate, answer in zip(candidates, answers) if answer == "unsat"]
 
+        # The state inverter of the insertion may lie at the far end of the
+        # hold net, and a new inverter near the point is then the shorter path
+        def near_enough(net):
+            return net not in state_outputs or distance_to_anchor(net) <= options.repeat_um
+
         def distance_to_anchor(net):
             position = net_position(net)
             if position is None:
@@ -1636,9 +1671,7 @@ def main():
         def cover(net, depth=0):
             if net in covered:
                 return covered[net]
-            signature = new_sim.signature(net)
-            positive = proved_matches(net, by_signature.get(signature, []), False)
-            negative = proved_matches(net, by_signature.get(~signature & MASK, []), True)
+            positive, negative = matched(net)
             if positive or negative:
                 covered[net] = Expr("leaf", name={True: pick(positive) if positive else None,
                                                   False: pick(negative) if negative else None})
@@ -1664,8 +1697,10 @@ def main():
             OR is the net in that polarity, opened through the gates' own
             functions down to nets that the base netlist already has."""
             stop = [[(net, positive)]]
-            signature = new_sim.signature(net)
-            if depth > 0 and (by_signature.get(signature) or by_signature.get(~signature & MASK)):
+            # A base net that only simulates alike does not end the opening:
+            # a rare function, such as one read select, can share its
+            # signature with an unrelated net.
+            if depth > 0 and any(matched(net)):
                 return stop
             if depth >= 8 or net not in new.driver:
                 return stop
@@ -1742,10 +1777,25 @@ def main():
                 if any(product == [(net, or_form)] for product in extra):
                     continue
                 parts = []
-                for product in extra:
+                for number, product in enumerate(extra, 1):
                     factors = [cover(literal) if polarity else Expr("not", [cover(literal)])
                                for literal, polarity in product]
-                    parts.append(factors[0] if len(factors) == 1 else Expr("and", factors))
+                    structural = factors[0] if len(factors) == 1 else Expr("and", factors)
+                    structural_cells = cell_count(structural)
+                    implied, literals = implied_cover(product)
+                    implied_cells = cell_count(implied) if implied else None
+                    if implied is not None and implied_cells < structural_cells:
+                        parts.append(implied)
+                        covers.append("implied base nets")
+                        text = (f"{len(literals)} base nets that it implies, "
+                                f"{' & '.join(net if polarity else '~' + net for net, polarity in literals)}, "
+                                f"{implied_cells} cells (structural {structural_cells})")
+                    else:
+                        parts.append(structural)
+                        covers.append("structural")
+                        text = (f"structural, {structural_cells} cells; cover by base nets that it implies: "
+                                + (f"{implied_cells} cells" if implied else literals))
+                    product_notes.append(f"    product {number} of {len(product)} literals: {text}")
                 old_leaf = Expr("leaf", name={True: base_net, False: None})
                 if or_form:
                     node = Expr("or", [old_leaf] + parts)
@@ -1753,11 +1803,74 @@ def main():
                     node = Expr("and", [old_leaf] + [Expr("not", [part]) for part in parts])
                 note(f"  {'OR' if or_form else 'AND'} of the base function ({base_net}) and "
                      f"{len(extra)} of {len(products)} products that it does not imply")
+                for line in product_notes:
+                    note(line)
                 return node
             return None
 
+        def cell_count(expr):
+            mapped = []
+            Mapper(None).build(binarize(expr), True, mapped)
+            return len(mapped)
+
+        def implied_cover(product):
+            """The product as an AND of base nets, or their complements,
+            that it implies, taken nearest to the changed input first while
+            each narrows the AND's signature, and kept only if the solver
+            proves the AND equal to the product."""
+            target = MASK
+            for literal, polarity in product:
+                value = new_sim.signature(literal)
+                target &= value if polarity else ~value & MASK
+            # A product that few patterns set is implied by nearly every
+            # net, and the greedy choice would only feed the solver noise
+            ones = bin(target).count("1")
+            if ones < IMPLIED_MIN_ONES:
+                return None, f"none, the product is 1 on only {ones} of {WIDTH} simulation patterns"
+            candidates = []
+            for value, nets in by_signature.items():
+                for polarity, literal_value in ((True, value), (False, ~value & MASK)):
+                    if target & ~literal_value or literal_value == MASK:
+                        continue
+                    candidates += [(distance(net_position(net), anchor), net, polarity, literal_value)
+                                   for net in nets if net_position(net) and (readable(net) or net in state_outputs)
+                                   and near_enough(net)]
+            chosen = []
+            reached = MASK
+            for _, net, polarity, literal_value in sorted(candidates):
+                if reached & literal_value == reached:
+                    continue
+                chosen.append((net, polarity))
+                reached &= literal_value
+                if reached == target or len(chosen) >= len(product) + 2:
+                    break
+            if reached != target:
+                return None, f"none, {len(chosen)} implied base nets leave the signature wider than the product's"
+            definitions = []
+            emitted = set()
+            variables = set()
+            texts = []
+            for literal, polarity in product:
+                text = new_sim.smt(literal, "n", definitions, emitted, variables)
+                texts.append(text if polarity else f"(not {text})")
+            new_text = texts[0] if len(texts) == 1 else f"(and {' '.join(texts)})"
+            texts = []
+            for net, polarity in chosen:
+                text = base_sim.smt(net, "b", definitions, emitted, variables)
+                texts.append(text if polarity else f"(not {text})")
+            base_text = texts[0] if len(texts) == 1 else f"(and {' '.join(texts)})"
+            answer = solve([f"(xor {base_text} {new_text})"], definitions, variables, options.workdir, "implied",
+                           1, 1, 5 * options.solver_rlimit, options.guard_s)[0]
+            if answer != "unsat":
+                return None, f"none, the solver gave {answer} for the AND of {len(chosen)} implied base nets"
+            leaves = [Expr("leaf", name={True: net if polarity else None, False: None if polarity else net})
+                      for net, polarity in chosen]
+            return (leaves[0] if len(leaves) == 1 else Expr("and", leaves)), chosen
+
         # A bound register's base input is its spare's tie, which no
         # decomposition may keep.
+        covers = []
+        product_notes = []
         expression = None
         if instance not in bound_nets:
             if on_held_layers(base_points[key]):
@@ -1766,11 +1879,13 @@ def main():
         if expression is None:
             note(f"  {key}: the whole cone is covered")
             expression = cover(new_points[key])
+            covers.append("whole cone")
         expression = binarize(expression)
         mapped = []
         output = Mapper(None).build(expression, True, mapped)
         note(f"  {key}: {len(mapped)} gates, each on the free spare cell of its kind nearest to the "
              f"mean place of its sources and the changed input")
+        cover_counts[key] = (", ".join(sorted(set(covers))), len(mapped))
         names = {local: new_net() for _, _, local in mapped}
 
         def target(kind, inputs, local, chosen):
@@ -1912,6 +2027,8 @@ def main():
     for cell in cells:
         kinds[cell[1]] = kinds.get(cell[1], 0) + 1
     note(f"mapped cells by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    for key, (kind, count) in cover_counts.items():
+        note(f"  {key}: cover {kind}, {count} cells before repeaters")
     note(f"repeaters {len(repeaters)} (new nets longer than {options.repeat_um:g} um from driver to load)")
     for spare, source, output, point, step in repeaters:
         x, y = centre(spare)
