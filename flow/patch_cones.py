@@ -269,10 +269,11 @@ class Simulator:
     """Signatures of nets, with registers, latches, clock gates and macro
     outputs as free variables named after their instance."""
 
-    def __init__(self, netlist, library, held):
+    def __init__(self, netlist, library, held, pattern=random_value):
         self.netlist = netlist
         self.library = library
         self.held = held
+        self.pattern = pattern
         self.values = {}
         self.undriven = set()
 
@@ -291,7 +292,7 @@ class Simulator:
 
     def cut_value(self, instance, pin):
         key, inverted = self.cut_key(instance, pin)
-        value = random_value(key)
+        value = self.pattern(key)
         return ~value & MASK if inverted else value
 
     def smt(self, net, tag, lines, emitted, variables):
@@ -398,7 +399,7 @@ class Simulator:
             if current in self.held:
                 self.values[current] = MASK if self.held[current] else 0
             elif current in self.netlist.inputs:
-                self.values[current] = random_value(f"port/{current}")
+                self.values[current] = self.pattern(f"port/{current}")
             else:
                 self.undriven.add(current)
                 self.values[current] = 0
@@ -488,6 +489,31 @@ def solve(queries, definitions, variables, workdir, label, sessions, jobs, rlimi
             process.kill()
             process.wait()
     return answers
+
+
+def solve_model(query, definitions, variables, workdir, label, rlimit, guard_s):
+    """Values of the variables in one assignment that satisfies the query,
+    or None."""
+    path = os.path.abspath(f"{workdir}/{label}.smt2")
+    names = sorted(variables)
+    with open(path, "w") as handle:
+        handle.write(f"(set-option :rlimit {rlimit})\n")
+        for key in names:
+            handle.write(f"(declare-const |{key}| Bool)\n")
+        handle.write("\n".join(definitions) + "\n")
+        handle.write(f"(assert {query})\n(check-sat)\n")
+        handle.write(f"(get-value ({' '.join(f'|{key}|' for key in names)}))\n")
+    try:
+        result = subprocess.run(["z3", "-smt2", path], capture_output=True, text=True, timeout=guard_s)
+    except subprocess.TimeoutExpired:
+        fail(f"solver session {path} still ran after the guard of {guard_s} s")
+    words = result.stdout.split(None, 1)
+    if not words or words[0] != "sat":
+        return None
+    values = dict(re.findall(r"\(\|([^|]+)\| (true|false)\)", result.stdout))
+    if set(values) != set(names):
+        fail(f"solver session {path} gave values of {len(values)} of {len(names)} variables")
+    return {key: value == "true" for key, value in values.items()}
 
 
 _input_cache = {}
@@ -1815,37 +1841,9 @@ def main():
 
         def implied_cover(product):
             """The product as an AND of base nets, or their complements,
-            that it implies, taken nearest to the changed input first while
-            each narrows the AND's signature, and kept only if the solver
-            proves the AND equal to the product."""
-            target = MASK
-            for literal, polarity in product:
-                value = new_sim.signature(literal)
-                target &= value if polarity else ~value & MASK
-            # A product that few patterns set is implied by nearly every
-            # net, and the greedy choice would only feed the solver noise
-            ones = bin(target).count("1")
-            if ones < IMPLIED_MIN_ONES:
-                return None, f"none, the product is 1 on only {ones} of {WIDTH} simulation patterns"
-            candidates = []
-            for value, nets in by_signature.items():
-                for polarity, literal_value in ((True, value), (False, ~value & MASK)):
-                    if target & ~literal_value or literal_value == MASK:
-                        continue
-                    candidates += [(distance(net_position(net), anchor), net, polarity, literal_value)
-                                   for net in nets if net_position(net) and (readable(net) or net in state_outputs)
-                                   and near_enough(net)]
-            chosen = []
-            reached = MASK
-            for _, net, polarity, literal_value in sorted(candidates):
-                if reached & literal_value == reached:
-                    continue
-                chosen.append((net, polarity))
-                reached &= literal_value
-                if reached == target or len(chosen) >= len(product) + 2:
-                    break
-            if reached != target:
-                return None, f"none, {len(chosen)} implied base nets leave the signature wider than the product's"
+            that it implies, each step taking the one that narrows the AND's
+            signature most and the nearest to the changed input among equals,
+            kept only if the solver proves the AND equal to the product."""
             definitions = []
             emitted = set()
             variables = set()
@@ -1854,6 +1852,57 @@ def main():
                 text = new_sim.smt(literal, "n", definitions, emitted, variables)
                 texts.append(text if polarity else f"(not {text})")
             new_text = texts[0] if len(texts) == 1 else f"(and {' '.join(texts)})"
+
+            # Random patterns seldom set a product that holds a whole address
+            # decode, so the signatures get a second half: patterns around
+            # one assignment that sets the product, each input of its cone
+            # flipped with a chance of 1/8 and the first pattern kept as is.
+            model = solve_model(new_text, definitions, variables, options.workdir, "implied_model",
+                                5 * options.solver_rlimit, options.guard_s)
+            if model is None:
+                return None, "none, the solver found no assignment that sets the product"
+
+            def near(key):
+                if key not in model:
+                    return random_value(key)
+                flips = random_value(f"near/a/{key}") & random_value(f"near/b/{key}") \
+                    & random_value(f"near/c/{key}") & ~1
+                return (MASK if model[key] else 0) ^ flips
+            near_base = Simulator(base, library, held, near)
+            near_new = Simulator(new, library, held, near)
+            whole = (1 << 2 * WIDTH) - 1
+
+            def wide(simulator, near_simulator, net, polarity):
+                value = simulator.signature(net) << WIDTH | near_simulator.signature(net)
+                return value if polarity else ~value & whole
+
+            target = whole
+            for literal, polarity in product:
+                target &= wide(new_sim, near_new, literal, polarity)
+            # A product that few patterns set is implied by nearly every
+            # net, and the greedy choice would only feed the solver noise
+            ones = bin(target).count("1")
+            if ones < IMPLIED_MIN_ONES:
+                return None, f"none, the product is 1 on only {ones} of {2 * WIDTH} simulation patterns"
+            candidates = []
+            for nets in by_signature.values():
+                for net in nets:
+                    if not net_position(net) or not (readable(net) or net in state_outputs) or not near_enough(net):
+                        continue
+                    for polarity in (True, False):
+                        value = wide(base_sim, near_base, net, polarity)
+                        if target & ~value == 0 and value != whole:
+                            candidates.append((distance(net_position(net), anchor), net, polarity, value))
+            chosen = []
+            reached = whole
+            while reached != target and len(chosen) < len(product) and candidates:
+                narrowest = min(candidates, key=lambda item: (bin(reached & item[3]).count("1"), item[0], item[1]))
+                if reached & narrowest[3] == reached:
+                    break
+                chosen.append((narrowest[1], narrowest[2]))
+                reached &= narrowest[3]
+            if reached != target:
+                return None, f"none, {len(chosen)} implied base nets leave the signature wider than the product's"
             texts = []
             for net, polarity in chosen:
                 text = base_sim.smt(net, "b", definitions, emitted, variables)
