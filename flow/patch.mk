@@ -143,13 +143,13 @@ patch-synth: patch-sources
 # CONE COMPARISON AND MAPPING
 $(PATCH_MAP)/inputs.stamp: FORCE
 	@scripts/stamp.sh $@ '$(PATCH_KINDS) $(PATCH_NET_PREFIX) $(PATCH_REVISION_BITS) $(PATCH_SOLVER_RLIMIT) $(SOLVER_VERSION) $(PATCH_MAP_SETTINGS)' \
-		$(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(PATCH_SYNTH) flow/patch_cones.py flow/patch_slack.tcl \
+		$(BASE_FINAL_DIR)/$(TOP).v $(BASE_FINAL_DIR)/$(TOP).def $(PATCH_SYNTH) flow/patch_cones.py flow/patch_slack.tcl \
 		$(wildcard $(PATCH_BINDING)) $(PATCH_SLACK_SPEF) $(FUNC_SDC) $(SLOW_LIBS) $(MACRO_LIBS)
 
 $(PATCH_MAP)/patch.tcl: $(PATCH_MAP)/inputs.stamp
 	rm -rf $(PATCH_MAP)/*.smt2 $(PATCH_MAP)/patch.rpt $@
 	@echo "cone comparison, log in $(PATCH_MAP)/patch.log"
-	@python3 flow/patch_cones.py --base $(FINAL_DIR)/$(TOP).v --new $(PATCH_SYNTH) --def $(FINAL_DIR)/$(TOP).def \
+	@python3 flow/patch_cones.py --base $(BASE_FINAL_DIR)/$(TOP).v --new $(PATCH_SYNTH) --def $(BASE_FINAL_DIR)/$(TOP).def \
 		$(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --lef ,$(GDS_LEFS)) \
 		--hold test_mode=0 --hold scan_en=0 --spare-prefix spare_ $(addprefix --spare-cell ,$(PATCH_KINDS)) \
 		--net-prefix $(PATCH_NET_PREFIX) $(addprefix --revision ,$(PATCH_REVISION_BITS)) \
@@ -171,14 +171,14 @@ patch-map: $(PATCH_MAP)/patch.tcl
 # holds every other net as fixed metal and routes the changed nets, whose
 # wiring is spliced into the connected DEF.
 $(PATCH)/layout.stamp: $(PATCH_MAP)/patch.tcl FORCE
-	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(FINAL_DIR)/$(TOP).odb $(PATCH_MAP)/patch.tcl $(FLOW_CONFIG) \
+	@scripts/stamp.sh $@ '$(LAYOUT_SETTINGS)' $(BASE_FINAL_DIR)/$(TOP).odb $(PATCH_MAP)/patch.tcl $(FLOW_CONFIG) \
 		flow/patch_config.tcl flow/patch_connect.tcl flow/patch_route.tcl flow/patch_splice.py
 
 $(PATCH_LAYOUT)/spliced.def: $(PATCH)/layout.stamp
 	rm -rf $(PATCH_LAYOUT)
 	mkdir -p $(PATCH_LAYOUT)
 	@echo "patch stage connect, log in $(PATCH_LAYOUT)/connect.log"
-	@$(PATCH_ENV) PATCH_BASE_DB=$(abspath $(FINAL_DIR))/$(TOP).odb PATCH_CONNECTIONS=$(abspath $(PATCH_MAP))/patch.tcl \
+	@$(PATCH_ENV) PATCH_BASE_DB=$(abspath $(BASE_FINAL_DIR))/$(TOP).odb PATCH_CONNECTIONS=$(abspath $(PATCH_MAP))/patch.tcl \
 		$(PNR) flow/patch_connect.tcl > $(PATCH_LAYOUT)/connect.log 2>&1 || { tail -n 30 $(PATCH_LAYOUT)/connect.log; exit 1; }
 	@echo "patch stage route, log in $(PATCH_LAYOUT)/route.log"
 	@$(PATCH_ENV) $(PNR) flow/patch_route.tcl > $(PATCH_LAYOUT)/route.log 2>&1 || { tail -n 30 $(PATCH_LAYOUT)/route.log; exit 1; }

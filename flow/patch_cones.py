@@ -2029,6 +2029,20 @@ def main():
                     move_load(item, source)
                     far.remove(item)
 
+    # A chain whose last buffer fell too far from its group to take a load
+    # is left without one, and goes again, back to its first buffer.
+    while True:
+        read = {source for cell in cells for _, source in cell[2]} | {source for _, _, source in reconnects}
+        unused = [index for index, cell in enumerate(cells) if cell[5] == "repeater" and cell[4] not in read]
+        if not unused:
+            break
+        for index in reversed(unused):
+            spare = cells[index][0]
+            repeaters[:] = [item for item in repeaters if item[0] != spare]
+            used.discard(spare)
+            free_by_kind["BUF"].append(spare)
+            del cells[index]
+
     # CLOCK AND SPARE GUARDS
     for spare, kind, inputs, output_pin, output, role in cells:
         cell = base.instances[spare][0]

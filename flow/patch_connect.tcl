@@ -217,17 +217,31 @@ foreach name $changed_nets {
 }
 
 # A changed net that lost a pin loses its wires. One that only gained
-# loads keeps them, and the routing stage adds a branch to each new load,
-# so that its wires on the held layers stay as they are.
+# loads keeps them where they reach above the patch's top layer, and the
+# routing stage adds a branch to each new load, so that its wires there
+# stay as they are. Below that it is routed again whole, which avoids the
+# crowded branch taps beside the register port.
 set unrouted 0
 set kept {}
 set removed_layers [dict create]
 set iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
+set top_level [[[ord::get_db_tech] findLayer $patch(top_layer)] getRoutingLevel]
+proc reaches_above {wire level} {
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $level} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach name $changed_nets {
   set net [$block findNet $name]
   set wire [$net getWire]
-  if {$wire ne "NULL" && ![dict exists $losing $name]} {
+  if {$wire ne "NULL" && ![dict exists $losing $name] && [reaches_above $wire $top_level]} {
     lappend kept [concat [list $name] [dict get $gained $name]]
     continue
   }

@@ -14,6 +14,16 @@ read_def $out/connected.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# Routing layers from the patch's bottom to its top layer
+set route_layers {}
+set lowest [[$tech findLayer $patch(bottom_layer)] getRoutingLevel]
+set highest [[$tech findLayer $patch(top_layer)] getRoutingLevel]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest} {
+    lappend route_layers [$layer getName]
+  }
+}
+
 set changed [dict create]
 set list [open $out/changed_nets.txt]
 foreach name [split [string trim [read $list]] "\n"] {
@@ -72,7 +82,7 @@ foreach net [$block getNets] {
     set best 0
     $iterator begin $wire
     while {[$iterator next $shape]} {
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ni [list $patch(bottom_layer) $patch(top_layer)]
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni $route_layers
           || max([$shape getDX], [$shape getDY]) < 4 * $tap_margin} {
         continue
       }
@@ -83,7 +93,7 @@ foreach net [$block getNets] {
       }
     }
     if {$tap eq ""} {
-      error "net $name has no old wire on $patch(bottom_layer) or $patch(top_layer) long enough to branch from"
+      error "net $name has no old wire on $route_layers long enough to branch from"
     }
     dict set taps $name $tap
   }
@@ -143,9 +153,9 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 # Nets left open or with router violations stop the stage. A changed net
 # with one pin is a revision tie left with its driver, which the connect
 # stage allowed, and has nothing to route.
-# Violations among the held old wires alone come from the tapped wire
-# missing in this session, where its via pads stand apart, and are left
-# to the rule checks of the spliced layout.
+# Violations among the held old wires alone, or between a branch and its
+# own net's old wire, come from the tapped wire standing apart in this
+# session, and are left to the rule checks of the spliced layout.
 set violations 0
 set tap_gaps 0
 if {[file exists $out/route_drc.rpt]} {
@@ -156,7 +166,12 @@ if {[file exists $out/route_drc.rpt]} {
       set kind $line
     } elseif {$kind ne "" && [string match "*srcs:*" $line]} {
       set sources [lrange [string trim $line] 1 end]
-      if {[llength $sources] > 0 && [llength [lsearch -all -inline -not -glob $sources "net:*_patch_old"]] == 0} {
+      # A branch against its own net's old wire, which stands apart here
+      # under another name, is one net after the splice.
+      set names [lsort -unique [lmap source $sources {regsub {_patch_old$} $source {}}]]
+      set old_wire [llength [lsearch -all -glob $sources "net:*_patch_old"]]
+      if {[llength $sources] > 0 && ([llength [lsearch -all -inline -not -glob $sources "net:*_patch_old"]] == 0
+          || ($old_wire > 0 && [llength $names] == 1))} {
         incr tap_gaps
       } else {
         incr violations
