@@ -50,7 +50,7 @@ endif
 # Spare kinds that the mapping may use, with their cells, and the prefix
 # of the patch's new nets
 PATCH_KINDS := INV=INVx2_ASAP7_75t_R NAND2=NAND2x1_ASAP7_75t_R NOR2=NOR2x1_ASAP7_75t_R XOR2=XOR2x1_ASAP7_75t_R \
-	BUF=BUFx2_ASAP7_75t_R SDFH=SDFHx1_ASAP7_75t_R
+	BUF=BUFx2_ASAP7_75t_R BUF4=BUFx4_ASAP7_75t_L SDFH=SDFHx1_ASAP7_75t_R
 PATCH_NET_PREFIX := patch_n
 
 # New registers of the change and the spare flops that take them

@@ -1977,6 +1977,22 @@ def main():
             reconnects[item[1]][2] = net
 
     repeaters = []
+    # A bound flop's x1 output drives one strong buffer beside it and
+    # nothing else, since on the square its own wires and loads gave it
+    # 0.47 ns of slew and 280 ps of delay into the selection's cycle.
+    for spare, (pin, base_output, _) in sorted(bound_nets.items()):
+        loads = loads_of(base_output)
+        if spare in CARRIED_SPARES or not loads:
+            continue
+        kind = "BUF4" if free_by_kind.get("BUF4") else "BUF"
+        buffer = take_spare(kind, centre(spare))
+        cell = base.instances[buffer][0]
+        output = new_net()
+        for item in loads:
+            move_load(item, output)
+        cells.append([buffer, kind, [[sorted(library[cell]["inputs"])[0], base_output]],
+                      sorted(library[cell]["outputs"])[0], output, "repeater"])
+        repeaters.append((buffer, base_output, output, centre(spare), distance(centre(spare), centre(buffer))))
     new_nets = [(cell[4], centre(cell[0])) for cell in cells]
     # A base net that gains a far load is treated alike from its driver,
     # since its first buffer keeps the new branch off the base driver's
