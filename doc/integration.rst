@@ -9,12 +9,98 @@ square slot with the PCIe controller to its south and the fabric to its
 north. Their ports and behaviour are in the document "Write ordering unit
 interface", and the design in the document "Write ordering unit design
 specification". These notes give what the chip needs to place, connect,
-power, clock and time each of them. The sections after "Release 1.5" are
+power, clock and time each of them. Section "Release 1.5.1" gives the
+metal-only revision of both, and the sections after "Release 1.5" are
 about ``wou``.
 
 The figures come from run r16, which signs off release 1.3, built by the
 flow at commit 8a873e6. The hand-off views were built from that layout, and
 the checks named below were run on it.
+
+Release 1.5.1
+=============
+
+Release 1.5.1 adds CTRL.flag_hold (document "Write ordering unit
+interface", section "Flag release hold") to both products as a
+metal-only revision of each product's release 1.5 layout. For the chip:
+
+- The base layers, outline, pins, pin order, abstract and clock tree are
+  release 1.5's (the sign-off's ``frozen`` check against each product's
+  release 1.5 layout). A chip that holds a release 1.5 part takes 1.5.1
+  by new masks M1 to M6 and V1 to V5 (11 of 42 layers). V6, M7 with its
+  clock trunks and reserved tracks, and the M8 and M9 supply keep their
+  masks.
+- The ID reads 0x574F5521 on both products.
+- The spare-cell list of the hand-off marks the cells that the patch
+  used: 44 in ``wou`` and 35 in ``wou_square``, among them one spare flop
+  each, which carries the hold and is on no scan chain. The scan chains
+  and their definitions are release 1.5's.
+- The hand-off views are built from each patched layout (``make
+  signoff-patch``, under ``build/patch/handoff`` and
+  ``build/wou_square/patch/handoff``).
+
+Timing model of 1.5.1
+---------------------
+
+The patched database is read back from the spliced DEF, and a database
+read from DEF extracts 25 to 30% less wire resistance on the same wires
+than the router's database that built release 1.5's models. So the 1.5.1
+models are faster than 1.5's at nearly every port, although no port net
+changed. Against models built the same way from release 1.5's DEF, the
+patch itself moves the ports as follows (SS and FF, ps, largest change of
+any table of the interface, ``views/model_moves.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - 1.5 to 1.5.1, ``wou``
+     - patch alone, ``wou``
+     - 1.5 to 1.5.1, ``wou_square``
+     - patch alone, ``wou_square``
+   * - ``s_axi_`` input constraints
+     - +11.7 / -15.0
+     - +1.0 / -0.9
+     - +11.1 / -14.0
+     - below 0.1
+   * - ``s_axi_`` clock to output
+     - -19.7
+     - -0.3
+     - -17.7
+     - below 0.1
+   * - ``m0_axi_`` to ``m3_axi_`` input constraints
+     - +13.3 / -14.9
+     - +1.2
+     - +11.6 / -14.1
+     - +0.9 / -0.7
+   * - ``m0_axi_`` to ``m3_axi_`` clock to output
+     - -127.2
+     - +1.7
+     - -135.6
+     - -1.3
+   * - ``reg_`` input constraints
+     - -2.3
+     - below 0.1
+     - -6.2 / +3.1
+     - +0.2
+   * - ``reg_`` clock to output
+     - -6.1
+     - +0.5
+     - -140.9
+     - +0.9
+   * - ``clk`` minimum period
+     - +10.4
+     - +18.9
+     - -4.8
+     - below 0.1
+
+Every move of the patch alone above 2 ps is ``wou``'s minimum period,
+which follows the scheduler's paths through the hold (+18.9 ps at SS).
+Every other move above 2 ps comes from the database (run record r22). We
+have not determined which of the two extractions is the closer one. Each
+model agrees with the flat timing of its own layout within 0.7 ps (``make
+model-compare``), and the sign-off times both releases with its own
+extraction.
 
 Release 1.5
 ===========

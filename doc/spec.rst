@@ -1357,7 +1357,10 @@ also take the hold. After the insertion every point of the release
 scheduler and the register port must be proved equal, with ten times the
 solver's steps where needed, or the stage stops. A base net that loses a
 pin loses its wiring and is routed again, so a net that uses a held layer
-cannot take part.
+cannot take part. The patch holds V6 and the layers above, because the
+eligibility's early nets, where the hold costs no slack, run on M5 and
+M6. Held from V4, the insertion fell on late nets and missed setup by
+6.8 ps (run r22).
 
 The points left, the flop's input and the readback, are written as the
 base function ANDed (or ORed) with the terms that it does not imply, each
@@ -1368,7 +1371,10 @@ in the polarity that needs fewer cells at each node, and each gate takes
 the free spare of its kind nearest to the mean place of its sources and
 its load. A new net whose load lies more than 40 um from its driver gets
 spare buffers (BUFx2) from clusters along the way, because the x1 and x2
-spares give slow edges on longer wires of M2 and M3 alone.
+spares give slow edges on longer wires. A base net that gains such a load
+gets them too, from its driver on, and a bound flop drives one spare
+BUFx4 beside it and nothing else, since its x1 output gave 0.47 ns of
+slew on the square (run r22).
 
 A spare is free only while every input but its clock is on its cluster's
 tie net and its output has no load. Every other spare is left out of the
@@ -1385,13 +1391,14 @@ Connection and routing
   cluster's tie net to the patch's nets, joins their outputs and moves the
   changed inputs and the inserted loads. No cell is added, removed, moved
   or resized, the spare cells keep FIRM placement and dont_touch, and no
-  clock net changes. A net that loses a pin loses its wires. A net that
-  only gains loads keeps its wiring and gets a branch to it, because many
-  nets that a patch reads (``core_wdata[1]``, the core reset) use M5 and
-  above.
+  clock net changes. A net that loses a pin loses its wires, up to M6. A
+  net that only gains loads keeps its wiring where that reaches above M4
+  and gets a branch to it, because many nets that a patch reads (the core
+  reset among them) run high and far, and is routed again whole
+  otherwise.
 - ``flow/patch_route.tcl`` reads that DEF in a scratch session, turns every
   other net into a special net with its wires as fixed special shapes, and
-  routes the changed nets on M2 and M3 alone. The router would otherwise
+  routes the changed nets on M2 to M4. The router would otherwise
   rip up and move neighbouring wires, and fixed wire types or dont_touch do
   not stop it.
 - ``flow/patch_splice.py`` puts the changed nets' new wiring into the
