@@ -11,6 +11,57 @@ run records give the reasons and full reports behind each change. The
 ID that each release reads is listed in the document "Write ordering unit
 interface", section "Identification".
 
+Release 1.5.1
+=============
+
+Release 1.5.1 adds CTRL.flag_hold (bit 1): while it is set, no
+flag-class write is dispatched to the fabric, and everything else goes on,
+so a driver can quiesce the consumers of its notifications without
+stopping data. The document "Write ordering unit interface", section
+"Flag release hold", gives its outcome in each case. The ID reads
+0x574F5521 on both products (metal revision 1). Both products take the
+change as one metal-only revision of their own release 1.5 base layers,
+from the patches in ``eco/`` and the patch stages (``make
+signoff-patch``). The committed RTL, bench and layout scripts still build
+release 1.5.
+
+Verdict (run record r24, commit 40fbf6c, on run r21's clean release 1.5
+build): ``signoff/wou_eco.toml`` SIGNOFF PASS with 30 checks (``--record``, record not applicable while it writes), and ``signoff/wou_square_eco.toml`` SIGNOFF PASS with 31 checks in its release run (``--release``, record 23 of 23). ``wou`` had no separate release run (run record r24). Every own check and ``make model-compare`` passed on
+both patched layouts, and ``patch-base-check`` held both release 1.5
+bases to their checksums.
+
+Figures against release 1.5 (``wou`` / ``wou_square``): setup at SS +12.2
+/ +38.4 ps (+25.4 / +39.4; ``wou``'s worst path now runs through an
+inserted gate of the scheduler), hold at FF +5.2 / +7.8 ps and in shift
++5.2 / +6.5 ps (unchanged), skew and insertion unchanged (no clock net
+touched), SLVT 7.1 / 7.8%, rules 0, 0, 0, bench 1000 / 1000 beats per
+1,000 cycles, flag release 8 cycles, mutants 28 of 30 and 20 of 20. The
+patch uses 44 spare cells in ``wou`` and 35 in ``wou_square``, and changes
+11 of 42 mask layers (M1 to M6, V1 to V5) on each.
+
+Rebuild: on a checkout of the release's commit, ``make -j2 signoff``
+(release 1.5 of both products) and then ``make -j2 signoff-patch``.
+
+What changed:
+
+- ``eco/rtl.patch``: the hold register in the register port, the gate on
+  each port's eligibility in the release scheduler, the readback, metal
+  revision 1. ``eco/bench.patch``: seven cases of the hold after the run
+  ``+test=registers``, and that test's expected CTRL values with bit 1 in
+  use.
+- The patch stages bind the new register to a named spare flop
+  (``eco/binding_*.txt``), insert the hold on base nets of the scheduler
+  chosen by slack, map the rest with spare SDFH and BUF cells besides the
+  gates, buffer long nets, keep a free list that leaves out used spares,
+  and serve both products, each in its own folder with its own base
+  checksums and patch configuration.
+- The patch holds V6 and the layers above. The new wires use M2 and M3,
+  and base nets that lose a pin lose their old wiring up to M6.
+- The interface document now says that at a stalled port three dispatched
+  flags can still take their AW handshake after the hold, and that at the
+  flag store's limit only a flag-class write, with the writes behind it,
+  is held at the host.
+
 Release 1.5
 ===========
 

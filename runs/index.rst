@@ -235,3 +235,35 @@ file named in the first column.
      - 0
      - ``wou`` 10,870, ``wou_square`` 10,846
      - ``wou`` 62,300, ``wou_square`` 62,018
+   * - r22 flag hold patch
+     - 40fbf6c
+     - metal-only patch of both products, hand-off views, own checks (trials
+       1 to 7 to timing or mapping only)
+     - ``wou`` +12.2, ``wou_square`` +38.4
+     - 0
+     - ``wou`` +5.2, ``wou_square`` +6.5
+     - not run (patch routing only)
+     - 0
+     - ``wou`` 10,870, ``wou_square`` 10,846 (no cell added)
+     - ``wou`` 62,300, ``wou_square`` 62,018
+   * - r23 second spin
+     - 40fbf6c
+     - metal revision 2 on both 1.5.1 layouts, ``equiv`` and ``frozen``
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - r24 release 1.5.1
+     - 40fbf6c
+     - ``wou`` sign-off PASS (30 checks, ``--record``); ``wou_square`` release run PASS (31 checks)
+     - ``wou`` +12.2, ``wou_square`` +38.4
+     - 0
+     - ``wou`` +5.2, ``wou_square`` +6.5
+     -
+     - 0
+     - as r22
+     - as r22
+
