@@ -44,7 +44,7 @@
    endtask
  
    // CORE RESET ALONE
-@@ -2067,6 +2068,672 @@
+@@ -2067,6 +2068,739 @@
      end
    endtask
  
@@ -672,15 +672,81 @@
 +    hold_finish();
 +  endtask
 +
++  // Under the hold the store fills with three chains between a few flags of complete streams.
++  // Each chain is a head flag behind an unanswered bulk write of its stream and 14 more flags
++  // of that stream. At the clear only the complete flags leave. The chains follow once their
++  // bulk writes are answered, each stream's flags in arrival order as the model checks. Each
++  // round shifts the chains by one store entry.
++  task automatic hold_chains();
++    host_write flags [$];
++    hold_start("chains", 6000);
++    b_latency_min = 5;
++    b_latency_max = 40;
++    for (int round = 0; round < 3; round++) begin
++      int base;
++      logic [31:0] value;
++      host_write bulk [$];
++      host_write complete [$];
++      host_write chains [$];
++      base = int'(below(512));
++      hold_set(4'h0);
++      for (int i = 0; i < 2 - round; i++) begin
++        complete.push_back(flag_write((base + 3 + i) % 512, int'(below(4)), 1 + int'(below(2))));
++        send(complete[$]);
++      end
++      for (int chain = 0; chain < 3; chain++) begin
++        bulk.push_back(held_bulk((base + chain) % 512, int'(below(4))));
++        send(bulk[$]);
++        for (int k = 0; k < 15; k++) begin
++          chains.push_back(flag_write((base + chain) % 512, int'(below(4)), 1 + int'(below(2))));
++          send(chains[$]);
++        end
++      end
++      for (int i = 0; i < 8; i++) begin
++        complete.push_back(flag_write((base + 9 + i) % 512, i % 4, 1 + int'(below(2))));
++        send(complete[$]);
++      end
++      foreach (chains[i])
++        wait_until_sent(chains[i], 2000);
++      foreach (bulk[i])
++        wait_on_fabric(bulk[i], 1000);
++      wait_edges(20);
++      if (left_count(complete) != 0 || left_count(chains) != 0)
++        fail($sformatf("chains under the hold: %0d complete flags and %0d chain flags left before the clear",
++                       left_count(complete), left_count(chains)));
++      reg_read(REG_OCCUPANCY, value);
++      if (int'(value[14:8]) != complete.size() + chains.size())
++        fail($sformatf("chains under the hold: OCCUPANCY 0x%08h with %0d flags parked", value, complete.size() + chains.size()));
++
++      // the clear releases the complete flags alone
++      hold_clear();
++      wait_left(complete, 400, "complete flags ahead of chains");
++      wait_edges(40);
++      if (left_count(chains) != 0)
++        fail($sformatf("chains after the clear: %0d flags left with their heads' bulk writes unanswered", left_count(chains)));
++
++      foreach (bulk[i])
++        release_all(bulk[i], edge_count + 2);
++      wait_left(chains, 1000, "chains after their bulk writes");
++      drain(2000);
++      foreach (complete[i])
++        flags.push_back(complete[i]);
++      foreach (chains[i])
++        flags.push_back(chains[i]);
++    end
++    check_hold_windows(flags, "chains under the hold");
++    hold_finish();
++  endtask
++
 +  // HOLD CASES IN SEQUENCE
-+  // +case=NAME runs one case alone, otherwise all seven run one after another.
++  // +case=NAME runs one case alone, otherwise all of them run one after another.
 +  task automatic run_hold_cases();
 +    string only;
 +    string names [$];
 +    bit found;
 +    if (!$value$plusargs("case=%s", only))
 +      only = "";
-+    names = {"idle", "stalled", "lone", "store", "limit", "reset", "ctrl"};
++    names = {"idle", "stalled", "lone", "store", "limit", "reset", "ctrl", "chains"};
 +    found = 1'b0;
 +    foreach (names[i]) begin
 +      if (only != "" && only != names[i])
@@ -694,6 +760,7 @@
 +        "limit":   hold_limit();
 +        "reset":   hold_reset();
 +        "ctrl":    hold_ctrl();
++        "chains":  hold_chains();
 +      endcase
 +    end
 +    if (!found)
@@ -717,7 +784,7 @@
    // RUN SELECTION
    initial begin
      #(0.01);
-@@ -2082,6 +2749,7 @@
+@@ -2082,6 +2816,7 @@
        "reset_reg":    begin watchdog_edges = 60000;  run_reset_reg();    end
        "reset_both":   begin watchdog_edges = 40000;  run_reset_both();   end
        "idle_b":       begin watchdog_edges = 10000;  run_idle_b();       end
