@@ -35,8 +35,8 @@ unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
-# The scan inputs have no delay in the functional constraints. The layout
-# gives them the shift mode's minimum of 0 against the main clock's mean
-# arrival, so that hold repair also covers each scan_in pin's path to the
-# first flop of its chain.
+# The functional constraints give the scan inputs 470 ps maximum and 0
+# minimum. The layout states the minimum again, shift mode's 0 against the
+# main clock's mean arrival, so that hold repair also covers each scan_in
+# pin's path to the first flop of its chain.
 set_input_delay {*}[at_mean_arrival [lindex $scan(clock_ports) 0]] -min 0 [get_ports scan_in*]

@@ -16,8 +16,9 @@ set report [open $out/overlay.rpt w]
 # changed or relaxed.
 
 # RULE 1 CLOCK LAYERS
-# Clock nets above the leaf level are routed on these layers by the clock
-# tree stage, with non-default rules. Nothing is built here.
+# Clock nets above the leaf level are routed on these layers, which the
+# clock tree and routing stages set as the clock layers. The tree is built
+# without non-default rules. Nothing is built here.
 puts $report "rule 1: clock nets above the leaf level on $overlay(clock_layers)"
 
 # RULE 2 PADDING
