@@ -205,8 +205,8 @@ early-place: $(PLACED_DEF) $(MACRO_POWER_LIBS)
 
 early: $(if $(PLACED_DEF),early-place,early-synth)
 
-# The whole sign-off of the current release, 1.5: both products from one
-# synthesis. For each product, the layout, the
+# The whole sign-off of the base layers, release 1.5: both products from
+# one synthesis. For each product, the layout, the
 # hand-off views, the sign-off command, whose planted faults read the views
 # too, the project's own checks and the model comparison. Every part runs
 # even when an earlier one fails, and the target fails if any did.
@@ -232,12 +232,12 @@ signoff-product: $(MACRO_POWER_LIBS)
 	$(MAKE) handoff || status=1; \
 	mkdir -p $(SIGNOFF_RUN_DIR); \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_DIR) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) SPIN=1 own-checks || status=1; \
 	$(MAKE) model-compare || status=1; \
 	exit $$status
 
-# A metal-only change on the current release, from patches in eco/, on
-# both products: for each, the base layout, the patch with its checks, the
+# The metal-only changes on the base layers, from patches in eco/, on both
+# products: for each, the base layouts, the patch with its checks, the
 # hand-off views of the patched layout, the sign-off command on the
 # product's patch configuration, and the own checks and model comparison
 # on the patched layout. The patched sources and their synthesis are

@@ -25,13 +25,13 @@ PATCH_CONFIG := signoff/$(PRODUCT)_eco.toml
 PATCH_BASE_SUMS := eco/base.sha256
 PATCH_BASE_TARGET := final
 
-# SECOND SPIN
-# SPIN=2 takes the first patch's layout as its base, held to checksums of
-# its own in the same file, and adds a change that only raises the metal
-# revision once more. It shows that a patched layout can be patched again,
-# and is not released. Its sign-off runs the patch configuration with
-# patch=patch2 and base=patch/flow.
-SPIN ?= 1
+# METAL REVISION 2
+# Release 1.5.2 is a second metal-only change, on the first patch's layout
+# (release 1.5.1), which is held to checksums of its own in the same file.
+# Its patches are applied after the first ones. SPIN=1 builds release
+# 1.5.1 alone, as the base of release 1.5.2. Each spin has its own folders,
+# and the patch configurations in signoff/ serve the current release.
+SPIN ?= 2
 ifeq ($(SPIN),2)
 PATCH := $(PRODUCT_BUILD)/patch2
 PATCH_SHARED := $(BUILD)/patch2
@@ -43,8 +43,9 @@ PATCH_MAP := $(PATCH)/map
 PATCH_LAYOUT := $(PATCH)/layout
 PATCH_FINAL_DIR := $(PATCH_FLOW)/final
 BASE_FINAL_DIR := $(PRODUCT_BUILD)/patch/flow/final
-PATCH_FILES += tests/cases/metal_revision_2.patch tests/cases/metal_revision_2_bench.patch
-PATCH_BASE_TARGET := SPIN=1 patch-final
+PATCH_FILES += eco/rtl_2.patch eco/bench_2.patch
+PATCH_BASE_TARGET := SPIN=1 patch
+PATCH_SYNTH_FIRST := SPIN=1 patch-synth
 endif
 
 # Spare kinds that the mapping may use, with their cells, and the prefix
@@ -138,6 +139,7 @@ patch-sources: $(PATCH_SRC)/design.json
 # SYNTHESIS
 # The patched copy goes through the same synthesis as the base.
 patch-synth: patch-sources
+	$(if $(PATCH_SYNTH_FIRST),@$(MAKE) --no-print-directory $(PATCH_SYNTH_FIRST))
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(PATCH_SYNTH_DIR) DESIGN_JSON=$(PATCH_SRC)/design.json
 
 # CONE COMPARISON AND MAPPING

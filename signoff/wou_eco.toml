@@ -3,11 +3,9 @@ name = "wou-eco"
 design = "build/$patch/src/design.json"
 patience = 3
 
-# The second spin, which is not released, sets patch = "patch2" and
-# base = "patch/flow": the first patch's layout is then the base.
 [vars]
-patch = "patch"
-base = "flow"
+patch = "patch2"
+base = "patch/flow"
 
 [files]
 synth = "build/$patch/flow/synth/wou.v"
@@ -18,7 +16,7 @@ gds = "build/$patch/flow/final/wou.gds"
 start = "build/$base/final/wou.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change of the product's release 1.5 layout: spare cells are connected, loads of base nets move to spare gates, the revision step moves a bit's load to its other tie cell, and only the nets whose pins changed are routed again; new wires use M2 and M3, a base net that loses a pin loses its old wiring up to M6, and one that only gains a load keeps it, so V6 and the layers above stay as they are"
+reason = "a metal-only change of the product's release 1.5.1 layout: spare cells are connected, loads of base nets move to spare gates, the revision step moves a bit's load to its other tie cell, and only the nets whose pins changed are routed again; new wires use M2 and M3, a base net that loses a pin loses its old wiring up to M6, and one that only gains a load keeps it, so V6 and the layers above stay as they are"
 
 [[mode]]
 name = "func"
@@ -131,97 +129,97 @@ needs = [
 
 [[fault]]
 name = "rules_clock_trunk_on_m2"
-build = "make -f tests/faults/faults.mk plant-rule_clock_layer THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
-command = "make check-rules-count THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+build = "make -f tests/faults/faults.mk plant-rule_clock_layer THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
+command = "make check-rules-count THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
 says = "rule 1: 1"
-needs = ["build/patch/flow/final/wou.odb"]
+needs = ["build/patch2/flow/final/wou.odb"]
 
 [[fault]]
 name = "rules_flop_without_padding"
-build = "make -f tests/faults/faults.mk plant-rule_padding THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
-command = "make check-rules-count THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+build = "make -f tests/faults/faults.mk plant-rule_padding THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
+command = "make check-rules-count THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
 says = "rule 2: 1"
-needs = ["build/patch/flow/final/wou.odb"]
+needs = ["build/patch2/flow/final/wou.odb"]
 
 [[fault]]
 name = "rules_wire_on_reserved_track"
-build = "make -f tests/faults/faults.mk plant-rule_reserved_track THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
-command = "make check-rules-count THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+build = "make -f tests/faults/faults.mk plant-rule_reserved_track THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
+command = "make check-rules-count THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
 says = "rule 3: 1"
-needs = ["build/patch/flow/final/wou.odb"]
+needs = ["build/patch2/flow/final/wou.odb"]
 
 [[fault]]
 name = "clock_tree_slow_leaf"
-build = "make -f tests/faults/faults.mk plant-clock_leaf_delay THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
-command = "make check-clock-tree THREADS=4 CLOCK_PARASITICS=handoff FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+build = "make -f tests/faults/faults.mk plant-clock_leaf_delay THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
+command = "make check-clock-tree THREADS=4 CLOCK_PARASITICS=handoff FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
 says = "FAIL func SS clk registers: skew"
-needs = ["build/patch/flow/final/wou.odb", "build/patch/flow/final/wou.def"]
+needs = ["build/patch2/flow/final/wou.odb", "build/patch2/flow/final/wou.def"]
 
 [[fault]]
 name = "slvt_swapped_en_masse"
-build = "make -f tests/faults/faults.mk plant-slvt_swap THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
-command = "make check-slvt THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+build = "make -f tests/faults/faults.mk plant-slvt_swap THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
+command = "make check-slvt THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
 says = "FAIL SLVT share"
-needs = ["build/patch/flow/final/wou.odb", "build/patch/flow/final/wou.def"]
+needs = ["build/patch2/flow/final/wou.odb", "build/patch2/flow/final/wou.def"]
 
 [[fault]]
 name = "density_west_band_crowded"
-build = "make -f tests/faults/faults.mk plant-density_shift THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
-command = "make check-density THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+build = "make -f tests/faults/faults.mk plant-density_shift THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
+command = "make check-density THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
 says = "FAIL density over 65.0% in west_band"
-needs = ["build/patch/flow/final/wou.odb", "build/patch/flow/final/wou.def"]
+needs = ["build/patch2/flow/final/wou.odb", "build/patch2/flow/final/wou.def"]
 
 [[fault]]
 name = "clock_path_slew_unmeasured"
 patch = "tests/faults/clock_path_slew.patch"
-command = "make check-clock-slew THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+command = "make check-clock-slew THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
 says = "FAIL a clock-path slew limit is set"
 
 [[fault]]
 name = "reset_x_awvalid_without_reset"
 patch = "tests/faults/awvalid_reset.patch"
-command = "make patch-sources && make reset-x THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+command = "make patch-sources && make reset-x THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
 says = "X FAIL m0_axi_awvalid unknown"
-needs = ["build/patch/flow/synth/wou.v"]
+needs = ["build/patch2/flow/synth/wou.v"]
 
 [[fault]]
 name = "scan_shift_inputs_swapped"
-build = "tclsh tests/faults/scan_swap.tcl build/patch/flow/final/wou.v"
-command = "make scan-shift THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+build = "tclsh tests/faults/scan_swap.tcl build/patch2/flow/final/wou.v"
+command = "make scan-shift THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
 says = "chains failed"
-needs = ["build/patch/flow/final/wou.v", "build/patch/flow/final/wou_scan.stil"]
+needs = ["build/patch2/flow/final/wou.v", "build/patch2/flow/final/wou_scan.stil"]
 
 [[fault]]
 name = "reset_x_final_scan_out_ungated"
-build = "tclsh tests/faults/scan_out_ungated.tcl build/patch/flow/final/wou.v"
-command = "make reset-x-final THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+build = "tclsh tests/faults/scan_out_ungated.tcl build/patch2/flow/final/wou.v"
+command = "make reset-x-final THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
 says = "X FAIL scan_out unknown"
-needs = ["build/patch/flow/final/wou.v"]
+needs = ["build/patch2/flow/final/wou.v"]
 
 [[fault]]
 name = "abstract_reserved_tracks_blocked"
-build = "tclsh tests/faults/lef_blocked.tcl build/patch/handoff/wou.lef"
-command = "make check-lef THREADS=4 FLOW=build/patch/flow CHECKS_OUT=build/patch/checks SIGNOFF_OUT=build/patch/signoff HANDOFF_DIR=build/patch/handoff CHECK_LEF=build/patch/handoff/wou.lef DESIGN_JSON=build/patch/src/design.json"
+build = "tclsh tests/faults/lef_blocked.tcl build/patch2/handoff/wou.lef"
+command = "make check-lef THREADS=4 FLOW=build/patch2/flow CHECKS_OUT=build/patch2/checks SIGNOFF_OUT=build/patch2/signoff HANDOFF_DIR=build/patch2/handoff CHECK_LEF=build/patch2/handoff/wou.lef DESIGN_JSON=build/patch2/src/design.json"
 says = "FAIL M6: 914 of 914 reserved tracks blocked"
-needs = ["build/patch/handoff/wou.lef", "build/patch/flow/final/wou.def"]
+needs = ["build/patch2/handoff/wou.lef", "build/patch2/flow/final/wou.def"]
 
 [[fault]]
 name = "patch_base_not_release"
-build = "sh -c 'echo \"// planted\" >> build/flow/final/wou.v'"
+build = "sh -c 'echo \"// planted\" >> build/patch/flow/final/wou.v'"
 command = "make patch-base-check THREADS=4"
 says = "FAIL the base is not the released layout"
-needs = ["build/flow/final/wou.v", "build/flow/final/wou.def"]
+needs = ["build/patch/flow/final/wou.v", "build/patch/flow/final/wou.def"]
 
 [[fault]]
 name = "patch_gate_layer_changed"
 build = "make plant-gds_base_layer THREADS=4"
-command = "make check-mask-layers THREADS=4 CHECKS_OUT=build/patch/checks"
+command = "make check-mask-layers THREADS=4 CHECKS_OUT=build/patch2/checks"
 says = "FAIL layers below M1 differ: Gate drawing 7/0"
-needs = ["build/flow/final/wou.gds", "build/patch/flow/final/wou.gds"]
+needs = ["build/patch/flow/final/wou.gds", "build/patch2/flow/final/wou.gds"]
 
 [[fault]]
 name = "patch_held_net_moved"
 build = "make plant-held_net_moved THREADS=4"
-command = "make check-held-wiring THREADS=4 CHECKS_OUT=build/patch/checks"
+command = "make check-held-wiring THREADS=4 CHECKS_OUT=build/patch2/checks"
 says = "FAIL held nets with changed wiring: 1"
-needs = ["build/flow/final/wou.def", "build/patch/flow/final/wou.def"]
+needs = ["build/patch/flow/final/wou.def", "build/patch2/flow/final/wou.def"]
