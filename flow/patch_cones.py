@@ -1386,6 +1386,25 @@ def main():
         for net in list(base.driver) + base.inputs:
             if readable(net) and base.driver.get(net, (None,))[0] not in bound_nets:
                 base_signature[net] = base_sim.signature(net)
+
+    # Only nets that feed a point still apart may take an insertion. A bound
+    # register that an earlier patch already gated in feeds none, while
+    # another change of the same patch is mapped on its own.
+    apart_cone = set()
+    stack = [new_points[key] for key in before]
+    while stack:
+        net = stack.pop()
+        if net in apart_cone:
+            continue
+        apart_cone.add(net)
+        instance, _ = new.driver.get(net, (None, None))
+        if instance is None:
+            continue
+        cell, connections = new.instances[instance]
+        if library.get(cell, {}).get("kind") != "comb":
+            continue
+        stack.extend(input_net for pin, input_net in connections.items()
+                     if input_net is not None and pin not in library[cell]["outputs"])
     for spare, (_, base_output, new_output) in sorted(bound_nets.items()):
         register_value = new_sim.signature(new_output)
         if new_sim.cut_key(spare, new.driver[new_output][1])[1]:
@@ -1412,7 +1431,8 @@ def main():
                     value = new_sim.signature(output)
                     open_part = value & open_mask
                     matches = []
-                    if value & register_value in (0, register_value) and open_part not in (0, open_mask):
+                    if output in apart_cone and value & register_value in (0, register_value) \
+                            and open_part not in (0, open_mask):
                         matches = masked.get(open_part, [])
                     if not matches:
                         queue.append(output)
