@@ -935,7 +935,7 @@ Each is synchronized inside on its own clock.
      - asserted with the register-port master
    * - both at power-up
      - each its own minimum, with both clocks running
-     - released in any order
+     - asserted together, released in any order
 
 The ``rst_n`` rule matters, because the fabric tags restart after a core
 reset. An old B for a reused tag would complete a new write and could

@@ -877,6 +877,8 @@ fields.
      - 0x574F5520
    * - 1.5.1 (both products)
      - 0x574F5521
+   * - 1.5.2 (both products)
+     - 0x574F5522
 
 Software tells releases apart by the base revision. ID[7:4] of 2 or more
 means release 1.4 or a later one. An ID of 0x574F5501 means one of
@@ -939,9 +941,9 @@ A core reset asserted while STATUS.idle reads 1 loses none of these,
 because nothing is then held in the unit.
 
 The minimum lengths cover the synchronizers and every pipeline that the
-reset must clear. The core reset is longer than four ``reg_clk`` cycles plus
-the synchronizer depth, so an acknowledged register transfer finishes its
-return to zero while the core is in reset.
+reset must clear. At power-up both resets must be asserted together, so that
+the register-port reset has cleared any request before the core leaves
+reset.
 
 After ``rst_n`` rises, ``s_axi_awready`` and ``s_axi_wready`` rise no
 earlier than edge 128 and no later than edge 140 after the first edge that
@@ -949,12 +951,15 @@ samples ``rst_n`` high. ``mP_axi_bready`` may stay low until then. An AW or W
 offered in the first cycle after the release is held until then and then
 accepted.
 
-A core reset alone does not disturb the register port. A transfer that was
-already acknowledged completes normally. A request not yet acknowledged is
-served after the core leaves reset, on the reset register values. A
-register-port reset alone never changes a core register or counter, and the
-core finishes any access that it had started. A transfer cut by
-``reg_rst_n`` never gets its ``reg_ack`` and must be started again.
+A core reset alone does not disturb the register port, whatever the
+master's timing within the four-phase handshake. A transfer acknowledged
+before or during the reset keeps ``reg_ack`` high until the master lowers
+``reg_req``, in the reset or after it, and is performed exactly once. A
+request not yet acknowledged is served after the core leaves reset, on the
+reset register values. A register-port reset alone never changes a core
+register or counter, and the core finishes any access that it had started.
+A transfer cut by ``reg_rst_n`` never gets its ``reg_ack`` and must be
+started again.
 
 ``rst_n`` must be asserted only together with a reset of the host
 controller's write channels and of the fabric ports' write channels that
@@ -973,8 +978,9 @@ Square derivative
 From release 1.5 the unit also comes as ``wou_square``, a second layout of
 the same synthesized netlist for a square slot. Everything else in this
 document holds for both products: the function, the ports and their
-widths, the registers, the ID (0x574F5520 in release 1.5 and 0x574F5521 in release 1.5.1), the clocks, the
-port budgets and the resets. The square's base layers are new, but its ID
+widths, the registers, the ID (0x574F5520 in release 1.5, 0x574F5521 in
+release 1.5.1 and 0x574F5522 in release 1.5.2), the clocks, the port
+budgets and the resets. The square's base layers are new, but its ID
 keeps release 1.4's base revision, because its RTL and netlist are release
 1.4's. Software cannot tell the products apart from the unit's registers,
 and the chip's own ID does that. Each layout counts

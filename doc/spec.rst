@@ -664,14 +664,34 @@ written since the reset.
      - derivation
    * - ``rst_n``
      - 32 ``clk`` cycles
-     - a pending register acknowledge takes up to 4 ``reg_clk`` cycles
-       (20 ns, or 20 ``clk`` cycles at 1 GHz) plus the synchronizer depth
-       of 3 cycles, 23 cycles in all, and the other 9 are margin
+     - 3 cycles for the core's own logic and 23 for the register port's
+       request at power-up, as derived below, and the other 9 are margin
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - the core must see the request fall (3 ``clk`` cycles), finish its
        access and lower the acknowledge, which takes 3 ``reg_clk`` cycles to
        come back
+
+Every flop of the core that has a reset is reset synchronously to a
+constant, so one cycle of ``reset`` clears it. Two things need a second
+cycle. The decrement stage of the flag counters in ``wou_release`` has no
+reset and holds the decrement of the cycle before the reset, and a second
+cycle empties it, so that no decrement from before the reset lands on an
+entry after it. ``reset_early`` must also be high at the first edge of
+``reset``, so that no ready or valid output is high at the edge that resets
+the logic behind it. The synchronizer delays the reset by 3 cycles at both
+ends and so does not shorten it, but a falling pin can lose its first sample
+to metastability. Three cycles at the pin therefore cover the core.
+
+A core reset alone takes no bound from the register port, because the
+acknowledge keeps its state through the reset (section "Register port
+crossing"). At power-up the request synchronizer and the acknowledge have no
+defined value, and the core must stay in reset until the register-port reset
+has cleared the request and the core has synchronized it. Otherwise the core
+can start an access from the power-up contents of the holding registers,
+which may write CTRL. With both resets asserted together, the request is
+cleared at the fourth ``reg_clk`` edge at the latest (20 ns, or 20 ``clk``
+cycles at 1 GHz), plus the synchronizer depth of 3 cycles, 23 in all.
 
 ``rst_n`` is asserted only together with a reset of the host controller's
 write channels and of the fabric ports' write channels that discards every
@@ -690,10 +710,16 @@ sees the acknowledge low. The data therefore never change while the other
 side samples them, even across a reset of one domain.
 
 The core's acknowledge flop is not cleared by the core reset. In reset it
-may fall with the synchronized request but never rise. An acknowledged
-transfer thus finishes its return to zero during a core reset, and a request
-not yet acknowledged is served after the reset. At power-up both resets are
-asserted, the request is low and the acknowledge settles to zero.
+may fall with the synchronized request but never rise. A transfer
+acknowledged before the reset therefore keeps the acknowledge high until the
+master lowers ``reg_req``, in the reset or after it, and is not started
+again when the reset ends. A request not yet acknowledged is served after
+the reset, on the reset register values. An access that the core performs
+in the cycle in which ``reset_early`` rises, or in the next one, gets no
+acknowledge and is performed again after the reset. The reset clears the
+effect of the first one, so the master sees the access once. At power-up
+both resets are asserted, the request is low and the acknowledge settles to
+zero.
 
 Clocks and modes
 ================
@@ -1541,8 +1567,9 @@ Square derivative
 
 A second product, ``wou_square``, places release 1.4's RTL, synthesized
 netlist, constraints and bench in a square slot, with the same function,
-clocks, port budgets and targets. Software sees the same RTL, so the ID
-stays 0x574F5520, and the chip's own ID tells the products apart. ``wou``
+clocks, port budgets and targets. Software sees the same RTL, so both
+products read the same ID in every release (interface document, section
+"Identification"), and the chip's own ID tells the products apart. ``wou``
 keeps release 1.4's layout, which ``make signoff`` checks against the base
 checksums of release 1.4. Each layout counts its metal revision on its own,
 and the metal-only patch stages serve ``wou`` alone in this release. The
