@@ -940,13 +940,11 @@ Each is synchronized inside on its own clock.
 The ``rst_n`` rule matters, because the fabric tags restart after a core
 reset. An old B for a reused tag would complete a new write and could
 release a flag early, and a fabric W burst cut by the reset would stay
-unfinished. Ready and valid outputs of a domain are low from the third
-rising edge of its clock after its reset pin falls. After ``rst_n`` rises,
-``s_axi_awready`` and ``s_axi_wready`` rise between edge 128 and edge 140
-after the first edge that samples ``rst_n`` high, while the unit clears its
-tables. The register port works during that time and STATUS.init_done shows
-the end of it. The document "Write ordering unit interface", section
-"Resets", gives the rest.
+unfinished. After ``rst_n`` rises, the unit clears its tables before it
+raises ``s_axi_awready`` and ``s_axi_wready``. The register port works
+during that time and STATUS.init_done shows the end of it. The document
+"Write ordering unit interface", section "Resets", gives the edges at which
+the outputs fall and rise, and the rest.
 
 Scan
 ====

@@ -259,9 +259,10 @@ writes, even when they touch the same bytes.
 
 Flags and interrupts together form the flag class. The unit handles the two
 identically and does not count them apart, so FLAGS_RELEASED counts both.
-The fit of a flag-class write is judged from its strobes, never from AWADDR, AWSIZE or AWLEN. An 8-byte flag
-sent as AWSIZE 6 at AWADDR 0x1008 with strobes 8 to 15 set is legal. A flag
-without any strobe set belongs to the 16-byte block that holds AWADDR.
+The fit of a single-beat flag-class write is judged from its strobes, never
+from AWADDR or AWSIZE. An 8-byte flag sent as AWSIZE 6 at AWADDR 0x1008 with
+strobes 8 to 15 set is legal. A flag without any strobe set belongs to the
+16-byte block that holds AWADDR.
 
 A rejected write has all of its W beats accepted and dropped. It gets SLVERR
 in its turn among the host B responses, sets its ERROR bit and updates
@@ -387,7 +388,8 @@ such as bulk writes on other ports, never let it rise earlier.
      - the flag waits at the head of the host interface until an entry
        frees, the host is held by ``s_axi_awready`` or ``s_axi_wready``
        low, and every write behind the flag waits with it (the last three
-       entries fill only when flags arrive back to back)
+       entries fill only when flag-class writes arrive less than eight
+       cycles apart)
    * - all 128 tags of a port outstanding
      - that port's writes wait, the other ports go on
 
@@ -405,8 +407,9 @@ Fabric B responses
 ==================
 
 A tag is outstanding on its port from its AW handshake to its first B
-handshake, and a tag is never reused while outstanding. Every B with an
-outstanding tag completes that write, whatever its BRESP.
+handshake. It is never reused while outstanding, and it may be given out
+again from the edge of that B handshake on. Every B with an outstanding tag
+completes that write, whatever its BRESP.
 
 .. list-table::
    :header-rows: 1
@@ -426,20 +429,21 @@ outstanding tag completes that write, whatever its BRESP.
      - the first completes the write, the second is dropped and logged as
        above
    * - B for the tag of a flag-class write
-     - frees the tag and changes no count
+     - frees the tag and changes no stream count. A BRESP other than OKAY
+       is logged and counted as above.
 
 A repeated B that arrives after the tag has been given to a new write cannot
 be told apart from that write's own B and completes it. The fabric must never
 send one.
 
 ``mP_axi_bready`` is high outside reset and the table clear that follows it,
-except that it may fall for a few cycles when B responses of different
-streams arrive faster than the count pipeline takes them (one stream per
-cycle, and none in a cycle in which a close enters it). Every flag-class
-write sends one close to the pipeline, ahead of any waiting B update. The
-unit takes at most four flag-class writes into its classifier in any five
-consecutive cycles, so closes never hold an update back for more than four
-cycles, even when the host offers flag-class writes in every cycle.
+except that it may fall while B responses of different streams arrive faster
+than the count pipeline takes them (one stream per cycle, and none in a
+cycle in which a close enters it). Every flag-class write sends one close to
+the pipeline, ahead of any waiting B update. The unit takes at most four
+flag-class writes into its classifier in any five consecutive cycles, so
+closes never hold an update back for more than four cycles, even when the
+host offers flag-class writes in every cycle.
 
 B responses of one stream alone never lower ``bready``. Up to four B
 handshakes of one stream, one on each port, are taken in every cycle,
@@ -547,9 +551,10 @@ complete when it arrives has no bound beyond the throughput goal.
      - the same over links that may take two edges
      - 2 or less
 
-A released flag goes ahead of bulk writes waiting at its port, so under
-contention at most one bulk AW handshake comes before it. Under contention
-a flag whose count is complete still leaves. It waits only behind
+A dispatched flag goes ahead of bulk writes waiting at its port, so at most
+one bulk AW handshake at that port comes between its dispatch and its own.
+Without contention the dispatch is at edge 6 after the completing B. Under
+contention a flag whose count is complete still leaves. It waits only behind
 flag-class writes of its own port and its own stream, and for its port to
 accept them, so a busy or stalled port never delays the flags of another
 port beyond their turn, which comes at least every fourth release.
@@ -579,7 +584,8 @@ fabric B responses come back in any order after 10 to 500 cycles.
      - 64-byte bulk writes each followed by a flag, B after 10 to 100 cycles
      - 990 or more
    * - ``port_pair_min_beats_in_per_kcycle``
-     - 64-byte writes alternating over each pair of ports, the lowest pair
+     - 64-byte writes alternating over each pair of ports, B after 10 to
+       100 cycles, the lowest pair
      - 990 or more
 
 A long run of flag-class writes alone, spread over the ports, goes at 800
@@ -612,7 +618,7 @@ The register port is a four-phase handshake on ``reg_clk``:
 
 ``reg_rdata`` changes only when a read loads it, before that read's
 ``reg_ack`` rises, and it holds its value until the next read. Neither reset
-changes it. Its value after a write is not defined.
+changes it. A write leaves it unchanged.
 
 Each of the two phases, from the ``reg_clk`` edge that first samples a new
 ``reg_req`` level to the edge that first samples the matching ``reg_ack``
@@ -700,15 +706,22 @@ by the core reset only. Bits not listed read 0 and ignore writes.
      - 0x00000000
      - read 0, writes ignored
 
+A flag's entry stays in use until its fabric AW handshake, and after that
+while the next flag-class write of its stream, if that one arrived before the
+handshake, is not yet dispatched. The limit of 61 in section "Ordering"
+counts these entries too.
+
 STATUS.init_done is 1 once the table clear after the core reset has ended.
 STATUS.idle is 1 when no write is held in the unit, no tag is outstanding,
 no flag is parked and no host B response is held, neither queued nor on
-offer on ``s_axi_bvalid``. It follows the unit's state two ``clk`` cycles
-late: the B handshake that empties the unit is followed by STATUS.idle = 1
-at the second rising edge after it, and a read that the core samples from
-then on returns it. Software that waits for STATUS.idle = 1 before it
-asserts ``rst_n`` therefore loses no B response of a write that the unit
-has completed (section "Resets").
+offer on ``s_axi_bvalid``. It follows the unit's state a few ``clk`` cycles
+late. The B handshake that empties the unit is followed by STATUS.idle = 1
+at the second rising edge after it if it is a host B, at the seventh if it
+is the fabric B of a bulk write and at the fifth if it is the fabric B of a
+flag-class write, and a read that the core samples from then on returns it.
+Software that waits for STATUS.idle = 1 before it asserts ``rst_n``
+therefore loses no B response of a write that the unit has completed
+(section "Resets").
 
 Release 1.2 and earlier did not look at host B responses for STATUS.idle.
 Section "Identification" gives what software can tell from the ID.
@@ -721,7 +734,63 @@ LAST_ERROR is written by every cycle that logs at least one event. When
 several events meet in one cycle it takes the one with the lowest ERROR bit
 number. Its ID is the 7-bit fabric tag (bit 11 zero) for bits 0 to 7 and the
 host AWID for bits 8 and 9. A rejected flag and a rejected host write are
-logged when their W beat is accepted.
+logged when their host B response is queued, after their last W beat. The
+host B queue holds four responses besides the one on offer on
+``s_axi_bvalid``, so while the host holds ``s_axi_bready`` low this can
+come well after the W handshakes.
+
+A read returns the registers as they stand after one ``clk`` edge between
+the ``reg_clk`` edges that first sample ``reg_req`` high and ``reg_ack``
+high. A register shows an event at most the number of ``clk`` cycles below
+after its handshake at the ports. With the handshake at edge 0, the register
+has changed by that edge, and a read whose ``clk`` edge is that one or a
+later one returns it.
+
+.. list-table:: Cycles from a handshake to the register
+   :header-rows: 1
+   :widths: 34 48 18
+
+   * - register
+     - handshake
+     - at most
+   * - BEATS_IN
+     - host W
+     - 2
+   * - BEATS_OUT
+     - fabric W
+     - 2
+   * - FLAGS_RELEASED
+     - flag-class fabric AW
+     - 2
+   * - OUTSTANDING
+     - fabric AW, and the fabric B that completes the write
+     - 1
+   * - ERROR bits 0 to 7, their LAST_ERROR, ERROR_COUNTS
+     - fabric B
+     - 3
+   * - ERROR bits 8 and 9, their LAST_ERROR
+     - last host W of the rejected write
+     - 3
+   * - OCCUPANCY[5:0], slot in use
+     - host W of the first beat that the slot holds
+     - 1
+   * - OCCUPANCY[14:8], entry in use
+     - host W of the flag-class write
+     - 7
+   * - OCCUPANCY[14:8], entry free
+     - fabric AW of the flag, as long as no later flag holds the entry
+     - 2
+
+A write buffer slot is freed once its data has been read for the fabric,
+before the fabric W handshake of its last beat. The figures hold for a beat
+or a response that does not wait inside the unit. A host W beat that waits
+for its AW, for a write buffer slot, for a flag store entry or for a place
+in the host B queue shows in OCCUPANCY and ERROR later by its wait. A fabric
+B shows in OUTSTANDING, ERROR, LAST_ERROR and ERROR_COUNTS only once the
+count pipeline takes it, and while B responses of different streams arrive
+faster than the pipeline takes them (section "Fabric B responses") the unit
+sets no bound on that wait. In the testbench's flag-heavy run, B responses
+of port 3 were shown up to 123 cycles after their handshakes.
 
 .. list-table:: Register accesses that meet an event or a limit
    :header-rows: 1
@@ -899,13 +968,13 @@ Resets
 ======
 
 Each reset pin is synchronized on its own clock, for assertion and release
-alike. Every ready and valid output of the domain (``reg_ack`` on the
-register side) is low from the third rising edge of the domain's clock after
-the pin falls, and the logic behind a port is reset one cycle later than its
-ready and valid outputs. A handshake that completes before the outputs fall
-is therefore taken by logic that is still running, and no handshake can
-complete while the logic behind it is in reset. Data outputs have no defined
-value while their valid is low.
+alike. Every ready and valid output of the core domain is sampled low from
+the third rising edge of ``clk`` after ``rst_n`` falls, and ``reg_ack`` from
+the fourth rising edge of ``reg_clk`` after ``reg_rst_n`` falls. The logic
+behind a port is reset one cycle later than its ready and valid outputs. A
+handshake that completes before the outputs fall is therefore taken by logic
+that is still running, and no handshake can complete while the logic behind
+it is in reset. Data outputs have no defined value while their valid is low.
 
 .. list-table::
    :header-rows: 1
@@ -945,8 +1014,8 @@ reset must clear. At power-up both resets must be asserted together, so that
 the register-port reset has cleared any request before the core leaves
 reset.
 
-After ``rst_n`` rises, ``s_axi_awready`` and ``s_axi_wready`` rise no
-earlier than edge 128 and no later than edge 140 after the first edge that
+After ``rst_n`` rises, ``s_axi_awready`` and ``s_axi_wready`` are first
+sampled high at an edge from 128 to 140, where edge 0 is the first edge that
 samples ``rst_n`` high. ``mP_axi_bready`` may stay low until then. An AW or W
 offered in the first cycle after the release is held until then and then
 accepted.
