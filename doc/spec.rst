@@ -1239,7 +1239,9 @@ its committed RTL and bench. From release 1.4 the stages also raise the
 metal revision of the ID (section "Identification"), which was rehearsed on
 release 1.4's layout (run r18). Release 1.5.1 adds the flag release hold
 to both products, each on its own release 1.5 base layers, from one pair of
-patches.
+patches. Release 1.5.2 keeps the register port's acknowledge through a core
+reset (section "Register port crossing"), as a second metal-only change on
+release 1.5.1's layouts.
 
 Flag release hold
 -----------------
@@ -1282,13 +1284,19 @@ Sources
 -------
 
 A change stands in ``eco/`` as two patches, ``rtl.patch`` to the RTL and
-``bench.patch`` to the testbench and ``design.json``. ``make
+``bench.patch`` to the testbench and ``design.json``, and a second change
+as ``rtl_2.patch`` and ``bench_2.patch``, applied after the first. ``make
 patch-sources`` applies them to a copy of ``rtl/``, ``tb/``, ``model/`` and
-``design.json`` in ``build/patch/src``, so the committed sources still
-rebuild the release's layout, and it fails when ``eco/`` holds no patch.
-Both products take the same patched sources and the same patched
-synthesis, in ``build/patch``. For release 1.5.1 the RTL patch adds the
-hold register, the eligibility gate, the readback and metal revision 1.
+``design.json``, in ``build/patch2/src`` for the second change and in
+``build/patch/src`` for the first alone (``SPIN=1``), so the committed
+sources still rebuild the base layers, and it fails when ``eco/`` holds no
+patch. Both products take the same patched sources and the same patched
+synthesis, in ``build/patch2`` and ``build/patch``. For release 1.5.2 the
+second RTL patch changes the reset term of the register port's core-side
+acknowledge and sets metal revision 2, and the second bench patch adds the
+case of a register transfer held across a core reset. For release 1.5.1 the
+first RTL patch adds the hold register, the eligibility gate, the readback
+and metal revision 1.
 The bench patch adds the runs of the hold, and changes the run
 ``+test=registers`` where bit 1 is no longer unused: it expected CTRL to
 read 0 and 1 after writes of 0xFFFFFFFE and 0xFFFFFFFF, which now read 2
@@ -1450,18 +1458,28 @@ Checks
 
 Each of our checks has a planted fault that makes it fail.
 
-Second spin
------------
+Second metal-only change
+------------------------
 
-Real parts take more than one metal revision. ``make patch SPIN=2`` takes
-the first patch's layout of the product as its base, held to checksums of
-its own in ``eco/base.sha256``, and applies on top of ``eco/`` a change
-that only raises the metal revision to 2
-(``tests/cases/metal_revision_2*.patch``). The binding is read again from
-``eco/`` and finds its spare already carrying the register, the first
-patch's cells are not free, and the revision step moves bit 0 back and bit
-1 over. Its sign-off runs the product's patch configuration with
-``patch=patch2`` and ``base=patch/flow``. It is not released.
+Release 1.5.2 takes each product's release 1.5.1 layout as its base, held
+to checksums of its own in ``eco/base.sha256``, and applies
+``eco/rtl_2.patch`` and ``eco/bench_2.patch`` after the first pair. ``SPIN``
+selects the change: 2, the default, builds release 1.5.2 in
+``build/patch2`` and ``build/wou_square/patch2``, and builds release 1.5.1
+with ``SPIN=1`` first as its base. The patch configurations in
+``signoff/`` judge release 1.5.2, with ``patch2`` as the patch and
+``patch/flow`` as the base.
+
+The binding is read again from ``eco/`` and finds its spare flop already
+carrying CTRL.flag_hold, and the first patch's cells are left out of the
+free list. The insertion step takes only nets that feed a point still apart
+after the binding, so the hold, which the first patch already gated in,
+gets no second gate. The change itself is one register's data input, the
+core-side acknowledge, whose new function is the base function or the
+product of the acknowledge and the synchronized request. It maps onto an
+inverter and two NAND2 spares, with one spare buffer on a 43 um net in
+``wou_square``, and the revision step moves bit 0 back to its low tie and
+bit 1 to its high tie.
 
 Identification
 ==============
