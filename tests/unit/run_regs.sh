@@ -1,8 +1,10 @@
 #!/bin/sh
-# Builds and runs the wou_regs unit testbench; exits non-zero unless it passes.
+# Builds and runs the wou_regs unit testbench on an RTL folder, passing any further
+# arguments to the simulation; exits non-zero unless it passes.
 set -e
 cd "$(dirname "$0")/../.."
 rtl=${1:-rtl}
+if [ $# -gt 0 ]; then shift; fi
 build=build/unit/wou_regs
 mkdir -p "$build"
 
@@ -16,7 +18,7 @@ verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
 status=0
 for seed in 1 2 3; do
   log="$build/seed$seed.log"
-  "$build/obj/Vwou_regs_tb" +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1 || status=1
+  "$build/obj/Vwou_regs_tb" +verilator+rand+reset+2 +verilator+seed+$seed "$@" > "$log" 2>&1 || status=1
   last=$(grep "^BENCH" "$log" | tail -n 1)
   echo "seed $seed: $last"
   [ "$last" = "BENCH PASS" ] || { grep -m 10 "ERROR\|%Error\|Assertion" "$log"; status=1; }

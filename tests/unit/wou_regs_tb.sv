@@ -19,6 +19,17 @@ module wou_regs_tb;
   localparam logic [5:0] ADDR_OCCUPANCY = 6'h09;
   localparam logic [5:0] ADDR_OUTSTANDING = 6'h0A;
 
+  // ID and writable CTRL bits of the RTL under test, release 1.5's unless given
+  logic [31:0] id_value;
+  logic [31:0] ctrl_mask;
+
+  initial begin
+    if (!$value$plusargs("id=%h", id_value))
+      id_value = 32'h574F_5520;
+    if (!$value$plusargs("ctrl_mask=%h", ctrl_mask))
+      ctrl_mask = 32'h1;
+  end
+
   // CLOCKS AND RESETS
 
   logic clk = 1'b0;
@@ -74,6 +85,7 @@ module wou_regs_tb;
   logic            reg_ack;
   logic [31:0]     reg_rdata;
   logic            ctrl_ingress_enable;
+  logic            ctrl_flag_hold;                  // a port from release 1.5.1
   logic            init_done = 1'b0;
   logic            idle = 1'b0;
   logic [3:0]      event_unexpected_b = '0;
@@ -112,7 +124,7 @@ module wou_regs_tb;
 
   // No handshake once the port logic is in reset
   assert property (@(posedge reg_clk) reg_reset_early |=> !reg_ack);
-  assert property (@(posedge clk) core_reset_early |=> !dut.core_ack);
+  assert property (@(posedge clk) core_reset_early && !dut.core_ack |=> !dut.core_ack);
 
   // reg_rdata moves only as reg_ack rises at the end of a read
   logic        last_ack = 1'b0;
@@ -412,7 +424,7 @@ module wou_regs_tb;
       check_reg("CTRL after a core reset", ADDR_CTRL, (write && ack_time > release_time) ? 32'd0 : 32'd1);
       check_reg("BEATS_IN after a core reset", ADDR_BEATS_IN, 32'd0);
     end else begin
-      check_reg("ID after a port reset", ADDR_ID, 32'h574F_5520);
+      check_reg("ID after a port reset", ADDR_ID, id_value);
       check_reg("CTRL after a port reset", ADDR_CTRL, (write && trial_accessed) ? new_value : old_value);
       check_reg("BEATS_IN after a port reset", ADDR_BEATS_IN, beats_in_count);
       if (completed && !write)
@@ -451,6 +463,81 @@ module wou_regs_tb;
               ADDR_ERROR, late ? 32'h004 : 32'h000);
   endtask
 
+  // REQUEST HELD ACROSS A CORE RESET
+  // reg_req stays high for held reg_clk cycles after reg_ack, and rst_n falls just after the
+  // acknowledge for its minimum. reg_ack must stay high until reg_req falls, must not rise
+  // again, and the core must not repeat the access when it leaves reset.
+  task automatic held_trial(input logic write, input int held);
+    string       what;
+    logic [31:0] data;
+    logic        fell;
+    logic        rose;
+    int          cycles;
+    what = write ? $sformatf("CTRL write with reg_req held %0d cycles", held)
+                 : $sformatf("CTRL read with reg_req held %0d cycles", held);
+    write_reg(ADDR_CTRL, write ? 32'd1 : 32'd3);
+    reading = !write;
+    reg_we = write;
+    reg_addr = ADDR_CTRL;
+    reg_wdata = 32'd3;
+    reg_req = 1'b1;
+    cycles = 0;
+    while (!reg_ack) begin
+      reg_step();
+      cycles++;
+      if (cycles > ACK_TIMEOUT) begin
+        fail($sformatf("no reg_ack, %s", what));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    data = reg_rdata;
+    reading = 1'b0;
+    if (!write)
+      expect_value($sformatf("CTRL before the core reset, %s", what), data, 32'd3);
+
+    fork
+      begin
+        rst_n = 1'b0;
+        #(CORE_RESET_CYCLES * CORE_PERIOD + 0.05);
+        rst_n = 1'b1;
+      end
+    join_none
+    fell = 1'b0;
+    rose = 1'b0;
+    for (int cycle = 0; cycle <= held; cycle++) begin
+      if (cycle == held)
+        reg_req = 1'b0;
+      reg_step();
+      if (!reg_ack && !fell) begin
+        fail($sformatf("reg_ack fell while reg_req was high, %s", what));
+        fell = 1'b1;
+      end else if (reg_ack && fell && !rose) begin
+        fail($sformatf("reg_ack rose again with no new request, %s", what));
+        rose = 1'b1;
+      end
+    end
+
+    // no new acknowledge until the core is out of reset and settled
+    cycles = 0;
+    while (reg_ack && cycles < ACK_TIMEOUT) begin
+      reg_step();
+      cycles++;
+    end
+    cycles = 0;
+    while (!rst_n || core_reset || cycles < 4) begin
+      reg_step();
+      if (rst_n && !core_reset)
+        cycles++;
+      if (reg_ack && !rose) begin
+        fail($sformatf("reg_ack rose again with no new request, %s", what));
+        rose = 1'b1;
+      end
+    end
+    reset_counts();
+    check_reg($sformatf("CTRL after the core reset, %s", what), ADDR_CTRL, 32'd1);
+  endtask
+
   // SEQUENCE
 
   initial begin
@@ -478,7 +565,7 @@ module wou_regs_tb;
     powered_up = 1'b1;
 
     // Reset values and constants
-    check_reg("ID", ADDR_ID, 32'h574F_5520);
+    check_reg("ID", ADDR_ID, id_value);
     check_reg("CTRL reset value", ADDR_CTRL, 32'd1);
     if (ctrl_ingress_enable !== 1'b1)
       fail("ctrl_ingress_enable is not 1 after reset");
@@ -506,7 +593,7 @@ module wou_regs_tb;
 
     // CTRL
     write_reg(ADDR_CTRL, 32'hFFFF_FFFE);
-    check_reg("CTRL after writing 0", ADDR_CTRL, 32'd0);
+    check_reg("CTRL after writing 0xFFFFFFFE", ADDR_CTRL, 32'hFFFF_FFFE & ctrl_mask);
     if (ctrl_ingress_enable !== 1'b0)
       fail("ctrl_ingress_enable does not follow CTRL");
     write_reg(ADDR_CTRL, 32'h0000_0001);
@@ -519,7 +606,7 @@ module wou_regs_tb;
       if (address != int'(ADDR_CTRL) && address != int'(ADDR_ERROR))
         write_reg(6'(address), 32'hFFFF_FFFF);
     end
-    check_reg("ID after a write", ADDR_ID, 32'h574F_5520);
+    check_reg("ID after a write", ADDR_ID, id_value);
     check_reg("CTRL after writes elsewhere", ADDR_CTRL, 32'd1);
     check_reg("ERROR after writes elsewhere", ADDR_ERROR, 32'd0);
     check_reg("BEATS_IN after a write", ADDR_BEATS_IN, 32'd0);
@@ -594,6 +681,14 @@ module wou_regs_tb;
       for (int write = 0; write < 2; write++) begin
         for (int step = 0; step < 115; step++)
           reset_trial(reset_kind_t'(kind), write[0], 0.7 * step);
+      end
+    end
+
+    // Only on a release that keeps the acknowledge through the core reset
+    if ($test$plusargs("held_request")) begin
+      for (int held = 0; held <= 12; held++) begin
+        held_trial(1'b1, held);
+        held_trial(1'b0, held);
       end
     end
 
