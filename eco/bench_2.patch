@@ -25,21 +25,23 @@
  
    // REGISTER MASTER STATE
    bit           reg_command;                            // a transfer is asked for
-@@ -20,7 +20,7 @@
+@@ -20,15 +20,20 @@
    bit           reg_done;
    bit           reg_aborted;
    logic [31:0]  reg_result;
 -  int           reg_phase;                              // 0 idle, 1 request high, 2 request low
 +  int           reg_phase;                              // 0 idle, 1 request high, 2 request low, 3 request held
    real          reg_phase_start;                        // time of the edge that first samples the new request level
-   bit           reg_core_reset_seen;                    // a core reset met the current phase
+-  bit           reg_core_reset_seen;                    // a core reset met the current phase
++  bit           reg_core_reset_seen;                    // a core reset met the request phase
    bit           reg_rdata_known;
-@@ -29,6 +29,11 @@
+   logic [31:0]  reg_rdata_last;
+   int           reg_reset_edges;
    real          reg_ack_time;                           // last rising reg_ack, as sampled
    int           reg_transfers;
    bit           reg_cut_read;                           // a read cut by the reset may still load reg_rdata
 +  int           reg_hold_edges;                         // reg_clk edges that reg_req stays high after reg_ack
-+  int           reg_held;                               // edges held so far
++  int           reg_held;                               // edges since the acknowledge
 +  bit           reg_ack_lost;                           // reg_ack seen low while reg_req was still high
 +  bit           reg_release_first;                      // the next edge first samples reg_req low
 +  event         reg_acknowledged;                       // at the edge that first samples reg_ack high
@@ -54,7 +56,19 @@
      reg_req_q = 1'b0;
      reg_we = 1'b0;
      reg_addr = '0;
-@@ -58,6 +64,14 @@
+@@ -50,14 +56,22 @@
+     if (!rst_n && reg_phase != 0)
+       reg_core_reset_seen = 1'b1;
+ 
+-  // One phase may take 6 reg_clk plus 6 clk cycles, longer only when a core reset meets it.
+-  function automatic void check_phase_time(string what);
++  // One phase may take 6 reg_clk plus 6 clk cycles. A request that meets a core reset is served
++  // after the reset and may take longer, but the release of an acknowledged transfer may not.
++  function automatic void check_phase_time(string what, bit excused);
+     real limit;
+     limit = 6.0 * reg_period + 6.0 * clk_period + 0.01;
+-    if (!reg_core_reset_seen && $realtime - reg_phase_start > limit)
++    if (!excused && $realtime - reg_phase_start > limit)
        fail($sformatf("register %s phase took %0.3f ns, limit %0.3f ns", what, $realtime - reg_phase_start, limit));
    endfunction
  
@@ -62,7 +76,6 @@
 +    reg_req_q <= 1'b0;
 +    reg_phase = 2;
 +    reg_phase_start = $realtime + reg_period;
-+    reg_core_reset_seen = !rst_n;
 +    reg_release_first = 1'b1;
 +  endtask
 +
@@ -81,7 +94,16 @@
        end
        case (reg_phase)
          0: begin
-@@ -104,13 +120,32 @@
+@@ -96,7 +112,7 @@
+         end
+         1: begin
+           if (reg_ack === 1'b1) begin
+-            check_phase_time("request");
++            check_phase_time("request", reg_core_reset_seen);
+             reg_cut_read = 1'b0;
+             reg_result = reg_rdata;
+             reg_ack_time = $realtime;
+@@ -104,15 +120,40 @@
                reg_rdata_known = 1'b1;
                reg_rdata_last = reg_rdata;
              end
@@ -96,8 +118,8 @@
 +              release_request();
 +            else
 +              reg_phase = 3;
-+          end
-+        end
+           end
+         end
 +        3: begin
 +          reg_held++;
 +          if (reg_ack !== 1'b1 && !reg_ack_lost) begin
@@ -106,18 +128,27 @@
 +          end else if (reg_ack === 1'b1 && reg_ack_lost) begin
 +            fail($sformatf("reg_ack rose again with no new request, %0d reg_clk edges after the acknowledge", reg_held));
 +            reg_ack_lost = 1'b0;
-           end
++          end
 +          if (reg_held >= reg_hold_edges)
 +            release_request();
-         end
++        end
          default: begin
++          reg_held++;
++
 +          // At the first edge after reg_req falls, reg_ack still answers a high reg_req.
-+          if (reg_release_first && reg_ack !== 1'b1 && !reg_ack_lost)
-+            fail($sformatf("reg_ack fell while reg_req was high, %0d reg_clk edges after the acknowledge", reg_held + 1));
++          if (reg_release_first && reg_ack !== 1'b1 && !reg_ack_lost) begin
++            fail($sformatf("reg_ack fell while reg_req was high, %0d reg_clk edges after the acknowledge", reg_held));
++          end else if (reg_ack === 1'b1 && reg_ack_lost) begin
++            fail($sformatf("reg_ack rose again with no new request, %0d reg_clk edges after the acknowledge", reg_held));
++            reg_ack_lost = 1'b0;
++          end
 +          reg_release_first = 1'b0;
            if (reg_ack === 1'b0) begin
-             check_phase_time("release");
+-            check_phase_time("release");
++            check_phase_time("release", 1'b0);
              reg_phase = 0;
+             reg_done = 1'b1;
+             reg_command = 1'b0;
 --- a/tb/wou_tb_tests.svh
 +++ b/tb/wou_tb_tests.svh
 @@ -1783,7 +1783,9 @@
