@@ -266,4 +266,13 @@ file named in the first column.
      - 0
      - as r22
      - as r22
-
+   * - r25 release 1.5.2
+     - de54fc6
+     - clean rebuild of 1.5 and 1.5.1, second metal-only patch of both products, ``wou`` release run PASS (31 checks), ``wou_square`` release run PASS (31 checks)
+     - ``wou`` +12.2, ``wou_square`` +35.7
+     - 0
+     - ``wou`` +5.2, ``wou_square`` +7.8
+     - not run (patch routing only)
+     - 0
+     - ``wou`` 10,870, ``wou_square`` 10,846 (no cell added)
+     - ``wou`` 62,300, ``wou_square`` 62,018
