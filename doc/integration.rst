@@ -9,13 +9,39 @@ square slot with the PCIe controller to its south and the fabric to its
 north. Their ports and behaviour are in the document "Write ordering unit
 interface", and the design in the document "Write ordering unit design
 specification". These notes give what the chip needs to place, connect,
-power, clock and time each of them. Section "Release 1.5.1" gives the
-metal-only revision of both, and the sections after "Release 1.5" are
-about ``wou``.
+power, clock and time each of them. Sections "Release 1.5.2" and "Release
+1.5.1" give the metal-only revisions of both, and the sections after
+"Release 1.5" are about ``wou``.
 
 The figures come from run r16, which signs off release 1.3, built by the
 flow at commit 8a873e6. The hand-off views were built from that layout, and
 the checks named below were run on it.
+
+Release 1.5.2
+=============
+
+Release 1.5.2 keeps the register port's acknowledge through a core reset
+(document "Write ordering unit interface", section "Resets"), as a second
+metal-only revision of both products, on each product's release 1.5.1
+layout. For the chip:
+
+- The base layers, outline, pins, pin order, abstract and clock tree are
+  release 1.5's (the sign-off's ``frozen`` check against each product's
+  release 1.5.1 layout). A chip that holds a release 1.5.1 part takes 1.5.2
+  by new masks M1 to M4 and V1 to V3 (7 of 42 layers), and V4 and the
+  layers above keep release 1.5.1's masks.
+- The ID reads 0x574F5522 on both products.
+- The change uses 3 spare cells in ``wou`` and 4 in ``wou_square``, which
+  the hand-off's spare-cell list marks with the 44 and 35 of release
+  1.5.1. The scan chains and their definitions are release 1.5's.
+- The hand-off views are built from each layout of release 1.5.2 (``make
+  signoff-patch``, under ``build/patch2/handoff`` and
+  ``build/wou_square/patch2/handoff``).
+- Both releases' databases are read back from DEF, so the timing models
+  compare directly. No table of either product's model moved by more than
+  1.3 ps from release 1.5.1 (``views/model_moves.py``, SS and FF). The
+  largest moves are 0.2 ps at ``m3_axi_awaddr[6]`` in ``wou`` and 1.2 ps
+  at ``reg_req``'s setup in ``wou_square``.
 
 Release 1.5.1
 =============

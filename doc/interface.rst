@@ -597,9 +597,10 @@ flag-class W handshakes in consecutive cycles before ``s_axi_wready`` falls.
 A bulk beat between two flags is enough to avoid the limit, so the
 flag-heavy traffic above keeps full rate.
 
-The figures are taken over a steady window of at least 10,000 cycles. A bulk
-host beat has left when both of its fabric beats have had their W handshake,
-and a flag has left with its one fabric beat.
+The figures are taken over a steady window of 10,000 cycles, and each
+port pair's over one of 2,500 cycles. A bulk host beat has left when both
+of its fabric beats have had their W handshake, and a flag has left with
+its one fabric beat.
 
 Register port
 =============

@@ -11,6 +11,59 @@ run records give the reasons and full reports behind each change. The
 ID that each release reads is listed in the document "Write ordering unit
 interface", section "Identification".
 
+Release 1.5.2
+=============
+
+Release 1.5.2 keeps the register port's acknowledge through a core reset.
+In release 1.5.1 and earlier the core reset cleared the core's
+acknowledge, so a master that held ``reg_req`` for 3 or more ``reg_clk``
+cycles after ``reg_ack``, with ``rst_n`` asserted just after it, saw
+``reg_ack`` fall while ``reg_req`` was still high, and from about 7 cycles
+had the access performed a second time after the reset. Now a transfer
+acknowledged before or during a core reset keeps ``reg_ack`` high until
+the master lowers ``reg_req`` and is performed once, whatever the master's
+timing (document "Write ordering unit interface", section "Resets"). The
+ID reads 0x574F5522 on both products (metal revision 2). Both products
+take the change as a second metal-only revision, on their release 1.5.1
+layouts, from ``eco/rtl_2.patch`` and ``eco/bench_2.patch``.
+
+Verdict (run record r25, commit de54fc6, on a build started empty that
+rebuilt release 1.5 and 1.5.1 of both products at their checksums):
+SIGNOFF PASS with 31 checks in the release runs of ``signoff/wou_eco.toml``
+and ``signoff/wou_square_eco.toml``, record 23 of 23 on each. Every own
+check and ``make model-compare`` (0.7 ps) passed on both layouts.
+
+Figures against release 1.5.1 (``wou`` / ``wou_square``): setup at SS
++12.2 / +35.7 ps (+12.2 / +38.4), hold at FF +5.2 / +7.8 ps and in shift
++5.2 / +7.8 ps (+5.2 / +6.5), skew, insertion and port skew unchanged,
+SLVT 7.1 / 7.8%, rules 0, 0, 0, IR drop 0.69 / 0.87%, bench 1000 / 1000
+beats per 1,000 cycles, flag release 8 cycles, mutants 28 of 30 and 20 of
+20. No table of either hand-off timing model moved by more than 1.3 ps.
+
+Rebuild: on a checkout of the release's commit, ``make -j2 signoff``
+(release 1.5 of both products) and then ``make -j2 signoff-patch``, which
+builds release 1.5.1 (``SPIN=1``) as the base and then release 1.5.2.
+
+What changed:
+
+- ``eco/rtl_2.patch``: in a core reset the core-side acknowledge can fall
+  with the synchronized request but never rise, and metal revision 2.
+  ``eco/bench_2.patch``: the case ``held_request`` after ``+test=reset_core``
+  and after ``+test=registers +period_ns=1.176``, a CTRL write, a CTRL read
+  and an ERROR write of ones with ``reg_req`` held 0 to 12 ``reg_clk``
+  edges after ``reg_ack`` and ``rst_n`` at its minimum just after it.
+- The patch stages insert gates only on nets that feed a point still
+  apart, so the hold, which release 1.5.1 gated in, gets no second gate.
+  The change maps onto 3 spare cells in ``wou`` and 4 in ``wou_square``
+  and changes 7 of 42 mask layers (M1 to M4, V1 to V3) on each.
+- The patch configurations in ``signoff/`` judge release 1.5.2 against
+  each product's release 1.5.1 layout. Release 1.5.1's sign-off ran at
+  commit 40fbf6c.
+- The interface document gives the register timing after a port
+  handshake, the rejection logging point, STATUS.idle after a fabric B,
+  the reset edges and other corrections, and the specification derives
+  the ``rst_n`` minimum of 32 ``clk`` cycles from the power-up case.
+
 Release 1.5.1
 =============
 

@@ -664,8 +664,9 @@ written since the reset.
      - derivation
    * - ``rst_n``
      - 32 ``clk`` cycles
-     - 3 cycles for the core's own logic and 23 for the register port's
-       request at power-up, as derived below, and the other 9 are margin
+     - 23 cycles for the register port's request at power-up, which
+       also cover the 3 that the core's own logic needs (derived below),
+       and the other 9 are margin
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - the core must see the request fall (3 ``clk`` cycles), finish its
