@@ -553,11 +553,13 @@ complete when it arrives has no bound beyond the throughput goal.
 
 A dispatched flag goes ahead of bulk writes waiting at its port, so at most
 one bulk AW handshake at that port comes between its dispatch and its own.
-Without contention the dispatch is at edge 6 after the completing B. Under
-contention a flag whose count is complete still leaves. It waits only behind
-flag-class writes of its own port and its own stream, and for its port to
-accept them, so a busy or stalled port never delays the flags of another
-port beyond their turn, which comes at least every fourth release.
+Without contention, and also when its only contention is at its own port's
+AW channel (``awready`` low or other AWs waiting there), the dispatch is at
+edge 6 after the completing B. Under contention a flag whose count is
+complete still leaves. It waits only behind flag-class writes of its own
+port and its own stream, and for its port to accept them, so a busy or
+stalled port never delays the flags of another port beyond their turn,
+which comes at least every fourth release.
 
 Throughput
 ==========
@@ -716,10 +718,11 @@ STATUS.init_done is 1 once the table clear after the core reset has ended.
 STATUS.idle is 1 when no write is held in the unit, no tag is outstanding,
 no flag is parked and no host B response is held, neither queued nor on
 offer on ``s_axi_bvalid``. It follows the unit's state a few ``clk`` cycles
-late. The B handshake that empties the unit is followed by STATUS.idle = 1
-at the second rising edge after it if it is a host B, at the seventh if it
-is the fabric B of a bulk write and at the fifth if it is the fabric B of a
-flag-class write, and a read that the core samples from then on returns it.
+late. Once the unit is empty, STATUS.idle = 1 from the latest of these
+edges: the second rising edge after the last host B handshake, the seventh
+after the last fabric B of a bulk write and the fifth after the last fabric
+B of a flag-class write. A read that the core samples from then on returns
+it.
 Software that waits for STATUS.idle = 1 before it asserts ``rst_n``
 therefore loses no B response of a write that the unit has completed
 (section "Resets").
