@@ -1322,15 +1322,17 @@ Base
 
 The patch starts from the product's final database, rebuilt from the
 committed files by the stages of ``flow/stages.mk``. ``make
-patch-base-check`` compares its final netlist and DEF with the product's
-two checksums in ``eco/base.sha256``, and the patch stops on any
+patch-base-check SPIN=1`` compares its final netlist and DEF with the
+product's two checksums in ``eco/base.sha256``, and the patch stops on any
 difference or when the file holds none for the product. ``make
 patch-base-record`` writes them from the release's clean sign-off build.
 They hold release 1.4's for ``wou`` (run r17) and release 1.5's for
 ``wou_square`` (run r21), so the check needs no history of the
-repository. ``make signoff`` runs the check on both products among the own
-checks, so a change of the shared scripts that moves either base shows at
-once. ``PRODUCT=wou_square`` patches the square in
+repository. ``make signoff`` runs the check with ``SPIN=1`` on both
+products among the own checks, so a change of the shared scripts that
+moves either base shows at once. Without ``SPIN=1`` the same target checks
+the base of the second change, release 1.5.1's patched layout (section
+"Second metal-only change"). ``PRODUCT=wou_square`` patches the square in
 ``build/wou_square/patch``.
 
 Cone comparison

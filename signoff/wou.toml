@@ -218,10 +218,11 @@ says = "FAIL M6: 914 of 914 reserved tracks blocked"
 needs = ["build/handoff/wou.lef", "build/flow/final/wou.def"]
 
 # Both products share the layout scripts, so wou's final DEF and netlist
-# are held to release 1.4's checksums.
+# are held to release 1.4's checksums. SPIN=1 points the check at them,
+# since the default spin checks release 1.5.1's patched layout instead.
 [[fault]]
 name = "release_base_cell_moved"
 build = "tclsh tests/faults/def_moved_cell.tcl build/flow/final/wou.def"
-command = "make patch-base-check"
+command = "make patch-base-check SPIN=1 THREADS=4"
 says = "FAIL the base is not the released layout"
 needs = ["build/flow/final/wou.def", "build/flow/final/wou.v"]
