@@ -276,3 +276,14 @@ file named in the first column.
      - 0
      - ``wou`` 10,870, ``wou_square`` 10,846 (no cell added)
      - ``wou`` 62,300, ``wou_square`` 62,018
+   * - r26 base check fault
+     - ea47cce
+     - clean release 1.5 build, sign-off PASS on both products (31 and 30
+       checks), own checks, model comparison
+     - ``wou`` +25.4, ``wou_square`` +39.4
+     - 0
+     - ``wou`` +5.2, ``wou_square`` +6.5
+     -
+     - 0
+     - as r21
+     - ``wou`` 62,300, ``wou_square`` 62,018
