@@ -70,7 +70,9 @@ moved, from its log in the sign-off's folder::
   sha256sum: WARNING: 1 computed checksum did NOT match
   FAIL the base is not the released layout
 
-Not run: the release runs (``--release``), ``make signoff-patch`` and the
-landing checks, since the change touches only the fault's command and the
-specification's section "Base". The least free memory of the two runs side
-by side was 22.9 GB of 47.
+Not run: the release runs (``--release``) and ``make signoff-patch``,
+since the change touches only the fault's command and the specification's
+section "Base". The landing checks (``.ci/run``) ran on a fresh clone of
+commit 39c7e2c with an empty HOME and passed, 14 of 14 steps in 37
+minutes. The least free memory of the two sign-off runs side by side was
+22.9 GB of 47.
